@@ -1,0 +1,26 @@
+// Reset synchronizer: asserted asynchronously, released two clock edges
+// after the pin rises. In test mode the pin drives the reset directly, so
+// that the tester controls it during scan.
+module sgm_reset_sync (
+  input  logic clk,
+  input  logic reset_n_in,
+  input  logic test_mode,
+  output logic reset_n_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge reset_n_in) begin
+    if (!reset_n_in) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign reset_n_out = test_mode ? reset_n_in : stage2;
+
+endmodule

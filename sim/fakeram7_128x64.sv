@@ -1,0 +1,24 @@
+// Behavioural model of fakeram7_128x64 for simulation only. A read with
+// ce_in high and we_in low updates rd_out after the rising edge; a write
+// leaves rd_out unchanged, and so does a cycle with ce_in low.
+module fakeram7_128x64 (
+  output reg [63:0] rd_out,
+  input      [6:0] addr_in,
+  input            we_in,
+  input      [63:0] wd_in,
+  input            clk,
+  input            ce_in
+);
+
+  reg [63:0] memory [0:127];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      else
+        rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
