@@ -36,4 +36,325 @@ module sgm_engine
   output logic [3:0]   scan_out
 );
 
+  // Port registers, reset pipeline and root clock gate run on the free clock. The gate stays open
+  // through reset and three cycles after it, while a beat waits in the port register, and while a
+  // tile is held, so every gated flop sees its reset and every read beat lands.
+  logic         in_valid_q;
+  logic [1:0]   in_kind_q;
+  logic         in_last_q;
+  logic         in_error_q;
+  logic [127:0] in_data_q;
+  logic [2:0]   reset_stage;
+  logic         reset_n;
+  logic         gate_enable;
+  logic         hold_clock;
+  logic         engine_clk;
+
+  always_ff @(posedge clk) begin
+    reset_stage <= {reset_stage[1:0], rst_n};
+  end
+
+  assign reset_n = reset_stage[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      in_kind_q <= in_kind;
+      in_last_q <= in_last;
+      in_error_q <= in_error;
+      in_data_q <= in_data;
+    end
+  end
+
+  assign gate_enable = (reset_stage != 3'b111) || in_valid_q || hold_clock;
+
+  sgm_clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+  assign scan_out = '0;
+
+  // tile commands
+  logic          command_valid;
+  tile_command_t command;
+  logic          tile_done;
+
+  assign command_valid = in_valid_q && (in_kind_q == KIND_COMMAND);
+  assign command = tile_command_t'(in_data_q[$bits(tile_command_t)-1:0]);
+
+  // control
+  logic               pass_valid;
+  logic               pass_ready;
+  logic               pass_first;
+  logic               pass_odd;
+  logic               pass_census;
+  logic [6:0]         pass_base;
+  logic [10:0]        pass_limit;
+  logic signed [12:0] pass_start_reference;
+  logic signed [12:0] pass_start_other;
+  logic               pass_tag;
+  logic               pass_eye;
+  logic [7:0]         pass_p1;
+  logic [7:0]         pass_p2;
+  logic [9:0]         pass_threshold;
+  logic [4:0]         pass_pair;
+  logic               pass_last;
+  logic               tile_finished;
+  logic               line_busy;
+
+  // no command is offered while the gated logic is still in reset
+  logic queue_room;
+
+  assign tile_ready = queue_room && (reset_stage == 3'b111);
+
+  sgm_engine_ctrl u_ctrl (
+    .clk                  (engine_clk),
+    .rst_n                (reset_n),
+    .command_valid        (command_valid),
+    .command              (command),
+    .tile_done            (tile_done),
+    .tile_finished        (tile_finished),
+    .line_busy            (line_busy),
+    .tile_ready           (queue_room),
+    .busy                 (busy),
+    .hold_clock           (hold_clock),
+    .pass_valid           (pass_valid),
+    .pass_ready           (pass_ready),
+    .pass_first           (pass_first),
+    .pass_odd             (pass_odd),
+    .pass_census          (pass_census),
+    .pass_base            (pass_base),
+    .pass_limit           (pass_limit),
+    .pass_start_reference (pass_start_reference),
+    .pass_start_other     (pass_start_other),
+    .pass_tag             (pass_tag),
+    .pass_eye             (pass_eye),
+    .pass_p1              (pass_p1),
+    .pass_p2              (pass_p2),
+    .pass_threshold       (pass_threshold),
+    .pass_pair            (pass_pair),
+    .pass_last            (pass_last)
+  );
+
+  // landing
+  localparam int SLOT_BITS = $clog2(LUMA_BEATS);
+
+  logic [6:0]            luma_fetch_count;
+  logic                  luma_fetch_open;
+  logic [LUMA_BEATS-1:0] luma_link_valid;
+  logic                  luma_request;
+  logic [1:0]            luma_request_type;
+  logic [5:0]            luma_request_fetch;
+  logic [SLOT_BITS-1:0]  luma_request_slot;
+  logic [127:0]          luma_response_data;
+  logic [SLOT_BITS-1:0]  luma_response_slot;
+  logic                  colour_valid;
+  logic [127:0]          colour_data;
+  logic                  colour_last;
+  logic                  colour_error;
+  logic                  colour_pop;
+  logic                  mask_valid;
+  logic [127:0]          mask_data;
+  logic                  mask_last;
+  logic                  mask_error;
+  logic                  mask_pop;
+
+  sgm_landing u_landing (
+    .clk                (engine_clk),
+    .rst_n              (reset_n),
+    .beat_valid         (in_valid_q),
+    .beat_kind          (in_kind_q),
+    .beat_last          (in_last_q),
+    .beat_error         (in_error_q),
+    .beat_data          (in_data_q),
+    .luma_fetch_count   (luma_fetch_count),
+    .luma_fetch_open    (luma_fetch_open),
+    .luma_link_valid    (luma_link_valid),
+    .luma_request       (luma_request),
+    .luma_request_type  (luma_request_type),
+    .luma_request_fetch (luma_request_fetch),
+    .luma_request_slot  (luma_request_slot),
+    .luma_response_data (luma_response_data),
+    .luma_response_slot (luma_response_slot),
+    .colour_valid       (colour_valid),
+    .colour_data        (colour_data),
+    .colour_last        (colour_last),
+    .colour_error       (colour_error),
+    .colour_pop         (colour_pop),
+    .mask_valid         (mask_valid),
+    .mask_data          (mask_data),
+    .mask_last          (mask_last),
+    .mask_error         (mask_error),
+    .mask_pop           (mask_pop),
+    .credit_luma        (credit_luma),
+    .credit_colour      (credit_colour),
+    .credit_mask        (credit_mask)
+  );
+
+  // line buffer
+  logic        census_start;
+  logic        census_window;
+  logic [1:0]  pop_first;
+  logic [1:0]  pop_second;
+  logic        column_valid;
+  logic        column_window;
+  logic [6:0]  column_k;
+  logic [95:0] column_luma;
+
+  sgm_line_buffer u_line_buffer (
+    .clk                  (engine_clk),
+    .rst_n                (reset_n),
+    .test_mode            (test_mode),
+    .pass_valid           (pass_valid),
+    .pass_ready           (pass_ready),
+    .pass_first           (pass_first),
+    .pass_odd             (pass_odd),
+    .pass_census          (pass_census),
+    .pass_base            (pass_base),
+    .pass_limit           (pass_limit),
+    .pass_start_reference (pass_start_reference),
+    .pass_start_other     (pass_start_other),
+    .census_start         (census_start),
+    .census_window        (census_window),
+    .luma_fetch_count     (luma_fetch_count),
+    .luma_fetch_open      (luma_fetch_open),
+    .luma_link_valid      (luma_link_valid),
+    .luma_request         (luma_request),
+    .luma_request_type    (luma_request_type),
+    .luma_request_fetch   (luma_request_fetch),
+    .luma_request_slot    (luma_request_slot),
+    .luma_response_data   (luma_response_data),
+    .luma_response_slot   (luma_response_slot),
+    .pop_first            (pop_first),
+    .pop_second           (pop_second),
+    .column_valid         (column_valid),
+    .column_window        (column_window),
+    .column_k             (column_k),
+    .column_luma          (column_luma),
+    .busy                 (line_busy)
+  );
+
+  // census and cost
+  logic                       row_room;
+  logic                       row_start;
+  logic                       cost_valid;
+  logic [1:0]                 cost_group;
+  logic                       cost_row;
+  logic [5:0]                 cost_x;
+  logic [6:0]                 cost_y;
+  logic [LANES*COST_BITS-1:0] cost_lanes;
+  logic [7:0]                 cost_p1;
+  logic [7:0]                 cost_p2;
+  logic [9:0]                 cost_threshold;
+  logic                       cost_tag;
+
+  sgm_census u_census (
+    .clk              (engine_clk),
+    .rst_n            (reset_n),
+    .census_start     (census_start),
+    .census_window    (census_window),
+    .census_tag       (pass_tag),
+    .census_eye       (pass_eye),
+    .census_p1        (pass_p1),
+    .census_p2        (pass_p2),
+    .census_threshold (pass_threshold),
+    .census_pair      (pass_pair),
+    .census_last      (pass_last),
+    .column_valid     (column_valid),
+    .column_window    (column_window),
+    .column_k         (column_k),
+    .column_luma      (column_luma),
+    .pop_first        (pop_first),
+    .pop_second       (pop_second),
+    .row_room         (row_room),
+    .row_start        (row_start),
+    .tile_finished    (tile_finished),
+    .cost_valid       (cost_valid),
+    .cost_group       (cost_group),
+    .cost_row         (cost_row),
+    .cost_x           (cost_x),
+    .cost_y           (cost_y),
+    .cost_lanes       (cost_lanes),
+    .cost_p1          (cost_p1),
+    .cost_p2          (cost_p2),
+    .cost_threshold   (cost_threshold),
+    .cost_tag         (cost_tag)
+  );
+
+  // aggregation and winner
+  logic       win_valid;
+  logic [4:0] win_k;
+  logic [5:0] win_x;
+  logic [6:0] win_y;
+  logic       win_tag;
+
+  sgm_aggregation u_aggregation (
+    .clk            (engine_clk),
+    .rst_n          (reset_n),
+    .test_mode      (test_mode),
+    .cost_valid     (cost_valid),
+    .cost_group     (cost_group),
+    .cost_row       (cost_row),
+    .cost_x         (cost_x),
+    .cost_y         (cost_y),
+    .cost_lanes     (cost_lanes),
+    .cost_p1        (cost_p1),
+    .cost_p2        (cost_p2),
+    .cost_threshold (cost_threshold),
+    .cost_tag       (cost_tag),
+    .win_valid      (win_valid),
+    .win_k          (win_k),
+    .win_x          (win_x),
+    .win_y          (win_y),
+    .win_tag        (win_tag)
+  );
+
+  // fill
+  logic fill_busy;
+
+  sgm_fill u_fill (
+    .clk           (engine_clk),
+    .rst_n         (reset_n),
+    .test_mode     (test_mode),
+    .command_valid (command_valid),
+    .command       (command),
+    .row_start     (row_start),
+    .row_room      (row_room),
+    .win_valid     (win_valid),
+    .win_k         (win_k),
+    .win_x         (win_x),
+    .win_y         (win_y),
+    .win_tag       (win_tag),
+    .colour_valid  (colour_valid),
+    .colour_data   (colour_data),
+    .colour_last   (colour_last),
+    .colour_error  (colour_error),
+    .colour_pop    (colour_pop),
+    .mask_valid    (mask_valid),
+    .mask_data     (mask_data),
+    .mask_last     (mask_last),
+    .mask_error    (mask_error),
+    .mask_pop      (mask_pop),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_data      (out_data),
+    .out_strb      (out_strb),
+    .out_eye       (out_eye),
+    .out_row       (out_row),
+    .out_col       (out_col),
+    .out_last      (out_last),
+    .tile_done     (tile_done),
+    .busy          (fill_busy)
+  );
+
 endmodule

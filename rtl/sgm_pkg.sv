@@ -21,7 +21,7 @@ package sgm_pkg;
   localparam int ROW_SKEW = 4;
 
   // landing buffer sizes in 128-bit beats, also the initial credit of each stream
-  localparam int LUMA_BEATS = 32;
+  localparam int LUMA_BEATS = 48;
   localparam int COLOUR_BEATS = 16;
   localparam int MASK_BEATS = 4;
 
@@ -44,5 +44,9 @@ package sgm_pkg;
     logic [7:0] p2;
     logic [9:0] threshold;
   } tile_command_t;
+
+  // aggregation: group index width, and cycles from a pixel's last group to its winner
+  localparam int GROUP_BITS = $clog2(GROUPS);
+  localparam int AGG_LATENCY = 13;
 
 endpackage

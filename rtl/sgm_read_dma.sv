@@ -1,0 +1,921 @@
+// Read DMA. Each engine has three fetch streams (luma, colour, mask) that walk
+// their tile's rows in order and ask for one burst at a time against their own
+// credit. One shared pipeline arbitrates the streams, works out the burst's
+// address (plane base + clamped row x stride + first beat) and length, and
+// feeds the AR port back to back. R beats are routed by RID to the engine
+// through one shared bus register, with the kind and row end taken from a
+// small tag FIFO per engine; a tile command takes the bus in a cycle that the
+// skid register can cover.
+module sgm_read_dma
+  import sgm_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // configuration
+  input  logic [1:0][39:4]  luma_base,
+  input  logic [1:0][39:4]  colour_base,
+  input  logic [1:0][39:4]  mask_base,
+  input  logic [15:4]       luma_stride,
+  input  logic [15:4]       colour_stride,
+  input  logic [15:4]       mask_stride,
+  input  logic [10:0]       width_max,
+  input  logic [10:0]       height_max,
+
+  // tile commands
+  input  logic              command_valid,
+  input  logic [2:0]        command_engine,
+  input  tile_command_t     command,
+  output logic              command_taken,
+
+  // descriptor reads
+  input  logic              desc_request,
+  input  logic [39:5]       desc_address,
+  output logic              desc_issued,
+  output logic              desc_beat_valid,
+  output logic [89:0]       desc_beat_data,
+  output logic              desc_beat_error,
+
+  // read errors
+  input  logic              error_claimed,
+  output logic              read_error,
+  output logic              read_error_address_valid,
+  output logic [39:0]       read_error_address,
+
+  // AXI read
+  output logic              ar_valid,
+  input  logic              ar_ready,
+  output logic [3:0]        ar_id,
+  output logic [39:0]       ar_addr,
+  output logic [7:0]        ar_len,
+  input  logic              r_valid,
+  input  logic [3:0]        r_id,
+  input  logic [127:0]      r_data,
+  input  logic              r_error,
+  input  logic              r_last,
+
+  // engines
+  output logic [5:0]        in_valid,
+  output logic [1:0]        in_kind,
+  output logic              in_last,
+  output logic              in_error,
+  output logic [127:0]      in_data,
+  input  logic [5:0]        credit_luma,
+  input  logic [5:0]        credit_colour,
+  input  logic [5:0]        credit_mask
+);
+
+  localparam int STREAMS = 3;
+  localparam int TAG_DEPTH = 8;
+  localparam int MAX_BEATS = (LUMA_BEATS > COLOUR_BEATS)
+                           ? ((LUMA_BEATS > MASK_BEATS) ? LUMA_BEATS : MASK_BEATS)
+                           : ((COLOUR_BEATS > MASK_BEATS) ? COLOUR_BEATS : MASK_BEATS);
+  localparam int CREDIT_BITS = $clog2(MAX_BEATS + 1);
+
+  // stream k: 0 luma, 1 colour, 2 mask
+  localparam logic [1:0] OP_BURST = 2'd0;
+  localparam logic [1:0] OP_DESC = 2'd1;
+  localparam logic [1:0] OP_ERROR = 2'd2;
+
+  function automatic int stream_beats(input int k);
+    case (k)
+      0: return LUMA_BEATS;
+      1: return COLOUR_BEATS;
+      default: return MASK_BEATS;
+    endcase
+  endfunction
+
+  // A burst never asks for more beats than the stream's whole landing space.
+  function automatic int stream_cap(input int k);
+    return (stream_beats(k) < 16) ? stream_beats(k) : 16;
+  endfunction
+
+  typedef struct packed {
+    logic [10:0] y0;
+    logic [6:0]  height;
+    logic        eye;
+    logic [6:0]  ref_first;
+    logic [2:0]  ref_count;
+    logic [6:0]  other_first;
+    logic [3:0]  other_count;
+    logic [8:0]  colour_first;
+    logic [4:0]  colour_count;
+    logic [3:0]  mask_first;
+  } slot_t;
+
+  typedef struct packed {
+    logic [1:0] kind;
+    logic       row_last;
+    logic       tile_last;
+  } tag_t;
+
+  // tile setup: column ranges of each stream, clamped to the image
+  logic [4:0]         setup_valid;
+  logic [4:0][2:0]    setup_engine;
+  logic [10:0]        setup_x0;
+  logic [10:0]        setup_y0;
+  logic [6:0]         setup_height;
+  logic               setup_eye;
+  logic [7:0]         setup_d_bg;
+  logic signed [12:0] shifted_x;
+  logic signed [12:0] ref_low;
+  logic signed [12:0] ref_high;
+  logic signed [12:0] other_low;
+  logic signed [12:0] other_high;
+  logic signed [12:0] colour_low;
+  logic signed [12:0] colour_high;
+  logic [10:0]        ref_low_clamped;
+  logic [10:0]        ref_high_clamped;
+  logic [10:0]        other_low_clamped;
+  logic [10:0]        other_high_clamped;
+  logic [10:0]        colour_low_clamped;
+  logic [10:0]        colour_high_clamped;
+  logic [12:0]        colour_first_byte;
+  logic [12:0]        colour_last_byte;
+  slot_t              new_slot;
+
+  function automatic logic [10:0] clamp_column(input logic signed [12:0] column, input logic [10:0] limit);
+    if (column < 0) begin
+      return '0;
+    end else if (column > $signed({2'b00, limit})) begin
+      return limit;
+    end else begin
+      return column[10:0];
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      setup_valid <= '0;
+    end else begin
+      setup_valid <= {setup_valid[3:0], command_taken};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    setup_engine <= {setup_engine[3:0], command_engine};
+
+    // stage 1: command fields
+    if (command_taken) begin
+      setup_x0 <= command.x0;
+      setup_y0 <= command.y0;
+      setup_height <= command.height;
+      setup_eye <= command.eye;
+      setup_d_bg <= command.d_bg;
+    end
+
+    // stage 2: other camera column of tile column 0
+    if (setup_valid[0]) begin
+      if (setup_eye) begin
+        shifted_x <= $signed({2'b00, setup_x0}) + $signed({5'd0, setup_d_bg});
+      end else begin
+        shifted_x <= $signed({2'b00, setup_x0}) - $signed({5'd0, setup_d_bg});
+      end
+    end
+
+    // stage 3: column ranges
+    if (setup_valid[1]) begin
+      ref_low <= $signed({2'b00, setup_x0}) - 13'sd2;
+      ref_high <= $signed({2'b00, setup_x0}) + 13'sd65;
+      other_low <= shifted_x + (setup_eye ? -13'sd2 : -13'sd33);
+      other_high <= shifted_x + (setup_eye ? 13'sd96 : 13'sd65);
+      colour_low <= shifted_x + (setup_eye ? 13'sd0 : -13'sd31);
+      colour_high <= shifted_x + (setup_eye ? 13'sd94 : 13'sd63);
+    end
+
+    // stage 4: clamp
+    if (setup_valid[2]) begin
+      ref_low_clamped <= clamp_column(ref_low, width_max);
+      ref_high_clamped <= clamp_column(ref_high, width_max);
+      other_low_clamped <= clamp_column(other_low, width_max);
+      other_high_clamped <= clamp_column(other_high, width_max);
+      colour_low_clamped <= clamp_column(colour_low, width_max);
+      colour_high_clamped <= clamp_column(colour_high, width_max);
+    end
+
+    // stage 5: colour bytes
+    if (setup_valid[3]) begin
+      colour_first_byte <= {colour_low_clamped, 1'b0} + {2'b00, colour_low_clamped};
+      colour_last_byte <= {colour_high_clamped, 1'b0} + {2'b00, colour_high_clamped} + 13'd2;
+    end
+  end
+
+  assign new_slot.y0 = setup_y0;
+  assign new_slot.height = setup_height;
+  assign new_slot.eye = setup_eye;
+  assign new_slot.ref_first = ref_low_clamped[10:4];
+  assign new_slot.ref_count = 3'(ref_high_clamped[10:4] - ref_low_clamped[10:4] + 7'd1);
+  assign new_slot.other_first = other_low_clamped[10:4];
+  assign new_slot.other_count = 4'(other_high_clamped[10:4] - other_low_clamped[10:4] + 7'd1);
+  assign new_slot.colour_first = colour_first_byte[12:4];
+  assign new_slot.colour_count = 5'(colour_last_byte[12:4] - colour_first_byte[12:4] + 9'd1);
+  assign new_slot.mask_first = setup_x0[10:7];
+
+  // tile slots and stream state
+  slot_t [5:0][1:0]                  slots;
+  logic  [5:0]                       slot_write_pointer;
+  logic  [5:0][STREAMS-1:0]          stream_slot;
+  logic  [5:0][STREAMS-1:0][1:0]     stream_pending;
+  logic  [5:0][STREAMS-1:0][7:0]     stream_fetch;
+  logic  [5:0][STREAMS-1:0][4:0]     stream_beat;
+  logic  [5:0][STREAMS-1:0]          stream_lock;
+  logic  [5:0][STREAMS-1:0]          stream_eligible;
+  logic  [5:0][STREAMS-1:0][CREDIT_BITS-1:0] credit;
+  logic  [5:0][STREAMS-1:0]          credit_return;
+  logic  [5:0][3:0]                  tag_count;
+
+  // commit of the burst in the last stage
+  logic                              commit;
+  logic [2:0]                        commit_engine;
+  logic [1:0]                        commit_stream;
+  logic [4:0]                        commit_length;
+  logic                              commit_row_end;
+  logic                              commit_tile_end;
+
+  // grant of the arbiter
+  logic                              grant;
+  logic [2:0]                        grant_engine;
+  logic [1:0]                        grant_stream;
+
+  logic                              setup_write;
+  logic [2:0]                        setup_write_engine;
+
+  assign setup_write = setup_valid[4];
+  assign setup_write_engine = setup_engine[4];
+
+  for (genvar e = 0; e < 6; e++) begin : g_engine
+    always_ff @(posedge clk) begin
+      if (setup_write && setup_write_engine == 3'(e)) begin
+        slots[e][slot_write_pointer[e]] <= new_slot;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_write_pointer[e] <= 1'b0;
+      end else if (setup_write && setup_write_engine == 3'(e)) begin
+        slot_write_pointer[e] <= ~slot_write_pointer[e];
+      end
+    end
+
+    assign credit_return[e][0] = credit_luma[e];
+    assign credit_return[e][1] = credit_colour[e];
+    assign credit_return[e][2] = credit_mask[e];
+
+    for (genvar k = 0; k < STREAMS; k++) begin : g_stream
+      localparam int CAP = stream_cap(k);
+
+      logic       this_commit;
+      logic       this_grant;
+      logic       this_setup;
+      slot_t      current;
+      logic [4:0] count;
+      logic [4:0] remaining;
+      logic [4:0] need;
+
+      assign this_commit = commit & (commit_engine == 3'(e)) & (commit_stream == 2'(k));
+      assign this_grant = grant & (grant_engine == 3'(e)) & (grant_stream == 2'(k));
+      assign this_setup = setup_write & (setup_write_engine == 3'(e));
+      assign current = slots[e][stream_slot[e][k]];
+
+      if (k == 0) begin : g_luma
+        assign count = stream_fetch[e][k][0] ? {1'b0, current.other_count} : {2'b00, current.ref_count};
+      end else if (k == 1) begin : g_colour
+        assign count = current.colour_count;
+      end else begin : g_mask
+        assign count = 5'd1;
+      end
+
+      assign remaining = count - stream_beat[e][k];
+      assign need = (remaining > 5'(CAP)) ? 5'(CAP) : remaining;
+
+      // Eligibility is registered. It reads the lock, so a stream is never
+      // granted on the state it had before its last burst was committed.
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          stream_eligible[e][k] <= 1'b0;
+        end else begin
+          stream_eligible[e][k] <= stream_pending[e][k][stream_slot[e][k]]
+                                 & ~stream_lock[e][k]
+                                 & ({{(8 - CREDIT_BITS){1'b0}}, credit[e][k]} >= {3'd0, need})
+                                 & (tag_count[e] <= 4'(TAG_DEPTH - STREAMS));
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          stream_lock[e][k] <= 1'b0;
+        end else if (this_grant) begin
+          stream_lock[e][k] <= 1'b1;
+        end else if (this_commit) begin
+          stream_lock[e][k] <= 1'b0;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          stream_slot[e][k] <= 1'b0;
+          stream_fetch[e][k] <= '0;
+          stream_beat[e][k] <= '0;
+        end else if (this_commit) begin
+          if (commit_tile_end) begin
+            stream_slot[e][k] <= ~stream_slot[e][k];
+            stream_fetch[e][k] <= '0;
+          end else if (commit_row_end) begin
+            stream_fetch[e][k] <= stream_fetch[e][k] + 8'd1;
+          end
+          if (commit_row_end) begin
+            stream_beat[e][k] <= '0;
+          end else begin
+            stream_beat[e][k] <= stream_beat[e][k] + commit_length;
+          end
+        end
+      end
+
+      for (genvar s = 0; s < 2; s++) begin : g_pending
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            stream_pending[e][k][s] <= 1'b0;
+          end else if (this_setup && slot_write_pointer[e] == 1'(s)) begin
+            stream_pending[e][k][s] <= 1'b1;
+          end else if (this_commit && commit_tile_end && stream_slot[e][k] == 1'(s)) begin
+            stream_pending[e][k][s] <= 1'b0;
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          credit[e][k] <= CREDIT_BITS'(stream_beats(k));
+        end else if (this_commit || credit_return[e][k]) begin
+          credit[e][k] <= credit[e][k]
+                        + CREDIT_BITS'(credit_return[e][k])
+                        - (this_commit ? CREDIT_BITS'(commit_length) : CREDIT_BITS'(0));
+        end
+      end
+    end
+  end
+
+  // address pipeline
+  logic advance;
+
+  // read error waiting for its address
+  logic        error_pending;
+  logic        error_granted;
+  logic [2:0]  error_engine;
+  logic [1:0]  error_stream;
+  logic        error_slot;
+  logic [7:0]  error_fetch;
+  logic [4:0]  error_beat;
+
+  // stage 1: arbitration, in two steps: each engine registers its choice of
+  // stream, and the round robin across engines grants from those registers.
+  // An engine sits out the cycle after its own grant, so that its registered
+  // choice never names the stream that was just granted.
+  logic [6:0]       engine_request;
+  logic [5:0]       engine_ready;
+  logic [5:0][1:0]  engine_choice;
+  logic [5:0][2:0]  stream_request;
+  logic [2:0]       last_engine;
+  logic [5:0][1:0]  last_stream;
+  logic             desc_lock;
+  logic             desc_settle;
+  logic             engine_found;
+  logic [2:0]       engine_pick;
+  logic [5:0][1:0]  stream_pick;
+  logic             error_grant;
+  logic             desc_grant;
+
+  for (genvar e = 0; e < 6; e++) begin : g_request
+    assign stream_request[e] = stream_eligible[e] & ~stream_lock[e];
+    assign engine_request[e] = engine_ready[e];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        engine_ready[e] <= 1'b0;
+      end else begin
+        engine_ready[e] <= (|stream_request[e]) & ~(grant & (grant_engine == 3'(e)));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      engine_choice[e] <= stream_pick[e];
+    end
+
+    always_comb begin
+      stream_pick[e] = '0;
+      for (int step = 3; step >= 1; step--) begin
+        logic [2:0] index;
+        index = {1'b0, last_stream[e]} + 3'(step);
+        if (index >= 3'd3) begin
+          index = index - 3'd3;
+        end
+        if (stream_request[e][index[1:0]]) begin
+          stream_pick[e] = index[1:0];
+        end
+      end
+    end
+  end
+
+  assign engine_request[6] = desc_request & ~desc_lock & ~desc_settle;
+
+  always_comb begin
+    engine_found = 1'b0;
+    engine_pick = '0;
+    for (int step = 7; step >= 1; step--) begin
+      logic [3:0] index;
+      index = {1'b0, last_engine} + 4'(step);
+      if (index >= 4'd7) begin
+        index = index - 4'd7;
+      end
+      if (engine_request[index[2:0]]) begin
+        engine_found = 1'b1;
+        engine_pick = index[2:0];
+      end
+    end
+  end
+
+  assign error_grant = advance & error_pending & ~error_granted;
+  assign grant = advance & ~error_grant & engine_found & (engine_pick != 3'd6);
+  assign desc_grant = advance & ~error_grant & engine_found & (engine_pick == 3'd6);
+  assign grant_engine = engine_pick;
+  assign grant_stream = engine_choice[engine_pick];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_engine <= 3'd6;
+      last_stream <= {6{2'd2}};
+    end else if (grant || desc_grant) begin
+      last_engine <= engine_pick;
+      if (grant) begin
+        last_stream[engine_pick] <= grant_stream;
+      end
+    end
+  end
+
+  // pipeline registers
+  logic [9:1]      op_valid;
+  logic [9:1][1:0] op_type;
+  logic [9:1][2:0] op_engine;
+  logic [9:1][1:0] op_stream;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_valid <= '0;
+    end else if (advance) begin
+      op_valid <= {op_valid[8:1], error_grant | grant | desc_grant};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      op_type[1] <= error_grant ? OP_ERROR : (desc_grant ? OP_DESC : OP_BURST);
+      op_engine[1] <= error_grant ? error_engine : grant_engine;
+      op_stream[1] <= error_grant ? error_stream : (desc_grant ? 2'd0 : grant_stream);
+      op_type[9:2] <= op_type[8:1];
+      op_engine[9:2] <= op_engine[8:1];
+      op_stream[9:2] <= op_stream[8:1];
+    end
+  end
+
+  // stage 2: stream position
+  logic       p2_slot;
+  logic [7:0] p2_fetch;
+  logic [4:0] p2_beat;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (op_type[1] == OP_ERROR) begin
+        p2_slot <= error_slot;
+        p2_fetch <= error_fetch;
+        p2_beat <= error_beat;
+      end else begin
+        p2_slot <= stream_slot[op_engine[1]][op_stream[1]];
+        p2_fetch <= stream_fetch[op_engine[1]][op_stream[1]];
+        p2_beat <= stream_beat[op_engine[1]][op_stream[1]];
+      end
+    end
+  end
+
+  // stage 3: tile fields
+  slot_t      p2_tile;
+  logic [10:0] p3_y0;
+  logic        p3_eye;
+  logic [7:0]  p3_last_fetch_base;
+  logic [8:0]  p3_first;
+  logic [4:0]  p3_count;
+  logic signed [8:0] p3_row_offset;
+  logic [7:0]  p3_fetch;
+  logic [4:0]  p3_beat;
+
+  assign p2_tile = slots[op_engine[2]][p2_slot];
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      p3_y0 <= p2_tile.y0;
+      p3_eye <= p2_tile.eye;
+      p3_fetch <= p2_fetch;
+      p3_beat <= p2_beat;
+      case (op_stream[2])
+        2'd0: begin
+          p3_last_fetch_base <= {p2_tile.height, 1'b1};
+          p3_row_offset <= $signed({2'b00, p2_fetch[7:1]}) - 9'sd2;
+          if (p2_fetch[0]) begin
+            p3_first <= {2'b00, p2_tile.other_first};
+            p3_count <= {1'b0, p2_tile.other_count};
+          end else begin
+            p3_first <= {2'b00, p2_tile.ref_first};
+            p3_count <= {2'b00, p2_tile.ref_count};
+          end
+        end
+        2'd1: begin
+          p3_last_fetch_base <= {1'b0, p2_tile.height};
+          p3_row_offset <= $signed({1'b0, p2_fetch});
+          p3_first <= p2_tile.colour_first;
+          p3_count <= p2_tile.colour_count;
+        end
+        default: begin
+          p3_last_fetch_base <= {1'b0, p2_tile.height};
+          p3_row_offset <= $signed({1'b0, p2_fetch});
+          p3_first <= {5'd0, p2_tile.mask_first};
+          p3_count <= 5'd1;
+        end
+      endcase
+    end
+  end
+
+  // stage 4: image row, first beat, plane
+  logic signed [12:0] p4_row;
+  logic [8:0]         p4_first;
+  logic [4:0]         p4_remaining;
+  logic               p4_tile_last;
+  logic [39:4]        p4_base;
+  logic [15:4]        p4_stride;
+  logic               camera;
+  logic [7:0]         last_fetch;
+
+  // luma: fetch 2H+7 is the last (two fetches a row, H+4 rows); others: H-1
+  assign last_fetch = (op_stream[3] == 2'd0) ? p3_last_fetch_base + 8'd6 : p3_last_fetch_base - 8'd1;
+  assign camera = (op_stream[3] == 2'd0) ? (p3_eye ^ p3_fetch[0]) : (op_stream[3] == 2'd1) ? ~p3_eye : p3_eye;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (op_type[3] == OP_DESC) begin
+        p4_row <= '0;
+        p4_first <= '0;
+        p4_remaining <= 5'd2;
+        p4_tile_last <= 1'b0;
+        p4_base <= {desc_address, 1'b0};
+        p4_stride <= '0;
+      end else begin
+        p4_row <= $signed({2'b00, p3_y0}) + 13'(p3_row_offset);
+        p4_first <= p3_first + {4'd0, p3_beat};
+        p4_remaining <= p3_count - p3_beat;
+        p4_tile_last <= p3_fetch == last_fetch;
+        case (op_stream[3])
+          2'd0: begin
+            p4_base <= luma_base[camera];
+            p4_stride <= luma_stride;
+          end
+          2'd1: begin
+            p4_base <= colour_base[camera];
+            p4_stride <= colour_stride;
+          end
+          default: begin
+            p4_base <= mask_base[camera];
+            p4_stride <= mask_stride;
+          end
+        endcase
+      end
+    end
+  end
+
+  // stage 5: clamp the row
+  logic [10:0] p5_row;
+  logic [8:0]  p5_first;
+  logic [4:0]  p5_remaining;
+  logic [4:0]  p5_need;
+  logic        p5_tile_last;
+  logic [39:4] p5_base;
+  logic [15:4] p5_stride;
+  logic [4:0]  cap;
+
+  always_comb begin
+    case (op_stream[4])
+      2'd0: cap = 5'(stream_cap(0));
+      2'd1: cap = 5'(stream_cap(1));
+      default: cap = 5'(stream_cap(2));
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (p4_row < 0) begin
+        p5_row <= '0;
+      end else if (p4_row > $signed({2'b00, height_max})) begin
+        p5_row <= height_max;
+      end else begin
+        p5_row <= p4_row[10:0];
+      end
+      p5_first <= p4_first;
+      p5_remaining <= p4_remaining;
+      p5_need <= (p4_remaining > cap) ? cap : p4_remaining;
+      p5_tile_last <= p4_tile_last;
+      p5_base <= p4_base;
+      p5_stride <= p4_stride;
+    end
+  end
+
+  // stage 6: row x stride, in three 4-bit slices
+  logic [14:0] p6_product0;
+  logic [14:0] p6_product1;
+  logic [14:0] p6_product2;
+  logic [8:0]  p6_first;
+  logic [4:0]  p6_remaining;
+  logic [4:0]  p6_need;
+  logic        p6_tile_last;
+  logic [39:4] p6_base;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      p6_product0 <= p5_row * p5_stride[7:4];
+      p6_product1 <= p5_row * p5_stride[11:8];
+      p6_product2 <= p5_row * p5_stride[15:12];
+      p6_first <= p5_first;
+      p6_remaining <= p5_remaining;
+      p6_need <= p5_need;
+      p6_tile_last <= p5_tile_last;
+      p6_base <= p5_base;
+    end
+  end
+
+  // stage 7: row offset in beats
+  logic [23:0] p7_offset;
+  logic [4:0]  p7_remaining;
+  logic [4:0]  p7_need;
+  logic        p7_tile_last;
+  logic [39:4] p7_base;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      p7_offset <= {9'd0, p6_product0}
+                 + {5'd0, p6_product1, 4'd0}
+                 + {1'b0, p6_product2, 8'd0}
+                 + {15'd0, p6_first};
+      p7_remaining <= p6_remaining;
+      p7_need <= p6_need;
+      p7_tile_last <= p6_tile_last;
+      p7_base <= p6_base;
+    end
+  end
+
+  // stage 8: address
+  logic [39:4] p8_address;
+  logic [4:0]  p8_remaining;
+  logic [4:0]  p8_need;
+  logic        p8_tile_last;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      p8_address <= p7_base + {12'd0, p7_offset};
+      p8_remaining <= p7_remaining;
+      p8_need <= p7_need;
+      p8_tile_last <= p7_tile_last;
+    end
+  end
+
+  // stage 9: length, stopping at the 4 KB boundary
+  logic [39:4] p9_address;
+  logic [4:0]  p9_length;
+  logic        p9_row_end;
+  logic        p9_tile_end;
+  logic [8:0]  page_room;
+  logic [4:0]  length;
+
+  assign page_room = 9'd256 - {1'b0, p8_address[11:4]};
+  assign length = ({4'd0, p8_need} > page_room) ? page_room[4:0] : p8_need;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      p9_address <= p8_address;
+      p9_length <= length;
+      p9_row_end <= length == p8_remaining;
+      p9_tile_end <= (length == p8_remaining) & p8_tile_last;
+    end
+  end
+
+  // AR and commit
+  logic p9_is_read;
+
+  assign p9_is_read = op_valid[9] & (op_type[9] != OP_ERROR);
+  assign advance = ~p9_is_read | ar_ready;
+
+  assign ar_valid = p9_is_read;
+  assign ar_id = (op_type[9] == OP_DESC) ? 4'd6 : {1'b0, op_engine[9]};
+  assign ar_addr = {p9_address, 4'd0};
+  assign ar_len = {3'd0, p9_length - 5'd1};
+
+  assign commit = op_valid[9] & advance & (op_type[9] == OP_BURST);
+  assign commit_engine = op_engine[9];
+  assign commit_stream = op_stream[9];
+  assign commit_length = p9_length;
+  assign commit_row_end = p9_row_end;
+  assign commit_tile_end = p9_tile_end;
+
+  assign desc_issued = op_valid[9] & advance & (op_type[9] == OP_DESC);
+
+  assign read_error_address_valid = op_valid[9] & (op_type[9] == OP_ERROR);
+  assign read_error_address = {p9_address, 4'd0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_lock <= 1'b0;
+      desc_settle <= 1'b0;
+    end else begin
+      desc_settle <= desc_issued;
+      if (desc_grant) begin
+        desc_lock <= 1'b1;
+      end else if (desc_issued) begin
+        desc_lock <= 1'b0;
+      end
+    end
+  end
+
+  // tag FIFOs, one per engine, in AR order
+  tag_t [5:0][TAG_DEPTH-1:0] tags;
+  logic [5:0][2:0]           tag_write_pointer;
+  logic [5:0][2:0]           tag_read_pointer;
+  tag_t [5:0]                tag_head;
+  logic [5:0]                tag_pop;
+
+  for (genvar e = 0; e < 6; e++) begin : g_tags
+    logic push;
+
+    assign push = commit & (commit_engine == 3'(e));
+    assign tag_head[e] = tags[e][tag_read_pointer[e]];
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        tags[e][tag_write_pointer[e]] <= '{kind: 2'(commit_stream + 2'd1), row_last: commit_row_end, tile_last: commit_tile_end};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tag_write_pointer[e] <= '0;
+        tag_read_pointer[e] <= '0;
+        tag_count[e] <= '0;
+      end else begin
+        if (push) begin
+          tag_write_pointer[e] <= tag_write_pointer[e] + 3'd1;
+        end
+        if (tag_pop[e]) begin
+          tag_read_pointer[e] <= tag_read_pointer[e] + 3'd1;
+        end
+        if (push != tag_pop[e]) begin
+          tag_count[e] <= push ? tag_count[e] + 4'd1 : tag_count[e] - 4'd1;
+        end
+      end
+    end
+  end
+
+  // R routing
+  logic         pin_engine;
+  logic         skid_valid;
+  logic [2:0]   skid_id;
+  logic [127:0] skid_data;
+  logic         skid_error;
+  logic         skid_last;
+  logic         route;
+  logic [2:0]   route_id;
+  logic [127:0] route_data;
+  logic         route_error;
+  logic         route_last;
+  tag_t         route_tag;
+
+  assign desc_beat_valid = r_valid & (r_id == 4'd6);
+  assign desc_beat_data = r_data[89:0];
+  assign desc_beat_error = r_error;
+
+  assign pin_engine = r_valid & (r_id < 4'd6);
+
+  // The command takes the bus only while the skid register is empty, so a
+  // beat arriving in that cycle always has a place and RREADY stays high. The
+  // tile setup holds its command fields, so it takes one command at a time.
+  assign command_taken = command_valid & ~skid_valid & ~|setup_valid;
+  assign route = ~command_taken & (skid_valid | pin_engine);
+  assign route_id = skid_valid ? skid_id : r_id[2:0];
+  assign route_data = skid_valid ? skid_data : r_data;
+  assign route_error = skid_valid ? skid_error : r_error;
+  assign route_last = skid_valid ? skid_last : r_last;
+  assign route_tag = tag_head[route_id];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= (command_taken | skid_valid) & pin_engine;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((command_taken || skid_valid) && pin_engine) begin
+      skid_id <= r_id[2:0];
+      skid_data <= r_data;
+      skid_error <= r_error;
+      skid_last <= r_last;
+    end
+  end
+
+  for (genvar e = 0; e < 6; e++) begin : g_pop
+    assign tag_pop[e] = route & route_last & (route_id == 3'(e));
+  end
+
+  // engine bus
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= '0;
+    end else begin
+      for (int e = 0; e < 6; e++) begin
+        in_valid[e] <= command_taken ? (command_engine == 3'(e)) : (route & (route_id == 3'(e)));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_taken) begin
+      in_kind <= KIND_COMMAND;
+      in_last <= 1'b1;
+      in_error <= 1'b0;
+      in_data <= {42'd0, command};
+    end else if (route) begin
+      in_kind <= route_tag.kind;
+      in_last <= route_last & route_tag.row_last;
+      in_error <= route_error;
+      in_data <= route_data;
+    end
+  end
+
+  // receive position of each stream, kept for the address of a failing beat
+  logic [5:0][STREAMS-1:0]       receive_slot;
+  logic [5:0][STREAMS-1:0][7:0]  receive_fetch;
+  logic [5:0][STREAMS-1:0][4:0]  receive_beat;
+  logic [1:0]                    route_stream;
+
+  assign route_stream = route_tag.kind - 2'd1;
+
+  for (genvar e = 0; e < 6; e++) begin : g_receive
+    for (genvar k = 0; k < STREAMS; k++) begin : g_stream
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          receive_slot[e][k] <= 1'b0;
+          receive_fetch[e][k] <= '0;
+          receive_beat[e][k] <= '0;
+        end else if (route && route_id == 3'(e) && route_stream == 2'(k)) begin
+          if (route_last && route_tag.row_last) begin
+            receive_beat[e][k] <= '0;
+            if (route_tag.tile_last) begin
+              receive_fetch[e][k] <= '0;
+              receive_slot[e][k] <= ~receive_slot[e][k];
+            end else begin
+              receive_fetch[e][k] <= receive_fetch[e][k] + 8'd1;
+            end
+          end else begin
+            receive_beat[e][k] <= receive_beat[e][k] + 5'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // first failing beat
+  logic error_capture;
+
+  assign read_error = route & route_error;
+  assign error_capture = read_error & ~error_claimed & ~error_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_pending <= 1'b0;
+      error_granted <= 1'b0;
+    end else if (error_capture) begin
+      error_pending <= 1'b1;
+    end else if (error_grant) begin
+      error_granted <= 1'b1;
+    end else if (read_error_address_valid) begin
+      error_pending <= 1'b0;
+      error_granted <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (error_capture) begin
+      error_engine <= route_id;
+      error_stream <= route_stream;
+      error_slot <= receive_slot[route_id][route_stream];
+      error_fetch <= receive_fetch[route_id][route_stream];
+      error_beat <= receive_beat[route_id][route_stream];
+    end
+  end
+
+endmodule

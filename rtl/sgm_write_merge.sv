@@ -1,0 +1,239 @@
+// Result merge. Engines are served a whole result row at a time in round-robin
+// order: the row's address is worked out from its first beat, one AW of 16
+// beats is issued and the 16 W beats follow from that engine alone. Each engine
+// keeps its answered-later rows in a two-entry FIFO, popped by BID in order; the
+// B of a tile's last row reports the tile as complete.
+module sgm_write_merge (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // configuration
+  input  logic [1:0][39:8]     eye_base,
+  input  logic [15:8]          eye_stride,
+
+  // engines
+  input  logic [5:0]           out_valid,
+  output logic [5:0]           out_ready,
+  input  logic [5:0][127:0]    out_data,
+  input  logic [5:0][15:0]     out_strb,
+  input  logic [5:0]           out_eye,
+  input  logic [5:0][10:0]     out_row,
+  input  logic [5:0][10:0]     out_col,
+  input  logic [5:0]           out_last,
+
+  // AXI write
+  output logic                 aw_valid,
+  input  logic                 aw_ready,
+  output logic [3:0]           aw_id,
+  output logic [39:0]          aw_addr,
+  output logic [7:0]           aw_len,
+  output logic                 w_valid,
+  input  logic                 w_ready,
+  output logic [127:0]         w_data,
+  output logic [15:0]          w_strb,
+  output logic                 w_last,
+  input  logic                 b_valid,
+  input  logic [3:0]           b_id,
+  input  logic                 b_error,
+
+  // completion and errors
+  output logic                 tile_complete,
+  output logic                 write_error,
+  output logic [39:0]          write_error_address
+);
+
+  typedef enum logic [2:0] {
+    SELECT,
+    PRODUCT,
+    SUM,
+    ADD,
+    REQUEST,
+    DATA
+  } state_t;
+
+  typedef struct packed {
+    logic        tile_last;
+    logic [39:8] address;
+  } pending_t;
+
+  state_t           state;
+  logic [2:0]       selected;
+  logic [2:0]       last_engine;
+  logic [5:0]       candidate;
+  logic             found;
+  logic [2:0]       pick;
+  logic [5:0][1:0]  pending_count;
+  logic [3:0]       beat;
+  logic             beat_accept;
+  logic             row_done;
+  logic             push_waiting;
+  logic [2:0]       push_engine;
+  logic             push_tile_last;
+  logic [39:8]      push_address;
+
+  for (genvar e = 0; e < 6; e++) begin : g_candidate
+    assign candidate[e] = out_valid[e] & (pending_count[e] != 2'd2);
+  end
+
+  // round robin, starting after the engine served last
+  always_comb begin
+    found = 1'b0;
+    pick = '0;
+    for (int step = 6; step >= 1; step--) begin
+      logic [3:0] index;
+      index = {1'b0, last_engine} + 4'(step);
+      if (index >= 4'd6) begin
+        index = index - 4'd6;
+      end
+      if (candidate[index[2:0]]) begin
+        found = 1'b1;
+        pick = index[2:0];
+      end
+    end
+  end
+
+  assign beat_accept = (state == DATA) & out_valid[selected] & w_ready;
+  assign row_done = beat_accept & (beat == 4'd15);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= SELECT;
+      last_engine <= 3'd5;
+      beat <= '0;
+    end else begin
+      case (state)
+        SELECT: begin
+          if (found && !push_waiting) begin
+            state <= PRODUCT;
+            last_engine <= pick;
+          end
+        end
+        PRODUCT: state <= SUM;
+        SUM: state <= ADD;
+        ADD: state <= REQUEST;
+        REQUEST: begin
+          if (aw_ready) begin
+            state <= DATA;
+          end
+        end
+        default: begin
+          if (row_done) begin
+            state <= SELECT;
+          end
+        end
+      endcase
+      if (beat_accept) begin
+        beat <= beat + 4'd1;
+      end
+    end
+  end
+
+  // row address: eye base + row x stride + x0 x 4, in 256-byte units
+  logic        row_eye;
+  logic [10:0] row_index;
+  logic [4:0]  row_column;
+  logic [14:0] product_low;
+  logic [14:0] product_high;
+  logic [19:0] row_offset;
+  logic [39:8] row_address;
+
+  always_ff @(posedge clk) begin
+    if (state == SELECT && found && !push_waiting) begin
+      selected <= pick;
+      row_eye <= out_eye[pick];
+      row_index <= out_row[pick];
+      row_column <= out_col[pick][10:6];
+    end
+    if (state == PRODUCT) begin
+      product_low <= row_index * eye_stride[11:8];
+      product_high <= row_index * eye_stride[15:12];
+    end
+    if (state == SUM) begin
+      row_offset <= {5'd0, product_low} + {1'b0, product_high, 4'd0} + {15'd0, row_column};
+    end
+    if (state == ADD) begin
+      row_address <= eye_base[row_eye] + {12'd0, row_offset};
+    end
+  end
+
+  assign aw_valid = state == REQUEST;
+  assign aw_id = {1'b0, selected};
+  assign aw_addr = {row_address, 8'd0};
+  assign aw_len = 8'd15;
+
+  assign w_valid = (state == DATA) & out_valid[selected];
+  assign w_data = out_data[selected];
+  assign w_strb = out_strb[selected];
+  assign w_last = beat == 4'd15;
+
+  for (genvar e = 0; e < 6; e++) begin : g_ready
+    assign out_ready[e] = (state == DATA) & (selected == 3'(e)) & w_ready;
+  end
+
+  // rows waiting for B, per engine
+  // A row enters its FIFO one cycle after its last W beat was taken. The B of
+  // that row comes at least two cycles after the beat leaves the W slice, and
+  // no row is selected while the entry is still on its way.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_waiting <= 1'b0;
+    end else begin
+      push_waiting <= row_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_done) begin
+      push_engine <= selected;
+      push_tile_last <= out_last[selected];
+      push_address <= row_address;
+    end
+  end
+
+  pending_t [5:0][1:0] pending;
+  logic [5:0]          pending_write;
+  logic [5:0]          pending_read;
+  logic [5:0]          response;
+  pending_t [5:0]      pending_head;
+
+  for (genvar e = 0; e < 6; e++) begin : g_pending
+    logic push;
+
+    assign push = push_waiting & (push_engine == 3'(e));
+    assign response[e] = b_valid & (b_id == 4'(e)) & (pending_count[e] != 2'd0);
+    assign pending_head[e] = pending[e][pending_read[e]];
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        pending[e][pending_write[e]] <= '{tile_last: push_tile_last, address: push_address};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pending_write[e] <= 1'b0;
+        pending_read[e] <= 1'b0;
+        pending_count[e] <= '0;
+      end else begin
+        if (push) begin
+          pending_write[e] <= ~pending_write[e];
+        end
+        if (response[e]) begin
+          pending_read[e] <= ~pending_read[e];
+        end
+        if (push != response[e]) begin
+          pending_count[e] <= push ? pending_count[e] + 2'd1 : pending_count[e] - 2'd1;
+        end
+      end
+    end
+  end
+
+  // completion
+  pending_t answered;
+
+  assign answered = pending_head[b_id[2:0]];
+  assign tile_complete = (|response) & answered.tile_last;
+  assign write_error = (|response) & b_error;
+  assign write_error_address = {answered.address, 8'd0};
+
+endmodule
