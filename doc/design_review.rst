@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and read only the
+requirements and the plan. They worked concrete cases through it and reported faults they could
+show, each with its failing case. A second reading of the plan and the requirements added five
+cases. The table keeps each finding, how serious it is, what we changed, and the testbench run or
+flow step that shows it fixed. The changes are in the specification and in Ports and registers.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A 16-beat colour burst arrives on 16 consecutive cycles, but each beat needs two writes into
+       the single-port colour memory. Beats are lost, or RREADY must stall R for every engine.
+     - serious
+     - A colour landing FIFO of 16 beats, drained two words a beat in cycles that the sampler
+       leaves free. Reads are issued only against free landing space.
+     - Run ``burst``: back-to-back R bursts to one engine, every pixel a hole and compared
+   * - 2
+     - At 100 cycles of latency about 5 luma beats are in flight while 4 to 6 are still being read.
+       An 8-beat staging area gives 77% of the rate.
+     - serious
+     - Luma landing sized from the streams at 150 cycles of round trip (32 beats, freed as soon
+       as the last column of a beat is used), one credit count for each stream.
+     - Run ``workload``: FIGURE ``pixels_per_kcycle``, with ``r_beats_per_kcycle`` and
+       ``pair_cycles`` in place of a landing stall count, which the ports do not show
+   * - 3
+     - With 32 + LANES entries of census history, pixel 0 of the next row waits for census values
+       that exist only after the current row ends. A pair takes 536 cycles instead of 512.
+     - serious
+     - 64 + LANES entries a row in two banks and a second census window that fills the next row's
+       history during the current row.
+     - Run ``workload``: FIGURE ``pair_cycles`` (512 at full rate) and ``pixels_per_kcycle``
+   * - 4
+     - At x = 63, y >= 1 the up-right predecessor is column 64. The 6-bit address wraps to column
+       0, and the error spreads to every pixel with x + y >= 64.
+     - serious
+     - A start rule for each path (left x = 0, up y = 0, up-left x = 0 or y = 0, up-right x = 63
+       or y = 0). No read of column 64.
+     - Every run compares every pixel with the model, column 63 and rows 0 and 1 included
+   * - 5
+     - Tiles run one after another. The next tile's first four luma rows load only after the last
+       result beat, a gap of 190 to 790 cycles, and 8-row and 32-row tiles miss 95%.
+     - serious
+     - A queue of one tile and ``tile_ready``, the root gate open across queued tiles, the line
+       buffer as a ring with a tile base, and the next tile's first rows fetched during the current
+       tile's last pair. R is counted with H + 4 luma rows.
+     - Run ``workload`` held to 1,425 pixels a kcycle, and run ``thin`` for 8-row tiles
+   * - 6
+     - With no tile at power-on, the root gate is closed for all of reset, gated flops never see
+       their synchronous reset, and a random result beat writes a wrong pixel.
+     - serious
+     - Every gate open during reset and one cycle past the reset pipeline, reset-over-enable
+       coding, and a minimum reset length that counts the synchronizer, the copy, the pipeline
+       and two edges through the gate.
+     - Runs ``reset_sweep`` (random start state, minimum resets, then a tile) and ``core_reset``
+       (``rst_n`` at its minimum length in mid-tile), and the four-state simulation
+   * - 7
+     - Synthesis ties each inferred ICG's SE low. In shift the gates follow enables driven by chain
+       flops, and the chains drop bits.
+     - serious
+     - Every SE joined to ``scan_en`` after synthesis, root gates included. The flow's SDC leaves
+       ``scan_en`` free. The floorplan and scan check fails on a tied SE.
+     - Scan shift simulation through every chain, and the CI scan check seen failing once on a
+       tied SE
+   * - 8
+     - No unit knows the image size. A right-eye tile at x0 = 1,856 with d_bg = 0 reads columns up
+       to 1,952, which wrap into the next row, and the last band reads past the plane.
+     - serious
+     - Image width and height registers, every fetch clamped, border pixels written into the line
+       buffer and colour memory, and descriptors outside the image skipped.
+     - Run ``borders``: every border at d_bg 0 and 255, x0 = 0 with d_bg 255, and descriptors
+       outside the image
+   * - 9
+     - A write of the next job's configuration, or ``hresetn``, in the ``hclk`` cycle after a start
+       lands while the core samples the configuration. The job runs on a mix of old and new values.
+     - serious
+     - Shadow registers without reset, written only by an accepted START. A START is refused while
+       one is pending, while the core is busy and while it is in reset. The sample is bounded by
+       one ``clk`` period.
+     - Run ``start_rules`` (configuration written in the cycles after a START, START while busy)
+       and ``reset_sweep`` (``hresetn`` in each cycle from START to acknowledge)
+   * - 10
+     - 235 + 345 ps of insertion with 5% late derate is 609 ps. The east engine's clock pin is about
+       400 um from the west pin, and an RVT engine tree is near 370 ps.
+     - serious
+     - Derated budgets of 220 ps (top) and 330 ps (engine) with 45 ps kept for the slew change,
+       LVT clock buffers and gates, at most one inferred gate level.
+     - Flat timing script, largest derated arrival at SS against 595 ps
+   * - 11
+     - At 0.1 um2 a cell, 6,000 scan flops alone take 2,187 of the 2,400 um2 set for 24,000 cells,
+       and 132 x 112 um starts above 56%.
+     - minor
+     - Outlines from 0.3645 um2 a scan flop and 0.08 um2 another cell, 152 x 133 um an engine and
+       484 x 307 um for the top, fixed at RTL freeze.
+     - Utilization measured at each placement by the CI floorplan check
+
+The reviewers also checked, and found sound, the path-store order for both rows, the left-path
+loop (5 cycles at 8 lanes, 9 at 4), two reads and two writes every 8 cycles on each 64x256, S within
+10 bits and L within 24 + P2 before saturation, the memory stacks within the engine's height, the
+28 scan ports, the IR split, W at 38%, and the SRAMs' clock-to-output and setup after derate.
+
+Cases of the second reading
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With Hi = 1,920, a tile at y0 = 1,904 with H = 32 fetches row 1,919's mask again for rows
+       1,920 to 1,935 and writes its holes past the end of the eye image. Columns past the right
+       edge do the same.
+     - serious
+     - A tile partly outside the image is processed. The hole mask is forced to 0 outside the
+       image, and only luma and colour are clamped. The model does the same.
+     - Run ``borders``: tiles partly outside at the bottom and right with mask ones past the
+       image, every byte of memory compared
+   * - 2
+     - A descriptor read with DECERR and zero data reaches an engine as a tile at (0, 0) with
+       H = 0, and a row counter wraps. A mask beat with SLVERR and all-ones data overwrites 64 good
+       pixels.
+     - serious
+     - A descriptor with an error response is skipped and counted. H must be even and 8 to 64.
+       Mask bits that arrive with an error count as 0.
+     - Run ``errors``: a descriptor with DECERR and zero data, a mask beat with SLVERR and
+       all-ones data
+   * - 3
+     - A NONSEQ write in the first ``hclk`` cycle after ``hresetn`` rises is taken while the
+       registers are still in reset, and is dropped with OKAY. A START there can see the reset
+       value of the busy synchronizer.
+     - serious
+     - The address phase is captured in flops that the synchronized reset does not clear, and
+       HREADYOUT is held low in its data phase until the registers are out of reset and the
+       synchronized core status is valid.
+     - Run ``ahb_reset`` (a write, a read back and a START in the first cycle after ``hresetn``)
+       and ``reset_sweep`` (a read in the first cycle after every reset)
+   * - 4
+     - A late colour beat that serves only columns without holes arrives after the tile's last
+       result beat. The root gate has closed, the beat is lost, and its credit never returns.
+     - serious
+     - The root gate also stays open while any requested read beat of a held tile has not
+       arrived and been consumed, and while the port register holds a beat. The tile's last beat
+       waits for every beat of its streams.
+     - Run ``late``: each tile's last colour burst 600 cycles late with no holes in its columns,
+       then 12 more tiles on the same engines
+   * - 5
+     - ``rst_n`` falls alone, software writes START one ``hclk`` cycle later, and the START is
+       accepted before the synchronized status shows reset. After the reset, software reads not
+       busy, not refused and no error, and waits for ever. A running job is lost the same way.
+     - serious
+     - JOB_LOST, a sticky status bit with its own interrupt enable, set when the hclk side sees
+       the core reset while a START is pending or a job runs.
+     - Run ``core_reset`` (``rst_n`` in mid-job, START in the cycle ``rst_n`` falls) and the
+       ``rst_n`` trials of ``reset_sweep``
