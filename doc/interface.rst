@@ -327,11 +327,13 @@ Resets
        registers, including the configuration, keep their values.
    * - ``hresetn`` low, ``rst_n`` high
      - The registers return to their reset values and the core goes on. A START that the core has
-       not yet taken is abandoned. A job that ends while the hclk side is in reset or warming up is
-       not reported, because the hclk side takes the core's done level as its reference until it is
-       ready. A job still running after that reads BUSY = 1 and, when it ends, sets DONE, AXI_ERROR
-       and DESC_ERROR like any job. Either way BUSY then reads 0 and TILES_DONE, TILES_SKIPPED and
-       ERROR_ADDR read the job's results.
+       not yet taken is abandoned. When ``hresetn`` falls within a few cycles of a START, the core
+       may or may not have taken it, so the job either runs to its end and is treated as below, or
+       makes no transfer, sets no event and leaves memory unchanged. A job that ends while the hclk
+       side is in reset or warming up is not reported, because the hclk side takes the core's done
+       level as its reference until it is ready. A job still running after that reads BUSY = 1 and,
+       when it ends, sets DONE, AXI_ERROR and DESC_ERROR like any job. Either way BUSY then reads 0
+       and TILES_DONE, TILES_SKIPPED and ERROR_ADDR read the job's results.
    * - Both low
      - Everything returns to reset values.
    * - First access after ``hresetn`` rises

@@ -33,6 +33,8 @@ module sgm_tb;
 
   localparam real DRIVE_SKEW = 0.2;
   localparam int TILE_LIMIT = 256;
+  localparam real REPORT_EARLY = -3.0;
+  localparam real REPORT_LATE = 4.0;
 
   // clocks and resets
   real clk_period;
@@ -391,6 +393,14 @@ module sgm_tb;
       @(posedge hclk);
       #(DRIVE_SKEW);
     end
+
+    // A manager in reset starts nothing, so a transfer queued as hresetn falls is dropped.
+    if (!hresetn) begin
+      ahb_aborted = 1'b1;
+      ahb_ops.delete();
+      ahb_busy = 1'b0;
+      return;
+    end
     if (next < ahb_ops.size()) begin
       ahb_present(ahb_ops[next]);
       presented = next;
@@ -483,25 +493,10 @@ module sgm_tb;
     core_in_reset = 1'b0;
   endtask
 
-  task automatic pulse_ahb_reset(real length);
-    ahb_in_reset = 1'b1;
-    hresetn = 1'b0;
-    #(length);
-    hresetn = 1'b1;
-    ahb_in_reset = 1'b0;
-  endtask
+  // the last rise of hresetn, for the rule on jobs that an AHB reset met
+  realtime ahb_release_time;
 
-  task automatic pulse_both_resets(real length);
-    core_in_reset = 1'b1;
-    ahb_in_reset = 1'b1;
-    rst_n = 1'b0;
-    hresetn = 1'b0;
-    #(length);
-    rst_n = 1'b1;
-    hresetn = 1'b1;
-    core_in_reset = 1'b0;
-    ahb_in_reset = 1'b0;
-  endtask
+  always @(posedge hresetn) ahb_release_time = $realtime;
 
   // Releases a reset just after an hclk edge, so that the caller can drive an access in the
   // first cycle after the reset ends.
@@ -657,7 +652,7 @@ module sgm_tb;
   endtask
 
   // STATUS, results, traffic and memory after a job; clears the events.
-  task automatic check_job(logic [31:0] extra_status = '0);
+  task automatic check_job(logic [31:0] extra_status = '0, bit reported = 1'b1);
     logic [31:0] status;
     logic [31:0] value;
     logic [31:0] low;
@@ -667,8 +662,8 @@ module sgm_tb;
     string left;
 
     reg_read(STATUS, status);
-    if (status !== (job_status | extra_status)) begin
-      error($sformatf("job %s: STATUS %h, expected %h", case_name, status, job_status | extra_status));
+    if (status !== ((reported ? job_status : '0) | extra_status)) begin
+      error($sformatf("job %s: STATUS %h, expected %h", case_name, status, (reported ? job_status : '0) | extra_status));
     end
     expect_register(TILES_DONE, 32'(job_done_count), "TILES_DONE");
     expect_register(TILES_SKIPPED, 32'(job_skipped), "TILES_SKIPPED");
@@ -964,6 +959,93 @@ module sgm_tb;
     if ((status & EVENTS) != 0) error($sformatf("STATUS %h after clearing every event", status));
   endtask
 
+  // jobs that an AHB reset met
+
+  realtime poll_time [$];
+  logic [31:0] poll_status [$];
+
+  function automatic longint unsigned traffic_count();
+    return u_memory.ar_bursts + u_memory.aw_bursts + u_memory.w_beats;
+  endfunction
+
+  // keeps the STATUS value just read and the hclk edge that sampled it
+  task automatic keep_status(logic [31:0] status);
+    poll_time.push_back($realtime - DRIVE_SKEW);
+    poll_status.push_back(status);
+  endtask
+
+  task automatic poll_until_idle(output logic [31:0] status);
+    longint unsigned deadline;
+    deadline = u_memory.cycle + 400000;
+    do begin
+      if (u_memory.cycle > deadline) finish_fail($sformatf("STATUS stays %h", status));
+      hclocks(4);
+      reg_read(STATUS, status);
+      keep_status(status);
+    end while ((status & (CORE_RESET | BUSY | START_PENDING)) != 0);
+  endtask
+
+  // The hclk side takes the done level that its status synchronizer shows as its reference until
+  // it has warmed up, five hclk cycles after hresetn rises. That view lags the core by three hclk
+  // cycles, and the core registers a job's end a few clk cycles after its last R or B handshake,
+  // so at the pins the boundary falls close to the rise of hresetn. We accept either outcome from
+  // three hclk cycles before that rise to four after it.
+  // 0: not reported, 1: reported, 2: either
+  function automatic int report_rule(realtime ended);
+    real lead;
+    lead = (ended - ahb_release_time) / hclk_period;
+    if ($test$plusargs("trace_resets")) $display("job end %0.2f hclk cycles after hresetn rose", lead);
+    if (lead < REPORT_EARLY) return 0;
+    if (lead > REPORT_LATE) return 1;
+    return 2;
+  endfunction
+
+  // Judges a job that an AHB reset met, once the block is idle again. If the core had taken its
+  // START, the job runs to its end with BUSY read as 1 until then, and is reported by the rule
+  // above. If not, the START was abandoned and nothing of the job is seen.
+  task automatic check_met_job(string what, bit taken, logic [31:0] extra_status, longint unsigned traffic_before);
+    logic [31:0] status;
+    logic [31:0] enabled;
+    logic [31:0] quiet_status;
+    logic [31:0] reported_status;
+    int rule;
+
+    // DONE follows the falling BUSY through the status synchronizer
+    hclocks(8);
+    reg_read(STATUS, status);
+    reg_read(IRQ_ENABLE, enabled);
+    hclocks(2);
+    if (irq !== ((status & enabled & EVENTS) != 0)) error($sformatf("%s: irq %0d with STATUS %h and IRQ_ENABLE %h", what, irq, status, enabled));
+    quiet_status = extra_status;
+    reported_status = job_status | extra_status;
+
+    if (!taken) begin
+      if (traffic_count() != traffic_before) error($sformatf("%s: the START was abandoned, but the job has traffic", what));
+      if (status !== quiet_status) error($sformatf("%s: the START was abandoned, but STATUS %h, expected %h", what, status, quiet_status));
+      u_memory.clear_expectations();
+      u_memory.expect_saved();
+      check_job(extra_status, 1'b0);
+      return;
+    end
+
+    foreach (poll_time[i]) begin
+      if (poll_time[i] < u_memory.last_handshake_time && (poll_status[i] & BUSY) == 0) begin
+        error($sformatf("%s: STATUS %h at %0.1f ns, before the job's last transfer at %0.1f ns", what, poll_status[i],
+                        poll_time[i], u_memory.last_handshake_time));
+      end
+    end
+    rule = report_rule(u_memory.last_handshake_time);
+    if ($test$plusargs("trace_resets")) $display("%s: STATUS %h, rule %0d", what, status, rule);
+    if (rule == 0 && status !== quiet_status) begin
+      error($sformatf("%s: the job ended before the hclk side was ready, STATUS %h, expected %h", what, status, quiet_status));
+    end else if (rule == 1 && status !== reported_status) begin
+      error($sformatf("%s: the job ended after the hclk side was ready, STATUS %h, expected %h", what, status, reported_status));
+    end else if (rule == 2 && status !== quiet_status && status !== reported_status) begin
+      error($sformatf("%s: STATUS %h, expected %h or %h", what, status, quiet_status, reported_status));
+    end
+    check_job(extra_status, (status & DONE) != 0);
+  endtask
+
   // sustained workload of 32-row tiles on six engines, then an idle stretch
   task automatic test_workload();
     logic [31:0] status;
@@ -1192,23 +1274,14 @@ module sgm_tb;
       error($sformatf("STATUS %h after a start in the first cycle after hresetn with the core busy", status));
     end
     if (ahb_read_data[1] !== 32'h0) error($sformatf("DESC_COUNT reads %h after hresetn", ahb_read_data[1]));
-    reg_write(IRQ_ENABLE, DESC_ERROR | AXI_ERROR | JOB_LOST);
+    poll_time.delete();
+    poll_status.delete();
+    keep_status(status);
+    reg_write(IRQ_ENABLE, DONE | DESC_ERROR | AXI_ERROR | JOB_LOST);
 
-    // the job runs to its end
-    wait_settled(status);
-    if (status !== REFUSED) error($sformatf("STATUS %h after the job that hresetn met, expected REFUSED alone", status));
-    $display("the job that hresetn met ended with STATUS %h", status);
-    hclocks(2);
-    if (irq !== 1'b0) error("irq is high after a job that hresetn met");
-    expect_register(TILES_DONE, 32'(job_done_count), "TILES_DONE after hresetn");
-    expect_register(TILES_SKIPPED, 32'(job_skipped), "TILES_SKIPPED after hresetn");
-    expect_register(ERROR_ADDR_LO, 0, "ERROR_ADDR_LO after hresetn");
-    begin
-      string left;
-      if (u_memory.unexpected_left(left) != 0) error($sformatf("transfers of the job never seen:%s", left));
-    end
-    compare_memory();
-    clear_events();
+    // the job runs to its end and is reported
+    poll_until_idle(status);
+    check_met_job("the job that hresetn met in mid-traffic", 1'b1, REFUSED, 0);
     u_axi_check.quiet = 1'b1;
 
     // a write and reads in the first cycle after hresetn, with the core idle
@@ -1252,40 +1325,85 @@ module sgm_tb;
   // kind 0: rst_n alone, 1: hresetn alone, 2: both
   bit registers_lost;
 
-  task automatic sweep_trial(int kind, int step, bit at_done);
+  // point 0: the reset falls step clk cycles after the data phase of the START (a negative step
+  // cuts that data phase), 1: step clk cycles after the last descriptor beat, 2 (hresetn alone):
+  // the last descriptor is held back and answered step - 6 hclk cycles after hresetn rises
+  task automatic sweep_trial(int kind, int step, int point);
     logic [31:0] status;
     longint unsigned reads_before;
+    longint unsigned traffic_before;
     real offset;
     bit ran;
     string what;
-    what = $sformatf("%s reset %0d cycles after %s", kind == 0 ? "core" : kind == 1 ? "AHB" : "both", step,
-                     at_done ? "the last descriptor" : "the start");
+    string kinds [3] = '{"core", "AHB", "both"};
+    real length;
+    logic [39:0] last_descriptor;
+    what = $sformatf("%s reset %0d cycles after %s", kinds[kind], step, point == 0 ? "the start" : "the last descriptor");
+    if (point == 2) what = $sformatf("AHB reset with the last descriptor answered %0d hclk cycles after it", step - 6);
+    last_descriptor = job_desc_base + 40'(32 * job_desc_count - 32);
     arm_job(0);
     if (registers_lost) program_job();
     registers_lost = 1'b0;
     reads_before = u_memory.ar_bursts;
+    traffic_before = traffic_count();
+    u_memory.save_contents();
     u_axi_check.quiet = 1'b0;
     u_memory.clear_events();
-    ahb_add(1'b1, CTRL, 32'h1);
-    ahb_execute();
-    if (at_done) begin
-      while (!u_memory.descriptor_beat_cycle.exists(job_desc_base + 40'(32 * job_desc_count - 32))) @(posedge clk);
+    if (point == 2) begin
+      u_memory.held_address = last_descriptor;
+      u_memory.hold_read = 1'b1;
     end
-    offset = (step + real'(random32() % 1000) / 1000.0) * clk_period;
-    #(offset);
+    ahb_add(1'b1, CTRL, 32'h1);
+    if (step < 0) begin
+      fork
+        ahb_execute();
+      join_none
+      do @(posedge hclk); while (!(ahb_hsel && ahb_htrans[1]));
+    end else begin
+      ahb_execute();
+    end
+    length = (kind == 1) ? ahb_reset_ns() : core_reset_ns();
+    if (point == 1) begin
+      while (!u_memory.descriptor_beat_cycle.exists(last_descriptor)) @(posedge clk);
+    end
+    if (point == 2) begin
+      // the held burst is due, and every other read of the job answered
+      while (u_memory.descriptor_expect[last_descriptor] != 0) @(posedge clk);
+      clocks(u_memory.read_latency_max + 10);
+      offset = length + (step - 6 + real'(random32() % 1000) / 1000.0) * hclk_period;
+      fork
+        begin
+          #(offset);
+          u_memory.hold_read = 1'b0;
+        end
+      join_none
+    end else begin
+      offset = (step + real'(random32() % 1000) / 1000.0) * clk_period;
+      if (step < 0) offset += hclk_period;
+      #(offset);
+    end
 
     if (kind != 1) rst_n = 1'b0;
     if (kind != 0) hresetn = 1'b0;
-    #(kind == 1 ? ahb_reset_ns() : core_reset_ns());
+    #(length);
     rst_n = 1'b1;
     hresetn = 1'b1;
+    if (ahb_busy) error($sformatf("%s: the START's transfer is still running after the reset", what));
 
     // an access in the first hclk cycle after the reset ends
     @(posedge hclk);
     #(DRIVE_SKEW);
     ahb_add(1'b0, STATUS, '0);
     ahb_execute(1'b1);
-    wait_settled(status);
+    while (u_memory.hold_read) hclocks(1);
+    poll_time.delete();
+    poll_status.delete();
+    keep_status(ahb_read_data[0]);
+    if (kind == 1) begin
+      poll_until_idle(status);
+    end else begin
+      wait_settled(status);
+    end
     ran = u_memory.ar_bursts != reads_before;
 
     case (kind)
@@ -1297,15 +1415,10 @@ module sgm_tb;
         expect_results_cleared(what);
       end
       1: begin
-        // A job that the reset meets finishes unreported, and a pending start is abandoned.
+        // The job before this one was the same job, so the results it left read the same
+        // whether or not the core took this START.
         registers_lost = 1'b1;
-        if ((status & EVENTS) != 0) error($sformatf("%s: STATUS %h, expected no event", what, status));
-        if (ran) begin
-          string left;
-          if (u_memory.unexpected_left(left) != 0) error($sformatf("%s: the job stopped half way:%s", what, left));
-          expect_register(TILES_DONE, 32'(job_done_count), {what, ": TILES_DONE"});
-          expect_register(TILES_SKIPPED, 32'(job_skipped), {what, ": TILES_SKIPPED"});
-        end
+        check_met_job(what, ran, '0, traffic_before);
       end
       default: begin
         registers_lost = 1'b1;
@@ -1329,19 +1442,23 @@ module sgm_tb;
   task automatic test_reset_sweep();
     int start_steps;
     int done_steps;
+    int release_steps;
     start_steps = 24;
     done_steps = 12;
+    release_steps = 16;
     void'($value$plusargs("start_steps=%d", start_steps));
     void'($value$plusargs("done_steps=%d", done_steps));
+    void'($value$plusargs("release_steps=%d", release_steps));
     power_on(1'b1);
     load_case("sweep");
     run_job(1);
     load_job(0);
     registers_lost = 1'b1;
     for (int kind = 0; kind < 3; kind++) begin
-      for (int step = 0; step < start_steps; step++) sweep_trial(kind, step, 1'b0);
-      for (int step = 0; step < done_steps; step++) sweep_trial(kind, step, 1'b1);
+      for (int step = (kind == 0) ? 0 : -2; step < start_steps; step++) sweep_trial(kind, step, 0);
+      for (int step = 0; step < done_steps; step++) sweep_trial(kind, step, 1);
     end
+    for (int step = 0; step < release_steps; step++) sweep_trial(1, step, 2);
     load_job(1);
     program_job();
     start_and_expect_accept();

@@ -43,6 +43,7 @@ module sgm_tb_axi_memory (
   // storage: the live memory and what it must hold after the running job
   logic [127:0] words [WORDS];
   logic [127:0] expected [WORDS];
+  logic [127:0] saved [WORDS];
   logic [39:0] window_base;
   int unsigned window_words;
 
@@ -59,6 +60,10 @@ module sgm_tb_axi_memory (
   bit interleave;
   bit check_writes;
   bit check_bursts;
+
+  // a read burst held back while hold_read is set
+  bit hold_read;
+  logic [39:0] held_address;
 
   // fault ranges: [start, end) and kind (response, write, data, delay)
   logic [39:0] fault_start [FAULTS];
@@ -83,6 +88,7 @@ module sgm_tb_axi_memory (
   int outstanding_reads;
   int outstanding_writes;
   longint unsigned descriptor_beats;
+  realtime last_handshake_time;
 
   // events for the throughput figures, cleared by clear_events()
   longint first_ar_cycle [16];
@@ -185,6 +191,14 @@ module sgm_tb_axi_memory (
 
   task automatic load_expected(string path);
     $readmemh(path, expected);
+  endtask
+
+  task automatic save_contents();
+    for (int unsigned w = 0; w < window_words; w++) saved[w] = words[w];
+  endtask
+
+  task automatic expect_saved();
+    for (int unsigned w = 0; w < window_words; w++) expected[w] = saved[w];
   endtask
 
   function automatic bit inside_window(logic [39:0] address);
@@ -347,7 +361,7 @@ module sgm_tb_axi_memory (
     for (int i = 0; i < reads.size(); i++) begin
       if (!id_seen[reads[i].id]) begin
         id_seen[reads[i].id] = 1'b1;
-        if (reads[i].due <= cycle) eligible.push_back(i);
+        if (reads[i].due <= cycle && !(hold_read && reads[i].address == held_address)) eligible.push_back(i);
       end
     end
     if (eligible.size() == 0) return -1;
@@ -445,6 +459,8 @@ module sgm_tb_axi_memory (
     interleave = 1'b0;
     check_writes = 1'b1;
     check_bursts = 1'b1;
+    hold_read = 1'b0;
+    held_address = '0;
     fault_count = 0;
     ar_bursts = 0;
     r_beats = 0;
@@ -453,6 +469,7 @@ module sgm_tb_axi_memory (
     b_responses = 0;
     error_responses = 0;
     descriptor_beats = 0;
+    last_handshake_time = 0;
     clear_events();
     seed(32'h0BAD_5EED);
     reset_state();
@@ -486,6 +503,7 @@ module sgm_tb_axi_memory (
       // read data
       if (m_axi_rvalid && m_axi_rready) begin
         r_beats++;
+        last_handshake_time = $realtime;
         if (m_axi_rresp != 2'b00) error_responses++;
         if (m_axi_rid == 4'd6) begin
           logic [39:0] beat_address;
@@ -565,6 +583,7 @@ module sgm_tb_axi_memory (
       // write responses
       if (m_axi_bvalid && m_axi_bready) begin
         b_responses++;
+        last_handshake_time = $realtime;
         b_cycle[b_address] = cycle;
         outstanding_writes--;
         if (m_axi_bresp != 2'b00) error_responses++;
