@@ -1,0 +1,107 @@
+# Cell list for synthesis, repair, clock tree and ECOs, read from the kit's
+# RVT and LVT Liberty. Usage: tclsh flow/cell_list.tcl PLATFORM_DIR OUT_DIR
+
+lassign $argv platform_dir out_dir
+set lib_dir $platform_dir/lib/NLDM
+file mkdir $out_dir
+
+proc read_text {path} {
+  if {[file extension $path] eq ".gz"} {
+    return [exec zcat $path]
+  }
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+
+# Liberty files by corner
+# The platform's cell groups, with the release date that the platform uses;
+# the kit also ships a newer RVT FF copy of SIMPLE that the other corners lack.
+set groups {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+set vts {LVT RVT}
+array set corner_tag {slow SS typical TT fast FF}
+foreach corner {slow typical fast} {
+  set libs($corner) {}
+  foreach vt $vts {
+    foreach {group date} $groups {
+      set matches [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_$corner_tag($corner)_nldm_${date}.lib*]
+      if {[llength $matches] != 1} {
+        error "expected one $group $vt $corner_tag($corner) library in $lib_dir, found [llength $matches]"
+      }
+      lappend libs($corner) [lindex $matches 0]
+    }
+  }
+}
+
+# Cell names
+set cells {}
+foreach path $libs(slow) {
+  foreach {match name} [regexp -all -inline {\n\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} [read_text $path]] {
+    lappend cells $name
+  }
+}
+set cells [lsort -unique $cells]
+foreach name $cells {
+  if {[string match *_ASAP7_75t_SL $name]} {
+    error "SLVT cell $name found in the RVT and LVT libraries"
+  }
+}
+
+# Barred cells
+# The platform bars the smallest drive strengths to ease routing, and keeps
+# scan flops and clock gates away from synthesis; our own scripts place
+# those. DFFHQx4 and DFFLQx4 have no scan twin, so a flop mapped to them
+# could not join a chain. The hold buffers (HB*) share the platform's
+# small-cell pattern but are freed, because hold repair needs their delay.
+set barred_patterns {*x1p*_ASAP7_* *xp*_ASAP7_* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+set dont_use {}
+set allowed {}
+foreach name $cells {
+  set hit 0
+  foreach pattern $barred_patterns {
+    if {[string match $pattern $name] && ![string match HB* $name]} {
+      set hit 1
+    }
+  }
+  if {$hit} {
+    lappend dont_use $name
+  } else {
+    lappend allowed $name
+  }
+}
+
+# Clock tree cells
+# LVT buffers keep the insertion delay inside the budget.
+set clock_buffers {}
+foreach size {4 8 12 16f 24} {
+  set name BUFx${size}_ASAP7_75t_L
+  if {$name ni $allowed} {
+    error "clock buffer $name is not in the LVT library"
+  }
+  lappend clock_buffers $name
+}
+set clock_gate ICGx2_ASAP7_75t_L
+if {$clock_gate ni $cells} {
+  error "clock gate $clock_gate is not in the LVT library"
+}
+
+# Make fragment
+set stream [open $out_dir/cells.mk w]
+puts $stream "SGM_SLOW_LIBS = $libs(slow)"
+puts $stream "SGM_TYPICAL_LIBS = $libs(typical)"
+puts $stream "SGM_FAST_LIBS = $libs(fast)"
+puts $stream "SGM_DONT_USE = $dont_use"
+puts $stream "SGM_CLOCK_BUFFERS = $clock_buffers"
+puts $stream "SGM_CLOCK_GATE = $clock_gate"
+close $stream
+
+# Tcl lists for OpenROAD scripts
+set stream [open $out_dir/cells.tcl w]
+puts $stream [list set ::sgm_allowed_cells $allowed]
+puts $stream [list set ::sgm_dont_use $dont_use]
+puts $stream [list set ::sgm_clock_buffers $clock_buffers]
+puts $stream [list set ::sgm_clock_gate $clock_gate]
+close $stream
+
+puts "cell list: [llength $allowed] cells allowed, [llength $dont_use] barred, from [llength $libs(slow)] libraries a corner"

@@ -1,0 +1,31 @@
+# Engine partition, hardened once and placed six times in the top
+include flow/common.mk
+
+export DESIGN_NAME = sgm_engine
+export DESIGN_NICKNAME = sgm_engine
+export VERILOG_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SGM_DESIGN)"))["files"]))')
+export SDC_FILE = flow/sdc/sgm_engine.sdc
+
+# Memories
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export SGM_SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
+export SGM_FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
+
+# Floorplan
+# About 150 x 130 um: the core is sized from the synthesized area, scan
+# flops and memories included, at 53%.
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.867
+export CORE_MARGIN = 1.08
+export MACRO_PLACEMENT_TCL = flow/engine_macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = flow/engine_pdn.tcl
+
+# Pins and routing layers
+export PRE_IO_PLACEMENT_TCL = flow/engine_pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

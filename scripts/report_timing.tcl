@@ -1,0 +1,26 @@
+# Worst setup paths of a placed level at SS and hold at FF, with placement
+# parasitics. Environment: SGM_SLOW_LIBS, SGM_FAST_LIBS, SGM_ODB, SGM_SDC,
+# SGM_PATHS (number of endpoints to list, default 30)
+define_corners slow fast
+foreach lib $::env(SGM_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(SGM_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(SGM_ODB)
+read_sdc $::env(SGM_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set count [expr {[info exists ::env(SGM_PATHS)] ? $::env(SGM_PATHS) : 30}]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Setup, one line per endpoint, then the worst paths in full
+report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 -format end
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout}
+
+# Hold
+report_checks -path_delay min -group_path_count 10 -format end

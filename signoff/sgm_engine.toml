@@ -1,0 +1,81 @@
+# Stereo hole-fill disparity engine: the engine partition, as laid out by the flow
+include = "signoff/sgm_engine.limits.toml"
+design = "designs/sgm_engine.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/sgm_engine/results/asap7/sgm_engine/base/1_2_yosys.v"
+odb = "$build/sgm_engine/results/asap7/sgm_engine/base/6_final.odb"
+gds = "$build/sgm_engine/results/asap7/sgm_engine/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/sgm_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/sgm_engine_shift.sdc"]
+
+# Port budgets between the engine and the top. Inputs come from the top's
+# read DMA over a long route from the AXI strip; outputs go to the hub next
+# to the engine's interface edge.
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rst_n", "in_*", "out_*", "credit_*", "tile_ready", "busy"]
+modes = ["func"]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+# Test ports in the functional mode, where they are held or unused
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+# Test ports in the functional mode. scan_en and test_mode are held there;
+# the chain ports keep 30% of the period, as in shift, so that the flow
+# repairs the shift paths in this mode too.
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.353]
+output_ns = [0.0, 0.353]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, their chains and the clock gates' test enables are added by the flow's scan script after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in*"]
+reason = "the scan inputs stand in the RTL unconnected; the flow stitches the chains to them after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out*"]
+reason = "the RTL ties the scan outputs low; the flow stitches the chains to them after placement"

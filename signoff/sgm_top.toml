@@ -1,0 +1,87 @@
+# Stereo hole-fill disparity engine: the top with six engine partitions, as laid out by the flow
+include = "signoff/sgm_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/sgm_top/results/asap7/sgm_top/base/1_2_yosys.v"
+odb = "$build/sgm_top/results/asap7/sgm_top/base/6_final.odb"
+gds = "$build/sgm_top/results/asap7/sgm_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/sgm_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/sgm_top_shift.sdc"]
+
+# Test ports in the functional mode. scan_en and test_mode are held there;
+# the chain ports keep 30% of the period, as in shift, so that the flow
+# repairs the shift paths in this mode too.
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.353]
+output_ns = [0.0, 0.353]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "sgm_engine"
+lef = "$build/sgm_engine/views/sgm_engine.lef"
+gds = "$build/sgm_engine/results/asap7/sgm_engine/base/6_final.gds"
+lib = { slow = "$build/sgm_engine/views/sgm_engine_slow.lib", typical = "$build/sgm_engine/views/sgm_engine_typical.lib", fast = "$build/sgm_engine/views/sgm_engine_fast.lib" }
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through a reset synchronizer of their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed and the tester drives both resets as data"
+
+# Start handshake, hclk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs*request", "u_ahb_regs*ahb_running"]
+modes = ["func"]
+reason = "four-phase request level and the hclk side's out-of-reset level, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs*shadow*"]
+modes = ["func"]
+reason = "shadow configuration, written only by an accepted start and sampled one clk cycle after the synchronized request"
+
+# Status and results, clk to hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs*core_running", "u_ahb_regs*core_busy", "u_ahb_regs*core_ack", "u_ahb_regs*core_results_valid", "u_ahb_regs*core_done"]
+modes = ["func"]
+reason = "core status levels, each through two stages"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, their chains and the clock gates' test enables are added by the flow's scan script after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out[24]", "scan_out[25]", "scan_out[26]", "scan_out[27]"]
+reason = "the RTL ties the top's own scan outputs low; the flow stitches its chains to them after placement"
