@@ -14,9 +14,7 @@ result merge and the AHB-Lite registers. It runs at 850 MHz on ASAP7 with RVT an
 Each engine takes one pixel every 4 cycles, so six engines give 1.5 pixels a cycle, or
 1.27 Gpixel/s.
 
-The ports and registers are given in the companion document, Ports and registers. This document
-gives the function, the memory formats, the micro-architecture, clocking and resets, the floorplan,
-and the main sizes with the arithmetic behind them.
+The ports and registers are given in the companion document, Ports and registers.
 
 Function
 --------
@@ -217,8 +215,8 @@ cb. It is issued as INCR bursts of at most 16 beats that never cross 4 KB.
      - y0 to y0+H-1
      - The one beat that holds bytes x0/8 to x0/8+7 of the eye's mask row
 
-The engine writes the border pixel into every column outside [ca, cb] as it stores luma and colour,
-which gives exactly the clamped values of the function. The read DMA's request generator and the
+The engine clamps each column to [ca, cb] when it takes a byte from the landed beats (luma) or
+from the colour memory (colour), which gives exactly the clamped values of the function. The read DMA's request generator and the
 engine compute the same streams, so the engine knows every beat it will get.
 
 Engine
@@ -262,22 +260,36 @@ Pipeline
 ~~~~~~~~
 
 Read beats enter through the engine's port register and land in ``sgm_landing``. Luma beats go
-into a pool in arrival order, chained by row fetch, and are freed (returning their credit) as soon
-as the line buffer has used their last column. Colour and mask beats wait in FIFOs for the fill.
+into a pool of slots in arrival order, chained by row fetch, with the first beat of each fetch
+recorded in a table of 64 heads. Each fetch has a cursor that follows its chain, yields the byte of
+the column that the line buffer needs, clamped to the image, and frees a beat (returning its
+credit) as soon as it has delivered its last column. Colour and mask beats wait in FIFOs for the
+fill.
 
-The line buffer holds, for each tile column, one 64-bit word with four luma rows of both views.
-A pass reads a word, adds the two new rows from the landing pool, hands the six-row column to the
-census and writes the four newest rows back. One pass runs for each row pair, and two more at the
-start of each tile load rows y0-2 to y0+1 without feeding the census. A tile uses 99 words (the
-other view's 99 columns), and tile bases step through the 128-word ring by 99, so a tile's first
-pass can follow the previous tile's last pass 29 words behind.
+The line buffer holds one 64-bit word a column with four luma rows of both views. Byte 2s is the
+reference view of row slot s and byte 2s+1 the other view. A tile uses 99 words. Word k holds
+other-view column k of the fetch and reference column k - 31, so the reference columns sit in words
+31 to 98, and the step at word 35 + x yields both the reference census of pixel x and the newest
+other-view census (index x + 33) that pixel x needs.
 
-The census unit has two census windows. Each takes the six-row columns of one pass and forms the
-5x5 census of both views for both rows of the pair. The first 31 other-view values of a row are
-banked during the previous row, so a row starts with its full 32-entry history and pixel 0 never
-waits for the previous row to end. Later other-view values and the reference census queue for the
-row's pixels. A slot sequencer interleaves the two rows, and LANES Hamming units turn one group of
-the history into costs each cycle.
+A tile is processed in passes of 99 steps, and each pass adds two luma rows from the landing pool.
+The first two passes (fill passes) load rows y0-2 to y0+1, and each later pass is the census pass
+of one row pair and adds its two lower rows. Even passes put their rows in slots 0 and 1, odd passes
+in slots 2 and 3, so a census pass always sees the four stored rows oldest first and then the two
+new ones. A step reads a word and writes it back in the next cycle (the first fill pass only
+writes). Passes run in order on four contexts, and a pass reads word k only after its predecessor
+has written it. Tile bases step through the 128-word ring by 99, so a tile's first pass writes the
+29 spare words at once and then follows the previous tile's last pass 29 words behind.
+
+Each of two census windows takes the six-row columns of one census pass and forms the census of
+both views for both rows. Words 4 to 34 give the next row's first 31 other-view values, which are
+banked, and words 35 to 98 feed the pixel queues. The census pass of the next pair does this
+preload (35 steps) on the other window while the current pair is still running, so a row starts
+with its full 32-entry history. A row's history is a 32-entry shift register, loaded from the bank
+at pixel 0 and shifted by one at each later pixel. Lane i of group g reads entry 8g + i for the
+right eye and 31 - 8g - i for the left eye, and LANES Hamming units turn one group into costs each
+cycle. A pixel's census leaves the line buffer at least two pixels ahead of its slot, so the step
+latency of about six cycles never shows.
 
 Aggregation is one pipeline of 12 stages. Every cycle a token (valid, group, row) enters and
 clocks everything below it, while the pixel's own fields (x, y, tag, P1, P2, T, path starts and row
@@ -348,10 +360,23 @@ after the current pixel's last group, and the loop has one register a cycle:
    * - 14
      - The next pixel's first level (its stage 6)
 
-The fill keeps the winners and mask of every started row in one of four row slots until the row's
-colour is in, so winners never wait. A sampler reads the colour at each hole pixel's winning
-disparity, two cycles a pixel, into a 16-beat result buffer. A row is offered only when all its
-beats are in the buffer, so it leaves at one beat a cycle.
+The fill keeps the winners and hole mask of every started row inside the image in one of four row
+slots, and the other camera's colour rows in three slots of the colour memory. A row is sampled once
+its 64 winners, its mask beat and its whole colour row are in. The sampler spends two cycles a pixel
+and writes a one-row result buffer of 16 beats, which offers a row only when all its beats are
+there, so a row leaves at one beat a cycle while ``out_ready`` is high. From a row being ready to
+its first beat takes about 144 cycles (7 of setup, 128 of sampling, 9 through the sample pipeline).
+Rows with Y >= Hi get no slot, and their winners, colour and mask beats are dropped. The tile's last
+row inside the image carries ``out_last`` and waits until every row of the tile has started and
+every colour and mask beat of the tile has been taken.
+
+The slot counts follow from the pair timing. The first row of a pair starts at T, the second at
+T + 36, and the next pair at T + 512 and T + 548. Row 2p's winners are complete about 17 cycles
+after T + 512 and it is sampled in the next 134 cycles, so at T + 548 rows 2p to 2p+3 are all held
+and four row slots are needed. Three colour slots are the most that fit in 128 words, and they
+give a row's colour about 400 cycles from the moment its slot frees to the moment it is needed.
+The one-row result buffer lets a row leave back to back, so the write merge never has to hold a
+burst for a slow engine.
 
 Memory schedules
 ~~~~~~~~~~~~~~~~
@@ -371,8 +396,10 @@ Every macro is single-port, so each has a fixed place in the slot.
        a memory sees a read of first row x, a write of first row x-1, a read of second row x-4 and
        a write of second row x-5, and never two accesses in one cycle.
    * - Line buffer, 128x64
-     - One read and one write of each word per pass, one pass per 512-cycle pair over 99 words,
-       plus two loading passes a tile. A pass follows its predecessor word by word.
+     - Each step of a pass reads a word and writes it back in the next cycle, so a context steps at
+       most every other cycle. One census pass of 99 words runs per 512-cycle pair, with the next
+       pass's preload and, at a tile change, two fill passes beside it. The port takes a pending
+       write first, then a step of a census pass past its preload, then the others.
    * - Colour memory, 128x64
      - A ring of three row slots of 38 words (19 beats, the longest colour fetch) at words 0, 38
        and 76. The sampler owns the port when it reads, one word a pixel and a second one for
@@ -406,32 +433,38 @@ Landing buffers
 
 Reads are issued only against free landing space, so the engine never refuses an R beat and R never
 stalls for the other engines. A credit is out from the moment the request generator spends it until
-the engine frees the beat. The round trip is the 100 cycles of NoC read latency plus about 50 in the
-block. About 15 of them go to the credit return, the AR arbiter with seven sources, the AXI slices
-and the port registers, and the rest to waiting on R, where at 81% load (see Sizes and margins) up
-to two 16-beat bursts of other engines can be ahead. We size each stream for 150 cycles.
+the engine frees the beat, and a burst of n beats is issued only when n credits are free. The
+round trip is the 100 cycles of NoC read latency plus about 50 in the block. About 15 of them go to
+the credit return, the AR arbiter with seven sources, the AXI slices and the port registers, and
+the rest to waiting on R, where at 81% load (see Sizes and margins) up to two 16-beat bursts of
+other engines can be ahead. We size each stream for 150 cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 34 54
+   :widths: 12 88
 
    * - Stream
-     - Demand
      - Size
    * - Luma
-     - Per pair, two rows of both views, at most 2 x (6 + 8) = 28 beats in 512 cycles
-     - 32 beats. At the point where the next pair's first row must be requested (150 cycles
-       before its first use), the running pair has freed 28 x 362 / 512 = 20 beats, and with the
-       4 beats not held by two rows, 24 beats are free for the next 14-beat row and the first beats
-       of the one after.
+     - A census pass carries about 27 beats (two 6-beat reference fetches and two other-view
+       fetches of 7 or 8). Its first step needs the first beat of its last fetch, so about 21 of
+       them must have landed, while the previous pass still holds about two beats a fetch (8). A
+       luma beat is used every 19 cycles, so 100 cycles put about 6 beats in flight, and a burst
+       of up to 8 beats waits until all its credits are free. That is 21 + 8 + 6 + 8, about 43,
+       and LUMA_BEATS = 48. On the engine's own testbench at a latency of 100 with six 32-row
+       tiles, 32 beats gave 85% of the rate, 40 gave 96.9% and 48 gave 98.2%.
    * - Colour
-     - At most 19 beats a row (285 bytes), one row each 256 cycles, 0.074 beats a cycle
-     - 16 beats, the smallest that takes a full 16-beat burst. A row then needs 150 cycles for
-       its first burst and the remaining 3 beats overlap, so the stream keeps up at about 190 of
-       256 cycles. Beats leave the FIFO as soon as a colour slot is free.
+     - A colour row is at most 19 beats (285 bytes from any byte of a beat), fetched as a 16-beat
+       and a 3-beat burst, one row each 256 cycles. With 16 credits the second burst and the next
+       row's first burst each wait until the burst before has landed and been written, so a row
+       costs two round trips, 2 x (L + 20), which fits 256 cycles only up to L of about 110. With 24
+       credits both bursts of a row are in flight together and a row costs one round trip,
+       L + 40, which fits up to L of about 200. COLOUR_BEATS = 24. The fill's own testbench showed
+       no stall at L = 150 and 200 with 24 credits, and 21% of the cycles stalled at L = 150 with 16.
    * - Mask
-     - One beat a row, each 256 cycles
-     - 4 beats, one for each row slot of the fill
+     - One beat a row. A mask beat is taken when its row starts and is needed about 530 cycles
+       later, so two credits already keep the fetch two rows ahead. MASK_BEATS = 4, one for each
+       row slot of the fill.
 
 The sizes are ``LUMA_BEATS``, ``COLOUR_BEATS`` and ``MASK_BEATS`` in ``sgm_pkg``. The top's credit
 counters start at these values after reset.
@@ -445,12 +478,18 @@ columns, and the next pair's second row starts once its first row is 4 columns a
 the next pair's first row reaches column x about 60 pixels (480 cycles) after the second row
 started x+1, far more than the 12 cycles the path store needs.
 
-A tile change works the same way. The engine holds two tiles, the current one and one queued, and
-the request generator prefetches the queued tile's first rows as soon as it holds its command.
-The queued tile's two loading passes run during the current tile's last pair, so its first row
-starts in the slot after the current tile's first row ends. Only an engine that starts from idle
-runs the first row alone for 4 pixels, and only an engine whose queue runs empty finishes with the
-second row alone.
+A tile change works the same way. The engine holds two tiles, the current one and one queued. The
+request generator prefetches the queued tile's rows as soon as it holds its command, the queued
+tile's passes are handed out as soon as the current tile's last pass is, its fill passes start on
+the spare words at once, and its first census pass preloads during the current tile's last pair.
+Its first row then starts in the slot after the current tile's first row ends. Only an engine that
+starts from idle runs the first row alone for 4 pixels, and only an engine whose queue runs empty
+finishes with the second row alone.
+
+A tile is released, and ``tile_ready`` raised, when two reports have arrived. One is the front's
+report that the second row started pixel 63 of the tile's last pass, delayed by AGG_LATENCY + 8
+cycles. The other is the fill's end of the tile. The fill alone is not enough, because rows with
+Y >= Hi send no result and their costs can still be in the pipeline when the fill finishes.
 
 Root clock gate
 ~~~~~~~~~~~~~~~
@@ -458,8 +497,10 @@ Root clock gate
 The engine's root ICG sits at its clock pin, with its test enable on ``scan_en``. A small ungated
 block holds the port registers, the engine's two-stage reset pipeline and the gate's enable. The
 gate is open while the engine is in reset and for three cycles after (the pipeline's two and one
-more), while a beat waits in the port register, and while a tile is held. A tile is held from its
-COMMAND until the fill reports its last result beat accepted.
+more), while a beat waits in the port register, while a tile is held, and while a line buffer
+context or cursor is still active. A tile is held from its COMMAND until it is released as
+described above. The last term covers the final cursor frees and their credits after the tile's
+last pixel. ``tile_ready`` is held low until the reset pipeline has cleared.
 
 The held term also covers read beats that are still on their way. A tile's last result beat is sent
 only after every beat of its three streams has arrived and been consumed or discarded, so a late R
@@ -467,6 +508,11 @@ beat that no result waits for, such as a colour beat serving only columns withou
 finds the clock running. Without this the beat would reach a stopped landing buffer and be lost
 together with its credit. Beats prefetched for the queued tile are covered because that tile is
 held too.
+
+The ungated block also holds the output register of ``out_*``, with one skid entry, so that
+``out_ready`` from the top reaches only that register's control and every ``out_*`` pin is driven
+by a flop. A tile is released when its last beat is accepted at the port, not when the fill hands
+it over, and a beat waiting in the output register keeps the gate open and ``busy`` high.
 
 Top
 ---
@@ -566,48 +612,66 @@ nor answered from logic in reset.
      - What it must clear
    * - ``rst_n``
      - 32 ``clk`` and 16 ``hclk`` cycles
-     - In ``clk``: release through the synchronizer (2), the copy to the engines (1), the engine's
-       own two-stage reset pipeline (2) and the cycle that the root gate stays open past it (1), and
-       two edges through the opened gate (2), 8 cycles in all. In ``hclk``: CORE_RESET through its
-       synchronizer (2) and the JOB_LOST update (1), then the dropped start request through the
-       core's synchronizer (2 ``clk``) before the core leaves reset, about 4 ``hclk`` cycles.
+     - In ``clk``: the top's flops see the reset at the next edge and the engines one edge later.
+       The engines need their two-stage reset pipeline, the cycle that the root gate stays open
+       past it, and two edges through the opened gate. In ``hclk``: the core's running level falls
+       at the first ``clk`` edge, the hclk side sees it within 3 edges, sets JOB_LOST and drops the
+       start request, and the ``clk`` side must see the request low (3 edges) before it leaves
+       reset. Without this, the ``clk`` side could take the old request after the reset and start
+       the lost job. That is about 2 ``clk`` and 3 ``hclk`` cycles (9.9 ns), 9 ``clk`` or 4
+       ``hclk`` cycles.
    * - ``hresetn``
      - 16 ``hclk`` and 16 ``clk`` cycles
-     - In ``hclk``: release through the synchronizer (2) and at least one edge in reset for every
-       register. In ``clk``: the AHB reset status through the core's synchronizer (2) and the
-       abandoned handshake (1), before ``hresetn`` can rise again.
+     - In ``hclk``: one edge in reset for every register. In ``clk``: the AHB side's running level
+       is low for at least 3 ``hclk`` periods, which the core sees through its synchronizer and
+       uses to abandon a start handshake it has not yet taken.
 
-Each figure is about three times what it must clear, so that a deeper pipeline found later does
+Each figure is three times or more what it must clear, so that a deeper pipeline found later does
 not move the rule. The figures in both clocks apply at every frequency ratio, shift mode included.
 
 Crossings
 ~~~~~~~~~
 
+Every crossing except the reset synchronizers sits in ``sgm_ahb_regs``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 56
+   :widths: 34 14 52
 
    * - Signal
      - Direction
      - Treatment
-   * - Start request, AHB reset status
+   * - Start request, AHB side running
      - hclk to clk
-     - Level through ``sgm_sync`` (two flops)
-   * - Acknowledge, done level, busy, core reset status
+     - Levels through ``sgm_sync`` (two flops)
+   * - Core running, busy, acknowledge, results valid, done
      - clk to hclk
-     - Level through ``sgm_sync``
-   * - Shadow configuration
+     - Levels through one ``sgm_sync``, with a third flop on done
+   * - Shadow configuration (397 bits)
      - hclk to clk
-     - Stable from an accepted START until the next. The core samples it one cycle after the
-       synchronized request, so its paths are bounded to one ``clk`` period.
-   * - Results (TILES_DONE, TILES_SKIPPED, ERROR_ADDR, AXI_ERROR, DESC_ERROR)
+     - Written only by an accepted START, so still for at least two ``clk`` cycles when the core
+       loads it, one cycle after the synchronized request. Bounded to one ``clk`` period.
+   * - TILES_DONE, TILES_SKIPPED, ERROR_ADDR
      - clk to hclk
-     - Stable from completion until the next start, read only once the synchronized done level
-       has changed. Paths bounded to one ``clk`` period.
+     - Change only between a start and its completion, read through a gate that is open only while
+       results are valid and no job is pending or running. Bounded to one ``clk`` period.
+   * - AXI_ERROR and DESC_ERROR of the job
+     - clk to hclk
+     - Sampled only at the done event, after the synchronized done level has changed
+   * - ``rst_n``, ``hresetn``
+     - pin to clk, hclk
+     - ``sgm_reset_sync``, asserted at once and released after two edges. ``rst_n`` has two of
+       them, one for the core in the hub and one in ``sgm_axi_port`` beside the AXI pins, which
+       masks the valids and readies there
+
+The third flop on done matters at a core reset. Busy, running and done clear at one ``clk`` edge,
+but the bits of one synchronizer can resolve a cycle apart. With the extra flop the hclk side always
+sees running low before done changes, so a core reset is reported as a reset and never as a
+completion.
 
 Every crossing is constrained by ``set_max_delay -ignore_clock_latency`` with
-``set_false_path -hold``. The value is one ``clk`` period (1,176 ps) for the data buses and for
-the synchronizers' first stage.
+``set_false_path -hold``. The value is one ``clk`` period (1,176 ps) for the data buses and for the
+synchronizers' first stage.
 
 Floorplan
 ---------

@@ -302,7 +302,9 @@ module sgm_ahb_regs (
   logic       job_finished;
 
   assign status_write = write_access & (phase_address == ADDR_STATUS);
-  assign job_finished = done_event & job_active;
+  // A job that ends after an AHB reset is still a real completion, so it is
+  // reported even though job_active was cleared by that reset.
+  assign job_finished = done_event;
 
   always_ff @(posedge hclk) begin
     if (!hreset_n) begin
@@ -347,7 +349,9 @@ module sgm_ahb_regs (
   assign status[4] = desc_error_flag;
   assign status[5] = ~sync_running;
   assign status[6] = lost_flag;
-  assign status[7] = request;
+  // Pending until the core's acknowledge has returned low, so that a START is
+  // accepted whenever BUSY, START_PENDING and CORE_RESET read 0.
+  assign status[7] = request | sync_ack;
 
   // interrupt
   logic [6:1] irq_enable;

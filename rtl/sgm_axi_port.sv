@@ -5,6 +5,8 @@
 module sgm_axi_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_reset_n,
+  input  logic         test_mode,
 
   // core side: read address
   input  logic         ar_valid,
@@ -212,25 +214,41 @@ module sgm_axi_port (
     end
   end
 
+  // local reset for the pins
+  // We mask the valids and readies with a synchronizer beside the pins, not
+  // with the core reset, whose buffer tree spans the top. The mask falls with
+  // the pin. At release it can resolve one edge before or after the core's
+  // synchronizer, but accept rises one edge after the core leaves reset, so
+  // RREADY and BREADY never rise while the read DMA or the merge is in reset.
+  // The slices are cleared by the core reset and get their first entry two
+  // edges after its release at the earliest, when the mask is high, so no
+  // entry is dropped as if it had been taken.
+  logic port_reset_n;
+
+  sgm_reset_sync u_port_reset_sync (
+    .clk         (clk),
+    .reset_n_in  (pin_reset_n),
+    .test_mode   (test_mode),
+    .reset_n_out (port_reset_n)
+  );
+
   // pins
-  // Valids and readies are also masked by the reset itself, so that none is
-  // high in the cycle between the reset pin falling and the next clock edge.
-  assign m_axi_arvalid = ar_out_valid & rst_n;
+  assign m_axi_arvalid = ar_out_valid & port_reset_n;
   assign m_axi_arid = ar_out[51:48];
   assign m_axi_araddr = ar_out[47:8];
   assign m_axi_arlen = ar_out[7:0];
 
-  assign m_axi_awvalid = aw_out_valid & rst_n;
+  assign m_axi_awvalid = aw_out_valid & port_reset_n;
   assign m_axi_awid = aw_out[51:48];
   assign m_axi_awaddr = aw_out[47:8];
   assign m_axi_awlen = aw_out[7:0];
 
-  assign m_axi_wvalid = w_out_valid & rst_n;
+  assign m_axi_wvalid = w_out_valid & port_reset_n;
   assign m_axi_wlast = w_out[144];
   assign m_axi_wstrb = w_out[143:128];
   assign m_axi_wdata = w_out[127:0];
 
-  assign m_axi_rready = accept & rst_n;
-  assign m_axi_bready = accept & rst_n;
+  assign m_axi_rready = accept & port_reset_n;
+  assign m_axi_bready = accept & port_reset_n;
 
 endmodule

@@ -37,8 +37,9 @@ module sgm_engine
 );
 
   // Port registers, reset pipeline and root clock gate run on the free clock. The gate stays open
-  // through reset and three cycles after it, while a beat waits in the port register, and while a
-  // tile is held, so every gated flop sees its reset and every read beat lands.
+  // through reset and three cycles after it, while a beat waits in an input or output port register,
+  // and while a tile is held, so every gated flop sees its reset, every read beat lands and every
+  // result beat leaves.
   logic         in_valid_q;
   logic [1:0]   in_kind_q;
   logic         in_last_q;
@@ -49,6 +50,7 @@ module sgm_engine
   logic         gate_enable;
   logic         hold_clock;
   logic         engine_clk;
+  logic         result_waiting;
 
   always_ff @(posedge clk) begin
     reset_stage <= {reset_stage[1:0], rst_n};
@@ -73,7 +75,7 @@ module sgm_engine
     end
   end
 
-  assign gate_enable = (reset_stage != 3'b111) || in_valid_q || hold_clock;
+  assign gate_enable = (reset_stage != 3'b111) || in_valid_q || result_waiting || hold_clock;
 
   sgm_clock_gate u_root_gate (
     .clk         (clk),
@@ -88,6 +90,7 @@ module sgm_engine
   logic          command_valid;
   tile_command_t command;
   logic          tile_done;
+  logic          control_busy;
 
   assign command_valid = in_valid_q && (in_kind_q == KIND_COMMAND);
   assign command = tile_command_t'(in_data_q[$bits(tile_command_t)-1:0]);
@@ -126,7 +129,7 @@ module sgm_engine
     .tile_finished        (tile_finished),
     .line_busy            (line_busy),
     .tile_ready           (queue_room),
-    .busy                 (busy),
+    .busy                 (control_busy),
     .hold_clock           (hold_clock),
     .pass_valid           (pass_valid),
     .pass_ready           (pass_ready),
@@ -320,7 +323,16 @@ module sgm_engine
   );
 
   // fill
-  logic fill_busy;
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [127:0] fill_data;
+  logic [15:0]  fill_strb;
+  logic         fill_eye;
+  logic [10:0]  fill_row;
+  logic [10:0]  fill_col;
+  logic         fill_last;
+  logic         fill_tile_done;
+  logic         fill_busy;
 
   sgm_fill u_fill (
     .clk           (engine_clk),
@@ -345,16 +357,80 @@ module sgm_engine
     .mask_last     (mask_last),
     .mask_error    (mask_error),
     .mask_pop      (mask_pop),
-    .out_valid     (out_valid),
-    .out_ready     (out_ready),
-    .out_data      (out_data),
-    .out_strb      (out_strb),
-    .out_eye       (out_eye),
-    .out_row       (out_row),
-    .out_col       (out_col),
-    .out_last      (out_last),
-    .tile_done     (tile_done),
+    .out_valid     (fill_valid),
+    .out_ready     (fill_ready),
+    .out_data      (fill_data),
+    .out_strb      (fill_strb),
+    .out_eye       (fill_eye),
+    .out_row       (fill_row),
+    .out_col       (fill_col),
+    .out_last      (fill_last),
+    .tile_done     (fill_tile_done),
     .busy          (fill_busy)
   );
+
+  // result port register
+  // The result beats leave through an output register and a skid entry on the free clock, so
+  // out_ready reaches only their control and the fill sees a ready from a flop. A tile is released
+  // when its last beat is taken here at the port, not when it leaves the fill, so the tile stays
+  // held and the gate stays open until the beat in the skid or output register is accepted. The
+  // fill's own tile_done and busy are not needed.
+  localparam int RESULT_BITS = 128 + 16 + 1 + 11 + 11 + 1;
+
+  logic                   port_valid;
+  logic [RESULT_BITS-1:0] port_beat;
+  logic                   skid_valid;
+  logic [RESULT_BITS-1:0] skid_beat;
+  logic [RESULT_BITS-1:0] fill_beat;
+  logic                   port_take;
+  logic                   port_drain;
+  logic                   port_tile_done;
+
+  assign fill_beat = {fill_last, fill_col, fill_row, fill_eye, fill_strb, fill_data};
+  assign fill_ready = ~skid_valid;
+  assign port_take = fill_valid & ~skid_valid;
+  assign port_drain = ~port_valid | out_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      port_tile_done <= 1'b0;
+    end else begin
+      if (port_drain) begin
+        port_valid <= skid_valid | port_take;
+        skid_valid <= 1'b0;
+      end else if (port_take) begin
+        skid_valid <= 1'b1;
+      end
+      port_tile_done <= port_valid & out_ready & out_last;
+    end
+  end
+
+  // the skid entry is written whenever it is empty, so out_ready stays off its enable
+  always_ff @(posedge clk) begin
+    if (port_drain) begin
+      if (skid_valid) begin
+        port_beat <= skid_beat;
+      end else begin
+        port_beat <= fill_beat;
+      end
+    end
+    if (!skid_valid) begin
+      skid_beat <= fill_beat;
+    end
+  end
+
+  assign result_waiting = port_valid | skid_valid;
+  assign tile_done = port_tile_done;
+  assign busy = control_busy | result_waiting;
+
+  assign out_valid = port_valid;
+  assign out_last = port_beat[RESULT_BITS-1];
+  assign out_col = port_beat[166:156];
+  assign out_row = port_beat[155:145];
+  assign out_eye = port_beat[144];
+  assign out_strb = port_beat[143:128];
+  assign out_data = port_beat[127:0];
 
 endmodule

@@ -53,7 +53,10 @@ module sgm_path
 
   // predecessor source
   if (HORIZONTAL) begin : g_horizontal
-    logic [WORD_BITS-1:0] history [2];
+    // Keep the history as an array of groups and write it by element. A
+    // part-select with a computed base comes out of Yosys as a select at a
+    // negative offset, which Verilator misreads.
+    logic [GROUPS-1:0][LANES*PATH_BITS-1:0] history [2];
     logic [PATH_BITS-1:0] history_minimum [2];
     logic [PATH_BITS-1:0] pair_minimum [LANES/2];
     logic [PATH_BITS-1:0] group_minimum;
@@ -82,7 +85,7 @@ module sgm_path
     // keep the level word of the previous pixel of each row
     always_ff @(posedge clk) begin
       if (history_valid) begin
-        history[history_row][history_group*LANES*PATH_BITS +: LANES*PATH_BITS] <= level;
+        history[history_row][history_group] <= level;
       end
     end
 

@@ -127,7 +127,9 @@ module sgm_path_store
   assign write_enable[2] = write_pixel;
 
   for (genvar m = 0; m < MEMORIES; m++) begin : g_memory
-    logic [WORD_BITS-1:0] write_word;
+    // Groups are written by element, as in the horizontal path's history, to
+    // avoid a negative-offset select in Yosys's output that Verilator misreads.
+    logic [GROUPS-1:0][GROUP_LEVEL_BITS-1:0] write_word;
     logic [WORD_BITS-1:0] write_data;
     logic enable;
     logic [5:0] address;
@@ -135,7 +137,7 @@ module sgm_path_store
     // gather the groups of the word to write
     always_ff @(posedge clk) begin
       if (level_valid) begin
-        write_word[level_group*GROUP_LEVEL_BITS +: GROUP_LEVEL_BITS] <= level[m];
+        write_word[level_group] <= level[m];
       end
     end
 

@@ -328,13 +328,39 @@ module sgm_scheduler
   end
 
   // errors
-  // A read error of an engine is claimed when its beat arrives; its address
-  // comes from the read DMA a few cycles later.
-  logic descriptor_error_beat;
-  logic from_read;
+  // Every error report is registered before it is claimed, because the read
+  // error and the descriptor beat are decoded from RID, which comes from the
+  // pins in the same cycle. The claim is one cycle late, so the read DMA can
+  // still take a read error in the cycle after another error was seen. It
+  // then works out that beat's address, which we ignore because the claim
+  // did not come from a read.
+  logic        descriptor_error_beat;
+  logic        read_error_seen;
+  logic        other_error_seen;
+  logic [39:0] other_error_address;
+  logic        from_read;
 
   assign descriptor_error_beat = desc_beat_valid & desc_beat_error;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_error_seen <= 1'b0;
+      other_error_seen <= 1'b0;
+    end else begin
+      read_error_seen <= read_error;
+      other_error_seen <= write_error | descriptor_error_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_error) begin
+      other_error_address <= write_error_address;
+    end else begin
+      other_error_address <= {receive_address, second_beat, 4'd0};
+    end
+  end
+
+  // claim, the read error first
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_claimed <= 1'b0;
@@ -342,19 +368,17 @@ module sgm_scheduler
     end else if (job_start) begin
       error_claimed <= 1'b0;
       from_read <= 1'b0;
-    end else if (!error_claimed && (read_error || write_error || descriptor_error_beat)) begin
+    end else if (!error_claimed && (read_error_seen || other_error_seen)) begin
       error_claimed <= 1'b1;
-      from_read <= read_error;
+      from_read <= read_error_seen;
     end
   end
 
   always_ff @(posedge clk) begin
     if (job_start) begin
       error_address <= '0;
-    end else if (!error_claimed && !read_error && write_error) begin
-      error_address <= write_error_address;
-    end else if (!error_claimed && !read_error && descriptor_error_beat) begin
-      error_address <= {receive_address, second_beat, 4'd0};
+    end else if (!error_claimed && !read_error_seen && other_error_seen) begin
+      error_address <= other_error_address;
     end else if (error_claimed && from_read && read_error_address_valid) begin
       error_address <= read_error_address;
     end
@@ -363,7 +387,7 @@ module sgm_scheduler
   always_ff @(posedge clk) begin
     if (job_start) begin
       axi_error <= 1'b0;
-    end else if (read_error || write_error || descriptor_error_beat) begin
+    end else if (read_error_seen || other_error_seen) begin
       axi_error <= 1'b1;
     end
   end

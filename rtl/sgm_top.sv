@@ -329,6 +329,8 @@ module sgm_top
   sgm_axi_port u_axi_port (
     .clk           (clk),
     .rst_n         (core_reset_n),
+    .pin_reset_n   (rst_n),
+    .test_mode     (test_mode),
     .ar_valid      (ar_valid),
     .ar_ready      (ar_ready),
     .ar_id         (ar_id),

@@ -70,6 +70,7 @@ module sgm_write_merge (
   logic [2:0]       push_engine;
   logic             push_tile_last;
   logic [39:8]      push_address;
+  logic             stage_ready;
 
   for (genvar e = 0; e < 6; e++) begin : g_candidate
     assign candidate[e] = out_valid[e] & (pending_count[e] != 2'd2);
@@ -92,7 +93,7 @@ module sgm_write_merge (
     end
   end
 
-  assign beat_accept = (state == DATA) & out_valid[selected] & w_ready;
+  assign beat_accept = (state == DATA) & out_valid[selected] & stage_ready;
   assign row_done = beat_accept & (beat == 4'd15);
 
   always_ff @(posedge clk) begin
@@ -161,13 +162,56 @@ module sgm_write_merge (
   assign aw_addr = {row_address, 8'd0};
   assign aw_len = 8'd15;
 
-  assign w_valid = (state == DATA) & out_valid[selected];
-  assign w_data = out_data[selected];
-  assign w_strb = out_strb[selected];
-  assign w_last = beat == 4'd15;
+  // W register stage
+  // The selected beat is registered in the hub, because the engine select
+  // fans out to every data bit and the W slice sits at the pins. A skid entry
+  // keeps the engines' ready a flop. The skid is written whenever it is
+  // empty, which keeps w_ready off its enable.
+  logic         stage_valid;
+  logic [144:0] stage_beat;
+  logic         stage_skid_valid;
+  logic [144:0] stage_skid;
+  logic         stage_drain;
+  logic [144:0] selected_beat;
+
+  assign selected_beat = {beat == 4'd15, out_strb[selected], out_data[selected]};
+  assign stage_ready = ~stage_skid_valid;
+  assign stage_drain = ~stage_valid | w_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_skid_valid <= 1'b0;
+    end else begin
+      if (stage_drain) begin
+        stage_valid <= stage_skid_valid | beat_accept;
+        stage_skid_valid <= 1'b0;
+      end else if (beat_accept) begin
+        stage_skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_drain) begin
+      if (stage_skid_valid) begin
+        stage_beat <= stage_skid;
+      end else begin
+        stage_beat <= selected_beat;
+      end
+    end
+    if (!stage_skid_valid) begin
+      stage_skid <= selected_beat;
+    end
+  end
+
+  assign w_valid = stage_valid;
+  assign w_last = stage_beat[144];
+  assign w_strb = stage_beat[143:128];
+  assign w_data = stage_beat[127:0];
 
   for (genvar e = 0; e < 6; e++) begin : g_ready
-    assign out_ready[e] = (state == DATA) & (selected == 3'(e)) & w_ready;
+    assign out_ready[e] = (state == DATA) & (selected == 3'(e)) & stage_ready;
   end
 
   // rows waiting for B, per engine
