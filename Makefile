@@ -146,7 +146,7 @@ top-floorplan: $(T)/floorplan.done
 top-place: $(T)/place.done
 
 # ---------------------------------------------------------------- checks
-.PHONY: all check-flow check-floorplan engine-timing top-timing count-slvt early signoff-function ci ci-function ci-flow ci-placed clean
+.PHONY: all check-flow check-floorplan engine-timing top-timing gated-flops count-slvt early signoff-function ci ci-function ci-flow ci-placed clean
 all: $(E)/place.done $(E)/abstract.done $(T)/place.done
 
 # Flow checks on the engine at global placement
@@ -171,6 +171,11 @@ top-timing: $(T)/place.done
 	  SGM_ODB=$(T_RESULTS)/3_place.odb SGM_SDC=flow/sdc/sgm_top.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/report_timing.tcl > $(T)/timing.txt
 	grep -A3 "^worst slack\|^tns" $(T)/timing.txt || true
+
+# Flops behind clock gates over the whole block: the engine counts six times
+gated-flops: $(E)/place.done $(T)/place.done
+	SGM_PARTS="$(E_RESULTS)/3_place.odb 6 $(T_RESULTS)/3_place.odb 1" \
+	  openroad -no_splash -exit scripts/count_gated_flops.tcl
 
 count-slvt:
 	tclsh scripts/count_slvt $(E_RESULTS) $(T_RESULTS)

@@ -1,6 +1,7 @@
 # Worst setup paths of a placed level at SS and hold at FF, with placement
 # parasitics. Environment: SGM_SLOW_LIBS, SGM_FAST_LIBS, SGM_ODB, SGM_SDC,
-# SGM_PATHS (number of endpoints to list, default 30)
+# SGM_PATHS (number of endpoints to list, default 30), SGM_MODE (set it to
+# func to hold scan_en and test_mode at 0 as the sign-off's functional mode does)
 define_corners slow fast
 foreach lib $::env(SGM_SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -9,6 +10,9 @@ foreach lib $::env(SGM_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(SGM_ODB)
+if {[info exists ::env(SGM_MODE)]} {
+  set ::SIGNOFF_MODE $::env(SGM_MODE)
+}
 read_sdc $::env(SGM_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
