@@ -23,15 +23,16 @@ Findings of the first review
      - A 16-beat colour burst arrives on 16 consecutive cycles, but each beat needs two writes into
        the single-port colour memory. Beats are lost, or RREADY must stall R for every engine.
      - serious
-     - A colour landing FIFO of 16 beats, drained two words a beat in cycles that the sampler
-       leaves free. Reads are issued only against free landing space.
+     - A colour landing FIFO, drained two words a beat in cycles that the sampler leaves free.
+       Reads are issued only against free landing space. The FIFO has 16 beats in the trial
+       netlist; 24 are needed for a 150-cycle round trip (Specification, Landing buffers).
      - Run ``burst``: back-to-back R bursts to one engine, every pixel a hole and compared
    * - 2
      - At 100 cycles of latency about 5 luma beats are in flight while 4 to 6 are still being read.
        An 8-beat staging area gives 77% of the rate.
      - serious
-     - Luma landing sized from the streams at 150 cycles of round trip (32 beats, freed as soon
-       as the last column of a beat is used), one credit count for each stream.
+     - Luma landing sized from the streams (48 beats, each freed as soon as its last column is
+       used), one credit count for each stream.
      - Run ``workload``: FIGURE ``pixels_per_kcycle``, with ``r_beats_per_kcycle`` and
        ``pair_cycles`` in place of a landing stall count, which the ports do not show
    * - 3

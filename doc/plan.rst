@@ -459,8 +459,11 @@ other engines can be ahead. We size each stream for 150 cycles.
        row's first burst each wait until the burst before has landed and been written, so a row
        costs two round trips, 2 x (L + 20), which fits 256 cycles only up to L of about 110. With 24
        credits both bursts of a row are in flight together and a row costs one round trip,
-       L + 40, which fits up to L of about 200. COLOUR_BEATS = 24. The fill's own testbench showed
-       no stall at L = 150 and 200 with 24 credits, and 21% of the cycles stalled at L = 150 with 16.
+       L + 40, which fits up to L of about 200. The stream therefore needs COLOUR_BEATS = 24. The
+       fill's own testbench showed no stall at L = 150 and 200 with 24 credits, and 21% of the
+       cycles stalled at L = 150 with 16. The trial netlist still has 16, which covers the
+       testbench's latency of 20 to 100 cycles but not the 150 sized for here; the change to 24 is
+       open.
    * - Mask
      - One beat a row. A mask beat is taken when its row starts and is needed about 530 cycles
        later, so two credits already keep the fetch two rows ahead. MASK_BEATS = 4, one for each
