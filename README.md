@@ -11,19 +11,40 @@ six times in a shared top (`sgm_top`).
 
 ![Engine partition after placement](doc/images/engine_place.png)
 
-The engine partition after placement (run r3): the path memories on the east edge and the
-up-right, luma and colour memories on the west edge face the middle, where the lanes sit.
+The engine partition after placement (run r2; r3 differs only in the RTL fixes of commit 1fd4792).
+The path memories on the east edge and the up-right, luma and colour memories on the west edge face
+the middle, where the lanes sit.
 
 ## Status
 
 This is the trial netlist. Both levels are synthesized at full size and placed at 850 MHz; nothing
-is routed yet, so the design is **not signed off**. The clock trees, scan chain stitching, routing,
-GDS and the full sign-off runs come next. The open items with their figures are in
-`signoff/pending`, and the runs that produced the figures below are recorded in `runs/`.
+is routed yet, so the design is **not signed off**. Closed so far: the function against the
+reference model in every testbench run, the sustained throughput, the mutant bars, and the engine's
+placed timing. Open: the engine's size (about five times the plan's estimate), the lane count
+decision, the top's placed timing (the read data's route from the AXI strip to the read DMA and
+the AXI port's reset synchronizer, which was not placed beside the pins), and everything from the
+clock trees on (scan chain stitching, routing, GDS, power, IR drop and the full sign-off runs). The
+open items with their figures are in `signoff/pending`, and the runs behind the figures below are
+recorded in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-FIGURES
+| sustained throughput, six engines, 32-row tiles | at least 1,425 pixels a kcycle | 1,552.7 | bench run `test=workload`, sign-off of commit 1fd4792 |
+| throughput with 8-row tiles (R-bound, reported) | none | 1,407.2 | bench run `test=thin`, same |
+| testbench on the RTL, 12 runs | all pass | all pass at both levels | `signoff --only lock,design,bench,mutants`, commit 1fd4792 |
+| mutants caught | 26 of 30 and 14 of 20 (control) | top 26 and 17, engine 29 and 19 | same |
+| engine setup at SS after placement (850 MHz, 5% OCV, 35 ps) | WNS -59 ps or better | +81 ps, TNS 0 | r3, commit 1fd4792 |
+| top setup at SS after placement, functional mode | WNS -59 ps or better | -172 ps, TNS -30.3 ns (missed) | r3, commit 1fd4792 |
+| engine hold at FF after placement | repaired after the clock tree | -16 ps, not yet repaired | r3 |
+| engine cells (synthesized) | 24,000 planned, 72,000 allowed | 122,967 (missed) | r3 |
+| top's own cells (synthesized) | 12,000 planned, 36,000 allowed | 27,030 | r3 |
+| partition utilization at start | 53% | 53% (engine 233.8 x 203.0 um) | r3 |
+| flops behind clock gates, whole block | at least 95% | 98.84% | `make gated-flops` on r3 |
+| SLVT instances | zero | zero in every netlist written | `scripts/count_slvt` on r3 |
+| clock insertion, top pin to any flop | at most 595 ps | not measured (no clock tree yet) | |
+| idle standard-cell power | at most 15% of full load | not measured (no routed netlist yet) | |
+| static IR drop | 1.0% engine, 1.5% top | not measured (not routed yet) | |
+| DRC, LVS, routing, flat timing | sign-off | not run (not routed yet) | |
 
 ## Building and testing
 
