@@ -48,3 +48,7 @@ before the scheduler captures it, a register stage with a skid entry after the m
 an output register with a skid entry at the engine's ``out_*`` ports. Run r3 checks them.
 
 Not checked in r2: the clock tree, hold repair, routing and congestion.
+
+The top's floorplan as placed in r2 (engines as abstracts, lower row mirrored to face the hub):
+
+.. image:: ../doc/images/top_place.png
