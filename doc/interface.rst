@@ -397,7 +397,7 @@ Engine ports
 ------------
 
 Each engine partition (``u_engine0`` to ``u_engine5``) has the ports below, all in ``clk``. The
-engine is verified in place through these ports.
+engine is tested in place, through the top's testbench.
 
 .. list-table::
    :header-rows: 1
