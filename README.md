@@ -55,7 +55,7 @@ Verilator 5, OpenROAD and `python3` with NumPy (for the case generator and the r
 - `make ci` is the test command. It runs `signoff run --only lock,design,bench,mutants` at both
   levels, the engine's flow through global placement with the project's flow and floorplan checks,
   and `signoff run --early` on both levels. `.ci/run` installs what is missing and calls it. From a
-  clean clone with an empty HOME it took 41 minutes (commit 7996cb0's tree, two tool runs side by
+  clean clone with an empty HOME it took 41 minutes (commit de66075, two tool runs side by
   side at four threads each), set by the two mutant runs.
 - `make` builds both levels to placement, the engine's placement-level abstract and the top's
   placement, under `build/`.
