@@ -40,7 +40,7 @@ recorded in `runs/`.
 | top's own cells (synthesized) | 12,000 planned, 36,000 allowed | 27,030 | r3 |
 | partition utilization at start | 53% | 53% (engine 233.8 x 203.0 um) | r3 |
 | flops behind clock gates, whole block | at least 95% | 98.84% | `make gated-flops` on r3 |
-| SLVT instances | zero | zero in every netlist written | `scripts/count_slvt` on r3 |
+| SLVT instances | zero | zero in both synthesized netlists; placement repair draws on the same RVT and LVT cell list | `scripts/count_slvt` on r3 |
 | clock insertion, top pin to any flop | at most 595 ps | not measured (no clock tree yet) | |
 | idle standard-cell power | at most 15% of full load | not measured (no routed netlist yet) | |
 | static IR drop | 1.0% engine, 1.5% top | not measured (not routed yet) | |
