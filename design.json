@@ -2,6 +2,7 @@
   "top": "sgm_top",
   "files": [
     "rtl/sgm_pkg.sv",
+    "rtl/sgm_skid_slice.sv",
     "rtl/sgm_clock_gate.sv",
     "rtl/sgm_sram_64x256.sv",
     "rtl/sgm_sram_128x64.sv",

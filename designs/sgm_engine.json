@@ -33,6 +33,7 @@
   "bench": {
     "top": "sgm_tb",
     "files": [
+      "rtl/sgm_skid_slice.sv",
       "rtl/sgm_sync.sv",
       "rtl/sgm_reset_sync.sv",
       "rtl/sgm_ahb_regs.sv",

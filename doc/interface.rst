@@ -320,7 +320,7 @@ Resets
    * - Event
      - Outcome
    * - ``rst_n`` low, ``hresetn`` high
-     - The core's job and results are lost. AXI valids go low and RREADY and BREADY go low. The SoC
+     - The core's job and results are lost. AXI valids, RREADY and BREADY are low from the first ``clk`` edge after ``rst_n`` falls. The SoC
        resets its AXI bridge port with ``rst_n``, so no response arrives for a transfer issued
        before the reset. CORE_RESET reads 1 within 4 ``hclk`` cycles of ``rst_n`` falling and a START
        is refused while it does. If a START was pending or a job was running, JOB_LOST is set. The

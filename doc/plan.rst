@@ -434,8 +434,9 @@ Landing buffers
 Reads are issued only against free landing space, so the engine never refuses an R beat and R never
 stalls for the other engines. A credit is out from the moment the request generator spends it until
 the engine frees the beat, and a burst of n beats is issued only when n credits are free. The
-round trip is the 100 cycles of NoC read latency plus about 50 in the block. About 15 of them go to
-the credit return, the AR arbiter with seven sources, the AXI slices and the port registers, and
+round trip is the 100 cycles of NoC read latency plus about 50 in the block. About 17 of them go to
+the credit return, the AR arbiter with seven sources, the AR slices in the hub and at the pins,
+the port registers and the R register in the hub, and
 the rest to waiting on R, where at 81% load (see Sizes and margins) up to two 16-beat bursts of
 other engines can be ahead. We size each stream for 150 cycles.
 
@@ -537,10 +538,13 @@ Top
      - Takes each engine's result rows in turn, issues AW and W, counts B per engine
    * - ``sgm_axi_port``
      - Register slices on all five channels beside the south pins
+   * - ``sgm_skid_slice``
+     - Valid/ready register slice with one skid entry, used for AR, AW and W at the pins, for AR in
+       the read DMA and for W in the merge
    * - ``sgm_sync``, ``sgm_reset_sync``
      - Synchronizers behind wrappers
 
-R beats go straight to the engine named by RID. RREADY is 1 except while the core is in reset, so
+R beats are registered once in the hub and then go to the engine named by RID. RREADY is 1 except while the core is in reset, so
 a slow engine never holds up another. A result row is one 16-beat burst of 256 bytes at
 EYE_BASE + Y * EYE_STRIDE + 4 x0, sent even when none of its pixels is a hole. A job completes when
 every descriptor is skipped or has all its bursts answered on B.
@@ -663,9 +667,9 @@ Every crossing except the reset synchronizers sits in ``sgm_ahb_regs``.
      - Sampled only at the done event, after the synchronized done level has changed
    * - ``rst_n``, ``hresetn``
      - pin to clk, hclk
-     - ``sgm_reset_sync``, asserted at once and released after two edges. ``rst_n`` has two of
-       them, one for the core in the hub and one in ``sgm_axi_port`` beside the AXI pins, which
-       masks the valids and readies there
+     - ``sgm_reset_sync``, asserted at once and released after two edges, one for each domain.
+       The AXI port's flops clear on the core reset, so its valids and readies are low from the
+       first ``clk`` edge after ``rst_n`` falls
 
 The third flop on done matters at a core reset. Busy, running and done clear at one ``clk`` edge,
 but the bits of one synchronizer can resolve a cycle apart. With the extra flop the hclk side always

@@ -1,12 +1,10 @@
-// AXI4 manager port: register slices on all five channels, placed beside
-// the south pins. AR, AW and W are two-entry slices (output register and skid
-// register) so that the port runs back to back with a registered ready. R and
-// B are single input registers, because the core never refuses a beat there.
+// AXI4 manager port, placed beside the south pins. AR, AW and W pass through
+// two-entry slices that run back to back with a registered ready. R and B have
+// single input registers, because the core never refuses a beat there. Every
+// output pin comes straight from a flop.
 module sgm_axi_port (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         pin_reset_n,
-  input  logic         test_mode,
 
   // core side: read address
   input  logic         ar_valid,
@@ -70,123 +68,63 @@ module sgm_axi_port (
 );
 
   // read address slice
-  logic        ar_out_valid;
   logic [51:0] ar_out;
-  logic        ar_skid_valid;
-  logic [51:0] ar_skid;
-  logic        ar_take;
-  logic        ar_drain;
 
-  assign ar_ready = ~ar_skid_valid;
-  assign ar_take = ar_valid & ~ar_skid_valid;
-  assign ar_drain = ~ar_out_valid | m_axi_arready;
+  sgm_skid_slice #(.WIDTH(52)) u_ar_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (ar_valid),
+    .in_ready  (ar_ready),
+    .in_data   ({ar_id, ar_addr, ar_len}),
+    .out_valid (m_axi_arvalid),
+    .out_ready (m_axi_arready),
+    .out_data  (ar_out)
+  );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ar_out_valid <= 1'b0;
-      ar_skid_valid <= 1'b0;
-    end else begin
-      if (ar_drain) begin
-        ar_out_valid <= ar_skid_valid | ar_take;
-        ar_skid_valid <= 1'b0;
-      end else if (ar_take) begin
-        ar_skid_valid <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ar_drain) begin
-      if (ar_skid_valid) begin
-        ar_out <= ar_skid;
-      end else begin
-        ar_out <= {ar_id, ar_addr, ar_len};
-      end
-    end
-    if (ar_take & ~ar_drain) begin
-      ar_skid <= {ar_id, ar_addr, ar_len};
-    end
-  end
+  assign m_axi_arid = ar_out[51:48];
+  assign m_axi_araddr = ar_out[47:8];
+  assign m_axi_arlen = ar_out[7:0];
 
   // write address slice
-  logic        aw_out_valid;
   logic [51:0] aw_out;
-  logic        aw_skid_valid;
-  logic [51:0] aw_skid;
-  logic        aw_take;
-  logic        aw_drain;
 
-  assign aw_ready = ~aw_skid_valid;
-  assign aw_take = aw_valid & ~aw_skid_valid;
-  assign aw_drain = ~aw_out_valid | m_axi_awready;
+  sgm_skid_slice #(.WIDTH(52)) u_aw_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (aw_valid),
+    .in_ready  (aw_ready),
+    .in_data   ({aw_id, aw_addr, aw_len}),
+    .out_valid (m_axi_awvalid),
+    .out_ready (m_axi_awready),
+    .out_data  (aw_out)
+  );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aw_out_valid <= 1'b0;
-      aw_skid_valid <= 1'b0;
-    end else begin
-      if (aw_drain) begin
-        aw_out_valid <= aw_skid_valid | aw_take;
-        aw_skid_valid <= 1'b0;
-      end else if (aw_take) begin
-        aw_skid_valid <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (aw_drain) begin
-      if (aw_skid_valid) begin
-        aw_out <= aw_skid;
-      end else begin
-        aw_out <= {aw_id, aw_addr, aw_len};
-      end
-    end
-    if (aw_take & ~aw_drain) begin
-      aw_skid <= {aw_id, aw_addr, aw_len};
-    end
-  end
+  assign m_axi_awid = aw_out[51:48];
+  assign m_axi_awaddr = aw_out[47:8];
+  assign m_axi_awlen = aw_out[7:0];
 
   // write data slice
-  logic         w_out_valid;
   logic [144:0] w_out;
-  logic         w_skid_valid;
-  logic [144:0] w_skid;
-  logic         w_take;
-  logic         w_drain;
 
-  assign w_ready = ~w_skid_valid;
-  assign w_take = w_valid & ~w_skid_valid;
-  assign w_drain = ~w_out_valid | m_axi_wready;
+  sgm_skid_slice #(.WIDTH(145)) u_w_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (w_valid),
+    .in_ready  (w_ready),
+    .in_data   ({w_last, w_strb, w_data}),
+    .out_valid (m_axi_wvalid),
+    .out_ready (m_axi_wready),
+    .out_data  (w_out)
+  );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      w_out_valid <= 1'b0;
-      w_skid_valid <= 1'b0;
-    end else begin
-      if (w_drain) begin
-        w_out_valid <= w_skid_valid | w_take;
-        w_skid_valid <= 1'b0;
-      end else if (w_take) begin
-        w_skid_valid <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (w_drain) begin
-      if (w_skid_valid) begin
-        w_out <= w_skid;
-      end else begin
-        w_out <= {w_last, w_strb, w_data};
-      end
-    end
-    if (w_take & ~w_drain) begin
-      w_skid <= {w_last, w_strb, w_data};
-    end
-  end
+  assign m_axi_wlast = w_out[144];
+  assign m_axi_wstrb = w_out[143:128];
+  assign m_axi_wdata = w_out[127:0];
 
   // read data and write response registers
+  // Every flop here clears on the core reset, which rst_n asserts at once, so
+  // the valids and readies are low from the first edge after rst_n falls. The
+  // slices leave reset together with the core, so no entry is lost.
   logic accept;
 
   always_ff @(posedge clk) begin
@@ -214,41 +152,7 @@ module sgm_axi_port (
     end
   end
 
-  // local reset for the pins
-  // We mask the valids and readies with a synchronizer beside the pins, not
-  // with the core reset, whose buffer tree spans the top. The mask falls with
-  // the pin. At release it can resolve one edge before or after the core's
-  // synchronizer, but accept rises one edge after the core leaves reset, so
-  // RREADY and BREADY never rise while the read DMA or the merge is in reset.
-  // The slices are cleared by the core reset and get their first entry two
-  // edges after its release at the earliest, when the mask is high, so no
-  // entry is dropped as if it had been taken.
-  logic port_reset_n;
-
-  sgm_reset_sync u_port_reset_sync (
-    .clk         (clk),
-    .reset_n_in  (pin_reset_n),
-    .test_mode   (test_mode),
-    .reset_n_out (port_reset_n)
-  );
-
-  // pins
-  assign m_axi_arvalid = ar_out_valid & port_reset_n;
-  assign m_axi_arid = ar_out[51:48];
-  assign m_axi_araddr = ar_out[47:8];
-  assign m_axi_arlen = ar_out[7:0];
-
-  assign m_axi_awvalid = aw_out_valid & port_reset_n;
-  assign m_axi_awid = aw_out[51:48];
-  assign m_axi_awaddr = aw_out[47:8];
-  assign m_axi_awlen = aw_out[7:0];
-
-  assign m_axi_wvalid = w_out_valid & port_reset_n;
-  assign m_axi_wlast = w_out[144];
-  assign m_axi_wstrb = w_out[143:128];
-  assign m_axi_wdata = w_out[127:0];
-
-  assign m_axi_rready = accept & port_reset_n;
-  assign m_axi_bready = accept & port_reset_n;
+  assign m_axi_rready = accept;
+  assign m_axi_bready = accept;
 
 endmodule

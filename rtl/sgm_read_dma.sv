@@ -224,7 +224,7 @@ module sgm_read_dma
   logic  [5:0][STREAMS-1:0]          credit_return;
   logic  [5:0][3:0]                  tag_count;
 
-  // commit of the burst in the last stage
+  // commit of an issued burst
   logic                              commit;
   logic [2:0]                        commit_engine;
   logic [1:0]                        commit_stream;
@@ -705,22 +705,56 @@ module sgm_read_dma
   end
 
   // AR and commit
-  logic p9_is_read;
+  // The AR leaves through a slice in the hub, because the port's ready comes
+  // from the south edge and advance fans out to the whole pipeline.
+  logic        p9_is_read;
+  logic        request_ready;
+  logic [3:0]  request_id;
+  logic [39:4] request_address;
+  logic [4:0]  request_length;
 
   assign p9_is_read = op_valid[9] & (op_type[9] != OP_ERROR);
-  assign advance = ~p9_is_read | ar_ready;
+  assign advance = ~p9_is_read | request_ready;
+  assign request_id = (op_type[9] == OP_DESC) ? 4'd6 : {1'b0, op_engine[9]};
 
-  assign ar_valid = p9_is_read;
-  assign ar_id = (op_type[9] == OP_DESC) ? 4'd6 : {1'b0, op_engine[9]};
-  assign ar_addr = {p9_address, 4'd0};
-  assign ar_len = {3'd0, p9_length - 5'd1};
+  sgm_skid_slice #(.WIDTH(45)) u_ar_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (p9_is_read),
+    .in_ready  (request_ready),
+    .in_data   ({request_id, p9_address, p9_length - 5'd1}),
+    .out_valid (ar_valid),
+    .out_ready (ar_ready),
+    .out_data  ({ar_id, request_address, request_length})
+  );
 
-  assign commit = op_valid[9] & advance & (op_type[9] == OP_BURST);
-  assign commit_engine = op_engine[9];
-  assign commit_stream = op_stream[9];
-  assign commit_length = p9_length;
-  assign commit_row_end = p9_row_end;
-  assign commit_tile_end = p9_tile_end;
+  assign ar_addr = {request_address, 4'd0};
+  assign ar_len = {3'd0, request_length};
+
+  // A burst is committed to its stream one cycle after it enters the slice,
+  // from flops, because the streams sit beside their engines along the hub.
+  // The stream stays locked until then.
+  logic burst_issued;
+
+  assign burst_issued = op_valid[9] & advance & (op_type[9] == OP_BURST);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit <= 1'b0;
+    end else begin
+      commit <= burst_issued;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (burst_issued) begin
+      commit_engine <= op_engine[9];
+      commit_stream <= op_stream[9];
+      commit_length <= p9_length;
+      commit_row_end <= p9_row_end;
+      commit_tile_end <= p9_tile_end;
+    end
+  end
 
   assign desc_issued = op_valid[9] & advance & (op_type[9] == OP_DESC);
 
@@ -779,57 +813,94 @@ module sgm_read_dma
     end
   end
 
+  // R beat register
+  // Every beat is registered in the hub before it is routed, because the port
+  // registers sit on the south edge, a whole cycle of wire away. RID is
+  // decoded on the way in, one bit for each engine.
+  logic [5:0]   beat_engine;
+  logic         beat_desc;
+  logic [127:0] beat_data;
+  logic         beat_error;
+  logic         beat_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_engine <= '0;
+      beat_desc <= 1'b0;
+    end else begin
+      for (int e = 0; e < 6; e++) begin
+        beat_engine[e] <= r_valid & (r_id == 4'(e));
+      end
+      beat_desc <= r_valid & (r_id == 4'd6);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_valid) begin
+      beat_data <= r_data;
+      beat_error <= r_error;
+      beat_last <= r_last;
+    end
+  end
+
+  assign desc_beat_valid = beat_desc;
+  assign desc_beat_data = beat_data[89:0];
+  assign desc_beat_error = beat_error;
+
   // R routing
-  logic         pin_engine;
   logic         skid_valid;
-  logic [2:0]   skid_id;
+  logic [5:0]   skid_engine;
   logic [127:0] skid_data;
   logic         skid_error;
   logic         skid_last;
+  logic         beat_valid;
   logic         route;
-  logic [2:0]   route_id;
+  logic [5:0]   route_engine;
   logic [127:0] route_data;
   logic         route_error;
   logic         route_last;
-  tag_t         route_tag;
+  logic [1:0]   route_kind;
+  logic         route_row_last;
 
-  assign desc_beat_valid = r_valid & (r_id == 4'd6);
-  assign desc_beat_data = r_data[89:0];
-  assign desc_beat_error = r_error;
-
-  assign pin_engine = r_valid & (r_id < 4'd6);
+  assign beat_valid = |beat_engine;
 
   // The command takes the bus only while the skid register is empty, so a
   // beat arriving in that cycle always has a place and RREADY stays high. The
   // tile setup holds its command fields, so it takes one command at a time.
   assign command_taken = command_valid & ~skid_valid & ~|setup_valid;
-  assign route = ~command_taken & (skid_valid | pin_engine);
-  assign route_id = skid_valid ? skid_id : r_id[2:0];
-  assign route_data = skid_valid ? skid_data : r_data;
-  assign route_error = skid_valid ? skid_error : r_error;
-  assign route_last = skid_valid ? skid_last : r_last;
-  assign route_tag = tag_head[route_id];
+  assign route = ~command_taken & (skid_valid | beat_valid);
+  assign route_engine = skid_valid ? skid_engine : beat_engine;
+  assign route_data = skid_valid ? skid_data : beat_data;
+  assign route_error = skid_valid ? skid_error : beat_error;
+  assign route_last = skid_valid ? skid_last : beat_last;
+
+  always_comb begin
+    route_kind = '0;
+    route_row_last = 1'b0;
+    for (int e = 0; e < 6; e++) begin
+      route_kind = route_kind | (tag_head[e].kind & {2{route_engine[e]}});
+      route_row_last = route_row_last | (tag_head[e].row_last & route_engine[e]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
     end else begin
-      skid_valid <= (command_taken | skid_valid) & pin_engine;
+      skid_valid <= (command_taken | skid_valid) & beat_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((command_taken || skid_valid) && pin_engine) begin
-      skid_id <= r_id[2:0];
-      skid_data <= r_data;
-      skid_error <= r_error;
-      skid_last <= r_last;
+    if ((command_taken || skid_valid) && beat_valid) begin
+      skid_engine <= beat_engine;
+      skid_data <= beat_data;
+      skid_error <= beat_error;
+      skid_last <= beat_last;
     end
   end
 
-  for (genvar e = 0; e < 6; e++) begin : g_pop
-    assign tag_pop[e] = route & route_last & (route_id == 3'(e));
-  end
+  assign tag_pop = {6{route & route_last}} & route_engine;
 
   // engine bus
   always_ff @(posedge clk) begin
@@ -837,7 +908,7 @@ module sgm_read_dma
       in_valid <= '0;
     end else begin
       for (int e = 0; e < 6; e++) begin
-        in_valid[e] <= command_taken ? (command_engine == 3'(e)) : (route & (route_id == 3'(e)));
+        in_valid[e] <= command_taken ? (command_engine == 3'(e)) : (route & route_engine[e]);
       end
     end
   end
@@ -849,32 +920,44 @@ module sgm_read_dma
       in_error <= 1'b0;
       in_data <= {42'd0, command};
     end else if (route) begin
-      in_kind <= route_tag.kind;
-      in_last <= route_last & route_tag.row_last;
+      in_kind <= route_kind;
+      in_last <= route_last & route_row_last;
       in_error <= route_error;
       in_data <= route_data;
     end
   end
 
   // receive position of each stream, kept for the address of a failing beat
+  // Each engine's slice reads its own tag head, which is the routed beat's tag
+  // whenever its route bit is set, so that only the route bits and route_last
+  // cross the hub to the slices.
   logic [5:0][STREAMS-1:0]       receive_slot;
   logic [5:0][STREAMS-1:0][7:0]  receive_fetch;
   logic [5:0][STREAMS-1:0][4:0]  receive_beat;
-  logic [1:0]                    route_stream;
-
-  assign route_stream = route_tag.kind - 2'd1;
+  logic [5:0]                    head_slot;
+  logic [5:0][7:0]               head_fetch;
+  logic [5:0][4:0]               head_beat;
 
   for (genvar e = 0; e < 6; e++) begin : g_receive
+    logic [1:0] stream;
+    logic       hit;
+
+    assign stream = tag_head[e].kind - 2'd1;
+    assign hit = route & route_engine[e];
+    assign head_slot[e] = receive_slot[e][stream];
+    assign head_fetch[e] = receive_fetch[e][stream];
+    assign head_beat[e] = receive_beat[e][stream];
+
     for (genvar k = 0; k < STREAMS; k++) begin : g_stream
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           receive_slot[e][k] <= 1'b0;
           receive_fetch[e][k] <= '0;
           receive_beat[e][k] <= '0;
-        end else if (route && route_id == 3'(e) && route_stream == 2'(k)) begin
-          if (route_last && route_tag.row_last) begin
+        end else if (hit && stream == 2'(k)) begin
+          if (route_last && tag_head[e].row_last) begin
             receive_beat[e][k] <= '0;
-            if (route_tag.tile_last) begin
+            if (tag_head[e].tile_last) begin
               receive_fetch[e][k] <= '0;
               receive_slot[e][k] <= ~receive_slot[e][k];
             end else begin
@@ -885,6 +968,28 @@ module sgm_read_dma
           end
         end
       end
+    end
+  end
+
+  // position of the routed beat
+  logic [2:0] route_id;
+  logic [1:0] route_stream;
+  logic       route_slot;
+  logic [7:0] route_fetch;
+  logic [4:0] route_beat;
+
+  assign route_stream = route_kind - 2'd1;
+
+  always_comb begin
+    route_id = '0;
+    route_slot = 1'b0;
+    route_fetch = '0;
+    route_beat = '0;
+    for (int e = 0; e < 6; e++) begin
+      route_id = route_id | (3'(e) & {3{route_engine[e]}});
+      route_slot = route_slot | (head_slot[e] & route_engine[e]);
+      route_fetch = route_fetch | (head_fetch[e] & {8{route_engine[e]}});
+      route_beat = route_beat | (head_beat[e] & {5{route_engine[e]}});
     end
   end
 
@@ -912,9 +1017,9 @@ module sgm_read_dma
     if (error_capture) begin
       error_engine <= route_id;
       error_stream <= route_stream;
-      error_slot <= receive_slot[route_id][route_stream];
-      error_fetch <= receive_fetch[route_id][route_stream];
-      error_beat <= receive_beat[route_id][route_stream];
+      error_slot <= route_slot;
+      error_fetch <= route_fetch;
+      error_beat <= route_beat;
     end
   end
 

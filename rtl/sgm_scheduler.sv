@@ -329,11 +329,10 @@ module sgm_scheduler
 
   // errors
   // Every error report is registered before it is claimed, because the read
-  // error and the descriptor beat are decoded from RID, which comes from the
-  // pins in the same cycle. The claim is one cycle late, so the read DMA can
-  // still take a read error in the cycle after another error was seen. It
-  // then works out that beat's address, which we ignore because the claim
-  // did not come from a read.
+  // error comes out of the read DMA's routing logic in the cycle it is seen.
+  // The claim is one cycle late, so the read DMA can still take a read error
+  // in the cycle after another error was seen. It then works out that beat's
+  // address, which we ignore because the claim did not come from a read.
   logic        descriptor_error_beat;
   logic        read_error_seen;
   logic        other_error_seen;

@@ -82,8 +82,9 @@ module sgm_top
     .reset_n_out (ahb_reset_n)
   );
 
-  // One flop for each engine, placed near it, so that its reset leaves the
-  // hub on a short register-to-register path.
+  // Registered copy of the core reset for the engines. Synthesis merges the
+  // six bits into one flop in the hub; its long wire to the engines still
+  // meets timing with margin.
   logic [5:0] engine_reset_n;
 
   always_ff @(posedge clk) begin
@@ -329,8 +330,6 @@ module sgm_top
   sgm_axi_port u_axi_port (
     .clk           (clk),
     .rst_n         (core_reset_n),
-    .pin_reset_n   (rst_n),
-    .test_mode     (test_mode),
     .ar_valid      (ar_valid),
     .ar_ready      (ar_ready),
     .ar_id         (ar_id),

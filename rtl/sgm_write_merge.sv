@@ -164,51 +164,17 @@ module sgm_write_merge (
 
   // W register stage
   // The selected beat is registered in the hub, because the engine select
-  // fans out to every data bit and the W slice sits at the pins. A skid entry
-  // keeps the engines' ready a flop. The skid is written whenever it is
-  // empty, which keeps w_ready off its enable.
-  logic         stage_valid;
-  logic [144:0] stage_beat;
-  logic         stage_skid_valid;
-  logic [144:0] stage_skid;
-  logic         stage_drain;
-  logic [144:0] selected_beat;
-
-  assign selected_beat = {beat == 4'd15, out_strb[selected], out_data[selected]};
-  assign stage_ready = ~stage_skid_valid;
-  assign stage_drain = ~stage_valid | w_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid <= 1'b0;
-      stage_skid_valid <= 1'b0;
-    end else begin
-      if (stage_drain) begin
-        stage_valid <= stage_skid_valid | beat_accept;
-        stage_skid_valid <= 1'b0;
-      end else if (beat_accept) begin
-        stage_skid_valid <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage_drain) begin
-      if (stage_skid_valid) begin
-        stage_beat <= stage_skid;
-      end else begin
-        stage_beat <= selected_beat;
-      end
-    end
-    if (!stage_skid_valid) begin
-      stage_skid <= selected_beat;
-    end
-  end
-
-  assign w_valid = stage_valid;
-  assign w_last = stage_beat[144];
-  assign w_strb = stage_beat[143:128];
-  assign w_data = stage_beat[127:0];
+  // fans out to every data bit and the W slice sits at the pins.
+  sgm_skid_slice #(.WIDTH(145)) u_w_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  ((state == DATA) & out_valid[selected]),
+    .in_ready  (stage_ready),
+    .in_data   ({beat == 4'd15, out_strb[selected], out_data[selected]}),
+    .out_valid (w_valid),
+    .out_ready (w_ready),
+    .out_data  ({w_last, w_strb, w_data})
+  );
 
   for (genvar e = 0; e < 6; e++) begin : g_ready
     assign out_ready[e] = (state == DATA) & (selected == 3'(e)) & stage_ready;
@@ -234,6 +200,28 @@ module sgm_write_merge (
     end
   end
 
+  // B register
+  // Each response is registered in the hub before it is matched, because the
+  // port registers sit on the south edge, a whole cycle of wire away.
+  logic [5:0] answer_engine;
+  logic       answer_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_engine <= '0;
+    end else begin
+      for (int e = 0; e < 6; e++) begin
+        answer_engine[e] <= b_valid & (b_id == 4'(e));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_valid) begin
+      answer_error <= b_error;
+    end
+  end
+
   pending_t [5:0][1:0] pending;
   logic [5:0]          pending_write;
   logic [5:0]          pending_read;
@@ -244,7 +232,7 @@ module sgm_write_merge (
     logic push;
 
     assign push = push_waiting & (push_engine == 3'(e));
-    assign response[e] = b_valid & (b_id == 4'(e)) & (pending_count[e] != 2'd0);
+    assign response[e] = answer_engine[e] & (pending_count[e] != 2'd0);
     assign pending_head[e] = pending[e][pending_read[e]];
 
     always_ff @(posedge clk) begin
@@ -273,11 +261,19 @@ module sgm_write_merge (
   end
 
   // completion
-  pending_t answered;
+  logic [$bits(pending_t)-1:0] answered_bits;
+  pending_t                    answered;
 
-  assign answered = pending_head[b_id[2:0]];
+  always_comb begin
+    answered_bits = '0;
+    for (int e = 0; e < 6; e++) begin
+      answered_bits = answered_bits | (pending_head[e] & {$bits(pending_t){answer_engine[e]}});
+    end
+  end
+
+  assign answered = answered_bits;
   assign tile_complete = (|response) & answered.tile_last;
-  assign write_error = (|response) & b_error;
+  assign write_error = (|response) & answer_error;
   assign write_error_address = {answered.address, 8'd0};
 
 endmodule
