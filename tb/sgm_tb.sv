@@ -36,6 +36,10 @@ module sgm_tb;
   localparam real REPORT_EARLY = -3.0;
   localparam real REPORT_LATE = 4.0;
 
+  // A row pair takes 512 cycles at full rate. The figure comes from result AW cycles, which the
+  // write arbitration moves by a few cycles, so we allow 1%.
+  localparam real PAIR_CYCLES_LIMIT = 517.0;
+
   // clocks and resets
   real clk_period;
   real hclk_period;
@@ -468,11 +472,17 @@ module sgm_tb;
       hresetn = 1'b1;
       clocks(between(5, 20));
       #(0.37 * clk_period);
+      clear_of_edges();
       rst_n = 1'b0;
       hresetn = 1'b0;
       clocks(3);
       bench_enable = 1'b1;
-      #(core_reset_ns() - 3 * clk_period);
+
+      // Test mode passes the resets straight through, and must leave nothing behind.
+      test_mode = 1'b1;
+      clocks(4);
+      test_mode = 1'b0;
+      #(core_reset_ns() - 7 * clk_period);
     end else begin
       rst_n = 1'b0;
       hresetn = 1'b0;
@@ -480,15 +490,33 @@ module sgm_tb;
       bench_enable = 1'b1;
       #(100.0);
     end
+    clear_of_edges();
     rst_n = 1'b1;
     hresetn = 1'b1;
     hclocks(8);
   endtask
 
+  // A reset that changes in the same time step as a clock edge races with the flops that sample
+  // it, so every reset edge at a random time is moved 30 ps clear of both clocks' edges.
+  function automatic bit near_edge(real start, real half);
+    real position;
+    position = ($realtime - start) / half;
+    position = (position - $floor(position)) * half;
+    return position < 0.02 || half - position < 0.02;
+  endfunction
+
+  task automatic clear_of_edges();
+    for (int i = 0; i < 8 && (near_edge(0.0, clk_period / 2) || near_edge(hclk_phase + 0.001, hclk_period / 2)); i++) begin
+      #(0.03);
+    end
+  endtask
+
   task automatic pulse_core_reset(real length);
     core_in_reset = 1'b1;
+    clear_of_edges();
     rst_n = 1'b0;
     #(length);
+    clear_of_edges();
     rst_n = 1'b1;
     core_in_reset = 1'b0;
   endtask
@@ -503,6 +531,7 @@ module sgm_tb;
   task automatic release_after_edge(bit core, bit ahb);
     @(posedge hclk);
     #(DRIVE_SKEW);
+    clear_of_edges();
     if (core) rst_n = 1'b1;
     if (ahb) hresetn = 1'b1;
     core_in_reset = 1'b0;
@@ -517,6 +546,7 @@ module sgm_tb;
   logic [63:0] result_file [0:63];
   logic [63:0] reads_file [0:16383];
   logic [63:0] tiles_file [0:3 * TILE_LIMIT + 2];
+  logic [63:0] starts_file [0:TILE_LIMIT];
   logic [63:0] faults_file [0:98];
   logic [31:0] config_value [logic [11:0]];
   int job_count;
@@ -528,6 +558,7 @@ module sgm_tb;
   logic [39:0] tile_first [TILE_LIMIT];
   int tile_rows [TILE_LIMIT];
   int tile_height [TILE_LIMIT];
+  logic [39:0] tile_read [TILE_LIMIT];
   logic [31:0] job_status;
   int job_done_count;
   int job_skipped;
@@ -556,11 +587,13 @@ module sgm_tb;
     for (int i = 0; i < 64; i++) result_file[i] = '0;
     for (int i = 0; i < 16384; i++) reads_file[i] = '0;
     for (int i = 0; i < 3 * TILE_LIMIT + 3; i++) tiles_file[i] = '0;
+    for (int i = 0; i <= TILE_LIMIT; i++) starts_file[i] = '0;
     for (int i = 0; i < 99; i++) faults_file[i] = '0;
     $readmemh(case_file($sformatf("regs%0d.hex", number)), regs_file);
     $readmemh(case_file($sformatf("result%0d.hex", number)), result_file);
     $readmemh(case_file($sformatf("reads%0d.hex", number)), reads_file);
     $readmemh(case_file($sformatf("tiles%0d.hex", number)), tiles_file);
+    $readmemh(case_file($sformatf("starts%0d.hex", number)), starts_file);
     $readmemh(case_file($sformatf("faults%0d.hex", number)), faults_file);
 
     config_value.delete();
@@ -580,6 +613,7 @@ module sgm_tb;
       tile_first[t] = tiles_file[3 * t][39:0];
       tile_rows[t] = int'(tiles_file[3 * t + 1]);
       tile_height[t] = int'(tiles_file[3 * t + 2]);
+      tile_read[t] = starts_file[t][39:0];
       job_tiles++;
     end
 
@@ -687,7 +721,7 @@ module sgm_tb;
     end
     if (u_memory.unexpected_left(left) != 0) error($sformatf("transfers of the job never seen:%s", left));
     u_axi_check.quiet = 1'b1;
-    check_tile_ids();
+    check_tile_engines();
 
     // events clear, and irq falls with them
     reg_write(STATUS, EVENTS);
@@ -698,8 +732,11 @@ module sgm_tb;
     compare_memory();
   endtask
 
-  // every row of a tile is written by one engine
-  function automatic void check_tile_ids();
+  // Every row of a tile is written by one engine. A job starts with every engine idle, so each of
+  // its first six tiles goes to an engine of its own, unless an earlier tile is already done.
+  // A tile that reads before an earlier tile of the same engine has written its first result
+  // row was given to a busy engine.
+  function automatic void check_tile_engines();
     for (int t = 0; t < job_tiles; t++) begin
       for (int r = 1; r < tile_rows[t]; r++) begin
         logic [39:0] first;
@@ -709,6 +746,20 @@ module sgm_tb;
         if (u_memory.aw_id.exists(first) && u_memory.aw_id.exists(row) && u_memory.aw_id[first] != u_memory.aw_id[row]) begin
           error($sformatf("tile at %h: row %0d written with AWID %0d, row 0 with %0d", first, r,
                           u_memory.aw_id[row], u_memory.aw_id[first]));
+        end
+      end
+    end
+    for (int t = 1; t < job_tiles && t < 6; t++) begin
+      logic [3:0] engine;
+      logic [43:0] key;
+      if (tile_rows[t] == 0 || !u_memory.aw_id.exists(tile_first[t])) continue;
+      engine = u_memory.aw_id[tile_first[t]];
+      key = {engine, tile_read[t]};
+      if (!u_memory.ar_first_cycle.exists(key)) continue;
+      for (int u = 0; u < t; u++) begin
+        if (tile_rows[u] == 0 || !u_memory.aw_id.exists(tile_first[u])) continue;
+        if (u_memory.aw_id[tile_first[u]] == engine && u_memory.ar_first_cycle[key] < u_memory.aw_cycle[tile_first[u]]) begin
+          error($sformatf("tiles %0d and %0d of the job both went to engine %0d while other engines were idle", u, t, engine));
         end
       end
     end
@@ -867,6 +918,9 @@ module sgm_tb;
              tiles_in_window);
     $display("FIGURE %spixels_per_kcycle %0.1f", prefix, real'(pixels) * 1000.0 / real'(stop - start));
     if (pair_count != 0) $display("FIGURE %spair_cycles %0.1f", prefix, real'(pair_sum) / real'(pair_count));
+    if (prefix == "" && (pair_count == 0 || real'(pair_sum) / real'(pair_count) > PAIR_CYCLES_LIMIT)) begin
+      error($sformatf("a row pair of the sustained workload takes more than %0.0f cycles", PAIR_CYCLES_LIMIT));
+    end
     $display("FIGURE %sr_beats_per_kcycle %0.1f", prefix, real'(u_memory.r_beats) * 1000.0 / real'(u_memory.cycle - job_start_cycle));
     if (prefix == "") begin
       $display("FIGURE load_start_ns %0.1f", start_time);
@@ -887,6 +941,7 @@ module sgm_tb;
     u_memory.r_gap_pct = 5;
     u_memory.b_gap_pct = 10;
     u_memory.interleave = 1'b0;
+    u_memory.pause_permille = 0;
   endtask
 
   task automatic memory_harsh();
@@ -900,6 +955,8 @@ module sgm_tb;
     u_memory.r_gap_pct = 30;
     u_memory.b_gap_pct = 40;
     u_memory.interleave = 1'b1;
+    u_memory.pause_permille = 2;
+    u_memory.pause_cycles = 80;
   endtask
 
   task automatic memory_fast();
@@ -913,6 +970,7 @@ module sgm_tb;
     u_memory.r_gap_pct = 0;
     u_memory.b_gap_pct = 0;
     u_memory.interleave = 1'b0;
+    u_memory.pause_permille = 0;
   endtask
 
   // runs
@@ -1127,6 +1185,7 @@ module sgm_tb;
     wait_cycles_until_writes(u_memory.w_beats + 40);
     #(real'(random32() % 1000) / 1000.0 * clk_period);
     core_in_reset = 1'b1;
+    clear_of_edges();
     rst_n = 1'b0;
     u_axi_check.quiet = 1'b1;
     wait_core_reset_seen(status);
@@ -1173,6 +1232,7 @@ module sgm_tb;
     program_job();
     #(real'(random32() % 1000) / 1000.0 * clk_period);
     core_in_reset = 1'b1;
+    clear_of_edges();
     rst_n = 1'b0;
     #(core_reset_ns());
     release_after_edge(1'b1, 1'b0);
@@ -1201,11 +1261,13 @@ module sgm_tb;
     @(posedge hclk);
     #(DRIVE_SKEW);
     core_in_reset = 1'b1;
+    clear_of_edges();
     rst_n = 1'b0;
     u_axi_check.quiet = 1'b0;
     ahb_add(1'b1, CTRL, 32'h1);
     ahb_execute(1'b1);
     #(core_reset_ns() - 2 * hclk_period);
+    clear_of_edges();
     rst_n = 1'b1;
     core_in_reset = 1'b0;
     wait_settled(status);
@@ -1258,6 +1320,7 @@ module sgm_tb;
     clocks(between(3, 9));
     #(real'(random32() % 1000) / 1000.0 * hclk_period);
     ahb_in_reset = 1'b1;
+    clear_of_edges();
     hresetn = 1'b0;
     polling = 1'b0;
     #(100.0);
@@ -1287,6 +1350,7 @@ module sgm_tb;
     // a write and reads in the first cycle after hresetn, with the core idle
     #(real'(random32() % 1000) / 1000.0 * hclk_period);
     ahb_in_reset = 1'b1;
+    clear_of_edges();
     hresetn = 1'b0;
     #(ahb_reset_ns());
     release_after_edge(1'b0, 1'b1);
@@ -1302,6 +1366,7 @@ module sgm_tb;
     // a start as the first access after hresetn: DESC_COUNT is 0, so the job ends at once
     #(real'(random32() % 1000) / 1000.0 * hclk_period);
     ahb_in_reset = 1'b1;
+    clear_of_edges();
     hresetn = 1'b0;
     #(ahb_reset_ns());
     release_after_edge(1'b0, 1'b1);
@@ -1334,6 +1399,8 @@ module sgm_tb;
     longint unsigned traffic_before;
     real offset;
     bit ran;
+    bit cut;
+    realtime data_end;
     string what;
     string kinds [3] = '{"core", "AHB", "both"};
     real length;
@@ -1359,8 +1426,10 @@ module sgm_tb;
         ahb_execute();
       join_none
       do @(posedge hclk); while (!(ahb_hsel && ahb_htrans[1]));
+      data_end = $realtime + hclk_period;
     end else begin
       ahb_execute();
+      data_end = 0;
     end
     length = (kind == 1) ? ahb_reset_ns() : core_reset_ns();
     if (point == 1) begin
@@ -1383,9 +1452,12 @@ module sgm_tb;
       #(offset);
     end
 
+    clear_of_edges();
     if (kind != 1) rst_n = 1'b0;
     if (kind != 0) hresetn = 1'b0;
+    cut = $realtime < data_end;
     #(length);
+    clear_of_edges();
     rst_n = 1'b1;
     hresetn = 1'b1;
     if (ahb_busy) error($sformatf("%s: the START's transfer is still running after the reset", what));
@@ -1417,7 +1489,9 @@ module sgm_tb;
       1: begin
         // The job before this one was the same job, so the results it left read the same
         // whether or not the core took this START.
+        // A START whose data phase hresetn cut short was never written.
         registers_lost = 1'b1;
+        if (cut && ran) error($sformatf("%s: hresetn fell in the START's data phase, but the job ran", what));
         check_met_job(what, ran, '0, traffic_before);
       end
       default: begin
@@ -1587,13 +1661,15 @@ module sgm_tb;
     check_job(REFUSED);
   endtask
 
-  // back-to-back R bursts to one engine, every pixel a hole
+  // back-to-back R bursts to one engine, every pixel a hole, then skips while tiles complete
   task automatic test_burst();
     power_on(1'b0);
     load_case("burst");
     memory_fast();
     run_job(0);
     run_job(1);
+    memory_normal();
+    run_job(2);
   endtask
 
   // the last colour beat of each tile comes back long after the rest

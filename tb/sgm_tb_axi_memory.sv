@@ -58,6 +58,13 @@ module sgm_tb_axi_memory (
   int unsigned r_gap_pct;
   int unsigned b_gap_pct;
   bit interleave;
+
+  // now and then a ready channel (AR, AW, W) stops for a while, so that the slices fill up
+  int unsigned pause_permille;
+  int unsigned pause_cycles;
+  int unsigned ar_pause;
+  int unsigned aw_pause;
+  int unsigned w_pause;
   bit check_writes;
   bit check_bursts;
 
@@ -93,6 +100,7 @@ module sgm_tb_axi_memory (
   // events for the throughput figures, cleared by clear_events()
   longint first_ar_cycle [16];
   realtime first_ar_time [16];
+  longint unsigned ar_first_cycle [logic [43:0]];
   longint unsigned descriptor_beat_cycle [logic [39:0]];
   realtime descriptor_beat_time [logic [39:0]];
   longint unsigned aw_cycle [logic [39:0]];
@@ -409,11 +417,20 @@ module sgm_tb_axi_memory (
     current_read = index;
   endfunction
 
+  function automatic void pause_step(inout int unsigned left);
+    if (left != 0) begin
+      left--;
+    end else if (pause_permille != 0 && random32() % 1000 < pause_permille) begin
+      left = pause_cycles;
+    end
+  endfunction
+
   function automatic void clear_events();
     for (int i = 0; i < 16; i++) begin
       first_ar_cycle[i] = -1;
       first_ar_time[i] = 0;
     end
+    ar_first_cycle.delete();
     descriptor_beat_cycle.delete();
     descriptor_beat_time.delete();
     aw_cycle.delete();
@@ -457,6 +474,11 @@ module sgm_tb_axi_memory (
     r_gap_pct = 0;
     b_gap_pct = 0;
     interleave = 1'b0;
+    pause_permille = 0;
+    pause_cycles = 0;
+    ar_pause = 0;
+    aw_pause = 0;
+    w_pause = 0;
     check_writes = 1'b1;
     check_bursts = 1'b1;
     hold_read = 1'b0;
@@ -491,6 +513,7 @@ module sgm_tb_axi_memory (
         burst.due = cycle + between(read_latency_min, read_latency_max) + read_delay(m_axi_araddr, burst.beats);
         reads.push_back(burst);
         ar_bursts++;
+        if (!ar_first_cycle.exists({m_axi_arid, m_axi_araddr})) ar_first_cycle[{m_axi_arid, m_axi_araddr}] = cycle;
         if (first_ar_cycle[m_axi_arid] < 0) begin
           first_ar_cycle[m_axi_arid] = longint'(cycle);
           first_ar_time[m_axi_arid] = $realtime;
@@ -498,7 +521,8 @@ module sgm_tb_axi_memory (
         outstanding_reads++;
         note_read(m_axi_arid, m_axi_araddr, m_axi_arlen);
       end
-      m_axi_arready <= !chance(ar_stall_pct);
+      pause_step(ar_pause);
+      m_axi_arready <= !chance(ar_stall_pct) && ar_pause == 0;
 
       // read data
       if (m_axi_rvalid && m_axi_rready) begin
@@ -534,6 +558,12 @@ module sgm_tb_axi_memory (
         end else begin
           m_axi_rvalid <= 1'b0;
           if (!interleave && next >= 0) current_read = next;
+
+          // noise on the payload, which the block must not use without RVALID
+          m_axi_rid <= 4'(random32());
+          m_axi_rdata <= {random32(), random32(), random32(), random32()};
+          m_axi_rresp <= 2'(random32());
+          m_axi_rlast <= random32() % 2 == 0;
         end
       end
 
@@ -552,7 +582,8 @@ module sgm_tb_axi_memory (
         outstanding_writes++;
         note_write(m_axi_awid, m_axi_awaddr);
       end
-      m_axi_awready <= !chance(aw_stall_pct);
+      pause_step(aw_pause);
+      m_axi_awready <= !chance(aw_stall_pct) && aw_pause == 0;
       if (m_axi_wvalid && m_axi_wready) begin
         write_beat_t beat;
         beat.data = m_axi_wdata;
@@ -561,7 +592,8 @@ module sgm_tb_axi_memory (
         beats.push_back(beat);
         w_beats++;
       end
-      m_axi_wready <= !chance(w_stall_pct) && (beats.size() < W_QUEUE_BEATS - 1);
+      pause_step(w_pause);
+      m_axi_wready <= !chance(w_stall_pct) && w_pause == 0 && (beats.size() < W_QUEUE_BEATS - 1);
 
       // W beats meet their bursts in AW order
       while (writes.size() != 0 && beats.size() != 0) begin
@@ -599,6 +631,8 @@ module sgm_tb_axi_memory (
           responses.delete(next);
         end else begin
           m_axi_bvalid <= 1'b0;
+          m_axi_bid <= 4'(random32());
+          m_axi_bresp <= 2'(random32());
         end
       end
     end

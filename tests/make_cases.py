@@ -243,6 +243,11 @@ class Case:
                 first = rows[0][1] + WINDOW_BASE if rows else 0
                 out.write(f"{first:x} {len(rows):x} {descriptor.height:x}\n")
             out.write("0 0 0\n")
+        with open(folder / f"starts{number}.hex", "w") as out:
+            out.write(HEADER + "// tiles: address of the first luma burst\n")
+            for descriptor in tiles:
+                out.write(f"{m.row_fetches(job, descriptor)['luma'][0][0][0] + WINDOW_BASE:x}\n")
+            out.write("0\n")
 
         # faults: read and write error ranges, and ranges whose reads come late
         with open(folder / f"faults{number}.hex", "w") as out:
@@ -357,7 +362,10 @@ def case_errors():
     case = Case("errors", 4)
     case.build_planes(Scene(case.rng, 128, 32), colour_pad=1)
     plain = [tile(0, 0, 8, 0, 12), tile(64, 8, 8, 1, 20), tile(64, 16, 8, 0, 7)]
+    spread = [tile(0, 0, 8, 0, 9), tile(64, 0, 8, 1, 15), tile(0, 8, 8, 1, 4), tile(64, 8, 8, 0, 22),
+              tile(0, 16, 8, 0, 30), tile(64, 24, 8, 1, 11)]
     lists = [case.place_descriptors(plain) for _ in range(7)]
+    lists.append(case.place_descriptors(spread))
     case.fill_memory(lists)
     job = m.Job(plane_base=case.bases, width=128, height=32, luma_stride=case.luma_stride,
                 colour_stride=case.colour_stride, eye_stride=case.eye_stride, mask_stride=case.mask_stride)
@@ -388,6 +396,15 @@ def case_errors():
     # two errors in different tiles: either can be reported
     rows = m.result_rows(job, plain[2])
     case.job(lists[6], read_errors=[beat(fetches[0]["colour"][7][0][0])], write_errors=[(rows[5][1], rows[5][1] + 256)])
+    # One failing beat a job, deep in one stream of one of six tiles, which go to six engines.
+    # Every stream of every engine then has to report the address of its own beat.
+    for stream in ("luma", "colour", "mask"):
+        for t, descriptor in enumerate(spread):
+            rows = m.row_fetches(job, descriptor)[stream]
+            row = rows[2 + 3 * t] if stream == "luma" else rows[1 + t]
+            address, beats = row[0] if stream == "luma" else row[-1]
+            address += 16 * min(1 + t % 2, beats - 1)
+            case.job(lists[7], read_errors=[beat(address)])
     return case
 
 
@@ -435,8 +452,18 @@ def case_burst():
     scene = Scene(case.rng, 256, 32, disparity=40)
     scene.mask[:] = True
     case.build_planes(scene)
+    # A tile for every engine and its queue, then each further tile followed by a run of illegal
+    # descriptors. An engine frees its slot shortly before its tile's last B response, so the
+    # skips run while tiles complete. The legal tiles are 30 of the image's 32, leaving out two
+    # that job 0 also fills.
+    legal = [tile(x0, y0, 8, eye, 30, 8, 32, 2) for y0 in (0, 8, 16, 24) for eye in (0, 1) for x0 in (0, 64, 128, 192)]
+    legal = [t for t in legal if not (t.eye == 1 and t.y0 in (8, 16) and t.x0 == 64)][:30]
+    mixed = legal[:12]
+    for n, descriptor in enumerate(legal[12:]):
+        mixed += [descriptor] + [tile(64 * (k % 4), 8, 7 + 2 * (k % 2), k % 2, 30) for k in range(n, n + 20)]
     lists = [case.place_descriptors([tile(64, 8, 16, 1, 30, 8, 32, 2)]),
-             case.place_descriptors([tile(192, 0, 16, 0, 30, 8, 32, 2)])]
+             case.place_descriptors([tile(192, 0, 16, 0, 30, 8, 32, 2)]),
+             case.place_descriptors(mixed)]
     case.fill_memory(lists)
     for descriptors in lists:
         case.job(descriptors)
