@@ -15,7 +15,7 @@ SHELL = /bin/bash
 .PHONY: FORCE
 FORCE:
 
-STAMP = sh scripts/stamp
+STAMP = SGM_BUILD=$(BUILD) sh scripts/stamp
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 DESIGN_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -44,7 +44,7 @@ E_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/
 E_DESIGN ?= designs/sgm_engine.json
 E_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sgm_engine.mk WORK_HOME=$(abspath $(E)) \
   SGM_DESIGN=$(E_DESIGN) LIB_FILES="$(SGM_SLOW_LIBS) $(E_MACRO_LIBS)"
-E_RTL = $(E_DESIGN) $(call DESIGN_FILES,$(E_DESIGN))
+E_RTL = $(call DESIGN_FILES,$(E_DESIGN))
 
 $(E)/synth.hash: $(CELLS)/cells.mk FORCE
 	@$(STAMP) $@ $(CELLS)/cells.mk $(E_RTL) $(FLOW_SCRIPTS) flow/sgm_engine.mk flow/sdc/sgm_engine.sdc
@@ -60,25 +60,65 @@ $(E)/floorplan.done: $(E)/floorplan.hash | $(E)/synth.done
 	$(E_FLOW) do-floorplan
 	touch $@
 
+# Placement, with the scan chains stitched after its first pass
+E_PLACE_FLOW = $(subst flow/sgm_engine.mk,flow/engine_place.mk,$(E_FLOW))
+PLACE_SCRIPTS = flow/place.mk flow/scan_stitch.tcl
 $(E)/place.hash: $(E)/floorplan.hash FORCE
-	@$(STAMP) $@ $(E)/floorplan.hash flow/engine_pins.tcl
+	@$(STAMP) $@ $(E)/floorplan.hash flow/engine_pins.tcl $(PLACE_SCRIPTS) flow/engine_place.mk
 $(E)/global_place.done: $(E)/place.hash | $(E)/floorplan.done
-	$(E_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(E_PLACE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 $(E)/place.done: $(E)/place.hash | $(E)/global_place.done
-	$(E_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(E_PLACE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	tclsh scripts/count_slvt $(E_RESULTS)
 	touch $@
 
-# Abstract for the top, one session a corner
+# Clock tree and routing
+E_BACK_FLOW = $(subst flow/sgm_engine.mk,flow/engine_backend.mk,$(E_FLOW))
+BACKEND_SCRIPTS = flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl
+$(E)/cts.hash: $(E)/place.hash FORCE
+	@$(STAMP) $@ $(E)/place.hash $(BACKEND_SCRIPTS) flow/engine_backend.mk
+$(E)/cts.done: $(E)/cts.hash | $(E)/place.done
+	$(E_BACK_FLOW) do-cts
+	tclsh scripts/count_slvt $(E_RESULTS)
+	touch $@
+$(E)/route.done: $(E)/cts.hash | $(E)/cts.done
+	$(E_BACK_FLOW) do-5_1_grt
+	$(E_BACK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+$(E)/final.done: $(E)/cts.hash | $(E)/route.done
+	$(E_BACK_FLOW) do-finish
+	$(E_BACK_FLOW) do-gds
+	tclsh scripts/count_slvt $(E_RESULTS)
+	touch $@
+
+# Abstract for the top, one session a corner, from the routed engine.
+# ABSTRACT_STAGE=cts gives views of the engine after its clock tree, with
+# estimated wires, so that the top can start before the engine is routed.
+# ABSTRACT_STAGE=place gives views of the placed engine with an ideal clock,
+# which serve only for the top's placement.
+ABSTRACT_STAGE ?= final
+ifeq ($(ABSTRACT_STAGE),place)
+ABSTRACT_FROM = $(E)/place.hash
+ABSTRACT_DONE = $(E)/place.done
+ABSTRACT_FILES = SGM_ODB=$(E_RESULTS)/3_place.odb
+else ifeq ($(ABSTRACT_STAGE),cts)
+ABSTRACT_FROM = $(E)/cts.hash
+ABSTRACT_DONE = $(E)/cts.done
+ABSTRACT_FILES = SGM_ODB=$(E_RESULTS)/4_cts.odb SGM_TREE=1
+else
+ABSTRACT_FROM = $(E)/cts.hash
+ABSTRACT_DONE = $(E)/final.done
+ABSTRACT_FILES = SGM_ODB=$(E_RESULTS)/6_final.odb SGM_SPEF=$(E_RESULTS)/6_final.spef
+endif
 ENGINE_VIEWS = $(E)/views
-$(E)/abstract.hash: $(E)/place.hash FORCE
-	@$(STAMP) $@ $(E)/place.hash flow/abstract.tcl
-$(E)/abstract.done: $(E)/abstract.hash | $(E)/place.done
+$(E)/abstract.hash: $(ABSTRACT_FROM) FORCE
+	@$(STAMP) $@ $(ABSTRACT_FROM) flow/abstract.tcl
+$(E)/abstract.done: $(E)/abstract.hash | $(ABSTRACT_DONE)
 	mkdir -p $(ENGINE_VIEWS)
 	for corner in slow typical fast; do \
 	  case $$corner in slow) libs="$(SGM_SLOW_LIBS)";; typical) libs="$(SGM_TYPICAL_LIBS)";; fast) libs="$(SGM_FAST_LIBS)";; esac; \
-	  env SGM_CORNER=$$corner SGM_LIBS="$$libs $(E_MACRO_LIBS)" SGM_ODB=$(E_RESULTS)/3_place.odb \
+	  env SGM_CORNER=$$corner SGM_LIBS="$$libs $(E_MACRO_LIBS)" $(ABSTRACT_FILES) \
 	  SGM_SDC=flow/sdc/sgm_engine.sdc SGM_LIB_OUT=$(ENGINE_VIEWS)/sgm_engine_$$corner.lib \
 	  $$( [ $$corner = slow ] && echo SGM_LEF_OUT=$(ENGINE_VIEWS)/sgm_engine.lef ) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -91,7 +131,12 @@ $(E)/abstract.done: $(E)/abstract.hash | $(E)/place.done
 engine-flow-%: FORCE
 	$(E_FLOW) $*
 
-.PHONY: engine-synth engine-floorplan engine-global-place engine-place engine-abstract
+.PHONY: engine-synth engine-floorplan engine-global-place engine-place engine-cts engine-route engine-final engine-abstract
+engine-cts: $(E)/cts.done
+engine-route: $(E)/route.done
+engine-final: $(E)/final.done
+engine-back-flow-%: FORCE
+	$(E_BACK_FLOW) $*
 engine-synth: $(E)/synth.done
 engine-floorplan: $(E)/floorplan.done
 engine-global-place: $(E)/global_place.done
@@ -105,7 +150,7 @@ T_DESIGN ?= design.json
 T_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sgm_top.mk WORK_HOME=$(abspath $(T)) \
   SGM_DESIGN=$(T_DESIGN) SGM_ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS)) SGM_OUTLINE=$(abspath $(T))/outline.mk \
   LIB_FILES="$(SGM_SLOW_LIBS) $(E_MACRO_LIBS) $(abspath $(ENGINE_VIEWS))/sgm_engine_slow.lib"
-T_RTL = $(T_DESIGN) $(call DESIGN_FILES,$(T_DESIGN))
+T_RTL = $(call DESIGN_FILES,$(T_DESIGN))
 
 # The netlist needs no engine views: the engine is a black box to Yosys.
 $(T)/netlist.hash: $(CELLS)/cells.mk FORCE
@@ -129,34 +174,150 @@ $(T)/floorplan.done: $(T)/floorplan.hash | $(T)/synth.done
 	$(T_FLOW) do-floorplan
 	touch $@
 
+T_PLACE_FLOW = $(subst flow/sgm_top.mk,flow/top_place.mk,$(T_FLOW))
 $(T)/place.hash: $(T)/floorplan.hash FORCE
-	@$(STAMP) $@ $(T)/floorplan.hash flow/top_pins.tcl
+	@$(STAMP) $@ $(T)/floorplan.hash flow/top_pins.tcl $(PLACE_SCRIPTS) flow/top_place.mk
 $(T)/place.done: $(T)/place.hash | $(T)/floorplan.done
-	$(T_FLOW) do-place
+	$(T_PLACE_FLOW) do-place
+	tclsh scripts/count_slvt $(T_RESULTS)
+	touch $@
+
+# Clock tree, routing and GDS
+T_BACK_FLOW = $(subst flow/sgm_top.mk,flow/top_backend.mk,$(T_FLOW)) SGM_ENGINE_GDS=$(abspath $(E_RESULTS))/6_final.gds
+$(T)/cts.hash: $(T)/place.hash FORCE
+	@$(STAMP) $@ $(T)/place.hash $(BACKEND_SCRIPTS) flow/top_backend.mk flow/top_layer_rc.tcl
+$(T)/cts.done: $(T)/cts.hash | $(T)/place.done
+	$(T_BACK_FLOW) do-cts
+	tclsh scripts/count_slvt $(T_RESULTS)
+	touch $@
+$(T)/route.done: $(T)/cts.hash | $(T)/cts.done
+	$(T_BACK_FLOW) do-5_1_grt
+	$(T_BACK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+$(T)/final.done: $(T)/cts.hash | $(T)/route.done $(E)/final.done
+	$(T_BACK_FLOW) do-finish
+	$(T_BACK_FLOW) do-gds
 	tclsh scripts/count_slvt $(T_RESULTS)
 	touch $@
 
 top-flow-%: FORCE
 	$(T_FLOW) $*
+top-back-flow-%: FORCE
+	$(T_BACK_FLOW) $*
 
-.PHONY: top-netlist top-synth top-floorplan top-place
+.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-route top-final
+top-cts: $(T)/cts.done
+top-route: $(T)/route.done
+top-final: $(T)/final.done
 top-netlist: $(T)/netlist.done
 top-synth: $(T)/synth.done
 top-floorplan: $(T)/floorplan.done
 top-place: $(T)/place.done
 
+# ---------------------------------------------------------------- own sign-off scripts
+# Flat timing, clock insertion, idle power and partition checks on the final
+# databases of both levels. Each script prints FIGURE lines and a PASS or
+# FAIL line, and exits 1 on a miss or on an input that it cannot read.
+E_FINAL_NETLIST ?= $(E_RESULTS)/6_final.v
+T_FINAL_NETLIST ?= $(T_RESULTS)/6_final.v
+E_FINAL_SPEF ?= $(E_RESULTS)/6_final.spef
+T_FINAL_SPEF ?= $(T_RESULTS)/6_final.spef
+OWN = $(BUILD)/own
+FLAT = SGM_TOP_NETLIST=$(T_FINAL_NETLIST) SGM_ENGINE_NETLIST=$(E_FINAL_NETLIST) \
+  SGM_TOP_SPEF=$(T_FINAL_SPEF) SGM_ENGINE_SPEF=$(E_FINAL_SPEF)
+FLAT_SLOW = $(FLAT) SGM_LIBS="$(SGM_SLOW_LIBS) $(E_MACRO_LIBS)" SGM_CORNER=slow
+STA = sta -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: own-signoff flat-timing clock-insertion idle-power partition-check
+own-signoff: flat-timing clock-insertion idle-power partition-check
+
+# One session a mode and corner, about 4 minutes and 7 GB each. An endpoint
+# fails only if no session times it, which the last step judges.
+flat-timing:
+	rm -rf $(OWN)/flat
+	mkdir -p $(OWN)/flat
+	status=0; \
+	for corner in slow fast; do for mode in func shift; do \
+	  libs="$(SGM_SLOW_LIBS)"; [ $$corner = fast ] && libs="$(SGM_FAST_LIBS)"; \
+	  sdc=flow/sdc/sgm_top.sdc; [ $$mode = shift ] && sdc=flow/sdc/sgm_top_shift.sdc; \
+	  log=$(OWN)/flat_timing_$${mode}_$${corner}.log; \
+	  env $(FLAT) SGM_LIBS="$$libs $(E_MACRO_LIBS)" SGM_SDC=$$sdc SGM_MODE=$$mode SGM_CORNER=$$corner \
+	    SGM_FLAT_DIR=$(OWN)/flat $(STA) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -h "^FIGURE\|^FLAT TIMING" $$log || status=1; \
+	done; done; \
+	tclsh scripts/flat_timing_endpoints.tcl $(OWN)/flat || status=1; \
+	exit $$status
+
+clock-insertion:
+	mkdir -p $(OWN)
+	env $(FLAT_SLOW) SGM_SDC=flow/sdc/sgm_top.sdc SGM_MODE=func \
+	  $(STA) scripts/clock_insertion.tcl > $(OWN)/clock_insertion.log 2>&1 || status=1; \
+	grep -h "^clk\|^hclk\|^FIGURE\|^CLOCK INSERTION" $(OWN)/clock_insertion.log; exit $${status:-0}
+
+# RTL activity of the sustained workload and of its idle stretch, mapped onto
+# the final netlists: about 10 minutes, most of it the testbench build
+idle-power:
+	mkdir -p $(OWN)
+	env $(FLAT_SLOW) SGM_SDC=flow/sdc/sgm_top.sdc SGM_WORK=$(OWN)/idle_power SGM_THREADS=$(NUM_CORES) \
+	  scripts/idle_power > $(OWN)/idle_power.log 2>&1 || status=1; \
+	grep -h "window\|^FIGURE\|^IDLE POWER" $(OWN)/idle_power.log; exit $${status:-0}
+
+partition-check:
+	SGM_ENGINE_FLOORPLAN_ODB=$(E_RESULTS)/2_floorplan.odb SGM_ENGINE_ODB=$(E_RESULTS)/6_final.odb \
+	  SGM_TOP_ODB=$(T_RESULTS)/3_place.odb \
+	  openroad -no_splash -exit -threads 1 scripts/partition_check.tcl
+
+# ---------------------------------------------------------------- scan and reset checks
+# Chain descriptions for the hand-off, a shift simulation through every chain
+# on the final netlists, and a four-state simulation of the control outputs
+# after reset
+E_CHAINS = $(E)/sgm_engine_scan_chains.txt
+T_CHAINS = $(T)/sgm_top_scan_chains.txt
+$(E_CHAINS): $(E)/final.done scripts/scan_chains
+	SGM_ODB=$(E_RESULTS)/6_final.odb SGM_OUT=$@ openroad -no_splash -exit scripts/scan_chains
+$(T_CHAINS): $(T)/final.done $(E_CHAINS) scripts/scan_chains
+	SGM_ODB=$(T_RESULTS)/6_final.odb SGM_BLOCK_CHAINS=$(E_CHAINS) SGM_OUT=$@ \
+	  openroad -no_splash -exit scripts/scan_chains
+.PHONY: scan-chains scan-shift-sim four-state-sim
+scan-chains: $(E_CHAINS) $(T_CHAINS)
+scan-shift-sim: $(E_CHAINS) $(T_CHAINS)
+	SGM_LEVEL=sgm_engine SGM_NETLISTS=$(E_RESULTS)/6_final.v SGM_CHAINS=$(E_CHAINS) \
+	  SGM_LIBS="$(SGM_SLOW_LIBS)" SGM_WORK=$(E)/scan_shift SGM_JOBS=$(NUM_CORES) tclsh scripts/scan_shift_sim
+	SGM_LEVEL=sgm_top SGM_NETLISTS="$(T_RESULTS)/6_final.v $(E_RESULTS)/6_final.v" SGM_CHAINS=$(T_CHAINS) \
+	  SGM_LIBS="$(SGM_SLOW_LIBS)" SGM_WORK=$(T)/scan_shift SGM_JOBS=$(NUM_CORES) tclsh scripts/scan_shift_sim
+four-state-sim: $(E)/final.done $(T)/final.done
+	SGM_NETLISTS="$(T_RESULTS)/6_final.v $(E_RESULTS)/6_final.v" SGM_LIBS="$(SGM_SLOW_LIBS)" \
+	  SGM_WORK=$(T)/four_state tclsh scripts/four_state_sim
+
+# ---------------------------------------------------------------- sign-off
+# Both levels from a clean checkout to GDS, the sign-off command in full on
+# each, and the project's own checks. Every step runs even when an earlier
+# one fails, and the target fails if any did.
+SIGNOFF_STEPS = signoff-engine signoff-top own-signoff scan-shift-sim four-state-sim gated-flops count-slvt check-floorplan
+.PHONY: signoff signoff-engine signoff-top
+signoff: $(E)/final.done $(E)/abstract.done $(T)/final.done
+	status=0; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	exit $$status
+signoff-engine:
+	signoff run -j $(SIGNOFF_CORES) signoff/sgm_engine.toml -D build=$(BUILD)
+signoff-top:
+	signoff run -j $(SIGNOFF_CORES) signoff/sgm_top.toml -D build=$(BUILD)
+
 # ---------------------------------------------------------------- checks
 .PHONY: all check-flow check-floorplan engine-timing top-timing gated-flops count-slvt early signoff-function ci ci-function ci-flow ci-placed clean
-all: $(E)/place.done $(E)/abstract.done $(T)/place.done
+all: $(E)/final.done $(E)/abstract.done $(T)/final.done
 
 # Flow checks on the engine at global placement
 check-flow: $(E)/global_place.done
 	SGM_ODB=$(E_RESULTS)/3_3_place_gp.odb SGM_SDC=flow/sdc/sgm_engine.sdc SGM_LIBS="$(SGM_SLOW_LIBS) $(E_MACRO_LIBS)" \
 	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_flow.tcl
 
-# Floorplan and scan targets on the placed engine
-check-floorplan: $(E)/place.done
-	SGM_LEVEL=sgm_engine SGM_ODB=$(E_RESULTS)/3_place.odb \
+# Floorplan and scan targets on the final databases of both levels
+check-floorplan:
+	SGM_LEVEL=sgm_engine SGM_ODB=$(E_RESULTS)/6_final.odb \
+	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan
+	SGM_LEVEL=sgm_top SGM_ODB=$(T_RESULTS)/6_final.odb \
 	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan
 
 # Worst paths at placement, SS setup and FF hold
@@ -173,8 +334,8 @@ top-timing: $(T)/place.done
 	grep -A3 "^worst slack\|^tns" $(T)/timing.txt || true
 
 # Flops behind clock gates over the whole block: the engine counts six times
-gated-flops: $(E)/place.done $(T)/place.done
-	SGM_PARTS="$(E_RESULTS)/3_place.odb 6 $(T_RESULTS)/3_place.odb 1" \
+gated-flops:
+	SGM_PARTS="$(E_RESULTS)/6_final.odb 6 $(T_RESULTS)/6_final.odb 1" \
 	  openroad -no_splash -exit scripts/count_gated_flops.tcl
 
 count-slvt:
@@ -187,8 +348,8 @@ early: $(E)/place.done $(T)/netlist.done
 	signoff run -j $(SIGNOFF_CORES) signoff/sgm_top.toml -D build=$(BUILD) --early $(T_RESULTS)/1_2_yosys.v
 
 signoff-function:
-	signoff run -j $(SIGNOFF_CORES) signoff/sgm_top.toml -D build=$(BUILD) --only lock,design,bench,mutants
-	signoff run -j $(SIGNOFF_CORES) signoff/sgm_engine.toml -D build=$(BUILD) --only lock,design,bench,mutants
+	signoff run -j $(SIGNOFF_CORES) signoff/sgm_top.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants
+	signoff run -j $(SIGNOFF_CORES) signoff/sgm_engine.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants
 
 # The README's test command. The sign-off of the function and the flow run
 # side by side, each one tool at a time; the flow stops at the engine's

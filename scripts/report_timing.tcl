@@ -1,7 +1,9 @@
-# Worst setup paths of a placed level at SS and hold at FF, with placement
-# parasitics. Environment: SGM_SLOW_LIBS, SGM_FAST_LIBS, SGM_ODB, SGM_SDC,
-# SGM_PATHS (number of endpoints to list, default 30), SGM_MODE (set it to
-# func to hold scan_en and test_mode at 0 as the sign-off's functional mode does)
+# Worst setup paths of a level at SS and hold at FF, with placement or
+# global-route parasitics. Environment: SGM_SLOW_LIBS, SGM_FAST_LIBS,
+# SGM_ODB, SGM_SDC, SGM_PATHS (number of endpoints to list, default 30),
+# SGM_MODE (set it to func to hold scan_en and test_mode at 0 as the
+# sign-off's functional mode does), SGM_TREE (set it to 1 once the clock
+# tree is built), SGM_PARASITICS (placement, default, or global_routing)
 define_corners slow fast
 foreach lib $::env(SGM_SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -13,9 +15,16 @@ read_db $::env(SGM_ODB)
 if {[info exists ::env(SGM_MODE)]} {
   set ::SIGNOFF_MODE $::env(SGM_MODE)
 }
+if {[info exists ::env(SGM_TREE)] && $::env(SGM_TREE)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SGM_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set parasitics placement
+if {[info exists ::env(SGM_PARASITICS)]} {
+  set parasitics $::env(SGM_PARASITICS)
+}
+estimate_parasitics -$parasitics
 
 set count [expr {[info exists ::env(SGM_PATHS)] ? $::env(SGM_PATHS) : 30}]
 report_worst_slack -max
@@ -28,3 +37,8 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 
 # Hold
 report_checks -path_delay min -group_path_count 10 -format end
+
+# Clock arrival at the registers, SS and FF
+if {[info exists ::clock_tree_built]} {
+  report_clock_latency -include_internal_latency
+}

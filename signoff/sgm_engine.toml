@@ -10,6 +10,13 @@ synth = "$build/sgm_engine/results/asap7/sgm_engine/base/1_2_yosys.v"
 odb = "$build/sgm_engine/results/asap7/sgm_engine/base/6_final.odb"
 gds = "$build/sgm_engine/results/asap7/sgm_engine/base/6_final.gds"
 
+# Power at the sustained workload's window, which the bench marks with
+# FIGURE lines
+[power]
+workload = "workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/sgm_engine.sdc"]

@@ -11,6 +11,13 @@ synth = "$build/sgm_top/results/asap7/sgm_top/base/1_2_yosys.v"
 odb = "$build/sgm_top/results/asap7/sgm_top/base/6_final.odb"
 gds = "$build/sgm_top/results/asap7/sgm_top/base/6_final.gds"
 
+# Power at the sustained workload's window, which the bench marks with
+# FIGURE lines
+[power]
+workload = "workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/sgm_top.sdc"]

@@ -1,0 +1,13 @@
+# Settings from the clock tree to the GDS, shared by both levels
+
+# Clock tree
+# Timing repair waits until the constraints have been read again with the
+# tree's latencies (flow/post_cts.tcl).
+export PRE_CTS_TCL = flow/pre_cts.tcl
+export POST_CTS_TCL = flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 5
+
+# Reports
+# Each stage's figures come from scripts/report_timing.tcl on its database.
+export SKIP_REPORT_METRICS = 1
