@@ -692,8 +692,8 @@ luma memory, and the fill beside the colour memory and the output pins. All sign
 south edge, with ``clk`` in its middle. The engine routes on M1 to M6. Its grid has M1 and M2 rails
 and M5 and M6 straps, with its pins on M6.
 
-The top is 484 x 307 um (1.58:1). The engines stand in two rows of three with 10 um channels. The
-hub, 24 um high, runs between the rows and holds the scheduler, the read DMA, the merge and, at its
+The top is 729.4 x 471.4 um (1.55:1) at RTL freeze (see Outlines). The engines stand in two rows of three with 10 um channels. The
+hub, 48 um high, runs between the rows and holds the scheduler, the read DMA, the merge and, at its
 west end, the AHB registers. The lower row is mirrored (MX) so both rows face the hub with their
 pin edges. A 9 um strip along the south edge holds the AXI slices under the AXI pins and reaches
 the hub through the channels and over the lower engines on M7. AHB-Lite, the clocks, resets,
@@ -744,10 +744,35 @@ west memories for the lanes, the census and the fill. The first trial synthesis 
 estimates (see the run records), and the outlines are fixed at RTL freeze from the synthesized area
 at 53%.
 
+.. list-table:: Outlines at RTL freeze
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+   * - ``sgm_engine``
+     - 233.76 x 202.957
+     - 1.08, 1.08 to 232.632, 201.69 (53.0% with the memories)
+   * - ``sgm_top``
+     - 729.432 x 471.42
+     - 4.05, 4.05 to 725.382, 467.37
+
+The engine's core comes from its synthesized area at 53%, with the aspect of the first estimate.
+The top's outline follows from the engine's: three engines and two 10 um channels wide, and two
+engines, the 48 um hub, the 9 um AXI strip and a 4.05 um margin all round high.
+
 The top's width is 3 x 152 + 2 x 10 (channels) + 2 x 4 (edge) = 484 um, and its height is
-2 x 133 + 24 (hub) + 9 (AXI strip) + 4 (gap above the strip) + 4 (north edge) = 307 um. The top's
-own 12,000 cells take about 2,100 um2 if a third are flops, about 13% of the hub and strip, because
+2 x 133 + 48 (hub) + 9 (AXI strip) + 4 (gap above the strip) + 4 (north edge) = 331 um. The top's
+own 12,000 cells take about 2,100 um2 if a third are flops, about 7% of the hub and strip, because
 the top's size is set by the engines and its wiring.
+
+The hub's height is set by its horizontal wiring, since no horizontal layer is free over the
+engines. At the cut beside the middle column it carries the result ports of two engines (about
+170 signals each) towards the merge, the shared ``in_data`` bus with its controls (about 135), the
+other engine ports and the local wiring of the top's own cells. M4 and M6 offer about 21 and
+16 tracks a micron, of which about 70% remain after the grid, so 24 um give about 600 tracks for
+global wires and 48 um about 1,200. A 24 um hub did not route (the first global route of the top
+overflowed in the hub and over the middle engines), so the hub is 48 um.
 
 Throughput and bus load
 ~~~~~~~~~~~~~~~~~~~~~~~

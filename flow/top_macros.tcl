@@ -7,7 +7,7 @@ set micron [$block getDbUnitsPerMicron]
 set core_left [expr {[$core xMin] / double($micron)}]
 set core_bottom [expr {[$core yMin] / double($micron)}]
 set channel 10
-set hub 24
+set hub 48
 set strip 9
 
 set engines {}

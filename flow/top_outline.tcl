@@ -1,5 +1,5 @@
 # Top outline from the engine's size: two rows of three engines with 10 um
-# channels, the 24 um hub between the rows, the 9 um AXI strip along the
+# channels, the 48 um hub between the rows, the 9 um AXI strip along the
 # south edge and a pin margin of about 4 um all round. Prints the flow's
 # DIE_AREA and CORE_AREA as a make fragment.
 # Usage: tclsh flow/top_outline.tcl ENGINE_LEF
@@ -17,7 +17,7 @@ set site 0.054
 set row 0.27
 set margin 4.05
 set channel 10
-set hub 24
+set hub 48
 set strip 9
 set core_width [expr {ceil((3 * $engine_width + 2 * $channel) / $site) * $site}]
 set core_height [expr {ceil(($strip + 2 * $engine_height + $hub) / $row) * $row + $row}]

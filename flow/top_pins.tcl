@@ -9,7 +9,7 @@ foreach inst [$block getInsts] {
   }
 }
 set hub_bottom [expr {[[$block getCoreArea] yMin] / double($micron) + 9 + $engine_height}]
-set hub_top [expr {$hub_bottom + 24}]
+set hub_top [expr {$hub_bottom + 48}]
 
 set south {}
 set west {}
