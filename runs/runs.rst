@@ -2,8 +2,10 @@ Runs
 ====
 
 Figures at placement: SS with 5% OCV (10% on the SRAMs), 35 ps setup uncertainty, ideal clocks,
-after ``repair_design``; hold at FF before hold repair. No run has reached routing yet, so overflow
-and DRC counts are not available.
+after ``repair_design``; hold at FF before hold repair. From the clock tree on, WNS and hold are the
+flow's own figures after its repair (propagated clocks, placement parasitics, clock wires estimated
+on M5), and overflow is the global router's total. No run has finished detailed routing, so there
+are no DRC counts yet.
 
 .. list-table::
    :header-rows: 1
@@ -86,4 +88,61 @@ and DRC counts are not available.
      - 729.4 x 447.4 um, 27,030 own cells
      - r3-placement
 
-The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants.
+   * - r4t
+     - top
+     - 8cdcf7e
+     - placement
+     - +6.9 ps
+     - 0
+     - +17.4 ps
+     - n/a
+     - n/a
+     - 729.4 x 447.4 um
+     - r4-top-placement
+   * - r4a
+     - engine
+     - 037b34c (working tree)
+     - global route, stopped
+     - +23.2 ps
+     - 0
+     - +15.0 ps
+     - 68,055, not converging
+     - n/a
+     - 233.8 x 203.0 um, r3's placement
+     - r4-engine-back-end
+   * - r4b
+     - engine
+     - 037b34c
+     - global route; detailed route stopped (memory)
+     - +13.7 ps
+     - 0
+     - +6.8 ps
+     - 0
+     - n/a
+     - 233.8 x 203.0 um, 142,433 instances
+     - r4-engine-back-end
+   * - r4
+     - top, 24 um hub
+     - 037b34c
+     - global route, stopped
+     - -352.8 ps
+     - -3.2 ns
+     - +4.7 ps
+     - 30,062, not converging
+     - n/a
+     - 729.4 x 447.4 um, 39,541 instances
+     - r4-top-back-end
+   * - r4
+     - top, 48 um hub
+     - working tree after b71ef2f
+     - global route
+     - -420.5 ps
+     - -6.2 ns
+     - +8.2 ps
+     - 0
+     - n/a
+     - 729.4 x 471.4 um
+     - r4-top-back-end
+
+The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
+AXI path fixes in bench-coverage-mutants.

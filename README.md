@@ -11,54 +11,85 @@ six times in a shared top (`sgm_top`).
 
 ![Engine partition after placement](doc/images/engine_place.png)
 
-The engine partition after placement (run r2; r3 differs only in the RTL fixes of commit 1fd4792).
-The path memories on the east edge and the up-right, luma and colour memories on the west edge face
-the middle, where the lanes sit.
+The engine partition after placement (run r2; later runs keep its floorplan). The path memories on
+the east edge and the up-right, luma and colour memories on the west edge face the middle, where
+the lanes sit.
 
 ## Status
 
-This is the trial netlist. Both levels are synthesized at full size and placed at 850 MHz; nothing
-is routed yet, so the design is **not signed off**. Closed so far: the function against the
-reference model in every testbench run, the sustained throughput, the mutant bars, and the engine's
-placed timing. Open: the engine's size (about five times the plan's estimate), the lane count
-decision, the top's placed timing (the read data's route from the AXI strip to the read DMA and
-the AXI port's reset synchronizer, which was not placed beside the pins), and everything from the
-clock trees on (scan chain stitching, routing, GDS, power, IR drop and the full sign-off runs). The
-open items with their figures are in `signoff/pending`, and the runs behind the figures below are
+The design is **not signed off**. The RTL is frozen (see below). The first full pass toward GDS
+reached global routing on both levels, and stopped there:
+
+- The engine's detailed router needs about 9 to 13 GB for every 10% of its first iteration at
+  123,000 cells (run r4), which the machine's 48 GB cannot hold. A limit on glibc's arenas,
+  jemalloc, a router without its maze log and a 40 GB swap file did not change that. The engine is
+  about five times the plan's cell estimate, and we take that size to be the root of it.
+- The top's global route did not converge with the plan's 24 um hub, and converged with no
+  overflow once the hub was 48 um (run r4); its detailed routing is the next step.
+- The clock trees are far too long: 305 to 696 ps inside the engine (330 ps allowed) and up to
+  1,705 ps at the top's registers (595 ps allowed), because the engine's gated branches are deep and
+  the top waits for them.
+
+So there is no routed database, GDS, full sign-off run, SPEF, IR drop, flat timing or idle power on
+final netlists yet. What is closed: the function against the reference model in every testbench
+run, the sustained throughput, coverage and the mutant bars (in CI), both levels' placed timing,
+both levels' global routes, and the scan chains. The scan shift and four-state simulations
+passed on the clock-tree and placed databases, not yet on final netlists. Every open item stands in `signoff/pending` with its figure, and the runs are
 recorded in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput, six engines, 32-row tiles | at least 1,425 pixels a kcycle | 1,552.7 | bench run `test=workload`, sign-off of commit 1fd4792 |
-| throughput with 8-row tiles (R-bound, reported) | none | 1,407.2 | bench run `test=thin`, same |
-| testbench on the RTL, 12 runs | all pass | all pass at both levels | `signoff --only lock,design,bench,mutants`, commit 1fd4792 |
-| mutants caught | 26 of 30 and 14 of 20 (control) | top 26 and 17, engine 29 and 19 | same |
-| engine setup at SS after placement (850 MHz, 5% OCV, 35 ps) | WNS -59 ps or better | +81 ps, TNS 0 | r3, commit 1fd4792 |
-| top setup at SS after placement, functional mode | WNS -59 ps or better | -172 ps, TNS -30.3 ns (missed) | r3, commit 1fd4792 |
-| engine hold at FF after placement | repaired after the clock tree | -16 ps, not yet repaired | r3 |
+| sustained throughput, six engines, 32-row tiles | at least 1,425 pixels a kcycle | 1,472.9 | bench run `test=workload`, so-top3 (commits 8cdcf7e, 5a2cd64) |
+| throughput with 8-row tiles (reported) | none | 1,298.0 to 1,405.2 with the bench's seed | same |
+| testbench on the RTL, 12 runs | all pass | all pass at both levels | `make ci`, commit b71ef2f |
+| coverage, lines and branches | 90% each | top 99.91% and 99.90%, engine 100% and 100% | so-top3, so-engine2 |
+| mutants caught | 26 of 30 and 14 of 20 (control) | top 28 and 17, engine 30 and 19 | so-top3, so-engine2 |
+| engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | +81 ps, TNS 0 | r3, commit 1fd4792 |
+| top setup at SS after placement, functional mode | WNS -59 ps or better | +6.9 ps, TNS 0; hold +17.4 ps | r4t, commit 8cdcf7e |
+| engine after the clock tree, flow's figures | setup and hold met | setup +13.7 ps, hold +6.8 ps (15 ps margin not reached) | r4b, commit 037b34c |
+| engine global route | no overflow | 0 overflow, 1,042,112 um | r4b |
+| engine detailed route | clean | not run to the end (memory) | r4, attempts 1 to 7 |
+| top global route | no overflow | 0 with a 48 um hub (30,062 and not converging with 24 um) | r4 |
+| engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 305 (FF) to 696 ps (SS); views 459 to 507 ps at SS (missed) | r4b, placement parasitics |
+| clock insertion, top pin to any flop | at most 595 ps | up to 1,705 ps at the top's own registers (missed) | r4 top clock tree, placement parasitics |
 | engine cells (synthesized) | 24,000 planned, 72,000 allowed | 122,967 (missed) | r3 |
-| top's own cells (synthesized) | 12,000 planned, 36,000 allowed | 27,030 | r3 |
-| partition utilization at start | 53% | 53% (engine 233.8 x 203.0 um) | r3 |
+| top's own cells (synthesized) | 12,000 planned, 24,000 allowed | 27,030 (missed) | r3 |
+| partition utilization at start | 53% | 53.06% (engine 233.76 x 202.957 um) | `scripts/partition_check.tcl` on r3 |
+| plain channels | at most 12 um | 9.98 and 10.03 um between engines, 2.16 um between SRAMs | same |
 | flops behind clock gates, whole block | at least 95% | 98.84% | `make gated-flops` on r3 |
-| SLVT instances | zero | zero in both synthesized netlists; placement repair draws on the same RVT and LVT cell list | `scripts/count_slvt` on r3 |
-| clock insertion, top pin to any flop | at most 595 ps | not measured (no clock tree yet) | |
-| idle standard-cell power | at most 15% of full load | not measured (no routed netlist yet) | |
-| static IR drop | 1.0% engine, 1.5% top | not measured (not routed yet) | |
-| DRC, LVS, routing, flat timing | sign-off | not run (not routed yet) | |
+| SLVT instances | zero | zero in the engine's global-routed database (142,433 instances) and the top's clock-tree database (39,541) | r4, a count of masters |
+| idle standard-cell power | at most 15% of full load | 18.9% (missed; estimate from RTL activity on r3's placed netlists) | `scripts/idle_power` on r3 |
+| static IR drop | 1.0% engine, 1.5% top | not measured (not routed) | |
+| flat timing across the hierarchy | met | not run on final netlists; on r3's placed netlists functional setup -207 ps at SS | `scripts/flat_timing.tcl` on r3 |
+| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | not run (not routed) | |
+
+## RTL freeze
+
+The RTL is frozen at commit 8cdcf7e; later RTL changes need a reason from a report, a review or a
+failing test. The outlines at freeze, from the synthesized area at 53% and the engines' size, are:
+
+| level | die (um) | core (um) |
+|---|---|---|
+| `sgm_engine` | 233.76 x 202.957 | 1.08, 1.08 to 232.632, 201.69 |
+| `sgm_top` | 729.432 x 471.42 (1.55:1) | 4.05, 4.05 to 725.382, 467.37 |
+
+The top's height includes the 48 um hub that its global route needed (run r4).
 
 ## Building and testing
 
 The repository needs the machine's `signoff` command (the project's sign-off, see `signoff help`),
-OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`,
-Verilator 5, OpenROAD and `python3` with NumPy (for the case generator and the reference model).
+OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, Verilator 5,
+Icarus Verilog, OpenROAD and OpenSTA, and `python3` with NumPy (for the case generator and the
+reference model).
 
-- `make ci` is the test command. It runs `signoff run --only lock,design,bench,mutants` at both
-  levels, the engine's flow through global placement with the project's flow and floorplan checks,
-  and `signoff run --early` on both levels. `.ci/run` installs what is missing and calls it. From a
-  clean clone with an empty HOME it took 41 minutes (commit de66075, two tool runs side by
-  side at four threads each), set by the two mutant runs.
-- `make` builds both levels to placement, the engine's placement-level abstract and the top's
-  placement, under `build/`.
+- `make ci` is the test command. It runs `signoff run --only lock,design,bench,coverage,mutants` at
+  both levels, the engine's flow through global placement with the project's flow and floorplan
+  checks, and `signoff run --early` on both levels. `.ci/run` installs what is missing and calls it.
+- `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
+  detailed routing does not fit in 48 GB (see Status).
+- `make signoff` runs the sign-off command in full on both levels and the project's own checks:
+  flat timing, clock insertion, idle power, partition and channels, scan chain descriptions, scan
+  shift and four-state simulations, gated flops, SLVT count and the floorplan check.
 - `python3 tests/make_cases.py` regenerates the testbench's cases in `tests/cases/` from the
   reference model in `model/`.
 
@@ -69,9 +100,9 @@ Verilator 5, OpenROAD and `python3` with NumPy (for the case generator and the r
 | `rtl/` | SystemVerilog, one module per file; `sgm_pkg.sv` holds the lane count and buffer sizes |
 | `sim/` | behavioural models of the two SRAMs for simulation |
 | `model/` | bit-exact reference model of the function |
-| `tb/`, `tests/` | self-checking top-level testbench and its generated cases |
-| `flow/` | ORFS configuration and hooks for both levels, and the SDC of each level and mode |
+| `tb/`, `tests/` | self-checking top-level testbench and its generated cases; `tb/scan` and `tb/four_state` for the own checks |
+| `flow/` | ORFS configuration and hooks for both levels by stage, and the SDC of each level and mode |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
-| `scripts/` | the project's own checks (flow, floorplan and scan, SLVT count) |
+| `scripts/` | the project's own checks |
 | `doc/` | specification, ports and registers, review table, integration notes |
 | `runs/` | run table and records |
