@@ -289,6 +289,21 @@ four-state-sim: $(E)/final.done $(T)/final.done
 	SGM_NETLISTS="$(T_RESULTS)/6_final.v $(E_RESULTS)/6_final.v" SGM_LIBS="$(SGM_SLOW_LIBS)" \
 	  SGM_WORK=$(T)/four_state tclsh scripts/four_state_sim
 
+# ---------------------------------------------------------------- hand-off
+# Views for chip integration: GDS, LEF, Liberty of each corner, netlist,
+# SPEF and SDC of each level, the scan chain descriptions and the cell-list
+# script
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(E)/final.done $(E)/abstract.done $(T)/final.done $(E_CHAINS) $(T_CHAINS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/sgm_engine $(HANDOFF)/sgm_top
+	cp $(E_RESULTS)/6_final.gds $(E_RESULTS)/6_final.v $(E_RESULTS)/6_final.spef $(E_RESULTS)/6_final.sdc \
+	  $(ENGINE_VIEWS)/sgm_engine.lef $(ENGINE_VIEWS)/sgm_engine_*.lib $(E_CHAINS) $(HANDOFF)/sgm_engine/
+	cp $(T_RESULTS)/6_final.gds $(T_RESULTS)/6_final.v $(T_RESULTS)/6_final.spef $(T_RESULTS)/6_final.sdc \
+	  $(T_CHAINS) $(HANDOFF)/sgm_top/
+	cp flow/cell_list.tcl $(HANDOFF)/
+
 # ---------------------------------------------------------------- sign-off
 # Both levels from a clean checkout to GDS, the sign-off command in full on
 # each, and the project's own checks. Every step runs even when an earlier

@@ -41,8 +41,10 @@ global route converged with no overflow::
 Clock tree
 ----------
 
-The tree reaches the engine's flops 294 ps after the clock pin at the earliest (FF) and 712 ps at
-the latest (SS, with the platform's clock wire estimate), against 330 ps allowed. The gated
+The tree of r4b reaches the engine's flops 305 ps after the clock pin at the earliest (FF) and
+696 ps at the latest (SS), against 330 ps allowed (``scripts/report_timing.tcl`` with
+``SGM_TREE=1``, which estimates clock wires with the platform's 51 ohm/um; with that estimate the
+functional setup reads -48 ps and hold -29 ps, where the flow's M5 estimate gave +14 and +7). The gated
 branches have about 15 stages from the pin: two buffers, the root gate, five levels to the 422
 clock gates, the gate and three levels to the flops. The root gate's own flops and the ungated
 port block are then padded with chains of delay buffers to match. The views written from this tree
@@ -56,3 +58,17 @@ The first attempt was killed by the kernel at 26.8 GB (OOM), 10% into the first 
 for every 10% at eight threads, and neither a limit on glibc's arenas (MALLOC_ARENA_MAX=2, which
 made pin access five times slower) nor jemalloc changed that (30.3 GB at 20%). The machine has
 48 GB, so the run now has a 40 GB swap file beside it.
+
+The next attempts changed the allocator, not the growth: with ``MALLOC_ARENA_MAX=2`` pin access ran
+five times slower and we stopped it; with jemalloc the router held 30.3 GB at 20%; with a 40 GB swap
+file and the stock allocator it held 31.5 GB at 30% (8,351 violations), about 9 GB for every 10%,
+more than memory and swap together; without its maze log it held 15.7 GB at 10%, as the first
+attempt did. We stopped each one before the kernel had to. The engine therefore has no routed
+database. Whether the growth depends on the thread count was not measured: a four-thread attempt was
+stopped during pin access to give its memory to the top's detailed route.
+
+Scan checks on the global-routed database: ``scripts/scan_chains`` reads four chains of 7,325,
+7,326, 7,325 and 7,326 flops, each inverting once a flop, and ``scripts/scan_shift_sim`` on its
+netlist passes all four (14,759 to 14,761 bits checked a chain). ``signoff run --early`` on it passes
+placement, exceptions, constrained and sdc (120,280 timed endpoints). No SLVT instance is among its
+142,433 instances.

@@ -62,6 +62,14 @@ report none::
     M2 19.68%  M3 10.73%  M4 17.50%  M5 7.11%  M6 13.23%  M7 0.65%  total overflow 0
     Total wirelength: 736732 um, routed nets: 37043
 
+.. image:: ../doc/images/top_cts.png
+
+The top after its clock tree with the 48 um hub (drawn by ``scripts/layout_picture.py``): the engines
+in grey, the read DMA blue, the merge green, the scheduler yellow, the AHB registers magenta and the
+AXI port red in the south strip. The top's logic gathers in the middle of the hub, above the AXI
+port, so the hub's middle carries most of the wiring. The AHB registers sit there too, not at the
+hub's west end as the plan draws them.
+
 So the first reading (the grid's via landings on M7) was not the main cause. The vertical overflow
 of the first attempt was mostly traffic pushed over the engine by the full hub.
 

@@ -134,7 +134,7 @@ are no DRC counts yet.
      - r4-top-back-end
    * - r4
      - top, 48 um hub
-     - working tree after b71ef2f
+     - be2d15e
      - global route
      - -420.5 ps
      - -6.2 ns

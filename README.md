@@ -9,11 +9,13 @@ the NoC and an AHB-Lite subordinate for its registers. It is built on ASAP7 with
 only, at 850 MHz, as one engine partition (`sgm_engine`, three 64x256 and two 128x64 SRAMs) placed
 six times in a shared top (`sgm_top`).
 
-![Engine partition after placement](doc/images/engine_place.png)
+![Engine partition after its clock tree](doc/images/engine_cts.png)
 
-The engine partition after placement (run r2; later runs keep its floorplan). The path memories on
-the east edge and the up-right, luma and colour memories on the west edge face the middle, where
-the lanes sit.
+The engine partition after its clock tree (run r4b, drawn by `scripts/layout_picture.py`). The memories
+(grey) stand on the west and east edges with their pins facing the middle. Blue is the landing
+buffers beside the south pins, green the line buffer, yellow the census, magenta the aggregation
+beside the path memories and red the fill; white cells are the port block, the clock tree and the
+repair and hold buffers.
 
 ## Status
 
