@@ -24,8 +24,9 @@ reached global routing on both levels, and stopped there:
 
 - The engine's detailed router needs about 9 to 13 GB for every 10% of its first iteration at
   123,000 cells (run r4), which the machine's 48 GB cannot hold. A limit on glibc's arenas,
-  jemalloc, a router without its maze log and a 40 GB swap file did not change that. The engine is
-  about five times the plan's cell estimate, and we take that size to be the root of it.
+  jemalloc, a router without its maze log, two threads in place of eight and a 40 GB swap file did
+  not change that. The engine is about five times the plan's cell estimate, and we take that size
+  to be the root of it.
 - The top's global route did not converge with the plan's 24 um hub, and converged with no
   overflow once the hub was 48 um (run r4); its detailed routing is the next step.
 - The clock trees are far too long: 305 to 696 ps inside the engine (330 ps allowed) and up to
@@ -41,11 +42,11 @@ recorded in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput, six engines, 32-row tiles | at least 1,425 pixels a kcycle | 1,472.9 | bench run `test=workload`, so-top3 (commits 8cdcf7e, 5a2cd64) |
-| throughput with 8-row tiles (reported) | none | 1,298.0 to 1,405.2 with the bench's seed | same |
+| sustained throughput, six engines, 32-row tiles | at least 1,425 pixels a kcycle | 1,472.9 | bench run `test=workload`, `make ci` on commit b71ef2f |
+| throughput with 8-row tiles (reported) | none | 1,405.2 (1,298.0 in another draw of the bench's seeds) | same |
 | testbench on the RTL, 12 runs | all pass | all pass at both levels | `make ci`, commit b71ef2f |
-| coverage, lines and branches | 90% each | top 99.91% and 99.90%, engine 100% and 100% | so-top3, so-engine2 |
-| mutants caught | 26 of 30 and 14 of 20 (control) | top 28 and 17, engine 30 and 19 | so-top3, so-engine2 |
+| coverage, lines and branches | 90% each | top 99.91% and 99.90%, engine 100% and 100% | same |
+| mutants caught | 26 of 30 and 14 of 20 (control) | top 28 and 17, engine 30 and 19 | same |
 | engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | +81 ps, TNS 0 | r3, commit 1fd4792 |
 | top setup at SS after placement, functional mode | WNS -59 ps or better | +6.9 ps, TNS 0; hold +17.4 ps | r4t, commit 8cdcf7e |
 | engine after the clock tree, flow's figures | setup and hold met | setup +13.7 ps, hold +6.8 ps (15 ps margin not reached) | r4b, commit 037b34c |
@@ -87,6 +88,8 @@ reference model).
 - `make ci` is the test command. It runs `signoff run --only lock,design,bench,coverage,mutants` at
   both levels, the engine's flow through global placement with the project's flow and floorplan
   checks, and `signoff run --early` on both levels. `.ci/run` installs what is missing and calls it.
+  From a clean clone with an empty HOME it took 69 minutes (commit b71ef2f, beside two flow runs on
+  the same machine), set by the two mutant runs.
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
   detailed routing does not fit in 48 GB (see Status).
 - `make signoff` runs the sign-off command in full on both levels and the project's own checks:
