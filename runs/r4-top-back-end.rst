@@ -73,5 +73,7 @@ hub's west end as the plan draws them.
 So the first reading (the grid's via landings on M7) was not the main cause. The vertical overflow
 of the first attempt was mostly traffic pushed over the engine by the full hub.
 
-The setup figure is still far off (-421 ps), for the clock reason above, and the top's detailed
-routing and GDS wait for the engine's (see its record).
+The setup figure is still far off (-421 ps), for the clock reason above. Detailed routing then
+ran at four threads with the engine's abstract: the first iteration ended with 14,675 violations
+at about 11 GB, and the second had brought them to 10,914 at 30% after 18 minutes, so we stopped it
+before the landing. The top's GDS needs the engine's GDS in any case (see the engine's record).

@@ -135,7 +135,7 @@ are no DRC counts yet.
    * - r4
      - top, 48 um hub
      - be2d15e
-     - global route
+     - detailed route, stopped in its second iteration
      - -420.5 ps
      - -6.2 ns
      - +8.2 ps

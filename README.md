@@ -28,7 +28,8 @@ reached global routing on both levels, and stopped there:
   not change that. The engine is about five times the plan's cell estimate, and we take that size
   to be the root of it.
 - The top's global route did not converge with the plan's 24 um hub, and converged with no
-  overflow once the hub was 48 um (run r4); its detailed routing is the next step.
+  overflow once the hub was 48 um (run r4). Its detailed routing was stopped in the second
+  iteration (14,675 violations after the first) to land, and its GDS needs the engine's.
 - The clock trees are far too long: 305 to 696 ps inside the engine (330 ps allowed) and up to
   1,705 ps at the top's registers (595 ps allowed), because the engine's gated branches are deep and
   the top waits for them.
@@ -53,6 +54,7 @@ recorded in `runs/`.
 | engine global route | no overflow | 0 overflow, 1,042,112 um | r4b |
 | engine detailed route | clean | not run to the end (memory) | r4, attempts 1 to 7 |
 | top global route | no overflow | 0 with a 48 um hub (30,062 and not converging with 24 um) | r4 |
+| top detailed route | clean | stopped in the second iteration, 10,914 violations at 30% | r4 |
 | engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 305 (FF) to 696 ps (SS); views 459 to 507 ps at SS (missed) | r4b, placement parasitics |
 | clock insertion, top pin to any flop | at most 595 ps | up to 1,705 ps at the top's own registers (missed) | r4 top clock tree, placement parasitics |
 | engine cells (synthesized) | 24,000 planned, 72,000 allowed | 122,967 (missed) | r3 |
