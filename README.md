@@ -20,7 +20,8 @@ repair and hold buffers.
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see below). The first full pass toward GDS
-reached global routing on both levels, and stopped there:
+reached global routing on both levels and the top's second detailed routing iteration, and
+stopped there:
 
 - The engine's detailed router needs about 9 to 13 GB for every 10% of its first iteration at
   123,000 cells (run r4), which the machine's 48 GB cannot hold. A limit on glibc's arenas,
@@ -37,9 +38,9 @@ reached global routing on both levels, and stopped there:
 So there is no routed database, GDS, full sign-off run, SPEF, IR drop, flat timing or idle power on
 final netlists yet. What is closed: the function against the reference model in every testbench
 run, the sustained throughput, coverage and the mutant bars (in CI), both levels' placed timing,
-both levels' global routes, and the scan chains. The scan shift and four-state simulations
-passed on the clock-tree and placed databases, not yet on final netlists. Every open item stands in `signoff/pending` with its figure, and the runs are
-recorded in `runs/`.
+both levels' global routes, and the scan chains. The scan shift and four-state simulations passed
+on the global-routed and placed databases, not yet on final netlists. Every open item stands in
+`signoff/pending` with its figure, and the runs are recorded in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -52,11 +53,11 @@ recorded in `runs/`.
 | top setup at SS after placement, functional mode | WNS -59 ps or better | +6.9 ps, TNS 0; hold +17.4 ps | r4t, commit 8cdcf7e |
 | engine after the clock tree, flow's figures | setup and hold met | setup +13.7 ps, hold +6.8 ps (15 ps margin not reached) | r4b, commit 037b34c |
 | engine global route | no overflow | 0 overflow, 1,042,112 um | r4b |
-| engine detailed route | clean | not run to the end (memory) | r4, attempts 1 to 7 |
+| engine detailed route | clean | not run to the end (memory) | r4, attempts 1 to 8 |
 | top global route | no overflow | 0 with a 48 um hub (30,062 and not converging with 24 um) | r4 |
 | top detailed route | clean | stopped in the second iteration, 10,914 violations at 30% | r4 |
 | engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 305 (FF) to 696 ps (SS); views 459 to 507 ps at SS (missed) | r4b, placement parasitics |
-| clock insertion, top pin to any flop | at most 595 ps | up to 1,705 ps at the top's own registers (missed) | r4 top clock tree, placement parasitics |
+| clock insertion, top pin to any flop | at most 595 ps | up to 1,705 ps at the top's own registers (missed) | r4 top clock tree with the 24 um hub, placement parasitics |
 | engine cells (synthesized) | 24,000 planned, 72,000 allowed | 122,967 (missed) | r3 |
 | top's own cells (synthesized) | 12,000 planned, 24,000 allowed | 27,030 (missed) | r3 |
 | partition utilization at start | 53% | 53.06% (engine 233.76 x 202.957 um) | `scripts/partition_check.tcl` on r3 |
