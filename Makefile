@@ -233,7 +233,7 @@ own-signoff: flat-timing clock-insertion idle-power partition-check
 
 # One session a mode and corner, about 4 minutes and 7 GB each. An endpoint
 # fails only if no session times it, which the last step judges.
-flat-timing:
+flat-timing: $(E)/final.done $(T)/final.done
 	rm -rf $(OWN)/flat
 	mkdir -p $(OWN)/flat
 	status=0; \
@@ -248,7 +248,7 @@ flat-timing:
 	tclsh scripts/flat_timing_endpoints.tcl $(OWN)/flat || status=1; \
 	exit $$status
 
-clock-insertion:
+clock-insertion: $(E)/final.done $(T)/final.done
 	mkdir -p $(OWN)
 	env $(FLAT_SLOW) SGM_SDC=flow/sdc/sgm_top.sdc SGM_MODE=func \
 	  $(STA) scripts/clock_insertion.tcl > $(OWN)/clock_insertion.log 2>&1 || status=1; \
@@ -256,13 +256,13 @@ clock-insertion:
 
 # RTL activity of the sustained workload and of its idle stretch, mapped onto
 # the final netlists: about 10 minutes, most of it the testbench build
-idle-power:
+idle-power: $(E)/final.done $(T)/final.done
 	mkdir -p $(OWN)
 	env $(FLAT_SLOW) SGM_SDC=flow/sdc/sgm_top.sdc SGM_WORK=$(OWN)/idle_power SGM_THREADS=$(NUM_CORES) \
 	  scripts/idle_power > $(OWN)/idle_power.log 2>&1 || status=1; \
 	grep -h "window\|^FIGURE\|^IDLE POWER" $(OWN)/idle_power.log; exit $${status:-0}
 
-partition-check:
+partition-check: $(E)/final.done $(T)/final.done
 	SGM_ENGINE_FLOORPLAN_ODB=$(E_RESULTS)/2_floorplan.odb SGM_ENGINE_ODB=$(E_RESULTS)/6_final.odb \
 	  SGM_TOP_ODB=$(T_RESULTS)/3_place.odb \
 	  openroad -no_splash -exit -threads 1 scripts/partition_check.tcl
@@ -329,7 +329,7 @@ check-flow: $(E)/global_place.done
 	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_flow.tcl
 
 # Floorplan and scan targets on the final databases of both levels
-check-floorplan:
+check-floorplan: $(E)/final.done $(T)/final.done
 	SGM_LEVEL=sgm_engine SGM_ODB=$(E_RESULTS)/6_final.odb \
 	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan
 	SGM_LEVEL=sgm_top SGM_ODB=$(T_RESULTS)/6_final.odb \
@@ -349,7 +349,7 @@ top-timing: $(T)/place.done
 	grep -A3 "^worst slack\|^tns" $(T)/timing.txt || true
 
 # Flops behind clock gates over the whole block: the engine counts six times
-gated-flops:
+gated-flops: $(E)/final.done $(T)/final.done
 	SGM_PARTS="$(E_RESULTS)/6_final.odb 6 $(T_RESULTS)/6_final.odb 1" \
 	  openroad -no_splash -exit scripts/count_gated_flops.tcl
 
@@ -378,6 +378,8 @@ ci-flow:
 ci-placed: $(E)/global_place.done $(T)/netlist.done
 	SGM_LEVEL=sgm_engine SGM_ODB=$(E_RESULTS)/3_3_place_gp.odb \
 	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan
+	SGM_ODB=$(E_RESULTS)/3_3_place_gp.odb SGM_OUT=$(E)/sgm_engine_scan_chains_placed.txt \
+	  openroad -no_splash -exit scripts/scan_chains
 	signoff run -j $(SIGNOFF_CORES) signoff/sgm_engine.toml -D build=$(BUILD) --early $(E_RESULTS)/3_3_place_gp.odb
 	signoff run -j $(SIGNOFF_CORES) signoff/sgm_top.toml -D build=$(BUILD) --early $(T_RESULTS)/1_2_yosys.v
 

@@ -9,20 +9,16 @@ foreach lib $::env(SGM_LIBS) {
 }
 read_db $::env(SGM_ODB)
 
-# The SDC is read without its port drivers (see the SDC). A routed engine
-# has its tree, so its clock is propagated.
+# The SDC is read without its port drivers (see the SDC). An engine with
+# its tree built has a propagated clock.
 set ::sgm_abstract 1
+if {[info exists ::env(SGM_SPEF)] || [info exists ::env(SGM_TREE)]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SGM_SDC)
 if {[info exists ::env(SGM_SPEF)]} {
-  set ::clock_tree_built 1
-  read_sdc $::env(SGM_SDC)
   read_spef $::env(SGM_SPEF)
-} elseif {[info exists ::env(SGM_TREE)]} {
-  set ::clock_tree_built 1
-  read_sdc $::env(SGM_SDC)
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
 } else {
-  read_sdc $::env(SGM_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 }

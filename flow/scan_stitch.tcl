@@ -9,7 +9,6 @@
 # centres, and a group is walked in columns, up and down. The walk is then
 # cut into chains of equal length.
 set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
 
 # Clock root of a flop, through clock gates, buffers and inverters
 proc clock_root {iterm} {

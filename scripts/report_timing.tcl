@@ -1,9 +1,8 @@
-# Worst setup paths of a level at SS and hold at FF, with placement or
-# global-route parasitics. Environment: SGM_SLOW_LIBS, SGM_FAST_LIBS,
-# SGM_ODB, SGM_SDC, SGM_PATHS (number of endpoints to list, default 30),
-# SGM_MODE (set it to func to hold scan_en and test_mode at 0 as the
-# sign-off's functional mode does), SGM_TREE (set it to 1 once the clock
-# tree is built), SGM_PARASITICS (placement, default, or global_routing)
+# Worst setup paths of a level at SS and hold at FF, with placement
+# parasitics. Environment: SGM_SLOW_LIBS, SGM_FAST_LIBS, SGM_ODB, SGM_SDC,
+# SGM_PATHS (number of endpoints to list, default 30), SGM_MODE (set it to
+# func to hold scan_en and test_mode at 0 as the sign-off's functional mode
+# does), SGM_TREE (set it to 1 once the clock tree is built)
 define_corners slow fast
 foreach lib $::env(SGM_SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -20,11 +19,7 @@ if {[info exists ::env(SGM_TREE)] && $::env(SGM_TREE)} {
 }
 read_sdc $::env(SGM_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set parasitics placement
-if {[info exists ::env(SGM_PARASITICS)]} {
-  set parasitics $::env(SGM_PARASITICS)
-}
-estimate_parasitics -$parasitics
+estimate_parasitics -placement
 
 set count [expr {[info exists ::env(SGM_PATHS)] ? $::env(SGM_PATHS) : 30}]
 report_worst_slack -max

@@ -40,7 +40,8 @@ final netlists yet. What is closed: the function against the reference model in 
 run, the sustained throughput, coverage and the mutant bars (in CI), both levels' placed timing,
 both levels' global routes, and the scan chains. The scan shift and four-state simulations passed
 on the global-routed and placed databases, not yet on final netlists. Every open item stands in
-`signoff/pending` with its figure, and the runs are recorded in `runs/`.
+`signoff/pending` with its figure, together with the testbench's known weaknesses, and the runs are
+recorded in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -90,7 +91,8 @@ reference model).
 
 - `make ci` is the test command. It runs `signoff run --only lock,design,bench,coverage,mutants` at
   both levels, the engine's flow through global placement with the project's flow and floorplan
-  checks, and `signoff run --early` on both levels. `.ci/run` installs what is missing and calls it.
+  checks and the trace of its scan chains (`scripts/scan_chains`), and `signoff run --early` on both
+  levels. `.ci/run` installs what is missing and calls it.
   From a clean clone with an empty HOME it took 69 minutes (commit b71ef2f, beside two flow runs on
   the same machine), set by the two mutant runs.
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
