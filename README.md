@@ -45,29 +45,29 @@ recorded in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput, six engines, 32-row tiles | at least 1,425 pixels a kcycle | 1,472.9 | bench run `test=workload`, `make ci` on commit b71ef2f |
+| sustained throughput, six engines, 32-row tiles | at least 1,425 pixels a kcycle | 1,472.9 | bench run `test=workload`, `make ci` on commit b6201d3 |
 | throughput with 8-row tiles (reported) | none | 1,405.2 (1,298.0 in another draw of the bench's seeds) | same |
-| testbench on the RTL, 12 runs | all pass | all pass at both levels | `make ci`, commit b71ef2f |
+| testbench on the RTL, 12 runs | all pass | all pass at both levels | `make ci`, commit b6201d3 |
 | coverage, lines and branches | 90% each | top 99.91% and 99.90%, engine 100% and 100% | same |
 | mutants caught | 26 of 30 and 14 of 20 (control) | top 28 and 17, engine 30 and 19 | same |
 | engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | +81 ps, TNS 0 | r3, commit 1fd4792 |
 | top setup at SS after placement, functional mode | WNS -59 ps or better | +6.9 ps, TNS 0; hold +17.4 ps | r4t, commit 8cdcf7e |
 | engine after the clock tree, flow's figures | setup and hold met | setup +13.7 ps, hold +6.8 ps (15 ps margin not reached) | r4b, commit 037b34c |
-| engine global route | no overflow | 0 overflow, 1,042,112 um | r4b |
-| engine detailed route | clean | not run to the end (memory) | r4, attempts 1 to 8 |
-| top global route | no overflow | 0 with a 48 um hub (30,062 and not converging with 24 um) | r4 |
-| top detailed route | clean | stopped in the second iteration, 10,914 violations at 30% | r4 |
-| engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 305 (FF) to 696 ps (SS); views 459 to 507 ps at SS (missed) | r4b, placement parasitics |
-| clock insertion, top pin to any flop | at most 595 ps | up to 1,705 ps at the top's own registers (missed) | r4 top clock tree with the 24 um hub, placement parasitics |
-| engine cells (synthesized) | 24,000 planned, 72,000 allowed | 122,967 (missed) | r3 |
-| top's own cells (synthesized) | 12,000 planned, 24,000 allowed | 27,030 (missed) | r3 |
-| partition utilization at start | 53% | 53.06% (engine 233.76 x 202.957 um) | `scripts/partition_check.tcl` on r3 |
+| engine global route | no overflow | 0 overflow, 1,042,112 um | r4b, commit 037b34c |
+| engine detailed route | clean | not run to the end (memory) | r4, attempts 1 to 8, commit 037b34c |
+| top global route | no overflow | 0 with a 48 um hub (30,062 and not converging with 24 um) | r4, commits be2d15e (48 um) and 037b34c (24 um) |
+| top detailed route | clean | stopped in the second iteration, 10,914 violations at 30% | r4, commit be2d15e |
+| engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 305 (FF) to 696 ps (SS); views 459 to 507 ps at SS (missed) | r4b, commit 037b34c, placement parasitics |
+| clock insertion, top pin to any flop | at most 595 ps | up to 1,705 ps at the top's own registers (missed) | r4 top clock tree with the 24 um hub, commit 037b34c, placement parasitics |
+| engine cells (synthesized) | 24,000 planned, 72,000 allowed | 122,967 (missed) | r3, commit 1fd4792 (engine RTL unchanged since) |
+| top's own cells (synthesized) | 12,000 planned, 24,000 allowed | 27,743 (missed) | r4, commit 037b34c |
+| partition utilization at start | 53% | 53.06% (engine 233.76 x 202.957 um) | `scripts/partition_check.tcl` on r3 (commit 1fd4792) |
 | plain channels | at most 12 um | 9.98 and 10.03 um between engines, 2.16 um between SRAMs | same |
-| flops behind clock gates, whole block | at least 95% | 98.84% | `make gated-flops` on r3 |
-| SLVT instances | zero | zero in the engine's global-routed database (142,433 instances) and the top's clock-tree database (39,541) | r4, a count of masters |
-| idle standard-cell power | at most 15% of full load | 18.9% (missed; estimate from RTL activity on r3's placed netlists) | `scripts/idle_power` on r3 |
+| flops behind clock gates, whole block | at least 95% | 98.84% | `make gated-flops` on r3, commit 1fd4792 |
+| SLVT instances | zero | zero in the engine's global-routed database (142,433 instances) and the top's clock-tree database (39,541) | r4, commits 037b34c (engine) and be2d15e (top), a count of masters |
+| idle standard-cell power | at most 15% of full load | 18.9% (missed; estimate from RTL activity on r3's placed netlists) | `scripts/idle_power` on r3 (commit 1fd4792) |
 | static IR drop | 1.0% engine, 1.5% top | not measured (not routed) | |
-| flat timing across the hierarchy | met | not run on final netlists; on r3's placed netlists functional setup -207 ps at SS | `scripts/flat_timing.tcl` on r3 |
+| flat timing across the hierarchy | met | not run on final netlists; on r3's placed netlists functional setup -207 ps at SS | `scripts/flat_timing.tcl` on r3 (commit 1fd4792) |
 | DRC, LVS, antennas, full sign-off | SIGNOFF PASS | not run (not routed) | |
 
 ## RTL freeze
@@ -93,8 +93,8 @@ reference model).
   both levels, the engine's flow through global placement with the project's flow and floorplan
   checks and the trace of its scan chains (`scripts/scan_chains`), and `signoff run --early` on both
   levels. `.ci/run` installs what is missing and calls it.
-  From a clean clone with an empty HOME it took 69 minutes (commit b71ef2f, beside two flow runs on
-  the same machine), set by the two mutant runs.
+  From a clean clone with an empty HOME it took 65 minutes (commit b6201d3), set by the two mutant
+  runs and the engine's synthesis and placement.
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
   detailed routing does not fit in 48 GB (see Status).
 - `make signoff` runs the sign-off command in full on both levels and the project's own checks:
