@@ -1,7 +1,7 @@
 package sgm_pkg;
 
   // engine size
-  localparam int LANES = 8;
+  localparam int LANES = 4;
   localparam int DISPARITIES = 32;
   localparam int GROUPS = DISPARITIES / LANES;
   localparam int TILE_WIDTH = 64;

@@ -70,7 +70,7 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
-# Sustained throughput of six engines at 8 lanes: 95% of 6 x 8/32 pixels a cycle
+# Sustained throughput of six engines at 4 lanes: 95% of 6 x 4/32 pixels a cycle
 [[goal]]
 figure = "bench_pixels_per_kcycle"
-min = 1425
+min = 713
