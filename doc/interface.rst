@@ -247,9 +247,20 @@ The plane number n is 0 for the left camera's luma, 1 right luma, 2 left colour,
      - START_PENDING
      - R
      - A START was accepted and the core has not yet taken it
+   * - 21 to 16
+     - CLOCK_ON
+     - R
+     - Bit i is 1 while engine i's root clock gate is open (synchronized, each bit on its own)
 
 ``irq`` is the OR of STATUS bit i AND IRQ_ENABLE bit i over i = 1, 2, 3, 4 and 6. It is a level that
 stays high until software clears the bits or their enables.
+
+An engine's root clock gate is open through a core reset and while the engine holds a tile, so
+CLOCK_ON shows which engines draw clock power. Once DONE reads 1, every CLOCK_ON bit reads 0 within
+40,000 ``clk`` cycles and stays 0 until the next START is taken. The bound covers an engine whose
+last tile reaches below the image: its rows with Y >= Hi still run through the matching after the
+tile's last result, at most 32 row pairs of 1,024 cycles. Bits of engines that held no such rows
+fall a few cycles after the job's last result beat.
 
 Results
 -------
@@ -460,6 +471,10 @@ engine is tested in place, through the top's testbench.
      - 1
      - out
      - The engine holds a tile or a result beat that is not yet accepted
+   * - ``clock_on``
+     - 1
+     - out
+     - The engine's root clock gate is open (registered copy of its enable)
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 1, 1, 4, 4
      - in, in, in, out
@@ -475,6 +490,10 @@ COLOUR and MASK beats arrive in the row order of the specification, section Fetc
 stream in order but the three streams interleaved freely. After reset, the top holds
 ``sgm_pkg::LUMA_BEATS``, ``COLOUR_BEATS`` and ``MASK_BEATS`` credits and issues a burst of n beats
 only while the stream holds at least n.
+
+``clock_on`` falls at most 4 cycles after the engine releases the last tile that it holds (the
+specification, section Row and tile changes, gives when a tile is released), unless a COMMAND
+arrives first, and stays 0 until the next COMMAND or reset.
 
 For each tile row with Y < Hi the engine sends 16 beats, beat 0 to 15, rows in increasing order.
 Rows with Y >= Hi are not sent. The tile's last beat is sent only after every read beat of the

@@ -499,12 +499,13 @@ Root clock gate
 ~~~~~~~~~~~~~~~
 
 The engine's root ICG sits at its clock pin, with its test enable on ``scan_en``. A small ungated
-block holds the port registers, the engine's two-stage reset pipeline and the gate's enable. The
-gate is open while the engine is in reset and for three cycles after (the pipeline's two and one
-more), while a beat waits in the port register, while a tile is held, and while a line buffer
-context or cursor is still active. A tile is held from its COMMAND until it is released as
-described above. The last term covers the final cursor frees and their credits after the tile's
-last pixel. ``tile_ready`` is held low until the reset pipeline has cleared.
+wake block holds the engine's two-stage reset pipeline, the valid bits of the port registers and the
+gate's enable. The gate is open while the engine is in reset and for three cycles after (the
+pipeline's two and one more), while a beat waits in the port register, while a tile is held, and
+while a line buffer context or cursor is still active. A tile is held from its COMMAND until it is
+released as described above. The last term covers the final cursor frees and their credits after
+the tile's last pixel. ``tile_ready`` is held low until the reset pipeline has cleared, and
+``clock_on`` is a registered copy of the gate's enable, which the top shows in STATUS.
 
 The held term also covers read beats that are still on their way. A tile's last result beat is sent
 only after every beat of its three streams has arrived and been consumed or discarded, so a late R
@@ -513,10 +514,17 @@ finds the clock running. Without this the beat would reach a stopped landing buf
 together with its credit. Beats prefetched for the queued tile are covered because that tile is
 held too.
 
-The ungated block also holds the output register of ``out_*``, with one skid entry, so that
-``out_ready`` from the top reaches only that register's control and every ``out_*`` pin is driven
-by a flop. A tile is released when its last beat is accepted at the port, not when the fill hands
-it over, and a beat waiting in the output register keeps the gate open and ``busy`` high.
+The port registers' data sit behind three gates of their own, beside the root gate and at the same
+depth: the input register's gate opens in the cycles in which ``in_valid`` is high, the output
+register's in the cycles that load it, and the skid entry's in the cycles that write it. Every
+``out_*`` pin is driven by a flop and ``out_ready`` reaches only the valid bits and the output
+gate's enable. A tile is released when its last beat is accepted at the port, not when the fill
+hands it over, and a beat waiting in the output register keeps the root gate open and ``busy``
+high.
+
+With no tile, an engine clocks only its wake block: the three reset pipeline flops, the input
+valid, the output and skid valids, the tile-done flop and ``clock_on``, eight flops in all. Every
+other flop of the engine is behind the root gate or a port gate.
 
 Top
 ---

@@ -31,6 +31,7 @@ module sgm_ahb_regs (
   input  logic [39:0]  error_address,
   input  logic         axi_error,
   input  logic         desc_error,
+  input  logic [5:0]   engine_clock_on,
 
   // configuration in clk, valid from job_start on
   output logic [39:5]       desc_base,
@@ -96,6 +97,15 @@ module sgm_ahb_regs (
     .clk      (hclk),
     .async_in ({core_running, core_busy, core_ack, core_results_valid, core_done}),
     .sync_out ({sync_running, sync_busy, sync_ack, sync_results_valid, sync_done})
+  );
+
+  // root gates of the engines, each bit crossed on its own
+  logic [5:0] sync_clock_on;
+
+  sgm_sync #(.WIDTH(6)) u_clock_on_sync (
+    .clk      (hclk),
+    .async_in (engine_clock_on),
+    .sync_out (sync_clock_on)
   );
 
   // The done level takes one stage more than the other status bits, so that a
@@ -386,7 +396,7 @@ module sgm_ahb_regs (
   always_comb begin
     ahb_hrdata = '0;
     case (phase_address)
-      ADDR_STATUS: ahb_hrdata[7:0] = status;
+      ADDR_STATUS: ahb_hrdata = {10'd0, sync_clock_on, 8'd0, status};
       ADDR_IRQ_ENABLE: ahb_hrdata[6:1] = irq_enable;
       ADDR_ERROR_LO: ahb_hrdata = visible_error_address[31:0];
       ADDR_ERROR_HI: ahb_hrdata[7:0] = visible_error_address[39:32];

@@ -28,6 +28,7 @@ module sgm_engine
 
   output logic         tile_ready,
   output logic         busy,
+  output logic         clock_on,
 
   // scan
   input  logic         scan_en,
@@ -36,10 +37,11 @@ module sgm_engine
   output logic [3:0]   scan_out
 );
 
-  // Port registers, reset pipeline and root clock gate run on the free clock. The gate stays open
-  // through reset and three cycles after it, while a beat waits in an input or output port register,
-  // and while a tile is held, so every gated flop sees its reset, every read beat lands and every
-  // result beat leaves.
+  // The wake block (reset pipeline, valid bits and the root gate's enable) runs on the free clock.
+  // The root gate stays open through reset and three cycles after it, while a beat waits in an input
+  // or output port register, and while a tile is held, so every gated flop sees its reset, every read
+  // beat lands and every result beat leaves. The port registers' data sit behind gates of their own
+  // at the same depth as the root gate, so an idle engine clocks only the wake block.
   logic         in_valid_q;
   logic [1:0]   in_kind_q;
   logic         in_last_q;
@@ -50,6 +52,7 @@ module sgm_engine
   logic         gate_enable;
   logic         hold_clock;
   logic         engine_clk;
+  logic         in_clk;
   logic         result_waiting;
 
   always_ff @(posedge clk) begin
@@ -66,15 +69,22 @@ module sgm_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      in_kind_q <= in_kind;
-      in_last_q <= in_last;
-      in_error_q <= in_error;
-      in_data_q <= in_data;
-    end
+  // input port register
+  sgm_clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_kind_q <= in_kind;
+    in_last_q <= in_last;
+    in_error_q <= in_error;
+    in_data_q <= in_data;
   end
 
+  // root gate
   assign gate_enable = (reset_stage != 3'b111) || in_valid_q || result_waiting || hold_clock;
 
   sgm_clock_gate u_root_gate (
@@ -83,6 +93,10 @@ module sgm_engine
     .test_enable (scan_en),
     .gated_clk   (engine_clk)
   );
+
+  always_ff @(posedge clk) begin
+    clock_on <= gate_enable;
+  end
 
   assign scan_out = '0;
 
@@ -370,11 +384,10 @@ module sgm_engine
   );
 
   // result port register
-  // The result beats leave through an output register and a skid entry on the free clock, so
-  // out_ready reaches only their control and the fill sees a ready from a flop. A tile is released
-  // when its last beat is taken here at the port, not when it leaves the fill, so the tile stays
-  // held and the gate stays open until the beat in the skid or output register is accepted. The
-  // fill's own tile_done and busy are not needed.
+  // The result beats leave through an output register and a skid entry, so out_ready reaches only
+  // their valid bits and the gate, and the fill sees a ready from a flop. A tile is released when
+  // its last beat is taken here at the port, not when it leaves the fill, so the tile stays held and
+  // the root gate open until the beat in the skid or output register is accepted.
   localparam int RESULT_BITS = 128 + 16 + 1 + 11 + 11 + 1;
 
   logic                   port_valid;
@@ -384,12 +397,15 @@ module sgm_engine
   logic [RESULT_BITS-1:0] fill_beat;
   logic                   port_take;
   logic                   port_drain;
+  logic                   port_load;
   logic                   port_tile_done;
+  logic                   out_clk;
 
   assign fill_beat = {fill_last, fill_col, fill_row, fill_eye, fill_strb, fill_data};
   assign fill_ready = ~skid_valid;
   assign port_take = fill_valid & ~skid_valid;
   assign port_drain = ~port_valid | out_ready;
+  assign port_load = port_drain & (skid_valid | fill_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -407,18 +423,29 @@ module sgm_engine
     end
   end
 
-  // the skid entry is written whenever it is empty, so out_ready stays off its enable
-  always_ff @(posedge clk) begin
-    if (port_drain) begin
-      if (skid_valid) begin
-        port_beat <= skid_beat;
-      end else begin
-        port_beat <= fill_beat;
-      end
-    end
-    if (!skid_valid) begin
-      skid_beat <= fill_beat;
-    end
+  // output register and skid entry, each behind its own gate
+  logic skid_clk;
+
+  sgm_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  sgm_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (port_take),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    port_beat <= skid_valid ? skid_beat : fill_beat;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_beat <= fill_beat;
   end
 
   assign result_waiting = port_valid | skid_valid;

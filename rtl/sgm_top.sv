@@ -99,6 +99,7 @@ module sgm_top
   logic [39:0]       error_address;
   logic              axi_error;
   logic              desc_error;
+  logic [5:0]        engine_clock_on;
   logic [39:5]       desc_base;
   logic [15:0]       desc_count;
   logic [10:0]       image_width;
@@ -137,6 +138,7 @@ module sgm_top
     .error_address  (error_address),
     .axi_error      (axi_error),
     .desc_error     (desc_error),
+    .engine_clock_on (engine_clock_on),
     .desc_base      (desc_base),
     .desc_count     (desc_count),
     .image_width    (image_width),
@@ -406,6 +408,7 @@ module sgm_top
     .out_last      (out_last[0]),
     .tile_ready    (tile_ready[0]),
     .busy          (engine_busy[0]),
+    .clock_on      (engine_clock_on[0]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[3:0]),
@@ -433,6 +436,7 @@ module sgm_top
     .out_last      (out_last[1]),
     .tile_ready    (tile_ready[1]),
     .busy          (engine_busy[1]),
+    .clock_on      (engine_clock_on[1]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[7:4]),
@@ -460,6 +464,7 @@ module sgm_top
     .out_last      (out_last[2]),
     .tile_ready    (tile_ready[2]),
     .busy          (engine_busy[2]),
+    .clock_on      (engine_clock_on[2]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[11:8]),
@@ -487,6 +492,7 @@ module sgm_top
     .out_last      (out_last[3]),
     .tile_ready    (tile_ready[3]),
     .busy          (engine_busy[3]),
+    .clock_on      (engine_clock_on[3]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[15:12]),
@@ -514,6 +520,7 @@ module sgm_top
     .out_last      (out_last[4]),
     .tile_ready    (tile_ready[4]),
     .busy          (engine_busy[4]),
+    .clock_on      (engine_clock_on[4]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[19:16]),
@@ -541,6 +548,7 @@ module sgm_top
     .out_last      (out_last[5]),
     .tile_ready    (tile_ready[5]),
     .busy          (engine_busy[5]),
+    .clock_on      (engine_clock_on[5]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[23:20]),

@@ -36,8 +36,8 @@ Between r1 and r2 the luma landing pool grew from 32 to 48 beats (2,048 flops), 
 own bench measured 212.6 pixels a kilocycle with 32 beats and 245.2 with 48 at 100 cycles of read
 latency (250 is the full rate).
 
-The plan estimates 24,000 cells an engine, and the locked limits allow 48,000 (1.5 times that in
-the synthesized netlist). Both lane counts are about five times the estimate. The largest units
+The plan estimates 24,000 cells an engine. The locked ``cells`` setting is 48,000, and the
+sign-off allows 1.5 times that, 72,000, in the synthesized netlist. Both lane counts are about five times the estimate. The largest units
 in r1 were the census and cost unit (30k cells, 7k flops of census history and queues), the landing
 buffers (21.5k cells, 7.4k flops), the line buffer (13.6k, 3.2k flops), the fill (11k, 4k flops)
 and the path store (10k). The estimate of 12,000 flops an engine is missed by the storage alone,

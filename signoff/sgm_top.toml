@@ -82,6 +82,12 @@ from = ["u_ahb_regs*core_running", "u_ahb_regs*core_busy", "u_ahb_regs*core_ack"
 modes = ["func"]
 reason = "core status levels, each through two stages"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_engine*clock_on*"]
+modes = ["func"]
+reason = "each engine's root gate level, read in STATUS for software and the testbench, each bit through two stages on its own"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
