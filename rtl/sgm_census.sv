@@ -2,7 +2,7 @@
 // and makes the 5x5 census of both views for both rows of the pair. The first 31 other-view values
 // of a row are banked during the previous row, so a row starts with its full 32-entry history; later
 // values and the reference census queue for the row's pixels. A slot sequencer interleaves the pair's
-// two rows, four cycles a pixel, and LANES Hamming units turn a group of the history into costs.
+// two rows, GROUPS cycles a pixel, and LANES Hamming units turn a group of the history into costs.
 module sgm_census
   import sgm_pkg::*;
 (
@@ -35,7 +35,7 @@ module sgm_census
 
   // cost stream
   output logic                     cost_valid,
-  output logic [1:0]               cost_group,
+  output logic [GROUP_BITS-1:0]    cost_group,
   output logic                     cost_row,
   output logic [5:0]               cost_x,
   output logic [6:0]               cost_y,
@@ -263,8 +263,12 @@ module sgm_census
     end
   end
 
-  // slot sequencer: the first row decides at phase 0, the second at phase 4
-  logic [2:0] phase;
+  // slot sequencer: the first row decides at phase 0, the second at phase GROUPS
+  localparam int PHASE_BITS = $clog2(2 * GROUPS);
+  localparam logic [PHASE_BITS-1:0] FIRST_PREPARE = PHASE_BITS'(2 * GROUPS - 1);
+  localparam logic [PHASE_BITS-1:0] SECOND_PREPARE = PHASE_BITS'(GROUPS - 1);
+
+  logic [PHASE_BITS-1:0] phase;
   logic [5:0] first_x;
   logic [5:0] second_x;
   logic       first_can;
@@ -287,10 +291,10 @@ module sgm_census
       first_ready <= 1'b0;
       second_ready <= 1'b0;
     end else begin
-      first_ready <= (phase == 3'd7) && (first_count[first_window] != 2'd0)
+      first_ready <= (phase == FIRST_PREPARE) && (first_count[first_window] != 2'd0)
         && ((first_window == second_window) || ({1'b0, second_x} > first_ahead))
         && ((first_x != 6'd0) || row_room);
-      second_ready <= (phase == 3'd3) && (second_count[second_window] != 4'd0)
+      second_ready <= (phase == SECOND_PREPARE) && (second_count[second_window] != 4'd0)
         && ((first_window != second_window) || ({1'b0, first_x} > second_needed))
         && ((second_x != 6'd0) || row_room);
     end
@@ -313,7 +317,7 @@ module sgm_census
       first_window <= 1'b0;
       second_window <= 1'b0;
     end else begin
-      phase <= phase + 3'd1;
+      phase <= phase + 1'b1;
       if (first_can) begin
         first_x <= first_x + 6'd1;
         if (first_x == 6'd63) begin
@@ -360,13 +364,12 @@ module sgm_census
     end
   end
 
-  assign tile_finished = second_can && (second_x == 6'd63) && second_info.last;
-
-  // four groups a pixel
-  logic       emit_valid;
-  logic [1:0] emit_group;
+  // GROUPS groups a pixel
+  logic                  emit_valid;
+  logic [GROUP_BITS-1:0] emit_group;
   logic       emit_row;
   logic [5:0] emit_x;
+  logic       emit_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -375,11 +378,11 @@ module sgm_census
     end else begin
       if (first_can || second_can) begin
         emit_valid <= 1'b1;
-        emit_group <= 2'd0;
-      end else if (emit_group == 2'd3) begin
+        emit_group <= '0;
+      end else if (emit_group == GROUP_BITS'(GROUPS - 1)) begin
         emit_valid <= 1'b0;
       end else begin
-        emit_group <= emit_group + 2'd1;
+        emit_group <= emit_group + 1'b1;
       end
     end
   end
@@ -388,9 +391,11 @@ module sgm_census
     if (first_can) begin
       emit_row <= 1'b0;
       emit_x <= first_x;
+      emit_end <= 1'b0;
     end else if (second_can) begin
       emit_row <= 1'b1;
       emit_x <= second_x;
+      emit_end <= (second_x == 6'd63) && second_info.last;
     end
   end
 
@@ -414,9 +419,10 @@ module sgm_census
   end
 
   logic       select_valid;
-  logic [1:0] select_group;
+  logic [GROUP_BITS-1:0] select_group;
   logic       select_row;
   logic [5:0] select_x;
+  logic       select_end;
   row_info_t  select_info;
   census_t    select_difference [LANES];
 
@@ -433,6 +439,7 @@ module sgm_census
       select_group <= emit_group;
       select_row <= emit_row;
       select_x <= emit_x;
+      select_end <= emit_end && (emit_group == GROUP_BITS'(GROUPS - 1));
       select_info <= emit_info;
       for (int i = 0; i < LANES; i++) begin
         select_difference[i] <= emit_lane[i] ^ emit_centre;
@@ -442,9 +449,10 @@ module sgm_census
 
   // Hamming distance in two steps: three bytes, then their sum
   logic       count_valid;
-  logic [1:0] count_group;
+  logic [GROUP_BITS-1:0] count_group;
   logic       count_row;
   logic [5:0] count_x;
+  logic       count_end;
   row_info_t  count_info;
   logic [3:0] count_part [LANES][3];
 
@@ -461,6 +469,7 @@ module sgm_census
       count_group <= select_group;
       count_row <= select_row;
       count_x <= select_x;
+      count_end <= select_end;
       count_info <= select_info;
       for (int i = 0; i < LANES; i++) begin
         for (int b = 0; b < 3; b++) begin
@@ -475,11 +484,15 @@ module sgm_census
     end
   end
 
+  // The tile's end is reported with the last group of its last pixel, so the control's delay
+  // to the winner does not depend on the lane count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cost_valid <= 1'b0;
+      tile_finished <= 1'b0;
     end else begin
       cost_valid <= count_valid;
+      tile_finished <= count_valid && count_end;
     end
   end
 

@@ -251,7 +251,7 @@ module sgm_engine
   logic                       row_room;
   logic                       row_start;
   logic                       cost_valid;
-  logic [1:0]                 cost_group;
+  logic [GROUP_BITS-1:0]      cost_group;
   logic                       cost_row;
   logic [5:0]                 cost_x;
   logic [6:0]                 cost_y;
