@@ -683,23 +683,35 @@ synchronizers' first stage.
 Floorplan
 ---------
 
-The engine is 152 x 133 um. The three path memories and the two 128x64 sit flush with the east and
-west edges, pin edges facing the middle (R0 on the east edge, MY on the west). The up and up-left
-memories are stacked on the east edge (93.6 um). The up-right memory is at the north of the west
-edge with the luma and colour memories below it, near the interface (90.0 um). Each path's lanes
-sit beside its memory's pins, the left path and the winner in the middle, the census beside the
-luma memory, and the fill beside the colour memory and the output pins. All signal pins are on the
-south edge, with ``clk`` in its middle. The engine routes on M1 to M6. Its grid has M1 and M2 rails
-and M5 and M6 straps, with its pins on M6.
+The engine is about 183 x 143 um at the planned 50,000 cells, and its outline is computed at the
+floorplan from the synthesized netlist (see Outlines). The three path memories stand in R0 in one
+stack on the east edge, flush with it, so their pins face the middle. The stack starts at the
+interface (south) edge with the up-right memory, then the up and the up-left memories, and its
+height sets the engine's height. The colour and luma memories stand in MY on the west edge at the
+interface end, the colour memory at the south beside the fill and the output pins, and the luma
+memory above it beside the census. Each stack's memories abut.
 
-The top is 729.4 x 471.4 um (1.55:1) at RTL freeze (see Outlines). The engines stand in two rows of three with 10 um channels. The
-hub, 48 um high, runs between the rows and holds the scheduler, the read DMA, the merge and, at its
-west end, the AHB registers. The lower row is mirrored (MX) so both rows face the hub with their
-pin edges. A 9 um strip along the south edge holds the AXI slices under the AXI pins and reaches
-the hub through the channels and over the lower engines on M7. AHB-Lite, the clocks, resets,
-``irq`` and the test ports enter on the west edge at the hub. The top routes signals up to M7, and
-M8 and M9 carry its grid, which lands on the engines' M6 pins. The top's clock tree balances its
-own registers that talk to the engines against the engines' port registers.
+Each of the path units ``u_path_up_right``, ``u_path_up`` and ``u_path_up_left`` is held in an
+exclusive fence (an odb region and group named ``path_up_right`` and so on) right beside its
+memory's pins, as tall as the memory and as wide as the unit's cells need at 53%, because each
+256-bit word fans out to every lane of its path. The fences find their cells by module name, which
+the hierarchical synthesis keeps. The left path and the winner are left to the placer between the
+fences and the census. Note that repair and clock buffers join no fence, so they are legalized
+outside it.
+
+All signal pins are on the south edge, with ``clk`` in its middle. The engine routes on M1 to M6.
+Its grid has M1 and M2 rails and M5 and M6 straps, with its pins on M6.
+
+The top's outline follows from the engine's abstract (see Outlines). The engines stand in two rows
+of three with 10 um channels, and the lower row is mirrored (MX) so both rows face the hub with
+their pin edges. The hub runs between the rows and holds the scheduler, the read DMA and the merge
+in its middle. The AHB registers and the ``hclk`` reset synchronizer are held in an exclusive fence
+(region ``registers``) at the hub's west end, over the west column and beside the AHB pins, so the
+``hclk`` tree stays local. A 9 um strip along the south edge holds the AXI slices under the AXI pins
+and reaches the hub through the channels and over the lower engines on M7. AHB-Lite, the clocks,
+resets, ``irq`` and the test ports enter on the west edge at the hub. The top routes signals up to
+M7, and M8 and M9 carry its grid, which lands on the engines' M6 pins. The top's clock tree
+balances its own registers that talk to the engines against the engines' port registers.
 
 Scan
 ~~~~
@@ -715,64 +727,101 @@ Sizes and margins
 Outlines
 ~~~~~~~~
 
-The first estimates are 0.3645 um2 for a scan flop (SDFHx1), 0.08 um2 for any other cell, and
-about 12,000 flops and 12,000 other cells an engine, landing buffers included. Utilization counts
-the macros with the cells, as the floorplan tool does.
+The engine's core is as high as its path memory stack and as wide as 53% utilization needs.
+Utilization counts the memories with the cells, scan flops included, as the floorplan tool does.
+The stack is 3 x 46.8 = 140.4 um, or exactly 520 rows of 0.27 um, and the core gets one more row
+because the memories snap to the routing tracks, so it is 140.67 um high. A margin of 1.08 um all
+round makes the engine 142.83 um high. The width is the synthesized area over 0.53 and over the
+core's height, rounded up to whole sites. ``flow/engine_outline.tcl`` does this at the start of
+the floorplan on the synthesized netlist.
+
+The planned engine, from 0.3645 um2 a scan flop and 0.08 um2 another cell, comes out as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 60 40
 
    * - Item
      - um2
-   * - 12,000 scan flops x 0.3645
-     - 4,374
-   * - 12,000 other cells x 0.08
-     - 960
+   * - 15,100 scan flops x 0.3645
+     - 5,504
+   * - 32,000 other cells x 0.08
+     - 2,560
    * - 3 x fakeram7_64x256 (33.25 x 46.8)
      - 4,668
    * - 2 x fakeram7_128x64 (16.72 x 21.6)
      - 722
    * - Total
-     - 10,724
+     - 13,454
    * - At 53%
-     - 20,234
+     - 25,385
 
-We take 152 x 133 um (20,216 um2, 53.0%). The height holds the taller memory stack (93.6 um) with
-the south pin band and the cell rows above it, and the width leaves 85.5 um between the east and
-west memories for the lanes, the census and the fill. The first trial synthesis came out well above these
-estimates (see the run records), and the outlines are fixed at RTL freeze from the synthesized area
-at 53%.
-
-.. list-table:: Outlines at RTL freeze
-   :header-rows: 1
-
-   * - Level
-     - Die (um)
-     - Core (um)
-   * - ``sgm_engine``
-     - 233.76 x 202.957
-     - 1.08, 1.08 to 232.632, 201.69 (53.0% with the memories)
-   * - ``sgm_top``
-     - 729.432 x 471.42
-     - 4.05, 4.05 to 725.382, 467.37
-
-The engine's core comes from its synthesized area at 53%, with the aspect of the first estimate.
-The top's outline follows from the engine's: three engines and two 10 um channels wide, and two
-engines, the 48 um hub, the 9 um AXI strip and a 4.05 um margin all round high.
-
-The top's width is 3 x 152 + 2 x 10 (channels) + 2 x 4 (edge) = 484 um, and its height is
-2 x 133 + 48 (hub) + 9 (AXI strip) + 4 (gap above the strip) + 4 (north edge) = 331 um. The top's
-own 12,000 cells take about 2,100 um2 if a third are flops, about 7% of the hub and strip, because
-the top's size is set by the engines and its wiring.
+That gives a core of 180.5 x 140.67 um and an engine of 182.6 x 142.83 um. For example, today's
+RTL at 4 lanes (107,457 cells before the storage rework) synthesizes to 22,886 um2 with the
+memories, and the same rule gives a core of 306.99 x 140.67 um (53.0%) and an engine of
+309.15 x 142.83 um.
 
 The hub's height is set by its horizontal wiring, since no horizontal layer is free over the
-engines. At the cut beside the middle column it carries the result ports of two engines (about
-170 signals each) towards the merge, the shared ``in_data`` bus with its controls (about 135), the
-other engine ports and the local wiring of the top's own cells. M4 and M6 offer about 21 and
-16 tracks a micron, of which about 70% remain after the grid, so 24 um give about 600 tracks for
-global wires and 48 um about 1,200. A 24 um hub did not route (the first global route of the top
-overflowed in the hub and over the middle engines), so the hub is 48 um.
+engines. Its busiest cut is east of the west column, because the registers sit at the west end and
+the scheduler, read DMA and merge in the middle. The wires that run along the hub there are below,
+counted from the engine's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Wires at the cut east of the west column
+     - Tracks
+   * - Result ports of the two west engines (``out_*``, 2 x 170)
+     - 340
+   * - Other own ports of the two west engines (``in_valid``, ``credit_*``, ``tile_ready``, ``busy``, ``rst_n``)
+     - 14
+   * - Shared read data bus with its controls (``in_data``, ``in_kind``, ``in_last``, ``in_error``)
+     - 132
+   * - Scan data of the four engines further east (4 x 8)
+     - 32
+   * - Configuration (419) and status (76) between the registers and the core logic
+     - 495
+   * - Total
+     - 1,013
+
+M4 and M6 offer 20.8 and 15.6 tracks a micron. In the first pass a 24 um hub did not route with
+about 505 such wires, 58% of its M4 and M6 tracks, and a 48 um hub routed them at 29%. We let global
+wires take 40% of the tracks, between the two and nearer the one that routed, and the rest goes to
+the hub's own cells and the grid's vias. So the hub is 1,013 / (0.4 x 36.5) = 69.5 um, rounded up
+to 258 rows (69.66 um). The registers' wires are new at this cut, since they sat in the middle of
+the hub in the first pass.
+
+The top is three engines and two 10 um channels wide, and two engines, the hub and the 9 um AXI
+strip high, with one spare row and a margin of 4.05 um all round. ``flow/top_outline.tcl`` computes
+the outline from the engine's abstract, and counts the hub's wires from its pins as in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Engine (um)
+     - Top (um)
+     - Aspect
+   * - Planned (50,000 cells)
+     - 182.6 x 142.83
+     - 576.0 x 372.9
+     - 1.54:1
+   * - Today's RTL (107,457 cells)
+     - 309.15 x 142.83
+     - 955.6 x 372.9
+     - 2.56:1
+   * - First pass at 8 lanes (abstract)
+     - 233.76 x 202.96
+     - 729.4 x 493.0
+     - 1.48:1
+
+The top's aspect must lie within a tenth of 1.6:1, from 1.44 to 1.76. The height is fixed by the
+path memories and the hub, so the aspect follows from the engine's width alone. An engine from
+169.6 to 209.4 um wide meets it, which is a synthesized engine area from about 12,500 to
+15,500 um2, memories included. Today's RTL is well over that, and the planned engine is inside it.
+The top's own 12,000 cells take about 2,100 um2 if a third are flops, a small part of the hub and
+the strip, so the top's size is set by the engines and its wiring.
 
 Throughput and bus load
 ~~~~~~~~~~~~~~~~~~~~~~~

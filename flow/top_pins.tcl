@@ -1,15 +1,21 @@
 # Top pins: AXI on the south edge under the AXI strip; AHB-Lite, clocks,
-# resets, interrupt and test ports on the west edge, level with the hub.
+# resets, interrupt and test ports on the west edge, level with the hub
+# between the lower engines' top and the upper engines' bottom.
 set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
-set engine_height 0
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set hub_bottom 0
+set hub_top [expr {[[$block getDieArea] yMax] / $micron}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sgm_engine"} {
-    set engine_height [expr {[[$inst getMaster] getHeight] / double($micron)}]
+  if {[[$inst getMaster] getName] ne "sgm_engine"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set hub_bottom [expr {max($hub_bottom, [$box yMax] / $micron)}]
+  } else {
+    set hub_top [expr {min($hub_top, [$box yMin] / $micron)}]
   }
 }
-set hub_bottom [expr {[[$block getCoreArea] yMin] / double($micron) + 9 + $engine_height}]
-set hub_top [expr {$hub_bottom + 48}]
 
 set south {}
 set west {}

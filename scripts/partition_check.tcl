@@ -1,10 +1,12 @@
-# Engine utilization and the channels between macros, from the databases.
+# Engine utilization, the top's aspect and the channels between macros,
+# from the databases.
 # Run in openroad. Environment: SGM_ENGINE_FLOORPLAN_ODB (the engine at
 # its floorplan), SGM_ENGINE_ODB (the engine placed or routed), SGM_TOP_ODB
 # (the top placed or routed).
 set check "PARTITION CHECK"
 set target_pct 53.0
 set channel_limit 12.0
+set target_aspect 1.6
 
 proc fail {message} {
   puts "$::check FAIL: $message"
@@ -168,6 +170,16 @@ if {$engines != 6} {
   fail "the top holds $engines engines, not six"
 }
 judge_channels $top top
+
+# Top aspect
+# The specification puts the top near 1.6:1, taken here as within a tenth.
+set die [$top getDieArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+puts [format "FIGURE top_aspect %.3f" $aspect]
+puts [format "top: %.3f x %.3f um" [um $top [$die dx]] [um $top [$die dy]]]
+if {abs($aspect - $target_aspect) > 0.1 * $target_aspect} {
+  lappend misses [format "top aspect %.2f:1, target %.1f:1" $aspect $target_aspect]
+}
 
 if {[llength $misses]} {
   fail [join $misses {; }]
