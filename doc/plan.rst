@@ -696,8 +696,10 @@ exclusive fence (an odb region and group named ``path_up_right`` and so on) righ
 memory's pins, as tall as the memory and as wide as the unit's cells need at 53%, because each
 256-bit word fans out to every lane of its path. The fences find their cells by module name, which
 the hierarchical synthesis keeps. The left path and the winner are left to the placer between the
-fences and the census. Note that repair and clock buffers join no fence, so they are legalized
-outside it.
+fences and the census. The fences hold during global placement only. Their groups are dropped before
+resizing, because the flow's detailed placement stops on fenced cells (its improver with DPL-0400,
+its check with a range error on the top). The units then stay where global placement put them,
+and repair and clock buffers go where they are needed.
 
 All signal pins are on the south edge, with ``clk`` in its middle. The engine routes on M1 to M6.
 Its grid has M1 and M2 rails and M5 and M6 straps, with its pins on M6.
@@ -706,8 +708,8 @@ The top's outline follows from the engine's abstract (see Outlines). The engines
 of three with 10 um channels, and the lower row is mirrored (MX) so both rows face the hub with
 their pin edges. The hub runs between the rows and holds the scheduler, the read DMA and the merge
 in its middle. The AHB registers and the ``hclk`` reset synchronizer are held in an exclusive fence
-(region ``registers``) at the hub's west end, over the west column and beside the AHB pins, so the
-``hclk`` tree stays local. A 9 um strip along the south edge holds the AXI slices under the AXI pins
+(region ``registers``, for global placement as in the engine) at the hub's west end, over the west
+column and beside the AHB pins, so the ``hclk`` tree stays local. A 9 um strip along the south edge holds the AXI slices under the AXI pins
 and reaches the hub through the channels and over the lower engines on M7. AHB-Lite, the clocks,
 resets, ``irq`` and the test ports enter on the west edge at the hub. The top routes signals up to
 M7, and M8 and M9 carry its grid, which lands on the engines' M6 pins. The top's clock tree
