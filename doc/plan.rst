@@ -792,7 +792,10 @@ about 505 such wires, 58% of its M4 and M6 tracks, and a 48 um hub routed them a
 wires take 40% of the tracks, between the two and nearer the one that routed, and the rest goes to
 the hub's own cells and the grid's vias. So the hub is 1,013 / (0.4 x 36.5) = 69.5 um, rounded up
 to 258 rows (69.66 um). The registers' wires are new at this cut, since they sat in the middle of
-the hub in the first pass.
+the hub in the first pass. A global route of the placed top (first-pass engine views, no clock
+tree, no detailed route) with the registers fenced at the west end showed no horizontal overflow
+with a 69.66 um hub, nor with a 48 um one, so the rule keeps a margin for the detailed route that
+has not been measured yet.
 
 The top is three engines and two 10 um channels wide, and two engines, the hub and the 9 um AXI
 strip high, with one spare row and a margin of 4.05 um all round. ``flow/top_outline.tcl`` computes
