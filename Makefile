@@ -55,14 +55,14 @@ $(E)/synth.done: $(E)/synth.hash
 	touch $@
 
 $(E)/floorplan.hash: $(E)/synth.hash FORCE
-	@$(STAMP) $@ $(E)/synth.hash flow/engine_macros.tcl flow/engine_pdn.tcl
+	@$(STAMP) $@ $(E)/synth.hash flow/engine_outline.tcl flow/engine_macros.tcl flow/engine_pdn.tcl
 $(E)/floorplan.done: $(E)/floorplan.hash | $(E)/synth.done
 	$(E_FLOW) do-floorplan
 	touch $@
 
 # Placement, with the scan chains stitched after its first pass
 E_PLACE_FLOW = $(subst flow/sgm_engine.mk,flow/engine_place.mk,$(E_FLOW))
-PLACE_SCRIPTS = flow/place.mk flow/scan_stitch.tcl
+PLACE_SCRIPTS = flow/place.mk flow/scan_stitch.tcl flow/release_fences.tcl
 $(E)/place.hash: $(E)/floorplan.hash FORCE
 	@$(STAMP) $@ $(E)/floorplan.hash flow/engine_pins.tcl $(PLACE_SCRIPTS) flow/engine_place.mk
 $(E)/global_place.done: $(E)/place.hash | $(E)/floorplan.done
