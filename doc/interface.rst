@@ -42,11 +42,12 @@ Top-level ports
    * - ``m_axi_awaddr``, ``m_axi_araddr``
      - 40
      - out
-     - Byte address of the burst, always a multiple of 16
+     - Byte address of the burst, a multiple of 16 for reads and of 64 for writes
    * - ``m_axi_awlen``, ``m_axi_arlen``
      - 8
      - out
-     - Beats minus 1. Writes always use 15, descriptor reads 1, other reads 0 to 15.
+     - Beats minus 1. Writes always use 3, descriptor reads 1, colour reads 0 to 7, other reads 0
+       to 15.
    * - ``m_axi_awvalid``, ``m_axi_awready``
      - 1, 1
      - out, in
@@ -434,7 +435,7 @@ engine is tested in place, through the top's testbench.
    * - ``credit_luma``, ``credit_colour``, ``credit_mask``
      - 1 each
      - out
-     - One-cycle pulse returning one beat of landing space of that stream
+     - Each pulse grants the top one more beat of that stream (see Credits)
    * - ``out_valid``, ``out_ready``
      - 1, 1
      - out, in
@@ -447,11 +448,12 @@ engine is tested in place, through the top's testbench.
    * - ``out_eye``, ``out_row``, ``out_col``
      - 1, 11, 11
      - out
-     - Eye, image row Y, and image column of the beat's pixel 0 (x0 + 4 times the beat number)
+     - Eye, image row Y, and image column of the beat's pixel 0 (x0 + 16 times the burst number
+       + 4 times the beat number in the burst)
    * - ``out_last``
      - 1
      - out
-     - Last beat of the tile
+     - Last beat of the tile's last burst
    * - ``tile_ready``
      - 1
      - out
@@ -472,10 +474,39 @@ The top sends a COMMAND only while ``tile_ready`` is 1 and then ignores ``tile_r
 cycles. The engine drops ``tile_ready`` within 3 cycles of a COMMAND that fills it. An engine holds
 at most two tiles, the one it is working on and one queued. After its COMMAND, the tile's LUMA,
 COLOUR and MASK beats arrive in the row order of the specification, section Fetch streams, each
-stream in order but the three streams interleaved freely. After reset, the top holds
-``sgm_pkg::LUMA_BEATS``, ``COLOUR_BEATS`` and ``MASK_BEATS`` credits and issues a burst of n beats
-only while the stream holds at least n.
+stream in order but the three streams interleaved freely.
 
-For each tile row with Y < Hi the engine sends 16 beats, beat 0 to 15, rows in increasing order.
-Rows with Y >= Hi are not sent. The tile's last beat is sent only after every read beat of the
+Result bursts
+~~~~~~~~~~~~~
+
+For each tile row with Y < Hi the engine sends four bursts of 4 beats, burst j holding columns
+x0 + 16j to x0 + 16j + 15, bursts and rows in increasing order. Rows with Y >= Hi are not sent. The
+engine raises ``out_valid`` for the first beat of a burst only when all four beats are ready, and
+while ``out_ready`` is high it offers the next beat of the burst in the cycle after each accepted
+one, so W never waits on an engine. The tile's last beat is sent only after every read beat of the
 tile has arrived and been consumed.
+
+The merge writes burst j of row Y at EYE_BASE + Y * EYE_STRIDE + 4 x0 + 64 j with AWLEN 3. It takes
+the bursts of the engines in round-robin order, sends the four W beats of a burst together after
+its AW, and never sends a burst's AW before the engine offers its first beat. It keeps up to two
+bursts an engine waiting for B, counts one B response per burst, and reports a tile complete at the
+B response of the burst that carried ``out_last``.
+
+Credits
+~~~~~~~
+
+After reset the top holds ``sgm_pkg::LUMA_BEATS``, ``COLOUR_BEATS`` (8) and ``MASK_BEATS`` (4)
+credits, adds one for each pulse, and issues a burst of n beats of a stream only while it holds at
+least n. A colour burst is at most COLOUR_BEATS beats. The engine counts the colour beats
+outstanding, that is the credits the top holds plus beats on their way, starting at COLOUR_BEATS.
+It pulses ``credit_colour`` only while, after the pulse, both limits below hold:
+
+- outstanding beats plus beats in the skid is at most 8, the skid's size;
+- outstanding beats plus beats in the skid plus beats held in the colour memory is at most 64, half
+  the memory's 128 words.
+
+A colour row's beats are held in the memory from their write until the row's last pixel has been
+read. The engine pulses ``credit_mask`` once for each mask row that frees after its row is sampled,
+and once for each mask beat of a row with Y >= Hi, which it drops on arrival. Two such events in
+one cycle give two pulses in consecutive cycles. A tile's first MASK beat must reach the engine at
+least 3 cycles after its COMMAND, which the read DMA's request pipeline alone ensures.

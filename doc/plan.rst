@@ -244,7 +244,7 @@ minimum, next level), which an LVT path closes without SLVT.
    * - ``sgm_engine_ctrl``
      - Two-tile command queue, row and pass sequence, ``tile_ready`` and ``busy``
    * - ``sgm_landing``
-     - Luma pool with per-fetch chains, colour and mask FIFOs, credit pulses
+     - Luma pool with per-fetch chains, colour skid, credit pulses
    * - ``sgm_line_buffer``
      - 128x64 luma ring, one word a column with four rows of both views
    * - ``sgm_census``
@@ -252,7 +252,7 @@ minimum, next level), which an LVT path closes without SLVT.
    * - ``sgm_aggregation``
      - Four ``sgm_path``, ``sgm_path_store`` and ``sgm_winner`` on one 12-stage pipeline
    * - ``sgm_fill``
-     - Colour ring, row slots for winners and mask, sampler and result buffer
+     - Colour ring, row slots for winners, mask rows, sampler and result bursts
    * - ``sgm_sram_64x256``, ``sgm_sram_128x64``, ``sgm_clock_gate``
      - Wrappers of the macros and of the ICG cell
 
@@ -360,23 +360,63 @@ after the current pixel's last group, and the loop has one register a cycle:
    * - 14
      - The next pixel's first level (its stage 6)
 
-The fill keeps the winners and hole mask of every started row inside the image in one of four row
-slots, and the other camera's colour rows in three slots of the colour memory. A row is sampled once
-its 64 winners, its mask beat and its whole colour row are in. The sampler spends two cycles a pixel
-and writes a one-row result buffer of 16 beats, which offers a row only when all its beats are
-there, so a row leaves at one beat a cycle while ``out_ready`` is high. From a row being ready to
-its first beat takes about 144 cycles (7 of setup, 128 of sampling, 9 through the sample pipeline).
-Rows with Y >= Hi get no slot, and their winners, colour and mask beats are dropped. The tile's last
-row inside the image carries ``out_last`` and waits until every row of the tile has started and
-every colour and mask beat of the tile has been taken.
+The fill keeps the winners of every started row inside the image in one of four row slots (64 x 5
+bits each), the hole mask of the next four such rows in four mask rows of 64 flops, and the other
+camera's colour rows in the colour memory. A colour beat lands in an 8-beat skid in
+``sgm_landing`` and is written into the memory as two words. A mask beat goes from the port
+register straight into the next mask row, because it needs no memory port, and the mask row of
+the k-th row inside the image is k mod 4, the same index as its row slot. A row is sampled once its
+64 winners, its mask and its whole colour row are in. The sampler spends two cycles a pixel and
+writes a result buffer of 8 beats (32 pixels with their strobes), used as two halves of one 4-beat
+burst each. A burst is offered only when all four of its beats are in the buffer, so it leaves at
+one beat a cycle while ``out_ready`` is high, and a pixel is not issued while its beat still holds
+the burst before. A row is four bursts, columns 0 to 15, 16 to 31, 32 to 47 and 48 to 63. Rows with
+Y >= Hi get no slot, and their winners, colour and mask beats are dropped. The last burst of the
+tile's last row inside the image carries ``out_last`` and waits until every row of the tile has
+started and every colour and mask beat of the tile has been taken.
 
-The slot counts follow from the pair timing. The first row of a pair starts at T, the second at
-T + 36, and the next pair at T + 512 and T + 548. Row 2p's winners are complete about 17 cycles
-after T + 512 and it is sampled in the next 134 cycles, so at T + 548 rows 2p to 2p+3 are all held
-and four row slots are needed. Three colour slots are the most that fit in 128 words, and they
-give a row's colour about 400 cycles from the moment its slot frees to the moment it is needed.
-The one-row result buffer lets a row leave back to back, so the write merge never has to hold a
-burst for a slow engine.
+The slot counts follow from the pair timing. At 4 lanes a pixel slot is 8 cycles and a pair takes
+1,024 cycles. The first row of a pair starts at T, the second at T + 64, and the next pair at
+T + 1,024 and T + 1,088. Row 2p's winners are complete about 17 cycles after T + 1,024 and it is
+sampled in the next 134 cycles (6 of setup, 128 of sampling), so at T + 1,088 rows 2p to 2p+3 are
+all held and four row slots are needed. A row's mask is taken at its arrival and freed when the row
+has been sampled, so four mask rows let the fetch run up to three rows ahead.
+
+The result buffer needs two bursts. The sampler fills one burst in 32 cycles, and the merge serves
+the six engines in turn, with up to 9 cycles for each of the other five engines' bursts. While one
+burst waits for the merge the sampler fills the other half, so a row of 128 sampling cycles is
+delayed by at most about 45 cycles of a 512-cycle row period, and the row slots absorb that.
+
+The fill's flops at 4 lanes are counted below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Part
+     - Size
+     - Flops
+   * - Winners
+     - 4 rows x 64 x 5 bits
+     - 1,280
+   * - Mask rows
+     - 4 x 64 bits
+     - 256
+   * - Result buffer
+     - 32 pixels x (24 colour bits and a strobe)
+     - 800
+   * - Output beat
+     - 4 x 24 colour, 16 strobes, eye, row, column, last
+     - 136
+   * - Sample pipeline and row setup
+     - nine stages, the first colour word, window and clamp registers
+     - about 300
+   * - Tile queue, row and colour positions, colour row table
+     - two tile entries, four base and length pairs, counters
+     - about 180
+   * - Total
+     -
+     - about 2,950
 
 Memory schedules
 ~~~~~~~~~~~~~~~~
@@ -401,10 +441,13 @@ Every macro is single-port, so each has a fixed place in the slot.
        pass's preload and, at a tile change, two fill passes beside it. The port takes a pending
        write first, then a step of a census pass past its preload, then the others.
    * - Colour memory, 128x64
-     - A ring of three row slots of 38 words (19 beats, the longest colour fetch) at words 0, 38
-       and 76. The sampler owns the port when it reads, one word a pixel and a second one for
-       a pixel that straddles two words, in two cycles a pixel. A landed colour beat is written as
-       two words in the cycles that the sampler leaves free.
+     - A ring of 64 beats. Each colour row is written from the word after the previous one,
+       two words a beat, and the fill keeps the base and length of up to four rows. The sampler
+       reads one word a pixel and a second one for a pixel that straddles two words, in two cycles
+       a pixel. The skid writes in every cycle that the sampler leaves free. While the skid holds
+       more than 4 beats the sampler issues no new pixel, so within 6 cycles the skid has the port
+       to itself and drains at half a beat a cycle. A row's words are freed when its last pixel
+       has been read.
 
 Written in place, the up-left word of column x would be overwritten before column x+1 of the next
 row reads it. We store the diagonal paths with a row rotation r instead. The up-left word of pixel
@@ -455,20 +498,26 @@ other engines can be ahead. We size each stream for 150 cycles.
        and LUMA_BEATS = 48. On the engine's own testbench at a latency of 100 with six 32-row
        tiles, 32 beats gave 85% of the rate, 40 gave 96.9% and 48 gave 98.2%.
    * - Colour
-     - A colour row is at most 19 beats (285 bytes from any byte of a beat), fetched as a 16-beat
-       and a 3-beat burst, one row each 256 cycles. With 16 credits the second burst and the next
-       row's first burst each wait until the burst before has landed and been written, so a row
-       costs two round trips, 2 x (L + 20), which fits 256 cycles only up to L of about 110. With 24
-       credits both bursts of a row are in flight together and a row costs one round trip,
-       L + 40, which fits up to L of about 200. The stream therefore needs COLOUR_BEATS = 24. The
-       fill's own testbench showed no stall at L = 150 and 200 with 24 credits, and 21% of the
-       cycles stalled at L = 150 with 16. The trial netlist still has 16, which covers the
-       testbench's latency of 20 to 100 cycles but not the 150 sized for here; the change to 24 is
-       open.
+     - A colour row is at most 19 beats (285 bytes from any byte of a beat), one row each 512
+       cycles, so the stream needs 19 / 512 = 0.037 beats a cycle, and 0.037 x 150 = 5.5 beats must
+       be in flight at any time. Beats land in a skid of COLOUR_BEATS = 8 and are written into
+       the colour memory, which takes half a beat a cycle while a burst returns a beat a cycle. A
+       burst is therefore at most 8 beats (the read DMA caps a burst at the stream's beats), and
+       a row is fetched as bursts of 8, 8 and 3. The engine holds the colour stream's outstanding
+       beats (credits held by the top plus beats on their way) to at most the free skid entries
+       and at most half the free colour words. The skid drains within about 16 cycles of a burst,
+       so the skid limit lets a new 8-beat burst go out every 150 + 8 + 16 = 174 cycles, 0.046
+       beats a cycle, 25% above the need. The memory limit holds up to 64 beats, three rows
+       ahead of the sampler, so the memory and not the flops covers the NoC latency. With a skid
+       of 2 beats held to the skid alone the stream gets 2 beats a round trip, 36% of the need.
+       The skid is 8 entries of 130 bits (data, last, error), about 1,060 flops with its pointers
+       and the credit counts.
    * - Mask
-     - One beat a row. A mask beat is taken when its row starts and is needed about 530 cycles
-       later, so two credits already keep the fetch two rows ahead. MASK_BEATS = 4, one for each
-       row slot of the fill.
+     - One beat a row. A mask beat goes straight into one of the fill's four mask rows and holds
+       it until its row has been sampled, and a beat of a row with Y >= Hi is dropped at once.
+       MASK_BEATS = 4, one credit a mask row. The mask of row k+4 is requested when row k has been
+       sampled, about 2,000 cycles (two pairs) before it is needed, so a round trip of 150 cycles
+       is far inside.
 
 The sizes are ``LUMA_BEATS``, ``COLOUR_BEATS`` and ``MASK_BEATS`` in ``sgm_pkg``. The top's credit
 counters start at these values after reset.
@@ -535,7 +584,7 @@ Top
    * - ``sgm_read_dma``
      - A request generator per engine, one credit counter per stream, AR arbiter, R routing by RID
    * - ``sgm_write_merge``
-     - Takes each engine's result rows in turn, issues AW and W, counts B per engine
+     - Takes each engine's result bursts in turn, issues AW and W, counts B per burst
    * - ``sgm_axi_port``
      - Register slices on all five channels beside the south pins
    * - ``sgm_skid_slice``
@@ -545,8 +594,9 @@ Top
      - Synchronizers behind wrappers
 
 R beats are registered once in the hub and then go to the engine named by RID. RREADY is 1 except while the core is in reset, so
-a slow engine never holds up another. A result row is one 16-beat burst of 256 bytes at
-EYE_BASE + Y * EYE_STRIDE + 4 x0, sent even when none of its pixels is a hole. A job completes when
+a slow engine never holds up another. A result row is four 4-beat bursts of 64 bytes at
+EYE_BASE + Y * EYE_STRIDE + 4 x0 + 64 j (j from 0 to 3), each sent even when none of its pixels is
+a hole. A 64-byte burst at a multiple of 64 never crosses 4 KB. A job completes when
 every descriptor is skipped or has all its bursts answered on B.
 
 Clocks and resets
@@ -807,9 +857,13 @@ luma row (99 bytes at any alignment) takes 7.125 beats on average, and a colour 
 
 At 32 rows R runs at 81% with the engines at full rate, 77% at the 95% target, which leaves room for
 the NoC's own gaps. Tiles of 16 rows or fewer load R past 85%, so their rate is set by R. The run of
-8-row tiles reports its figure and is not held to the target. W carries 16 beats a tile row, one
-row each 256 cycles an engine, 6 x 16 / 256 = 37.5% of W. AR carries about five bursts a row (two
-luma, two colour, one mask), 12% of AR cycles.
+8-row tiles reports its figure and is not held to the target.
+
+W carries a tile row as four bursts of 4 beats, one row each 512 cycles an engine at 4 lanes, so
+6 x 16 / 512 = 19% of W beats and 6 x 4 / 512 = 4.7% of AW. The merge spends about 9 cycles on a
+burst (select, three cycles of address, AW, four beats), 42% of its time at full rate, so no
+engine waits long for its turn. A colour row is three bursts of at most 8 beats, so AR carries
+about six bursts a row.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
