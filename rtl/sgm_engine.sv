@@ -166,11 +166,14 @@ module sgm_engine
   logic                  colour_last;
   logic                  colour_error;
   logic                  colour_pop;
+  logic                  colour_urgent;
+  logic [6:0]            colour_held;
   logic                  mask_valid;
   logic [127:0]          mask_data;
   logic                  mask_last;
   logic                  mask_error;
-  logic                  mask_pop;
+  logic                  mask_released;
+  logic                  mask_dropped;
 
   sgm_landing u_landing (
     .clk                (engine_clk),
@@ -194,11 +197,14 @@ module sgm_engine
     .colour_last        (colour_last),
     .colour_error       (colour_error),
     .colour_pop         (colour_pop),
+    .colour_urgent      (colour_urgent),
+    .colour_held        (colour_held),
     .mask_valid         (mask_valid),
     .mask_data          (mask_data),
     .mask_last          (mask_last),
     .mask_error         (mask_error),
-    .mask_pop           (mask_pop),
+    .mask_released      (mask_released),
+    .mask_dropped       (mask_dropped),
     .credit_luma        (credit_luma),
     .credit_colour      (credit_colour),
     .credit_mask        (credit_mask)
@@ -352,11 +358,14 @@ module sgm_engine
     .colour_last   (colour_last),
     .colour_error  (colour_error),
     .colour_pop    (colour_pop),
+    .colour_urgent (colour_urgent),
+    .colour_held   (colour_held),
     .mask_valid    (mask_valid),
     .mask_data     (mask_data),
     .mask_last     (mask_last),
     .mask_error    (mask_error),
-    .mask_pop      (mask_pop),
+    .mask_released (mask_released),
+    .mask_dropped  (mask_dropped),
     .out_valid     (fill_valid),
     .out_ready     (fill_ready),
     .out_data      (fill_data),

@@ -1,8 +1,9 @@
-// Fill unit of the engine. Colour rows of the other camera land in a ring of three slots in the
-// colour memory, and the winners and hole mask of every started row wait in one of four row slots.
-// Once a row's winners, mask and colour are all in, a sampler reads the colour at each hole pixel's
-// winning disparity, two cycles a pixel, into a 16-beat result buffer that offers a row only when
-// all of its beats are there, so a row leaves at one beat a cycle.
+// Fill unit of the engine. Colour rows of the other camera are written back to back into the colour
+// memory, used as a ring of 64 beats, the winners of every started row wait in one of four row
+// slots, and each mask beat lands at once in one of four mask rows. Once a row's winners, mask and
+// colour are all in, a sampler reads the colour at each hole pixel's winning disparity, two cycles
+// a pixel, into an 8-beat result buffer that offers a 4-beat burst only when all of its beats are
+// there, so a burst leaves at one beat a cycle.
 module sgm_fill
   import sgm_pkg::*;
 (
@@ -27,12 +28,15 @@ module sgm_fill
   input  logic          colour_last,
   input  logic          colour_error,
   output logic          colour_pop,
+  input  logic          colour_urgent,
+  output logic [6:0]    colour_held,
 
   input  logic          mask_valid,
   input  logic [127:0]  mask_data,
   input  logic          mask_last,
   input  logic          mask_error,
-  output logic          mask_pop,
+  output logic          mask_released,
+  output logic          mask_dropped,
 
   output logic          out_valid,
   input  logic          out_ready,
@@ -49,11 +53,6 @@ module sgm_fill
 
   localparam int ROW_SLOTS = 4;
   localparam int SETUP_CYCLES = 6;
-
-  // colour slots of 19 beats, the longest row fetch
-  localparam logic [6:0] COLOUR_BASE_0 = 7'd0;
-  localparam logic [6:0] COLOUR_BASE_1 = 7'd38;
-  localparam logic [6:0] COLOUR_BASE_2 = 7'd76;
 
   localparam logic [1:0] SAMPLE_IDLE = 2'd0;
   localparam logic [1:0] SAMPLE_SETUP = 2'd1;
@@ -94,7 +93,6 @@ module sgm_fill
   logic [1:0]                  slot_allocate;
   logic [ROW_SLOTS-1:0]        slot_held;
   logic [ROW_SLOTS-1:0]        slot_complete;
-  logic [ROW_SLOTS-1:0]        slot_masked;
   logic [ROW_SLOTS-1:0]        slot_last;
   logic [ROW_SLOTS-1:0][5:0]   slot_row;
   logic [ROW_SLOTS-1:0][1:0]   slot_tile;
@@ -108,16 +106,17 @@ module sgm_fill
   logic [ROW_SLOTS-1:0]        slot_shift;
 
   // mask stream
-  logic [1:0]        mask_tile;
-  logic [5:0]        mask_row;
-  logic [1:0]        mask_slot;
-  logic              mask_settled;
-  logic              mask_available;
-  logic              mask_ready;
-  logic              mask_visible;
-  logic              mask_store;
-  logic              mask_tile_end;
-  logic [63:0]       mask_bits;
+  logic [1:0]           mask_tile;
+  logic [5:0]           mask_row;
+  logic [1:0]           mask_tile_next;
+  logic [5:0]           mask_row_next;
+  logic [1:0]           mask_slot;
+  logic                 mask_visible;
+  logic                 mask_tile_end;
+  logic                 mask_upper;
+  logic                 mask_store;
+  logic [ROW_SLOTS-1:0] mask_full;
+  logic [63:0]          mask_bits;
 
   // colour stream
   logic [1:0]        colour_tile;
@@ -125,15 +124,21 @@ module sgm_fill
   logic [1:0]        colour_slot;
   logic              colour_half;
   logic [6:0]        colour_address;
-  logic [2:0]        colour_full;
+  logic [6:0]        colour_row_base;
+  logic [4:0]        colour_row_beats;
+  logic [ROW_SLOTS-1:0]      colour_full;
+  logic [ROW_SLOTS-1:0][6:0] colour_base;
+  logic [ROW_SLOTS-1:0][4:0] colour_beats;
   logic              colour_settled;
   logic              colour_available;
   logic              colour_ready;
   logic              colour_visible;
+  logic              colour_free;
   logic              colour_write;
+  logic              colour_beat_written;
   logic              colour_row_end;
   logic              colour_tile_end;
-  logic [6:0]        colour_next_base;
+  logic              colour_release;
 
   // colour memory port
   logic              ram_enable;
@@ -155,7 +160,7 @@ module sgm_fill
   logic              issue;
   logic              sample_go;
   logic              tile_consumed;
-  logic [15:0]       beat_reserved;
+  logic [7:0]        beat_reserved;
 
   // row setup
   logic              setup_entry;
@@ -205,14 +210,16 @@ module sgm_fill
   logic [23:0]       s9_colour;
 
   // result buffer and output
-  logic [63:0][23:0] result_colour;
-  logic [63:0]       result_fill;
-  logic              row_ready;
-  logic [3:0]        out_beat;
-  logic              out_info_eye;
-  logic [10:0]       out_info_row;
-  logic [4:0]        out_info_column;
-  logic              out_info_last;
+  logic [31:0][23:0] result_colour;
+  logic [31:0]       result_fill;
+  logic [1:0]        burst_ready;
+  logic [1:0]        burst_eye;
+  logic [1:0][10:0]  burst_row;
+  logic [1:0][6:0]   burst_column;
+  logic [1:0]        burst_last;
+  logic              burst_end;
+  logic              out_half;
+  logic [1:0]        out_beat;
   logic              out_load;
   logic [3:0][23:0]  out_colour;
 
@@ -267,9 +274,6 @@ module sgm_fill
     start_visible <= {1'b0, start_row} < tile_visible_rows[start_tile[0]];
     start_tile_end <= ({1'b0, start_row} + 7'd1) == tile_height[start_tile[0]];
     start_last <= ({1'b0, start_row} + 7'd1) == tile_visible_rows[start_tile[0]];
-    mask_available <= mask_tile != tiles_written;
-    mask_visible <= {1'b0, mask_row} < tile_visible_rows[mask_tile[0]];
-    mask_tile_end <= ({1'b0, mask_row} + 7'd1) == tile_height[mask_tile[0]];
     colour_available <= colour_tile != tiles_written;
     colour_visible <= {1'b0, colour_row} < tile_visible_rows[colour_tile[0]];
     colour_tile_end <= ({1'b0, colour_row} + 7'd1) == tile_height[colour_tile[0]];
@@ -278,11 +282,9 @@ module sgm_fill
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_settled <= 1'b0;
-      mask_settled <= 1'b0;
       colour_settled <= 1'b0;
     end else begin
       start_settled <= !start_take;
-      mask_settled <= !mask_pop;
       colour_settled <= !colour_row_end;
     end
   end
@@ -366,19 +368,14 @@ module sgm_fill
       if (!rst_n) begin
         slot_held[i] <= 1'b0;
         slot_complete[i] <= 1'b0;
-        slot_masked[i] <= 1'b0;
       end else begin
         if (start_allocate && (slot_allocate == 2'(i))) begin
           slot_held[i] <= 1'b1;
           slot_complete[i] <= 1'b0;
-          slot_masked[i] <= 1'b0;
         end else if (issue && (sample_x == 6'd63) && (sample_slot == 2'(i))) begin
           slot_held[i] <= 1'b0;
-        end else begin
-          if (win_stored[i] && win_stored_last)
-            slot_complete[i] <= 1'b1;
-          if (mask_store && (mask_slot == 2'(i)))
-            slot_masked[i] <= 1'b1;
+        end else if (win_stored[i] && win_stored_last) begin
+          slot_complete[i] <= 1'b1;
         end
       end
     end
@@ -391,8 +388,6 @@ module sgm_fill
         slot_tile[i] <= start_tile;
         slot_last[i] <= start_last;
       end
-      if (mask_store && (mask_slot == 2'(i)))
-        slot_mask[i] <= mask_bits;
       if (slot_shift[i])
         slot_winners[i] <= {win_stored_k, slot_winners[i][63:1]};
     end
@@ -400,13 +395,34 @@ module sgm_fill
 
   // Mask stream
 
-  assign mask_ready = mask_valid && mask_available && mask_settled;
-  assign mask_store = mask_ready && mask_visible && slot_held[mask_slot] && !slot_masked[mask_slot];
-  assign mask_pop = mask_store || (mask_ready && !mask_visible);
+  // A mask beat is stored in the cycle it arrives, so the row checks for the next position are
+  // registered every cycle from the position that the current beat leaves behind. The k-th row
+  // inside the image takes mask row k mod 4, the same index as its row slot, and the credits
+  // guarantee that this mask row is free.
+  always_comb begin
+    mask_tile_next = mask_tile;
+    mask_row_next = mask_row;
+    if (mask_valid) begin
+      if (mask_tile_end) begin
+        mask_tile_next = mask_tile + 2'd1;
+        mask_row_next = 6'd0;
+      end else begin
+        mask_row_next = mask_row + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mask_visible <= {1'b0, mask_row_next} < tile_visible_rows[mask_tile_next[0]];
+    mask_tile_end <= ({1'b0, mask_row_next} + 7'd1) == tile_height[mask_tile_next[0]];
+    mask_upper <= tile_x0[mask_tile_next[0]][6];
+  end
+
+  assign mask_store = mask_valid && mask_visible;
 
   // An errored mask beat fills nothing in its row.
   always_comb begin
-    if (tile_x0[mask_tile[0]][6])
+    if (mask_upper)
       mask_bits = mask_data[127:64];
     else
       mask_bits = mask_data[63:0];
@@ -419,36 +435,44 @@ module sgm_fill
       mask_tile <= 2'd0;
       mask_row <= 6'd0;
       mask_slot <= 2'd0;
+      mask_full <= '0;
+      mask_released <= 1'b0;
+      mask_dropped <= 1'b0;
     end else begin
-      if (mask_pop) begin
-        if (mask_tile_end) begin
-          mask_row <= 6'd0;
-          mask_tile <= mask_tile + 2'd1;
-        end else begin
-          mask_row <= mask_row + 6'd1;
-        end
-      end
+      mask_tile <= mask_tile_next;
+      mask_row <= mask_row_next;
       if (mask_store)
         mask_slot <= mask_slot + 2'd1;
+      for (int i = 0; i < ROW_SLOTS; i++) begin
+        if (mask_store && (mask_slot == 2'(i)))
+          mask_full[i] <= 1'b1;
+        else if (issue && (sample_x == 6'd63) && (sample_slot == 2'(i)))
+          mask_full[i] <= 1'b0;
+      end
+      mask_released <= issue && (sample_x == 6'd63);
+      mask_dropped <= mask_valid && !mask_visible;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ROW_SLOTS; i++) begin
+      if (mask_store && (mask_slot == 2'(i)))
+        slot_mask[i] <= mask_bits;
     end
   end
 
   // Colour stream
 
-  // The sampler owns the memory port whenever it reads, so a beat goes in as two
-  // words in cycles that the sampler leaves free. Rows below the image are dropped.
+  // The sampler owns the memory port whenever it reads, so a beat goes in as two words in
+  // cycles that the sampler leaves free. Rows below the image are dropped. A row is written from
+  // the word after the previous row and needs a free entry of the colour row table.
   assign colour_ready = colour_valid && colour_available && colour_settled;
-  assign colour_write = colour_ready && colour_visible && !colour_full[colour_slot] && !sample_read;
-  assign colour_pop = colour_ready && (!colour_visible || (colour_write && colour_half));
+  assign colour_free = colour_ready && colour_visible && !colour_full[colour_slot];
+  assign colour_write = colour_free && !sample_read;
+  assign colour_beat_written = colour_write && colour_half;
+  assign colour_pop = colour_ready && (!colour_visible || colour_beat_written);
   assign colour_row_end = colour_pop && colour_last;
-
-  always_comb begin
-    case (colour_slot)
-      2'd0:    colour_next_base = COLOUR_BASE_1;
-      2'd1:    colour_next_base = COLOUR_BASE_2;
-      default: colour_next_base = COLOUR_BASE_0;
-    endcase
-  end
+  assign colour_release = s6_valid && s6_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -456,19 +480,22 @@ module sgm_fill
       colour_row <= 6'd0;
       colour_slot <= 2'd0;
       colour_half <= 1'b0;
-      colour_address <= COLOUR_BASE_0;
-      colour_full <= 3'd0;
+      colour_address <= 7'd0;
+      colour_row_base <= 7'd0;
+      colour_row_beats <= 5'd0;
+      colour_full <= '0;
+      colour_held <= 7'd0;
     end else begin
-      if (colour_write)
+      if (colour_write) begin
         colour_half <= !colour_half;
-      if (colour_row_end && colour_visible) begin
-        colour_address <= colour_next_base;
-        if (colour_slot == 2'd2)
-          colour_slot <= 2'd0;
-        else
-          colour_slot <= colour_slot + 2'd1;
-      end else if (colour_write) begin
         colour_address <= colour_address + 7'd1;
+      end
+      if (colour_row_end && colour_visible) begin
+        colour_row_base <= colour_address + 7'd1;
+        colour_row_beats <= 5'd0;
+        colour_slot <= colour_slot + 2'd1;
+      end else if (colour_beat_written) begin
+        colour_row_beats <= colour_row_beats + 5'd1;
       end
       if (colour_row_end) begin
         if (colour_tile_end) begin
@@ -478,12 +505,20 @@ module sgm_fill
           colour_row <= colour_row + 6'd1;
         end
       end
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < ROW_SLOTS; i++) begin
         if (colour_row_end && colour_visible && (colour_slot == 2'(i)))
           colour_full[i] <= 1'b1;
-        else if (s6_valid && s6_last && (sample_colour == 2'(i)))
+        else if (colour_release && (sample_colour == 2'(i)))
           colour_full[i] <= 1'b0;
       end
+      colour_held <= colour_held + 7'(colour_beat_written) - (colour_release ? 7'(colour_beats[sample_colour]) : 7'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (colour_row_end && colour_visible) begin
+      colour_base[colour_slot] <= colour_row_base;
+      colour_beats[colour_slot] <= colour_row_beats + 5'd1;
     end
   end
 
@@ -530,9 +565,13 @@ module sgm_fill
   assign tile_consumed = (start_tile != slot_tile[sample_slot])
                       && (colour_tile != slot_tile[sample_slot])
                       && (mask_tile != slot_tile[sample_slot]);
-  assign sample_go = slot_held[sample_slot] && slot_complete[sample_slot] && slot_masked[sample_slot]
+  assign sample_go = slot_held[sample_slot] && slot_complete[sample_slot] && mask_full[sample_slot]
                   && colour_full[sample_colour] && (!slot_last[sample_slot] || tile_consumed);
-  assign issue_blocked = (sample_x[1:0] == 2'd0) && beat_reserved[sample_x[5:2]];
+
+  // While the skid is more than half full and its head can be written, no pixel is issued, so
+  // the port is free for the skid once the reads in flight are done.
+  assign issue_blocked = ((sample_x[1:0] == 2'd0) && beat_reserved[sample_x[4:2]])
+                      || (colour_urgent && colour_free);
   assign issue = (sample_state == SAMPLE_RUN) && !issue_gap && !issue_blocked;
 
   always_ff @(posedge clk) begin
@@ -568,10 +607,7 @@ module sgm_fill
         default: begin
           if (s9_valid && s9_last) begin
             sample_state <= SAMPLE_IDLE;
-            if (sample_colour == 2'd2)
-              sample_colour <= 2'd0;
-            else
-              sample_colour <= sample_colour + 2'd1;
+            sample_colour <= sample_colour + 2'd1;
           end
         end
       endcase
@@ -636,11 +672,7 @@ module sgm_fill
       else
         row_low <= start_negated[6:0];
 
-      case (sample_colour)
-        2'd0:    row_base <= COLOUR_BASE_0;
-        2'd1:    row_base <= COLOUR_BASE_1;
-        default: row_base <= COLOUR_BASE_2;
-      endcase
+      row_base <= colour_base[sample_colour];
     end
   end
 
@@ -758,36 +790,51 @@ module sgm_fill
 
   // Result buffer
 
+  // Pixel x goes to entry x mod 32, so each half of the buffer holds one burst of 16 pixels.
+  assign burst_end = s9_valid && (s9_x[3:0] == 4'hf);
+
   always_ff @(posedge clk) begin
     if (s9_valid) begin
-      result_colour[s9_x] <= s9_colour;
-      result_fill[s9_x] <= s9_fill;
+      result_colour[s9_x[4:0]] <= s9_colour;
+      result_fill[s9_x[4:0]] <= s9_fill;
+    end
+    if (burst_end) begin
+      burst_eye[s9_x[4]] <= row_eye;
+      burst_row[s9_x[4]] <= row_image_row;
+      burst_column[s9_x[4]] <= {row_column_base, s9_x[5:4]};
+      burst_last[s9_x[4]] <= row_last && s9_last;
     end
   end
 
   // Output
 
-  assign out_load = row_ready && (!out_valid || out_ready);
+  assign out_load = burst_ready[out_half] && (!out_valid || out_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_reserved <= 16'd0;
-      row_ready <= 1'b0;
-      out_beat <= 4'd0;
+      beat_reserved <= 8'd0;
+      burst_ready <= 2'd0;
+      out_half <= 1'b0;
+      out_beat <= 2'd0;
       out_valid <= 1'b0;
     end else begin
-      for (int i = 0; i < 16; i++) begin
-        if (issue && (sample_x[1:0] == 2'd0) && (sample_x[5:2] == 4'(i)))
+      for (int i = 0; i < 8; i++) begin
+        if (issue && (sample_x[1:0] == 2'd0) && (sample_x[4:2] == 3'(i)))
           beat_reserved[i] <= 1'b1;
-        else if (out_load && (out_beat == 4'(i)))
+        else if (out_load && ({out_half, out_beat} == 3'(i)))
           beat_reserved[i] <= 1'b0;
       end
-      if (s9_valid && s9_last)
-        row_ready <= 1'b1;
-      else if (out_load && (out_beat == 4'd15))
-        row_ready <= 1'b0;
-      if (out_load)
-        out_beat <= out_beat + 4'd1;
+      for (int h = 0; h < 2; h++) begin
+        if (burst_end && (s9_x[4] == 1'(h)))
+          burst_ready[h] <= 1'b1;
+        else if (out_load && (out_half == 1'(h)) && (out_beat == 2'd3))
+          burst_ready[h] <= 1'b0;
+      end
+      if (out_load) begin
+        out_beat <= out_beat + 2'd1;
+        if (out_beat == 2'd3)
+          out_half <= !out_half;
+      end
       if (out_load)
         out_valid <= 1'b1;
       else if (out_ready)
@@ -796,21 +843,15 @@ module sgm_fill
   end
 
   always_ff @(posedge clk) begin
-    if (s9_valid && s9_last) begin
-      out_info_eye <= row_eye;
-      out_info_row <= row_image_row;
-      out_info_column <= row_column_base;
-      out_info_last <= row_last;
-    end
     if (out_load) begin
       for (int i = 0; i < 4; i++) begin
-        out_colour[i] <= result_colour[{out_beat, 2'(i)}];
-        out_strb[4*i +: 4] <= {4{result_fill[{out_beat, 2'(i)}]}};
+        out_colour[i] <= result_colour[{out_half, out_beat, 2'(i)}];
+        out_strb[4*i +: 4] <= {4{result_fill[{out_half, out_beat, 2'(i)}]}};
       end
-      out_eye <= out_info_eye;
-      out_row <= out_info_row;
-      out_col <= {out_info_column, out_beat, 2'd0};
-      out_last <= out_info_last && (out_beat == 4'd15);
+      out_eye <= burst_eye[out_half];
+      out_row <= burst_row[out_half];
+      out_col <= {burst_column[out_half], out_beat, 2'd0};
+      out_last <= burst_last[out_half] && (out_beat == 2'd3);
     end
   end
 

@@ -1,7 +1,9 @@
 // Read data landing of the engine. Luma beats go into a pool of slots in arrival order, chained per
 // row fetch, and the line buffer's cursors take them back by fetch and link in any order across
 // fetches, so a beat is freed (and its credit returned) as soon as its last column is used. Colour
-// and mask beats wait in plain FIFOs for the fill. Every freed or popped beat returns one credit.
+// beats wait in an 8-beat skid until the fill writes them into the colour memory, and the colour
+// credit keeps the beats on their way within both the skid and the memory's free words. Mask beats
+// pass straight to the fill's mask rows, and a credit goes back for each row that frees there.
 module sgm_landing
   import sgm_pkg::*;
 #(
@@ -30,19 +32,22 @@ module sgm_landing
   output logic [127:0]          luma_response_data,
   output logic [SLOT_BITS-1:0]  luma_response_slot,
 
-  // colour FIFO
+  // colour skid
   output logic                  colour_valid,
   output logic [127:0]          colour_data,
   output logic                  colour_last,
   output logic                  colour_error,
   input  logic                  colour_pop,
+  output logic                  colour_urgent,
+  input  logic [6:0]            colour_held,
 
-  // mask FIFO
+  // mask beats to the fill's mask rows
   output logic                  mask_valid,
   output logic [127:0]          mask_data,
   output logic                  mask_last,
   output logic                  mask_error,
-  input  logic                  mask_pop,
+  input  logic                  mask_released,
+  input  logic                  mask_dropped,
 
   output logic                  credit_luma,
   output logic                  credit_colour,
@@ -183,13 +188,21 @@ module sgm_landing
     end
   end
 
-  // colour and mask FIFOs
+  // colour skid
+  localparam int SKID_BITS = $clog2(COLOUR_BEATS + 1);
+  localparam int COLOUR_MEMORY_BEATS = 64;
+
+  logic                 colour_arrival;
+  logic [SKID_BITS-1:0] skid_count;
+
+  assign colour_arrival = beat_valid && (beat_kind == KIND_COLOUR);
+
   sgm_landing_fifo #(
     .DEPTH (COLOUR_BEATS)
   ) u_colour (
     .clk         (clk),
     .rst_n       (rst_n),
-    .push        (beat_valid && (beat_kind == KIND_COLOUR)),
+    .push        (colour_arrival),
     .push_data   (beat_data),
     .push_last   (beat_last),
     .push_error  (beat_error),
@@ -197,24 +210,51 @@ module sgm_landing
     .head_data   (colour_data),
     .head_last   (colour_last),
     .head_error  (colour_error),
-    .pop         (colour_pop)
+    .pop         (colour_pop),
+    .count       (skid_count)
   );
 
-  sgm_landing_fifo #(
-    .DEPTH (MASK_BEATS)
-  ) u_mask (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .push        (beat_valid && (beat_kind == KIND_MASK)),
-    .push_data   (beat_data),
-    .push_last   (beat_last),
-    .push_error  (beat_error),
-    .head_valid  (mask_valid),
-    .head_data   (mask_data),
-    .head_last   (mask_last),
-    .head_error  (mask_error),
-    .pop         (mask_pop)
-  );
+  assign colour_urgent = skid_count > SKID_BITS'(COLOUR_BEATS / 2);
+
+  // mask beats
+  assign mask_valid = beat_valid && (beat_kind == KIND_MASK);
+  assign mask_data = beat_data;
+  assign mask_last = beat_last;
+  assign mask_error = beat_error;
+
+  // colour credit
+  // A credit is granted only while the beats already granted but not landed, plus one, still fit
+  // both in the skid and in the colour memory beside the rows it holds. The top counts every
+  // pulse, so a pulse is never sent on one limit alone.
+  logic [SKID_BITS-1:0] colour_outstanding;
+  logic [7:0]           colour_reserved;
+  logic                 colour_grant;
+
+  assign colour_reserved = 8'(colour_outstanding) + 8'(skid_count);
+  assign colour_grant = (colour_reserved < 8'(COLOUR_BEATS))
+                     && ((colour_reserved + 8'(colour_held)) < 8'(COLOUR_MEMORY_BEATS));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      colour_outstanding <= SKID_BITS'(COLOUR_BEATS);
+    end else if (colour_grant != colour_arrival) begin
+      if (colour_grant)
+        colour_outstanding <= colour_outstanding + 1'b1;
+      else
+        colour_outstanding <= colour_outstanding - 1'b1;
+    end
+  end
+
+  // mask credits owed, one pulse a cycle
+  logic [2:0] mask_owed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_owed <= 3'd0;
+    end else begin
+      mask_owed <= mask_owed + 3'(mask_released) + 3'(mask_dropped) - 3'(mask_owed != 3'd0);
+    end
+  end
 
   // credits
   always_ff @(posedge clk) begin
@@ -224,8 +264,8 @@ module sgm_landing
       credit_mask <= 1'b0;
     end else begin
       credit_luma <= release_slot;
-      credit_colour <= colour_pop && colour_valid;
-      credit_mask <= mask_pop && mask_valid;
+      credit_colour <= colour_grant;
+      credit_mask <= mask_owed != 3'd0;
     end
   end
 

@@ -1,20 +1,22 @@
 // Landing FIFO of one read stream, sized by its credits so that it never overflows.
 module sgm_landing_fifo #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 8
 ) (
-  input  logic         clk,
-  input  logic         rst_n,
+  input  logic                       clk,
+  input  logic                       rst_n,
 
-  input  logic         push,
-  input  logic [127:0] push_data,
-  input  logic         push_last,
-  input  logic         push_error,
+  input  logic                       push,
+  input  logic [127:0]               push_data,
+  input  logic                       push_last,
+  input  logic                       push_error,
 
-  output logic         head_valid,
-  output logic [127:0] head_data,
-  output logic         head_last,
-  output logic         head_error,
-  input  logic         pop
+  output logic                       head_valid,
+  output logic [127:0]               head_data,
+  output logic                       head_last,
+  output logic                       head_error,
+  input  logic                       pop,
+
+  output logic [$clog2(DEPTH+1)-1:0] count
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -24,7 +26,6 @@ module sgm_landing_fifo #(
   logic [DEPTH-1:0]        error;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS:0]   count;
   logic                    take;
 
   assign take = pop && head_valid;

@@ -22,7 +22,7 @@ package sgm_pkg;
 
   // landing buffer sizes in 128-bit beats, also the initial credit of each stream
   localparam int LUMA_BEATS = 48;
-  localparam int COLOUR_BEATS = 16;
+  localparam int COLOUR_BEATS = 8;
   localparam int MASK_BEATS = 4;
 
   // kind of a beat on the engine's in_* port

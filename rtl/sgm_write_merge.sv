@@ -1,8 +1,9 @@
-// Result merge. Engines are served a whole result row at a time in round-robin
-// order: the row's address is worked out from its first beat, one AW of 16
-// beats is issued and the 16 W beats follow from that engine alone. Each engine
-// keeps its answered-later rows in a two-entry FIFO, popped by BID in order; the
-// B of a tile's last row reports the tile as complete.
+// Result merge. Engines are served one 4-beat result burst at a time in
+// round-robin order. The burst's address is worked out from its first beat, one
+// AW of 4 beats is issued and the 4 W beats follow from that engine alone, which
+// offers a burst only when all of its beats are ready. Each engine keeps its
+// unanswered bursts in a two-entry FIFO, popped by BID in order, and the B of a
+// tile's last burst reports the tile as complete.
 module sgm_write_merge (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -53,7 +54,7 @@ module sgm_write_merge (
 
   typedef struct packed {
     logic        tile_last;
-    logic [39:8] address;
+    logic [39:6] address;
   } pending_t;
 
   state_t           state;
@@ -63,13 +64,13 @@ module sgm_write_merge (
   logic             found;
   logic [2:0]       pick;
   logic [5:0][1:0]  pending_count;
-  logic [3:0]       beat;
+  logic [1:0]       beat;
   logic             beat_accept;
-  logic             row_done;
+  logic             burst_done;
   logic             push_waiting;
   logic [2:0]       push_engine;
   logic             push_tile_last;
-  logic [39:8]      push_address;
+  logic [39:6]      push_address;
   logic             stage_ready;
 
   for (genvar e = 0; e < 6; e++) begin : g_candidate
@@ -94,7 +95,7 @@ module sgm_write_merge (
   end
 
   assign beat_accept = (state == DATA) & out_valid[selected] & stage_ready;
-  assign row_done = beat_accept & (beat == 4'd15);
+  assign burst_done = beat_accept & (beat == 2'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -118,21 +119,23 @@ module sgm_write_merge (
           end
         end
         default: begin
-          if (row_done) begin
+          if (burst_done) begin
             state <= SELECT;
           end
         end
       endcase
       if (beat_accept) begin
-        beat <= beat + 4'd1;
+        beat <= beat + 2'd1;
       end
     end
   end
 
-  // row address: eye base + row x stride + x0 x 4, in 256-byte units
+  // burst address: eye base + row x stride + x0 x 4 in 256-byte units, then the
+  // burst's 64 bytes within the tile row
   logic        row_eye;
   logic [10:0] row_index;
   logic [4:0]  row_column;
+  logic [1:0]  row_burst;
   logic [14:0] product_low;
   logic [14:0] product_high;
   logic [19:0] row_offset;
@@ -144,6 +147,7 @@ module sgm_write_merge (
       row_eye <= out_eye[pick];
       row_index <= out_row[pick];
       row_column <= out_col[pick][10:6];
+      row_burst <= out_col[pick][5:4];
     end
     if (state == PRODUCT) begin
       product_low <= row_index * eye_stride[11:8];
@@ -159,8 +163,8 @@ module sgm_write_merge (
 
   assign aw_valid = state == REQUEST;
   assign aw_id = {1'b0, selected};
-  assign aw_addr = {row_address, 8'd0};
-  assign aw_len = 8'd15;
+  assign aw_addr = {row_address, row_burst, 6'd0};
+  assign aw_len = 8'd3;
 
   // W register stage
   // The selected beat is registered in the hub, because the engine select
@@ -170,7 +174,7 @@ module sgm_write_merge (
     .rst_n     (rst_n),
     .in_valid  ((state == DATA) & out_valid[selected]),
     .in_ready  (stage_ready),
-    .in_data   ({beat == 4'd15, out_strb[selected], out_data[selected]}),
+    .in_data   ({beat == 2'd3, out_strb[selected], out_data[selected]}),
     .out_valid (w_valid),
     .out_ready (w_ready),
     .out_data  ({w_last, w_strb, w_data})
@@ -180,23 +184,23 @@ module sgm_write_merge (
     assign out_ready[e] = (state == DATA) & (selected == 3'(e)) & stage_ready;
   end
 
-  // rows waiting for B, per engine
-  // A row enters its FIFO one cycle after its last W beat was taken. The B of
-  // that row comes at least two cycles after the beat leaves the W slice, and
-  // no row is selected while the entry is still on its way.
+  // bursts waiting for B, per engine
+  // A burst enters its FIFO one cycle after its last W beat was taken. Its B
+  // comes at least two cycles after the beat leaves the W slice, and no burst
+  // is selected while the entry is still on its way.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_waiting <= 1'b0;
     end else begin
-      push_waiting <= row_done;
+      push_waiting <= burst_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (row_done) begin
+    if (burst_done) begin
       push_engine <= selected;
       push_tile_last <= out_last[selected];
-      push_address <= row_address;
+      push_address <= {row_address, row_burst};
     end
   end
 
@@ -274,6 +278,6 @@ module sgm_write_merge (
   assign answered = answered_bits;
   assign tile_complete = (|response) & answered.tile_last;
   assign write_error = (|response) & answer_error;
-  assign write_error_address = {answered.address, 8'd0};
+  assign write_error_address = {answered.address, 6'd0};
 
 endmodule
