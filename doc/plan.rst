@@ -408,15 +408,23 @@ The fill's flops at 4 lanes are counted below.
    * - Output beat
      - 4 x 24 colour, 16 strobes, eye, row, column, last
      - 136
-   * - Sample pipeline and row setup
-     - nine stages, the first colour word, window and clamp registers
+   * - Sample pipeline and memory port
+     - nine stages with x, the first colour word, the address and write word
      - about 300
+   * - Row setup
+     - window, clamp and row registers
+     - about 190
    * - Tile queue, row and colour positions, colour row table
      - two tile entries, four base and length pairs, counters
-     - about 180
+     - about 330
    * - Total
      -
-     - about 2,950
+     - about 3,350
+
+Synthesis at 4 lanes gives 3,320 flops and 9,040 cells for ``sgm_fill``, 420 flops above the
+planning figure of 2,900, which counted only the winners, mask rows and result buffer. About 100
+of them could still go, by counting the result position at the buffer instead of carrying x
+through the pipeline and by keeping only the 24 bits of the first colour word that a pixel uses.
 
 Memory schedules
 ~~~~~~~~~~~~~~~~
@@ -510,8 +518,8 @@ other engines can be ahead. We size each stream for 150 cycles.
        beats a cycle, 25% above the need. The memory limit holds up to 64 beats, three rows
        ahead of the sampler, so the memory and not the flops covers the NoC latency. With a skid
        of 2 beats held to the skid alone the stream gets 2 beats a round trip, 36% of the need.
-       The skid is 8 entries of 130 bits (data, last, error), about 1,060 flops with its pointers
-       and the credit counts.
+       The skid is 8 entries of 130 bits (data, last, error), 1,053 flops with its pointers in
+       synthesis, and the credit counts add 7.
    * - Mask
      - One beat a row. A mask beat goes straight into one of the fill's four mask rows and holds
        it until its row has been sampled, and a beat of a row with Y >= Hi is dropped at once.
