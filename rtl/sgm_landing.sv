@@ -223,9 +223,8 @@ module sgm_landing
   assign mask_error = beat_error;
 
   // colour credit
-  // A credit is granted only while the beats already granted but not landed, plus one, still fit
-  // both in the skid and in the colour memory beside the rows it holds. The top counts every
-  // pulse, so a pulse is never sent on one limit alone.
+  // Each pulse lets the top send one more beat, so a pulse goes out only while one more beat on
+  // its way still fits both the skid and the colour memory beside the rows that it holds.
   logic [SKID_BITS-1:0] colour_outstanding;
   logic [7:0]           colour_reserved;
   logic                 colour_grant;
