@@ -453,8 +453,8 @@ Every macro is single-port, so each has a fixed place in the slot.
        two words a beat, and the fill keeps the base and length of up to four rows. The sampler
        reads one word a pixel and a second one for a pixel that straddles two words, in two cycles
        a pixel. The skid writes in every cycle that the sampler leaves free. While the skid holds
-       more than 4 beats the sampler issues no new pixel, so within 6 cycles the skid has the port
-       to itself and drains at half a beat a cycle. A row's words are freed when its last pixel
+       more than 4 beats and its head can be written, the sampler issues no new pixel, so within
+       6 cycles the skid has the port to itself and drains at half a beat a cycle. A row's words are freed when its last pixel
        has been read.
 
 Written in place, the up-left word of column x would be overwritten before column x+1 of the next
