@@ -88,8 +88,9 @@ The port has 128-bit data, 40-bit addresses and 4-bit IDs. It issues INCR bursts
 of at most 16 beats that never cross 4 KB, and has no AxSIZE or AxBURST pins, so the bridge must
 supply those defaults. Reads use IDs 0 to 6 and writes IDs 0 to 5. Any number of bursts may be
 outstanding, and the block accepts responses of different IDs in any order. RREADY and BREADY are
-held high except in reset, so R and B never see back-pressure from the block. The sustained
-workload of 32-row tiles uses about 81% of R and 38% of W.
+held high except in reset, so R and B never see back-pressure from the block. At four lanes the
+sustained workload of 32-row tiles uses about 41% of R and 19% of W, and the results are written as
+64-byte bursts.
 
 Interrupt
 ---------
