@@ -222,16 +222,19 @@ engine compute the same streams, so the engine knows every beat it will get.
 Engine
 ------
 
-An engine works on the rows of a tile in pairs. Time is divided into pixel slots of 32/LANES = 4
-cycles, and each slot carries the four groups of 8 disparities of one pixel. Slots alternate
-between the pair's first row and its second row, and the second row trails the first by
-ROW_SKEW = 4 columns. The order is first row x, second row x-4, first row x+1, and so on, so each row
-advances one pixel every 8 cycles and a pair takes 512 cycles.
+An engine works on the rows of a tile in pairs. Time is divided into pixel slots of GROUPS =
+32/LANES cycles, and each slot carries the GROUPS groups of LANES disparities of one pixel. At
+LANES = 4 a slot is 8 cycles. Slots alternate between the pair's first row and its second row, and
+the second row trails the first by ROW_SKEW = 2 columns. The order is first row x, second row x-2,
+first row x+1, and so on, so each row advances one pixel every 16 cycles and a pair takes 1,024
+cycles. At LANES = 8 the same order runs with slots of 4 cycles and pairs of 512 cycles.
 
 The interleave is what closes the left path. A pixel's minimum M over 32 levels must reach the next
-pixel of the same row when that pixel's first group enters. With two rows interleaved that is 5
-cycles after the pixel's last group (level register, 8-to-4 minimum, 4-to-1 minimum, running
-minimum, next level), which an LVT path closes without SLVT.
+pixel of the same row when that pixel's first group needs it. The next pixel starts two slots after
+the current one, so at 4 lanes M has 9 cycles from the pixel's last level, and the loop uses 5 of
+them (level register, 4-to-2 minimum, 2-to-1 minimum, running minimum, next level). At 8 lanes the
+same five registers fill the 5 cycles exactly. Without the interleave the budget would be one cycle
+at either lane count.
 
 .. list-table::
    :header-rows: 1
@@ -282,19 +285,70 @@ has written it. Tile bases step through the 128-word ring by 99, so a tile's fir
 29 spare words at once and then follows the previous tile's last pass 29 words behind.
 
 Each of two census windows takes the six-row columns of one census pass and forms the census of
-both views for both rows. Words 4 to 34 give the next row's first 31 other-view values, which are
-banked, and words 35 to 98 feed the pixel queues. The census pass of the next pair does this
-preload (35 steps) on the other window while the current pair is still running, so a row starts
-with its full 32-entry history. A row's history is a 32-entry shift register, loaded from the bank
-at pixel 0 and shifted by one at each later pixel. Lane i of group g reads entry 8g + i for the
-right eye and 31 - 8g - i for the left eye, and LANES Hamming units turn one group into costs each
-cycle. A pixel's census leaves the line buffer at least two pixels ahead of its slot, so the step
-latency of about six cycles never shows.
+both views for both rows. Every step from word CENSUS_FIRST_WORD = 4 on puts one entry into a queue
+of its window for each row: the reference census, the other-view census and a preload flag (49
+bits). Words 4 to 34 are the preload, the first 31 other-view values of the pass's rows, and words
+35 to 98 are the pixels. A preload entry moves from the head of its queue into the row's bank of 31
+values as soon as the bank is empty, and a pixel entry is taken by its row's slot. A row's history
+is a 32-entry shift register, loaded from the bank at pixel 0 and shifted by one at each later
+pixel, so a row starts with its full history and the bank is free again. Lane i of group g reads
+entry LANES x g + i for the right eye and 31 - LANES x g - i for the left eye, and LANES Hamming
+units turn one group into costs each cycle.
+
+The line buffer reserves an entry in both queues of the window for every step from word 4 on and
+holds a step while either queue is full, and the census returns an entry whenever one leaves a
+queue. The queues therefore also pace the preload. The next pair's preload runs on the other window
+during the current pair, and it stops with full queues until the current pair's second row has
+loaded its bank. It then has about 980 cycles for 31 steps. The first-row queue holds
+CENSUS_FIRST_QUEUE = 2 entries, so a pixel's step is reserved two pixels ahead of its slot and the
+step latency of about six cycles never shows, even at 8 lanes. The second row takes a column
+ROW_SKEW pixels after the first, so its queue holds CENSUS_SECOND_QUEUE = ROW_SKEW +
+CENSUS_FIRST_QUEUE + 1 = 5 entries, one more than the steady state fills, and the second row never
+holds the first one back.
+
+The census flops follow from these streams. At LANES = 4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Storage
+     - Size
+     - Flops
+   * - Windows
+     - 2 windows x 4 columns x 6 rows x 2 views x 8 bits, and the pass fields
+     - 838
+   * - First-row queues
+     - 2 windows x 2 entries x 49 bits
+     - 196
+   * - Second-row queues
+     - 2 windows x 5 entries x 49 bits
+     - 490
+   * - Banks
+     - 2 rows x 31 x 24 bits
+     - 1,488
+   * - Histories
+     - 2 rows x 32 x 24 bits, the two reference census values and row fields
+     - 1,654
+   * - Hamming pipeline
+     - LANES x 24 differences, LANES x 3 partial counts, token and cost registers
+     - 240
+   * - Counts and sequencer
+     -
+     - about 40
+   * - Total
+     -
+     - about 4,950
+
+This is 750 flops above the planning figure of 4,200, which left no room for the step queues. The
+queues are the least that lets the line buffer run two pixels ahead of the first row while the
+second row trails by two columns.
 
 Aggregation is one pipeline of 12 stages. Every cycle a token (valid, group, row) enters and
 clocks everything below it, while the pixel's own fields (x, y, tag, P1, P2, T, path starts and row
 rotation) load on its first group. Counting cycles from the one in which group 0 of a pixel is on
-the cost input, group g runs g cycles behind in every stage.
+the cost input, group g runs g cycles behind in every stage. The cycles below are those at
+LANES = 4, where g runs from 0 to 7.
 
 .. list-table::
    :header-rows: 1
@@ -311,8 +365,8 @@ the cost input, group g runs g cycles behind in every stage.
      - One read of each path memory, for group 0 only and not at a path start
    * - 3
      - 3 + g
-     - The group's window of predecessor levels at k-1 to k+8 (255 beyond the ends), own value and
-       smaller neighbour. The read word's minimum starts, 32 to 16.
+     - The group's window of predecessor levels at k-1 to k+LANES (255 beyond the ends), own value
+       and smaller neighbour. The read word's minimum starts, 32 to 16.
    * - 4
      - 4 + g
      - best = min(L(q, k), neighbour + P1). Minimum 16 to 4.
@@ -324,22 +378,25 @@ the cost input, group g runs g cycles behind in every stage.
      - L = min(best + C - M, min(C + P2, 255))
    * - 7 to 10
      - 7 + g to 10 + g
-     - Left path minimum and history. Path store gathers its write word. Winner forms S, the margin
-       max(S - T, 0) and the running minimum of S.
+     - Left path minimum and history. Path store gathers its write word, written in cycle 15.
+       Winner forms S, the margin max(S - T, 0) and the running minimum of S.
    * - 11
-     - 14
+     - 18
      - 32 compares, margin <= Smin, which is the rule S <= Smin + T
    * - 12
-     - 15
+     - 19
      - Lowest qualifying k
 
-The winner leaves in cycle 16, AGG_LATENCY = 13 cycles after the pixel's last group. Each stage holds
-one compare level, or an add with a compare and a multiplexer. Stage 3 also absorbs the macro's
-218 ps clock-to-output.
+The winner leaves in cycle 20 (GROUPS + 12), AGG_LATENCY = 13 cycles after the pixel's last group.
+Each stage holds one compare level, or an add with a compare and a multiplexer. Stage 3 also absorbs
+the macro's 218 ps clock-to-output. The winner keeps a copy of group 0's margins, because the next
+pixel's group 0 reaches stage 9 one cycle before the current pixel's compare at either lane count.
+The census reports a tile's end together with the last group of its last pixel, so the winner
+follows that report by exactly AGG_LATENCY cycles.
 
 The left path keeps the previous pixel of each row (two 256-bit words) and its minimum. The next
-pixel of a row starts 8 cycles after the current one, so its first group enters in cycle 8, 5 cycles
-after the current pixel's last group, and the loop has one register a cycle:
+pixel of a row starts 16 cycles after the current one, so its first group needs the row minimum in
+its stage 5, in cycle 21. The loop has one register a cycle and 4 cycles to spare:
 
 .. list-table::
    :header-rows: 1
@@ -347,18 +404,23 @@ after the current pixel's last group, and the loop has one register a cycle:
 
    * - Cycle
      - Step
-   * - 9
-     - Level of the last group (stage 6)
-   * - 10
-     - Pair minimum, 8 to 4
-   * - 11
-     - Group minimum, 4 to 1
-   * - 12
-     - Running minimum, written as the row's minimum
    * - 13
-     - Row minimum loaded for the next pixel (its stage 5)
+     - Level of the last group (stage 6)
    * - 14
+     - Pair minimum, 4 to 2
+   * - 15
+     - Group minimum, 2 to 1
+   * - 16
+     - Running minimum, written as the row's minimum
+   * - 21
+     - Row minimum loaded for the next pixel (its stage 5)
+   * - 22
      - The next pixel's first level (its stage 6)
+
+At 8 lanes the same steps fall in cycles 9 to 14 with nothing to spare, and the pair minimum takes
+8 levels to 4 and the group minimum 4 to 1. The level history of the previous pixel is less tight.
+The next pixel reads a group's window in its stage 3, 10 cycles after the neighbouring group was
+written at 4 lanes and 2 cycles after at 8 lanes.
 
 The fill keeps the winners and hole mask of every started row inside the image in one of four row
 slots, and the other camera's colour rows in three slots of the colour memory. A row is sampled once
@@ -392,9 +454,11 @@ Every macro is single-port, so each has a fixed place in the slot.
    * - Path store, three 64x256
      - One 256-bit word a tile column for each of the up-left, up and up-right paths. A pixel
        reads its predecessor word in cycle 2 and writes its own word to the same address in
-       cycle 11. Reads fall in the third cycle of a slot and writes in the fourth, so over two slots
-       a memory sees a read of first row x, a write of first row x-1, a read of second row x-4 and
-       a write of second row x-5, and never two accesses in one cycle.
+       cycle GROUPS + 7 (15 at 4 lanes). Reads fall in the third cycle of a slot and writes in the
+       eighth, so over two slots a memory sees a read of first row x (cycle 2), a write of second
+       row x-3 (cycle 7), a read of second row x-2 (cycle 10) and a write of first row x (cycle 15).
+       That is two reads and two writes every 16 cycles, and never two accesses in one cycle. At 8
+       lanes the writes fall in the fourth cycle of a 4-cycle slot.
    * - Line buffer, 128x64
      - Each step of a pass reads a word and writes it back in the next cycle, so a context steps at
        most every other cycle. One census pass of 99 words runs per 512-cycle pair, with the next
@@ -420,13 +484,13 @@ row's column-0 up-left word until the previous row's column 63 reaches its write
 it there instead of the column-63 word, whose up-left value is never read. A column-0 word is a path
 start, so only 32 costs of 5 bits are held, and at most one word is held at a time.
 
-A read must come at least 12 cycles after the write of the word it reads (read in cycle 2, write in
-cycle 11). Within a pair the second row reads the first row's x+1 at least 8 x ROW_SKEW - 4 = 28
-cycles after it started, so any ROW_SKEW of 2 or more is enough. Across a pair change the first row
-of the next pair must start pixel x at least 12 cycles after the second row started pixel
-min(x + 1, 63). The normal order gives about 60 pixels, so the rule matters only if the second row
-falls behind. Pixels start a whole number of slots apart, which keeps reads and writes on their own
-cycles of the slot.
+A read must come after the write of the word it reads, so a pixel can read the word of a pixel that
+started at least GROUPS + 6 cycles earlier (14 at 4 lanes). Within a pair the second row reads the
+first row's x+1, which started (2 x ROW_SKEW - 1) x GROUPS = 24 cycles earlier, so ROW_SKEW = 2 is
+enough (12 cycles against 10 at 8 lanes). Across a pair change the first row of the next pair must
+start pixel x at least 14 cycles after the second row started pixel min(x + 1, 63). The normal
+order gives about 60 pixels, so the rule matters only if the second row falls behind. Pixels start a
+whole number of slots apart, which keeps reads and writes on their own cycles of the slot.
 
 Landing buffers
 ~~~~~~~~~~~~~~~

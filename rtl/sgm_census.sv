@@ -1,8 +1,9 @@
 // Census and cost unit. Each of two census windows takes the six-row columns of one pass at a time
-// and makes the 5x5 census of both views for both rows of the pair. The first 31 other-view values
-// of a row are banked during the previous row, so a row starts with its full 32-entry history; later
-// values and the reference census queue for the row's pixels. A slot sequencer interleaves the pair's
-// two rows, GROUPS cycles a pixel, and LANES Hamming units turn a group of the history into costs.
+// and makes the 5x5 census of both views for both rows of the pair. Every step's result waits in a
+// short queue of its window and row: a row's first 31 other-view values go on into the row's bank,
+// and the rest are taken by the row's pixel slots, so a row starts with its full 32-entry history.
+// A slot sequencer interleaves the pair's two rows, GROUPS cycles a pixel, and LANES Hamming units
+// turn a group of the history into costs.
 module sgm_census
   import sgm_pkg::*;
 (
@@ -48,9 +49,10 @@ module sgm_census
 
   localparam int BANK = 31;
   localparam int HISTORY = 32;
-  localparam int SECOND_DEPTH = 8;
-  localparam logic [6:0] FIRST_CENSUS_WORD = 7'd4;
-  localparam logic [6:0] PRELOAD_WORDS = 7'd35;
+  localparam logic [6:0] FIRST_WORD = 7'(CENSUS_FIRST_WORD);
+  localparam logic [6:0] PIXEL_WORD = 7'(CENSUS_FIRST_WORD + BANK);
+  localparam int FIRST_COUNT_BITS = $clog2(CENSUS_FIRST_QUEUE + 1);
+  localparam int SECOND_COUNT_BITS = $clog2(CENSUS_SECOND_QUEUE + 1);
 
   typedef logic [CENSUS_BITS-1:0] census_t;
 
@@ -63,6 +65,13 @@ module sgm_census
     logic [4:0] pair;
     logic       last;
   } row_info_t;
+
+  // a queue entry: the census of one step for one row, and whether it belongs in the bank
+  typedef struct packed {
+    logic    preload;
+    census_t reference_view;
+    census_t other_view;
+  } entry_t;
 
   // 24 neighbours in raster order, a bit set where the neighbour is darker than the centre
   function automatic census_t census_of(input logic [7:0] pixel [5][5]);
@@ -99,10 +108,8 @@ module sgm_census
   end
 
   // census of both views for both rows
-  census_t census_first_reference;
-  census_t census_first_other;
-  census_t census_second_reference;
-  census_t census_second_other;
+  entry_t first_push;
+  entry_t second_push;
 
   always_comb begin
     logic [95:0] columns [5];
@@ -111,155 +118,106 @@ module sgm_census
       columns[c] = window_columns[column_window][c];
     end
     columns[4] = column_luma;
+    first_push.preload = (column_k < PIXEL_WORD);
+    second_push.preload = (column_k < PIXEL_WORD);
     for (int dy = 0; dy < 5; dy++) begin
       for (int dx = 0; dx < 5; dx++) begin
         pixel[dy][dx] = columns[dx][16*dy +: 8];
       end
     end
-    census_first_reference = census_of(pixel);
+    first_push.reference_view = census_of(pixel);
     for (int dy = 0; dy < 5; dy++) begin
       for (int dx = 0; dx < 5; dx++) begin
         pixel[dy][dx] = columns[dx][16*dy + 8 +: 8];
       end
     end
-    census_first_other = census_of(pixel);
+    first_push.other_view = census_of(pixel);
     for (int dy = 0; dy < 5; dy++) begin
       for (int dx = 0; dx < 5; dx++) begin
         pixel[dy][dx] = columns[dx][16*(dy + 1) +: 8];
       end
     end
-    census_second_reference = census_of(pixel);
+    second_push.reference_view = census_of(pixel);
     for (int dy = 0; dy < 5; dy++) begin
       for (int dx = 0; dx < 5; dx++) begin
         pixel[dy][dx] = columns[dx][16*(dy + 1) + 8 +: 8];
       end
     end
-    census_second_other = census_of(pixel);
+    second_push.other_view = census_of(pixel);
   end
 
-  logic       result_valid;
-  logic       result_window;
-  logic [6:0] result_k;
-  census_t    result_first_reference;
-  census_t    result_first_other;
-  census_t    result_second_reference;
-  census_t    result_second_other;
+  logic push;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result_valid <= 1'b0;
-    end else begin
-      result_valid <= column_valid && (column_k >= FIRST_CENSUS_WORD);
-    end
-  end
+  assign push = column_valid && (column_k >= FIRST_WORD);
 
-  always_ff @(posedge clk) begin
-    if (column_valid) begin
-      result_window <= column_window;
-      result_k <= column_k;
-      result_first_reference <= census_first_reference;
-      result_first_other <= census_first_other;
-      result_second_reference <= census_second_reference;
-      result_second_other <= census_second_other;
-    end
-  end
-
-  logic bank_push;
-  logic queue_push;
-
-  assign bank_push = result_valid && (result_k < PRELOAD_WORDS);
-  assign queue_push = result_valid && (result_k >= PRELOAD_WORDS);
-
-  // banks of the next row's first 31 other-view values
-  census_t bank_first [2][BANK];
-  census_t bank_second [2][BANK];
-
-  always_ff @(posedge clk) begin
-    if (bank_push) begin
-      for (int m = 0; m < BANK - 1; m++) begin
-        bank_first[result_window][m] <= bank_first[result_window][m + 1];
-        bank_second[result_window][m] <= bank_second[result_window][m + 1];
-      end
-      bank_first[result_window][BANK - 1] <= result_first_other;
-      bank_second[result_window][BANK - 1] <= result_second_other;
-    end
-  end
-
-  // pixel queues: two entries for the first row, eight for the second, which runs four pixels behind
-  census_t    first_reference [2][2];
-  census_t    first_other [2][2];
-  logic [1:0] first_count [2];
-  census_t    second_reference [2][SECOND_DEPTH];
-  census_t    second_other [2][SECOND_DEPTH];
-  logic [2:0] second_write [2];
-  logic [2:0] second_read [2];
-  logic [3:0] second_count [2];
+  // Step queues of each window and row, head at entry 0. The line buffer reserves an entry in both
+  // queues of the window for every step from word CENSUS_FIRST_WORD on, and a pop returns it. The
+  // pixels of a row leave by its slots, and the preload values leave into the row's bank once the
+  // bank has been loaded into the history, which also holds the next pass's preload back.
+  entry_t                       first_queue [2][CENSUS_FIRST_QUEUE];
+  logic [FIRST_COUNT_BITS-1:0]  first_count [2];
+  entry_t                       second_queue [2][CENSUS_SECOND_QUEUE];
+  logic [SECOND_COUNT_BITS-1:0] second_count [2];
 
   logic first_take;
   logic second_take;
+  logic first_move;
+  logic second_move;
   logic first_window;
   logic second_window;
+  logic first_bank_window;
+  logic second_bank_window;
+
+  assign pop_first[0] = (first_take && !first_window) || (first_move && !first_bank_window);
+  assign pop_first[1] = (first_take && first_window) || (first_move && first_bank_window);
+  assign pop_second[0] = (second_take && !second_window) || (second_move && !second_bank_window);
+  assign pop_second[1] = (second_take && second_window) || (second_move && second_bank_window);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int w = 0; w < 2; w++) begin
         first_count[w] <= '0;
-        second_write[w] <= '0;
-        second_read[w] <= '0;
         second_count[w] <= '0;
       end
     end else begin
       for (int w = 0; w < 2; w++) begin
-        logic push;
-        logic take_first;
-        logic take_second;
-        push = queue_push && (result_window == 1'(w));
-        take_first = first_take && (first_window == 1'(w));
-        take_second = second_take && (second_window == 1'(w));
-        if (push && !take_first) begin
-          first_count[w] <= first_count[w] + 2'd1;
-        end else if (!push && take_first) begin
-          first_count[w] <= first_count[w] - 2'd1;
+        logic here;
+        here = push && (column_window == 1'(w));
+        first_count[w] <= first_count[w] + FIRST_COUNT_BITS'(here) - FIRST_COUNT_BITS'(pop_first[w]);
+        second_count[w] <= second_count[w] + SECOND_COUNT_BITS'(here) - SECOND_COUNT_BITS'(pop_second[w]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 2; w++) begin
+      logic here;
+      here = push && (column_window == 1'(w));
+      for (int e = 0; e < CENSUS_FIRST_QUEUE; e++) begin
+        if (here && (FIRST_COUNT_BITS'(e) == first_count[w] - FIRST_COUNT_BITS'(pop_first[w]))) begin
+          first_queue[w][e] <= first_push;
+        end else if (pop_first[w] && (e < CENSUS_FIRST_QUEUE - 1)) begin
+          first_queue[w][e] <= first_queue[w][(e + 1) % CENSUS_FIRST_QUEUE];
         end
-        if (push) begin
-          second_write[w] <= second_write[w] + 3'd1;
-        end
-        if (take_second) begin
-          second_read[w] <= second_read[w] + 3'd1;
-        end
-        if (push && !take_second) begin
-          second_count[w] <= second_count[w] + 4'd1;
-        end else if (!push && take_second) begin
-          second_count[w] <= second_count[w] - 4'd1;
+      end
+      for (int e = 0; e < CENSUS_SECOND_QUEUE; e++) begin
+        if (here && (SECOND_COUNT_BITS'(e) == second_count[w] - SECOND_COUNT_BITS'(pop_second[w]))) begin
+          second_queue[w][e] <= second_push;
+        end else if (pop_second[w] && (e < CENSUS_SECOND_QUEUE - 1)) begin
+          second_queue[w][e] <= second_queue[w][(e + 1) % CENSUS_SECOND_QUEUE];
         end
       end
     end
   end
 
-  // the first-row queue shifts so that its head is always entry 0
-  always_ff @(posedge clk) begin
+  // heads that hold a pixel
+  logic first_pixel [2];
+  logic second_pixel [2];
+
+  always_comb begin
     for (int w = 0; w < 2; w++) begin
-      logic push;
-      logic take_first;
-      push = queue_push && (result_window == 1'(w));
-      take_first = first_take && (first_window == 1'(w));
-      if (take_first) begin
-        first_reference[w][0] <= first_reference[w][1];
-        first_other[w][0] <= first_other[w][1];
-      end
-      if (push) begin
-        if (first_count[w] == (take_first ? 2'd1 : 2'd0)) begin
-          first_reference[w][0] <= result_first_reference;
-          first_other[w][0] <= result_first_other;
-        end else begin
-          first_reference[w][1] <= result_first_reference;
-          first_other[w][1] <= result_first_other;
-        end
-      end
-      if (push) begin
-        second_reference[w][second_write[w]] <= result_second_reference;
-        second_other[w][second_write[w]] <= result_second_other;
-      end
+      first_pixel[w] = (first_count[w] != '0) && !first_queue[w][0].preload;
+      second_pixel[w] = (second_count[w] != '0) && !second_queue[w][0].preload;
     end
   end
 
@@ -291,10 +249,10 @@ module sgm_census
       first_ready <= 1'b0;
       second_ready <= 1'b0;
     end else begin
-      first_ready <= (phase == FIRST_PREPARE) && (first_count[first_window] != 2'd0)
+      first_ready <= (phase == FIRST_PREPARE) && first_pixel[first_window]
         && ((first_window == second_window) || ({1'b0, second_x} > first_ahead))
         && ((first_x != 6'd0) || row_room);
-      second_ready <= (phase == SECOND_PREPARE) && (second_count[second_window] != 4'd0)
+      second_ready <= (phase == SECOND_PREPARE) && second_pixel[second_window]
         && ((first_window != second_window) || ({1'b0, first_x} > second_needed))
         && ((second_x != 6'd0) || row_room);
     end
@@ -305,8 +263,6 @@ module sgm_census
 
   assign first_take = first_can;
   assign second_take = second_can;
-  assign pop_first = {first_can && first_window, first_can && !first_window};
-  assign pop_second = {second_can && second_window, second_can && !second_window};
   assign row_start = (first_can && (first_x == 6'd0)) || (second_can && (second_x == 6'd0));
 
   always_ff @(posedge clk) begin
@@ -333,6 +289,63 @@ module sgm_census
     end
   end
 
+  // Banks of the next rows' first 31 other-view values. A bank is emptied when its row loads it at
+  // pixel 0, and then takes the preload of the next pass, which comes from the other window.
+  census_t    first_bank [BANK];
+  census_t    second_bank [BANK];
+  logic [4:0] first_bank_count;
+  logic [4:0] second_bank_count;
+  logic       first_load;
+  logic       second_load;
+
+  assign first_load = first_can && (first_x == 6'd0);
+  assign second_load = second_can && (second_x == 6'd0);
+  assign first_move = !first_load && (first_bank_count != 5'(BANK)) && (first_count[first_bank_window] != '0)
+    && first_queue[first_bank_window][0].preload;
+  assign second_move = !second_load && (second_bank_count != 5'(BANK)) && (second_count[second_bank_window] != '0)
+    && second_queue[second_bank_window][0].preload;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_bank_count <= '0;
+      second_bank_count <= '0;
+      first_bank_window <= 1'b0;
+      second_bank_window <= 1'b0;
+    end else begin
+      if (first_load) begin
+        first_bank_count <= '0;
+      end else if (first_move) begin
+        first_bank_count <= first_bank_count + 5'd1;
+        if (first_bank_count == 5'(BANK - 1)) begin
+          first_bank_window <= !first_bank_window;
+        end
+      end
+      if (second_load) begin
+        second_bank_count <= '0;
+      end else if (second_move) begin
+        second_bank_count <= second_bank_count + 5'd1;
+        if (second_bank_count == 5'(BANK - 1)) begin
+          second_bank_window <= !second_bank_window;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_move) begin
+      for (int m = 0; m < BANK - 1; m++) begin
+        first_bank[m] <= first_bank[m + 1];
+      end
+      first_bank[BANK - 1] <= first_queue[first_bank_window][0].other_view;
+    end
+    if (second_move) begin
+      for (int m = 0; m < BANK - 1; m++) begin
+        second_bank[m] <= second_bank[m + 1];
+      end
+      second_bank[BANK - 1] <= second_queue[second_bank_window][0].other_view;
+    end
+  end
+
   // histories of the two rows, entry m holding other-view column x + 2 + m
   census_t   first_history [HISTORY];
   census_t   second_history [HISTORY];
@@ -344,20 +357,20 @@ module sgm_census
   always_ff @(posedge clk) begin
     if (first_can) begin
       for (int m = 0; m < HISTORY - 1; m++) begin
-        first_history[m] <= (first_x == 6'd0) ? bank_first[first_window][m] : first_history[m + 1];
+        first_history[m] <= (first_x == 6'd0) ? first_bank[m] : first_history[m + 1];
       end
-      first_history[HISTORY - 1] <= first_other[first_window][0];
-      first_centre <= first_reference[first_window][0];
+      first_history[HISTORY - 1] <= first_queue[first_window][0].other_view;
+      first_centre <= first_queue[first_window][0].reference_view;
       if (first_x == 6'd0) begin
         first_info <= window_info[first_window];
       end
     end
     if (second_can) begin
       for (int m = 0; m < HISTORY - 1; m++) begin
-        second_history[m] <= (second_x == 6'd0) ? bank_second[second_window][m] : second_history[m + 1];
+        second_history[m] <= (second_x == 6'd0) ? second_bank[m] : second_history[m + 1];
       end
-      second_history[HISTORY - 1] <= second_other[second_window][second_read[second_window]];
-      second_centre <= second_reference[second_window][second_read[second_window]];
+      second_history[HISTORY - 1] <= second_queue[second_window][0].other_view;
+      second_centre <= second_queue[second_window][0].reference_view;
       if (second_x == 6'd0) begin
         second_info <= window_info[second_window];
       end
@@ -423,7 +436,6 @@ module sgm_census
   logic       select_row;
   logic [5:0] select_x;
   logic       select_end;
-  row_info_t  select_info;
   census_t    select_difference [LANES];
 
   always_ff @(posedge clk) begin
@@ -440,7 +452,6 @@ module sgm_census
       select_row <= emit_row;
       select_x <= emit_x;
       select_end <= emit_end && (emit_group == GROUP_BITS'(GROUPS - 1));
-      select_info <= emit_info;
       for (int i = 0; i < LANES; i++) begin
         select_difference[i] <= emit_lane[i] ^ emit_centre;
       end
@@ -453,7 +464,6 @@ module sgm_census
   logic       count_row;
   logic [5:0] count_x;
   logic       count_end;
-  row_info_t  count_info;
   logic [3:0] count_part [LANES][3];
 
   always_ff @(posedge clk) begin
@@ -470,7 +480,6 @@ module sgm_census
       count_row <= select_row;
       count_x <= select_x;
       count_end <= select_end;
-      count_info <= select_info;
       for (int i = 0; i < LANES; i++) begin
         for (int b = 0; b < 3; b++) begin
           logic [3:0] ones;
@@ -483,6 +492,11 @@ module sgm_census
       end
     end
   end
+
+  // A row's fields change only at its next row's pixel 0, after its last pixel has left here.
+  row_info_t count_info;
+
+  assign count_info = count_row ? second_info : first_info;
 
   // The tile's end is reported with the last group of its last pixel, so the control's delay
   // to the winner does not depend on the lane count.

@@ -18,7 +18,13 @@ package sgm_pkg;
   localparam int ADDR_BITS = 40;
 
   // columns by which the second row of a pair trails the first
-  localparam int ROW_SKEW = 4;
+  localparam int ROW_SKEW = 2;
+
+  // census steps: the first word that yields a census, and the queue entries of each window that
+  // the line buffer reserves for the first and the second row of a pair
+  localparam int CENSUS_FIRST_WORD = 4;
+  localparam int CENSUS_FIRST_QUEUE = 2;
+  localparam int CENSUS_SECOND_QUEUE = ROW_SKEW + CENSUS_FIRST_QUEUE + 1;
 
   // landing buffer sizes in 128-bit beats, also the initial credit of each stream
   localparam int LUMA_BEATS = 48;
