@@ -338,11 +338,12 @@ The census flops follow from these streams. At LANES = 4:
      - about 40
    * - Total
      -
-     - about 4,950
+     - 4,950
 
-This is 750 flops above the planning figure of 4,200, which left no room for the step queues. The
-queues are the least that lets the line buffer run two pixels ahead of the first row while the
-second row trails by two columns.
+Synthesis of the reworked census at 4 lanes counts 4,951 flops, against 6,874 with two banks a row
+and eight-entry second-row queues. This is 750 flops above the planning figure of 4,200, which left
+no room for the step queues. The queues are the least that lets the line buffer run two pixels ahead
+of the first row while the second row trails by two columns.
 
 Aggregation is one pipeline of 12 stages. Every cycle a token (valid, group, row) enters and
 clocks everything below it, while the pixel's own fields (x, y, tag, P1, P2, T, path starts and row
@@ -421,6 +422,37 @@ At 8 lanes the same steps fall in cycles 9 to 14 with nothing to spare, and the 
 8 levels to 4 and the group minimum 4 to 1. The level history of the previous pixel is less tight.
 The next pixel reads a group's window in its stage 3, 10 cycles after the neighbouring group was
 written at 4 lanes and 2 cycles after at 8 lanes.
+
+The aggregation's flops at 4 lanes, as synthesized, are below. The macros hold a read word on their
+outputs for the whole slot, so the path words need no read registers, and the 32-to-1 minimum of
+each read word takes three register stages because the first compare level follows the macro's
+clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Part
+     - Holds
+     - Flops
+   * - Path store
+     - write words 3 x 256, held column-0 costs 32 x 5, read-word minimum trees 3 x 168
+     - 1,434
+   * - Left path
+     - level words 2 x 256, row minima and its pipeline
+     - 742
+   * - Up-left, up and up-right paths
+     - 3 x (window select, neighbour, best, offset and level of 4 lanes)
+     - 519
+   * - Winner
+     - margins 32 x 10 and the group-0 copy, pair sums, S, margin, minima, qualified indices
+     - 594
+   * - Pipeline
+     - tokens of 12 stages, pixel fields, costs of stages 1 to 5, C + P2
+     - 351
+   * - Total
+     -
+     - 3,640
 
 The fill keeps the winners and hole mask of every started row inside the image in one of four row
 slots, and the other camera's colour rows in three slots of the colour memory. A row is sampled once

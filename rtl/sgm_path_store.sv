@@ -144,8 +144,9 @@ module sgm_path_store
     assign memory_word[m] = write_word;
 
     // Memory port. Counted from the slots at the cost input, reads fall in
-    // the third cycle of a slot and writes in the fourth, so pixels must start
-    // a whole number of slots apart or a write can meet a read.
+    // the third cycle of a slot and writes (GROUPS + 7 cycles after the
+    // pixel's start) in the last, so pixels must start a whole number of slots
+    // apart or a write can meet a read.
     assign enable = (read_pixel && !read_skip[m]) || write_enable[m];
     assign address = write_pixel ? write_address[m] : read_address[m];
 
