@@ -520,8 +520,9 @@ A read must come after the write of the word it reads, so a pixel can read the w
 started at least GROUPS + 6 cycles earlier (14 at 4 lanes). Within a pair the second row reads the
 first row's x+1, which started (2 x ROW_SKEW - 1) x GROUPS = 24 cycles earlier, so ROW_SKEW = 2 is
 enough (12 cycles against 10 at 8 lanes). Across a pair change the first row of the next pair must
-start pixel x at least 14 cycles after the second row started pixel min(x + 1, 63). The normal
-order gives about 60 pixels, so the rule matters only if the second row falls behind. Pixels start a
+start pixel x at least 14 cycles after the second row started pixel min(x + 1, 63). The second row
+can fall at most CENSUS_SECOND_QUEUE columns behind the first, because the line buffer stops at a
+full second-row queue, so the next pair's first row stays more than 50 pixels behind it. Pixels start a
 whole number of slots apart, which keeps reads and writes on their own cycles of the slot.
 
 Landing buffers
