@@ -54,11 +54,10 @@ module sgm_line_buffer
   localparam logic [7:0] TILE_WORDS = 8'd99;
   localparam logic [7:0] RING_SPARE = 8'd29;
   localparam logic [6:0] REFERENCE_WORD = 7'd31;
-  localparam logic [6:0] PRELOAD_WORDS = 7'd35;
   localparam logic [6:0] REFERENCE_COLUMNS = 7'd68;
   localparam logic [6:0] OTHER_COLUMNS = 7'd99;
-  localparam logic [1:0] FIRST_QUEUE = 2'd2;
-  localparam logic [3:0] SECOND_QUEUE = 4'd8;
+  localparam logic [1:0] FIRST_QUEUE = 2'(CENSUS_FIRST_QUEUE);
+  localparam logic [3:0] SECOND_QUEUE = 4'(CENSUS_SECOND_QUEUE);
 
   localparam logic [1:0] REQUEST_HEAD = 2'd0;
   localparam logic [1:0] REQUEST_NEXT = 2'd1;
@@ -151,7 +150,7 @@ module sgm_line_buffer
       if (context_k[c] >= REFERENCE_WORD) begin
         cursors_ok = cursors_ok && cursor_ready[4*c] && cursor_ready[4*c + 2];
       end
-      main = context_census[c] && (context_k[c] >= PRELOAD_WORDS);
+      main = context_census[c] && (context_k[c] >= 7'(CENSUS_FIRST_WORD));
       pace_ok = !main
         || ((first_reserved[context_window[c]] < FIRST_QUEUE) && (second_reserved[context_window[c]] < SECOND_QUEUE));
       step_main[c] = main;
