@@ -11,8 +11,9 @@ other pixel of the eye image is touched.
 The block has two levels. ``sgm_engine`` is a partition, hardened once and placed six times
 (``u_engine0`` to ``u_engine5``). ``sgm_top`` holds the band scheduler, the AXI4 manager, the
 result merge and the AHB-Lite registers. It runs at 850 MHz on ASAP7 with RVT and LVT cells only.
-Each engine takes one pixel every 4 cycles, so six engines give 1.5 pixels a cycle, or
-1.27 Gpixel/s.
+Each engine takes one pixel every 8 cycles at four lanes, so six engines give 0.75 pixels a
+cycle, or 637 Mpixel/s, about twice the 332 Mpixel/s that the hole bands over half of both
+1,920 x 1,920 eyes at 90 Hz need.
 
 The ports and registers are given in the companion document, Ports and registers.
 
@@ -994,8 +995,9 @@ the strip, so the top's size is set by the engines and its wiring.
 Throughput and bus load
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-An engine takes 4 cycles a pixel, so a 32-row tile takes 2,048 x 4 = 8,192 cycles. The sustained
-workload must reach 95% of six engines at LANES/32 pixels a cycle, that is 1,425 pixels a kcycle.
+An engine takes 32/LANES = 8 cycles a pixel, so a 32-row tile takes 2,048 x 8 = 16,384 cycles. The
+sustained workload must reach 95% of six engines at LANES/32 pixels a cycle, that is 713 pixels a
+kcycle.
 
 A reference luma row (68 bytes from x0-2, which is 14 mod 16) always takes 6 beats. An other-view
 luma row (99 bytes at any alignment) takes 7.125 beats on average, and a colour row (285 bytes)
@@ -1011,20 +1013,19 @@ luma row (99 bytes at any alignment) takes 7.125 beats on average, and a colour 
      - R load, 6 engines
    * - 32
      - 36 x 13.125 + 32 x 18.75 + 32 + 2 = 1,107
-     - 8,192
-     - 81%
+     - 16,384
+     - 41%
    * - 16
      - 20 x 13.125 + 16 x 18.75 + 16 + 2 = 581
-     - 4,096
-     - 85%
+     - 8,192
+     - 43%
    * - 8
      - 12 x 13.125 + 8 x 18.75 + 8 + 2 = 318
-     - 2,048
-     - 93%
+     - 4,096
+     - 47%
 
-At 32 rows R runs at 81% with the engines at full rate, 77% at the 95% target, which leaves room for
-the NoC's own gaps. Tiles of 16 rows or fewer load R past 85%, so their rate is set by R. The run of
-8-row tiles reports its figure and is not held to the target.
+At four lanes R runs at 41% with 32-row tiles and below half for any tile height, so the engines,
+not R, set the rate. The run of 8-row tiles reports its figure and is not held to the target.
 
 W carries a tile row as four bursts of 4 beats, one row each 512 cycles an engine at 4 lanes, so
 6 x 16 / 512 = 19% of W beats and 6 x 4 / 512 = 4.7% of AW. The merge spends about 9 cycles on a
