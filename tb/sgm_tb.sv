@@ -2,6 +2,11 @@
 `timescale 1ns/1ps
 module sgm_tb;
 
+  import sgm_pkg::LANES;
+  import sgm_pkg::LUMA_BEATS;
+  import sgm_pkg::COLOUR_BEATS;
+  import sgm_pkg::MASK_BEATS;
+
   // registers
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
@@ -30,15 +35,30 @@ module sgm_tb;
   localparam logic [31:0] JOB_LOST = 32'h40;
   localparam logic [31:0] START_PENDING = 32'h80;
   localparam logic [31:0] EVENTS = DONE | REFUSED | AXI_ERROR | DESC_ERROR | JOB_LOST;
+  localparam logic [31:0] CLOCK_ON = 32'h003F_0000;
+
+  // An engine's CLOCK_ON bit must read 0 this many hclk cycles after DONE.
+  localparam int CLOCK_OFF_HCLK = 16;
+
+  // Each tile row goes out as four 4-beat result bursts of 64 bytes.
+  localparam int RESULT_BEATS = 4;
+  localparam int RESULT_BURSTS = 16 / RESULT_BEATS;
+
+  // longest colour read burst, so that the colour memory keeps up with R
+  localparam int COLOUR_BURST_BEATS = 8;
+
+  // offsets between a skipped descriptor's R and a tile's last B, in clk cycles either way
+  localparam int MEET_SPAN = 8;
 
   localparam real DRIVE_SKEW = 0.2;
   localparam int TILE_LIMIT = 256;
   localparam real REPORT_EARLY = -3.0;
   localparam real REPORT_LATE = 4.0;
 
-  // A row pair takes 512 cycles at full rate. The figure comes from result AW cycles, which the
-  // write arbitration moves by a few cycles, so we allow 1%.
-  localparam real PAIR_CYCLES_LIMIT = 517.0;
+  // A row pair takes 2 x 64 pixels of 32/LANES cycles at full rate. The figure comes from result
+  // AW cycles, which the write arbitration moves by a few cycles, so we allow 1%.
+  localparam real PAIR_CYCLES = 128.0 * 32.0 / real'(LANES);
+  localparam real PAIR_CYCLES_LIMIT = PAIR_CYCLES * 1.01;
 
   // clocks and resets
   real clk_period;
@@ -218,6 +238,7 @@ module sgm_tb;
 
   string test_name;
   int errors;
+  logic [31:0] status_raw;
   longint unsigned watchdog_cycles;
   logic [31:0] random_state;
 
@@ -447,10 +468,22 @@ module sgm_tb;
     ahb_execute();
   endtask
 
+  // STATUS reads leave out CLOCK_ON, which only the clock checks judge.
   task automatic reg_read(logic [11:0] address, output logic [31:0] data);
     ahb_add(1'b0, address, '0);
     ahb_execute();
     data = (ahb_read_data.size() != 0) ? ahb_read_data[0] : 32'hDEAD_DEAD;
+    if (address == STATUS) begin
+      status_raw = data;
+      data &= ~CLOCK_ON;
+    end
+  endtask
+
+  // every engine's root gate reads closed
+  task automatic expect_clocks_off(string what);
+    logic [31:0] status;
+    reg_read(STATUS, status);
+    if ((status_raw & CLOCK_ON) != 0) error($sformatf("%s: CLOCK_ON reads %h", what, status_raw[21:16]));
   endtask
 
   task automatic expect_register(logic [11:0] address, logic [31:0] value, string what);
@@ -620,6 +653,10 @@ module sgm_tb;
     if (arm) arm_job(number);
   endtask
 
+  function automatic logic [39:0] result_burst(int t, int r, int k);
+    return tile_first[t] + 40'(r) * 40'(config_value[EYE_STRIDE]) + 40'(16 * RESULT_BEATS * k);
+  endfunction
+
   // Expected traffic, faults and memory contents of the job in the block.
   task automatic arm_job(int number);
     u_memory.clear_expectations();
@@ -632,9 +669,19 @@ module sgm_tb;
     end
     for (int t = 0; t < job_tiles; t++) begin
       for (int r = 0; r < tile_rows[t]; r++) begin
-        u_memory.write_expect[tile_first[t] + 40'(r) * 40'(config_value[EYE_STRIDE])] += 1;
+        for (int k = 0; k < RESULT_BURSTS; k++) begin
+          u_memory.write_expect[result_burst(t, r, k)] += 1;
+        end
       end
     end
+    for (int n = 0; n < 8; n++) begin
+      logic [11:0] strides [8] = '{LUMA_STRIDE, LUMA_STRIDE, COLOUR_STRIDE, COLOUR_STRIDE, EYE_STRIDE, EYE_STRIDE,
+                                   MASK_STRIDE, MASK_STRIDE};
+      u_memory.stream_start[n] = {config_value[PLANE_BASE_LO + 12'(8 * n + 4)][7:0], config_value[PLANE_BASE_LO + 12'(8 * n)]};
+      u_memory.stream_end[n] = u_memory.stream_start[n] + 40'(config_value[strides[n]]) * 40'(config_value[IMAGE_SIZE][26:16]);
+    end
+    u_memory.stream_credits = '{LUMA_BEATS, COLOUR_BEATS, MASK_BEATS};
+    u_memory.colour_burst_beats = COLOUR_BURST_BEATS;
     u_memory.clear_faults();
     for (int f = 0; f < 32 && faults_file[3 * f + 2] != 0; f++) begin
       u_memory.add_fault(faults_file[3 * f][39:0], faults_file[3 * f + 1][39:0], faults_file[3 * f + 2][31:0]);
@@ -665,12 +712,18 @@ module sgm_tb;
     end
   endtask
 
+  // STATUS as polled during the job, with the clk cycle of each read
+  longint unsigned poll_cycle [$];
+  logic [31:0] poll_raw [$];
+
   // Polls STATUS until DONE. The interrupt is checked when it is enabled for DONE.
   task automatic wait_done(longint unsigned limit, output logic [31:0] status);
     longint unsigned deadline;
     logic [31:0] enabled;
     deadline = u_memory.cycle + limit;
     status = '0;
+    poll_cycle.delete();
+    poll_raw.delete();
     while ((status & DONE) == 0) begin
       if (u_memory.cycle > deadline) begin
         finish_fail($sformatf("job %s did not complete within %0d cycles: STATUS %h, %0d read bursts, %0d R beats, %0d result bursts, %0d B",
@@ -678,6 +731,8 @@ module sgm_tb;
       end
       hclocks(24);
       reg_read(STATUS, status);
+      poll_cycle.push_back(u_memory.cycle);
+      poll_raw.push_back(status_raw);
       if ((status & (DONE | BUSY | START_PENDING)) == 0) error($sformatf("STATUS %h: the job shows neither BUSY, START_PENDING nor DONE", status));
     end
     reg_read(IRQ_ENABLE, enabled);
@@ -695,6 +750,8 @@ module sgm_tb;
     bit matched;
     string left;
 
+    hclocks(CLOCK_OFF_HCLK);
+    expect_clocks_off($sformatf("job %s, %0d hclk cycles after DONE", case_name, CLOCK_OFF_HCLK));
     reg_read(STATUS, status);
     if (status !== ((reported ? job_status : '0) | extra_status)) begin
       error($sformatf("job %s: STATUS %h, expected %h", case_name, status, (reported ? job_status : '0) | extra_status));
@@ -818,14 +875,16 @@ module sgm_tb;
 
   // throughput, from what the pins show
 
-  // cycle at which a tile's last result row has its B response
+  // cycle at which a tile's last result burst has its B response
   function automatic longint tile_done_cycle(int t);
     longint done_cycle;
     logic [39:0] row;
     done_cycle = -1;
     for (int r = 0; r < tile_rows[t]; r++) begin
-      row = tile_first[t] + 40'(r) * 40'(config_value[EYE_STRIDE]);
-      if (u_memory.b_cycle.exists(row) && longint'(u_memory.b_cycle[row]) > done_cycle) done_cycle = longint'(u_memory.b_cycle[row]);
+      for (int k = 0; k < RESULT_BURSTS; k++) begin
+        row = result_burst(t, r, k);
+        if (u_memory.b_cycle.exists(row) && longint'(u_memory.b_cycle[row]) > done_cycle) done_cycle = longint'(u_memory.b_cycle[row]);
+      end
     end
     return done_cycle;
   endfunction
@@ -916,11 +975,20 @@ module sgm_tb;
     end
     $display("%s: window of %0d cycles from cycle %0d, %0d tiles completed in it", test_name, stop - start, start,
              tiles_in_window);
+
+    // every engine holds a tile throughout the window, so every root gate reads open
+    foreach (poll_cycle[i]) begin
+      if (longint'(poll_cycle[i]) > start + 100 && longint'(poll_cycle[i]) + 100 < stop && (poll_raw[i] & CLOCK_ON) != CLOCK_ON) begin
+        error($sformatf("CLOCK_ON reads %h at cycle %0d, while every engine holds a tile", poll_raw[i][21:16], poll_cycle[i]));
+      end
+    end
     $display("FIGURE %spixels_per_kcycle %0.1f", prefix, real'(pixels) * 1000.0 / real'(stop - start));
     if (pair_count != 0) $display("FIGURE %spair_cycles %0.1f", prefix, real'(pair_sum) / real'(pair_count));
     if (prefix == "" && (pair_count == 0 || real'(pair_sum) / real'(pair_count) > PAIR_CYCLES_LIMIT)) begin
       error($sformatf("a row pair of the sustained workload takes more than %0.0f cycles", PAIR_CYCLES_LIMIT));
     end
+    $display("%s: read beats in flight to one engine at most: luma %0d, colour %0d, mask %0d", test_name,
+             u_memory.in_flight_peak[0], u_memory.in_flight_peak[1], u_memory.in_flight_peak[2]);
     $display("FIGURE %sr_beats_per_kcycle %0.1f", prefix, real'(u_memory.r_beats) * 1000.0 / real'(u_memory.cycle - job_start_cycle));
     if (prefix == "") begin
       $display("FIGURE load_start_ns %0.1f", start_time);
@@ -1561,7 +1629,8 @@ module sgm_tb;
     load_case("config");
     ahb_noise = 1'b1;
 
-    // every register reads 0 after reset, and read-only ones ignore writes
+    // every register reads 0 after reset, read-only ones ignore writes, and every root gate is closed
+    expect_clocks_off("after reset");
     for (int a = 0; a < 12'h100; a += 4) expect_register(12'(a), 32'h0, "after reset");
     expect_register(12'hFFC, 32'h0, "after reset");
     check_register(IRQ_ENABLE, 32'h0000_005E);
@@ -1661,15 +1730,51 @@ module sgm_tb;
     check_job(REFUSED);
   endtask
 
-  // back-to-back R bursts to one engine, every pixel a hole, then skips while tiles complete
+  // Back-to-back R bursts to one engine with every pixel a hole, so that every colour byte is
+  // compared, then skips while tiles complete.
   task automatic test_burst();
+    int colour_pairs;
+    int met;
+    logic [39:0] skipped;
     power_on(1'b0);
     load_case("burst");
     memory_fast();
+    u_memory.back_to_back.delete();
     run_job(0);
     run_job(1);
+    colour_pairs = 0;
+    foreach (u_memory.back_to_back[i]) colour_pairs += (u_memory.stream_of(u_memory.back_to_back[i]) == 1);
+    $display("burst: %0d colour bursts right behind another burst of the same engine", colour_pairs);
+    if (colour_pairs == 0) error("no colour burst came right behind another burst of its engine");
     memory_normal();
     run_job(2);
+
+    // A skipped descriptor and a tile completion in the same cycle. The descriptor's R and the
+    // tile's last B are held, then released at each offset of the sweep.
+    memory_fast();
+    met = 0;
+    for (int offset = -MEET_SPAN; offset <= MEET_SPAN; offset++) begin
+      load_job(3);
+      skipped = job_desc_base + 40'd32;
+      u_memory.meet_read = skipped;
+      u_memory.meet_write = result_burst(0, tile_rows[0] - 1, RESULT_BURSTS - 1);
+      u_memory.meet_offset = offset;
+      u_memory.meet_missed = 1'b0;
+      u_memory.meet_first_ready = 0;
+      u_memory.meet_patience = 20000;
+      u_memory.meet_armed = 1'b1;
+      program_job();
+      start_and_expect_accept();
+      begin
+        logic [31:0] status;
+        wait_done(100000, status);
+      end
+      check_job();
+      met += !u_memory.meet_missed;
+    end
+    u_memory.meet_armed = 1'b0;
+    $display("burst: the skip and the tile's last B met at %0d of %0d offsets", met, 2 * MEET_SPAN + 1);
+    if (met == 0) error("the skipped descriptor never met the tile's completion");
   endtask
 
   // the last colour beat of each tile comes back long after the rest
@@ -1733,9 +1838,12 @@ module sgm_tb;
 
     clocks(20);
     $display("FIGURE cycles %0d", u_memory.cycle);
-    if (total_errors() != 0) finish_fail("checks failed");
-    $display("BENCH PASS");
-    $finish;
+    if (total_errors() != 0) begin
+      finish_fail("checks failed");
+    end else begin
+      $display("BENCH PASS");
+      $finish;
+    end
   end
 
 endmodule

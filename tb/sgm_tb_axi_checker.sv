@@ -29,6 +29,9 @@ module sgm_tb_axi_checker (
   // cycles after rst_n rises by which RREADY and BREADY must be high
   localparam int READY_AFTER_RESET = 16;
 
+  // a result burst: 4 beats of 64 bytes, aligned
+  localparam int RESULT_BEATS = 4;
+
   int errors;
   int cycles_in_reset;
   int cycles_out_of_reset;
@@ -117,8 +120,8 @@ module sgm_tb_axi_checker (
         error($sformatf("AW changed while waiting: was ID %0d %h len %0d", aw_id, aw_address, aw_length));
       end
       if (m_axi_awvalid) begin
-        if (m_axi_awlen != 8'd15) error($sformatf("AWLEN %0d at %h", m_axi_awlen, m_axi_awaddr));
-        if (m_axi_awaddr[7:0] != 8'd0) error($sformatf("AWADDR %h is not a tile row", m_axi_awaddr));
+        if (m_axi_awlen != 8'(RESULT_BEATS - 1)) error($sformatf("AWLEN %0d at %h", m_axi_awlen, m_axi_awaddr));
+        if (m_axi_awaddr % (16 * RESULT_BEATS) != 0) error($sformatf("AWADDR %h is not aligned to a result burst", m_axi_awaddr));
         if (m_axi_awid > 4'd5) error($sformatf("AWID %0d", m_axi_awid));
         if (quiet) error($sformatf("write at %h while no job runs", m_axi_awaddr));
       end
@@ -140,7 +143,7 @@ module sgm_tb_axi_checker (
         if (quiet) error("W beat while no job runs");
       end
       if (m_axi_wvalid && m_axi_wready) begin
-        if (m_axi_wlast != (w_beat == 15)) error($sformatf("WLAST %0d on beat %0d", m_axi_wlast, w_beat));
+        if (m_axi_wlast != (w_beat == RESULT_BEATS - 1)) error($sformatf("WLAST %0d on beat %0d", m_axi_wlast, w_beat));
         w_beat = m_axi_wlast ? 0 : w_beat + 1;
       end
       w_held = m_axi_wvalid && !m_axi_wready;

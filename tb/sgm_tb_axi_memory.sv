@@ -72,16 +72,41 @@ module sgm_tb_axi_memory (
   bit hold_read;
   logic [39:0] held_address;
 
+  // A read burst and a write response, each held until both are due, then released so that the
+  // response comes meet_offset cycles after the burst's first beat (before it when negative).
+  // After meet_patience cycles with one side alone, it is released and meet_missed is set.
+  bit meet_armed;
+  int meet_offset;
+  int meet_patience;
+  bit meet_missed;
+  logic [39:0] meet_read;
+  logic [39:0] meet_write;
+  longint unsigned meet_first_ready;
+
   // fault ranges: [start, end) and kind (response, write, data, delay)
   logic [39:0] fault_start [FAULTS];
   logic [39:0] fault_end [FAULTS];
   logic [31:0] fault_kind [FAULTS];
   int fault_count;
 
-  // expected traffic of the running job
-  int read_expect [logic [47:0]];
+  // expected traffic of the running job: read beats, descriptor beats and result bursts
+  int read_expect [logic [39:0]];
   int descriptor_expect [logic [39:0]];
   int write_expect [logic [39:0]];
+
+  // Read beats in flight for each engine and stream (luma, colour, mask) may never pass the
+  // stream's credits, because a burst is issued only against free landing space.
+  logic [39:0] stream_start [8];
+  logic [39:0] stream_end [8];
+  int stream_credits [3];
+  int colour_burst_beats;
+  int in_flight [6][3];
+  int in_flight_peak [3];
+
+  // back-to-back R bursts of one engine: the address of the second burst of each such pair
+  logic [39:0] back_to_back [$];
+  logic [3:0] r_last_id;
+  bit r_last_ended;
 
   // counters for the test
   int errors;
@@ -280,7 +305,7 @@ module sgm_tb_axi_memory (
     foreach (read_expect[key]) begin
       if (read_expect[key] != 0) begin
         left++;
-        if (left <= 4) text = {text, $sformatf(" read %h x%0d", key[47:8], key[7:0])};
+        if (left <= 4) text = {text, $sformatf(" read beat %h", key)};
       end
     end
     foreach (descriptor_expect[key]) begin
@@ -299,11 +324,19 @@ module sgm_tb_axi_memory (
   endfunction
 
   function automatic void expect_read(logic [39:0] address, int beats);
-    read_expect[{address, 8'(beats)}] += 1;
+    for (int b = 0; b < beats; b++) read_expect[address + 40'(16 * b)] += 1;
+  endfunction
+
+  // stream of a read beat: 0 luma, 1 colour, 2 mask, -1 none
+  function automatic int stream_of(logic [39:0] address);
+    int kinds [8] = '{0, 0, 1, 1, -1, -1, 2, 2};
+    for (int n = 0; n < 8; n++) begin
+      if (kinds[n] >= 0 && address >= stream_start[n] && address < stream_end[n]) return kinds[n];
+    end
+    return -1;
   endfunction
 
   function automatic void note_read(logic [3:0] id, logic [39:0] address, logic [7:0] length);
-    logic [47:0] key;
     if (!check_bursts) return;
     if (id == 4'd6) begin
       for (int b = 0; b <= int'(length); b++) begin
@@ -316,11 +349,31 @@ module sgm_tb_axi_memory (
         end
       end
     end else begin
-      key = {address, length + 8'd1};
-      if (!read_expect.exists(key) || read_expect[key] == 0) begin
-        error($sformatf("unexpected read burst: ID %0d, address %h, %0d beats", id, address, length + 1));
-      end else begin
-        read_expect[key] -= 1;
+      for (int b = 0; b <= int'(length); b++) begin
+        logic [39:0] beat = address + 40'(16 * b);
+        if (!read_expect.exists(beat) || read_expect[beat] == 0) begin
+          error($sformatf("unexpected read beat %h: ID %0d, burst at %h of %0d beats", beat, id, address, length + 1));
+        end else begin
+          read_expect[beat] -= 1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void issue_beats(logic [3:0] id, logic [39:0] address, int beats);
+    int stream;
+    if (id > 4'd5) return;
+    if (stream_of(address) == 1 && beats > colour_burst_beats) begin
+      error($sformatf("colour burst of %0d beats at %h", beats, address));
+    end
+    for (int b = 0; b < beats; b++) begin
+      stream = stream_of(address + 40'(16 * b));
+      if (stream < 0) continue;
+      in_flight[id][stream]++;
+      if (in_flight[id][stream] > in_flight_peak[stream]) in_flight_peak[stream] = in_flight[id][stream];
+      if (in_flight[id][stream] > stream_credits[stream]) begin
+        error($sformatf("engine %0d has %0d beats of stream %0d in flight after a burst at %h, credits %0d",
+                        id, in_flight[id][stream], stream, address, stream_credits[stream]));
       end
     end
   endfunction
@@ -369,7 +422,8 @@ module sgm_tb_axi_memory (
     for (int i = 0; i < reads.size(); i++) begin
       if (!id_seen[reads[i].id]) begin
         id_seen[reads[i].id] = 1'b1;
-        if (reads[i].due <= cycle && !(hold_read && reads[i].address == held_address)) eligible.push_back(i);
+        if (reads[i].due <= cycle && !(hold_read && reads[i].address == held_address) &&
+            !(meet_armed && reads[i].address == meet_read)) eligible.push_back(i);
       end
     end
     if (eligible.size() == 0) return -1;
@@ -383,7 +437,7 @@ module sgm_tb_axi_memory (
     for (int i = 0; i < responses.size(); i++) begin
       if (!id_seen[responses[i].id]) begin
         id_seen[responses[i].id] = 1'b1;
-        if (responses[i].due <= cycle) eligible.push_back(i);
+        if (responses[i].due <= cycle && !(meet_armed && responses[i].address == meet_write)) eligible.push_back(i);
       end
     end
     if (eligible.size() == 0) return -1;
@@ -417,6 +471,26 @@ module sgm_tb_axi_memory (
     current_read = index;
   endfunction
 
+  function automatic void meet_step();
+    int read_index;
+    int write_index;
+    if (!meet_armed) return;
+    read_index = -1;
+    write_index = -1;
+    foreach (reads[i]) if (reads[i].address == meet_read && reads[i].sent == 0 && reads[i].due <= cycle) read_index = i;
+    foreach (responses[i]) if (responses[i].address == meet_write && responses[i].due <= cycle) write_index = i;
+    if (read_index < 0 && write_index < 0) return;
+    if (meet_first_ready == 0) meet_first_ready = cycle;
+    if (read_index >= 0 && write_index >= 0) begin
+      reads[read_index].due = cycle + 1 + longint'((meet_offset < 0) ? -meet_offset : 0);
+      responses[write_index].due = cycle + 1 + longint'((meet_offset > 0) ? meet_offset : 0);
+      meet_armed = 1'b0;
+    end else if (cycle - meet_first_ready > longint'(meet_patience)) begin
+      meet_missed = 1'b1;
+      meet_armed = 1'b0;
+    end
+  endfunction
+
   function automatic void pause_step(inout int unsigned left);
     if (left != 0) begin
       left--;
@@ -444,6 +518,10 @@ module sgm_tb_axi_memory (
     beats.delete();
     responses.delete();
     current_read = -1;
+    for (int e = 0; e < 6; e++) begin
+      for (int k = 0; k < 3; k++) in_flight[e][k] = 0;
+    end
+    r_last_ended = 1'b0;
     outstanding_reads = 0;
     outstanding_writes = 0;
     m_axi_arready <= 1'b0;
@@ -483,6 +561,13 @@ module sgm_tb_axi_memory (
     check_bursts = 1'b1;
     hold_read = 1'b0;
     held_address = '0;
+    meet_armed = 1'b0;
+    meet_offset = 0;
+    meet_patience = 2000;
+    meet_missed = 1'b0;
+    meet_read = '0;
+    meet_write = '0;
+    meet_first_ready = 0;
     fault_count = 0;
     ar_bursts = 0;
     r_beats = 0;
@@ -493,6 +578,15 @@ module sgm_tb_axi_memory (
     descriptor_beats = 0;
     last_handshake_time = 0;
     clear_events();
+    for (int n = 0; n < 8; n++) begin
+      stream_start[n] = '0;
+      stream_end[n] = '0;
+    end
+    for (int k = 0; k < 3; k++) begin
+      stream_credits[k] = 1 << 30;
+      colour_burst_beats = 16;
+      in_flight_peak[k] = 0;
+    end
     seed(32'h0BAD_5EED);
     reset_state();
   end
@@ -502,6 +596,7 @@ module sgm_tb_axi_memory (
     if (!rst_n || !enable) begin
       reset_state();
     end else begin
+      meet_step();
 
       // read address
       if (m_axi_arvalid && m_axi_arready) begin
@@ -520,14 +615,25 @@ module sgm_tb_axi_memory (
         end
         outstanding_reads++;
         note_read(m_axi_arid, m_axi_araddr, m_axi_arlen);
+        issue_beats(m_axi_arid, m_axi_araddr, burst.beats);
       end
       pause_step(ar_pause);
       m_axi_arready <= !chance(ar_stall_pct) && ar_pause == 0;
 
       // read data
       if (m_axi_rvalid && m_axi_rready) begin
+        logic [39:0] r_address;
+        int stream;
         r_beats++;
         last_handshake_time = $realtime;
+        r_address = reads[current_read].address + 40'(16 * reads[current_read].sent);
+        stream = stream_of(r_address);
+        if (m_axi_rid <= 4'd5 && stream >= 0) in_flight[m_axi_rid][stream]--;
+        if (reads[current_read].sent == 0 && r_last_ended && r_last_id == m_axi_rid && m_axi_rid <= 4'd5) begin
+          back_to_back.push_back(r_address);
+        end
+        r_last_id = m_axi_rid;
+        r_last_ended = m_axi_rlast;
         if (m_axi_rresp != 2'b00) error_responses++;
         if (m_axi_rid == 4'd6) begin
           logic [39:0] beat_address;
@@ -543,6 +649,7 @@ module sgm_tb_axi_memory (
           current_read = -1;
         end
       end
+      if (!(m_axi_rvalid && m_axi_rready)) r_last_ended = 1'b0;
       if (!m_axi_rvalid || m_axi_rready) begin
         int next;
         next = -1;
