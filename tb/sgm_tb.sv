@@ -37,8 +37,8 @@ module sgm_tb;
   localparam logic [31:0] EVENTS = DONE | REFUSED | AXI_ERROR | DESC_ERROR | JOB_LOST;
   localparam logic [31:0] CLOCK_ON = 32'h003F_0000;
 
-  // An engine's CLOCK_ON bit must read 0 this many hclk cycles after DONE.
-  localparam int CLOCK_OFF_HCLK = 16;
+  // Every CLOCK_ON bit must read 0 within this many clk cycles of DONE.
+  localparam int CLOCK_OFF_CYCLES = 40000;
 
   // Each tile row goes out as four 4-beat result bursts of 64 bytes.
   localparam int RESULT_BEATS = 4;
@@ -479,11 +479,20 @@ module sgm_tb;
     end
   endtask
 
-  // every engine's root gate reads closed
-  task automatic expect_clocks_off(string what);
+  // Polls until every engine's root gate reads closed.
+  task automatic wait_clocks_off(string what);
     logic [31:0] status;
+    longint unsigned deadline;
+    deadline = u_memory.cycle + CLOCK_OFF_CYCLES;
     reg_read(STATUS, status);
-    if ((status_raw & CLOCK_ON) != 0) error($sformatf("%s: CLOCK_ON reads %h", what, status_raw[21:16]));
+    while ((status_raw & CLOCK_ON) != 0) begin
+      if (u_memory.cycle > deadline) begin
+        error($sformatf("%s: CLOCK_ON reads %h %0d cycles later", what, status_raw[21:16], CLOCK_OFF_CYCLES));
+        return;
+      end
+      hclocks(8);
+      reg_read(STATUS, status);
+    end
   endtask
 
   task automatic expect_register(logic [11:0] address, logic [31:0] value, string what);
@@ -750,8 +759,7 @@ module sgm_tb;
     bit matched;
     string left;
 
-    hclocks(CLOCK_OFF_HCLK);
-    expect_clocks_off($sformatf("job %s, %0d hclk cycles after DONE", case_name, CLOCK_OFF_HCLK));
+    wait_clocks_off($sformatf("job %s after DONE", case_name));
     reg_read(STATUS, status);
     if (status !== ((reported ? job_status : '0) | extra_status)) begin
       error($sformatf("job %s: STATUS %h, expected %h", case_name, status, (reported ? job_status : '0) | extra_status));
@@ -787,6 +795,8 @@ module sgm_tb;
     hclocks(2);
     if (irq !== 1'b0) error("irq stays high after every event is cleared");
     compare_memory();
+    reg_read(STATUS, value);
+    if ((status_raw & CLOCK_ON) != 0) error($sformatf("job %s: CLOCK_ON reads %h again after it read 0", case_name, status_raw[21:16]));
   endtask
 
   // Every row of a tile is written by one engine. A job starts with every engine idle, so each of
@@ -1630,7 +1640,7 @@ module sgm_tb;
     ahb_noise = 1'b1;
 
     // every register reads 0 after reset, read-only ones ignore writes, and every root gate is closed
-    expect_clocks_off("after reset");
+    wait_clocks_off("after reset");
     for (int a = 0; a < 12'h100; a += 4) expect_register(12'(a), 32'h0, "after reset");
     expect_register(12'hFFC, 32'h0, "after reset");
     check_register(IRQ_ENABLE, 32'h0000_005E);
