@@ -1771,7 +1771,6 @@ module sgm_tb;
       u_memory.meet_offset = offset;
       u_memory.meet_missed = 1'b0;
       u_memory.meet_first_ready = 0;
-      u_memory.meet_patience = 20000;
       u_memory.meet_armed = 1'b1;
       program_job();
       start_and_expect_accept();

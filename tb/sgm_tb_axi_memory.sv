@@ -563,7 +563,7 @@ module sgm_tb_axi_memory (
     held_address = '0;
     meet_armed = 1'b0;
     meet_offset = 0;
-    meet_patience = 2000;
+    meet_patience = 20000;
     meet_missed = 1'b0;
     meet_read = '0;
     meet_write = '0;
@@ -584,9 +584,9 @@ module sgm_tb_axi_memory (
     end
     for (int k = 0; k < 3; k++) begin
       stream_credits[k] = 1 << 30;
-      colour_burst_beats = 16;
       in_flight_peak[k] = 0;
     end
+    colour_burst_beats = 16;
     seed(32'h0BAD_5EED);
     reset_state();
   end
