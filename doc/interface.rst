@@ -256,8 +256,9 @@ The plane number n is 0 for the left camera's luma, 1 right luma, 2 left colour,
 ``irq`` is the OR of STATUS bit i AND IRQ_ENABLE bit i over i = 1, 2, 3, 4 and 6. It is a level that
 stays high until software clears the bits or their enables.
 
-An engine's root clock gate is open through a core reset and while the engine holds a tile, so
-CLOCK_ON shows which engines draw clock power. Once DONE reads 1, every CLOCK_ON bit reads 0 within
+An engine's root clock gate is open while the engine holds a tile, so CLOCK_ON shows which engines
+draw clock power. The engine sees its gate pass edges through a flop on the gated clock, which is
+held in reset, so CLOCK_ON reads 0 while the core is in reset (CORE_RESET reads 1 then). Once DONE reads 1, every CLOCK_ON bit reads 0 within
 40,000 ``clk`` cycles and stays 0 until the next START is taken. The bound covers an engine whose
 last tile reaches below the image: its rows with Y >= Hi still run through the matching after the
 tile's last result, at most 32 row pairs of 1,024 cycles. Bits of engines that held no such rows
@@ -476,7 +477,7 @@ engine is tested in place, through the top's testbench.
    * - ``clock_on``
      - 1
      - out
-     - The engine's root clock gate is open (registered copy of its enable)
+     - The engine's root clock gate passes clock edges (seen from the free clock, 0 in reset)
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 1, 1, 4, 4
      - in, in, in, out
@@ -491,7 +492,7 @@ at most two tiles, the one it is working on and one queued. After its COMMAND, t
 COLOUR and MASK beats arrive in the row order of the specification, section Fetch streams, each
 stream in order but the three streams interleaved freely.
 
-``clock_on`` falls at most 4 cycles after the engine releases the last tile that it holds (the
+``clock_on`` falls at most 6 cycles after the engine releases the last tile that it holds (the
 specification, section Row and tile changes, gives when a tile is released), unless a COMMAND
 arrives first, and stays 0 until the next COMMAND or reset.
 

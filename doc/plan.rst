@@ -660,7 +660,9 @@ pipeline's two and one more), while a beat waits in the port register, while a t
 while a line buffer context or cursor is still active. A tile is held from its COMMAND until it is
 released as described above. The last term covers the final cursor frees and their credits after
 the tile's last pixel. ``tile_ready`` is held low until the reset pipeline has cleared, and
-``clock_on`` is a registered copy of the gate's enable, which the top shows in STATUS.
+``clock_on`` is 1 while the gate passes edges. A flop on the gated clock toggles at each edge and
+the free clock compares it with its value one cycle before, so a gate held open by a fault shows
+too. The top shows ``clock_on`` in STATUS.
 
 The held term also covers read beats that are still on their way. A tile's last result beat is sent
 only after every beat of its three streams has arrived and been consumed or discarded, so a late R
@@ -678,7 +680,8 @@ hands it over, and a beat waiting in the output register keeps the root gate ope
 high.
 
 With no tile, an engine clocks only its wake block: the three reset pipeline flops, the input
-valid, the output and skid valids, the tile-done flop and ``clock_on``, eight flops in all. Every
+valid, the output and skid valids, the tile-done flop and the two ``clock_on`` flops, nine flops
+in all. Every
 other flop of the engine is behind the root gate or a port gate.
 
 Top

@@ -94,8 +94,23 @@ module sgm_engine
     .gated_clk   (engine_clk)
   );
 
+  // root gate as seen from the free clock
+  // A flop on the gated clock toggles at every edge that the gate passes, so clock_on follows the
+  // gate itself and not only its enable.
+  logic gate_toggle;
+  logic gate_toggle_seen;
+
+  always_ff @(posedge engine_clk) begin
+    if (!reset_n) begin
+      gate_toggle <= 1'b0;
+    end else begin
+      gate_toggle <= ~gate_toggle;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    clock_on <= gate_enable;
+    gate_toggle_seen <= gate_toggle;
+    clock_on <= gate_toggle != gate_toggle_seen;
   end
 
   assign scan_out = '0;
