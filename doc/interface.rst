@@ -369,8 +369,9 @@ Where requests meet
      - The bit stays set, so no event is lost.
    * - Two engines and the descriptor fetch requesting AR
      - The order between IDs is free. Requests are granted round-robin, so a waiting source is
-       granted before any other source gets a second grant. Within one engine the luma, colour and
-       mask streams are each issued in row order.
+       granted before any other source gets a second grant. Within one engine the colour and mask
+       streams are each issued in row order, and luma one beat a burst in the order of the
+       specification, section Luma order.
    * - Two engines with a result burst
      - The order between bursts is free. The W beats of a burst are sent together, in AW order.
    * - Read responses of different IDs
@@ -470,9 +471,11 @@ H (7), eye (1), d_bg (8), P1 (8), P2 (8) and T (10).
 
 The top sends a COMMAND only while ``tile_ready`` is 1 and then ignores ``tile_ready`` for 4
 cycles. The engine drops ``tile_ready`` within 3 cycles of a COMMAND that fills it. An engine holds
-at most two tiles, the one it is working on and one queued. After its COMMAND, the tile's LUMA,
-COLOUR and MASK beats arrive in the row order of the specification, section Fetch streams, each
-stream in order but the three streams interleaved freely. After reset, the top holds
+at most two tiles, the one it is working on and one queued. After its COMMAND, the tile's COLOUR
+and MASK beats arrive in the row order of the specification, section Fetch streams, and its LUMA
+beats one at a time in the order of section Luma order, after every LUMA beat of the tile before.
+Each stream is in order, and the three streams are interleaved freely. ``in_last`` on a LUMA beat
+marks the last beat of its row fetch, which the engine does not need. After reset, the top holds
 ``sgm_pkg::LUMA_BEATS``, ``COLOUR_BEATS`` and ``MASK_BEATS`` credits and issues a burst of n beats
 only while the stream holds at least n.
 

@@ -195,7 +195,8 @@ Fetch streams
 Each tile is read as three streams, each in row order. A row fetch covers the bytes of a column
 range [a, b] of one row. The columns are clamped to ca = clamp(a, 0, W-1) and cb = clamp(b, 0, W-1),
 the row to clamp(r, 0, Hi-1), and the fetch reads every 16-byte beat that holds a byte from ca to
-cb. It is issued as INCR bursts of at most 16 beats that never cross 4 KB.
+cb. Colour and mask fetches are issued as INCR bursts of at most 16 beats that never cross 4 KB,
+and luma one beat a burst in the order of Luma order.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +245,7 @@ minimum, next level), which an LVT path closes without SLVT.
    * - ``sgm_engine_ctrl``
      - Two-tile command queue, row and pass sequence, ``tile_ready`` and ``busy``
    * - ``sgm_landing``
-     - Luma pool with per-fetch chains, colour and mask FIFOs, credit pulses
+     - Luma pool (``sgm_luma_pool``), colour and mask FIFOs, credit pulses
    * - ``sgm_line_buffer``
      - 128x64 luma ring, one word a column with four rows of both views
    * - ``sgm_census``
@@ -260,11 +261,14 @@ Pipeline
 ~~~~~~~~
 
 Read beats enter through the engine's port register and land in ``sgm_landing``. Luma beats go
-into a pool of slots in arrival order, chained by row fetch, with the first beat of each fetch
-recorded in a table of 64 heads. Each fetch has a cursor that follows its chain, yields the byte of
-the column that the line buffer needs, clamped to the image, and frees a beat (returning its
-credit) as soon as it has delivered its last column. Colour and mask beats wait in FIFOs for the
-fill.
+into the 16 entries of the staging pool (``sgm_luma_pool``), any free entry, and the pool keeps
+their entry numbers in a queue in arrival order. The read DMA issues luma beats in a fixed order,
+the order of first use (see Luma order), and the engine hands them out in exactly that order: the
+queue head goes to the cursor that owns it, once that cursor needs it. Each pass of the line buffer
+has four cursors (the reference and the other view of its two rows). A cursor holds one pool entry
+at a time, the line buffer reads its byte straight from the entry, and the entry is released, with
+its credit, when the cursor takes its next beat or the pass ends. Colour and mask beats wait in
+FIFOs for the fill.
 
 The line buffer holds one 64-bit word a column with four luma rows of both views. Byte 2s is the
 reference view of row slot s and byte 2s+1 the other view. A tile uses 99 words. Word k holds
@@ -279,7 +283,10 @@ in slots 2 and 3, so a census pass always sees the four stored rows oldest first
 new ones. A step reads a word and writes it back in the next cycle (the first fill pass only
 writes). Passes run in order on four contexts, and a pass reads word k only after its predecessor
 has written it. Tile bases step through the 128-word ring by 99, so a tile's first pass writes the
-29 spare words at once and then follows the previous tile's last pass 29 words behind.
+29 spare words at once and then follows the previous tile's last pass 29 words behind. A step of
+a context needs the other-view cursors of both rows, and from word 31 on the reference cursors too,
+to hold the beat of their current column, and it takes the four bytes from the pool in the cycle
+that the port is granted.
 
 Each of two census windows takes the six-row columns of one census pass and forms the census of
 both views for both rows. Words 4 to 34 give the next row's first 31 other-view values, which are
@@ -397,9 +404,10 @@ Every macro is single-port, so each has a fixed place in the slot.
        a write of second row x-5, and never two accesses in one cycle.
    * - Line buffer, 128x64
      - Each step of a pass reads a word and writes it back in the next cycle, so a context steps at
-       most every other cycle. One census pass of 99 words runs per 512-cycle pair, with the next
-       pass's preload and, at a tile change, two fill passes beside it. The port takes a pending
-       write first, then a step of a census pass past its preload, then the others.
+       most every other cycle. One census pass of 99 words runs per row pair, with the next
+       pass's preload beside it, and at a tile change the next tile's two fill passes and its first
+       census pass run as soon as their luma is handed out. The port takes a pending write first,
+       then a step of a census pass past its preload, then the others.
    * - Colour memory, 128x64
      - A ring of three row slots of 38 words (19 beats, the longest colour fetch) at words 0, 38
        and 76. The sampler owns the port when it reads, one word a pixel and a second one for
@@ -447,13 +455,17 @@ other engines can be ahead. We size each stream for 150 cycles.
    * - Stream
      - Size
    * - Luma
-     - A census pass carries about 27 beats (two 6-beat reference fetches and two other-view
-       fetches of 7 or 8). Its first step needs the first beat of its last fetch, so about 21 of
-       them must have landed, while the previous pass still holds about two beats a fetch (8). A
-       luma beat is used every 19 cycles, so 100 cycles put about 6 beats in flight, and a burst
-       of up to 8 beats waits until all its credits are free. That is 21 + 8 + 6 + 8, about 43,
-       and LUMA_BEATS = 48. On the engine's own testbench at a latency of 100 with six 32-row
-       tiles, 32 beats gave 85% of the rate, 40 gave 96.9% and 48 gave 98.2%.
+     - LUMA_BEATS = 16 entries of 128 bits (2,048 flops), with a queue of 16 entry numbers in
+       arrival order (64), an occupancy bit for each entry and the next free entry picked a cycle
+       ahead, about 2,150 flops in all. Sixteen is the least that the order of Luma order runs
+       with: at most three passes hold entries at any point of the order, one for each of their
+       four cursors (12), and the step that waits needs at most four new beats. It also covers the
+       rate. A census pass takes about 26 beats (two reference rows of 6, two other-view rows of 7
+       or 8), and in a pair of 1,024 cycles (4 lanes) the current pass and the next pass's preload
+       hold 8 entries. The preload falls on the current pass's words 64 to 98, about the last 560
+       cycles of the pair, where about 20 beats are first used, one every 28 cycles, so 150 cycles
+       of round trip need about 6 beats in flight, within the 8 entries left. The tile change is
+       the tight case (see Row and tile changes).
    * - Colour
      - A colour row is at most 19 beats (285 bytes from any byte of a beat), fetched as a 16-beat
        and a 3-beat burst, one row each 256 cycles. With 16 credits the second burst and the next
@@ -473,6 +485,55 @@ other engines can be ahead. We size each stream for 150 cycles.
 The sizes are ``LUMA_BEATS``, ``COLOUR_BEATS`` and ``MASK_BEATS`` in ``sgm_pkg``. The top's credit
 counters start at these values after reset.
 
+Luma order
+~~~~~~~~~~
+
+Luma is read one beat a burst, in a fixed order that the read DMA and the engine both work out, and
+the line buffer takes the beats in exactly that order. Taking them strictly in order is what makes
+16 pool entries safe. Each beat has a key: the word at which its pass first uses it, plus a base
+for the pass.
+
+- The other view's beat 0 is first used at word 0 and the reference view's at word 31. Beat i of
+  a view (i >= 1) is first used at word u + 16 (i - 1), where u = 16 (b0 + 1) - s, plus 31 for the
+  reference view. Here s is the view's first column before clamping (x0 - 2 for the reference) and
+  b0 the first beat that the fetch reads, so clamped columns are covered too.
+- The base is 0 for both fill passes of a tile and 35 + 64 (q - 2) for census pass q, where q = 2
+  is the first row pair.
+- Beats go by key, then by pass, then by fetch: reference of the pass's first row, other view of
+  the first row, reference of the second row, other view of the second row.
+- A tile's beats all follow the previous tile's.
+
+For example, a right-eye tile at x0 = 640 with d_bg = 20 has the reference view from column 638
+(b0 = 39, u = 2 + 31 = 33) and the other view from column 658 (b0 = 41, u = 14). In census pass 2
+(base 35) the other view's beats have keys 35, 49, 65, 81 and so on, and the reference view's 66,
+68, 84 and so on. Census pass 3 (base 99) starts its preload at key 99, next to pass 2's word 64,
+and its word 35 comes at key 134, right after pass 2's word 98.
+
+The keys follow the line buffer's own rules. A step of pass p at word k waits only for steps with
+a smaller key, or the same key in an older pass: its own earlier words, the same word of the
+previous pass (bases never fall), the previous tile's last pass 29 words back (an earlier tile), the
+census pass two back, which frees the window (it ends at key base - 30), the pass four back, which
+frees the context, and, from the third pixel of a pair on, the previous pair's last word at key
+base + 34.
+
+No arrangement of credits and passes deadlocks. A pass holds pool entries from its first step to
+its last, at most one for each cursor. At any key at most three passes have steps on both sides of
+it: the two fill passes and the first census pass of a tile (keys 35 to 98 of the tile), or
+otherwise a census pass and the next one's preload. Suppose the engine stops with b the first beat
+not yet handed out, at key t. Every step with a smaller key needs only beats before b and waits only
+for steps with smaller keys, so all of them are done. Passes that are done or not yet started hold
+nothing, so at most 12 entries are held, and the beats after b are issued only after b. At least
+four credits are therefore free, b and the other beats of its step are issued and land, and the step
+can go on. The colour and mask streams have credits of their own and never hold a pool entry.
+
+The engine hands the pool's oldest beat to the cursor with the lowest key (then the oldest pass,
+then the lowest cursor) among the cursors of the tile being served that still need a beat, and only
+once that cursor's column has reached the beat. A pass that the control offers but the line buffer
+has not yet accepted owns every key from its base on, so a candidate above that base waits for it.
+The service moves to the next tile when its last pass has been accepted and none of its cursors
+needs a beat. The read DMA keeps the same order state twice for each engine, once to issue and once
+to name the fetch and beat of each returning beat, for the address of a failing one.
+
 Row and tile changes
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -482,13 +543,25 @@ columns, and the next pair's second row starts once its first row is 4 columns a
 the next pair's first row reaches column x about 60 pixels (480 cycles) after the second row
 started x+1, far more than the 12 cycles the path store needs.
 
-A tile change works the same way. The engine holds two tiles, the current one and one queued. The
-request generator prefetches the queued tile's rows as soon as it holds its command, the queued
-tile's passes are handed out as soon as the current tile's last pass is, its fill passes start on
-the spare words at once, and its first census pass preloads during the current tile's last pair.
-Its first row then starts in the slot after the current tile's first row ends. Only an engine that
-starts from idle runs the first row alone for 4 pixels, and only an engine whose queue runs empty
-finishes with the second row alone.
+A tile change works the same way, except for luma. The engine holds two tiles, the current one and
+one queued, and the queued tile's passes are accepted as soon as contexts are free. The queued
+tile's luma follows the current tile's in the order (see Luma order), so the read DMA issues its
+first beats as soon as the current tile's last beats are issued and credits return, and they wait
+in the pool. The next tile's passes take pool entries in key order: the two fill passes word by
+word from key 0, and the first census pass's preload from key 35. They take their first entry when
+the current tile's last beat has been handed out, which its last pass first uses at word 97 or 98
+when the tile lies inside the image. In ring words, the first fill pass writes the 29 spare words at
+once and word k once the last pass has done word k - 29, which by then no longer holds it back, and
+the second fill pass and the census pass follow word by word.
+
+So the next tile's first row pair starts late by the time its fill passes and preload need to run
+through the pool: about 52 to 56 beats and 12 beats, at most 16 in the pool at once and each held
+for a round trip of about 150 cycles and about 32 cycles of use, about 600 cycles. That is about
+3.5% of a 32-row tile (16 pairs of 1,024 cycles at 4 lanes) and about 13% of an 8-row tile. Merging
+the next tile into the current tile's last pair would hide part of it, but then the read DMA would
+have to decide before it knows whether a next tile comes, and the engine could not tell from the
+beats which way it went. Only an engine that starts from idle runs the first row alone for 4
+pixels, and only an engine whose queue runs empty finishes with the second row alone.
 
 A tile is released, and ``tile_ready`` raised, when two reports have arrived. One is the front's
 report that the second row started pixel 63 of the tile's last pass, delayed by AGG_LATENCY + 8
