@@ -102,6 +102,7 @@ module sgm_engine
   logic               pass_odd;
   logic               pass_census;
   logic [6:0]         pass_base;
+  logic [11:0]        pass_key;
   logic [10:0]        pass_limit;
   logic signed [12:0] pass_start_reference;
   logic signed [12:0] pass_start_other;
@@ -137,6 +138,7 @@ module sgm_engine
     .pass_odd             (pass_odd),
     .pass_census          (pass_census),
     .pass_base            (pass_base),
+    .pass_key             (pass_key),
     .pass_limit           (pass_limit),
     .pass_start_reference (pass_start_reference),
     .pass_start_other     (pass_start_other),
@@ -152,15 +154,14 @@ module sgm_engine
   // landing
   localparam int SLOT_BITS = $clog2(LUMA_BEATS);
 
-  logic [6:0]            luma_fetch_count;
-  logic                  luma_fetch_open;
-  logic [LUMA_BEATS-1:0] luma_link_valid;
-  logic                  luma_request;
-  logic [1:0]            luma_request_type;
-  logic [5:0]            luma_request_fetch;
-  logic [SLOT_BITS-1:0]  luma_request_slot;
-  logic [127:0]          luma_response_data;
-  logic [SLOT_BITS-1:0]  luma_response_slot;
+  logic                  luma_head_valid;
+  logic [SLOT_BITS-1:0]  luma_head_slot;
+  logic                  luma_take;
+  logic                  luma_release;
+  logic [SLOT_BITS-1:0]  luma_release_slot;
+  logic [SLOT_BITS-1:0]  luma_read_slot [4];
+  logic [3:0]            luma_read_byte [4];
+  logic [7:0]            luma_read_data [4];
   logic                  colour_valid;
   logic [127:0]          colour_data;
   logic                  colour_last;
@@ -180,15 +181,14 @@ module sgm_engine
     .beat_last          (in_last_q),
     .beat_error         (in_error_q),
     .beat_data          (in_data_q),
-    .luma_fetch_count   (luma_fetch_count),
-    .luma_fetch_open    (luma_fetch_open),
-    .luma_link_valid    (luma_link_valid),
-    .luma_request       (luma_request),
-    .luma_request_type  (luma_request_type),
-    .luma_request_fetch (luma_request_fetch),
-    .luma_request_slot  (luma_request_slot),
-    .luma_response_data (luma_response_data),
-    .luma_response_slot (luma_response_slot),
+    .luma_head_valid    (luma_head_valid),
+    .luma_head_slot     (luma_head_slot),
+    .luma_take          (luma_take),
+    .luma_release       (luma_release),
+    .luma_release_slot  (luma_release_slot),
+    .luma_read_slot     (luma_read_slot),
+    .luma_read_byte     (luma_read_byte),
+    .luma_read_data     (luma_read_data),
     .colour_valid       (colour_valid),
     .colour_data        (colour_data),
     .colour_last        (colour_last),
@@ -229,15 +229,17 @@ module sgm_engine
     .pass_start_other     (pass_start_other),
     .census_start         (census_start),
     .census_window        (census_window),
-    .luma_fetch_count     (luma_fetch_count),
-    .luma_fetch_open      (luma_fetch_open),
-    .luma_link_valid      (luma_link_valid),
-    .luma_request         (luma_request),
-    .luma_request_type    (luma_request_type),
-    .luma_request_fetch   (luma_request_fetch),
-    .luma_request_slot    (luma_request_slot),
-    .luma_response_data   (luma_response_data),
-    .luma_response_slot   (luma_response_slot),
+    .pass_key             (pass_key),
+    .pass_tag             (pass_tag),
+    .pass_last            (pass_last),
+    .luma_head_valid      (luma_head_valid),
+    .luma_head_slot       (luma_head_slot),
+    .luma_take            (luma_take),
+    .luma_release         (luma_release),
+    .luma_release_slot    (luma_release_slot),
+    .luma_read_slot       (luma_read_slot),
+    .luma_read_byte       (luma_read_byte),
+    .luma_read_data       (luma_read_data),
     .pop_first            (pop_first),
     .pop_second           (pop_second),
     .column_valid         (column_valid),

@@ -25,6 +25,7 @@ module sgm_engine_ctrl
   output logic               pass_odd,
   output logic               pass_census,
   output logic [6:0]         pass_base,
+  output logic [11:0]        pass_key,
   output logic [10:0]        pass_limit,
   output logic signed [12:0] pass_start_reference,
   output logic signed [12:0] pass_start_other,
@@ -148,6 +149,7 @@ module sgm_engine_ctrl
   assign pass_odd = generate_q[0];
   assign pass_census = (generate_q >= 6'd2);
   assign pass_base = generate_base;
+  assign pass_key = (generate_q < 6'd2) ? 12'd0 : {generate_q - 6'd2, 6'd0} + 12'd35;
   assign pass_limit = limit[generate_slot];
   assign pass_start_reference = start_reference[generate_slot];
   assign pass_start_other = start_other[generate_slot];

@@ -1,7 +1,5 @@
-// Read data landing of the engine. Luma beats go into a pool of slots in arrival order, chained per
-// row fetch, and the line buffer's cursors take them back by fetch and link in any order across
-// fetches, so a beat is freed (and its credit returned) as soon as its last column is used. Colour
-// and mask beats wait in plain FIFOs for the fill. Every freed or popped beat returns one credit.
+// Read data landing of the engine. Luma beats go to the staging pool, colour and mask beats wait in
+// plain FIFOs for the fill, and every freed or popped beat returns one credit.
 module sgm_landing
   import sgm_pkg::*;
 #(
@@ -17,18 +15,15 @@ module sgm_landing
   input  logic                  beat_error,
   input  logic [127:0]          beat_data,
 
-  // luma arrival state
-  output logic [6:0]            luma_fetch_count,
-  output logic                  luma_fetch_open,
-  output logic [LUMA_BEATS-1:0] luma_link_valid,
-
-  // luma cursor requests, answered two cycles later
-  input  logic                  luma_request,
-  input  logic [1:0]            luma_request_type,
-  input  logic [5:0]            luma_request_fetch,
-  input  logic [SLOT_BITS-1:0]  luma_request_slot,
-  output logic [127:0]          luma_response_data,
-  output logic [SLOT_BITS-1:0]  luma_response_slot,
+  // luma pool
+  output logic                  luma_head_valid,
+  output logic [SLOT_BITS-1:0]  luma_head_slot,
+  input  logic                  luma_take,
+  input  logic                  luma_release,
+  input  logic [SLOT_BITS-1:0]  luma_release_slot,
+  input  logic [SLOT_BITS-1:0]  luma_read_slot [4],
+  input  logic [3:0]            luma_read_byte [4],
+  output logic [7:0]            luma_read_data [4],
 
   // colour FIFO
   output logic                  colour_valid,
@@ -49,139 +44,23 @@ module sgm_landing
   output logic                  credit_mask
 );
 
-  localparam logic [1:0] REQUEST_HEAD = 2'd0;
-  localparam logic [1:0] REQUEST_FINISH = 2'd2;
+  logic luma_credit;
 
-  localparam int HEADS = 64;
-
-  // luma pool
-  logic [127:0]          pool [LUMA_BEATS];
-  logic [SLOT_BITS-1:0]  link [LUMA_BEATS];
-  logic [SLOT_BITS-1:0]  head [HEADS];
-  logic [LUMA_BEATS-1:0] used;
-  logic [LUMA_BEATS-1:0] link_valid;
-  logic [SLOT_BITS-1:0]  tail_slot;
-  logic [6:0]            fetch_count;
-  logic                  fetch_open;
-
-  logic                  luma_arrival;
-  logic [SLOT_BITS-1:0]  free_slot;
-
-  assign luma_arrival = beat_valid && (beat_kind == KIND_LUMA);
-
-  // The slot for the next luma beat is reserved a cycle ahead, so that the write decode starts
-  // from a flop. The search skips the reserved slot and keeps it when nothing else is free. A slot
-  // freed in the same cycle is seen one cycle later, early enough because its credit leaves only then.
-  localparam int SEARCH_BITS = 6;
-  localparam int SEARCH = 1 << SEARCH_BITS;
-
-  logic [SEARCH-1:0]      open_slot [SEARCH_BITS+1];
-  logic [SEARCH_BITS-1:0] open_index [SEARCH_BITS+1][SEARCH];
-
-  always_comb begin
-    for (int i = 0; i < SEARCH; i++) begin
-      open_slot[0][i] = (i < LUMA_BEATS) && !used[i % LUMA_BEATS] && (free_slot != SLOT_BITS'(i));
-      open_index[0][i] = '0;
-    end
-    for (int l = 0; l < SEARCH_BITS; l++) begin
-      for (int n = 0; n < SEARCH; n++) begin
-        open_slot[l+1][n] = 1'b0;
-        open_index[l+1][n] = '0;
-      end
-      for (int n = 0; n < (SEARCH >> (l + 1)); n++) begin
-        open_slot[l+1][n] = open_slot[l][2*n] || open_slot[l][2*n+1];
-        open_index[l+1][n] = open_slot[l][2*n] ? open_index[l][2*n] : open_index[l][2*n+1];
-        open_index[l+1][n][l] = !open_slot[l][2*n];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_slot <= '0;
-    end else if (open_slot[SEARCH_BITS][0]) begin
-      free_slot <= SLOT_BITS'(open_index[SEARCH_BITS][0]);
-    end
-  end
-
-  logic                 release_slot;
-  logic [SLOT_BITS-1:0] released_slot;
-
-  assign release_slot = luma_request && (luma_request_type != REQUEST_HEAD);
-  assign released_slot = luma_request_slot;
-
-  // slot occupancy and chains
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      used <= '0;
-      link_valid <= '0;
-      fetch_count <= '0;
-      fetch_open <= 1'b0;
-    end else begin
-      for (int i = 0; i < LUMA_BEATS; i++) begin
-        if (luma_arrival && (free_slot == SLOT_BITS'(i))) begin
-          used[i] <= 1'b1;
-          link_valid[i] <= 1'b0;
-        end else if (release_slot && (released_slot == SLOT_BITS'(i))) begin
-          used[i] <= 1'b0;
-        end
-      end
-      if (luma_arrival && fetch_open) begin
-        link_valid[tail_slot] <= 1'b1;
-      end
-      if (luma_arrival) begin
-        fetch_open <= !beat_last;
-        if (beat_last) begin
-          fetch_count <= fetch_count + 7'd1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (luma_arrival) begin
-      pool[free_slot] <= beat_data;
-      tail_slot <= free_slot;
-      if (fetch_open) begin
-        link[tail_slot] <= free_slot;
-      end else begin
-        head[fetch_count[5:0]] <= free_slot;
-      end
-    end
-  end
-
-  assign luma_fetch_count = fetch_count;
-  assign luma_fetch_open = fetch_open;
-  assign luma_link_valid = link_valid;
-
-  // request pipeline: find the slot, then read it
-  logic                 lookup_valid;
-  logic [SLOT_BITS-1:0] lookup_slot;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lookup_valid <= 1'b0;
-    end else begin
-      lookup_valid <= luma_request && (luma_request_type != REQUEST_FINISH);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (luma_request) begin
-      if (luma_request_type == REQUEST_HEAD) begin
-        lookup_slot <= head[luma_request_fetch];
-      end else begin
-        lookup_slot <= link[luma_request_slot];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (lookup_valid) begin
-      luma_response_data <= pool[lookup_slot];
-      luma_response_slot <= lookup_slot;
-    end
-  end
+  sgm_luma_pool u_luma_pool (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .arrival       (beat_valid && (beat_kind == KIND_LUMA)),
+    .arrival_data  (beat_data),
+    .head_valid    (luma_head_valid),
+    .head_slot     (luma_head_slot),
+    .take          (luma_take),
+    .release_valid (luma_release),
+    .release_slot  (luma_release_slot),
+    .read_slot     (luma_read_slot),
+    .read_byte     (luma_read_byte),
+    .read_data     (luma_read_data),
+    .credit        (luma_credit)
+  );
 
   // colour and mask FIFOs
   sgm_landing_fifo #(
@@ -216,14 +95,14 @@ module sgm_landing
     .pop         (mask_pop)
   );
 
+  assign credit_luma = luma_credit;
+
   // credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_luma <= 1'b0;
       credit_colour <= 1'b0;
       credit_mask <= 1'b0;
     end else begin
-      credit_luma <= release_slot;
       credit_colour <= colour_pop && colour_valid;
       credit_mask <= mask_pop && mask_valid;
     end

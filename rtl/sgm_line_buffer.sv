@@ -1,8 +1,9 @@
 // Luma line buffer. One 64-bit word per tile column holds four luma rows of both views, and each
-// pass over a tile's 99 words reads a word, adds the two rows that the landing delivers, hands the
-// six-row column to the census and writes the four newest rows back. Four contexts run passes in
-// order; a pass follows its predecessor word by word, and a tile's first pass follows the previous
-// tile's last pass 29 words behind, because tile bases step through the 128-word ring by 99.
+// pass over a tile's 99 words reads a word, adds the two rows that it takes from the luma pool, hands
+// the six-row column to the census and writes the four newest rows back. Four contexts run passes in
+// order, and each pass has four cursors (reference and other view of its two rows) that hold one pool
+// entry each. Pool beats are handed out strictly in arrival order, to the cursor whose next beat has
+// the lowest key of its tile, so the cursors take beats in the order that the read DMA issued them.
 module sgm_line_buffer
   import sgm_pkg::*;
 #(
@@ -25,16 +26,19 @@ module sgm_line_buffer
   output logic                  census_start,
   output logic                  census_window,
 
-  // luma landing
-  input  logic [6:0]            luma_fetch_count,
-  input  logic                  luma_fetch_open,
-  input  logic [LUMA_BEATS-1:0] luma_link_valid,
-  output logic                  luma_request,
-  output logic [1:0]            luma_request_type,
-  output logic [5:0]            luma_request_fetch,
-  output logic [SLOT_BITS-1:0]  luma_request_slot,
-  input  logic [127:0]          luma_response_data,
-  input  logic [SLOT_BITS-1:0]  luma_response_slot,
+  input  logic [11:0]           pass_key,
+  input  logic                  pass_tag,
+  input  logic                  pass_last,
+
+  // luma pool
+  input  logic                  luma_head_valid,
+  input  logic [SLOT_BITS-1:0]  luma_head_slot,
+  output logic                  luma_take,
+  output logic                  luma_release,
+  output logic [SLOT_BITS-1:0]  luma_release_slot,
+  output logic [SLOT_BITS-1:0]  luma_read_slot [4],
+  output logic [3:0]            luma_read_byte [4],
+  input  logic [7:0]            luma_read_data [4],
 
   // census queue space, returned per window
   input  logic [1:0]            pop_first,
@@ -60,9 +64,7 @@ module sgm_line_buffer
   localparam logic [1:0] FIRST_QUEUE = 2'd2;
   localparam logic [3:0] SECOND_QUEUE = 4'd8;
 
-  localparam logic [1:0] REQUEST_HEAD = 2'd0;
-  localparam logic [1:0] REQUEST_NEXT = 2'd1;
-  localparam logic [1:0] REQUEST_FINISH = 2'd2;
+  localparam logic [12:0] REFERENCE_OFFSET = 13'd31;
 
   function automatic logic [10:0] clamp_column(input logic signed [12:0] column, input logic [10:0] limit);
     if (column < 0) begin
@@ -86,21 +88,25 @@ module sgm_line_buffer
   logic [6:0]          context_address [CONTEXTS];
   logic [10:0]         context_limit [CONTEXTS];
 
-  // cursors, four a context: reference and other view of the pass's first row, then of its second
-  logic [CURSORS-1:0]        cursor_active;
-  logic [CURSORS-1:0]        cursor_have;
-  logic [CURSORS-1:0]        cursor_wait;
-  logic [6:0]                cursor_fetch [CURSORS];
-  logic signed [12:0]        cursor_sum [CURSORS];
-  logic [10:0]               cursor_column [CURSORS];
-  logic [6:0]                cursor_index [CURSORS];
-  logic [6:0]                cursor_address [CURSORS];
-  logic [SLOT_BITS-1:0]      cursor_slot [CURSORS];
-  logic [127:0]              cursor_data [CURSORS];
+  // column position of each view of a context: 0 reference, 1 other
+  logic signed [12:0] view_sum [CONTEXTS][2];
+  logic [10:0]        view_column [CONTEXTS][2];
+  logic [6:0]         view_final [CONTEXTS][2];
+  logic [11:0]        view_head_key [CONTEXTS][2];
+  logic [12:0]        view_origin [CONTEXTS][2];
+  logic [CONTEXTS-1:0] context_tag;
 
-  logic [CURSORS-1:0]        cursor_ready;
-  logic [7:0]                cursor_byte [CURSORS];
-  logic [CURSORS-1:0]        cursor_done;
+  // cursors, four a context: reference and other view of the pass's first row, then of its second
+  logic [CURSORS-1:0]   cursor_active;
+  logic [CURSORS-1:0]   cursor_have;
+  logic [SLOT_BITS-1:0] cursor_slot [CURSORS];
+  logic [6:0]           cursor_address [CURSORS];
+
+  logic [CURSORS-1:0]   cursor_ready;
+  logic [CURSORS-1:0]   cursor_remaining;
+  logic [CURSORS-1:0]   cursor_want;
+  logic [CURSORS-1:0]   cursor_finish;
+  logic [11:0]          cursor_key [CURSORS];
 
   // pass sequence
   logic [4:0] next_pass;
@@ -216,8 +222,14 @@ module sgm_line_buffer
   assign grant_k = context_k[grant_context];
   assign grant_address = context_address[grant_context];
   assign grant_reference = (grant_k >= REFERENCE_WORD);
-  assign grant_bytes = {cursor_byte[4*grant_context + 3], cursor_byte[4*grant_context + 2],
-                        cursor_byte[4*grant_context + 1], cursor_byte[4*grant_context]};
+  assign grant_bytes = {luma_read_data[3], luma_read_data[2], luma_read_data[1], luma_read_data[0]};
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      luma_read_slot[i] = cursor_slot[4*grant_context + i];
+      luma_read_byte[i] = view_column[grant_context][i % 2][3:0];
+    end
+  end
 
   // memory port
   logic        memory_enable;
@@ -374,146 +386,126 @@ module sgm_line_buffer
     end
   end
 
-  // cursor outputs
+  // cursor state seen by the steps and the hand-out
   always_comb begin
     for (int j = 0; j < CURSORS; j++) begin
-      logic [6:0] length;
-      length = j[0] ? OTHER_COLUMNS : REFERENCE_COLUMNS;
-      cursor_done[j] = (cursor_index[j] == length);
-      cursor_ready[j] = cursor_active[j] && cursor_have[j] && !cursor_wait[j] && !cursor_done[j]
-        && (cursor_column[j][10:4] == cursor_address[j]);
-      cursor_byte[j] = cursor_data[j][8*cursor_column[j][3:0] +: 8];
-    end
-  end
-
-  // cursor requests to the landing, one a cycle, from registered arrival flags
-  logic [CURSORS-1:0] head_arrived;
-  logic [CURSORS-1:0] next_arrived;
-  logic [CURSORS-1:0] want_head;
-  logic [CURSORS-1:0] want_next;
-  logic [CURSORS-1:0] want_finish;
-  logic               request_any;
-  logic [3:0]         request_cursor;
-  logic [1:0]         request_type;
-
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < CURSORS; j++) begin
-      logic [6:0] behind;
-      behind = luma_fetch_count - cursor_fetch[j];
-      head_arrived[j] <= cursor_active[j] && !cursor_have[j]
-        && (((behind != 7'd0) && !behind[6]) || ((behind == 7'd0) && luma_fetch_open));
-      next_arrived[j] <= cursor_have[j] && luma_link_valid[cursor_slot[j]];
-    end
-  end
-
-  // Wants are registered like the step readiness: a cursor's own request is the only thing that can
-  // make them stale, so the granted cursor is masked for one decision.
-  logic [CURSORS-1:0] want_head_q;
-  logic [CURSORS-1:0] want_next_q;
-  logic [CURSORS-1:0] want_finish_q;
-
-  always_comb begin
-    for (int j = 0; j < CURSORS; j++) begin
-      logic idle;
-      idle = cursor_active[j] && !cursor_wait[j];
-      want_head[j] = idle && !cursor_have[j] && head_arrived[j];
-      want_next[j] = idle && cursor_have[j] && !cursor_done[j]
-        && (cursor_column[j][10:4] != cursor_address[j]) && next_arrived[j];
-      want_finish[j] = idle && cursor_have[j] && cursor_done[j];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      want_head_q <= '0;
-      want_next_q <= '0;
-      want_finish_q <= '0;
-    end else begin
-      for (int j = 0; j < CURSORS; j++) begin
-        logic taken;
-        taken = request_any && (request_cursor == 4'(j));
-        want_head_q[j] <= want_head[j] && !taken;
-        want_next_q[j] <= want_next[j] && !taken;
-        want_finish_q[j] <= want_finish[j] && !taken;
+      logic [10:0] column;
+      column = view_column[j / 4][j % 2];
+      cursor_ready[j] = cursor_active[j] && cursor_have[j] && (column[10:4] == cursor_address[j]);
+      cursor_remaining[j] = cursor_active[j] && (!cursor_have[j] || (cursor_address[j] != view_final[j / 4][j % 2]));
+      cursor_want[j] = cursor_remaining[j] && (!cursor_have[j] || (column[10:4] != cursor_address[j]));
+      cursor_finish[j] = cursor_active[j] && ({1'b0, context_k[j / 4]} == TILE_WORDS);
+      if (cursor_have[j]) begin
+        cursor_key[j] = 12'(view_origin[j / 4][j % 2] + {2'b00, cursor_address[j], 4'd0} + 13'd16);
+      end else begin
+        cursor_key[j] = view_head_key[j / 4][j % 2];
       end
     end
   end
 
-  // lowest requesting cursor, found by a tree that carries the request type along
-  logic [CURSORS-1:0] tree_want [5];
-  logic [CURSORS-1:0] tree_finish [5];
-  logic [CURSORS-1:0] tree_next [5];
-  logic [3:0]         tree_index [5][CURSORS];
+  // Owner of the pool's oldest beat: the cursor of the handing tile whose next beat has the lowest
+  // key, then the oldest pass, then the lowest cursor. A pass that is offered but not yet accepted
+  // owns every key from its own base on, so a candidate above that base waits.
+  logic                hand_tag;
+  logic [1:0]          tile_complete;
+  logic [CURSORS-1:0]  candidate;
+  logic [15:0]         rank [CURSORS];
+  logic [CURSORS-1:0]  tree_valid [5];
+  logic [15:0]         tree_rank [5][CURSORS];
+  logic [3:0]          tree_index [5][CURSORS];
+  logic                owner_found;
+  logic [3:0]          owner;
+  logic                owner_valid_q;
+  logic [3:0]          owner_q;
+  logic                take;
+  logic                take_q;
 
   always_comb begin
     for (int j = 0; j < CURSORS; j++) begin
-      tree_want[0][j] = want_head_q[j] || want_next_q[j] || want_finish_q[j];
-      tree_finish[0][j] = want_finish_q[j];
-      tree_next[0][j] = want_next_q[j];
-      tree_index[0][j] = '0;
+      logic [1:0] age;
+      age = 2'(context_pass[j / 4] - next_pass);
+      candidate[j] = cursor_remaining[j] && (context_tag[j / 4] == hand_tag);
+      rank[j] = {cursor_key[j], age, 2'(j % 4)};
+    end
+    for (int j = 0; j < CURSORS; j++) begin
+      tree_valid[0][j] = candidate[j];
+      tree_rank[0][j] = rank[j];
+      tree_index[0][j] = 4'(j);
     end
     for (int l = 0; l < 4; l++) begin
       for (int n = 0; n < CURSORS; n++) begin
-        tree_want[l+1][n] = 1'b0;
-        tree_finish[l+1][n] = 1'b0;
-        tree_next[l+1][n] = 1'b0;
+        tree_valid[l+1][n] = 1'b0;
+        tree_rank[l+1][n] = '0;
         tree_index[l+1][n] = '0;
       end
       for (int n = 0; n < (CURSORS >> (l + 1)); n++) begin
         logic low;
-        low = tree_want[l][2*n];
-        tree_want[l+1][n] = low || tree_want[l][2*n+1];
-        tree_finish[l+1][n] = low ? tree_finish[l][2*n] : tree_finish[l][2*n+1];
-        tree_next[l+1][n] = low ? tree_next[l][2*n] : tree_next[l][2*n+1];
+        low = tree_valid[l][2*n] && (!tree_valid[l][2*n+1] || (tree_rank[l][2*n] <= tree_rank[l][2*n+1]));
+        tree_valid[l+1][n] = tree_valid[l][2*n] || tree_valid[l][2*n+1];
+        tree_rank[l+1][n] = low ? tree_rank[l][2*n] : tree_rank[l][2*n+1];
         tree_index[l+1][n] = low ? tree_index[l][2*n] : tree_index[l][2*n+1];
-        tree_index[l+1][n][l] = !low;
       end
     end
-    request_any = tree_want[4][0];
-    request_cursor = tree_index[4][0];
-    if (tree_finish[4][0]) begin
-      request_type = REQUEST_FINISH;
-    end else if (tree_next[4][0]) begin
-      request_type = REQUEST_NEXT;
-    end else begin
-      request_type = REQUEST_HEAD;
-    end
+    owner = tree_index[4][0];
+    owner_found = tree_valid[4][0]
+      && !(pass_valid && (pass_tag == hand_tag) && (tree_rank[4][0][15:4] > pass_key));
   end
 
+  // The owner is registered. Only a take or an accepted pass changes the keys, and an offered pass
+  // is already counted, so the cycle after a take is the only one that is skipped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      luma_request <= 1'b0;
+      owner_valid_q <= 1'b0;
+      take_q <= 1'b0;
     end else begin
-      luma_request <= request_any;
+      owner_valid_q <= owner_found;
+      take_q <= take;
     end
   end
 
   always_ff @(posedge clk) begin
-    luma_request_type <= request_type;
-    luma_request_fetch <= cursor_fetch[request_cursor][5:0];
-    luma_request_slot <= cursor_slot[request_cursor];
+    owner_q <= owner;
   end
 
-  // responses arrive three cycles after the request is chosen
-  logic [2:0] response_valid;
-  logic [3:0] response_cursor [3];
-  logic [2:0] response_next;
+  assign take = owner_valid_q && !take_q && luma_head_valid && cursor_want[owner_q];
+  assign luma_take = take;
 
+  // The handing tile moves on once its last pass is accepted and none of its cursors needs a beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      response_valid <= '0;
+      hand_tag <= 1'b0;
+      tile_complete <= '0;
     end else begin
-      response_valid[0] <= request_any && (request_type != REQUEST_FINISH);
-      response_valid[2:1] <= response_valid[1:0];
+      if (pass_accept && pass_last) begin
+        tile_complete[pass_tag] <= 1'b1;
+      end
+      if (tile_complete[hand_tag] && !(|candidate)) begin
+        tile_complete[hand_tag] <= 1'b0;
+        hand_tag <= !hand_tag;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    response_cursor[0] <= request_cursor;
-    response_cursor[1] <= response_cursor[0];
-    response_cursor[2] <= response_cursor[1];
-    response_next[0] <= (request_type == REQUEST_NEXT);
-    response_next[2:1] <= response_next[1:0];
+  // entry release, one a cycle: the old entry of a take, else a finished cursor's
+  logic       finish_any;
+  logic [3:0] finish_cursor;
+
+  always_comb begin
+    finish_any = 1'b0;
+    finish_cursor = '0;
+    for (int j = CURSORS - 1; j >= 0; j--) begin
+      if (cursor_finish[j]) begin
+        finish_any = 1'b1;
+        finish_cursor = 4'(j);
+      end
+    end
+    if (take && cursor_have[owner_q]) begin
+      luma_release = 1'b1;
+      luma_release_slot = cursor_slot[owner_q];
+    end else begin
+      luma_release = finish_any && cursor_have[finish_cursor];
+      luma_release_slot = cursor_slot[finish_cursor];
+    end
   end
 
   // cursor state
@@ -521,23 +513,16 @@ module sgm_line_buffer
     if (!rst_n) begin
       cursor_active <= '0;
       cursor_have <= '0;
-      cursor_wait <= '0;
     end else begin
       for (int j = 0; j < CURSORS; j++) begin
         if (pass_accept && (next_context == 2'(j / 4))) begin
           cursor_active[j] <= 1'b1;
           cursor_have[j] <= 1'b0;
-          cursor_wait[j] <= 1'b0;
-        end else if (request_any && (request_cursor == 4'(j))) begin
-          cursor_have[j] <= 1'b0;
-          if (want_finish_q[j]) begin
-            cursor_active[j] <= 1'b0;
-          end else begin
-            cursor_wait[j] <= 1'b1;
-          end
-        end else if (response_valid[2] && (response_cursor[2] == 4'(j))) begin
+        end else if (take && (owner_q == 4'(j))) begin
           cursor_have[j] <= 1'b1;
-          cursor_wait[j] <= 1'b0;
+        end else if (finish_any && !(take && cursor_have[owner_q]) && (finish_cursor == 4'(j))) begin
+          cursor_active[j] <= 1'b0;
+          cursor_have[j] <= 1'b0;
         end
       end
     end
@@ -545,34 +530,77 @@ module sgm_line_buffer
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < CURSORS; j++) begin
-      logic consume;
-      logic signed [12:0] start;
-      logic signed [12:0] following;
-      start = j[0] ? pass_start_other : pass_start_reference;
-      following = cursor_sum[j] + 13'sd1;
-      // the clamped column follows the sum without a full compare: zero while the sum is negative,
-      // then one step a column until it sticks at the last image column
-      consume = grant && (grant_context == 2'(j / 4)) && (j[0] || grant_reference);
-      if (pass_accept && (next_context == 2'(j / 4))) begin
-        cursor_fetch[j] <= {next_pass, 2'(j % 4)};
-        cursor_sum[j] <= start;
-        cursor_column[j] <= clamp_column(start, pass_limit);
-        cursor_index[j] <= '0;
-      end else if (consume) begin
-        cursor_sum[j] <= following;
-        if (cursor_sum[j][12]) begin
-          cursor_column[j] <= '0;
-        end else if (cursor_column[j] != context_limit[j / 4]) begin
-          cursor_column[j] <= cursor_column[j] + 11'd1;
-        end
-        cursor_index[j] <= cursor_index[j] + 7'd1;
-      end
-      if (response_valid[2] && (response_cursor[2] == 4'(j))) begin
-        cursor_data[j] <= luma_response_data;
-        cursor_slot[j] <= luma_response_slot;
-        cursor_address[j] <= response_next[2] ? cursor_address[j] + 7'd1 : cursor_column[j][10:4];
+      if (take && (owner_q == 4'(j))) begin
+        cursor_slot[j] <= luma_head_slot;
+        cursor_address[j] <= view_column[j / 4][j % 2][10:4];
       end
     end
   end
+
+  // view columns: the clamped column follows the sum without a full compare, zero while the sum is
+  // negative, then one step a column until it sticks at the last image column
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int v = 0; v < 2; v++) begin
+        logic signed [12:0] start;
+        logic [12:0]        offset;
+        logic [6:0]         length;
+        logic [10:0]        last_column;
+        logic               consume;
+        start = (v == 1) ? pass_start_other : pass_start_reference;
+        offset = (v == 1) ? 13'd0 : REFERENCE_OFFSET;
+        length = (v == 1) ? OTHER_COLUMNS : REFERENCE_COLUMNS;
+        last_column = clamp_column(start + $signed({6'd0, length}) - 13'sd1, pass_limit);
+        consume = grant && (grant_context == 2'(c)) && ((v == 1) || grant_reference);
+        if (pass_accept && (next_context == 2'(c))) begin
+          view_sum[c][v] <= start;
+          view_column[c][v] <= clamp_column(start, pass_limit);
+          view_final[c][v] <= last_column[10:4];
+          view_head_key[c][v] <= 12'(pass_key + offset);
+          view_origin[c][v] <= {1'b0, pass_key} + offset - start;
+        end else if (consume) begin
+          view_sum[c][v] <= view_sum[c][v] + 13'sd1;
+          if (view_sum[c][v][12]) begin
+            view_column[c][v] <= '0;
+          end else if (view_column[c][v] != context_limit[c]) begin
+            view_column[c][v] <= view_column[c][v] + 11'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_accept) begin
+      context_tag[next_context] <= pass_tag;
+    end
+  end
+
+`ifdef SGM_DEBUG
+  always_ff @(posedge clk) begin
+    if (rst_n && take) begin
+      $display("LUMA_TAKE %m key %0d j %0d ctx %0d addr %0d slot %0d have %0d", cursor_key[owner_q], owner_q % 4, owner_q / 4,
+        view_column[owner_q / 4][owner_q % 2][10:4], luma_head_slot, cursor_have[owner_q]);
+    end
+  end
+
+  int debug_cycle;
+  always_ff @(posedge clk) begin
+    debug_cycle <= debug_cycle + 1;
+    if ((debug_cycle % 20000) == 19999) begin
+      $display("LB %m cyc %0d hand %0d complete %b owner_q %0d valid %0d head %0d take_q %0d next_pass %0d pass_valid %0d ready %0d key %0d tag %0d",
+        debug_cycle, hand_tag, tile_complete, owner_q, owner_valid_q, luma_head_valid, take_q, next_pass, pass_valid, pass_ready, pass_key, pass_tag);
+      for (int c = 0; c < CONTEXTS; c++) begin
+        $display("  ctx %0d active %0d pass %0d k %0d prog %0d tag %0d census %0d first %0d stepready %0d col %0d/%0d final %0d/%0d",
+          c, context_active[c], context_pass[c], context_k[c], context_progress[c], context_tag[c], context_census[c], context_first[c],
+          step_ready[c], view_column[c][0], view_column[c][1], view_final[c][0], view_final[c][1]);
+      end
+      for (int j = 0; j < CURSORS; j++) begin
+        $display("  cur %0d active %0d have %0d addr %0d slot %0d ready %0d rem %0d want %0d key %0d",
+          j, cursor_active[j], cursor_have[j], cursor_address[j], cursor_slot[j], cursor_ready[j], cursor_remaining[j], cursor_want[j], cursor_key[j]);
+      end
+    end
+  end
+`endif
 
 endmodule

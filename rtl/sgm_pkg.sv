@@ -21,7 +21,7 @@ package sgm_pkg;
   localparam int ROW_SKEW = 4;
 
   // landing buffer sizes in 128-bit beats, also the initial credit of each stream
-  localparam int LUMA_BEATS = 48;
+  localparam int LUMA_BEATS = 16;
   localparam int COLOUR_BEATS = 16;
   localparam int MASK_BEATS = 4;
 

@@ -1,11 +1,13 @@
-// Read DMA. Each engine has three fetch streams (luma, colour, mask) that walk
-// their tile's rows in order and ask for one burst at a time against their own
-// credit. One shared pipeline arbitrates the streams, works out the burst's
-// address (plane base + clamped row x stride + first beat) and length, and
-// feeds the AR port back to back. R beats are routed by RID to the engine
-// through one shared bus register, with the kind and row end taken from a
-// small tag FIFO per engine; a tile command takes the bus in a cycle that the
-// skid register can cover.
+// Read DMA. Each engine has three fetch streams (luma, colour, mask) that ask
+// for one burst at a time against their own credit. Colour and mask walk their
+// tile's rows in order. Luma is read one beat a burst in the order of first use,
+// which a small ordering state per engine works out from the tile's passes, so
+// the engine's small luma pool never fills with beats that it cannot use yet.
+// One shared pipeline arbitrates the streams, works out the burst's address
+// (plane base + clamped row x stride + first beat) and length, and feeds the AR
+// port back to back. R beats are routed by RID to the engine through one shared
+// bus register, with the kind and row end taken from a tag FIFO per engine; a
+// tile command takes the bus in a cycle that the skid register can cover.
 module sgm_read_dma
   import sgm_pkg::*;
 (
@@ -66,7 +68,9 @@ module sgm_read_dma
 );
 
   localparam int STREAMS = 3;
-  localparam int TAG_DEPTH = 8;
+  // one tag a burst: 16 single-beat luma bursts, colour and mask bursts
+  localparam int TAG_DEPTH = 32;
+  localparam int TAG_BITS = $clog2(TAG_DEPTH);
   localparam int MAX_BEATS = (LUMA_BEATS > COLOUR_BEATS)
                            ? ((LUMA_BEATS > MASK_BEATS) ? LUMA_BEATS : MASK_BEATS)
                            : ((COLOUR_BEATS > MASK_BEATS) ? COLOUR_BEATS : MASK_BEATS);
@@ -86,7 +90,11 @@ module sgm_read_dma
   endfunction
 
   // A burst never asks for more beats than the stream's whole landing space.
+  // Luma goes one beat a burst, because its beats are interleaved across fetches.
   function automatic int stream_cap(input int k);
+    if (k == 0) begin
+      return 1;
+    end
     return (stream_beats(k) < 16) ? stream_beats(k) : 16;
   endfunction
 
@@ -98,6 +106,8 @@ module sgm_read_dma
     logic [2:0]  ref_count;
     logic [6:0]  other_first;
     logic [3:0]  other_count;
+    logic [8:0]  ref_use;
+    logic [8:0]  other_use;
     logic [8:0]  colour_first;
     logic [4:0]  colour_count;
     logic [3:0]  mask_first;
@@ -108,6 +118,101 @@ module sgm_read_dma
     logic       row_last;
     logic       tile_last;
   } tag_t;
+
+  // Luma order. A tile's passes (two fill passes, then one census pass a row
+  // pair) each read four fetches: reference and other view of two rows. Beat i
+  // of a fetch is first used at word 31 (reference) or 0 (other) for i = 0, and
+  // at the stored word of beat 1 plus 16 (i - 1) after that. Its key is that
+  // word plus the pass's base (0 for the fill passes, 35 + 64 (q - 2) for
+  // census pass q), and beats go out by key, then pass, then fetch. Three
+  // passes are open at a time, because the fourth starts past the first's end.
+  typedef struct packed {
+    logic [5:0]            first_pass;
+    logic [2:0][3:0][3:0]  beat;
+  } luma_order_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] pass;
+    logic [1:0] fetch;
+    logic [3:0] beat;
+  } luma_pick_t;
+
+  function automatic luma_pick_t luma_pick(input slot_t tile, input luma_order_t order);
+    luma_pick_t  pick;
+    logic [11:0] best;
+    logic [5:0]  last_pass;
+    pick = '0;
+    best = '1;
+    last_pass = tile.height[6:1] + 6'd1;
+    for (int r = 0; r < 3; r++) begin
+      logic [5:0]  q;
+      logic [11:0] base;
+      q = order.first_pass + 6'(r);
+      base = (q < 6'd2) ? 12'd0 : ({q - 6'd2, 6'd0} + 12'd35);
+      for (int j = 0; j < 4; j++) begin
+        logic [3:0]  count;
+        logic [11:0] word;
+        logic [11:0] key;
+        logic [3:0]  i;
+        i = order.beat[r][j];
+        count = j[0] ? tile.other_count : {1'b0, tile.ref_count};
+        if (i == 4'd0) begin
+          word = j[0] ? 12'd0 : 12'd31;
+        end else begin
+          word = {3'd0, j[0] ? tile.other_use : tile.ref_use} + {4'd0, i - 4'd1, 4'd0};
+        end
+        key = base + word;
+        if ((q <= last_pass) && (i < count) && (!pick.valid || (key < best))) begin
+          pick.valid = 1'b1;
+          pick.pass = 2'(r);
+          pick.fetch = 2'(j);
+          pick.beat = i;
+          best = key;
+        end
+      end
+    end
+    return pick;
+  endfunction
+
+  function automatic logic [5:0] order_pass(input luma_order_t order, input luma_pick_t pick);
+    return order.first_pass + {4'd0, pick.pass};
+  endfunction
+
+  // next order after the picked beat, and whether it was the tile's last
+  function automatic logic luma_last(input slot_t tile, input luma_order_t order, input luma_pick_t pick);
+    logic [3:0] beat [4];
+    logic       complete;
+    for (int j = 0; j < 4; j++) begin
+      beat[j] = order.beat[0][j] + (((pick.pass == 2'd0) && (pick.fetch == 2'(j))) ? 4'd1 : 4'd0);
+    end
+    complete = 1'b1;
+    for (int j = 0; j < 4; j++) begin
+      complete = complete && (beat[j] == (j[0] ? tile.other_count : {1'b0, tile.ref_count}));
+    end
+    return complete && (order.first_pass == tile.height[6:1] + 6'd1);
+  endfunction
+
+  function automatic luma_order_t luma_advance(input slot_t tile, input luma_order_t order, input luma_pick_t pick);
+    luma_order_t next;
+    logic        complete;
+    next = order;
+    next.beat[pick.pass][pick.fetch] = order.beat[pick.pass][pick.fetch] + 4'd1;
+    complete = 1'b1;
+    for (int j = 0; j < 4; j++) begin
+      complete = complete && (next.beat[0][j] == (j[0] ? tile.other_count : {1'b0, tile.ref_count}));
+    end
+    if (complete) begin
+      next.first_pass = order.first_pass + 6'd1;
+      next.beat[0] = next.beat[1];
+      next.beat[1] = next.beat[2];
+      next.beat[2] = '0;
+    end
+    if (luma_last(tile, order, pick)) begin
+      next = '0;
+    end
+    return next;
+  endfunction
 
   // tile setup: column ranges of each stream, clamped to the image
   logic [4:0]         setup_valid;
@@ -132,6 +237,8 @@ module sgm_read_dma
   logic [10:0]        colour_high_clamped;
   logic [12:0]        colour_first_byte;
   logic [12:0]        colour_last_byte;
+  logic [12:0]        ref_use;
+  logic [12:0]        other_use;
   slot_t              new_slot;
 
   function automatic logic [10:0] clamp_column(input logic signed [12:0] column, input logic [10:0] limit);
@@ -195,6 +302,8 @@ module sgm_read_dma
 
     // stage 5: colour bytes
     if (setup_valid[3]) begin
+      ref_use <= {2'b00, ref_low_clamped[10:4] + 7'd1, 4'd0} - ref_low + 13'd31;
+      other_use <= {2'b00, other_low_clamped[10:4] + 7'd1, 4'd0} - other_low;
       colour_first_byte <= {colour_low_clamped, 1'b0} + {2'b00, colour_low_clamped};
       colour_last_byte <= {colour_high_clamped, 1'b0} + {2'b00, colour_high_clamped} + 13'd2;
     end
@@ -207,6 +316,8 @@ module sgm_read_dma
   assign new_slot.ref_count = 3'(ref_high_clamped[10:4] - ref_low_clamped[10:4] + 7'd1);
   assign new_slot.other_first = other_low_clamped[10:4];
   assign new_slot.other_count = 4'(other_high_clamped[10:4] - other_low_clamped[10:4] + 7'd1);
+  assign new_slot.ref_use = ref_use[8:0];
+  assign new_slot.other_use = (other_use > 13'd511) ? 9'd511 : other_use[8:0];
   assign new_slot.colour_first = colour_first_byte[12:4];
   assign new_slot.colour_count = 5'(colour_last_byte[12:4] - colour_first_byte[12:4] + 9'd1);
   assign new_slot.mask_first = setup_x0[10:7];
@@ -222,7 +333,9 @@ module sgm_read_dma
   logic  [5:0][STREAMS-1:0]          stream_eligible;
   logic  [5:0][STREAMS-1:0][CREDIT_BITS-1:0] credit;
   logic  [5:0][STREAMS-1:0]          credit_return;
-  logic  [5:0][3:0]                  tag_count;
+  logic  [5:0][TAG_BITS:0]           tag_count;
+  luma_order_t [5:0]                 luma_order;
+  luma_pick_t  [5:0]                 luma_choice;
 
   // commit of an issued burst
   logic                              commit;
@@ -278,12 +391,71 @@ module sgm_read_dma
       assign this_setup = setup_write & (setup_write_engine == 3'(e));
       assign current = slots[e][stream_slot[e][k]];
 
+      logic       tile_end;
+
       if (k == 0) begin : g_luma
+        luma_pick_t pick;
+
         assign count = stream_fetch[e][k][0] ? {1'b0, current.other_count} : {2'b00, current.ref_count};
-      end else if (k == 1) begin : g_colour
-        assign count = current.colour_count;
-      end else begin : g_mask
-        assign count = 5'd1;
+        assign pick = luma_pick(current, luma_order[e]);
+        assign tile_end = luma_last(current, luma_order[e], luma_choice[e]);
+
+        // The choice is registered and the stream stays locked from its grant to
+        // its commit, so the pipeline reads a choice that cannot move under it.
+        always_ff @(posedge clk) begin
+          luma_choice[e] <= pick;
+          stream_fetch[e][k] <= {(order_pass(luma_order[e], pick)), pick.fetch};
+          stream_beat[e][k] <= {1'b0, pick.beat};
+        end
+
+`ifdef SGM_DEBUG
+        always_ff @(posedge clk) begin
+          if (rst_n && this_commit) begin
+            $display("LUMA_AR %0d q %0d j %0d i %0d first %0d/%0d use %0d/%0d", e, luma_order[e].first_pass + luma_choice[e].pass,
+              luma_choice[e].fetch, luma_choice[e].beat, current.ref_first, current.other_first, current.ref_use, current.other_use);
+          end
+        end
+`endif
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            stream_slot[e][k] <= 1'b0;
+            luma_order[e] <= '0;
+          end else if (this_commit) begin
+            luma_order[e] <= luma_advance(current, luma_order[e], luma_choice[e]);
+            if (tile_end) begin
+              stream_slot[e][k] <= ~stream_slot[e][k];
+            end
+          end
+        end
+      end else begin : g_rows
+        if (k == 1) begin : g_colour
+          assign count = current.colour_count;
+        end else begin : g_mask
+          assign count = 5'd1;
+        end
+
+        assign tile_end = commit_tile_end;
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            stream_slot[e][k] <= 1'b0;
+            stream_fetch[e][k] <= '0;
+            stream_beat[e][k] <= '0;
+          end else if (this_commit) begin
+            if (commit_tile_end) begin
+              stream_slot[e][k] <= ~stream_slot[e][k];
+              stream_fetch[e][k] <= '0;
+            end else if (commit_row_end) begin
+              stream_fetch[e][k] <= stream_fetch[e][k] + 8'd1;
+            end
+            if (commit_row_end) begin
+              stream_beat[e][k] <= '0;
+            end else begin
+              stream_beat[e][k] <= stream_beat[e][k] + commit_length;
+            end
+          end
+        end
       end
 
       assign remaining = count - stream_beat[e][k];
@@ -298,7 +470,7 @@ module sgm_read_dma
           stream_eligible[e][k] <= stream_pending[e][k][stream_slot[e][k]]
                                  & ~stream_lock[e][k]
                                  & ({{(8 - CREDIT_BITS){1'b0}}, credit[e][k]} >= {3'd0, need})
-                                 & (tag_count[e] <= 4'(TAG_DEPTH - STREAMS));
+                                 & (tag_count[e] <= (TAG_BITS+1)'(TAG_DEPTH - STREAMS));
         end
       end
 
@@ -312,33 +484,13 @@ module sgm_read_dma
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          stream_slot[e][k] <= 1'b0;
-          stream_fetch[e][k] <= '0;
-          stream_beat[e][k] <= '0;
-        end else if (this_commit) begin
-          if (commit_tile_end) begin
-            stream_slot[e][k] <= ~stream_slot[e][k];
-            stream_fetch[e][k] <= '0;
-          end else if (commit_row_end) begin
-            stream_fetch[e][k] <= stream_fetch[e][k] + 8'd1;
-          end
-          if (commit_row_end) begin
-            stream_beat[e][k] <= '0;
-          end else begin
-            stream_beat[e][k] <= stream_beat[e][k] + commit_length;
-          end
-        end
-      end
-
       for (genvar s = 0; s < 2; s++) begin : g_pending
         always_ff @(posedge clk) begin
           if (!rst_n) begin
             stream_pending[e][k][s] <= 1'b0;
           end else if (this_setup && slot_write_pointer[e] == 1'(s)) begin
             stream_pending[e][k][s] <= 1'b1;
-          end else if (this_commit && commit_tile_end && stream_slot[e][k] == 1'(s)) begin
+          end else if (this_commit && tile_end && stream_slot[e][k] == 1'(s)) begin
             stream_pending[e][k][s] <= 1'b0;
           end
         end
@@ -600,9 +752,10 @@ module sgm_read_dma
   logic [15:4] p5_stride;
   logic [4:0]  cap;
 
+  // a descriptor read rides on stream 0 and keeps its two beats
   always_comb begin
     case (op_stream[4])
-      2'd0: cap = 5'(stream_cap(0));
+      2'd0: cap = (op_type[4] == OP_DESC) ? 5'd2 : 5'(stream_cap(0));
       2'd1: cap = 5'(stream_cap(1));
       default: cap = 5'(stream_cap(2));
     endcase
@@ -777,8 +930,8 @@ module sgm_read_dma
 
   // tag FIFOs, one per engine, in AR order
   tag_t [5:0][TAG_DEPTH-1:0] tags;
-  logic [5:0][2:0]           tag_write_pointer;
-  logic [5:0][2:0]           tag_read_pointer;
+  logic [5:0][TAG_BITS-1:0]  tag_write_pointer;
+  logic [5:0][TAG_BITS-1:0]  tag_read_pointer;
   tag_t [5:0]                tag_head;
   logic [5:0]                tag_pop;
 
@@ -801,13 +954,13 @@ module sgm_read_dma
         tag_count[e] <= '0;
       end else begin
         if (push) begin
-          tag_write_pointer[e] <= tag_write_pointer[e] + 3'd1;
+          tag_write_pointer[e] <= tag_write_pointer[e] + 1'b1;
         end
         if (tag_pop[e]) begin
-          tag_read_pointer[e] <= tag_read_pointer[e] + 3'd1;
+          tag_read_pointer[e] <= tag_read_pointer[e] + 1'b1;
         end
         if (push != tag_pop[e]) begin
-          tag_count[e] <= push ? tag_count[e] + 4'd1 : tag_count[e] - 4'd1;
+          tag_count[e] <= push ? tag_count[e] + 1'b1 : tag_count[e] - 1'b1;
         end
       end
     end
@@ -948,7 +1101,31 @@ module sgm_read_dma
     assign head_fetch[e] = receive_fetch[e][stream];
     assign head_beat[e] = receive_beat[e][stream];
 
-    for (genvar k = 0; k < STREAMS; k++) begin : g_stream
+    // Luma beats return in issue order, so a second copy of the order state
+    // follows them and names the fetch and beat of each.
+    luma_order_t receive_order;
+    luma_pick_t  receive_pick;
+    slot_t       receive_tile;
+
+    assign receive_tile = slots[e][receive_slot[e][0]];
+    assign receive_pick = luma_pick(receive_tile, receive_order);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        receive_slot[e][0] <= 1'b0;
+        receive_order <= '0;
+      end else if (hit && stream == 2'd0) begin
+        receive_order <= luma_advance(receive_tile, receive_order, receive_pick);
+        if (luma_last(receive_tile, receive_order, receive_pick)) begin
+          receive_slot[e][0] <= ~receive_slot[e][0];
+        end
+      end
+    end
+
+    assign receive_fetch[e][0] = {order_pass(receive_order, receive_pick), receive_pick.fetch};
+    assign receive_beat[e][0] = {1'b0, receive_pick.beat};
+
+    for (genvar k = 1; k < STREAMS; k++) begin : g_stream
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           receive_slot[e][k] <= 1'b0;
@@ -1022,5 +1199,19 @@ module sgm_read_dma
       error_beat <= route_beat;
     end
   end
+
+`ifdef SGM_DEBUG
+  int debug_cycle;
+  always_ff @(posedge clk) begin
+    debug_cycle <= debug_cycle + 1;
+    if ((debug_cycle % 20000) == 19999) begin
+      for (int e = 0; e < 6; e++) begin
+        $display("DMA e%0d luma first_pass %0d beats %h slot %0d pending %b credit %0d lock %0d elig %0d tags %0d pick %0d/%0d/%0d/%0d recv_slot %0d",
+          e, luma_order[e].first_pass, luma_order[e].beat, stream_slot[e][0], stream_pending[e][0], credit[e][0], stream_lock[e][0],
+          stream_eligible[e][0], tag_count[e], luma_choice[e].valid, luma_choice[e].pass, luma_choice[e].fetch, luma_choice[e].beat, receive_slot[e][0]);
+      end
+    end
+  end
+`endif
 
 endmodule
