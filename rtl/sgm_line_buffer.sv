@@ -124,7 +124,18 @@ module sgm_line_buffer
     end
   end
 
-  assign busy = (context_active != '0) || (cursor_active != '0);
+  // The clock stays on for the cycle after a release, so that the credit pulse ends.
+  logic release_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_q <= 1'b0;
+    end else begin
+      release_q <= luma_release;
+    end
+  end
+
+  assign busy = (context_active != '0) || (cursor_active != '0) || release_q;
   assign pass_ready = context_free[next_context] && (!pass_census || window_free[next_window]);
   assign pass_accept = pass_valid && pass_ready;
   assign census_start = pass_accept && pass_census;
@@ -575,32 +586,5 @@ module sgm_line_buffer
       context_tag[next_context] <= pass_tag;
     end
   end
-
-`ifdef SGM_DEBUG
-  always_ff @(posedge clk) begin
-    if (rst_n && take) begin
-      $display("LUMA_TAKE %m key %0d j %0d ctx %0d addr %0d slot %0d have %0d", cursor_key[owner_q], owner_q % 4, owner_q / 4,
-        view_column[owner_q / 4][owner_q % 2][10:4], luma_head_slot, cursor_have[owner_q]);
-    end
-  end
-
-  int debug_cycle;
-  always_ff @(posedge clk) begin
-    debug_cycle <= debug_cycle + 1;
-    if ((debug_cycle % 20000) == 19999) begin
-      $display("LB %m cyc %0d hand %0d complete %b owner_q %0d valid %0d head %0d take_q %0d next_pass %0d pass_valid %0d ready %0d key %0d tag %0d",
-        debug_cycle, hand_tag, tile_complete, owner_q, owner_valid_q, luma_head_valid, take_q, next_pass, pass_valid, pass_ready, pass_key, pass_tag);
-      for (int c = 0; c < CONTEXTS; c++) begin
-        $display("  ctx %0d active %0d pass %0d k %0d prog %0d tag %0d census %0d first %0d stepready %0d col %0d/%0d final %0d/%0d",
-          c, context_active[c], context_pass[c], context_k[c], context_progress[c], context_tag[c], context_census[c], context_first[c],
-          step_ready[c], view_column[c][0], view_column[c][1], view_final[c][0], view_final[c][1]);
-      end
-      for (int j = 0; j < CURSORS; j++) begin
-        $display("  cur %0d active %0d have %0d addr %0d slot %0d ready %0d rem %0d want %0d key %0d",
-          j, cursor_active[j], cursor_have[j], cursor_address[j], cursor_slot[j], cursor_ready[j], cursor_remaining[j], cursor_want[j], cursor_key[j]);
-      end
-    end
-  end
-`endif
 
 endmodule

@@ -408,15 +408,6 @@ module sgm_read_dma
           stream_beat[e][k] <= {1'b0, pick.beat};
         end
 
-`ifdef SGM_DEBUG
-        always_ff @(posedge clk) begin
-          if (rst_n && this_commit) begin
-            $display("LUMA_AR %0d q %0d j %0d i %0d first %0d/%0d use %0d/%0d", e, luma_order[e].first_pass + luma_choice[e].pass,
-              luma_choice[e].fetch, luma_choice[e].beat, current.ref_first, current.other_first, current.ref_use, current.other_use);
-          end
-        end
-`endif
-
         always_ff @(posedge clk) begin
           if (!rst_n) begin
             stream_slot[e][k] <= 1'b0;
@@ -458,8 +449,10 @@ module sgm_read_dma
         end
       end
 
+      // Luma always asks for one beat. Its count would mix the registered choice
+      // with the next tile's counts in the cycle after a tile's last beat.
       assign remaining = count - stream_beat[e][k];
-      assign need = (remaining > 5'(CAP)) ? 5'(CAP) : remaining;
+      assign need = (k == 0) ? 5'd1 : ((remaining > 5'(CAP)) ? 5'(CAP) : remaining);
 
       // Eligibility is registered. It reads the lock, so a stream is never
       // granted on the state it had before its last burst was committed.
@@ -1199,19 +1192,5 @@ module sgm_read_dma
       error_beat <= route_beat;
     end
   end
-
-`ifdef SGM_DEBUG
-  int debug_cycle;
-  always_ff @(posedge clk) begin
-    debug_cycle <= debug_cycle + 1;
-    if ((debug_cycle % 20000) == 19999) begin
-      for (int e = 0; e < 6; e++) begin
-        $display("DMA e%0d luma first_pass %0d beats %h slot %0d pending %b credit %0d lock %0d elig %0d tags %0d pick %0d/%0d/%0d/%0d recv_slot %0d",
-          e, luma_order[e].first_pass, luma_order[e].beat, stream_slot[e][0], stream_pending[e][0], credit[e][0], stream_lock[e][0],
-          stream_eligible[e][0], tag_count[e], luma_choice[e].valid, luma_choice[e].pass, luma_choice[e].fetch, luma_choice[e].beat, receive_slot[e][0]);
-      end
-    end
-  end
-`endif
 
 endmodule
