@@ -288,6 +288,16 @@ a context needs the other-view cursors of both rows, and from word 31 on the ref
 to hold the beat of their current column, and it takes the four bytes from the pool in the cycle
 that the port is granted.
 
+The line buffer keeps no copy of a luma word. Its flops hold the four contexts (pass number, word,
+progress, ring address, image limit and flags), the column counter of each context's two views with
+the view's last beat and the origin of its keys, each cursor's pool entry and beat address, and the
+step pipeline (registered readiness, the pending write with its four bytes, the six-row column to
+the census, the queue reservations and the registered owner of the pool head). That comes to 1,019
+flops in the first synthesis at 4 lanes rather than the planning figure of 300, because the figure
+left out the 16 cursors
+(16 x 13 flops) and the two views' counters and key origins (8 x 56), which every pass needs to find
+its bytes in the pool and its turn in the order.
+
 Each of two census windows takes the six-row columns of one census pass and forms the census of
 both views for both rows. Words 4 to 34 give the next row's first 31 other-view values, which are
 banked, and words 35 to 98 feed the pixel queues. The census pass of the next pair does this
@@ -465,7 +475,10 @@ other engines can be ahead. We size each stream for 150 cycles.
        hold 8 entries. The preload falls on the current pass's words 64 to 98, about the last 560
        cycles of the pair, where about 20 beats are first used, one every 28 cycles, so 150 cycles
        of round trip need about 6 beats in flight, within the 8 entries left. The tile change is
-       the tight case (see Row and tile changes).
+       the tight case (see Row and tile changes). The first synthesis at 4 lanes gives 2,150 flops
+       and 18,948 cells, most of them the four byte read ports, which select one byte of 256.
+       Selecting the byte of each entry by the view's column first and the entry second would
+       roughly halve them.
    * - Colour
      - A colour row is at most 19 beats (285 bytes from any byte of a beat), fetched as a 16-beat
        and a 3-beat burst, one row each 256 cycles. With 16 credits the second burst and the next
