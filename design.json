@@ -8,6 +8,7 @@
     "rtl/sgm_sram_128x64.sv",
     "rtl/sgm_engine_ctrl.sv",
     "rtl/sgm_landing_fifo.sv",
+    "rtl/sgm_luma_pool.sv",
     "rtl/sgm_landing.sv",
     "rtl/sgm_line_buffer.sv",
     "rtl/sgm_census.sv",

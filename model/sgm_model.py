@@ -8,6 +8,7 @@ DISPARITIES = 32
 TILE_WIDTH = 64
 BEAT_BYTES = 16
 BURST_BEATS = 16
+COLOUR_BURST_BEATS = 8
 PAGE_BYTES = 4096
 ADDRESS_MASK = (1 << 40) - 1
 
@@ -333,16 +334,21 @@ def _luma_patch(view, job, camera, first_column, last_column, first_row, last_ro
     return view.read(addresses & ADDRESS_MASK)
 
 
-def bursts(address, beats):
-    """Split a row fetch of whole beats into INCR bursts: at most 16 beats, no 4 KB crossing."""
+def bursts(address, beats, cap=BURST_BEATS):
+    """Split a row fetch of whole beats into INCR bursts: at most cap beats, no 4 KB crossing."""
     result = []
     while beats > 0:
         room = (PAGE_BYTES - (address % PAGE_BYTES)) // BEAT_BYTES
-        length = min(beats, BURST_BEATS, room)
+        length = min(beats, cap, room)
         result.append((address, length))
         address += length * BEAT_BYTES
         beats -= length
     return result
+
+
+def single_beats(bursts_of_row):
+    """Luma is read one beat a burst."""
+    return [(address + BEAT_BYTES * b, 1) for address, beats in bursts_of_row for b in range(beats)]
 
 
 def row_fetches(job, descriptor):
@@ -354,13 +360,13 @@ def row_fetches(job, descriptor):
     own, other = descriptor.eye, _other_camera(descriptor.eye)
     y0, rows = descriptor.y0, descriptor.height
 
-    def fetch(base, stride, row, first_column, last_column, pixel_bytes):
+    def fetch(base, stride, row, first_column, last_column, pixel_bytes, cap=BURST_BEATS):
         first_column = int(_clamp(first_column, 0, job.width - 1))
         last_column = int(_clamp(last_column, 0, job.width - 1))
         row_address = base + int(_clamp(row, 0, job.height - 1)) * stride
         first_beat = first_column * pixel_bytes // BEAT_BYTES
         last_beat = (last_column * pixel_bytes + pixel_bytes - 1) // BEAT_BYTES
-        return bursts((row_address + first_beat * BEAT_BYTES) & ADDRESS_MASK, last_beat - first_beat + 1)
+        return bursts((row_address + first_beat * BEAT_BYTES) & ADDRESS_MASK, last_beat - first_beat + 1, cap)
 
     def mask_fetch(row):
         row_address = job.plane_base[MASK_LEFT + own] + int(_clamp(row, 0, job.height - 1)) * job.mask_stride
@@ -371,10 +377,11 @@ def row_fetches(job, descriptor):
     other_span = _other_columns(descriptor)
     colour_span = _colour_columns(descriptor)
     for r in range(y0 - 2, y0 + rows + 2):
-        luma.append(fetch(job.plane_base[LUMA_LEFT + own], job.luma_stride, r, *reference, 1))
-        luma.append(fetch(job.plane_base[LUMA_LEFT + other], job.luma_stride, r, *other_span, 1))
+        luma.append(single_beats(fetch(job.plane_base[LUMA_LEFT + own], job.luma_stride, r, *reference, 1)))
+        luma.append(single_beats(fetch(job.plane_base[LUMA_LEFT + other], job.luma_stride, r, *other_span, 1)))
     for r in range(y0, y0 + rows):
-        colour.append(fetch(job.plane_base[COLOUR_LEFT + other], job.colour_stride, r, *colour_span, 3))
+        colour.append(fetch(job.plane_base[COLOUR_LEFT + other], job.colour_stride, r, *colour_span, 3,
+                            COLOUR_BURST_BEATS))
         mask.append(mask_fetch(r))
     return {"luma": luma, "colour": colour, "mask": mask}
 

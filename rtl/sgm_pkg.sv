@@ -27,7 +27,7 @@ package sgm_pkg;
   localparam int CENSUS_SECOND_QUEUE = ROW_SKEW + CENSUS_FIRST_QUEUE + 1;
 
   // landing buffer sizes in 128-bit beats, also the initial credit of each stream
-  localparam int LUMA_BEATS = 48;
+  localparam int LUMA_BEATS = 16;
   localparam int COLOUR_BEATS = 8;
   localparam int MASK_BEATS = 4;
 

@@ -586,7 +586,7 @@ module sgm_tb;
   logic [63:0] case_info [0:3];
   logic [31:0] regs_file [0:127];
   logic [63:0] result_file [0:63];
-  logic [63:0] reads_file [0:16383];
+  logic [63:0] reads_file [0:65535];
   logic [63:0] tiles_file [0:3 * TILE_LIMIT + 2];
   logic [63:0] starts_file [0:TILE_LIMIT];
   logic [63:0] faults_file [0:98];
@@ -627,7 +627,7 @@ module sgm_tb;
   task automatic load_job(int number, bit arm = 1'b1);
     for (int i = 0; i < 128; i++) regs_file[i] = '1;
     for (int i = 0; i < 64; i++) result_file[i] = '0;
-    for (int i = 0; i < 16384; i++) reads_file[i] = '0;
+    for (int i = 0; i < 65536; i++) reads_file[i] = '0;
     for (int i = 0; i < 3 * TILE_LIMIT + 3; i++) tiles_file[i] = '0;
     for (int i = 0; i <= TILE_LIMIT; i++) starts_file[i] = '0;
     for (int i = 0; i < 99; i++) faults_file[i] = '0;
@@ -669,7 +669,7 @@ module sgm_tb;
   // Expected traffic, faults and memory contents of the job in the block.
   task automatic arm_job(int number);
     u_memory.clear_expectations();
-    for (int i = 0; i < 16384 && reads_file[i] != 0; i++) begin
+    for (int i = 0; i < 65536 && reads_file[i] != 0; i++) begin
       u_memory.expect_read(reads_file[i][47:8], int'(reads_file[i][7:0]));
     end
     for (int n = 0; n < job_desc_count; n++) begin
