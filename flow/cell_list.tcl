@@ -86,12 +86,35 @@ if {$clock_gate ni $cells} {
   error "clock gate $clock_gate is not in the LVT library"
 }
 
+# LVT logic cells
+# Synthesis, placement and the tree's own repair take RVT, because an LVT
+# cell leaks about seven times as much at SS. The LVT logic cells are barred
+# with the rest, and only the timing repair after the clock tree frees them
+# (flow/post_cts.tcl), so that its Vt swap reaches for LVT where a path needs
+# it. Clock buffers, the clock gate, fill, decap and tap cells stay free.
+set lvt_logic {}
+foreach name $allowed {
+  if {[string match *_ASAP7_75t_L $name] && $name ni $clock_buffers
+      && ![regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+    lappend lvt_logic $name
+  }
+}
+set dont_use [concat $dont_use $lvt_logic]
+set rvt_and_clock {}
+foreach name $allowed {
+  if {$name ni $lvt_logic} {
+    lappend rvt_and_clock $name
+  }
+}
+set allowed $rvt_and_clock
+
 # Make fragment
 set stream [open $out_dir/cells.mk w]
 puts $stream "SGM_SLOW_LIBS = $libs(slow)"
 puts $stream "SGM_TYPICAL_LIBS = $libs(typical)"
 puts $stream "SGM_FAST_LIBS = $libs(fast)"
 puts $stream "SGM_DONT_USE = $dont_use"
+puts $stream "export SGM_LVT_LOGIC = $lvt_logic"
 puts $stream "SGM_CLOCK_BUFFERS = $clock_buffers"
 puts $stream "SGM_CLOCK_GATE = $clock_gate"
 close $stream
@@ -102,6 +125,7 @@ puts $stream [list set ::sgm_allowed_cells $allowed]
 puts $stream [list set ::sgm_dont_use $dont_use]
 puts $stream [list set ::sgm_clock_buffers $clock_buffers]
 puts $stream [list set ::sgm_clock_gate $clock_gate]
+puts $stream [list set ::sgm_lvt_logic $lvt_logic]
 close $stream
 
-puts "cell list: [llength $allowed] cells allowed, [llength $dont_use] barred, from [llength $libs(slow)] libraries a corner"
+puts "cell list: [llength $allowed] cells allowed, [llength $dont_use] barred ([llength $lvt_logic] of them LVT logic freed after the tree), from [llength $libs(slow)] libraries a corner"

@@ -2,7 +2,8 @@
 # (SGM_* variables) and the barred cells on the command line, because the
 # platform's own DONT_USE_CELLS would overwrite a value set here.
 export PLATFORM = asap7
-export ASAP7_USE_VT = LVT RVT
+# RVT first: ties, fill, taps and the synthesis buffer are RVT.
+export ASAP7_USE_VT = RVT LVT
 export NUM_CORES ?= 4
 
 # Synthesis
@@ -17,7 +18,7 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export SGM_FLOW_DIR = flow
-export SGM_GATE_MIN_FLOPS = 8
+export SGM_GATE_MIN_FLOPS = 32
 export POST_SYNTH_TCL = flow/scan_insert.tcl
 
 # Corners for placement and repair

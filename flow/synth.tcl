@@ -37,8 +37,10 @@ yosys rename -wire t:*DFF*
 # Clock gates
 # Yosys gates only plain enable flops, so flops with a synchronous reset and
 # an enable are first rewritten with the reset folded into the enable. Only
-# enables of at least SGM_GATE_MIN_FLOPS flops get a gate; its test enable
-# is tied low here and joined to scan_en after synthesis.
+# an enable shared by at least SGM_GATE_MIN_FLOPS flops of one module gets a
+# gate, and a narrower one stays a mux behind the root gate, so that the
+# engine has one level of coarse gates. The test enable is tied low here
+# and joined to scan_en after synthesis.
 techmap -map $::env(SGM_FLOW_DIR)/reset_enable_map.v
 techmap
 opt_expr
@@ -49,9 +51,10 @@ clockgate -pos $::env(SGM_CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE \
 
 # Flops and logic
 # The hold buffers (HB*) are left to hold repair; ABC would take them as
-# plain buffers.
-lappend abc_args -dont_use HB*
-dfflibmap {*}$lib_args {*}$lib_dont_use_args
+# plain buffers. Synthesis maps to RVT alone, the LVT clock buffers included,
+# and the repair after the clock tree brings LVT where a path needs it.
+lappend abc_args -dont_use HB* -dont_use *_ASAP7_75t_L
+dfflibmap {*}$lib_args {*}$lib_dont_use_args -dont_use *_ASAP7_75t_L
 opt
 setundef -zero
 abc {*}$abc_args

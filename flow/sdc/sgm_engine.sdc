@@ -8,14 +8,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Test pins
 # The flow leaves scan_en and test_mode free, so that placement and repair
-# see the shift paths too; only sign-off holds them for this mode.
+# see the shift paths too, and times them in one clk cycle; only sign-off
+# holds them for this mode.
 if {[info exists ::SIGNOFF_MODE]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-} else {
-  # scan_en and test_mode switch only at the 100 MHz shift clock, so in the
-  # flow their paths get eight cycles.
-  set_multicycle_path -setup 8 -from [get_ports {scan_en test_mode}]
-  set_multicycle_path -hold 7 -from [get_ports {scan_en test_mode}]
 }
 
 # Drivers and loads
@@ -63,3 +59,13 @@ set_input_delay {*}$outside -max 353 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 353 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Chain ports carry shift data alone: in this mode scan_en holds every SE at
+# 0, yet the scan flop's Liberty keeps its SI checks without a condition. So
+# their setup is cut here and checked in the shift mode at 10 ns, while hold
+# stays, being the same check as in shift. The abstract keeps these arcs,
+# because the top's shift mode times the chains through them.
+if {![info exists ::sgm_abstract]} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}
