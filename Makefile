@@ -28,7 +28,8 @@ $(CELLS)/cells.mk: $(CELLS)/cells.hash
 -include $(CELLS)/cells.mk
 
 # The flow, run from the project's root for one level
-ORFS = @echo "flow: $@"; $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = @echo "flow: $@"; $(ORFS_COMMAND)
+ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(SGM_DONT_USE)" \
   SGM_SLOW_LIBS="$(SGM_SLOW_LIBS)" \
@@ -36,6 +37,11 @@ ORFS = @echo "flow: $@"; $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SGM_CLOCK_BUFFERS="$(SGM_CLOCK_BUFFERS)" \
   SGM_CLOCK_GATE=$(SGM_CLOCK_GATE)
 FLOW_SCRIPTS = flow/common.mk flow/synth.tcl flow/reset_enable_map.v flow/scan_insert.tcl flow/tapcell.tcl
+
+# Detailed route under the memory watch, which stops a route that would pass
+# SGM_ROUTE_MEMORY_GB (flow/backend.mk)
+ROUTE_WATCH = @echo "flow: $@, detailed route under the memory watch"; flow/route_watch.sh
+BARE = $(subst $(ORFS),$(ORFS_COMMAND),$(1))
 
 # ---------------------------------------------------------------- engine
 E = $(BUILD)/sgm_engine
@@ -84,7 +90,8 @@ $(E)/cts.done: $(E)/cts.hash | $(E)/place.done
 	touch $@
 $(E)/route.done: $(E)/cts.hash | $(E)/cts.done
 	$(E_BACK_FLOW) do-5_1_grt
-	$(E_BACK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_WATCH) $(call BARE,$(E_BACK_FLOW)) do-5_2_route
+	$(E_BACK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 $(E)/final.done: $(E)/cts.hash | $(E)/route.done
 	$(E_BACK_FLOW) do-finish
@@ -192,7 +199,8 @@ $(T)/cts.done: $(T)/cts.hash | $(T)/place.done
 	touch $@
 $(T)/route.done: $(T)/cts.hash | $(T)/cts.done
 	$(T_BACK_FLOW) do-5_1_grt
-	$(T_BACK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_WATCH) $(call BARE,$(T_BACK_FLOW)) do-5_2_route
+	$(T_BACK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 $(T)/final.done: $(T)/cts.hash | $(T)/route.done $(E)/final.done
 	$(T_BACK_FLOW) do-finish

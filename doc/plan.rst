@@ -706,8 +706,17 @@ Scan
 
 Each engine has four chains of about 3,000 flops. The top has four chains, three in ``clk`` and one
 in ``hclk``, each on its own port. Scan flops are swapped in by a script after synthesis because the
-flow's scan replacement fails on ASAP7. The flow's SDC leaves ``scan_en`` free so that shift paths
-get hold repair, and only the sign-off modes set it by case analysis.
+flow's scan replacement fails on ASAP7. The flow's SDC leaves ``scan_en`` and ``test_mode`` free so
+that shift paths get hold repair, and times them in one ``clk`` cycle like any other input. Only the
+sign-off modes set them by case analysis.
+
+Case analysis alone does not take the chains out of the functional mode. The scan flop's Liberty
+keeps a setup and hold check on SI with no condition on SE, and the engine's timing model carries
+no conditions at all, so with ``scan_en`` at 0 the top still timed its ``scan_in`` ports into the
+engines' chain pins at 850 MHz. The functional SDCs of both levels therefore cut setup from every
+``scan_in`` port and to every ``scan_out`` port, and keep hold, which is the same check as in
+shift. The shift SDCs time the chains at 10 ns. The engine's abstract is written without this cut,
+because the top's shift mode times the chains through it.
 
 Sizes and margins
 -----------------
@@ -819,7 +828,47 @@ as 220 ps from the top pin to the engines' clock pins and the top's own port reg
 an engine's clock pin to any of its flops, and 45 ps kept for the change of slew at the engine pin
 between the engine's own run and its place in the top. The east engines' pins lie about 400 um from
 the west clock pin, and the root ICG and at most one inferred gate level sit in the engine's 330 ps,
-so the clock buffers and gates are LVT. The engine's own run uses the slew that the top delivers.
+so the clock buffers (BUFx4 to BUFx24) and gates (ICGx2) are LVT. The engine's own run uses the slew
+that the top delivers.
+
+.. list-table:: Clock tree limits
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Limit
+   * - Stages from the engine's clock pin to any flop (buffers, inverters and gates)
+     - 9
+   * - Arrival from the engine's clock pin to any flop, derated, SS
+     - 330 ps
+   * - Arrival from the top's clock pin to the engine pins and the top's port registers, derated, SS
+     - 220 ps
+   * - Clock slew at every register's clock pin, TT
+     - 60 ps
+
+The engine's tree is planned rather than left to the tool's defaults. Before the tree is built the
+root gate is moved beside the clock pin. Below it there is one level of coarse gates, because
+synthesis gates only an enable that at least 32 flops of one module share. A narrower enable stays a
+mux behind the root gate. The tree builder then groups the flops in clusters of up to 30 within
+50 um and the gates in clusters of up to 20 within 100 um, keeps the number of levels alike on gated
+and plain branches, and puts in no delay buffers to balance them. That gives the root gate, two or
+three buffer levels, the gate and two or three levels to the flops. The port registers sit behind
+gates of their own beside the root gate, so only the small wake block is clocked ahead of the root
+gate and nothing there needs a delay chain to match the gated branches.
+
+In the top, the tree runs from the west clock pin along the hub to the six engine pins, which face
+it. The engine's timing model gives the tree path behind its clock pin (its ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs), and the tree builder balances the top's own registers against
+that path. The top's gates also cover at least 32 flops each, so few branches need delay. The
+engine's tree must be built before the top's, so that the model carries its latency.
+
+Synthesis, placement and the repair inside the clock tree step use RVT only, because an LVT cell
+leaks about seven times as much at SS. The cell list bars the LVT logic cells, and the repair after
+the tree frees them, so that its Vt swap takes LVT only on paths that fail. Power recovery
+(``repair_timing -recover_power``) then returns cells with slack to RVT or a smaller size.
+``scripts/count_slvt`` gives the LVT share of each netlist, and ``scripts/clock_tree_report.tcl``
+gives the stages, the insertion at SS and FF, the skew and the hold buffers of a level after its
+tree.
 
 IR drop
 ~~~~~~~

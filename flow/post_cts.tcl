@@ -3,7 +3,15 @@
 set ::clock_tree_built 1
 source $::env(SGM_SDC_PATH)
 estimate_parasitics -placement
+
+# LVT only where a path needs it
+# Up to here the LVT logic cells are barred. Repair may now swap a cell on a
+# failing path to LVT, and power recovery then returns cells with slack to
+# RVT or a smaller size, so that LVT stays where timing needs it.
+unset_dont_use $::env(SGM_LVT_LOGIC)
 repair_timing_helper
+repair_timing -recover_power 100 -verbose
+set_dont_use $::env(SGM_LVT_LOGIC)
 detailed_placement
 check_placement -verbose
 
