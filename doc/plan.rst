@@ -708,7 +708,10 @@ Each engine has four chains of about 3,000 flops. The top has four chains, three
 in ``hclk``, each on its own port. Scan flops are swapped in by a script after synthesis because the
 flow's scan replacement fails on ASAP7. The flow's SDC leaves ``scan_en`` and ``test_mode`` free so
 that shift paths get hold repair, and times them in one ``clk`` cycle like any other input. Only the
-sign-off modes set them by case analysis.
+sign-off modes set them by case analysis. The root gate and the gates beside it are clocked a whole
+tree ahead of the registers, so they take ``scan_en`` through a buffer of their own beside the
+``scan_en`` pin rather than through the registers' tree, which made their test enable miss its
+one-cycle check.
 
 Case analysis alone does not take the chains out of the functional mode. The scan flop's Liberty
 keeps a setup and hold check on SI with no condition on SE, and the engine's timing model carries
@@ -849,18 +852,24 @@ that the top delivers.
 The engine's tree is planned rather than left to the tool's defaults. Before the tree is built the
 root gate is moved beside the clock pin. Below it there is one level of coarse gates, because
 synthesis gates only an enable that at least 32 flops of one module share. A narrower enable stays a
-mux behind the root gate. The tree builder then groups the flops in clusters of up to 30 within
-50 um and the gates in clusters of up to 20 within 100 um, keeps the number of levels alike on gated
-and plain branches, and puts in no delay buffers to balance them. That gives the root gate, two or
-three buffer levels, the gate and two or three levels to the flops. The port registers sit behind
-gates of their own beside the root gate, so only the small wake block is clocked ahead of the root
-gate and nothing there needs a delay chain to match the gated branches.
+mux behind the root gate. On the current RTL that gives 202 gates of 32 to 1,488 flops on 23,528 of
+the engine's 28,205 flops, where a floor of 8 flops had given 421. The tree builder groups the flops
+in clusters of up to 30 within 50 um and the gates in clusters of up to 20 within 100 um, so that
+three buffer levels reach the gates and two or three reach the flops behind each gate. The port
+registers sit behind gates of their own beside the root gate, so only the small wake block is
+clocked ahead of the root gate.
+
+The tree builder still balances the flops that sit behind the root gate alone, and the ungated port
+registers of the current RTL, against the gated branches with chains of delay buffers, and
+``-delay_buffer_derate 0`` does not stop it. Those flops, and a share of the gated ones, end up
+above the 9-stage limit (see the run records).
 
 In the top, the tree runs from the west clock pin along the hub to the six engine pins, which face
 it. The engine's timing model gives the tree path behind its clock pin (its ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs), and the tree builder balances the top's own registers against
-that path. The top's gates also cover at least 32 flops each, so few branches need delay. The
-engine's tree must be built before the top's, so that the model carries its latency.
+that path. The engine's tree must therefore be built before the top's. The top's gates also cover
+at least 32 flops each (54 gates on the current RTL, where a floor of 8 flops gave 126), which cuts
+the branches that need delay to match the engines.
 
 Synthesis, placement and the repair inside the clock tree step use RVT only, because an LVT cell
 leaks about seven times as much at SS. The cell list bars the LVT logic cells, and the repair after

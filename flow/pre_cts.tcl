@@ -18,3 +18,38 @@ foreach iterm [[$clock_pin getNet] getITerms] {
 # Clock wires on M5, which the tree mostly uses; the platform's estimate
 # is about three times its resistance.
 set_wire_rc -clock -layer M5
+
+# Test enable of the gates at the pin
+# The root gate and the port gates beside it are clocked a whole tree ahead
+# of the registers, so through the registers' scan_en tree their SE missed
+# its one-cycle check by about 50 ps. They get a buffer of their own beside
+# the scan_en pin, which keeps the port's own net short. The top has no root
+# gate and keeps one tree.
+set pin_gates {}
+set has_root_gate 0
+foreach iterm [[$clock_pin getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend pin_gates $inst
+    if {[string match *root_gate* [$inst getName]]} {
+      set has_root_gate 1
+    }
+  }
+}
+set scan_port [$block findBTerm scan_en]
+if {$has_root_gate && $scan_port ne "NULL"} {
+  set gate_enable [odb::dbNet_create $block scan_en_pin_gates]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_en_pin_gates_buffer]
+  [$buffer findITerm A] connect [$scan_port getNet]
+  [$buffer findITerm Y] connect $gate_enable
+  foreach inst $pin_gates {
+    set test_enable [$inst findITerm SE]
+    $test_enable disconnect
+    $test_enable connect $gate_enable
+  }
+  set scan_box [$scan_port getBBox]
+  $buffer setLocation [$scan_box xMin] [expr {[$scan_box yMax] + 2 * $row_height}]
+  $buffer setPlacementStatus PLACED
+  global_connect
+  puts "scan_en reaches [llength $pin_gates] gates at the clock pin through [$buffer getName]."
+}
