@@ -328,7 +328,7 @@ signoff-top:
 	signoff run -j $(SIGNOFF_CORES) signoff/sgm_top.toml -D build=$(BUILD)
 
 # ---------------------------------------------------------------- checks
-.PHONY: all check-flow check-floorplan engine-timing top-timing gated-flops count-slvt early signoff-function ci ci-function ci-flow ci-placed clean
+.PHONY: all check-flow check-floorplan engine-timing top-timing engine-tree-report top-tree-report gated-flops count-slvt early signoff-function ci ci-function ci-flow ci-placed clean
 all: $(E)/final.done $(E)/abstract.done $(T)/final.done
 
 # Flow checks on the engine at global placement
@@ -355,6 +355,21 @@ top-timing: $(T)/place.done
 	  SGM_ODB=$(T_RESULTS)/3_place.odb SGM_SDC=flow/sdc/sgm_top.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/report_timing.tcl > $(T)/timing.txt
 	grep -A3 "^worst slack\|^tns" $(T)/timing.txt || true
+
+# Clock tree of each level after CTS: stages, insertion at SS and FF, skew,
+# tree cells and hold buffers
+engine-tree-report: $(E)/cts.done
+	SGM_SLOW_LIBS="$(SGM_SLOW_LIBS) $(E_MACRO_LIBS)" SGM_FAST_LIBS="$(SGM_FAST_LIBS) $(E_MACRO_LIBS)" \
+	  SGM_ODB=$(E_RESULTS)/4_cts.odb SGM_SDC=flow/sdc/sgm_engine.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/clock_tree_report.tcl > $(E)/clock_tree.txt
+	grep -v "^\[WARNING" $(E)/clock_tree.txt
+
+top-tree-report: $(T)/cts.done
+	SGM_SLOW_LIBS="$(SGM_SLOW_LIBS) $(E_MACRO_LIBS) $(ENGINE_VIEWS)/sgm_engine_slow.lib" \
+	  SGM_FAST_LIBS="$(SGM_FAST_LIBS) $(E_MACRO_LIBS) $(ENGINE_VIEWS)/sgm_engine_fast.lib" \
+	  SGM_ODB=$(T_RESULTS)/4_cts.odb SGM_SDC=flow/sdc/sgm_top.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/clock_tree_report.tcl > $(T)/clock_tree.txt
+	grep -v "^\[WARNING" $(T)/clock_tree.txt
 
 # Flops behind clock gates over the whole block: the engine counts six times
 gated-flops: $(E)/final.done $(T)/final.done

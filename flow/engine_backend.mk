@@ -10,6 +10,8 @@ export SGM_SDC_PATH = flow/sdc/sgm_engine.sdc
 # gates are clustered by 20 within 100 um, so that three buffer levels reach
 # them, and their flops by 30 within 50 um. Larger clusters (50 flops within
 # 60 um, 40 gates within 150 um) gave one to two more levels, not fewer.
+# A delay buffer derate of 0 should keep delay chains out of the tree, but
+# the tool still pads the flops behind the root gate alone.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list "$(SGM_CLOCK_BUFFERS)" \
   -sink_clustering_size 30 -sink_clustering_max_diameter 50 \

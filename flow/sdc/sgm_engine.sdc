@@ -60,11 +60,11 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 353 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# Chain ports carry shift data alone: in this mode scan_en holds every SE at
-# 0, yet the scan flop's Liberty keeps its SI checks without a condition. So
-# their setup is cut here and checked in the shift mode at 10 ns, while hold
-# stays, being the same check as in shift. The abstract keeps these arcs,
-# because the top's shift mode times the chains through them.
+# Chain ports carry only shift data. In this mode scan_en holds every SE at
+# 0, but the scan flop's Liberty keeps its SI checks without a condition, so
+# their setup is cut here and checked in the shift mode at 10 ns. Hold stays,
+# being the same check as in shift. The abstract keeps these arcs, because
+# the top's shift mode times the chains through them.
 if {![info exists ::sgm_abstract]} {
   set_false_path -setup -from [get_ports scan_in*]
   set_false_path -setup -to [get_ports scan_out*]

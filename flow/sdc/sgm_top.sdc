@@ -71,11 +71,11 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[27]}]
 set_output_delay {*}$outside -max 750 [get_ports {scan_out[27]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[27]}]
 
-# Chain ports carry shift data alone: in this mode scan_en holds every SE at
-# 0, yet the scan flop's Liberty keeps its SI checks without a condition and
+# Chain ports carry only shift data. In this mode scan_en holds every SE at
+# 0, but the scan flop's Liberty keeps its SI checks without a condition and
 # the engines' timing model has no condition at all. So their setup, through
 # the engines' scan_in and scan_out pins too, is cut here and checked in the
-# shift mode at 10 ns, while hold stays, being the same check as in shift.
+# shift mode at 10 ns. Hold stays, being the same check as in shift.
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
 
