@@ -5,13 +5,15 @@ source $::env(SGM_SDC_PATH)
 estimate_parasitics -placement
 
 # LVT only where a path needs it
-# Up to here the LVT logic cells are barred. Repair may now swap a cell on a
-# failing path to LVT, and power recovery then returns cells with slack to
-# RVT or a smaller size, so that LVT stays where timing needs it.
+# Up to here the LVT logic cells are barred. Setup repair may now swap a
+# cell on a failing path to LVT, and power recovery then returns cells with
+# slack to RVT or a smaller size. Hold repair comes after with LVT barred
+# again, because with it free the hold buffers came out partly LVT.
 unset_dont_use $::env(SGM_LVT_LOGIC)
-repair_timing_helper
+repair_timing_helper -setup
 repair_timing -recover_power 100 -verbose
 set_dont_use $::env(SGM_LVT_LOGIC)
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 
