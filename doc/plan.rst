@@ -874,7 +874,8 @@ the branches that need delay to match the engines.
 Synthesis, placement and the repair inside the clock tree step use RVT only, because an LVT cell
 leaks about seven times as much at SS. The cell list bars the LVT logic cells, and the repair after
 the tree frees them, so that its Vt swap takes LVT only on paths that fail. Power recovery
-(``repair_timing -recover_power``) then returns cells with slack to RVT or a smaller size.
+(``repair_timing -recover_power``) then returns cells with slack to RVT or a smaller size, and hold
+repair follows with LVT barred again, so that hold buffers are RVT.
 ``scripts/count_slvt`` gives the LVT share of each netlist, and ``scripts/clock_tree_report.tcl``
 gives the stages, the insertion at SS and FF, the skew and the hold buffers of a level after its
 tree.
