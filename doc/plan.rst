@@ -707,11 +707,19 @@ Scan
 Each engine has four chains of about 3,000 flops. The top has four chains, three in ``clk`` and one
 in ``hclk``, each on its own port. Scan flops are swapped in by a script after synthesis because the
 flow's scan replacement fails on ASAP7. The flow's SDC leaves ``scan_en`` and ``test_mode`` free so
-that shift paths get hold repair, and times them in one ``clk`` cycle like any other input. Only the
-sign-off modes set them by case analysis. The root gate and the gates beside it are clocked a whole
-tree ahead of the registers, so they take ``scan_en`` through a buffer of their own beside the
-``scan_en`` pin rather than through the registers' tree, which made their test enable miss its
-one-cycle check.
+that shift paths get hold repair. Only the sign-off modes set them by case analysis: the functional
+mode holds both at 0, and the shift mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, so
+that its change between shift and capture is timed at the 10 ns shift clock.
+
+In the engine's flow, ``scan_en`` and ``test_mode`` are timed in one ``clk`` cycle like any other
+input, and that closes. The root gate and the gates beside it are clocked a whole tree ahead of the
+registers, so they take ``scan_en`` through a buffer of their own beside the ``scan_en`` pin rather
+than through the registers' tree, which made their test enable miss its one-cycle check. In the
+top's flow one cycle cannot close. The engine's timing model asks for ``scan_en`` 249 ps before the
+engine's clock edge, while the port's budget of 353 ps counts from the top's own registers, which the
+tree delays to match the engines' trees, and the signal crosses 700 um of hub. That missed by
+685 ps, so the top's flow cuts the setup of both ports and keeps their hold, and the shift mode
+times ``scan_en`` instead.
 
 Case analysis alone does not take the chains out of the functional mode. The scan flop's Liberty
 keeps a setup and hold check on SI with no condition on SE, and the engine's timing model carries
@@ -869,7 +877,9 @@ it. The engine's timing model gives the tree path behind its clock pin (its ``mi
 and ``max_clock_tree_path`` arcs), and the tree builder balances the top's own registers against
 that path. The engine's tree must therefore be built before the top's. The top's gates also cover
 at least 32 flops each (54 gates on the current RTL, where a floor of 8 flops gave 126), which cuts
-the branches that need delay to match the engines.
+the branches that need delay to match the engines. The top's tree is not yet within its budget,
+because the builder still matches the top's registers to the engines with long chains of delay
+buffers (see the run records).
 
 Synthesis, placement and the repair inside the clock tree step use RVT only, because an LVT cell
 leaks about seven times as much at SS. The cell list bars the LVT logic cells, and the repair after

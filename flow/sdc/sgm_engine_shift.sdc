@@ -6,8 +6,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# The tester holds scan_en and test_mode high for the whole shift.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# The tester holds test_mode high for the whole test. scan_en is left free,
+# so that its change between shift and capture is timed at the shift clock.
+set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
 if {![info exists ::sgm_abstract]} {

@@ -13,10 +13,15 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 
 # Test pins
 # The flow leaves scan_en and test_mode free, so that placement and repair
-# see the shift paths too, and times them in one clk cycle; only sign-off
-# holds them for this mode.
+# see the shift paths too; only sign-off holds them for this mode.
 if {[info exists ::SIGNOFF_MODE]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  # They change only while the tester runs the shift clock, and the shift
+  # mode times scan_en at 10 ns, so their setup is cut here and hold stays.
+  # In one clk cycle they missed by 685 ps at the engines' scan_en pins,
+  # whose timing model wants scan_en 249 ps ahead of the engine clock pin.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # Ports by interface

@@ -9,8 +9,9 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 35 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
-# The tester holds scan_en and test_mode high for the whole shift.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# The tester holds test_mode high for the whole test. scan_en is left free,
+# so that its change between shift and capture is timed at the shift clock.
+set_case_analysis 1 [get_ports test_mode]
 
 # Ports by domain
 set clk_inputs [get_ports {rst_n m_axi_awready m_axi_wready m_axi_bid* m_axi_bresp* m_axi_bvalid m_axi_arready m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid scan_en test_mode}]
