@@ -885,7 +885,7 @@ Synthesis, placement and the repair inside the clock tree step use RVT only, bec
 leaks about seven times as much at SS. The cell list bars the LVT logic cells, and the repair after
 the tree frees them, so that its Vt swap takes LVT only on paths that fail. Power recovery
 (``repair_timing -recover_power``) then returns cells with slack to RVT or a smaller size, and hold
-repair follows with LVT barred again, so that hold buffers are RVT.
+repair follows with LVT barred again.
 ``scripts/count_slvt`` gives the LVT share of each netlist, and ``scripts/clock_tree_report.tcl``
 gives the stages, the insertion at SS and FF, the skew and the hold buffers of a level after its
 tree.
