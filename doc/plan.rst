@@ -881,7 +881,7 @@ the branches that need delay to match the engines. The top's tree is not yet wit
 because the builder still matches the top's registers to the engines with long chains of delay
 buffers (see the run records).
 
-Synthesis, placement and the repair inside the clock tree step use RVT only, because an LVT cell
+Synthesis, placement and the clock tree step up to its final repair use RVT only, because an LVT cell
 leaks about seven times as much at SS. The cell list bars the LVT logic cells, and the repair after
 the tree frees them, so that its Vt swap takes LVT only on paths that fail. Power recovery
 (``repair_timing -recover_power``) then returns cells with slack to RVT or a smaller size, and hold
