@@ -8,7 +8,8 @@ estimate_parasitics -placement
 # Up to here the LVT logic cells are barred. Setup repair may now swap a
 # cell on a failing path to LVT, and power recovery then returns cells with
 # slack to RVT or a smaller size. Hold repair comes after with LVT barred
-# again, because with it free the hold buffers came out partly LVT.
+# again, but the resizer keeps the buffers it found at its first call, so
+# about 5% of the hold buffers still come out LVT.
 unset_dont_use $::env(SGM_LVT_LOGIC)
 repair_timing_helper -setup
 repair_timing -recover_power 100 -verbose
