@@ -28,7 +28,8 @@ $(CELLS)/cells.mk: $(CELLS)/cells.hash
 -include $(CELLS)/cells.mk
 
 # The flow, run from the project's root for one level
-ORFS = @echo "flow: $@"; $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = @echo "flow: $@"; $(ORFS_COMMAND)
+ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(SGM_DONT_USE)" \
   SGM_SLOW_LIBS="$(SGM_SLOW_LIBS)" \
@@ -36,6 +37,11 @@ ORFS = @echo "flow: $@"; $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SGM_CLOCK_BUFFERS="$(SGM_CLOCK_BUFFERS)" \
   SGM_CLOCK_GATE=$(SGM_CLOCK_GATE)
 FLOW_SCRIPTS = flow/common.mk flow/synth.tcl flow/reset_enable_map.v flow/scan_insert.tcl flow/tapcell.tcl
+
+# Detailed route under the memory watch, which stops a route that would pass
+# SGM_ROUTE_MEMORY_GB (flow/backend.mk)
+ROUTE_WATCH = @echo "flow: $@, detailed route under the memory watch"; flow/route_watch.sh
+BARE = $(subst $(ORFS),$(ORFS_COMMAND),$(1))
 
 # ---------------------------------------------------------------- engine
 E = $(BUILD)/sgm_engine
@@ -84,7 +90,8 @@ $(E)/cts.done: $(E)/cts.hash | $(E)/place.done
 	touch $@
 $(E)/route.done: $(E)/cts.hash | $(E)/cts.done
 	$(E_BACK_FLOW) do-5_1_grt
-	$(E_BACK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_WATCH) $(call BARE,$(E_BACK_FLOW)) do-5_2_route
+	$(E_BACK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 $(E)/final.done: $(E)/cts.hash | $(E)/route.done
 	$(E_BACK_FLOW) do-finish
@@ -192,7 +199,8 @@ $(T)/cts.done: $(T)/cts.hash | $(T)/place.done
 	touch $@
 $(T)/route.done: $(T)/cts.hash | $(T)/cts.done
 	$(T_BACK_FLOW) do-5_1_grt
-	$(T_BACK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_WATCH) $(call BARE,$(T_BACK_FLOW)) do-5_2_route
+	$(T_BACK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 $(T)/final.done: $(T)/cts.hash | $(T)/route.done $(E)/final.done
 	$(T_BACK_FLOW) do-finish
@@ -320,7 +328,7 @@ signoff-top:
 	signoff run -j $(SIGNOFF_CORES) signoff/sgm_top.toml -D build=$(BUILD)
 
 # ---------------------------------------------------------------- checks
-.PHONY: all check-flow check-floorplan engine-timing top-timing gated-flops count-slvt early signoff-function ci ci-function ci-flow ci-placed clean
+.PHONY: all check-flow check-floorplan engine-timing top-timing engine-tree-report top-tree-report gated-flops count-slvt early signoff-function ci ci-function ci-flow ci-placed clean
 all: $(E)/final.done $(E)/abstract.done $(T)/final.done
 
 # Flow checks on the engine at global placement
@@ -347,6 +355,21 @@ top-timing: $(T)/place.done
 	  SGM_ODB=$(T_RESULTS)/3_place.odb SGM_SDC=flow/sdc/sgm_top.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/report_timing.tcl > $(T)/timing.txt
 	grep -A3 "^worst slack\|^tns" $(T)/timing.txt || true
+
+# Clock tree of each level after CTS: stages, insertion at SS and FF, skew,
+# tree cells and hold buffers
+engine-tree-report: $(E)/cts.done
+	SGM_SLOW_LIBS="$(SGM_SLOW_LIBS) $(E_MACRO_LIBS)" SGM_FAST_LIBS="$(SGM_FAST_LIBS) $(E_MACRO_LIBS)" \
+	  SGM_ODB=$(E_RESULTS)/4_cts.odb SGM_SDC=flow/sdc/sgm_engine.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/clock_tree_report.tcl > $(E)/clock_tree.txt
+	grep -v "^\[WARNING" $(E)/clock_tree.txt
+
+top-tree-report: $(T)/cts.done
+	SGM_SLOW_LIBS="$(SGM_SLOW_LIBS) $(E_MACRO_LIBS) $(ENGINE_VIEWS)/sgm_engine_slow.lib" \
+	  SGM_FAST_LIBS="$(SGM_FAST_LIBS) $(E_MACRO_LIBS) $(ENGINE_VIEWS)/sgm_engine_fast.lib" \
+	  SGM_ODB=$(T_RESULTS)/4_cts.odb SGM_SDC=flow/sdc/sgm_top.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/clock_tree_report.tcl > $(T)/clock_tree.txt
+	grep -v "^\[WARNING" $(T)/clock_tree.txt
 
 # Flops behind clock gates over the whole block: the engine counts six times
 gated-flops: $(E)/final.done $(T)/final.done

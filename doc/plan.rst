@@ -973,8 +973,28 @@ Scan
 
 Each engine has four chains of about 3,000 flops. The top has four chains, three in ``clk`` and one
 in ``hclk``, each on its own port. Scan flops are swapped in by a script after synthesis because the
-flow's scan replacement fails on ASAP7. The flow's SDC leaves ``scan_en`` free so that shift paths
-get hold repair, and only the sign-off modes set it by case analysis.
+flow's scan replacement fails on ASAP7. The flow's SDC leaves ``scan_en`` and ``test_mode`` free so
+that shift paths get hold repair. Only the sign-off modes set them by case analysis: the functional
+mode holds both at 0, and the shift mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, so
+that its change between shift and capture is timed at the 10 ns shift clock.
+
+In the engine's flow, ``scan_en`` and ``test_mode`` are timed in one ``clk`` cycle like any other
+input, and that closes. The root gate and the gates beside it are clocked a whole tree ahead of the
+registers, so they take ``scan_en`` through a buffer of their own beside the ``scan_en`` pin rather
+than through the registers' tree, which made their test enable miss its one-cycle check. In the
+top's flow one cycle cannot close. The engine's timing model asks for ``scan_en`` 249 ps before the
+engine's clock edge, while the port's budget of 353 ps counts from the top's own registers, which the
+tree delays to match the engines' trees, and the signal crosses 700 um of hub. That missed by
+685 ps, so the top's flow cuts the setup of both ports and keeps their hold, and the shift mode
+times ``scan_en`` instead.
+
+Case analysis alone does not take the chains out of the functional mode. The scan flop's Liberty
+keeps a setup and hold check on SI with no condition on SE, and the engine's timing model carries
+no conditions at all, so with ``scan_en`` at 0 the top still timed its ``scan_in`` ports into the
+engines' chain pins at 850 MHz. The functional SDCs of both levels therefore cut setup from every
+``scan_in`` port and to every ``scan_out`` port, and keep hold, which is the same check as in
+shift. The shift SDCs time the chains at 10 ns. The engine's abstract is written without this cut,
+because the top's shift mode times the chains through it.
 
 Sizes and margins
 -----------------
@@ -1130,7 +1150,56 @@ as 220 ps from the top pin to the engines' clock pins and the top's own port reg
 an engine's clock pin to any of its flops, and 45 ps kept for the change of slew at the engine pin
 between the engine's own run and its place in the top. The east engines' pins lie about 400 um from
 the west clock pin, and the root ICG and at most one inferred gate level sit in the engine's 330 ps,
-so the clock buffers and gates are LVT. The engine's own run uses the slew that the top delivers.
+so the clock buffers (BUFx4 to BUFx24) and gates (ICGx2) are LVT. The engine's own run uses the slew
+that the top delivers.
+
+.. list-table:: Clock tree limits
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Limit
+   * - Stages from the engine's clock pin to any flop (buffers, inverters and gates)
+     - 9
+   * - Arrival from the engine's clock pin to any flop, derated, SS
+     - 330 ps
+   * - Arrival from the top's clock pin to the engine pins and the top's port registers, derated, SS
+     - 220 ps
+   * - Clock slew at every register's clock pin, TT
+     - 60 ps
+
+The engine's tree is planned rather than left to the tool's defaults. Before the tree is built the
+root gate is moved beside the clock pin. Below it there is one level of coarse gates, because
+synthesis gates only an enable that at least 32 flops of one module share. A narrower enable stays a
+mux behind the root gate. On the current RTL that gives 202 gates of 32 to 1,488 flops on 23,528 of
+the engine's 28,205 flops, where a floor of 8 flops had given 421. The tree builder groups the flops
+in clusters of up to 30 within 50 um and the gates in clusters of up to 20 within 100 um, so that
+three buffer levels reach the gates and two or three reach the flops behind each gate. The port
+registers sit behind gates of their own beside the root gate, so only the small wake block is
+clocked ahead of the root gate.
+
+The tree builder still balances the flops that sit behind the root gate alone, and the ungated port
+registers of the current RTL, against the gated branches with chains of delay buffers, and
+``-delay_buffer_derate 0`` does not stop it. Those flops, and a share of the gated ones, end up
+above the 9-stage limit (see the run records).
+
+In the top, the tree runs from the west clock pin along the hub to the six engine pins, which face
+it. The engine's timing model gives the tree path behind its clock pin (its ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs), and the tree builder balances the top's own registers against
+that path. The engine's tree must therefore be built before the top's. The top's gates also cover
+at least 32 flops each (54 gates on the current RTL, where a floor of 8 flops gave 126), which cuts
+the branches that need delay to match the engines. The top's tree is not yet within its budget,
+because the builder still matches the top's registers to the engines with long chains of delay
+buffers (see the run records).
+
+Synthesis, placement and the clock tree step up to its final repair use RVT only, because an LVT cell
+leaks about seven times as much at SS. The cell list bars the LVT logic cells, and the repair after
+the tree frees them, so that its Vt swap takes LVT only on paths that fail. Power recovery
+(``repair_timing -recover_power``) then returns cells with slack to RVT or a smaller size, and hold
+repair follows with LVT barred again.
+``scripts/count_slvt`` gives the LVT share of each netlist, and ``scripts/clock_tree_report.tcl``
+gives the stages, the insertion at SS and FF, the skew and the hold buffers of a level after its
+tree.
 
 IR drop
 ~~~~~~~

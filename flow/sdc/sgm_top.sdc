@@ -17,10 +17,11 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 if {[info exists ::SIGNOFF_MODE]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {
-  # scan_en and test_mode switch only at the 100 MHz shift clock, so in the
-  # flow their paths get eight cycles.
-  set_multicycle_path -setup 8 -from [get_ports {scan_en test_mode}]
-  set_multicycle_path -hold 7 -from [get_ports {scan_en test_mode}]
+  # They change only while the tester runs the shift clock, and the shift
+  # mode times scan_en at 10 ns, so their setup is cut here and hold stays.
+  # In one clk cycle they missed by 685 ps at the engines' scan_en pins,
+  # whose timing model wants scan_en 249 ps ahead of the engine clock pin.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # Ports by interface
@@ -74,6 +75,14 @@ set_input_delay {*}$outside -max 750 [get_ports {scan_in[27]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[27]}]
 set_output_delay {*}$outside -max 750 [get_ports {scan_out[27]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[27]}]
+
+# Chain ports carry only shift data. In this mode scan_en holds every SE at
+# 0, but the scan flop's Liberty keeps its SI checks without a condition and
+# the engines' timing model has no condition at all. So their setup, through
+# the engines' scan_in and scan_out pins too, is cut here and checked in the
+# shift mode at 10 ns. Hold stays, being the same check as in shift.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
 
 # Resets
 # Both are asserted asynchronously and released through a reset synchronizer
