@@ -13,11 +13,12 @@ export SGM_SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
 export SGM_FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
 
 # Floorplan
-# About 150 x 130 um: the core is sized from the synthesized area, scan
-# flops and memories included, at 53%.
+# flow/engine_outline.tcl sizes the core: as high as the path memory
+# stack and as wide as 53% of the synthesized area, scan flops and
+# memories included, needs.
 export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.867
 export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = flow/engine_outline.tcl
 export MACRO_PLACEMENT_TCL = flow/engine_macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
