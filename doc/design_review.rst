@@ -169,3 +169,86 @@ Cases of the second reading
        the core reset while a START is pending or a job runs.
      - Run ``core_reset`` (``rst_n`` in mid-job, START in the cycle ``rst_n`` falls) and the
        ``rst_n`` trials of ``reset_sweep``
+
+Review of revision 2
+--------------------
+
+The first full pass changed the plan: the engine's streams land in its SRAMs, LANES is 4, the
+engine's clock tree is planned with coarse gates, and synthesis and repair use RVT unless a path
+needs LVT. One reviewer who had no part in the revision read the requirements and the revised plan
+and worked its storage budget, throughput, clock structure and floorplan through concrete cases.
+Reading what had been built added findings R1 to R5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - A 16-beat colour burst returns on consecutive cycles into a 2-beat skid before the one-port
+       colour memory, which takes half a beat a cycle. With the credit held to the skid, 2 beats
+       a 150-cycle round trip give about 36% of the colour rate the engine needs.
+     - serious
+     - A colour skid of 8 beats, colour bursts of at most 8 beats, the skid's write ahead of the
+       sampler while it holds more than 4 beats, and a colour credit bounded by both the free
+       skid entries and the free beats of the colour memory (Ports and registers, Credits).
+     - Run ``burst`` (one engine on back-to-back R bursts, every pixel a hole and compared, and
+       the run fails unless a colour burst follows another of the same engine with no gap). The
+       workload reads 789.8 pixels a kcycle with the fix and 514.7 with a 2-beat skid held to the
+       skid (engine bench of the colour rework, before the luma rework and the corrected window)
+   * - 13
+     - 700 ungated port flops in each engine leave 94.85% of its flops behind gates, and the six
+       engines leave the top almost no ungated flops of its own.
+     - serious
+     - The port registers' data sit behind gates of their own beside the root gate. An idle engine
+       clocks nine flops (Specification, Root clock gate).
+     - Not yet shown by a run: the gated-flops script needs a final netlist
+   * - 14
+     - 12 beats of luma staging stall about 300 cycles at each tile change.
+     - minor
+     - A 16-beat pool and luma reads of one beat in the order of first use (Specification, Luma
+       order), which also cannot deadlock.
+     - Workload figure. The next tile's luma waits for the last beat of the current one, a stall
+       that the specification estimates at about 600 cycles a tile change
+   * - 15
+     - The top cannot reach 1.6:1 with 168 um engines and channels of at most 12 um.
+     - minor
+     - The engine's outline follows its synthesized area with the path memory stack setting its
+       height, and the top's aspect follows (Specification, Outlines).
+     - Partition and channel checks of ``scripts/partition_check.tcl`` at the first placement
+   * - 16
+     - Read traffic undercounted (18.75 beats a colour row, one mask beat a row).
+     - minor
+     - Budgets corrected (Specification, Throughput and bus load).
+     - Workload figure
+   * - 17
+     - Winners, masks and result buffer alone are 2,688 flops, and 1.5 x 24,000 lies below the
+       plan's own cell estimate.
+     - minor
+     - The fill is planned at about 2,900 flops, and the locked ``cells`` setting stays at 48,000.
+     - Synthesis by unit in the run records
+   * - R1
+     - An engine's root gate stuck open passes every run, because it changes only power.
+     - serious
+     - The engine's ``clock_on`` output follows the gated clock itself and reads as CLOCK_ON in
+       STATUS, and the bench requires every bit to fall within 40,000 cycles of DONE.
+     - Every run's end-of-job check
+   * - R4
+     - The flow's functional constraints gave ``scan_en`` and ``test_mode`` a multicycle of 8
+       inside ``clk`` with neither proof nor assertion.
+     - minor
+     - The multicycle is gone. The engine times them in one cycle; the top's flow constraints cut
+       their setup with a written reason (they change only at the shift clock) and keep hold, and
+       the shift mode times the shift and capture change at 10 ns.
+     - Early sign-off of both levels
+   * - R5
+     - The worst functional setup endpoints after the top's tree were the engines' ``scan_in``
+       pins, because the scan flop's Liberty keeps its SI checks whatever ``scan_en`` holds.
+     - minor
+     - Both functional constraint files cut setup from ``scan_in*`` and to ``scan_out*`` with a
+       written reason and keep hold. The engine's abstract keeps the arcs for the shift mode.
+     - Early sign-off; the top's functional report of the new constraints shows no scan path
