@@ -8,6 +8,7 @@ DISPARITIES = 32
 TILE_WIDTH = 64
 BEAT_BYTES = 16
 BURST_BEATS = 16
+RESULT_BURST_BYTES = 64
 PAGE_BYTES = 4096
 ADDRESS_MASK = (1 << 40) - 1
 
@@ -380,7 +381,7 @@ def row_fetches(job, descriptor):
 
 
 def result_rows(job, descriptor):
-    """Image rows and burst addresses of the tile's result rows (rows with Y < Hi)."""
+    """Image rows and addresses of the tile's result rows (rows with Y < Hi), each the first burst's."""
     base = job.plane_base[EYE_LEFT + descriptor.eye]
     last = min(descriptor.y0 + descriptor.height, job.height)
     return [(y, (base + y * job.eye_stride + descriptor.x0 * 4) & ADDRESS_MASK)
@@ -467,11 +468,13 @@ def run_job(memory, job, read_errors=(), write_errors=(), error_data=None, error
 
     read_errors and write_errors are half-open byte ranges [start, end). A read beat gets an error
     response when its 16-byte beat overlaps a read range; it then carries error_data in every byte
-    (an int), or the memory contents when error_data is None. A result burst (256 bytes) gets an
-    error response when it overlaps a write range, and bytes inside a write range are not written.
+    (an int), or the memory contents when error_data is None. Each result row is written as four
+    bursts of 64 bytes. A burst gets an error response when it overlaps a write range, and bytes
+    inside a write range are not written.
 
     error_address selects what ERROR_ADDR holds for a read error: 'beat' (address of the failing
-    beat) or 'burst' (ARADDR of its burst). A write error always reports AWADDR. The result's
+    beat) or 'burst' (ARADDR of its burst). A write error reports the AWADDR of the first failing
+    64-byte burst of the tile, because a tile's bursts return in order. The result's
     error_candidates holds every address that can arrive first, because engines run in parallel
     and return order is free across IDs; error_addr is set when there is exactly one.
     """
@@ -547,15 +550,17 @@ def run_job(memory, job, read_errors=(), write_errors=(), error_data=None, error
     for descriptor in descriptors:
         filled, rgba = outputs[id(descriptor)]
         first_failure = None
-        for y, burst_address in result_rows(job, descriptor):
-            burst_error = any(start < burst_address + 256 and burst_address < end for start, end in write_ranges)
-            if burst_error and first_failure is None:
-                first_failure = burst_address
+        for y, row_address in result_rows(job, descriptor):
+            for burst_address in range(row_address, row_address + 4 * TILE_WIDTH, RESULT_BURST_BYTES):
+                burst_error = any(start < burst_address + RESULT_BURST_BYTES and burst_address < end
+                                  for start, end in write_ranges)
+                if burst_error and first_failure is None:
+                    first_failure = burst_address
             row = y - descriptor.y0
             columns = np.nonzero(filled[row])[0]
             if columns.size == 0:
                 continue
-            addresses = burst_address + 4 * columns[:, None] + np.arange(4)[None, :]
+            addresses = row_address + 4 * columns[:, None] + np.arange(4)[None, :]
             keep = np.ones(addresses.shape, dtype=bool)
             for start, end in write_ranges:
                 keep &= ~((addresses >= start) & (addresses < end))
