@@ -901,11 +901,15 @@ module sgm_tb;
 
   // The window closes at the last R beat of the last descriptor, which the block reads when an
   // engine frees a queue slot, that is when one of its tiles completes. It opens at the first
-  // descriptor beat after the first tile has completed, when every engine holds a tile, so that
-  // both ends fall at the same point of a tile. Opening it when the engines begin their first
-  // tiles would leave the last wave of tiles, which completes just after the window, uncounted
-  // (about one tile an engine low). A tile counts when the B response of its last row falls in
-  // the window, with 64 x H pixels.
+  // descriptor beat after the first tile has completed, when every engine holds a tile.
+  //
+  // Counting every tile that completes in the window with its whole 64 x H pixels overstates the
+  // rate, because tiles of the first wave that complete just after the window opens were mostly
+  // worked before it. So we rate each engine on its own completions inside the window: the pixels
+  // of the tiles completed after its first one, up to its last one, over the cycles between those
+  // two completions. An engine works on one tile at a time, so that span holds exactly the work of
+  // the tiles counted, and the sum over the six engines cannot exceed their rate by more than the
+  // spread of write latencies at the two ends.
   task automatic report_throughput(string prefix);
     longint start;
     longint stop;
@@ -915,6 +919,13 @@ module sgm_tb;
     longint pair_sum;
     int pair_count;
     int tiles_in_window;
+    int engine;
+    longint engine_first [6];
+    longint engine_last [6];
+    longint engine_pixels [6];
+    int engine_tiles [6];
+    real engine_rate;
+    real rate;
     logic [39:0] stride;
     realtime start_time;
     realtime stop_time;
@@ -967,6 +978,12 @@ module sgm_tb;
     pair_sum = 0;
     pair_count = 0;
     tiles_in_window = 0;
+    for (int id = 0; id < 6; id++) begin
+      engine_first[id] = -1;
+      engine_last[id] = -1;
+      engine_pixels[id] = 0;
+      engine_tiles[id] = 0;
+    end
     for (int t = 0; t < job_tiles; t++) begin
       done_cycle = tile_done_cycle(t);
       if ($test$plusargs("timeline")) begin
@@ -976,6 +993,9 @@ module sgm_tb;
       if (done_cycle >= start && done_cycle <= stop) begin
         pixels += 64 * tile_height[t];
         tiles_in_window++;
+        engine = int'(u_memory.aw_id[tile_first[t]]);
+        if (engine_first[engine] < 0 || done_cycle < engine_first[engine]) engine_first[engine] = done_cycle;
+        if (done_cycle > engine_last[engine]) engine_last[engine] = done_cycle;
         if (tile_rows[t] >= 8) begin
           pair_sum += longint'(u_memory.aw_cycle[tile_first[t] + 40'(tile_rows[t] - 2) * stride])
                     - longint'(u_memory.aw_cycle[tile_first[t] + 40'(2) * stride]);
@@ -983,8 +1003,8 @@ module sgm_tb;
         end
       end
     end
-    $display("%s: window of %0d cycles from cycle %0d, %0d tiles completed in it", test_name, stop - start, start,
-             tiles_in_window);
+    $display("%s: window of %0d cycles from cycle %0d, %0d tiles completed in it, %0d pixels (%0.1f a kcycle if all counted)",
+             test_name, stop - start, start, tiles_in_window, pixels, real'(pixels) * 1000.0 / real'(stop - start));
 
     // every engine holds a tile throughout the window, so every root gate reads open
     foreach (poll_cycle[i]) begin
@@ -992,7 +1012,29 @@ module sgm_tb;
         error($sformatf("CLOCK_ON reads %h at cycle %0d, while every engine holds a tile", poll_raw[i][21:16], poll_cycle[i]));
       end
     end
-    $display("FIGURE %spixels_per_kcycle %0.1f", prefix, real'(pixels) * 1000.0 / real'(stop - start));
+
+    // each engine between its first and last completion
+    for (int t = 0; t < job_tiles; t++) begin
+      done_cycle = tile_done_cycle(t);
+      if (done_cycle < start || done_cycle > stop) continue;
+      engine = int'(u_memory.aw_id[tile_first[t]]);
+      if (done_cycle > engine_first[engine]) begin
+        engine_pixels[engine] += 64 * tile_height[t];
+        engine_tiles[engine]++;
+      end
+    end
+    rate = 0.0;
+    for (int id = 0; id < 6; id++) begin
+      if (engine_tiles[id] == 0) begin
+        error($sformatf("engine %0d completes fewer than two tiles in the window", id));
+        return;
+      end
+      engine_rate = real'(engine_pixels[id]) * 1000.0 / real'(engine_last[id] - engine_first[id]);
+      $display("%s: engine %0d: %0d tiles of %0d pixels in %0d cycles, %0.1f pixels a kcycle", test_name, id,
+               engine_tiles[id], engine_pixels[id], engine_last[id] - engine_first[id], engine_rate);
+      rate += engine_rate;
+    end
+    $display("FIGURE %spixels_per_kcycle %0.1f", prefix, rate);
     if (pair_count != 0) $display("FIGURE %spair_cycles %0.1f", prefix, real'(pair_sum) / real'(pair_count));
     if (prefix == "" && (pair_count == 0 || real'(pair_sum) / real'(pair_count) > PAIR_CYCLES_LIMIT)) begin
       error($sformatf("a row pair of the sustained workload takes more than %0.0f cycles", PAIR_CYCLES_LIMIT));
