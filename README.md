@@ -19,37 +19,35 @@ repair and hold buffers.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (see below). The first full pass toward GDS
-reached global routing on both levels and the top's second detailed routing iteration, and
-stopped there:
+The design is **not signed off**, and its RTL is not frozen: the freeze of the first pass was
+withdrawn for the storage rework. The first full pass (runs r3 and r4, 8 lanes) stopped before
+detailed routing, with an engine of 122,967 cells whose router did not fit in the machine's 48 GB.
+The engine has since been reworked at four lanes so that its streams land in its SRAMs:
 
-- The engine's detailed router needs about 9 to 13 GB for every 10% of its first iteration at
-  123,000 cells (run r4), which the machine's 48 GB cannot hold. A limit on glibc's arenas,
-  jemalloc, a router without its maze log, two threads in place of eight and a 40 GB swap file did
-  not change that. The engine is about five times the plan's cell estimate, and we take that size
-  to be the root of it.
-- The top's global route did not converge with the plan's 24 um hub, and converged with no
-  overflow once the hub was 48 um (run r4). Its detailed routing was stopped in the second
-  iteration (14,675 violations after the first) to land, and its GDS needs the engine's.
-- The clock trees are far too long: 305 to 696 ps inside the engine (330 ps allowed) and up to
-  1,705 ps at the top's registers (595 ps allowed), because the engine's gated branches are deep and
-  the top waits for them.
+- Colour beats pass an 8-beat skid into the colour memory, which now covers the NoC latency, and
+  the colour credit is bounded by both the skid and the memory's free beats. Results leave as
+  4-beat bursts (64 bytes, AWLEN 3) from an 8-beat buffer.
+- Luma is read one beat a burst in the order the line buffer first uses it, into a 16-beat pool,
+  and the line buffer takes its bytes straight from the pool.
+- The census keeps one bank a row and short step queues; the port registers sit behind gates of
+  their own, and each engine's root gate shows in STATUS (CLOCK_ON).
 
-So there is no routed database, GDS, full sign-off run, SPEF, IR drop, flat timing or idle power on
-final netlists yet. What is closed: the function against the reference model in every testbench
-run, the sustained throughput, coverage and the mutant bars (in CI), both levels' placed timing,
-both levels' global routes, and the scan chains. The scan shift and four-state simulations passed
-on the global-routed and placed databases, not yet on final netlists. Every open item stands in
-`signoff/pending` with its figure, together with the testbench's known weaknesses, and the runs are
-recorded in `runs/`.
+The reworked engine synthesizes to 94,838 cells and 16,813 flops (run r5), down from 122,967 and
+29,302, so its flops are near the plan's 15,100 but its cells are still above the 72,000 that the
+sign-off allows. The reworked design has not yet been through placement, clock tree or routing.
+The flow now has the project's outline scripts for both levels, coarse clock gates, RVT by default
+and a memory watch on the detailed route, tried on the first pass's RTL only. Every open item
+stands in `signoff/pending` with its figure.
+
+Rows from runs r3 and r4 are figures of the first pass's design at eight lanes, before the storage
+rework; the reworked design has not reached those stages yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput, six engines, 32-row tiles | at least 1,425 pixels a kcycle | 1,472.9 | bench run `test=workload`, `make ci` on commit b6201d3 |
-| throughput with 8-row tiles (reported) | none | 1,405.2 (1,298.0 in another draw of the bench's seeds) | same |
-| testbench on the RTL, 12 runs | all pass | all pass at both levels | `make ci`, commit b6201d3 |
-| coverage, lines and branches | 90% each | top 99.91% and 99.90%, engine 100% and 100% | same |
-| mutants caught | 26 of 30 and 14 of 20 (control) | top 28 and 17, engine 30 and 19 | same |
+| sustained throughput, six engines, 32-row tiles | at least 713 pixels a kcycle (four lanes) | 721.8 | bench run `test=workload` on commit 4a5946a (own Verilator build of the sign-off's bench command) |
+| throughput with 8-row tiles (reported) | none | 645.0 | bench run `test=thin`, same |
+| testbench on the RTL, 12 runs | all pass | 11 pass; `test=burst` fails its own stimulus check (listed in `signoff/pending`) | same |
+| coverage and mutants | 90% each; 26 of 30 and 14 of 20 | not judged on the merged design (mutants need every run to pass); the engine bench of the colour rework reached 100% and 100%, 29 of 30 and 19 of 20 | engine sign-off run on the colour rework before the luma merge |
 | engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | +81 ps, TNS 0 | r3, commit 1fd4792 |
 | top setup at SS after placement, functional mode | WNS -59 ps or better | +6.9 ps, TNS 0; hold +17.4 ps | r4t, commit 8cdcf7e |
 | engine after the clock tree, flow's figures | setup and hold met | setup +13.7 ps, hold +6.8 ps (15 ps margin not reached) | r4b, commit 037b34c |
@@ -59,7 +57,7 @@ recorded in `runs/`.
 | top detailed route | clean | stopped in the second iteration, 10,914 violations at 30% | r4, commit be2d15e |
 | engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 305 (FF) to 696 ps (SS); views 459 to 507 ps at SS (missed) | r4b, commit 037b34c, placement parasitics |
 | clock insertion, top pin to any flop | at most 595 ps | up to 1,705 ps at the top's own registers (missed) | r4 top clock tree with the 24 um hub, commit 037b34c, placement parasitics |
-| engine cells (synthesized) | 24,000 planned, 72,000 allowed | 122,967 (missed) | r3, commit 1fd4792 (engine RTL unchanged since) |
+| engine cells (synthesized) | 24,000 planned, 72,000 allowed | 94,838 and 16,813 flops at four lanes, 103,593 at eight (missed; by unit in `runs/r5-engine-synthesis.rst`) | r5 and r5l8, commit e423c6e |
 | top's own cells (synthesized) | 12,000 planned, 36,000 allowed (1.5 x the locked 24,000) | 27,756 (met; by unit in `runs/r4-top-cells-by-unit.rst`) | r4, commit 037b34c |
 | partition utilization at start | 53% | 53.06% (engine 233.76 x 202.957 um) | `scripts/partition_check.tcl` on r3 (commit 1fd4792) |
 | plain channels | at most 12 um | 9.98 and 10.03 um between engines, 2.16 um between SRAMs | same |
@@ -72,15 +70,11 @@ recorded in `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 8cdcf7e; later RTL changes need a reason from a report, a review or a
-failing test. The outlines at freeze, from the synthesized area at 53% and the engines' size, are:
-
-| level | die (um) | core (um) |
-|---|---|---|
-| `sgm_engine` | 233.76 x 202.957 | 1.08, 1.08 to 232.632, 201.69 |
-| `sgm_top` | 729.432 x 471.42 (1.55:1) | 4.05, 4.05 to 725.382, 467.37 |
-
-The top's height includes the 48 um hub that its global route needed (run r4).
+The freeze declared at commit 8cdcf7e is withdrawn: the storage rework changed the engine's RTL.
+The outlines now follow from the reworked synthesis (the engine's height from its path memory
+stack, its width from 53% of its synthesized area, and the top's outline from the engine's, see the
+specification's section Outlines), and they are fixed again when the reworked engine has been
+through its full pass.
 
 ## Building and testing
 
@@ -93,8 +87,7 @@ reference model).
   both levels, the engine's flow through global placement with the project's flow and floorplan
   checks and the trace of its scan chains (`scripts/scan_chains`), and `signoff run --early` on both
   levels. `.ci/run` installs what is missing and calls it.
-  From a clean clone with an empty HOME it took 65 minutes (commit b6201d3), set by the two mutant
-  runs and the engine's synthesis and placement.
+  From a clean clone with an empty HOME it took 65 minutes on commit b6201d3, before the rework.
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
   detailed routing does not fit in 48 GB (see Status).
 - `make signoff` runs the sign-off command in full on both levels and the project's own checks:
