@@ -143,6 +143,61 @@ are no DRC counts yet.
      - n/a
      - 729.4 x 471.4 um
      - r4-top-back-end
+   * - c1
+     - engine, first pass's storage, LANES = 4
+     - c645765 RTL, clock settings of the merged flow
+     - clock tree
+     - -9.5 ps
+     - -2.3 ns
+     - +15.0 ps
+     - n/a
+     - n/a
+     - 113,547 cells
+     - c1-clock-settings
+   * - fp1
+     - engine, first pass's storage, LANES = 4
+     - c645765 RTL, outline scripts of the merged flow
+     - global placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 309.2 x 142.8 um, 52.77%
+     - fp1-outlines
+   * - fp1
+     - top, first pass's engine views
+     - c645765 RTL, outline scripts of the merged flow
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 729.4 x 493.0 um, hub 69.66 um
+     - fp1-outlines
+   * - r5
+     - engine, reworked storage, LANES = 4
+     - e423c6e
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 94,838 cells, 16,813 flops
+     - r5-engine-synthesis
+   * - r5l8
+     - engine, reworked storage, LANES = 8
+     - e423c6e
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 103,593 cells, 17,940 flops
+     - r5-engine-synthesis
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants.
