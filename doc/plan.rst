@@ -562,7 +562,7 @@ Every macro is single-port, so each has a fixed place in the slot.
        most every other cycle. One census pass of 99 words runs per row pair, with the next
        pass's preload beside it, and at a tile change the next tile's two fill passes and its first
        census pass run as soon as their luma is handed out. The port takes a pending write first,
-       then a step of a census pass past its preload, then the others.
+       then a census step from word 4 on, then the others.
    * - Colour memory, 128x64
      - A ring of 64 beats. Each colour row is written from the word after the previous one,
        two words a beat, and the fill keeps the base and length of up to four rows. The sampler
@@ -706,10 +706,10 @@ Row and tile changes
 ~~~~~~~~~~~~~~~~~~~~
 
 A pair change has no idle slot. When the first row reaches column 63, the next pair's first row
-starts at column 0 in the following first-row slot, while the second row finishes its last four
-columns, and the next pair's second row starts once its first row is 4 columns ahead. In this order
-the next pair's first row reaches column x about 60 pixels (480 cycles) after the second row
-started x+1, far more than the 12 cycles the path store needs.
+starts at column 0 in the following first-row slot, while the second row finishes its last two
+columns, and the next pair's second row starts once its first row is 2 columns ahead (ROW_SKEW). In
+this order the next pair's first row reaches column x about 61 pixels (about 980 cycles) after the
+second row started x+1, far more than the 14 cycles the path store needs.
 
 A tile change works the same way, except for luma. The engine holds two tiles, the current one and
 one queued, and the queued tile's passes are accepted as soon as contexts are free. The queued
@@ -728,12 +728,12 @@ for a round trip of about 150 cycles and about 32 cycles of use, about 600 cycle
 3.5% of a 32-row tile (16 pairs of 1,024 cycles at 4 lanes) and about 13% of an 8-row tile. Merging
 the next tile into the current tile's last pair would hide part of it, but then the read DMA would
 have to decide before it knows whether a next tile comes, and the engine could not tell from the
-beats which way it went. Only an engine that starts from idle runs the first row alone for 4
+beats which way it went. Only an engine that starts from idle runs the first row alone for 2
 pixels, and only an engine whose queue runs empty finishes with the second row alone.
 
-A tile is released, and ``tile_ready`` raised, when two reports have arrived. One is the front's
-report that the second row started pixel 63 of the tile's last pass, delayed by AGG_LATENCY + 8
-cycles. The other is the fill's end of the tile. The fill alone is not enough, because rows with
+A tile is released, and ``tile_ready`` raised, when two reports have arrived. One is the census's
+report that the last cost group of the tile's last pixel has left for the aggregation, delayed by
+AGG_LATENCY + 8 cycles, which the winner follows by exactly AGG_LATENCY. The other is the fill's end of the tile. The fill alone is not enough, because rows with
 Y >= Hi send no result and their costs can still be in the pipeline when the fill finishes.
 
 Root clock gate
