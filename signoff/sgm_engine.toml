@@ -33,7 +33,7 @@ name = ["clk"]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["rst_n", "in_*", "out_*", "credit_*", "tile_ready", "busy"]
+name = ["rst_n", "in_*", "out_*", "credit_*", "tile_ready", "busy", "clock_on"]
 modes = ["func"]
 input_ns = [0.0, 0.70]
 output_ns = [0.0, 0.60]

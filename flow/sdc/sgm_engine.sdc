@@ -22,7 +22,7 @@ if {![info exists ::sgm_abstract]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \
     [get_ports {rst_n in_* out_ready scan_en test_mode scan_in*}]
 }
-set_load 3 [get_ports {credit_* out_valid out_data* out_strb* out_eye out_row* out_col* out_last tile_ready busy scan_out*}]
+set_load 3 [get_ports {credit_* out_valid out_data* out_strb* out_eye out_row* out_col* out_last tile_ready busy clock_on scan_out*}]
 
 # Derates
 # The SRAMs have a typical view only, so they get 10% in place of 5%.
@@ -47,7 +47,7 @@ set_output_delay {*}$outside -max 600 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # Credits and status, to the top's request generators and scheduler
-set outputs [get_ports {credit_* tile_ready busy}]
+set outputs [get_ports {credit_* tile_ready busy clock_on}]
 set_output_delay {*}$outside -max 600 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 

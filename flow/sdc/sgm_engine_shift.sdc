@@ -16,7 +16,7 @@ if {![info exists ::sgm_abstract]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \
     [get_ports {rst_n in_* out_ready scan_en test_mode scan_in*}]
 }
-set_load 3 [get_ports {credit_* out_valid out_data* out_strb* out_eye out_row* out_col* out_last tile_ready busy scan_out*}]
+set_load 3 [get_ports {credit_* out_valid out_data* out_strb* out_eye out_row* out_col* out_last tile_ready busy clock_on scan_out*}]
 
 # Derates
 # The SRAMs have a typical view only, so they get 10% in place of 5%.
@@ -30,6 +30,6 @@ set outside [at_mean_arrival clk]
 set inputs [get_ports {rst_n in_* out_ready scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set outputs [get_ports {credit_* out_valid out_data* out_strb* out_eye out_row* out_col* out_last tile_ready busy scan_out*}]
+set outputs [get_ports {credit_* out_valid out_data* out_strb* out_eye out_row* out_col* out_last tile_ready busy clock_on scan_out*}]
 set_output_delay {*}$outside -max 3000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
