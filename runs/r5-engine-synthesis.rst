@@ -83,3 +83,9 @@ Four lanes stay, as the sizing rule asks: 94,838 cells lie nearer the planned 24
 The size check fails at either count and stays listed in ``signoff/pending``. Nothing was changed
 for this record; the pool's read ports (entry after byte, about half the cells by its author's
 estimate) and the census are where the next reduction has to come from.
+
+The same run then went through floorplan and placement. ``flow/engine_outline.tcl`` printed
+``engine outline: 18533 um2 synthesized, core 248.616 x 140.670 um (53.0%), die 250.776 x 142.830
+um``, and global placement reported ``Design area 18794 um^2 54% utilization``. The placed timing
+was not read before the constraints changed for ``clock_on`` (commit 59d38a4), and the rerun that
+this started was stopped in detailed placement to leave the machine to the CI rehearsal.

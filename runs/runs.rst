@@ -179,13 +179,13 @@ are no DRC counts yet.
    * - r5
      - engine, reworked storage, LANES = 4
      - e423c6e
-     - synthesis
+     - placement; its timing was not read, and the rerun after the clock_on constraints was stopped
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
-     - 94,838 cells, 16,813 flops
+     - 250.8 x 142.8 um (53.0% at floorplan), 94,838 cells, 16,813 flops
      - r5-engine-synthesis
    * - r5l8
      - engine, reworked storage, LANES = 8
