@@ -88,6 +88,11 @@ reference model).
   checks and the trace of its scan chains (`scripts/scan_chains`), and `signoff run --early` on both
   levels. `.ci/run` installs what is missing and calls it.
   From a clean clone with an empty HOME it took 65 minutes on commit b6201d3, before the rework.
+  The rehearsal of commit 59d38a4 passed its flow part (the engine's synthesis and global
+  placement, the floorplan and scan checks and the early sign-off of both levels) and failed its
+  function part, where the burst run's failure also stopped coverage; coverage has been listed in
+  `signoff/pending` since. The top's function sign-off alone took about 50 minutes, well over the
+  20 minutes aimed at.
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
   detailed routing does not fit in 48 GB (see Status).
 - `make signoff` runs the sign-off command in full on both levels and the project's own checks:
