@@ -328,7 +328,7 @@ signoff-top:
 	signoff run -j $(SIGNOFF_CORES) signoff/sgm_top.toml -D build=$(BUILD)
 
 # ---------------------------------------------------------------- checks
-.PHONY: all check-flow check-floorplan engine-timing top-timing engine-tree-report top-tree-report gated-flops count-slvt early signoff-function ci ci-function ci-flow ci-placed clean
+.PHONY: all check-flow check-floorplan engine-timing top-timing engine-tree-report top-tree-report gated-flops count-slvt early signoff-function signoff-function-top signoff-function-engine ci ci-function ci-flow ci-placed clean
 all: $(E)/final.done $(E)/abstract.done $(T)/final.done
 
 # Flow checks on the engine at global placement
@@ -385,17 +385,20 @@ early: $(E)/place.done $(T)/netlist.done
 	signoff run -j $(SIGNOFF_CORES) signoff/sgm_engine.toml -D build=$(BUILD) --early $(E_RESULTS)/3_place.odb
 	signoff run -j $(SIGNOFF_CORES) signoff/sgm_top.toml -D build=$(BUILD) --early $(T_RESULTS)/1_2_yosys.v
 
-signoff-function:
-	signoff run -j $(SIGNOFF_CORES) signoff/sgm_top.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants
-	signoff run -j $(SIGNOFF_CORES) signoff/sgm_engine.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+signoff-function: signoff-function-top signoff-function-engine
+signoff-function-top:
+	signoff run -j $(SIGNOFF_CORES) signoff/sgm_top.toml -D build=$(BUILD) --only $(FUNCTION_CHECKS)
+signoff-function-engine:
+	signoff run -j $(SIGNOFF_CORES) signoff/sgm_engine.toml -D build=$(BUILD) --only $(FUNCTION_CHECKS)
 
-# The README's test command. The sign-off of the function and the flow run
-# side by side, each one tool at a time; the flow stops at the engine's
-# global placement, which the checks and the early sign-off take as placed.
+# The README's test command. The function sign-off of both levels and the
+# flow run side by side; the flow stops at the engine's global placement,
+# which the checks and the early sign-off take as placed.
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 ci-function:
-	$(MAKE) -j1 signoff-function
+	$(MAKE) -j2 signoff-function
 ci-flow:
 	$(MAKE) -j1 check-flow ci-placed
 ci-placed: $(E)/global_place.done $(T)/netlist.done
