@@ -252,3 +252,78 @@ Reading what had been built added findings R1 to R5.
      - Both functional constraint files cut setup from ``scan_in*`` and to ``scan_out*`` with a
        written reason and keep hold. The engine's abstract keeps the arcs for the shift mode.
      - Early sign-off; the top's functional report of the new constraints shows no scan path
+
+Review of the floorplan rework
+------------------------------
+
+After the storage rework the engine's outline follows its path memory stack and 53% of its
+synthesized area, the hub's height follows from the wires that run along it, and the AHB registers
+are fenced at the hub's west end. A reviewer who had no part in the change read the requirements
+and the plan and worked the hub, the fence, the core clock's tree along the hub and the top's
+aspect through the outline scripts and the figures of runs fp1 and r5. Track pitches are those of
+the kit's technology LEF, and wire delays use the platform's layer RC with the 5% late derate at
+SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The farthest engine clock pins (``u_engine2`` and ``u_engine5``) lie 651 um east of the west
+       edge (4.05 + 2 x 260.776 + 125.388 um) and 34.8 um across the hub from a clock pin in its
+       middle, so their clock runs at least 686 um. An unbranched line of LVT BUFx16f on M6, the
+       fastest of the flow's clock buffers at spacings of 60 to 340 um, takes 297 ps over 686 um
+       and 282 ps over 651 um against the top's 220 ps, and 220 ps reaches about 516 um. The
+       specification's figure of about 400 um is short even of the planned engine's 515 um. AXI
+       slices under the middle engine, where the first pass placed them, lie 450 to 700 um from
+       the pin as well.
+     - serious
+     - Open. The clocks must enter on the west edge, and the engine's own 330 ps was already
+       missed on the first pass's RTL (378 to 548 ps, run c1), so no share can move. An engine
+       at most 182.8 um wide (about 13,470 um2 synthesized at 53%) brings the farthest pin
+       within 516 um, and the same reduction meets the aspect (finding 19). The specification's
+       distance needs correcting with it.
+     - ``scripts/clock_tree_report.tcl`` on the top's tree (arrival at the six engine pins
+       against 220 ps) and ``scripts/clock_insertion.tcl`` against 595 ps. Not yet run on the
+       reworked engine
+   * - 19
+     - With the engine of run r5 (18,533 um2 synthesized, 250.776 x 142.830 um) the top is
+       780.46 x 372.87 um, 2.09:1, outside the specification's window of 1.44 to 1.76.
+     - serious
+     - Open. The path memory stack fixes the engine's height, so only its width moves the aspect.
+       1.76:1 needs at most 15,450 um2 synthesized (engine 209.4 um wide) and 1.6:1 needs
+       13,970 um2 (189.5 um). The memories keep 5,391 um2, so the logic must fall from 13,142 to
+       10,059 or 8,576 um2, by 23% or 35%, which at r5's 0.139 um2 a cell is about 72,600 or
+       61,900 cells. A hub of 140.4 um (1.76:1) or 184.8 um (1.6:1) would add 54,600 or
+       88,900 um2 that no wiring needs and lengthen the clock of finding 18, so it is no fix.
+     - ``scripts/partition_check.tcl`` (FIGURE ``top_aspect``), not yet run on a top built
+       around the r5 engine
+   * - 20
+     - The specification takes fp1's global route without overflow at 48 um as a margin for the
+       69.66 um hub. At 48 um the counted 1,015 wires would fill 85% of the hub's M4 and M6 tracks
+       after the grid (about 25 a micron by run r4), the load of the first pass's 24 um hub that
+       failed (84%). In fp1 the placer drew the read DMA and the scheduler to x = 97 and 57 um,
+       beside the registers, so the 495 register wires did not cross the counted cut, and that
+       route tested neither the count nor the margin.
+     - minor
+     - The height stands. At 69.66 um the 1,015 wires take 58% of the tracks after the grid,
+       between the 42% of the first pass's 48 um hub, which converged, and the 84% that failed.
+       The margin counts as measured only once a route with the scheduler, read DMA and merge in
+       the middle of the hub confirms it.
+     - Not yet shown by a run: the top's global and detailed route with the reworked engine's
+       abstract, with the congestion at the cut east of the west column read from its report
+
+The review also found these sound: the wires at the hub's cut (1,014 to 1,023 counted from the
+RTL against the outline script's 1,015, at most two rows more), the M4 and M6 pitches of 0.048 and
+0.064 um behind 36.5 tracks a micron, with M2 left to the hub's cells and M7 vertical, the register
+fence against the 156 AHB-Lite, clock, reset, ``irq`` and test pins that the pin script keeps in
+the hub's 69.66 um of the west edge, with the whole ``hclk`` domain inside the fence and the
+``clk`` side of the configuration sample beside the clock pin, the engine's 322 interface pins on
+M5 at 0.048 um along its 250.8 um edge, the 10 um channels against 12 um (9.98 and 10.03 um in
+fp1), 400 AXI pins along the 780 um south edge, the mirrored lower row facing the hub with its
+clock pin, and the top's M9 straps crossing every M6 strap of both rows.
