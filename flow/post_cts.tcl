@@ -11,8 +11,22 @@ estimate_parasitics -placement
 # again, but the resizer keeps the buffers it found at its first call, so
 # about 5% of the hold buffers still come out LVT.
 unset_dont_use $::env(SGM_LVT_LOGIC)
-repair_timing_helper -setup
-repair_timing -recover_power 100 -verbose
+# A run whose misses are RTL structure that repair cannot close can cap
+# the setup repair by SGM_SETUP_ITERATIONS, so that it reaches routing.
+set setup_limit {}
+if {[info exists ::env(SGM_SETUP_ITERATIONS)]} {
+  set setup_limit [list -max_iterations $::env(SGM_SETUP_ITERATIONS)]
+}
+repair_timing_helper -setup {*}$setup_limit
+# The recovery walks every instance with slack, about an hour at 100,000
+# cells while a path misses by 700 ps; SGM_RECOVER_POWER can narrow it.
+set recover_percent 100
+if {[info exists ::env(SGM_RECOVER_POWER)]} {
+  set recover_percent $::env(SGM_RECOVER_POWER)
+}
+if {$recover_percent > 0} {
+  repair_timing -recover_power $recover_percent -verbose
+}
 set_dont_use $::env(SGM_LVT_LOGIC)
 repair_timing_helper -hold
 detailed_placement
