@@ -1786,18 +1786,30 @@ module sgm_tb;
   // compared, then skips while tiles complete.
   task automatic test_burst();
     int colour_pairs;
+    int full_pairs;
     int met;
     logic [39:0] skipped;
     power_on(1'b0);
     load_case("burst");
     memory_fast();
+    u_memory.pack_colour = 1'b1;
     u_memory.back_to_back.delete();
+    u_memory.back_to_back_beats.delete();
     run_job(0);
     run_job(1);
+    u_memory.pack_colour = 1'b0;
     colour_pairs = 0;
-    foreach (u_memory.back_to_back[i]) colour_pairs += (u_memory.stream_of(u_memory.back_to_back[i]) == 1);
-    $display("burst: %0d colour bursts right behind another burst of the same engine", colour_pairs);
+    full_pairs = 0;
+    foreach (u_memory.back_to_back[i]) begin
+      if (u_memory.stream_of(u_memory.back_to_back[i]) == 1) begin
+        colour_pairs++;
+        full_pairs += (u_memory.back_to_back_beats[i] == COLOUR_BURST_BEATS);
+      end
+    end
+    $display("burst: %0d colour bursts right behind another burst of the same engine, %0d of them of %0d beats",
+             colour_pairs, full_pairs, COLOUR_BURST_BEATS);
     if (colour_pairs == 0) error("no colour burst came right behind another burst of its engine");
+    if (full_pairs == 0) error($sformatf("no colour burst of %0d beats came right behind another burst of its engine", COLOUR_BURST_BEATS));
     memory_normal();
     run_job(2);
 

@@ -68,6 +68,11 @@ module sgm_tb_axi_memory (
   bit check_writes;
   bit check_bursts;
 
+  // With pack_colour set, the waiting burst of an engine ahead of each new colour burst is held
+  // until the colour burst is due, and R takes the colour burst right after it. Single-beat luma
+  // bursts issued at most every other cycle would otherwise always leave a gap before it.
+  bit pack_colour;
+
   // a read burst held back while hold_read is set
   bit hold_read;
   logic [39:0] held_address;
@@ -103,8 +108,9 @@ module sgm_tb_axi_memory (
   int in_flight [6][3];
   int in_flight_peak [3];
 
-  // back-to-back R bursts of one engine: the address of the second burst of each such pair
+  // back-to-back R bursts of one engine: the address and length of the second burst of each pair
   logic [39:0] back_to_back [$];
+  int back_to_back_beats [$];
   logic [3:0] r_last_id;
   bit r_last_ended;
 
@@ -427,6 +433,9 @@ module sgm_tb_axi_memory (
       end
     end
     if (eligible.size() == 0) return -1;
+    if (pack_colour && r_last_ended) begin
+      foreach (eligible[i]) if (reads[eligible[i]].id == r_last_id) return eligible[i];
+    end
     return eligible[random32() % eligible.size()];
   endfunction
 
@@ -559,6 +568,7 @@ module sgm_tb_axi_memory (
     w_pause = 0;
     check_writes = 1'b1;
     check_bursts = 1'b1;
+    pack_colour = 1'b0;
     hold_read = 1'b0;
     held_address = '0;
     meet_armed = 1'b0;
@@ -606,6 +616,14 @@ module sgm_tb_axi_memory (
         burst.beats = int'(m_axi_arlen) + 1;
         burst.sent = 0;
         burst.due = cycle + between(read_latency_min, read_latency_max) + read_delay(m_axi_araddr, burst.beats);
+        if (pack_colour && stream_of(m_axi_araddr) == 1) begin
+          for (int i = reads.size() - 1; i >= 0; i--) begin
+            if (reads[i].id == m_axi_arid) begin
+              if (reads[i].sent == 0 && i != current_read && reads[i].due < burst.due) reads[i].due = burst.due;
+              break;
+            end
+          end
+        end
         reads.push_back(burst);
         ar_bursts++;
         if (!ar_first_cycle.exists({m_axi_arid, m_axi_araddr})) ar_first_cycle[{m_axi_arid, m_axi_araddr}] = cycle;
@@ -631,6 +649,7 @@ module sgm_tb_axi_memory (
         if (m_axi_rid <= 4'd5 && stream >= 0) in_flight[m_axi_rid][stream]--;
         if (reads[current_read].sent == 0 && r_last_ended && r_last_id == m_axi_rid && m_axi_rid <= 4'd5) begin
           back_to_back.push_back(r_address);
+          back_to_back_beats.push_back(reads[current_read].beats);
         end
         r_last_id = m_axi_rid;
         r_last_ended = m_axi_rlast;
