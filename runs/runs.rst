@@ -200,4 +200,5 @@ are no DRC counts yet.
      - r5-engine-synthesis
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
-AXI path fixes in bench-coverage-mutants.
+AXI path fixes in bench-coverage-mutants. The burst run's fix and the function sign-off of both
+levels after it are in function-signoff-burst.
