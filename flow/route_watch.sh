@@ -35,7 +35,8 @@ while kill -0 $group 2>/dev/null; do
 
   # Limit and log from the router
   if [ -z "$limit" ]; then
-    for pid in $(pgrep -g $group -x openroad); do
+    # The flow starts the router as openroad.bin behind a wrapper.
+    for pid in $(pgrep -g $group -x 'openroad(\.bin)?'); do
       environment=$(tr '\0' '\n' < /proc/$pid/environ 2>/dev/null)
       limit=$(sed -n 's/^SGM_ROUTE_MEMORY_GB=//p' <<< "$environment")
       folder=$(sed -n 's/^LOG_DIR=//p' <<< "$environment")
