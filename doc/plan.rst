@@ -699,8 +699,22 @@ then the lowest cursor) among the cursors of the tile being served that still ne
 once that cursor's column has reached the beat. A pass that the control offers but the line buffer
 has not yet accepted owns every key from its base on, so a candidate above that base waits for it.
 The service moves to the next tile when its last pass has been accepted and none of its cursors
-needs a beat. The read DMA keeps the same order state twice for each engine, once to issue and once
-to name the fetch and beat of each returning beat, for the address of a failing one.
+needs a beat.
+
+In the read DMA each engine keeps its own order state (the first open pass and the next beat of
+each of its 12 cursors) and the registered choice of its next beat, but the logic that works them
+out is shared, because at most one burst is committed a cycle. When a luma burst is committed, one
+step unit advances that engine's order, and a pick pipeline of three stages finds the next beat:
+the earlier of each pair of fetches within a pass by the word of first use alone (both share the
+pass's base), then each pass's winner with its base added, then the earliest of the three. The new
+choice lands three cycles after the commit, which is the cycle before the stream's earliest next
+grant reads it. A tile's first beat needs no pick, since it is always the other view's beat 0 of
+the first fill pass.
+
+Each engine also keeps a FIFO of 16 entries, one for each luma credit, with the cursor of every
+issued beat (pass and fetch) and whether it closed the oldest pass. A second copy of the order
+state follows the returning beats with it, so the fetch and beat of a failing beat are known for
+its address. The tag of a tile's last luma beat has its tile end set, which resets that copy.
 
 Row and tile changes
 ~~~~~~~~~~~~~~~~~~~~

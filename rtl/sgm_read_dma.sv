@@ -1,8 +1,9 @@
 // Read DMA. Each engine has three fetch streams (luma, colour, mask) that ask
 // for one burst at a time against their own credit. Colour and mask walk their
 // tile's rows in order. Luma is read one beat a burst in the order of first use,
-// which a small ordering state per engine works out from the tile's passes, so
-// the engine's small luma pool never fills with beats that it cannot use yet.
+// so the engine's small luma pool never fills with beats that it cannot use
+// yet. Each engine keeps its order state, and one step unit and one pick
+// pipeline, shared by all engines, work out the next beat after each commit.
 // One shared pipeline arbitrates the streams, works out the burst's address
 // (plane base + clamped row x stride + first beat) and length, and feeds the AR
 // port back to back. R beats are routed by RID to the engine through one shared
@@ -138,49 +139,79 @@ module sgm_read_dma
     logic [3:0] beat;
   } luma_pick_t;
 
-  function automatic luma_pick_t luma_pick(input slot_t tile, input luma_order_t order);
-    luma_pick_t  pick;
-    logic [11:0] best;
-    logic [5:0]  last_pass;
-    pick = '0;
-    best = '1;
-    last_pass = tile.height[6:1] + 6'd1;
-    for (int r = 0; r < 3; r++) begin
-      logic [5:0]  q;
-      logic [11:0] base;
-      q = order.first_pass + 6'(r);
-      base = (q < 6'd2) ? 12'd0 : ({q - 6'd2, 6'd0} + 12'd35);
-      for (int j = 0; j < 4; j++) begin
-        logic [3:0]  count;
-        logic [11:0] word;
-        logic [11:0] key;
-        logic [3:0]  i;
-        i = order.beat[r][j];
-        count = j[0] ? tile.other_count : {1'b0, tile.ref_count};
-        if (i == 4'd0) begin
-          word = j[0] ? 12'd0 : 12'd31;
-        end else begin
-          word = {3'd0, j[0] ? tile.other_use : tile.ref_use} + {4'd0, i - 4'd1, 4'd0};
-        end
-        key = base + word;
-        if ((q <= last_pass) && (i < count) && (!pick.valid || (key < best))) begin
-          pick.valid = 1'b1;
-          pick.pass = 2'(r);
-          pick.fetch = 2'(j);
-          pick.beat = i;
-          best = key;
-        end
-      end
+  // the slot fields that the order reads
+  typedef struct packed {
+    logic [5:0] pairs;
+    logic [2:0] ref_count;
+    logic [3:0] other_count;
+    logic [8:0] ref_use;
+    logic [8:0] other_use;
+  } luma_tile_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [11:0] key;
+    logic [1:0]  pass;
+    logic [1:0]  fetch;
+    logic [3:0]  beat;
+  } luma_candidate_t;
+
+  localparam luma_pick_t LUMA_FIRST = '{valid: 1'b1, pass: 2'd0, fetch: 2'd1, beat: 4'd0};
+
+  function automatic luma_tile_t luma_fields(input slot_t tile);
+    luma_tile_t fields;
+    fields.pairs = tile.height[6:1];
+    fields.ref_count = tile.ref_count;
+    fields.other_count = tile.other_count;
+    fields.ref_use = tile.ref_use;
+    fields.other_use = tile.other_use;
+    return fields;
+  endfunction
+
+  // On equal keys the first argument wins, so a tree of these keeps the
+  // order's tie rule of pass first, then fetch.
+  function automatic luma_candidate_t luma_earlier(input luma_candidate_t first, input luma_candidate_t second);
+    if (second.valid && (!first.valid || (second.key < first.key))) begin
+      return second;
     end
-    return pick;
+    return first;
   endfunction
 
-  function automatic logic [5:0] order_pass(input luma_order_t order, input luma_pick_t pick);
-    return order.first_pass + {4'd0, pick.pass};
+  // Earlier of fetches 2h and 2h + 1 of open pass r, by the word of first use
+  // alone. Both share the pass's base, which is added to the pass's winner.
+  function automatic luma_candidate_t luma_pair_pick(input luma_tile_t tile, input luma_order_t order, input int r, input int h);
+    luma_candidate_t candidate [2];
+    logic [5:0]      q;
+    q = order.first_pass + 6'(r);
+    for (int n = 0; n < 2; n++) begin
+      logic [3:0]  count;
+      logic [9:0]  word;
+      logic [3:0]  i;
+      i = order.beat[r][2 * h + n];
+      count = (n == 1) ? tile.other_count : {1'b0, tile.ref_count};
+      if (i == 4'd0) begin
+        word = (n == 1) ? 10'd0 : 10'd31;
+      end else begin
+        word = {1'b0, (n == 1) ? tile.other_use : tile.ref_use} + {2'd0, i - 4'd1, 4'd0};
+      end
+      candidate[n].valid = (q <= tile.pairs + 6'd1) && (i < count);
+      candidate[n].key = {2'd0, word};
+      candidate[n].pass = 2'(r);
+      candidate[n].fetch = 2'(2 * h + n);
+      candidate[n].beat = i;
+    end
+    return luma_earlier(candidate[0], candidate[1]);
   endfunction
 
-  // next order after the picked beat, and whether it was the tile's last
-  function automatic logic luma_last(input slot_t tile, input luma_order_t order, input luma_pick_t pick);
+  // key base of pass q: 0 for the fill passes, 35 + 64 (q - 2) for census pass q
+  function automatic logic [11:0] pass_base(input logic [5:0] q);
+    logic [5:0] census;
+    census = q - 6'd2;
+    return (q < 6'd2) ? 12'd0 : {census, 6'd35};
+  endfunction
+
+  // whether the picked beat is the tile's last
+  function automatic logic luma_last(input luma_tile_t tile, input luma_order_t order, input luma_pick_t pick);
     logic [3:0] beat [4];
     logic       complete;
     for (int j = 0; j < 4; j++) begin
@@ -190,10 +221,11 @@ module sgm_read_dma
     for (int j = 0; j < 4; j++) begin
       complete = complete && (beat[j] == (j[0] ? tile.other_count : {1'b0, tile.ref_count}));
     end
-    return complete && (order.first_pass == tile.height[6:1] + 6'd1);
+    return complete && (order.first_pass == tile.pairs + 6'd1);
   endfunction
 
-  function automatic luma_order_t luma_advance(input slot_t tile, input luma_order_t order, input luma_pick_t pick);
+  // order after the picked beat
+  function automatic luma_order_t luma_advance(input luma_tile_t tile, input luma_order_t order, input luma_pick_t pick);
     luma_order_t next;
     logic        complete;
     next = order;
@@ -210,6 +242,20 @@ module sgm_read_dma
     end
     if (luma_last(tile, order, pick)) begin
       next = '0;
+    end
+    return next;
+  endfunction
+
+  // the same step, with the closing of the oldest pass given
+  function automatic luma_order_t luma_follow(input luma_order_t order, input luma_pick_t pick, input logic shift);
+    luma_order_t next;
+    next = order;
+    next.beat[pick.pass][pick.fetch] = order.beat[pick.pass][pick.fetch] + 4'd1;
+    if (shift) begin
+      next.first_pass = order.first_pass + 6'd1;
+      next.beat[0] = next.beat[1];
+      next.beat[1] = next.beat[2];
+      next.beat[2] = '0;
     end
     return next;
   endfunction
@@ -353,6 +399,18 @@ module sgm_read_dma
   logic                              setup_write;
   logic [2:0]                        setup_write_engine;
 
+  // shared luma step and pick
+  luma_tile_t                        luma_step_tile;
+  luma_pick_t                        luma_step_choice;
+  luma_order_t                       luma_step_current;
+  luma_order_t                       luma_step_order;
+  logic                              luma_step_shift;
+  logic                              luma_step_last;
+  logic                              luma_chosen;
+  logic [2:0]                        luma_chosen_engine;
+  luma_pick_t                        luma_chosen_pick;
+  logic [7:0]                        luma_chosen_fetch;
+
   assign setup_write = setup_valid[4];
   assign setup_write_engine = setup_engine[4];
 
@@ -381,50 +439,65 @@ module sgm_read_dma
       logic       this_commit;
       logic       this_grant;
       logic       this_setup;
-      slot_t      current;
-      logic [4:0] count;
-      logic [4:0] remaining;
       logic [4:0] need;
 
       assign this_commit = commit & (commit_engine == 3'(e)) & (commit_stream == 2'(k));
       assign this_grant = grant & (grant_engine == 3'(e)) & (grant_stream == 2'(k));
       assign this_setup = setup_write & (setup_write_engine == 3'(e));
-      assign current = slots[e][stream_slot[e][k]];
 
       logic       tile_end;
 
       if (k == 0) begin : g_luma
-        luma_pick_t pick;
-
-        assign count = stream_fetch[e][k][0] ? {1'b0, current.other_count} : {2'b00, current.ref_count};
-        assign pick = luma_pick(current, luma_order[e]);
-        assign tile_end = luma_last(current, luma_order[e], luma_choice[e]);
-
-        // The choice is registered and the stream stays locked from its grant to
-        // its commit, so the pipeline reads a choice that cannot move under it.
-        always_ff @(posedge clk) begin
-          luma_choice[e] <= pick;
-          stream_fetch[e][k] <= {(order_pass(luma_order[e], pick)), pick.fetch};
-          stream_beat[e][k] <= {1'b0, pick.beat};
-        end
+        // luma goes one beat a burst
+        assign need = 5'd1;
+        assign tile_end = luma_step_last;
 
         always_ff @(posedge clk) begin
           if (!rst_n) begin
             stream_slot[e][k] <= 1'b0;
             luma_order[e] <= '0;
           end else if (this_commit) begin
-            luma_order[e] <= luma_advance(current, luma_order[e], luma_choice[e]);
-            if (tile_end) begin
+            luma_order[e] <= luma_step_order;
+            if (luma_step_last) begin
               stream_slot[e][k] <= ~stream_slot[e][k];
             end
           end
         end
+
+        // A tile's first beat is always the other view's beat 0 of its first
+        // fill pass, so that choice is set at once. Any other choice lands
+        // three cycles after the commit, just before the stream's next grant
+        // can read it.
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            luma_choice[e] <= LUMA_FIRST;
+            stream_fetch[e][k] <= 8'd1;
+            stream_beat[e][k] <= '0;
+          end else if (this_commit && luma_step_last) begin
+            luma_choice[e] <= LUMA_FIRST;
+            stream_fetch[e][k] <= 8'd1;
+            stream_beat[e][k] <= '0;
+          end else if (luma_chosen && (luma_chosen_engine == 3'(e))) begin
+            luma_choice[e] <= luma_chosen_pick;
+            stream_fetch[e][k] <= luma_chosen_fetch;
+            stream_beat[e][k] <= {1'b0, luma_chosen_pick.beat};
+          end
+        end
       end else begin : g_rows
+        slot_t      current;
+        logic [4:0] count;
+        logic [4:0] remaining;
+
+        assign current = slots[e][stream_slot[e][k]];
+
         if (k == 1) begin : g_colour
           assign count = current.colour_count;
         end else begin : g_mask
           assign count = 5'd1;
         end
+
+        assign remaining = count - stream_beat[e][k];
+        assign need = (remaining > 5'(CAP)) ? 5'(CAP) : remaining;
 
         assign tile_end = commit_tile_end;
 
@@ -448,11 +521,6 @@ module sgm_read_dma
           end
         end
       end
-
-      // Luma always asks for one beat. Its count would mix the registered choice
-      // with the next tile's counts in the cycle after a tile's last beat.
-      assign remaining = count - stream_beat[e][k];
-      assign need = (k == 0) ? 5'd1 : ((remaining > 5'(CAP)) ? 5'(CAP) : remaining);
 
       // Eligibility is registered. It reads the lock, so a stream is never
       // granted on the state it had before its last burst was committed.
@@ -500,6 +568,114 @@ module sgm_read_dma
       end
     end
   end
+
+  // shared luma step
+  // At most one burst is committed a cycle, so one copy of the order logic
+  // serves every engine.
+  assign luma_step_tile = luma_fields(slots[commit_engine][stream_slot[commit_engine][0]]);
+  assign luma_step_current = luma_order[commit_engine];
+  assign luma_step_choice = luma_choice[commit_engine];
+  assign luma_step_last = luma_last(luma_step_tile, luma_step_current, luma_step_choice);
+  assign luma_step_order = luma_advance(luma_step_tile, luma_step_current, luma_step_choice);
+  assign luma_step_shift = luma_step_order.first_pass != luma_step_current.first_pass;
+
+  logic        pick_valid;
+  logic [2:0]  pick_engine;
+  luma_tile_t  pick_tile;
+  luma_order_t pick_order;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= commit & (commit_stream == 2'd0) & ~luma_step_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit && commit_stream == 2'd0) begin
+      pick_engine <= commit_engine;
+      pick_tile <= luma_step_tile;
+      pick_order <= luma_step_order;
+    end
+  end
+
+  // The pick runs over three cycles: fetch pairs within each pass, the pass's
+  // winner with its key, then the earliest of the three passes. It lands in
+  // the cycle before the stream's earliest next grant reads it.
+  logic                       pair_valid;
+  logic [2:0]                 pair_engine;
+  logic [5:0]                 pair_first;
+  luma_candidate_t [2:0][1:0] pair_best;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      pair_engine <= pick_engine;
+      pair_first <= pick_order.first_pass;
+      for (int r = 0; r < 3; r++) begin
+        for (int h = 0; h < 2; h++) begin
+          pair_best[r][h] <= luma_pair_pick(pick_tile, pick_order, r, h);
+        end
+      end
+    end
+  end
+
+  // winner of each pass with its key and image fetch
+  logic                  pass_valid;
+  logic [2:0]            pass_engine;
+  luma_candidate_t [2:0] pass_best;
+  logic [2:0][5:0]       pass_number;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_valid <= 1'b0;
+    end else begin
+      pass_valid <= pair_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_valid) begin
+      pass_engine <= pair_engine;
+      for (int r = 0; r < 3; r++) begin
+        luma_candidate_t best;
+        best = luma_earlier(pair_best[r][0], pair_best[r][1]);
+        best.key = pass_base(pair_first + 6'(r)) + best.key;
+        pass_best[r] <= best;
+        pass_number[r] <= pair_first + 6'(r);
+      end
+    end
+  end
+
+  luma_candidate_t luma_best;
+  logic [5:0]      luma_best_pass;
+
+  always_comb begin
+    luma_best = pass_best[0];
+    luma_best_pass = pass_number[0];
+    for (int r = 1; r < 3; r++) begin
+      if (pass_best[r].valid && (!luma_best.valid || (pass_best[r].key < luma_best.key))) begin
+        luma_best = pass_best[r];
+        luma_best_pass = pass_number[r];
+      end
+    end
+  end
+
+  assign luma_chosen = pass_valid;
+  assign luma_chosen_engine = pass_engine;
+  assign luma_chosen_pick.valid = luma_best.valid;
+  assign luma_chosen_pick.pass = luma_best.valid ? luma_best.pass : 2'd0;
+  assign luma_chosen_pick.fetch = luma_best.valid ? luma_best.fetch : 2'd0;
+  assign luma_chosen_pick.beat = luma_best.valid ? luma_best.beat : 4'd0;
+  assign luma_chosen_fetch = {luma_best_pass, luma_chosen_pick.fetch};
 
   // address pipeline
   logic advance;
@@ -928,6 +1104,11 @@ module sgm_read_dma
   tag_t [5:0]                tag_head;
   logic [5:0]                tag_pop;
 
+  // a luma tag's tile_last marks the tile's last beat in the order
+  logic tag_tile_last;
+
+  assign tag_tile_last = (commit_stream == 2'd0) ? luma_step_last : commit_tile_end;
+
   for (genvar e = 0; e < 6; e++) begin : g_tags
     logic push;
 
@@ -936,7 +1117,7 @@ module sgm_read_dma
 
     always_ff @(posedge clk) begin
       if (push) begin
-        tags[e][tag_write_pointer[e]] <= '{kind: 2'(commit_stream + 2'd1), row_last: commit_row_end, tile_last: commit_tile_end};
+        tags[e][tag_write_pointer[e]] <= '{kind: 2'(commit_stream + 2'd1), row_last: commit_row_end, tile_last: tag_tile_last};
       end
     end
 
@@ -1094,28 +1275,64 @@ module sgm_read_dma
     assign head_fetch[e] = receive_fetch[e][stream];
     assign head_beat[e] = receive_beat[e][stream];
 
-    // Luma beats return in issue order, so a second copy of the order state
-    // follows them and names the fetch and beat of each.
-    luma_order_t receive_order;
-    luma_pick_t  receive_pick;
-    slot_t       receive_tile;
+    // Luma beats return in issue order. A FIFO keeps the cursor of each issued
+    // beat and whether it closed the oldest pass, and a copy of the order state
+    // follows the returning beats with it, to name the fetch and beat of each.
+    // The FIFO never holds more than the stream's credits.
+    logic [LUMA_BEATS-1:0][4:0]        luma_cursor;
+    logic [$clog2(LUMA_BEATS)-1:0]     luma_write_pointer;
+    logic [$clog2(LUMA_BEATS)-1:0]     luma_read_pointer;
+    logic                              luma_push;
+    logic                              luma_pop;
+    luma_pick_t                        receive_pick;
+    logic                              receive_shift;
+    luma_order_t                       receive_order;
 
-    assign receive_tile = slots[e][receive_slot[e][0]];
-    assign receive_pick = luma_pick(receive_tile, receive_order);
+    assign luma_push = commit & (commit_engine == 3'(e)) & (commit_stream == 2'd0);
+    assign luma_pop = hit & (stream == 2'd0);
+
+    always_ff @(posedge clk) begin
+      if (luma_push) begin
+        luma_cursor[luma_write_pointer] <= {luma_step_choice.pass, luma_step_choice.fetch, luma_step_shift};
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        receive_slot[e][0] <= 1'b0;
-        receive_order <= '0;
-      end else if (hit && stream == 2'd0) begin
-        receive_order <= luma_advance(receive_tile, receive_order, receive_pick);
-        if (luma_last(receive_tile, receive_order, receive_pick)) begin
-          receive_slot[e][0] <= ~receive_slot[e][0];
+        luma_write_pointer <= '0;
+        luma_read_pointer <= '0;
+      end else begin
+        if (luma_push) begin
+          luma_write_pointer <= luma_write_pointer + 1'b1;
+        end
+        if (luma_pop) begin
+          luma_read_pointer <= luma_read_pointer + 1'b1;
         end
       end
     end
 
-    assign receive_fetch[e][0] = {order_pass(receive_order, receive_pick), receive_pick.fetch};
+    assign receive_pick.valid = 1'b1;
+    assign receive_pick.pass = luma_cursor[luma_read_pointer][4:3];
+    assign receive_pick.fetch = luma_cursor[luma_read_pointer][2:1];
+    assign receive_pick.beat = receive_order.beat[receive_pick.pass][receive_pick.fetch];
+    assign receive_shift = luma_cursor[luma_read_pointer][0];
+
+    // the tag's tile_last marks a tile's last luma beat
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        receive_slot[e][0] <= 1'b0;
+        receive_order <= '0;
+      end else if (luma_pop) begin
+        if (tag_head[e].tile_last) begin
+          receive_slot[e][0] <= ~receive_slot[e][0];
+          receive_order <= '0;
+        end else begin
+          receive_order <= luma_follow(receive_order, receive_pick, receive_shift);
+        end
+      end
+    end
+
+    assign receive_fetch[e][0] = {receive_order.first_pass + {4'd0, receive_pick.pass}, receive_pick.fetch};
     assign receive_beat[e][0] = {1'b0, receive_pick.beat};
 
     for (genvar k = 1; k < STREAMS; k++) begin : g_stream
