@@ -69,8 +69,10 @@ module sgm_read_dma
 );
 
   localparam int STREAMS = 3;
-  // one tag a burst: 16 single-beat luma bursts, colour and mask bursts
-  localparam int TAG_DEPTH = 32;
+  // One tag a burst. A tag leaves with its burst's last beat, so every tag has
+  // a beat out that still holds a credit, and the tags never outnumber the
+  // credits of the three streams.
+  localparam int TAG_DEPTH = LUMA_BEATS + COLOUR_BEATS + MASK_BEATS;
   localparam int TAG_BITS = $clog2(TAG_DEPTH);
   localparam int MAX_BEATS = (LUMA_BEATS > COLOUR_BEATS)
                            ? ((LUMA_BEATS > MASK_BEATS) ? LUMA_BEATS : MASK_BEATS)
@@ -379,7 +381,6 @@ module sgm_read_dma
   logic  [5:0][STREAMS-1:0]          stream_eligible;
   logic  [5:0][STREAMS-1:0][CREDIT_BITS-1:0] credit;
   logic  [5:0][STREAMS-1:0]          credit_return;
-  logic  [5:0][TAG_BITS:0]           tag_count;
   luma_order_t [5:0]                 luma_order;
   luma_pick_t  [5:0]                 luma_choice;
 
@@ -530,8 +531,7 @@ module sgm_read_dma
         end else begin
           stream_eligible[e][k] <= stream_pending[e][k][stream_slot[e][k]]
                                  & ~stream_lock[e][k]
-                                 & ({{(8 - CREDIT_BITS){1'b0}}, credit[e][k]} >= {3'd0, need})
-                                 & (tag_count[e] <= (TAG_BITS+1)'(TAG_DEPTH - STREAMS));
+                                 & ({{(8 - CREDIT_BITS){1'b0}}, credit[e][k]} >= {3'd0, need});
         end
       end
 
@@ -1109,6 +1109,10 @@ module sgm_read_dma
 
   assign tag_tile_last = (commit_stream == 2'd0) ? luma_step_last : commit_tile_end;
 
+  function automatic logic [TAG_BITS-1:0] tag_next(input logic [TAG_BITS-1:0] pointer);
+    return (pointer == TAG_BITS'(TAG_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
   for (genvar e = 0; e < 6; e++) begin : g_tags
     logic push;
 
@@ -1125,16 +1129,12 @@ module sgm_read_dma
       if (!rst_n) begin
         tag_write_pointer[e] <= '0;
         tag_read_pointer[e] <= '0;
-        tag_count[e] <= '0;
       end else begin
         if (push) begin
-          tag_write_pointer[e] <= tag_write_pointer[e] + 1'b1;
+          tag_write_pointer[e] <= tag_next(tag_write_pointer[e]);
         end
         if (tag_pop[e]) begin
-          tag_read_pointer[e] <= tag_read_pointer[e] + 1'b1;
-        end
-        if (push != tag_pop[e]) begin
-          tag_count[e] <= push ? tag_count[e] + 1'b1 : tag_count[e] - 1'b1;
+          tag_read_pointer[e] <= tag_next(tag_read_pointer[e]);
         end
       end
     end
