@@ -1278,8 +1278,9 @@ module sgm_read_dma
     // Luma beats return in issue order. A FIFO keeps the cursor of each issued
     // beat and whether it closed the oldest pass, and a copy of the order state
     // follows the returning beats with it, to name the fetch and beat of each.
-    // The FIFO never holds more than the stream's credits.
-    logic [LUMA_BEATS-1:0][4:0]        luma_cursor;
+    // The FIFO never holds more than the stream's credits. Only a beat of pass
+    // 0 can close it, so such a beat is kept as pass 3.
+    logic [LUMA_BEATS-1:0][3:0]        luma_cursor;
     logic [$clog2(LUMA_BEATS)-1:0]     luma_write_pointer;
     logic [$clog2(LUMA_BEATS)-1:0]     luma_read_pointer;
     logic                              luma_push;
@@ -1293,7 +1294,7 @@ module sgm_read_dma
 
     always_ff @(posedge clk) begin
       if (luma_push) begin
-        luma_cursor[luma_write_pointer] <= {luma_step_choice.pass, luma_step_choice.fetch, luma_step_shift};
+        luma_cursor[luma_write_pointer] <= {luma_step_shift ? 2'd3 : luma_step_choice.pass, luma_step_choice.fetch};
       end
     end
 
@@ -1312,10 +1313,10 @@ module sgm_read_dma
     end
 
     assign receive_pick.valid = 1'b1;
-    assign receive_pick.pass = luma_cursor[luma_read_pointer][4:3];
-    assign receive_pick.fetch = luma_cursor[luma_read_pointer][2:1];
+    assign receive_shift = luma_cursor[luma_read_pointer][3:2] == 2'd3;
+    assign receive_pick.pass = receive_shift ? 2'd0 : luma_cursor[luma_read_pointer][3:2];
+    assign receive_pick.fetch = luma_cursor[luma_read_pointer][1:0];
     assign receive_pick.beat = receive_order.beat[receive_pick.pass][receive_pick.fetch];
-    assign receive_shift = luma_cursor[luma_read_pointer][0];
 
     // the tag's tile_last marks a tile's last luma beat
     always_ff @(posedge clk) begin
