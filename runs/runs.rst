@@ -198,6 +198,28 @@ are no DRC counts yet.
      - n/a
      - 103,593 cells, 17,940 flops
      - r5-engine-synthesis
+   * - t1
+     - top
+     - 7f0d3a2
+     - synthesis; setup at synthesis -3,269 ps (ideal clock, no wires)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 77,023 cells, 7,775 flops
+     - t1-top-size
+   * - t7
+     - top
+     - d068682
+     - synthesis; setup at synthesis +137 ps (ideal clock, no wires)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 40,099 cells, 8,348 flops
+     - t1-top-size
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants.

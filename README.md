@@ -58,7 +58,7 @@ rework; the reworked design has not reached those stages yet.
 | engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 305 (FF) to 696 ps (SS); views 459 to 507 ps at SS (missed) | r4b, commit 037b34c, placement parasitics |
 | clock insertion, top pin to any flop | at most 595 ps | up to 1,705 ps at the top's own registers (missed) | r4 top clock tree with the 24 um hub, commit 037b34c, placement parasitics |
 | engine cells (synthesized) | 24,000 planned, 72,000 allowed | 94,838 and 16,813 flops at four lanes, 103,593 at eight (missed; by unit in `runs/r5-engine-synthesis.rst`) | r5 and r5l8, commit e423c6e |
-| top's own cells (synthesized) | 12,000 planned, 36,000 allowed (1.5 x the locked 24,000) | 27,756 (met; by unit in `runs/r4-top-cells-by-unit.rst`) | r4, commit 037b34c |
+| top's own cells (synthesized) | 12,000 planned, 36,000 allowed (1.5 x the locked 24,000) | 40,099 and 8,348 flops (missed; 77,023 before the read DMA's luma logic was shared; by unit in `runs/t1-top-size.rst`) | t7, commit d068682 |
 | partition utilization at start | 53% | 53.06% (engine 233.76 x 202.957 um) | `scripts/partition_check.tcl` on r3 (commit 1fd4792) |
 | plain channels | at most 12 um | 9.98 and 10.03 um between engines, 2.16 um between SRAMs | same |
 | flops behind clock gates, whole block | at least 95% | 98.84% | `make gated-flops` on r3, commit 1fd4792 |
