@@ -91,8 +91,8 @@ module sgm_line_buffer
   logic signed [12:0] view_sum [CONTEXTS][2];
   logic [10:0]        view_column [CONTEXTS][2];
   logic [6:0]         view_final [CONTEXTS][2];
-  logic [11:0]        view_head_key [CONTEXTS][2];
   logic [12:0]        view_origin [CONTEXTS][2];
+  logic [11:0]        view_take_key [CONTEXTS][2];
   logic [CONTEXTS-1:0] context_tag;
 
   // cursors, four a context: reference and other view of the pass's first row, then of its second
@@ -100,12 +100,12 @@ module sgm_line_buffer
   logic [CURSORS-1:0]   cursor_have;
   logic [SLOT_BITS-1:0] cursor_slot [CURSORS];
   logic [6:0]           cursor_address [CURSORS];
+  logic [11:0]          cursor_key [CURSORS];
 
   logic [CURSORS-1:0]   cursor_ready;
   logic [CURSORS-1:0]   cursor_remaining;
   logic [CURSORS-1:0]   cursor_want;
   logic [CURSORS-1:0]   cursor_finish;
-  logic [11:0]          cursor_key [CURSORS];
 
   // pass sequence
   logic [4:0] next_pass;
@@ -405,30 +405,30 @@ module sgm_line_buffer
       cursor_remaining[j] = cursor_active[j] && (!cursor_have[j] || (cursor_address[j] != view_final[j / 4][j % 2]));
       cursor_want[j] = cursor_remaining[j] && (!cursor_have[j] || (column[10:4] != cursor_address[j]));
       cursor_finish[j] = cursor_active[j] && ({1'b0, context_k[j / 4]} == TILE_WORDS);
-      if (cursor_have[j]) begin
-        cursor_key[j] = 12'(view_origin[j / 4][j % 2] + {2'b00, cursor_address[j], 4'd0} + 13'd16);
-      end else begin
-        cursor_key[j] = view_head_key[j / 4][j % 2];
+    end
+  end
+
+  // key of the beat that a take would give each view
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int v = 0; v < 2; v++) begin
+        view_take_key[c][v] = 12'(view_origin[c][v] + {2'b00, view_column[c][v][10:4], 4'd0} + 13'd16);
       end
     end
   end
 
   // Owner of the pool's oldest beat: the cursor of the handing tile whose next beat has the lowest
   // key, then the oldest pass, then the lowest cursor. A pass that is offered but not yet accepted
-  // owns every key from its own base on, so a candidate above that base waits.
+  // owns every key from its own base on, so a candidate above that base waits. The search takes two
+  // cycles: each context's best cursor, then the best context.
   logic                hand_tag;
   logic [1:0]          tile_complete;
   logic [CURSORS-1:0]  candidate;
   logic [15:0]         rank [CURSORS];
-  logic [CURSORS-1:0]  tree_valid [5];
-  logic [15:0]         tree_rank [5][CURSORS];
-  logic [3:0]          tree_index [5][CURSORS];
-  logic                owner_found;
-  logic [3:0]          owner;
-  logic                owner_valid_q;
-  logic [3:0]          owner_q;
-  logic                take;
-  logic                take_q;
+  logic [CURSORS-1:0]  tree_valid [3];
+  logic [15:0]         tree_rank [3][CURSORS];
+  logic [3:0]          tree_index [3][CURSORS];
+  logic [CURSORS-1:0]  tree_want [3];
 
   always_comb begin
     for (int j = 0; j < CURSORS; j++) begin
@@ -441,12 +441,14 @@ module sgm_line_buffer
       tree_valid[0][j] = candidate[j];
       tree_rank[0][j] = rank[j];
       tree_index[0][j] = 4'(j);
+      tree_want[0][j] = cursor_want[j];
     end
-    for (int l = 0; l < 4; l++) begin
+    for (int l = 0; l < 2; l++) begin
       for (int n = 0; n < CURSORS; n++) begin
         tree_valid[l+1][n] = 1'b0;
         tree_rank[l+1][n] = '0;
         tree_index[l+1][n] = '0;
+        tree_want[l+1][n] = 1'b0;
       end
       for (int n = 0; n < (CURSORS >> (l + 1)); n++) begin
         logic low;
@@ -454,30 +456,106 @@ module sgm_line_buffer
         tree_valid[l+1][n] = tree_valid[l][2*n] || tree_valid[l][2*n+1];
         tree_rank[l+1][n] = low ? tree_rank[l][2*n] : tree_rank[l][2*n+1];
         tree_index[l+1][n] = low ? tree_index[l][2*n] : tree_index[l][2*n+1];
+        tree_want[l+1][n] = low ? tree_want[l][2*n] : tree_want[l][2*n+1];
       end
     end
-    owner = tree_index[4][0];
-    owner_found = tree_valid[4][0]
-      && !(pass_valid && (pass_tag == hand_tag) && (tree_rank[4][0][15:4] > pass_key));
   end
 
-  // The owner is registered. Only a take or an accepted pass changes the keys, and an offered pass
-  // is already counted, so the cycle after a take is the only one that is skipped.
+  // best cursor of each context, with the offered pass of the same cycle
+  logic [CONTEXTS-1:0] best_valid_q;
+  logic [15:0]         best_rank_q [CONTEXTS];
+  logic [3:0]          best_index_q [CONTEXTS];
+  logic [CONTEXTS-1:0] best_want_q;
+  logic                offered_q;
+  logic [11:0]         offered_key_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      best_valid_q <= '0;
+    end else begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        best_valid_q[c] <= tree_valid[2][c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      best_rank_q[c] <= tree_rank[2][c];
+      best_index_q[c] <= tree_index[2][c];
+      best_want_q[c] <= tree_want[2][c];
+    end
+    offered_q <= pass_valid && (pass_tag == hand_tag);
+    offered_key_q <= pass_key;
+  end
+
+  // best context; the compare with the offered pass runs beside it
+  logic [CONTEXTS-1:0] final_valid [3];
+  logic [15:0]         final_rank [3][CONTEXTS];
+  logic [3:0]          final_index [3][CONTEXTS];
+  logic [CONTEXTS-1:0] final_want [3];
+  logic [CONTEXTS-1:0] final_above [3];
+  logic                owner_found;
+  logic [3:0]          owner;
+  logic                owner_want;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      final_valid[0][c] = best_valid_q[c];
+      final_rank[0][c] = best_rank_q[c];
+      final_index[0][c] = best_index_q[c];
+      final_want[0][c] = best_want_q[c];
+      final_above[0][c] = offered_q && (best_rank_q[c][15:4] > offered_key_q);
+    end
+    for (int l = 0; l < 2; l++) begin
+      for (int n = 0; n < CONTEXTS; n++) begin
+        final_valid[l+1][n] = 1'b0;
+        final_rank[l+1][n] = '0;
+        final_index[l+1][n] = '0;
+        final_want[l+1][n] = 1'b0;
+        final_above[l+1][n] = 1'b0;
+      end
+      for (int n = 0; n < (CONTEXTS >> (l + 1)); n++) begin
+        logic low;
+        low = final_valid[l][2*n] && (!final_valid[l][2*n+1] || (final_rank[l][2*n] <= final_rank[l][2*n+1]));
+        final_valid[l+1][n] = final_valid[l][2*n] || final_valid[l][2*n+1];
+        final_rank[l+1][n] = low ? final_rank[l][2*n] : final_rank[l][2*n+1];
+        final_index[l+1][n] = low ? final_index[l][2*n] : final_index[l][2*n+1];
+        final_want[l+1][n] = low ? final_want[l][2*n] : final_want[l][2*n+1];
+        final_above[l+1][n] = low ? final_above[l][2*n] : final_above[l][2*n+1];
+      end
+    end
+    owner = final_index[2][0];
+    owner_found = final_valid[2][0] && !final_above[2][0];
+    owner_want = final_want[2][0];
+  end
+
+  // The owner is registered, so it reflects the cursors of two cycles back. Only a take or an
+  // accepted pass changes the keys, and an offered pass is already counted, so the two cycles after
+  // a take are skipped. A cursor's want only falls at its own take, so the registered want of the
+  // owner can be late by two cycles but is never wrong.
+  logic       owner_valid_q;
+  logic [3:0] owner_q;
+  logic       owner_want_q;
+  logic       take;
+  logic [1:0] take_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owner_valid_q <= 1'b0;
-      take_q <= 1'b0;
+      take_q <= '0;
     end else begin
       owner_valid_q <= owner_found;
-      take_q <= take;
+      take_q <= {take_q[0], take};
     end
   end
 
   always_ff @(posedge clk) begin
     owner_q <= owner;
+    owner_want_q <= owner_want;
   end
 
-  assign take = owner_valid_q && !take_q && luma_head_valid && cursor_want[owner_q];
+  assign take = owner_valid_q && owner_want_q && (take_q == 2'b00) && luma_head_valid;
   assign luma_take = take;
 
   // The handing tile moves on once its last pass is accepted and none of its cursors needs a beat.
@@ -540,6 +618,11 @@ module sgm_line_buffer
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < CURSORS; j++) begin
+      if (pass_accept && (next_context == 2'(j / 4))) begin
+        cursor_key[j] <= 12'(pass_key + ((j % 2 == 1) ? 12'd0 : 12'(REFERENCE_OFFSET)));
+      end else if (take && (owner_q == 4'(j))) begin
+        cursor_key[j] <= view_take_key[j / 4][j % 2];
+      end
       if (take && (owner_q == 4'(j))) begin
         cursor_slot[j] <= luma_head_slot;
         cursor_address[j] <= view_column[j / 4][j % 2][10:4];
@@ -566,7 +649,6 @@ module sgm_line_buffer
           view_sum[c][v] <= start;
           view_column[c][v] <= clamp_column(start, pass_limit);
           view_final[c][v] <= last_column[10:4];
-          view_head_key[c][v] <= 12'(pass_key + offset);
           view_origin[c][v] <= {1'b0, pass_key} + offset - start;
         end else if (consume) begin
           view_sum[c][v] <= view_sum[c][v] + 13'sd1;
