@@ -175,7 +175,20 @@ module sgm_line_buffer
     end
   end
 
-  // port arbitration: a pending write first, then paced steps, then the rest
+  // Port arbitration: paced steps first, then the rest. A granted step takes the port in the next
+  // cycle (issue), where it reads its word, or writes it on a first fill pass, and reads its four
+  // bytes from the pool. A read is written back in the cycle after the issue, so no step is granted
+  // while a read issues.
+  logic                issue_valid;
+  logic                issue_write_only;
+  logic [1:0]          issue_context;
+  logic [6:0]          issue_address;
+  logic                issue_odd;
+  logic                issue_census;
+  logic                issue_window;
+  logic [6:0]          issue_k;
+  logic [31:0]         issue_bytes;
+
   logic                write_due;
   logic [1:0]          write_context;
   logic [6:0]          write_address;
@@ -207,7 +220,7 @@ module sgm_line_buffer
   always_comb begin
     grant = 1'b0;
     grant_context = '0;
-    if (!write_due) begin
+    if (!(issue_valid && !issue_write_only)) begin
       for (int c = CONTEXTS - 1; c >= 0; c--) begin
         if (step_ready_q[c]) begin
           grant = 1'b1;
@@ -225,21 +238,39 @@ module sgm_line_buffer
   logic        grant_write_only;
   logic [6:0]  grant_k;
   logic [6:0]  grant_address;
-  logic [31:0] grant_bytes;
-  logic        grant_reference;
 
   assign grant_write_only = context_first[grant_context];
   assign grant_k = context_k[grant_context];
   assign grant_address = context_address[grant_context];
-  assign grant_reference = (grant_k >= REFERENCE_WORD);
-  assign grant_bytes = {luma_read_data[3], luma_read_data[2], luma_read_data[1], luma_read_data[0]};
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      luma_read_slot[i] = cursor_slot[4*grant_context + i];
-      luma_read_byte[i] = view_column[grant_context][i % 2][3:0];
+  // The pool entries and byte positions are taken at the grant. A cursor of the granted context
+  // can take a new beat in the issue cycle at the earliest, and its old entry is not written again
+  // before the cycle after its release, so the issue still reads the granted bytes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= grant;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      issue_write_only <= grant_write_only;
+      issue_context <= grant_context;
+      issue_address <= grant_address;
+      issue_odd <= context_odd[grant_context];
+      issue_census <= context_census[grant_context];
+      issue_window <= context_window[grant_context];
+      issue_k <= grant_k;
+      for (int i = 0; i < 4; i++) begin
+        luma_read_slot[i] <= cursor_slot[4*grant_context + i];
+        luma_read_byte[i] <= view_column[grant_context][i % 2][3:0];
+      end
+    end
+  end
+
+  assign issue_bytes = {luma_read_data[3], luma_read_data[2], luma_read_data[1], luma_read_data[0]};
 
   // memory port
   logic        memory_enable;
@@ -262,10 +293,10 @@ module sgm_line_buffer
   end
 
   always_comb begin
-    memory_enable = write_due || grant;
-    memory_write = write_due || (grant && grant_write_only);
-    memory_address = write_due ? write_address : grant_address;
-    memory_write_data = write_due ? merged_word : {32'd0, grant_bytes};
+    memory_enable = write_due || issue_valid;
+    memory_write = write_due || (issue_valid && issue_write_only);
+    memory_address = write_due ? write_address : issue_address;
+    memory_write_data = write_due ? merged_word : {32'd0, issue_bytes};
   end
 
   sgm_sram_128x64 u_memory (
@@ -282,19 +313,19 @@ module sgm_line_buffer
     if (!rst_n) begin
       write_due <= 1'b0;
     end else begin
-      write_due <= grant && !grant_write_only;
+      write_due <= issue_valid && !issue_write_only;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (grant) begin
-      write_context <= grant_context;
-      write_address <= grant_address;
-      write_odd <= context_odd[grant_context];
-      write_census <= context_census[grant_context];
-      write_window <= context_window[grant_context];
-      write_k <= grant_k;
-      write_bytes <= grant_bytes;
+    if (issue_valid) begin
+      write_context <= issue_context;
+      write_address <= issue_address;
+      write_odd <= issue_odd;
+      write_census <= issue_census;
+      write_window <= issue_window;
+      write_k <= issue_k;
+      write_bytes <= issue_bytes;
     end
   end
 
@@ -323,8 +354,8 @@ module sgm_line_buffer
   logic       progress_step;
   logic [1:0] progress_context;
 
-  assign progress_step = write_due || (grant && grant_write_only);
-  assign progress_context = write_due ? write_context : grant_context;
+  assign progress_step = write_due || (issue_valid && issue_write_only);
+  assign progress_context = write_due ? write_context : issue_context;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -644,7 +675,7 @@ module sgm_line_buffer
         offset = (v == 1) ? 13'd0 : REFERENCE_OFFSET;
         length = (v == 1) ? OTHER_COLUMNS : REFERENCE_COLUMNS;
         last_column = clamp_column(start + $signed({6'd0, length}) - 13'sd1, pass_limit);
-        consume = grant && (grant_context == 2'(c)) && ((v == 1) || grant_reference);
+        consume = grant && (grant_context == 2'(c)) && ((v == 1) || (context_k[c] >= REFERENCE_WORD));
         if (pass_accept && (next_context == 2'(c))) begin
           view_sum[c][v] <= start;
           view_column[c][v] <= clamp_column(start, pass_limit);
