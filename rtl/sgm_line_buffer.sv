@@ -84,6 +84,7 @@ module sgm_line_buffer
   logic [CONTEXTS-1:0] context_odd;
   logic [CONTEXTS-1:0] context_census;
   logic [CONTEXTS-1:0] context_window;
+  logic [CONTEXTS-1:0] context_ended;
   logic [6:0]          context_address [CONTEXTS];
   logic [10:0]         context_limit [CONTEXTS];
 
@@ -385,6 +386,7 @@ module sgm_line_buffer
     if (pass_accept) begin
       context_pass[next_context] <= next_pass;
       context_k[next_context] <= '0;
+      context_ended[next_context] <= 1'b0;
       context_progress[next_context] <= '0;
       context_first[next_context] <= pass_first;
       context_odd[next_context] <= pass_odd;
@@ -395,6 +397,7 @@ module sgm_line_buffer
     end
     if (grant) begin
       context_k[grant_context] <= grant_k + 7'd1;
+      context_ended[grant_context] <= ({1'b0, grant_k} == TILE_WORDS - 8'd1);
       context_address[grant_context] <= grant_address + 7'd1;
     end
     if (progress_step) begin
@@ -435,7 +438,7 @@ module sgm_line_buffer
       cursor_ready[j] = cursor_active[j] && cursor_have[j] && (column[10:4] == cursor_address[j]);
       cursor_remaining[j] = cursor_active[j] && (!cursor_have[j] || (cursor_address[j] != view_final[j / 4][j % 2]));
       cursor_want[j] = cursor_remaining[j] && (!cursor_have[j] || (column[10:4] != cursor_address[j]));
-      cursor_finish[j] = cursor_active[j] && ({1'b0, context_k[j / 4]} == TILE_WORDS);
+      cursor_finish[j] = cursor_active[j] && context_ended[j / 4];
     end
   end
 
