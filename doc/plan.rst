@@ -284,23 +284,27 @@ A tile is processed in passes of 99 steps, and each pass adds two luma rows from
 The first two passes (fill passes) load rows y0-2 to y0+1, and each later pass is the census pass
 of one row pair and adds its two lower rows. Even passes put their rows in slots 0 and 1, odd passes
 in slots 2 and 3, so a census pass always sees the four stored rows oldest first and then the two
-new ones. A step reads a word and writes it back in the next cycle (the first fill pass only
-writes). Passes run in order on four contexts, and a pass reads word k only after its predecessor
-has written it. Tile bases step through the 128-word ring by 99, so a tile's first pass writes the
-29 spare words at once and then follows the previous tile's last pass 29 words behind. A step of
-a context needs the other-view cursors of both rows, and from word 31 on the reference cursors too,
-to hold the beat of their current column, and it takes the four bytes from the pool in the cycle
-that the port is granted.
+new ones. A step is granted the port a cycle ahead of its access. In the next cycle it reads its
+word (the first fill pass only writes) and its four bytes from the pool, and a read word is written
+back in the cycle after that. Passes run in order on four contexts, and a pass reads word k only
+after its predecessor has written it. Tile bases step through the 128-word ring by 99, so a
+tile's first pass writes the 29 spare words at once and then follows the previous tile's last pass
+29 words behind. A step of a context needs the other-view cursors of both rows, and from word 31
+on the reference cursors too, to hold the beat of their current column. The grant registers the
+pool entries and byte positions of the step, and the cursors of the granted context cannot take a
+new beat before the port cycle, so the bytes read there are those of the granted step.
 
 The line buffer keeps no copy of a luma word. Its flops hold the four contexts (pass number, word,
 progress, ring address, image limit and flags), the column counter of each context's two views with
-the view's last beat and the origin of its keys, each cursor's pool entry and beat address, and the
-step pipeline (registered readiness, the pending write with its four bytes, the six-row column to
-the census, the queue reservations and the registered owner of the pool head). That comes to 1,019
-flops in the first synthesis at 4 lanes rather than the planning figure of 300, because the figure
-left out the 16 cursors
-(16 x 13 flops) and the two views' counters and key origins (8 x 56), which every pass needs to find
-its bytes in the pool and its turn in the order.
+the view's last beat and the origin of its keys, each cursor's pool entry, beat address and the key
+of its next beat, and the step pipeline (registered readiness, the granted step with its pool
+entries and byte positions, the pending write with its four bytes, the six-row column to the
+census, the queue reservations and the two registered stages of the owner search). That came to
+1,019 flops in the first synthesis at 4 lanes rather than the planning figure of 300, because the
+figure left out the 16 cursors and the two views' counters and key origins, which every pass needs
+to find its bytes in the pool and its turn in the order. The registered grant, the cursor keys and
+the two-stage owner search keep the step and the hand-out within the clock period, and with them
+synthesis counts 1,251 flops and 9,162 cells, against 1,019 flops and 10,126 cells before.
 
 Each of two census windows takes the six-row columns of one census pass and forms the census of
 both views for both rows. Every step from word CENSUS_FIRST_WORD = 4 on puts one entry into a queue
@@ -319,7 +323,7 @@ queue. The queues therefore also pace the preload. The next pair's preload runs 
 during the current pair, and it stops with full queues until the current pair's second row has
 loaded its bank. It then has about 980 cycles for 31 steps. The first-row queue holds
 CENSUS_FIRST_QUEUE = 2 entries, so a pixel's step is reserved two pixels ahead of its slot and the
-step latency of about six cycles never shows, even at 8 lanes. The second row takes a column
+step latency of about seven cycles never shows, even at 8 lanes. The second row takes a column
 ROW_SKEW pixels after the first, so its queue holds CENSUS_SECOND_QUEUE = ROW_SKEW +
 CENSUS_FIRST_QUEUE + 1 = 5 entries, one more than the steady state fills, and the second row never
 holds the first one back.
@@ -558,11 +562,12 @@ Every macro is single-port, so each has a fixed place in the slot.
        That is two reads and two writes every 16 cycles, and never two accesses in one cycle. At 8
        lanes the writes fall in the fourth cycle of a 4-cycle slot.
    * - Line buffer, 128x64
-     - Each step of a pass reads a word and writes it back in the next cycle, so a context steps at
-       most every other cycle. One census pass of 99 words runs per row pair, with the next
+     - Each step of a pass reads a word in the cycle after its grant and writes it back in the
+       cycle after that, so no step is granted while a read takes the port, and a context steps
+       at most every other cycle. One census pass of 99 words runs per row pair, with the next
        pass's preload beside it, and at a tile change the next tile's two fill passes and its first
-       census pass run as soon as their luma is handed out. The port takes a pending write first,
-       then a census step from word 4 on, then the others.
+       census pass run as soon as their luma is handed out. The grant goes to a census step from
+       word 4 on first, then to the others.
    * - Colour memory, 128x64
      - A ring of 64 beats. Each colour row is written from the word after the previous one,
        two words a beat, and the fill keeps the base and length of up to four rows. The sampler
@@ -701,6 +706,16 @@ has not yet accepted owns every key from its base on, so a candidate above that 
 The service moves to the next tile when its last pass has been accepted and none of its cursors
 needs a beat. The read DMA keeps the same order state twice for each engine, once to issue and once
 to name the fetch and beat of each returning beat, for the address of a failing one.
+
+The search for the owner takes two registered stages, the best cursor of each context and then the
+best context, and the offered pass is registered with the first stage. Its result is therefore two
+cycles old. That is safe because only a take or an accepted pass changes the keys. An accepted pass
+has keys from its base on and was counted while it was offered, and the two cycles after a take
+hand out nothing. The owner's need for a beat comes from the same search. A cursor's need ends only
+at its own take (none is left at the end of its pass), so a need two cycles old can be late but
+never wrong. A beat is therefore handed out at most every third cycle. A tile change needs about 64
+beats through 16 entries at a round trip of about 150 cycles, and a census pass about 26 in 1,024
+cycles, so the hand-out rate is never the limit.
 
 Row and tile changes
 ~~~~~~~~~~~~~~~~~~~~
