@@ -198,6 +198,28 @@ are no DRC counts yet.
      - n/a
      - 103,593 cells, 17,940 flops
      - r5-engine-synthesis
+   * - lb2
+     - engine, owner search and port issue registered
+     - f89de71
+     - placement
+     - -57.5 ps (scan enable pins)
+     - -3.1 ns
+     - -4.3 ps
+     - n/a
+     - n/a
+     - 93,939 cells
+     - r6-engine-setup-paths
+   * - lb3
+     - engine, as lb2 with the end-of-pass flag
+     - f1b1ff2
+     - placement
+     - +76.9 ps
+     - 0
+     - -5.8 ps
+     - n/a
+     - n/a
+     - 92,240 cells
+     - r6-engine-setup-paths
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants.
