@@ -7,7 +7,8 @@ line buffer, which also reach the luma pool. Runs lb2 and lb3 are the same flow 
 after the fixes below (``make BUILD=build/t engine-synth``, then ``engine-place`` at 2 threads).
 Every figure is from ``scripts/report_timing.tcl`` on ``3_place.odb`` with the environment of the
 ``engine-timing`` target and ``SGM_PATHS=400``: SS with placement parasitics, a 1,176 ps period,
-35 ps uncertainty and 5% OCV, ideal clocks.
+35 ps uncertainty and 5% OCV, ideal clocks. The slack of each endpoint group below is the worst of
+``report_checks -to`` on that group, read in the same way.
 
 Cause
 -----
@@ -131,9 +132,11 @@ workload gives 721.0 pixels a kcycle against 721.8 before, and the 8-row tiles 6
 Open
 ----
 
-- The clock tree, its repair and the routed timing have not run on the new line buffer, so the
-  figures after the clock tree (r6 started its repair from -920 ps with 1,983 violating endpoints)
-  are not known yet. With ideal clocks the tightest paths keep about 77 ps.
+- The clock tree of lb3 (``make BUILD=build/t NUM_CORES=3 engine-cts``) was started late. Its
+  setup repair (``flow/post_cts.tcl``) began at -134.4 ps with 35 violating endpoints, all of them
+  scan enable pins of the pool and the fill, where r6 began at -920 ps with 1,983, and it ended at
+  +18.9 ps with the worst endpoint ``u_line_buffer/view_final[3][3]``. The rest of that stage,
+  hold repair included, and the routed timing had not finished when this record was written.
 - The memory's write data depend on the placement of the pool's entries (-0.7 ps to +77 ps in two
   placements). A first fill pass could write from ``write_bytes`` a cycle later instead, at the cost
   of a second port cycle for each of its steps, or the pool could select the byte of each entry by
