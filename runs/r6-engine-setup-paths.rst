@@ -132,11 +132,13 @@ workload gives 721.0 pixels a kcycle against 721.8 before, and the 8-row tiles 6
 Open
 ----
 
-- The clock tree of lb3 (``make BUILD=build/t NUM_CORES=3 engine-cts``) was started late. Its
-  setup repair (``flow/post_cts.tcl``) began at -134.4 ps with 35 violating endpoints, all of them
-  scan enable pins of the pool and the fill, where r6 began at -920 ps with 1,983, and it ended at
-  +18.9 ps with the worst endpoint ``u_line_buffer/view_final[3][3]``. The rest of that stage,
-  hold repair included, and the routed timing had not finished when this record was written.
+- Only the clock tree of lb3 has run beyond placement (``make BUILD=build/t NUM_CORES=3
+  engine-cts``). Its setup repair (``flow/post_cts.tcl``) began at -134.4 ps with 35 violating
+  endpoints, all of them scan enable pins of the pool and the fill, where r6 began at -920 ps with
+  1,983. The stage ends with the flow's own lines ``worst slack max 9.45``, ``worst slack min
+  15.00`` and ``tns max 0.00``, after 954 hold buffers. Its power recovery took setup from +18.9 ps
+  (worst ``u_line_buffer/view_final[3][3]``) to +9.7 ps (``u_census/select_difference``). The
+  route and the routed timing have not run.
 - The memory's write data depend on the placement of the pool's entries (-0.7 ps to +77 ps in two
   placements). A first fill pass could write from ``write_bytes`` a cycle later instead, at the cost
   of a second port cycle for each of its steps, or the pool could select the byte of each entry by

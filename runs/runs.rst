@@ -220,6 +220,17 @@ are no DRC counts yet.
      - n/a
      - 92,240 cells
      - r6-engine-setup-paths
+   * - lb3
+     - engine, as lb2 with the end-of-pass flag
+     - f1b1ff2
+     - clock tree
+     - +9.45 ps
+     - 0
+     - +15.00 ps
+     - n/a
+     - n/a
+     - 95,077 cells after hold repair
+     - r6-engine-setup-paths
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants.
