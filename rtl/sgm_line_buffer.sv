@@ -84,6 +84,7 @@ module sgm_line_buffer
   logic [CONTEXTS-1:0] context_odd;
   logic [CONTEXTS-1:0] context_census;
   logic [CONTEXTS-1:0] context_window;
+  logic [CONTEXTS-1:0] context_ended;
   logic [6:0]          context_address [CONTEXTS];
   logic [10:0]         context_limit [CONTEXTS];
 
@@ -91,8 +92,8 @@ module sgm_line_buffer
   logic signed [12:0] view_sum [CONTEXTS][2];
   logic [10:0]        view_column [CONTEXTS][2];
   logic [6:0]         view_final [CONTEXTS][2];
-  logic [11:0]        view_head_key [CONTEXTS][2];
   logic [12:0]        view_origin [CONTEXTS][2];
+  logic [11:0]        view_take_key [CONTEXTS][2];
   logic [CONTEXTS-1:0] context_tag;
 
   // cursors, four a context: reference and other view of the pass's first row, then of its second
@@ -100,12 +101,12 @@ module sgm_line_buffer
   logic [CURSORS-1:0]   cursor_have;
   logic [SLOT_BITS-1:0] cursor_slot [CURSORS];
   logic [6:0]           cursor_address [CURSORS];
+  logic [11:0]          cursor_key [CURSORS];
 
   logic [CURSORS-1:0]   cursor_ready;
   logic [CURSORS-1:0]   cursor_remaining;
   logic [CURSORS-1:0]   cursor_want;
   logic [CURSORS-1:0]   cursor_finish;
-  logic [11:0]          cursor_key [CURSORS];
 
   // pass sequence
   logic [4:0] next_pass;
@@ -175,7 +176,20 @@ module sgm_line_buffer
     end
   end
 
-  // port arbitration: a pending write first, then paced steps, then the rest
+  // Port arbitration: paced steps first, then the rest. A granted step takes the port in the next
+  // cycle (issue), where it reads its word, or writes it on a first fill pass, and reads its four
+  // bytes from the pool. A read is written back in the cycle after the issue, so no step is granted
+  // while a read issues.
+  logic                issue_valid;
+  logic                issue_write_only;
+  logic [1:0]          issue_context;
+  logic [6:0]          issue_address;
+  logic                issue_odd;
+  logic                issue_census;
+  logic                issue_window;
+  logic [6:0]          issue_k;
+  logic [31:0]         issue_bytes;
+
   logic                write_due;
   logic [1:0]          write_context;
   logic [6:0]          write_address;
@@ -207,7 +221,7 @@ module sgm_line_buffer
   always_comb begin
     grant = 1'b0;
     grant_context = '0;
-    if (!write_due) begin
+    if (!(issue_valid && !issue_write_only)) begin
       for (int c = CONTEXTS - 1; c >= 0; c--) begin
         if (step_ready_q[c]) begin
           grant = 1'b1;
@@ -225,21 +239,39 @@ module sgm_line_buffer
   logic        grant_write_only;
   logic [6:0]  grant_k;
   logic [6:0]  grant_address;
-  logic [31:0] grant_bytes;
-  logic        grant_reference;
 
   assign grant_write_only = context_first[grant_context];
   assign grant_k = context_k[grant_context];
   assign grant_address = context_address[grant_context];
-  assign grant_reference = (grant_k >= REFERENCE_WORD);
-  assign grant_bytes = {luma_read_data[3], luma_read_data[2], luma_read_data[1], luma_read_data[0]};
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      luma_read_slot[i] = cursor_slot[4*grant_context + i];
-      luma_read_byte[i] = view_column[grant_context][i % 2][3:0];
+  // The pool entries and byte positions are taken at the grant. A cursor of the granted context
+  // can take a new beat in the issue cycle at the earliest, and its old entry is not written again
+  // before the cycle after its release, so the issue still reads the granted bytes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= grant;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      issue_write_only <= grant_write_only;
+      issue_context <= grant_context;
+      issue_address <= grant_address;
+      issue_odd <= context_odd[grant_context];
+      issue_census <= context_census[grant_context];
+      issue_window <= context_window[grant_context];
+      issue_k <= grant_k;
+      for (int i = 0; i < 4; i++) begin
+        luma_read_slot[i] <= cursor_slot[4*grant_context + i];
+        luma_read_byte[i] <= view_column[grant_context][i % 2][3:0];
+      end
+    end
+  end
+
+  assign issue_bytes = {luma_read_data[3], luma_read_data[2], luma_read_data[1], luma_read_data[0]};
 
   // memory port
   logic        memory_enable;
@@ -262,10 +294,10 @@ module sgm_line_buffer
   end
 
   always_comb begin
-    memory_enable = write_due || grant;
-    memory_write = write_due || (grant && grant_write_only);
-    memory_address = write_due ? write_address : grant_address;
-    memory_write_data = write_due ? merged_word : {32'd0, grant_bytes};
+    memory_enable = write_due || issue_valid;
+    memory_write = write_due || (issue_valid && issue_write_only);
+    memory_address = write_due ? write_address : issue_address;
+    memory_write_data = write_due ? merged_word : {32'd0, issue_bytes};
   end
 
   sgm_sram_128x64 u_memory (
@@ -282,19 +314,19 @@ module sgm_line_buffer
     if (!rst_n) begin
       write_due <= 1'b0;
     end else begin
-      write_due <= grant && !grant_write_only;
+      write_due <= issue_valid && !issue_write_only;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (grant) begin
-      write_context <= grant_context;
-      write_address <= grant_address;
-      write_odd <= context_odd[grant_context];
-      write_census <= context_census[grant_context];
-      write_window <= context_window[grant_context];
-      write_k <= grant_k;
-      write_bytes <= grant_bytes;
+    if (issue_valid) begin
+      write_context <= issue_context;
+      write_address <= issue_address;
+      write_odd <= issue_odd;
+      write_census <= issue_census;
+      write_window <= issue_window;
+      write_k <= issue_k;
+      write_bytes <= issue_bytes;
     end
   end
 
@@ -323,8 +355,8 @@ module sgm_line_buffer
   logic       progress_step;
   logic [1:0] progress_context;
 
-  assign progress_step = write_due || (grant && grant_write_only);
-  assign progress_context = write_due ? write_context : grant_context;
+  assign progress_step = write_due || (issue_valid && issue_write_only);
+  assign progress_context = write_due ? write_context : issue_context;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -354,6 +386,7 @@ module sgm_line_buffer
     if (pass_accept) begin
       context_pass[next_context] <= next_pass;
       context_k[next_context] <= '0;
+      context_ended[next_context] <= 1'b0;
       context_progress[next_context] <= '0;
       context_first[next_context] <= pass_first;
       context_odd[next_context] <= pass_odd;
@@ -364,6 +397,7 @@ module sgm_line_buffer
     end
     if (grant) begin
       context_k[grant_context] <= grant_k + 7'd1;
+      context_ended[grant_context] <= ({1'b0, grant_k} == TILE_WORDS - 8'd1);
       context_address[grant_context] <= grant_address + 7'd1;
     end
     if (progress_step) begin
@@ -404,31 +438,31 @@ module sgm_line_buffer
       cursor_ready[j] = cursor_active[j] && cursor_have[j] && (column[10:4] == cursor_address[j]);
       cursor_remaining[j] = cursor_active[j] && (!cursor_have[j] || (cursor_address[j] != view_final[j / 4][j % 2]));
       cursor_want[j] = cursor_remaining[j] && (!cursor_have[j] || (column[10:4] != cursor_address[j]));
-      cursor_finish[j] = cursor_active[j] && ({1'b0, context_k[j / 4]} == TILE_WORDS);
-      if (cursor_have[j]) begin
-        cursor_key[j] = 12'(view_origin[j / 4][j % 2] + {2'b00, cursor_address[j], 4'd0} + 13'd16);
-      end else begin
-        cursor_key[j] = view_head_key[j / 4][j % 2];
+      cursor_finish[j] = cursor_active[j] && context_ended[j / 4];
+    end
+  end
+
+  // key of the beat that a take would give each view
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int v = 0; v < 2; v++) begin
+        view_take_key[c][v] = 12'(view_origin[c][v] + {2'b00, view_column[c][v][10:4], 4'd0} + 13'd16);
       end
     end
   end
 
   // Owner of the pool's oldest beat: the cursor of the handing tile whose next beat has the lowest
   // key, then the oldest pass, then the lowest cursor. A pass that is offered but not yet accepted
-  // owns every key from its own base on, so a candidate above that base waits.
+  // owns every key from its own base on, so a candidate above that base waits. The search takes two
+  // cycles: each context's best cursor, then the best context.
   logic                hand_tag;
   logic [1:0]          tile_complete;
   logic [CURSORS-1:0]  candidate;
   logic [15:0]         rank [CURSORS];
-  logic [CURSORS-1:0]  tree_valid [5];
-  logic [15:0]         tree_rank [5][CURSORS];
-  logic [3:0]          tree_index [5][CURSORS];
-  logic                owner_found;
-  logic [3:0]          owner;
-  logic                owner_valid_q;
-  logic [3:0]          owner_q;
-  logic                take;
-  logic                take_q;
+  logic [CURSORS-1:0]  tree_valid [3];
+  logic [15:0]         tree_rank [3][CURSORS];
+  logic [3:0]          tree_index [3][CURSORS];
+  logic [CURSORS-1:0]  tree_want [3];
 
   always_comb begin
     for (int j = 0; j < CURSORS; j++) begin
@@ -441,12 +475,14 @@ module sgm_line_buffer
       tree_valid[0][j] = candidate[j];
       tree_rank[0][j] = rank[j];
       tree_index[0][j] = 4'(j);
+      tree_want[0][j] = cursor_want[j];
     end
-    for (int l = 0; l < 4; l++) begin
+    for (int l = 0; l < 2; l++) begin
       for (int n = 0; n < CURSORS; n++) begin
         tree_valid[l+1][n] = 1'b0;
         tree_rank[l+1][n] = '0;
         tree_index[l+1][n] = '0;
+        tree_want[l+1][n] = 1'b0;
       end
       for (int n = 0; n < (CURSORS >> (l + 1)); n++) begin
         logic low;
@@ -454,30 +490,106 @@ module sgm_line_buffer
         tree_valid[l+1][n] = tree_valid[l][2*n] || tree_valid[l][2*n+1];
         tree_rank[l+1][n] = low ? tree_rank[l][2*n] : tree_rank[l][2*n+1];
         tree_index[l+1][n] = low ? tree_index[l][2*n] : tree_index[l][2*n+1];
+        tree_want[l+1][n] = low ? tree_want[l][2*n] : tree_want[l][2*n+1];
       end
     end
-    owner = tree_index[4][0];
-    owner_found = tree_valid[4][0]
-      && !(pass_valid && (pass_tag == hand_tag) && (tree_rank[4][0][15:4] > pass_key));
   end
 
-  // The owner is registered. Only a take or an accepted pass changes the keys, and an offered pass
-  // is already counted, so the cycle after a take is the only one that is skipped.
+  // best cursor of each context, with the offered pass of the same cycle
+  logic [CONTEXTS-1:0] best_valid_q;
+  logic [15:0]         best_rank_q [CONTEXTS];
+  logic [3:0]          best_index_q [CONTEXTS];
+  logic [CONTEXTS-1:0] best_want_q;
+  logic                offered_q;
+  logic [11:0]         offered_key_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      best_valid_q <= '0;
+    end else begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        best_valid_q[c] <= tree_valid[2][c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      best_rank_q[c] <= tree_rank[2][c];
+      best_index_q[c] <= tree_index[2][c];
+      best_want_q[c] <= tree_want[2][c];
+    end
+    offered_q <= pass_valid && (pass_tag == hand_tag);
+    offered_key_q <= pass_key;
+  end
+
+  // best context; the compare with the offered pass runs beside it
+  logic [CONTEXTS-1:0] final_valid [3];
+  logic [15:0]         final_rank [3][CONTEXTS];
+  logic [3:0]          final_index [3][CONTEXTS];
+  logic [CONTEXTS-1:0] final_want [3];
+  logic [CONTEXTS-1:0] final_above [3];
+  logic                owner_found;
+  logic [3:0]          owner;
+  logic                owner_want;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      final_valid[0][c] = best_valid_q[c];
+      final_rank[0][c] = best_rank_q[c];
+      final_index[0][c] = best_index_q[c];
+      final_want[0][c] = best_want_q[c];
+      final_above[0][c] = offered_q && (best_rank_q[c][15:4] > offered_key_q);
+    end
+    for (int l = 0; l < 2; l++) begin
+      for (int n = 0; n < CONTEXTS; n++) begin
+        final_valid[l+1][n] = 1'b0;
+        final_rank[l+1][n] = '0;
+        final_index[l+1][n] = '0;
+        final_want[l+1][n] = 1'b0;
+        final_above[l+1][n] = 1'b0;
+      end
+      for (int n = 0; n < (CONTEXTS >> (l + 1)); n++) begin
+        logic low;
+        low = final_valid[l][2*n] && (!final_valid[l][2*n+1] || (final_rank[l][2*n] <= final_rank[l][2*n+1]));
+        final_valid[l+1][n] = final_valid[l][2*n] || final_valid[l][2*n+1];
+        final_rank[l+1][n] = low ? final_rank[l][2*n] : final_rank[l][2*n+1];
+        final_index[l+1][n] = low ? final_index[l][2*n] : final_index[l][2*n+1];
+        final_want[l+1][n] = low ? final_want[l][2*n] : final_want[l][2*n+1];
+        final_above[l+1][n] = low ? final_above[l][2*n] : final_above[l][2*n+1];
+      end
+    end
+    owner = final_index[2][0];
+    owner_found = final_valid[2][0] && !final_above[2][0];
+    owner_want = final_want[2][0];
+  end
+
+  // The owner is registered, so it reflects the cursors of two cycles back. Only a take or an
+  // accepted pass changes the keys, and an offered pass is already counted, so the two cycles after
+  // a take are skipped. A cursor's want only falls at its own take, so the registered want of the
+  // owner can be late by two cycles but is never wrong.
+  logic       owner_valid_q;
+  logic [3:0] owner_q;
+  logic       owner_want_q;
+  logic       take;
+  logic [1:0] take_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owner_valid_q <= 1'b0;
-      take_q <= 1'b0;
+      take_q <= '0;
     end else begin
       owner_valid_q <= owner_found;
-      take_q <= take;
+      take_q <= {take_q[0], take};
     end
   end
 
   always_ff @(posedge clk) begin
     owner_q <= owner;
+    owner_want_q <= owner_want;
   end
 
-  assign take = owner_valid_q && !take_q && luma_head_valid && cursor_want[owner_q];
+  assign take = owner_valid_q && owner_want_q && (take_q == 2'b00) && luma_head_valid;
   assign luma_take = take;
 
   // The handing tile moves on once its last pass is accepted and none of its cursors needs a beat.
@@ -540,6 +652,11 @@ module sgm_line_buffer
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < CURSORS; j++) begin
+      if (pass_accept && (next_context == 2'(j / 4))) begin
+        cursor_key[j] <= 12'(pass_key + ((j % 2 == 1) ? 12'd0 : 12'(REFERENCE_OFFSET)));
+      end else if (take && (owner_q == 4'(j))) begin
+        cursor_key[j] <= view_take_key[j / 4][j % 2];
+      end
       if (take && (owner_q == 4'(j))) begin
         cursor_slot[j] <= luma_head_slot;
         cursor_address[j] <= view_column[j / 4][j % 2][10:4];
@@ -561,12 +678,11 @@ module sgm_line_buffer
         offset = (v == 1) ? 13'd0 : REFERENCE_OFFSET;
         length = (v == 1) ? OTHER_COLUMNS : REFERENCE_COLUMNS;
         last_column = clamp_column(start + $signed({6'd0, length}) - 13'sd1, pass_limit);
-        consume = grant && (grant_context == 2'(c)) && ((v == 1) || grant_reference);
+        consume = grant && (grant_context == 2'(c)) && ((v == 1) || (context_k[c] >= REFERENCE_WORD));
         if (pass_accept && (next_context == 2'(c))) begin
           view_sum[c][v] <= start;
           view_column[c][v] <= clamp_column(start, pass_limit);
           view_final[c][v] <= last_column[10:4];
-          view_head_key[c][v] <= 12'(pass_key + offset);
           view_origin[c][v] <= {1'b0, pass_key} + offset - start;
         end else if (consume) begin
           view_sum[c][v] <= view_sum[c][v] + 13'sd1;
