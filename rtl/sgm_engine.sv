@@ -189,7 +189,7 @@ module sgm_engine
   logic                  luma_release;
   logic [SLOT_BITS-1:0]  luma_release_slot;
   logic [SLOT_BITS-1:0]  luma_read_slot [4];
-  logic [3:0]            luma_read_byte [4];
+  logic [3:0]            luma_read_byte [2];
   logic [7:0]            luma_read_data [4];
   logic                  colour_valid;
   logic [127:0]          colour_data;

@@ -24,7 +24,7 @@ module sgm_landing
   input  logic                  luma_release,
   input  logic [SLOT_BITS-1:0]  luma_release_slot,
   input  logic [SLOT_BITS-1:0]  luma_read_slot [4],
-  input  logic [3:0]            luma_read_byte [4],
+  input  logic [3:0]            luma_read_byte [2],
   output logic [7:0]            luma_read_data [4],
 
   // colour skid

@@ -37,7 +37,7 @@ module sgm_line_buffer
   output logic                  luma_release,
   output logic [SLOT_BITS-1:0]  luma_release_slot,
   output logic [SLOT_BITS-1:0]  luma_read_slot [4],
-  output logic [3:0]            luma_read_byte [4],
+  output logic [3:0]            luma_read_byte [2],
   input  logic [7:0]            luma_read_data [4],
 
   // census queue space, returned per window
@@ -237,7 +237,9 @@ module sgm_line_buffer
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       luma_read_slot[i] = cursor_slot[4*grant_context + i];
-      luma_read_byte[i] = view_column[grant_context][i % 2][3:0];
+    end
+    for (int v = 0; v < 2; v++) begin
+      luma_read_byte[v] = view_column[grant_context][v][3:0];
     end
   end
 

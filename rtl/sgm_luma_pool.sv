@@ -22,9 +22,9 @@ module sgm_luma_pool
   input  logic                 release_valid,
   input  logic [SLOT_BITS-1:0] release_slot,
 
-  // byte reads of one step
+  // byte reads of one step: ports 0 and 2 read the reference view's byte, 1 and 3 the other view's
   input  logic [SLOT_BITS-1:0] read_slot [4],
-  input  logic [3:0]           read_byte [4],
+  input  logic [3:0]           read_byte [2],
   output logic [7:0]           read_data [4],
 
   output logic                 credit
@@ -115,10 +115,40 @@ module sgm_luma_pool
   assign head_valid = (order_count != '0);
   assign head_slot = order[order_read];
 
-  // byte reads
+  // Byte reads. The two ports of a view share its byte offset, so the byte is picked in every entry
+  // once a view and each port then only picks its entry. Both picks are AND-OR trees on one-hot
+  // selects, which map to about half the cells of a multiplexer tree.
+  logic [15:0]           byte_hot [2];
+  logic [LUMA_BEATS-1:0] slot_hot [4];
+  logic [7:0]            view_byte [2][LUMA_BEATS];
+
   always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      for (int b = 0; b < 16; b++) begin
+        byte_hot[v][b] = (read_byte[v] == 4'(b));
+      end
+    end
     for (int p = 0; p < 4; p++) begin
-      read_data[p] = entry[read_slot[p]][8*read_byte[p] +: 8];
+      for (int e = 0; e < LUMA_BEATS; e++) begin
+        slot_hot[p][e] = (read_slot[p] == SLOT_BITS'(e));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      for (int e = 0; e < LUMA_BEATS; e++) begin
+        view_byte[v][e] = '0;
+        for (int b = 0; b < 16; b++) begin
+          view_byte[v][e] = view_byte[v][e] | ({8{byte_hot[v][b]}} & entry[e][8*b +: 8]);
+        end
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      read_data[p] = '0;
+      for (int e = 0; e < LUMA_BEATS; e++) begin
+        read_data[p] = read_data[p] | ({8{slot_hot[p][e]}} & view_byte[p % 2][e]);
+      end
     end
   end
 
