@@ -412,22 +412,23 @@ module sgm_census
     end
   end
 
-  // select a group of the history: lane i takes k = LANES * group + i
-  row_info_t emit_info;
-  census_t   emit_centre;
-  census_t   emit_lane [LANES];
+  // Select a group of the history. Lane i takes k = LANES * group + i for the right eye and
+  // HISTORY - 1 - k for the left, which is lane LANES - 1 - i's entry of the mirrored group. So
+  // every lane reads from its own entries, with the group mirrored for the left eye, and the left
+  // eye's lanes are put back in order when the costs leave.
+  row_info_t             emit_info;
+  census_t               emit_centre;
+  census_t               emit_lane [LANES];
+  logic [GROUP_BITS-1:0] emit_read;
 
   always_comb begin
     emit_info = emit_row ? second_info : first_info;
     emit_centre = emit_row ? second_centre : first_centre;
+    emit_read = emit_info.eye ? emit_group : GROUP_BITS'(GROUPS - 1) - emit_group;
     for (int i = 0; i < LANES; i++) begin
       int k;
-      k = LANES * emit_group + i;
-      if (emit_info.eye) begin
-        emit_lane[i] = emit_row ? second_history[k] : first_history[k];
-      end else begin
-        emit_lane[i] = emit_row ? second_history[HISTORY - 1 - k] : first_history[HISTORY - 1 - k];
-      end
+      k = LANES * emit_read + i;
+      emit_lane[i] = emit_row ? second_history[k] : first_history[k];
     end
   end
 
@@ -521,7 +522,9 @@ module sgm_census
       cost_threshold <= count_info.threshold;
       cost_tag <= count_info.tag;
       for (int i = 0; i < LANES; i++) begin
-        cost_lanes[COST_BITS*i +: COST_BITS] <= 5'(count_part[i][0]) + 5'(count_part[i][1]) + 5'(count_part[i][2]);
+        int j;
+        j = count_info.eye ? i : LANES - 1 - i;
+        cost_lanes[COST_BITS*i +: COST_BITS] <= 5'(count_part[j][0]) + 5'(count_part[j][1]) + 5'(count_part[j][2]);
       end
     end
   end
