@@ -791,12 +791,20 @@ module sgm_fill
   // Result buffer
 
   // Pixel x goes to entry x mod 32, so each half of the buffer holds one burst of 16 pixels.
+  // Entries are written in pairs, so that the 50 flops of a pair share one clock gate instead of
+  // each taking a hold multiplexer. An odd pixel goes in from stage 8 together with its even
+  // neighbour, which still waits in stage 9 because the sampler issues at most every other cycle.
+  logic pair_write;
+
+  assign pair_write = s8_valid && s8_x[0];
   assign burst_end = s9_valid && (s9_x[3:0] == 4'hf);
 
   always_ff @(posedge clk) begin
-    if (s9_valid) begin
-      result_colour[s9_x[4:0]] <= s9_colour;
-      result_fill[s9_x[4:0]] <= s9_fill;
+    if (pair_write) begin
+      result_colour[{s8_x[4:1], 1'b0}] <= s9_colour;
+      result_colour[{s8_x[4:1], 1'b1}] <= s8_colour;
+      result_fill[{s8_x[4:1], 1'b0}] <= s9_fill;
+      result_fill[{s8_x[4:1], 1'b1}] <= s8_fill;
     end
     if (burst_end) begin
       burst_eye[s9_x[4]] <= row_eye;
