@@ -166,20 +166,29 @@ module sgm_path_store
       .read_data  (read_word[m])
     );
 
-    // minimum of the read word, only 32 to 16 in the stage after the macro
-    logic [PATH_BITS-1:0] half [DISPARITIES/2];
-    logic [PATH_BITS-1:0] quarter [4];
-    logic [PATH_BITS-1:0] quarter_next [4];
-    logic [PATH_BITS-1:0] minimum_next;
+    // Minimum of the read word. The stage after the macro only compares the pairs, and the next
+    // stage picks the smaller of each pair from the macro's outputs, which hold the word for the
+    // whole slot, so the pair minima need no registers.
+    logic [DISPARITIES/2-1:0] pair_low;
+    logic [PATH_BITS-1:0]     half [DISPARITIES/2];
+    logic [PATH_BITS-1:0]     quarter [4];
+    logic [PATH_BITS-1:0]     quarter_next [4];
+    logic [PATH_BITS-1:0]     minimum_next;
 
     always_ff @(posedge clk) begin
       if (tree_pixel) begin
         for (int i = 0; i < DISPARITIES / 2; i++) begin
-          if (read_word[m][2*i*PATH_BITS +: PATH_BITS] < read_word[m][(2*i+1)*PATH_BITS +: PATH_BITS]) begin
-            half[i] <= read_word[m][2*i*PATH_BITS +: PATH_BITS];
-          end else begin
-            half[i] <= read_word[m][(2*i+1)*PATH_BITS +: PATH_BITS];
-          end
+          pair_low[i] <= read_word[m][2*i*PATH_BITS +: PATH_BITS] < read_word[m][(2*i+1)*PATH_BITS +: PATH_BITS];
+        end
+      end
+    end
+
+    always_comb begin
+      for (int i = 0; i < DISPARITIES / 2; i++) begin
+        if (pair_low[i]) begin
+          half[i] = read_word[m][2*i*PATH_BITS +: PATH_BITS];
+        end else begin
+          half[i] = read_word[m][(2*i+1)*PATH_BITS +: PATH_BITS];
         end
       end
     end
