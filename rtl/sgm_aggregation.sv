@@ -190,20 +190,14 @@ module sgm_aggregation
     end
   end
 
-  // costs, stages 1 to 5
+  // Costs, stages 1 to 5. They move every cycle, like the tokens, because only stage 5 reads them
+  // and only for a valid group, so the flops need no hold multiplexers.
   logic [LANES*COST_BITS-1:0] cost [1:5];
 
   always_ff @(posedge clk) begin
-    if (cost_valid) begin
-      cost[1] <= cost_lanes;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    cost[1] <= cost_lanes;
     for (int s = 2; s <= 5; s++) begin
-      if (valid[s-1]) begin
-        cost[s] <= cost[s-1];
-      end
+      cost[s] <= cost[s-1];
     end
   end
 
