@@ -186,11 +186,7 @@ module sgm_path
     if (select_valid) begin
       for (int i = 0; i < LANES; i++) begin
         centre[i] <= selected[i+1];
-        if (selected[i] < selected[i+2]) begin
-          neighbour[i] <= selected[i];
-        end else begin
-          neighbour[i] <= selected[i+2];
-        end
+        neighbour[i] <= smaller(selected[i], selected[i+2]);
       end
     end
   end
@@ -208,11 +204,7 @@ module sgm_path
   always_ff @(posedge clk) begin
     if (add_valid) begin
       for (int i = 0; i < LANES; i++) begin
-        if (penalised[i] < {1'b0, centre[i]}) begin
-          best[i] <= penalised[i][PATH_BITS-1:0];
-        end else begin
-          best[i] <= centre[i];
-        end
+        best[i] <= (penalised[i] < {1'b0, centre[i]}) ? penalised[i][PATH_BITS-1:0] : centre[i];
       end
     end
   end
