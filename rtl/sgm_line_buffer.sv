@@ -417,13 +417,16 @@ module sgm_line_buffer
 
   // Owner of the pool's oldest beat: the cursor of the handing tile whose next beat has the lowest
   // key, then the oldest pass, then the lowest cursor. A pass that is offered but not yet accepted
-  // owns every key from its own base on, so a candidate above that base waits.
+  // owns every key from its own base on, so a candidate above that base waits. The rank holds key
+  // and age alone. Every context has its own age, because its pass number is its index modulo 4,
+  // so the cursor order only decides inside a context, where the tree keeps the lower cursor of a
+  // tie.
   logic                hand_tag;
   logic [1:0]          tile_complete;
   logic [CURSORS-1:0]  candidate;
-  logic [15:0]         rank [CURSORS];
+  logic [13:0]         rank [CURSORS];
   logic [CURSORS-1:0]  tree_valid [5];
-  logic [15:0]         tree_rank [5][CURSORS];
+  logic [13:0]         tree_rank [5][CURSORS];
   logic [3:0]          tree_index [5][CURSORS];
   logic                owner_found;
   logic [3:0]          owner;
@@ -437,7 +440,7 @@ module sgm_line_buffer
       logic [1:0] age;
       age = 2'(context_pass[j / 4] - next_pass);
       candidate[j] = cursor_remaining[j] && (context_tag[j / 4] == hand_tag);
-      rank[j] = {cursor_key[j], age, 2'(j % 4)};
+      rank[j] = {cursor_key[j], age};
     end
     for (int j = 0; j < CURSORS; j++) begin
       tree_valid[0][j] = candidate[j];
@@ -460,7 +463,7 @@ module sgm_line_buffer
     end
     owner = tree_index[4][0];
     owner_found = tree_valid[4][0]
-      && !(pass_valid && (pass_tag == hand_tag) && (tree_rank[4][0][15:4] > pass_key));
+      && !(pass_valid && (pass_tag == hand_tag) && (tree_rank[4][0][13:2] > pass_key));
   end
 
   // The owner is registered. Only a take or an accepted pass changes the keys, and an offered pass
