@@ -195,7 +195,7 @@ module sgm_fill
   logic              s1_valid, s2_valid, s3_valid, s4_valid, s5_valid, s6_valid, s7_valid, s8_valid, s9_valid;
   logic              s1_last, s2_last, s3_last, s4_last, s5_last, s6_last, s7_last, s8_last, s9_last;
   logic              s1_fill, s2_fill, s3_fill, s4_fill, s5_fill, s6_fill, s7_fill, s8_fill, s9_fill;
-  logic [5:0]        s1_x, s2_x, s3_x, s4_x, s5_x, s6_x, s7_x, s8_x, s9_x;
+  logic [5:0]        s8_x, s9_x;
   logic [6:0]        s1_offset;
   logic [7:0]        s2_offset;
   logic [6:0]        s3_column;
@@ -204,8 +204,8 @@ module sgm_fill
   logic [2:0]        s5_byte, s6_byte, s7_byte, s8_byte;
   logic              s5_straddle, s6_straddle;
   logic [6:0]        s6_address;
-  logic [63:0]       first_word;
-  logic [127:0]      word_pair;
+  logic [23:0]       first_colour;
+  logic [87:0]       first_bytes;
   logic [23:0]       s8_colour;
   logic [23:0]       s9_colour;
 
@@ -710,21 +710,18 @@ module sgm_fill
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      s1_x <= sample_x;
       s1_last <= sample_x == 6'd63;
       s1_fill <= sample_hole;
       s1_offset <= {1'b0, sample_x} + {2'd0, sample_k ^ {5{!row_eye}}};
     end
 
     if (s1_valid) begin
-      s2_x <= s1_x;
       s2_last <= s1_last;
       s2_fill <= s1_fill;
       s2_offset <= {1'b0, s1_offset} - {1'b0, row_low};
     end
 
     if (s2_valid) begin
-      s3_x <= s2_x;
       s3_last <= s2_last;
       s3_fill <= s2_fill;
       if (s2_offset[7])
@@ -736,14 +733,12 @@ module sgm_fill
     end
 
     if (s3_valid) begin
-      s4_x <= s3_x;
       s4_last <= s3_last;
       s4_fill <= s3_fill;
       s4_byte <= {2'd0, s3_column} + {1'b0, s3_column, 1'b0} + {5'd0, row_phase};
     end
 
     if (s4_valid) begin
-      s5_x <= s4_x;
       s5_last <= s4_last;
       s5_fill <= s4_fill;
       s5_address <= row_base + {1'b0, s4_byte[8:3]};
@@ -752,7 +747,6 @@ module sgm_fill
     end
 
     if (s5_valid) begin
-      s6_x <= s5_x;
       s6_last <= s5_last;
       s6_fill <= s5_fill;
       s6_address <= s5_address + 7'd1;
@@ -761,18 +755,16 @@ module sgm_fill
     end
 
     if (s6_valid) begin
-      s7_x <= s6_x;
       s7_last <= s6_last;
       s7_fill <= s6_fill;
       s7_byte <= s6_byte;
     end
 
     if (s7_valid) begin
-      s8_x <= s7_x;
       s8_last <= s7_last;
       s8_fill <= s7_fill;
       s8_byte <= s7_byte;
-      first_word <= ram_read_data;
+      first_colour <= first_bytes[{s7_byte, 3'd0} +: 24];
     end
 
     if (s8_valid) begin
@@ -783,10 +775,26 @@ module sgm_fill
     end
   end
 
-  // The second word is read only for a straddling pixel, and only those take bytes from it.
-  assign word_pair = {ram_read_data, first_word};
+  // The sampler issues every pixel of a row in order and the pipeline drops none, so the result
+  // position is counted as the pixels enter stage 8 instead of being carried along.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      s8_x <= 6'd63;
+    else if (s7_valid)
+      s8_x <= s8_x + 6'd1;
+  end
 
-  assign s8_colour = word_pair[{1'b0, s8_byte, 3'd0} +: 24];
+  // The first word keeps only the pixel's bytes. The second word is read only for a straddling
+  // pixel, and only those take bytes from it.
+  assign first_bytes = {24'd0, ram_read_data};
+
+  always_comb begin
+    case (s8_byte)
+      3'd6: s8_colour = {ram_read_data[7:0], first_colour[15:0]};
+      3'd7: s8_colour = {ram_read_data[15:0], first_colour[7:0]};
+      default: s8_colour = first_colour;
+    endcase
+  end
 
   // Result buffer
 
