@@ -117,7 +117,7 @@ module sgm_luma_pool
 
   // Byte reads. The two ports of a view share its byte offset, so the byte is picked in every entry
   // once a view and each port then only picks its entry. Both picks are AND-OR trees on one-hot
-  // selects, which map to about half the cells of a multiplexer tree.
+  // selects, which synthesize to fewer cells than multiplexer trees here.
   logic [15:0]           byte_hot [2];
   logic [LUMA_BEATS-1:0] slot_hot [4];
   logic [7:0]            view_byte [2][LUMA_BEATS];

@@ -178,7 +178,9 @@ module sgm_path
     end
   end
 
-  // stage 3: own index and the smaller neighbour
+  // Stage 3: own index and the smaller neighbour. The lane registers here and in stage 4 take one
+  // assignment each, because Yosys makes these arrays memories, and a second write port would keep
+  // them from their stage's clock gate.
   logic [PATH_BITS-1:0] centre [LANES];
   logic [PATH_BITS-1:0] neighbour [LANES];
 
