@@ -311,7 +311,9 @@ values as soon as the bank is empty, and a pixel entry is taken by its row's slo
 is a 32-entry shift register, loaded from the bank at pixel 0 and shifted by one at each later
 pixel, so a row starts with its full history and the bank is free again. Lane i of group g reads
 entry LANES x g + i for the right eye and 31 - LANES x g - i for the left eye, and LANES Hamming
-units turn one group into costs each cycle.
+units turn one group into costs each cycle. The left eye's entry is lane LANES - 1 - i's entry of
+group GROUPS - 1 - g, so each lane selects only among its own eight entries of each row, with the
+group mirrored for the left eye, and the cost register puts the left eye's lanes back in order.
 
 The line buffer reserves an entry in both queues of the window for every step from word 4 on and
 holds a step while either queue is full, and the census returns an entry whenever one leaves a
@@ -385,10 +387,11 @@ LANES = 4, where g runs from 0 to 7.
    * - 3
      - 3 + g
      - The group's window of predecessor levels at k-1 to k+LANES (255 beyond the ends), own value
-       and smaller neighbour. The read word's minimum starts, 32 to 16.
+       and smaller neighbour. The read word's pairs are compared, 32 to 16.
    * - 4
      - 4 + g
-     - best = min(L(q, k), neighbour + P1). Minimum 16 to 4.
+     - best = min(L(q, k), neighbour + P1). Minimum 16 to 4, with the pair minima taken from the
+       macro outputs.
    * - 5
      - 5 + g
      - best + C, or C alone at a path start, and min(C + P2, 255). Minimum 4 to 1.
@@ -444,7 +447,8 @@ written at 4 lanes and 2 cycles after at 8 lanes.
 The aggregation's flops at 4 lanes, as synthesized, are below. The macros hold a read word on their
 outputs for the whole slot, so the path words need no read registers, and the 32-to-1 minimum of
 each read word takes three register stages because the first compare level follows the macro's
-clock-to-output.
+clock-to-output. The first of these stages keeps only the 16 pair compares, and the next one picks
+each pair's smaller level straight from the macro outputs.
 
 .. list-table::
    :header-rows: 1
@@ -454,8 +458,9 @@ clock-to-output.
      - Holds
      - Flops
    * - Path store
-     - write words 3 x 256, held column-0 costs 32 x 5, read-word minimum trees 3 x 168
-     - 1,434
+     - write words 3 x 256, held column-0 costs 32 x 5, read-word minimum trees 3 x 56 (pair
+       compares, quarter minima and minimum)
+     - 1,098
    * - Left path
      - level words 2 x 256, row minima and its pipeline
      - 742
@@ -470,7 +475,7 @@ clock-to-output.
      - 351
    * - Total
      -
-     - 3,640
+     - 3,304
 
 The fill keeps the winners of every started row inside the image in one of four row slots (64 x 5
 bits each), the hole mask of the next four such rows in four mask rows of 64 flops, and the other
@@ -480,9 +485,11 @@ register straight into the next mask row, because it needs no memory port, and t
 the k-th row inside the image is k mod 4, the same index as its row slot. A row is sampled once its
 64 winners, its mask and its whole colour row are in. The sampler spends two cycles a pixel and
 writes a result buffer of 8 beats (32 pixels with their strobes), used as two halves of one 4-beat
-burst each. A burst is offered only when all four of its beats are in the buffer, so it leaves at
-one beat a cycle while ``out_ready`` is high, and a pixel is not issued while its beat still holds
-the burst before. A row is four bursts, columns 0 to 15, 16 to 31, 32 to 47 and 48 to 63. Rows with
+burst each. The buffer is written a pixel pair at a time, the odd pixel from stage 8 together with
+the even one, which still waits in stage 9, so the 50 flops of each pair share one clock gate. A
+burst is offered only when all four of its beats are in the buffer, so it leaves at one beat a
+cycle while ``out_ready`` is high, and a pixel is not issued while its beat still holds the burst
+before. A row is four bursts, columns 0 to 15, 16 to 31, 32 to 47 and 48 to 63. Rows with
 Y >= Hi get no slot, and their winners, colour and mask beats are dropped. The last burst of the
 tile's last row inside the image carries ``out_last`` and waits until every row of the tile has
 started and every colour and mask beat of the tile has been taken.
@@ -521,8 +528,9 @@ The fill's flops at 4 lanes are counted below.
      - 4 x 24 colour, 16 strobes, eye, row, column, last
      - 136
    * - Sample pipeline and memory port
-     - nine stages with x, the first colour word, the address and write word
-     - about 300
+     - nine stages, the result position at stages 8 and 9, the pixel's 24 bits of the first
+       colour word, the address and write word
+     - about 220
    * - Row setup
      - window, clamp and row registers
      - about 190
@@ -531,12 +539,12 @@ The fill's flops at 4 lanes are counted below.
      - about 330
    * - Total
      -
-     - about 3,350
+     - about 3,270
 
-Synthesis at 4 lanes gives 3,320 flops and 9,040 cells for ``sgm_fill``, 420 flops above the
-planning figure of 2,900, which counted only the winners, mask rows and result buffer. About 100
-of them could still go, by counting the result position at the buffer instead of carrying x
-through the pipeline and by keeping only the 24 bits of the first colour word that a pixel uses.
+Synthesis at 4 lanes gives 3,238 flops and 9,936 cells for ``sgm_fill``, 338 flops above the
+planning figure of 2,900, which counted only the winners, mask rows and result buffer. The result
+position is counted where the pixels enter stage 8, because the sampler issues every pixel of a row
+in order and the pipeline drops none, and the first colour word keeps only the pixel's bytes.
 
 Memory schedules
 ~~~~~~~~~~~~~~~~
@@ -624,10 +632,10 @@ other engines can be ahead. We size each stream for 150 cycles.
        hold 8 entries. The preload falls on the current pass's words 64 to 98, about the last 560
        cycles of the pair, where about 20 beats are first used, one every 28 cycles, so 150 cycles
        of round trip need about 6 beats in flight, within the 8 entries left. The tile change is
-       the tight case (see Row and tile changes). The first synthesis at 4 lanes gives 2,150 flops
-       and 18,948 cells, most of them the four byte read ports, which select one byte of 256.
-       Selecting the byte of each entry by the view's column first and the entry second would
-       roughly halve them.
+       the tight case (see Row and tile changes). The two read ports of a view share the view's
+       byte offset, so the pool picks that byte in every entry once a view, and each port then
+       picks its entry, both as AND-OR trees on one-hot selects. Synthesis at 4 lanes gives 2,150
+       flops and 8,959 cells, against 17,819 with a byte select of 256 on each port.
    * - Colour
      - A colour row is at most 19 beats (285 bytes from any byte of a beat), one row each 512
        cycles, so the stream needs 19 / 512 = 0.037 beats a cycle, and 0.037 x 150 = 5.5 beats must

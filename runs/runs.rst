@@ -198,6 +198,17 @@ are no DRC counts yet.
      - n/a
      - 103,593 cells, 17,940 flops
      - r5-engine-synthesis
+   * - s1
+     - engine, size changes, LANES = 4
+     - da8dd04
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 76,887 cells, 16,395 flops
+     - s1-engine-size
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants.

@@ -32,9 +32,10 @@ The engine has since been reworked at four lanes so that its streams land in its
 - The census keeps one bank a row and short step queues; the port registers sit behind gates of
   their own, and each engine's root gate shows in STATUS (CLOCK_ON).
 
-The reworked engine synthesizes to 94,838 cells and 16,813 flops (run r5), down from 122,967 and
-29,302, so its flops are near the plan's 15,100 but its cells are still above the 72,000 that the
-sign-off allows. The reworked design has not yet been through placement, clock tree or routing.
+The reworked engine synthesized to 94,838 cells and 16,813 flops (run r5), down from 122,967 and
+29,302. Eight changes that keep the function and the cycle timing bring it to 76,887 cells and
+16,395 flops (run s1), mostly in the luma pool's byte reads, the census's history select and the
+fill's result buffer, but the cells are still above the 72,000 that the sign-off allows. The reworked design has not yet been through placement, clock tree or routing.
 The flow now has the project's outline scripts for both levels, coarse clock gates, RVT by default
 and a memory watch on the detailed route, tried on the first pass's RTL only. Every open item
 stands in `signoff/pending` with its figure.
@@ -57,7 +58,7 @@ rework; the reworked design has not reached those stages yet.
 | top detailed route | clean | stopped in the second iteration, 10,914 violations at 30% | r4, commit be2d15e |
 | engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 305 (FF) to 696 ps (SS); views 459 to 507 ps at SS (missed) | r4b, commit 037b34c, placement parasitics |
 | clock insertion, top pin to any flop | at most 595 ps | up to 1,705 ps at the top's own registers (missed) | r4 top clock tree with the 24 um hub, commit 037b34c, placement parasitics |
-| engine cells (synthesized) | 24,000 planned, 72,000 allowed | 94,838 and 16,813 flops at four lanes, 103,593 at eight (missed; by unit in `runs/r5-engine-synthesis.rst`) | r5 and r5l8, commit e423c6e |
+| engine cells (synthesized) | 24,000 planned, 72,000 allowed | 76,887 and 16,395 flops at four lanes (missed; by unit in `runs/s1-engine-size.rst`); 94,838 at four and 103,593 at eight lanes before the size changes | s1, commit da8dd04; r5 and r5l8, commit e423c6e |
 | top's own cells (synthesized) | 12,000 planned, 36,000 allowed (1.5 x the locked 24,000) | 27,756 (met; by unit in `runs/r4-top-cells-by-unit.rst`) | r4, commit 037b34c |
 | partition utilization at start | 53% | 53.06% (engine 233.76 x 202.957 um) | `scripts/partition_check.tcl` on r3 (commit 1fd4792) |
 | plain channels | at most 12 um | 9.98 and 10.03 um between engines, 2.16 um between SRAMs | same |
