@@ -253,6 +253,50 @@ are no DRC counts yet.
      - n/a
      - 95,077 cells after hold repair
      - r6-engine-setup-paths
+   * - r6
+     - engine
+     - 7f0d3a2
+     - placement
+     - -855.85 ps
+     - -11,993 ps
+     - -5.95 ps
+     - n/a
+     - n/a
+     - 250.8 x 142.8 um, 94,838 cells
+     - r6-back-end
+   * - r6
+     - engine
+     - 7f0d3a2
+     - clock tree (setup repair capped at 150 iterations, no power recovery)
+     - -693.66 ps
+     - -20,386 ps
+     - +15.00 ps
+     - n/a
+     - n/a
+     - 105,517 instances, 4,489 hold buffers
+     - r6-back-end
+   * - r6
+     - engine
+     - 7f0d3a2
+     - global route; detailed route stopped at 10% of its first iteration (11.7 GB, about 84 GB projected)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 740,464 um of wire
+     - r6-back-end
+   * - r6
+     - top
+     - 7f0d3a2
+     - placement; clock tree stopped during its setup repair at -4.22 ns
+     - -2.78 ns at the floorplan (read DMA)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 780.5 x 372.9 um, 77,023 own cells, 80% after placement
+     - r6-back-end
    * - s1
      - engine, size changes, LANES = 4
      - da8dd04
