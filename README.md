@@ -33,32 +33,43 @@ The engine has since been reworked at four lanes so that its streams land in its
   their own, and each engine's root gate shows in STATUS (CLOCK_ON).
 
 The reworked engine synthesized to 94,838 cells and 16,813 flops (run r5), down from 122,967 and
-29,302. Eight changes that keep the function and the cycle timing bring it to 76,887 cells and
-16,395 flops (run s1), mostly in the luma pool's byte reads, the census's history select and the
-fill's result buffer, but the cells are still above the 72,000 that the sign-off allows. The reworked design has not yet been through placement, clock tree or routing.
-The flow now has the project's outline scripts for both levels, coarse clock gates, RVT by default
-and a memory watch on the detailed route, tried on the first pass's RTL only. Every open item
-stands in `signoff/pending` with its figure.
+29,302. Run r6 took that engine through its clock tree and global route (no overflow), and stopped
+its detailed route a tenth of the way into the first iteration, where the router held 11.7 GB and
+would have reached about 84 GB (record `runs/r6-back-end.rst`). The same run found three faults
+in the RTL, each fixed since on its own branch and merged in commit e6ca0f5:
+
+- The line buffer's owner search missed setup by 856 ps at placement. It now takes two registered
+  stages with an issue stage ahead of the memory port, and the engine placed at +76.9 ps on that
+  change alone (run lb3).
+- The engine was above the sign-off's 72,000 cells. Byte reads shared by view in the luma pool,
+  lane-local history reads in the census and shared gates in the fill bring the merged engine to
+  76,020 cells and 16,627 flops (run r7), still above the bar.
+- The top's own logic was 77,023 cells, most of it twelve copies of the read DMA's luma order
+  search, which also missed setup by 3.27 ns. One shared step unit and pick bring it to 40,099
+  cells with +137 ps at synthesis (run t7), also still above its bar of 36,000.
+
+No database of either level has been routed, so there is no GDS and `signoff run` has not run in
+full at either level. Every open item stands in `signoff/pending` with its figure.
 
 Rows from runs r3 and r4 are figures of the first pass's design at eight lanes, before the storage
-rework; the reworked design has not reached those stages yet.
+rework.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained throughput, six engines, 32-row tiles | at least 713 pixels a kcycle (four lanes) | 721.8 | bench run `test=workload` on commit 4a5946a (own Verilator build of the sign-off's bench command) |
 | throughput with 8-row tiles (reported) | none | 645.0 | bench run `test=thin`, same |
-| testbench on the RTL, 12 runs | all pass | 11 pass; `test=burst` fails its own stimulus check (listed in `signoff/pending`) | same |
-| coverage and mutants | 90% each; 26 of 30 and 14 of 20 | not judged on the merged design (mutants need every run to pass); the engine bench of the colour rework reached 100% and 100%, 29 of 30 and 19 of 20 | engine sign-off run on the colour rework before the luma merge |
-| engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | +81 ps, TNS 0 | r3, commit 1fd4792 |
+| testbench on the RTL, 12 runs | all pass | 12 pass at both levels | `signoff run --only lock,design,bench,coverage,mutants` on commit 9bca87d (record `runs/function-signoff-burst.rst`) |
+| coverage and mutants | 90% each; 26 of 30 and 14 of 20 | engine lines 100%, branches 100%, 27 of 30 and 19 of 20; top lines 100%, branches 99.9%, 26 of 30 and 16 of 20 (survivors listed in `signoff/pending`) | same |
+| engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | -855.85 ps on the reworked engine (r6, commit 7f0d3a2); +76.92 ps, TNS 0 after the line buffer's fix (lb3, commit f1b1ff2); first pass +81 ps | r6, lb3; r3, commit 1fd4792 |
 | top setup at SS after placement, functional mode | WNS -59 ps or better | +6.9 ps, TNS 0; hold +17.4 ps | r4t, commit 8cdcf7e |
 | engine after the clock tree, flow's figures | setup and hold met | setup +13.7 ps, hold +6.8 ps (15 ps margin not reached) | r4b, commit 037b34c |
 | engine global route | no overflow | 0 overflow, 1,042,112 um | r4b, commit 037b34c |
-| engine detailed route | clean | not run to the end (memory) | r4, attempts 1 to 8, commit 037b34c |
+| engine detailed route | clean | stopped at 10% of the first iteration, 11.7 GB held, about 84 GB projected (memory) | r6, commit 7f0d3a2; r4, commit 037b34c |
 | top global route | no overflow | 0 with a 48 um hub (30,062 and not converging with 24 um) | r4, commits be2d15e (48 um) and 037b34c (24 um) |
 | top detailed route | clean | stopped in the second iteration, 10,914 violations at 30% | r4, commit be2d15e |
-| engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 305 (FF) to 696 ps (SS); views 459 to 507 ps at SS (missed) | r4b, commit 037b34c, placement parasitics |
+| engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 335.9 to 605.6 ps at SS, 10 to 22 stages, 67 delay buffers (missed) | r6, commit 7f0d3a2, placement parasitics |
 | clock insertion, top pin to any flop | at most 595 ps | up to 1,705 ps at the top's own registers (missed) | r4 top clock tree with the 24 um hub, commit 037b34c, placement parasitics |
-| engine cells (synthesized) | 24,000 planned, 72,000 allowed | 76,887 and 16,395 flops at four lanes (missed; by unit in `runs/s1-engine-size.rst`); 94,838 at four and 103,593 at eight lanes before the size changes | s1, commit da8dd04; r5 and r5l8, commit e423c6e |
+| engine cells (synthesized) | 24,000 planned, 72,000 allowed | 76,020 and 16,627 flops at four lanes (missed); 76,887 on the size branch alone (by unit in `runs/s1-engine-size.rst`); 94,838 at four and 103,593 at eight lanes before the size changes | r7, commit e6ca0f5; s1, commit da8dd04; r5 and r5l8, commit e423c6e |
 | top's own cells (synthesized) | 12,000 planned, 36,000 allowed (1.5 x the locked 24,000) | 40,099 and 8,348 flops (missed; 77,023 before the read DMA's luma logic was shared; by unit in `runs/t1-top-size.rst`) | t7, commit d068682 |
 | partition utilization at start | 53% | 53.06% (engine 233.76 x 202.957 um) | `scripts/partition_check.tcl` on r3 (commit 1fd4792) |
 | plain channels | at most 12 um | 9.98 and 10.03 um between engines, 2.16 um between SRAMs | same |
