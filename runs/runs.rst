@@ -297,6 +297,50 @@ are no DRC counts yet.
      - n/a
      - 780.5 x 372.9 um, 77,023 own cells, 80% after placement
      - r6-back-end
+   * - r7
+     - engine
+     - e6ca0f5
+     - placement
+     - +19.64 ps
+     - 0
+     - -5.46 ps
+     - n/a
+     - n/a
+     - 228.7 x 142.8 um, 76,020 cells
+     - r7-back-end
+   * - r7
+     - engine
+     - e6ca0f5
+     - clock tree (no power recovery)
+     - +27.77 ps
+     - 0
+     - +15.00 ps
+     - n/a
+     - n/a
+     - 82,966 instances, 354 hold buffers after the tree
+     - r7-back-end
+   * - r7
+     - engine
+     - e6ca0f5
+     - global route; detailed route stopped by the memory watch at 10% of its first iteration (9.6 GB, about 71.7 GB projected)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 570,242 um of wire
+     - r7-back-end
+   * - r7
+     - top
+     - e6ca0f5
+     - placement (engine views of r7's tree); clock tree in its setup repair at the end of the session
+     - -841.29 ps (results into the merge)
+     - -94,791 ps
+     - +16.32 ps
+     - n/a
+     - n/a
+     - 714.2 x 372.9 um (1.92:1), 40,099 own cells, 79% after placement
+     - r7-back-end
    * - s1
      - engine, size changes, LANES = 4
      - da8dd04

@@ -1,0 +1,131 @@
+r7: the merged engine through its clock tree, and its detailed route stopped by the memory watch
+================================================================================================
+
+Run r7 took the engine of commit e6ca0f5 (the storage rework with the setup-path and size fixes
+merged) from synthesis to detailed routing, ``make BUILD=build/r7 NUM_CORES=6 SGM_RECOVER_POWER=0
+engine-cts`` and then ``engine-final`` at seven threads with ``SKIP_INCREMENTAL_REPAIR=1``, and the top
+of the same commit to its clock tree at three and four threads. Power recovery after the tree was
+left out, as in run r6, to reach routing within the session; the setup repair ran uncapped.
+
+Engine
+------
+
+Synthesis gave 76,020 cells and 16,627 flops with 153 clock gates (94,838 cells in run r6), and the
+outline script a die of 228.690 x 142.830 um at 53.0%. The placed engine meets setup, and the worst
+endpoints are the scan enables of the colour skid, which the flow times in one cycle::
+
+   worst slack max 19.64
+   worst slack min -5.46
+   tns max 0.00
+
+After the tree and its repair (60 seconds of setup repair, 51 of hold repair)::
+
+   [INFO CTS-0037] Total number of delay buffers: 67
+   [INFO RSZ-0032] Inserted 354 hold buffers.
+   worst slack max 27.77
+   worst slack min 15.00
+   tns max 0.00
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - r6 (7f0d3a2)
+     - r7 (e6ca0f5)
+   * - setup after the tree, flow's figure
+     - met
+     - -693.66 ps, TNS -20,386 ps
+     - +27.77 ps, TNS 0
+   * - hold buffers inserted after the tree
+     -
+     - 4,489
+     - 354
+   * - stages from the pin to a flop
+     - at most 9
+     - 10 to 22
+     - 9 to 13 for 16,129 flops, 16 for the 468 port registers, 17 for the 9 wake flops
+   * - insertion at SS (rise)
+     - at most 330 ps
+     - 335.9 to 605.6 ps
+     - 298.4 to 485.0 ps
+   * - insertion at FF (rise)
+     -
+     - 210.2 to 385.5 ps
+     - 185.4 to 304.7 ps
+   * - skew, SS and FF
+     -
+     - 269.7 and 175.3 ps
+     - 186.6 and 119.3 ps
+   * - delay buffers left in the tree
+     -
+     - 67
+     - 44
+
+The tree still misses the plan's 330 ps and 9 stages: the port registers and the wake block sit
+behind chains of delay buffers that match them to the gated branches, and the engine's timing
+model gives its clock pin a tree path of 316.7 to 480.2 ps at SS (rise).
+
+Global route converged with no overflow (570,242 um; 82,966 instances and 80,435 nets in the
+router). The detailed route was stopped by the memory watch, now working on the real router::
+
+   route watch: 2.7 GB at the start of the first iteration, 9.6 GB at 10%, about 71.7 GB at its end
+   route watch: at 10% of the first iteration the router holds 9.6 GB (2.7 GB at its start), so it
+   would reach about 71.7 GB, over the limit of 40 GB; the route is stopped
+
+The two routes side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r6
+     - r7
+     - r7 / r6
+   * - instances
+     - 105,517
+     - 82,966
+     - 0.79
+   * - nets
+     - 102,825
+     - 80,435
+     - 0.78
+   * - guides
+     - 936,526
+     - 744,414
+     - 0.79
+   * - gcells (0.57 um)
+     - 439 x 250
+     - 401 x 250
+     - 0.91
+   * - growth over the first tenth
+     - 8.3 GB
+     - 7.0 GB
+     - 0.84
+
+The growth falls with the design but lies between the ratios of nets and of gcells, so these two
+runs do not tell which one sets it. For the route to stay under 40 GB the growth would have to
+fall to about 3.7 GB a tenth, half of r7's, which no change of the RTL in sight reaches. The cause
+inside the router is still not found, and finding it is the first item of the next pass.
+
+Top
+---
+
+The top's own logic synthesized to 40,099 cells. It was placed with the engine's views of the
+placed engine and then timed, at placement, with the views of r7's tree (SS, placement
+parasitics). The bounds on the crossings between the clocks hold with +146.3 ps to spare, and the
+core clock misses setup by 841.29 ps (TNS -94,791 ps) on results from the far engines into the
+result merge::
+
+   u_write_merge/aw_addr[6]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1098.35 1939.63 -841.29 (VIOLATED)
+   u_write_merge/row_column[0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1075.02 1904.17 -829.15 (VIOLATED)
+
+``u_engine2/out_valid`` leaves the engine at 238.6 ps and crosses six repeaters, about 550 ps, to
+the merge, whose arbitration then takes it combinationally into the AW address. Each engine's
+result port needs a register in the hub beside the engine before the merge's arbitration.
+The top's clock tree and its setup repair started on this database; see the closing lines of this
+record for how far it got.
+
+Not run on r7: the engine's detailed route past 10%, GDS, views from a routed engine, the top past
+its clock tree, `signoff run` in full at either level, and the project's own scripts on final
+netlists.

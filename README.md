@@ -48,8 +48,13 @@ in the RTL, each fixed since on its own branch and merged in commit e6ca0f5:
   search, which also missed setup by 3.27 ns. One shared step unit and pick bring it to 40,099
   cells with +137 ps at synthesis (run t7), also still above its bar of 36,000.
 
-No database of either level has been routed, so there is no GDS and `signoff run` has not run in
-full at either level. Every open item stands in `signoff/pending` with its figure.
+Run r7 took the merged engine (commit e6ca0f5) through placement (+19.6 ps), its clock tree
+(+27.8 ps, TNS 0, 354 hold buffers) and global route without overflow, and its memory watch then
+stopped the detailed route at 9.6 GB a tenth of the way into the first iteration, about 72 GB
+projected against the machine's 48 GB (record `runs/r7-back-end.rst`). The router's growth falls
+with the design but would have to halve again, and its cause is not found. No database of either
+level has been routed, so there is no GDS and `signoff run` has not run in full at either level.
+Every open item stands in `signoff/pending` with its figure.
 
 Rows from runs r3 and r4 are figures of the first pass's design at eight lanes, before the storage
 rework.
@@ -60,18 +65,18 @@ rework.
 | throughput with 8-row tiles (reported) | none | 645.0 | bench run `test=thin`, same |
 | testbench on the RTL, 12 runs | all pass | 12 pass at both levels | `signoff run --only lock,design,bench,coverage,mutants` on commit 9bca87d (record `runs/function-signoff-burst.rst`) |
 | coverage and mutants | 90% each; 26 of 30 and 14 of 20 | engine lines 100%, branches 100%, 27 of 30 and 19 of 20; top lines 100%, branches 99.9%, 26 of 30 and 16 of 20 (survivors listed in `signoff/pending`) | same |
-| engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | -855.85 ps on the reworked engine (r6, commit 7f0d3a2); +76.92 ps, TNS 0 after the line buffer's fix (lb3, commit f1b1ff2); first pass +81 ps | r6, lb3; r3, commit 1fd4792 |
-| top setup at SS after placement, functional mode | WNS -59 ps or better | +6.9 ps, TNS 0; hold +17.4 ps | r4t, commit 8cdcf7e |
-| engine after the clock tree, flow's figures | setup and hold met | setup +13.7 ps, hold +6.8 ps (15 ps margin not reached) | r4b, commit 037b34c |
-| engine global route | no overflow | 0 overflow, 1,042,112 um | r4b, commit 037b34c |
-| engine detailed route | clean | stopped at 10% of the first iteration, 11.7 GB held, about 84 GB projected (memory) | r6, commit 7f0d3a2; r4, commit 037b34c |
+| engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | +19.64 ps, TNS 0 (-855.85 ps before the line buffer's fix, r6 on commit 7f0d3a2) | r7, commit e6ca0f5 |
+| top setup at SS after placement, functional mode | WNS -59 ps or better | -841.29 ps, TNS -94,791 ps, results from the far engines into the merge (missed); first pass +6.9 ps | r7, commit e6ca0f5, engine views of r7's tree; r4t, commit 8cdcf7e |
+| engine after the clock tree, flow's figures | setup and hold met | setup +27.77 ps, hold +15.00 ps, TNS 0, 354 hold buffers (power recovery left out) | r7, commit e6ca0f5 |
+| engine global route | no overflow | 0 overflow, 570,242 um | r7, commit e6ca0f5 |
+| engine detailed route | clean | stopped by the memory watch at 10% of the first iteration, 9.6 GB held, about 72 GB projected (r6: 11.7 GB, about 84 GB) | r7, commit e6ca0f5; r6, commit 7f0d3a2 |
 | top global route | no overflow | 0 with a 48 um hub (30,062 and not converging with 24 um) | r4, commits be2d15e (48 um) and 037b34c (24 um) |
 | top detailed route | clean | stopped in the second iteration, 10,914 violations at 30% | r4, commit be2d15e |
-| engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 335.9 to 605.6 ps at SS, 10 to 22 stages, 67 delay buffers (missed) | r6, commit 7f0d3a2, placement parasitics |
+| engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 298.4 to 485.0 ps at SS, 9 to 17 stages, 44 delay buffers (missed) | r7, commit e6ca0f5, placement parasitics |
 | clock insertion, top pin to any flop | at most 595 ps | up to 1,705 ps at the top's own registers (missed) | r4 top clock tree with the 24 um hub, commit 037b34c, placement parasitics |
 | engine cells (synthesized) | 24,000 planned, 72,000 allowed | 76,020 and 16,627 flops at four lanes (missed); 76,887 on the size branch alone (by unit in `runs/s1-engine-size.rst`); 94,838 at four and 103,593 at eight lanes before the size changes | r7, commit e6ca0f5; s1, commit da8dd04; r5 and r5l8, commit e423c6e |
 | top's own cells (synthesized) | 12,000 planned, 36,000 allowed (1.5 x the locked 24,000) | 40,099 and 8,348 flops (missed; 77,023 before the read DMA's luma logic was shared; by unit in `runs/t1-top-size.rst`) | t7, commit d068682 |
-| partition utilization at start | 53% | 53.06% (engine 233.76 x 202.957 um) | `scripts/partition_check.tcl` on r3 (commit 1fd4792) |
+| partition utilization at start | 53% | 53% (engine 228.690 x 142.830 um, from the flow's floorplan report) | r7, commit e6ca0f5; `scripts/partition_check.tcl` not run on it |
 | plain channels | at most 12 um | 9.98 and 10.03 um between engines, 2.16 um between SRAMs | same |
 | flops behind clock gates, whole block | at least 95% | 98.84% | `make gated-flops` on r3, commit 1fd4792 |
 | SLVT instances | zero | zero in the engine's global-routed database (142,433 instances) and the top's clock-tree database (39,541) | r4, commits 037b34c (engine) and be2d15e (top), a count of masters |
