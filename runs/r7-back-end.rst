@@ -105,8 +105,22 @@ The two routes side by side:
 
 The growth falls with the design but lies between the ratios of nets and of gcells, so these two
 runs do not tell which one sets it. For the route to stay under 40 GB the growth would have to
-fall to about 3.7 GB a tenth, half of r7's, which no change of the RTL in sight reaches. The cause
-inside the router is still not found, and finding it is the first item of the next pass.
+fall to about 3.7 GB a tenth, half of r7's, which no change of the RTL in sight reaches.
+
+One experiment then split the growth. The router's single-step mode ran the first iteration of
+r7's global-routed engine with routing windows of 14 gcells a side in place of the default 7, so a
+quarter as many windows, at eight threads under the memory watch with a limit of 30 GB
+(``detailed_route -single_step_dr``, then ``drt::step_dr 14 0 3 8 0 8 1.0 1 true``)::
+
+   route watch: 2.3 GB at the start of the first iteration, 6.8 GB at 10%, about 47.3 GB at its end
+
+The growth over the first tenth fell from 7.0 to 4.5 GB. If it is one part for each window and one
+part for the routed design, the two readings give about 3.3 GB a tenth for the windows at the
+default size and about 3.7 GB a tenth for the design, so even very large windows would leave the
+route near 40 GB. The step's other settings (costs 8, 0 and 8, decay 1.0, full rip-up, guides
+followed) are our reading of the router's first iteration, not its own defaults, and the tenth
+took 4 min 35 s against 2 min 24 s. What the design part holds is still not known; it is the first
+item of the next pass.
 
 Top
 ---
@@ -123,8 +137,11 @@ result merge::
 ``u_engine2/out_valid`` leaves the engine at 238.6 ps and crosses six repeaters, about 550 ps, to
 the merge, whose arbitration then takes it combinationally into the AW address. Each engine's
 result port needs a register in the hub beside the engine before the merge's arbitration.
-The top's clock tree and its setup repair started on this database; see the closing lines of this
-record for how far it got.
+The top's clock tree then ran on this database. It built a tree of 4 levels to the 75 engine and
+macro pins (average sink wire 603.3 um) and of 3 to 4 levels to 2,285 register sinks, with 199
+delay buffers balancing the registers against the engines' model (381 in run r6). Its setup repair
+worked on the merge's paths for about 45 minutes at -439.4 ps without gaining, and we stopped it
+before its database was written, so the top's insertion from its pin was not measured.
 
 Not run on r7: the engine's detailed route past 10%, GDS, views from a routed engine, the top past
 its clock tree, `signoff run` in full at either level, and the project's own scripts on final

@@ -333,7 +333,7 @@ are no DRC counts yet.
    * - r7
      - top
      - e6ca0f5
-     - placement (engine views of r7's tree); clock tree in its setup repair at the end of the session
+     - placement (engine views of r7's tree); clock tree built with 199 delay buffers, stopped in its setup repair at -439.4 ps
      - -841.29 ps (results into the merge)
      - -94,791 ps
      - +16.32 ps
