@@ -61,10 +61,10 @@ rework.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput, six engines, 32-row tiles | at least 713 pixels a kcycle (four lanes) | 721.8 | bench run `test=workload` on commit 4a5946a (own Verilator build of the sign-off's bench command) |
-| throughput with 8-row tiles (reported) | none | 645.0 | bench run `test=thin`, same |
-| testbench on the RTL, 12 runs | all pass | 12 pass at both levels | `signoff run --only lock,design,bench,coverage,mutants` on commit 9bca87d (record `runs/function-signoff-burst.rst`) |
-| coverage and mutants | 90% each; 26 of 30 and 14 of 20 | engine lines 100%, branches 100%, 27 of 30 and 19 of 20; top lines 100%, branches 99.9%, 26 of 30 and 16 of 20 (survivors listed in `signoff/pending`) | same |
+| sustained throughput, six engines, 32-row tiles | at least 713 pixels a kcycle (four lanes) | 721 (FIGURE of the sign-off's bench; 721.0 in the record of run lb3) | `make ci` on commit e6ca0f5 |
+| throughput with 8-row tiles (reported) | none | 645.7 | bench run `test=thin`, same |
+| testbench on the RTL, 12 runs | all pass | 12 pass at both levels; workload 721, thin 645.7 pixels a kcycle | `make ci` from a clean clone of commit e6ca0f5 |
+| coverage and mutants | 90% each; 26 of 30 and 14 of 20 | engine lines 100%, branches 100%, 28 of 30 and 19 of 20; top lines 100%, branches 99.9%, 26 of 30 and 16 of 20 (survivors listed in `signoff/pending`) | same |
 | engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | +19.64 ps, TNS 0 (-855.85 ps before the line buffer's fix, r6 on commit 7f0d3a2) | r7, commit e6ca0f5 |
 | top setup at SS after placement, functional mode | WNS -59 ps or better | -841.29 ps, TNS -94,791 ps, results from the far engines into the merge (missed); first pass +6.9 ps | r7, commit e6ca0f5, engine views of r7's tree; r4t, commit 8cdcf7e |
 | engine after the clock tree, flow's figures | setup and hold met | setup +27.77 ps, hold +15.00 ps, TNS 0, 354 hold buffers (power recovery left out) | r7, commit e6ca0f5 |
@@ -104,11 +104,9 @@ reference model).
   both levels, the engine's flow through global placement with the project's flow and floorplan
   checks and the trace of its scan chains (`scripts/scan_chains`), and `signoff run --early` on both
   levels. `.ci/run` installs what is missing and calls it.
-  From a clean clone with an empty HOME it took 65 minutes on commit b6201d3, before the rework.
-  The rehearsal of commit 59d38a4 passed its flow part (the engine's synthesis and global
-  placement, the floorplan and scan checks and the early sign-off of both levels) and failed its
-  function part, where the burst run's failure also stopped coverage; coverage has been listed in
-  `signoff/pending` since. The top's function sign-off alone took about 50 minutes, well over the
+  The function sign-off of the two levels runs side by side. From a clean clone with an empty
+  HOME, `make ci` passed on commit e6ca0f5 in 98 minutes, on a machine that was also running an
+  engine flow at seven threads; the bench build and the mutants take most of it, well over the
   20 minutes aimed at.
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
   detailed routing does not fit in 48 GB (see Status).
