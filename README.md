@@ -11,11 +11,12 @@ six times in a shared top (`sgm_top`).
 
 ![Engine partition after its clock tree](doc/images/engine_cts.png)
 
-The engine partition after its clock tree (run r4b, drawn by `scripts/layout_picture.py`). The memories
-(grey) stand on the west and east edges with their pins facing the middle. Blue is the landing
-buffers beside the south pins, green the line buffer, yellow the census, magenta the aggregation
-beside the path memories and red the fill; white cells are the port block, the clock tree and the
-repair and hold buffers.
+The engine partition after its clock tree (run r7, commit e6ca0f5, drawn by
+`scripts/layout_picture.py` and converted to PNG). The path memories (grey, right) are stacked on the
+east edge with their pins facing the middle, and the luma and colour memories stand at the west
+edge's interface end. Blue is the landing buffers, green the line buffer, yellow the census, magenta
+the aggregation beside the path memories and red the fill; white cells are the port block, the
+clock tree and the repair and hold buffers.
 
 ## Status
 
