@@ -341,6 +341,17 @@ are no DRC counts yet.
      - n/a
      - 714.2 x 372.9 um (1.92:1), 40,099 own cells, 79% after placement
      - r7-back-end
+   * - r7w
+     - engine
+     - e6ca0f5
+     - first tenth of detailed routing's first iteration with routing windows of 14 gcells (router's single-step mode), stopped by the memory watch at 6.8 GB, about 47 GB projected
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as r7
+     - r7-back-end
    * - s1
      - engine, size changes, LANES = 4
      - da8dd04
