@@ -53,9 +53,11 @@ while kill -0 $group 2>/dev/null; do
   fi
 
   # Projection at 10% of the first iteration
-  # The router reports its memory at the end of each step. The rise over
-  # the first tenth of its first iteration, times ten, estimates the end of
-  # that iteration, because its memory grows with the share routed.
+  # The router works through its first iteration in four batches of
+  # windows, and a window keeps its grid and check data until the end of
+  # its batch, so memory climbs over the first quarter and little after.
+  # On the engine of run r7 the peak was 3.4 times the rise over the first
+  # tenth above the start; the watch takes 3.5.
   if [ $checked = 0 ] && [ -f "$log" ] && grep -q "Start 0th optimization iteration" "$log" \
       && sed -n '/Start 0th optimization iteration/,$p' "$log" | grep -q "Completing 10% with"; then
     checked=1
@@ -65,13 +67,23 @@ while kill -0 $group 2>/dev/null; do
       seen && /Completing 10% with/ { wait_line = 1; next }
       wait_line && /memory = / { printf "%.1f %.1f\n", start, value; exit }' "$log")
     if [ -n "${tenth:-}" ]; then
-      projected=$(awk -v start="$start" -v tenth="$tenth" 'BEGIN { printf "%.1f", start + 10 * (tenth - start) }')
-      echo "route watch: ${start} GB at the start of the first iteration, ${tenth} GB at 10%, about ${projected} GB at its end"
+      projected=$(awk -v start="$start" -v tenth="$tenth" 'BEGIN { printf "%.1f", start + 3.5 * (tenth - start) }')
+      echo "route watch: ${start} GB at the start of the first iteration, ${tenth} GB at 10%, about ${projected} GB at its peak"
       if awk -v projected="$projected" -v limit="$limit" 'BEGIN { exit !(projected > limit) }'; then
         stop "at 10% of the first iteration the router holds ${tenth} GB (${start} GB at its start), so it would reach about ${projected} GB, over the limit of $limit GB"
       fi
     else
       checked=0
+    fi
+  fi
+
+  # Readings of the first iteration, for the run record
+  if [ -f "$log" ]; then
+    reading=$(sed -n '/Start 0th optimization iteration/,/Start 1st optimization iteration/p' "$log" \
+      | grep -c "Completing [0-9]*% with" || true)
+    if [ "$reading" != "${readings:-0}" ]; then
+      readings=$reading
+      echo "route watch: $(date +%H:%M:%S) $now GB held, $reading progress lines in the first iteration"
     fi
   fi
 done
