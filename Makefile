@@ -36,7 +36,7 @@ ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SGM_FAST_LIBS="$(SGM_FAST_LIBS)" \
   SGM_CLOCK_BUFFERS="$(SGM_CLOCK_BUFFERS)" \
   SGM_CLOCK_GATE=$(SGM_CLOCK_GATE)
-FLOW_SCRIPTS = flow/common.mk flow/synth.tcl flow/reset_enable_map.v flow/scan_insert.tcl flow/tapcell.tcl
+FLOW_SCRIPTS = flow/common.mk flow/synth.tcl flow/reset_enable_map.v flow/abc_map.script flow/scan_insert.tcl flow/tapcell.tcl
 
 # Detailed route under the memory watch, which stops a route that would pass
 # SGM_ROUTE_MEMORY_GB (flow/backend.mk)

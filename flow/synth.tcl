@@ -53,7 +53,11 @@ clockgate -pos $::env(SGM_CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE \
 # The hold buffers (HB*) are left to hold repair; ABC would take them as
 # plain buffers. Synthesis maps to RVT alone, the LVT clock buffers included,
 # and the repair after the clock tree brings LVT where a path needs it.
+# ABC maps with its &nf mapper (abc_map.script) in place of the script that
+# ABC_AREA picks, whose map command built the logic from smaller gates and
+# far more inverters, for more cells and area and no shorter paths.
 lappend abc_args -dont_use HB* -dont_use *_ASAP7_75t_L
+lappend abc_args -script $::env(SGM_FLOW_DIR)/abc_map.script
 dfflibmap {*}$lib_args {*}$lib_dont_use_args -dont_use *_ASAP7_75t_L
 opt
 setundef -zero
