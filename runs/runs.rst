@@ -363,6 +363,39 @@ are no DRC counts yet.
      - n/a
      - 76,887 cells, 16,395 flops
      - s1-engine-size
+   * - s2 trial
+     - engine, flops storing the inverse of their value
+     - 8a07179 (working tree)
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 73,740 cells, 69,805 without buffers and ties; fails the sign-off's rtl check
+     - s2-engine-polarity
+   * - s2
+     - engine, ABC's &nf mapper
+     - 9bca8cd
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64,373 cells, 60,506 without buffers and ties, 16,627 flops
+     - s2-engine-polarity
+   * - s2
+     - top, ABC's &nf mapper
+     - 9bca8cd
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 36,101 own cells, 33,474 without buffers and ties
+     - s2-engine-polarity
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants. The burst run's fix and the function sign-off of both

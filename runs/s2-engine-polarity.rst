@@ -1,0 +1,170 @@
+Engine synthesis under the size bar (run s2)
+============================================
+
+The engine of run r7 (commit e6ca0f5) synthesized to 76,020 cells. The sign-off's size check counts
+them without buffers and ties, which gives 72,223 against the 72,000 that it allows (1.5 times the
+locked 48,000). Every run below is ``make NUM_CORES=1 engine-synth`` in a build folder of its own,
+hierarchical Yosys with every module kept, and the cell figures come from ``synth_stat.txt`` and
+from ``signoff run signoff/sgm_engine.toml --only size``. Setup was read with OpenSTA on
+``1_2_yosys.v`` at SS with ``flow/sdc/sgm_engine.sdc``, ideal clocks and no wires, so it only ranks
+logic depth.
+
+Cause
+-----
+
+The only flop that we map to (DFFHQNx1) and its scan twin (SDFHx1) have a QN output alone, so
+``dfflibmap`` puts an inverter on every flop's output and leaves it to ABC. In r7 the engine held
+12,982 INVx1 on 16,627 flops. A count on r7's ``1_synth.odb`` of the inverters that a flop drives
+showed that most of them are not at a module boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - inverters on a flop's QN, by where their loads sit
+     - count
+   * - only in the flop's own module
+     - 7,612
+   * - only in other modules
+     - 1,224
+   * - in both
+     - 143
+   * - on an engine port
+     - 173
+
+Of the 1,367 that cross a boundary, 512 feed the path memories, whose data pins need the true value
+anyway. Keeping more hierarchy together would therefore gain little, and we looked at the polarity
+of the flops and at the mapping instead.
+
+Inverted flops, dropped
+-----------------------
+
+We first let each flop store the inverse of its RTL value, so that QN carries the true value and
+the inverter moves to D, where ABC can fold it into the logic that computes D. Before
+``dfflibmap``, enables and synchronous resets were made logic and every ``$_DFF_P_`` was wrapped in
+an inverter on D and one on Q, so that the library's own output inverter cancelled the second. The
+engine came to 73,740 cells (69,805 without buffers and ties) and 10,036 INVx1.
+
+The sign-off's ``rtl`` check does not accept such a netlist. It compares the netlist with the RTL
+register by register from matching start states, and an inverted register differs in its next
+state and in every output that it reaches. We showed this on a scratch design of 41 flops in the
+build folder (an enabled register bank behind an inferred clock gate, a pipeline, a counter, a
+state machine and a submodule), synthesized with ``flow/synth.tcl`` as it stood and with the
+wrapping added, and judged with ``--only rtl,equiv``. With the flow's script:
+
+::
+
+    PASS  rtl          5 of 5 items passed, 13 s
+            pass registers: 41 of 41 registers' next states proved equal to the RTL
+
+With inverted flops:
+
+::
+
+    FAIL  rtl          3 of 5 items passed, 16 s
+            fail outputs: 17 of 19 outputs differ from the RTL: out_valid, out_sum[0], out_sum[1], out_sum[2], out_sum[3] and 12 more
+            fail registers: 26 of 37 registers' next states differ from the RTL: held[0], held[1], held[2], held[3], held[4] and 21 more
+
+``equiv`` passed in both cases, because the synthesized and the final netlist hold the same
+polarity. Renaming the inverted registers was not an option, since their names must stay the RTL's
+for the check and for the scan scripts. We dropped the idea, and it was not committed.
+
+Fix
+---
+
+The flow's area script maps with ABC's ``map`` command, which built the engine from small inverting
+gates (6,364 NAND2, 6,514 NOR2, 3,398 OAI21) and kept an inverter wherever a gate wanted the other
+phase of a flop output. ABC's ``&nf`` mapper, which the flow's speed script also uses, picks larger
+gates (OA211, OA222, AO222) and chooses the phase of each input, so most of those inverters
+disappear. ``flow/abc_map.script`` runs ``&dch`` and ``&nf`` once, followed by the same buffering
+and sizing steps as the area script, and ``flow/synth.tcl`` passes it to ABC for both levels.
+Flops, clock gates, register names and the scan swap are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine
+     - r7 (e6ca0f5)
+     - inverted flops (dropped)
+     - s2 (9bca8cd)
+   * - cells in ``synth_stat.txt``
+     - 76,020
+     - 73,740
+     - 64,373
+   * - cells without buffers and ties (size check)
+     - 72,223
+     - 69,805
+     - 60,506
+   * - flops
+     - 16,627
+     - 16,627
+     - 16,627
+   * - INVx1
+     - 12,982
+     - 10,036
+     - 7,974
+   * - area, memories included
+     - 15,525.7 um2
+     - 15,464.1 um2
+     - 14,670.6 um2
+   * - setup WNS at SS, ideal clocks
+     - +129.1 ps
+     - not run
+     - +153.4 ps
+   * - setup TNS at SS
+     - 0
+     - not run
+     - 0
+
+The worst endpoint is the same in both runs, the line buffer's ``view_final`` register fed from the
+control unit. Every unit shrank, the path units and the luma pool most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - r7 cells
+     - s2 cells
+   * - census
+     - 19,216
+     - 17,926
+   * - fill
+     - 9,954
+     - 9,200
+   * - luma pool
+     - 8,954
+     - 6,086
+   * - line buffer
+     - 9,225
+     - 7,919
+   * - path store
+     - 8,154
+     - 6,183
+   * - paths (left, up-left, up, up-right)
+     - 10,867
+     - 8,229
+   * - winner
+     - 3,484
+     - 2,905
+   * - colour skid
+     - 2,775
+     - 2,760
+   * - control, aggregation, landing and the engine's own
+     - 3,372
+     - 3,146
+
+Because the top uses the same script, its netlist changed too. With ``make NUM_CORES=1
+top-netlist`` it went from 40,099 to 36,101 cells, or from 37,723 to 33,474 without buffers and
+ties against its bar of 36,000, and its area from 5,306.2 to 5,020.0 um2. Its setup WNS at SS
+on ``1_2_yosys.v`` (with r7's engine views and ``flow/sdc/sgm_top.sdc``) fell from +136.9 to
++83.3 ps, now on the read DMA's ``luma_cursor`` registers, with TNS 0.
+
+With the new netlist, the engine's ``equiv`` check passed on ``1_synth.odb`` against
+``1_2_yosys.v`` (16,628 registers and 943 macro inputs proved, scan_en and test_mode held at 0).
+
+Not run
+-------
+
+Placement, the clock tree and everything after them did not run on the new netlists, so the timing
+above has no wires. The scan chains and the scan shift simulation were not run. Both levels' size
+rows in the open-item list no longer have anything under them, and the size check fails until they
+are removed.
