@@ -77,7 +77,8 @@ phase of a flop output. ABC's ``&nf`` mapper, which the flow's speed script also
 gates (OA211, OA222, AO222) and chooses the phase of each input, so most of those inverters
 disappear. ``flow/abc_map.script`` runs ``&dch`` and ``&nf`` once, followed by the same buffering
 and sizing steps as the area script, and ``flow/synth.tcl`` passes it to ABC for both levels.
-Flops, clock gates, register names and the scan swap are unchanged.
+Flops, the 153 clock gates, register names and the scan swap (16,627 flops, 149 test enables
+joined) are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -158,13 +159,51 @@ ties against its bar of 36,000, and its area from 5,306.2 to 5,020.0 um2. Its se
 on ``1_2_yosys.v`` (with r7's engine views and ``flow/sdc/sgm_top.sdc``) fell from +136.9 to
 +83.3 ps, now on the read DMA's ``luma_cursor`` registers, with TNS 0.
 
-With the new netlist, the engine's ``equiv`` check passed on ``1_synth.odb`` against
-``1_2_yosys.v`` (16,628 registers and 943 macro inputs proved, scan_en and test_mode held at 0).
+We judged the engine's ``1_synth.odb`` (scan flops in) with ``--only rtl,equiv`` through a copy of
+``signoff/sgm_engine.toml`` in the build folder whose odb entry names that database. ``equiv``
+passed against ``1_2_yosys.v``, with 16,628 registers and 943 macro inputs proved and scan_en and
+test_mode held at 0. ``rtl`` failed, and it fails in the same way on r7's database, so the new
+mapping did not cause it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rtl`` on ``1_synth.odb``
+     - r7 (e6ca0f5)
+     - s2 (9bca8cd)
+   * - outputs proved equal to the RTL
+     - 175 of 175
+     - 175 of 175
+   * - registers whose next state differs
+     - 3,139 of 15,174
+     - 3,078 of 15,173
+   * - RTL registers without a partner
+     - 1,483
+     - 1,485
+   * - netlist registers without a partner
+     - 1,454
+     - 1,456
+   * - undecided registers
+     - 8
+     - 4
+
+::
+
+    fail registers: 3078 of 15173 registers' next states differ from the RTL: u_aggregation.u_path_left.offset[1][0], ...
+    note: 1485 registers of the RTL have no partner: u_ctrl.start_reference[1][11], ...
+    note: 1456 registers of the final netlist have no partner: u_aggregation.u_path_left.offset[0][10], ...
+
+The lists of differing and undecided registers are the same in both runs but for two line buffer
+registers (``step_ready_q`` and ``tile_complete``), which differ only in s2, and four of the
+winner's ``margin`` bits, undecided only in r7. Most registers without a partner are elements of
+unpacked arrays (1,392 in the census's ``first_bank`` and ``second_bank``, and ``offset``,
+``start_reference`` and ``cursor_key``). We did not look further.
 
 Not run
 -------
 
 Placement, the clock tree and everything after them did not run on the new netlists, so the timing
-above has no wires. The scan chains and the scan shift simulation were not run. Both levels' size
+above has no wires. The scan chains and the scan shift simulation were not run. The engine's
+``rtl`` check fails on r7 and s2 alike, as shown above, and has no row in the open-item list. Both levels' size
 rows in the open-item list no longer have anything under them, and the size check fails until they
 are removed.
