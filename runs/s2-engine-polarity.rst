@@ -117,7 +117,44 @@ joined) are unchanged.
      - 0
 
 The worst endpoint is the same in both runs, the line buffer's ``view_final`` register fed from the
-control unit. Every unit shrank, the path units and the luma pool most:
+control unit. Some units lost margin, the winner most, but none came near the worst endpoint.
+The worst setup slack at SS of the flops in each unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - r7
+     - s2
+   * - line buffer
+     - +129.1 ps
+     - +153.4 ps
+   * - luma pool
+     - +212.7 ps
+     - +207.4 ps
+   * - path store
+     - +322.1 ps
+     - +283.2 ps
+   * - winner
+     - +458.2 ps
+     - +330.5 ps
+   * - fill
+     - +379.8 ps
+     - +486.6 ps
+   * - path units (left, up-left, up, up-right)
+     - +444.0 to +463.9 ps
+     - +397.3 to +407.1 ps
+   * - colour skid
+     - +478.0 ps
+     - +419.7 ps
+   * - census
+     - +506.5 ps
+     - +513.8 ps
+   * - control
+     - +564.4 ps
+     - +565.5 ps
+
+Every unit shrank, the path units and the luma pool most:
 
 .. list-table::
    :header-rows: 1
