@@ -236,6 +236,29 @@ winner's ``margin`` bits, undecided only in r7. Most registers without a partner
 unpacked arrays (1,392 in the census's ``first_bank`` and ``second_bank``, and ``offset``,
 ``start_reference`` and ``cursor_key``). We did not look further.
 
+The same copy with ``--only gatesim`` ran the bench's twelve runs on ``1_2_yosys.v`` and on the
+netlist of ``1_synth.odb``, each from three random starts and from all ones, and passed:
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 4121 s
+            pass synth/test=workload: passes from seed1, seed2, seed3, ones
+            pass final/test=stress,seed=3: passes from seed1, seed2, seed3, ones
+
+These checks ran on a netlist from the script before its comment was last edited. The netlist that
+commit 9bca8cd gives has the same cell count, area and setup figures.
+
+The engine's outline follows its synthesized area, scan flops included, so it narrows. The
+floorplan step (``make engine-floorplan``) gives:
+
+::
+
+    engine outline: 16033 um2 synthesized, core 215.082 x 140.670 um (53.0%), die 217.242 x 142.830 um
+    engine floorplan: u_path_up, 1710 cells of 225 um2, in 9.18 x 46.44 um at (171.72, 48.06)
+
+against a die of 228.690 x 142.830 um in r7. The path units' fences still find their cells by name.
+The top's outline, which is built from the engine's, was not redone.
+
 Not run
 -------
 
