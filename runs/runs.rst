@@ -386,6 +386,17 @@ are no DRC counts yet.
      - 64,373 cells, 60,506 without buffers and ties, 16,627 flops
      - s2-engine-polarity
    * - s2
+     - engine, ABC's &nf mapper
+     - 9bca8cd
+     - placement
+     - +32.51 ps
+     - 0
+     - -6.40 ps
+     - n/a
+     - n/a
+     - 217.2 x 142.8 um, 64,373 cells
+     - s2-engine-polarity
+   * - s2
      - top, ABC's &nf mapper
      - 9bca8cd
      - synthesis
