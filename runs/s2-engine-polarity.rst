@@ -72,13 +72,15 @@ Fix
 ---
 
 The flow's area script maps with ABC's ``map`` command, which built the engine from small inverting
-gates (6,364 NAND2, 6,514 NOR2, 3,398 OAI21) and kept an inverter wherever a gate wanted the other
-phase of a flop output. ABC's ``&nf`` mapper, which the flow's speed script also uses, picks larger
-gates (OA211, OA222, AO222) and chooses the phase of each input, so most of those inverters
-disappear. ``flow/abc_map.script`` runs ``&dch`` and ``&nf`` once, followed by the same buffering
-and sizing steps as the area script, and ``flow/synth.tcl`` passes it to ABC for both levels.
-Flops, the 153 clock gates, register names and the scan swap (16,627 flops, 149 test enables
-joined) are unchanged.
+gates (6,364 NAND2, 6,514 NOR2, 3,398 OAI21) and 12,982 INVx1. ABC's ``&nf`` mapper, which the
+flow's speed script also uses, picks larger gates (OA211, OA222, AO222) and needs far fewer
+inverters. On a copy of the engine taken just before ABC, ``&nf`` alone gave 60,506 cells without
+buffers and ties and +153.4 ps of setup slack, the flow's speed script 64,913 cells and +127.6 ps,
+and ``map -B 0.9`` after ``dch -f`` 74,266 cells, so we kept the shortest script.
+``flow/abc_map.script`` runs ``&dch`` and ``&nf`` once, followed by the same buffering and sizing
+steps as the area script, and ``flow/synth.tcl`` passes it to ABC for both levels. Flops, the 153
+clock gates, register names and the scan swap (16,627 flops, 149 test enables joined) are
+unchanged.
 
 .. list-table::
    :header-rows: 1
