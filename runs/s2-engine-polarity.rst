@@ -232,9 +232,10 @@ mapping did not cause it:
     note: 1485 registers of the RTL have no partner: u_ctrl.start_reference[1][11], ...
     note: 1456 registers of the final netlist have no partner: u_aggregation.u_path_left.offset[0][10], ...
 
-The lists of differing and undecided registers are the same in both runs but for two line buffer
-registers (``step_ready_q`` and ``tile_complete``), which differ only in s2, and four of the
-winner's ``margin`` bits, undecided only in r7. Most registers without a partner are elements of
+In ``points.txt`` the figure splits into registers marked unmatched (2,987 in s2, 3,050 in r7) and
+registers marked as differing (91 and 89). The differing and undecided ones are the same in both
+runs but for two line buffer registers (``step_ready_q`` and ``tile_complete``), which differ only
+in s2, and four of the winner's ``margin`` bits, undecided only in r7. Most registers without a partner are elements of
 unpacked arrays (1,392 in the census's ``first_bank`` and ``second_bank``, and ``offset``,
 ``start_reference`` and ``cursor_key``). We did not look further.
 
