@@ -271,7 +271,10 @@ endpoints are again the colour skid's scan enables, which the flow times in one 
    tns max 0.00
 
 In r7 the placed engine had +19.64 ps of setup slack and -5.46 ps of hold slack before hold repair.
-``scripts/scan_chains`` on ``3_place.odb`` found all four chains whole, with one inversion a flop.
+``scripts/scan_chains`` on ``3_place.odb`` found all four chains whole, with one inversion a flop,
+and ``scripts/scan_shift_sim`` on that database's netlist shifted through all of them::
+
+   scan shift: 4 of 4 chains pass, PASS
 
 Not run
 -------
