@@ -276,6 +276,9 @@ and ``scripts/scan_shift_sim`` on that database's netlist shifted through all of
 
    scan shift: 4 of 4 chains pass, PASS
 
+As in CI, ``scripts/check_floorplan`` passed on the globally placed database (53.1% utilization),
+and so did ``signoff run --early`` on it (placement, exceptions, constrained and sdc).
+
 Not run
 -------
 
