@@ -283,7 +283,7 @@ Not run
 -------
 
 The clock tree, routing and everything after them did not run on the new netlists, and the top
-was neither placed nor checked against its RTL with the new mapping. The engine's
-``rtl`` check fails on r7 and s2 alike, as shown above, and has no row in the open-item list. Both levels' size
+was neither placed nor checked against its RTL with the new mapping. The engine's ``rtl`` check
+fails on r7 and s2 alike, as shown above, and has no row in the open-item list. Both levels' size
 rows in the open-item list no longer have anything under them, and the size check fails until they
 are removed.
