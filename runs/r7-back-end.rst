@@ -122,6 +122,55 @@ followed) are our reading of the router's first iteration, not its own defaults,
 took 4 min 35 s against 2 min 24 s. What the design part holds is still not known; it is the first
 item of the next pass.
 
+Detailed route, second attempt
+------------------------------
+
+The projection above was wrong. We ran r7's global-routed engine through the router's first
+iteration once more, in a scratch session at eight threads, and attached a heap profiler
+(heaptrack) once the iteration had started. The heap held about 2 GB of allocations made after the
+attach, 1.35 GB of them the routing grids of 108 windows (``FlexGridGraph::initGrids``), that is
+of many more windows than the eight in work at any time. A window keeps its grid and its check data
+until every window of its batch has been routed, and the first iteration runs its windows in four
+batches of windows that do not touch. Memory therefore climbs through the first quarter of the
+iteration and then stays level. Run r4's readings (15.7 GB at 10%, 30.3 at 20%, 31.5 at 30%) show
+the same climb and level, and we had read them as a straight line.
+
+The route of r7's engine (commit e6ca0f5) then ran in full at eight threads under the watch, with
+``make BUILD=build/r7 NUM_CORES=8 engine-back-flow-do-5_2_route`` on the database of the first
+attempt. The watch logged each progress line of the first iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first iteration
+     - start
+     - 10%
+     - 20%
+     - 30%
+     - 50%
+     - 70%
+     - 100%
+   * - router's memory (GB)
+     - 2.8
+     - 9.6
+     - 18.4
+     - 19.1
+     - 19.7
+     - 23.6
+     - 24.5
+
+The peak was 27.9 GB, in the second iteration. The watch now projects the peak as 3.5 times the
+rise over the first tenth above the start (r7: 3.4), in place of ten times. The violations fell
+from 25,386 after the first iteration to 2,871, 1,907 and 52 after the next three, and then to 3,
+which the remaining iterations up to the 64th did not remove::
+
+   [INFO DRT-0199]   Number of violations = 25386.
+   [INFO DRT-0267] cpu time = 04:50:48, elapsed time = 00:39:22, memory = 24531.50 (MB), peak = 26071.68 (MB)
+   [INFO DRT-0199]   Number of violations = 2871.
+   [INFO DRT-0199]   Number of violations = 1907.
+   [INFO DRT-0199]   Number of violations = 52.
+   [INFO DRT-0199]   Number of violations = 3.
+
 Top
 ---
 
