@@ -103,7 +103,8 @@ $(E)/final.done: $(E)/cts.hash | $(E)/route.done
 # ABSTRACT_STAGE=cts gives views of the engine after its clock tree, with
 # estimated wires, so that the top can start before the engine is routed.
 # ABSTRACT_STAGE=place gives views of the placed engine with an ideal clock,
-# which serve only for the top's placement.
+# which serve only for the top's placement. The stage joins the stamp, because
+# the cts and final views come from the same inputs.
 ABSTRACT_STAGE ?= final
 ifeq ($(ABSTRACT_STAGE),place)
 ABSTRACT_FROM = $(E)/place.hash
@@ -120,7 +121,7 @@ ABSTRACT_FILES = SGM_ODB=$(E_RESULTS)/6_final.odb SGM_SPEF=$(E_RESULTS)/6_final.
 endif
 ENGINE_VIEWS = $(E)/views
 $(E)/abstract.hash: $(ABSTRACT_FROM) FORCE
-	@$(STAMP) $@ $(ABSTRACT_FROM) flow/abstract.tcl
+	@$(STAMP) $@ $(ABSTRACT_FROM) flow/abstract.tcl stage=$(ABSTRACT_STAGE)
 $(E)/abstract.done: $(E)/abstract.hash | $(ABSTRACT_DONE)
 	mkdir -p $(ENGINE_VIEWS)
 	for corner in slow typical fast; do \

@@ -171,6 +171,35 @@ which the remaining iterations up to the 64th did not remove::
    [INFO DRT-0199]   Number of violations = 52.
    [INFO DRT-0199]   Number of violations = 3.
 
+The three are metal spacing on M4 at the pins of three memories (the colour memory and two path
+memories), each between the memory and the net of bit 0 of its read data::
+
+   violation type: Metal Spacing
+   	srcs: net:u_aggregation/previous_up\[0\] inst:u_aggregation/u_path_store/g_memory\[2\].u_sram/u_ram
+   	bbox = (194.3600, 47.9040) - (194.3960, 47.9520) on Layer M4
+
+The route took 2 h 52 min at eight threads (10,318 s, pin access 11 min, the first three
+iterations 39, 43 and 35 min). Fill, the final report and the GDS then followed with
+``engine-back-flow-do-5_3_fillcell``, ``do-finish`` and ``do-gds``, and the engine's views for the
+top were written from the final database and its SPEF, one session a corner
+(``ABSTRACT_STAGE=final engine-abstract``).
+
+Checks on the routed engine, each run by hand on ``6_final``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scripts/check_floorplan``
+     - passed; utilization 56.7% (cells 12,673 um2, memories 5,391 um2, core 31,866 um2), path memory stack 140.400 um in a core 140.670 um high
+   * - ``scripts/scan_chains``
+     - four chains of 4,151, 4,152, 4,151 and 4,152 flops (16,606), each inverting once a flop
+   * - ``scripts/scan_shift_sim`` on ``6_final.v``
+     - 4 of 4 chains pass (8,411 to 8,413 bits checked a chain)
+   * - ``scripts/count_slvt``
+     - no SLVT instance; 2,129 LVT of 80,170 cells (2.66%) in ``6_final.v``, power recovery left out
+
 Top
 ---
 
@@ -192,6 +221,44 @@ delay buffers balancing the registers against the engines' model (381 in run r6)
 worked on the merge's paths for about 45 minutes at -439.4 ps without gaining, and we stopped it
 before its database was written, so the top's insertion from its pin was not measured.
 
-Not run on r7: the engine's detailed route past 10%, GDS, views from a routed engine, the top past
-its clock tree, `signoff run` in full at either level, and the project's own scripts on final
-netlists.
+The top's tree was then built again on the same placement with the setup repair held to the worst
+endpoint (``TNS_END_PERCENT=0``, ``SGM_SETUP_ITERATIONS=30``, power recovery left out), with the
+engine views of r7's tree. The repair took 21 minutes and left::
+
+   worst slack max -591.34
+   worst slack min 14.28
+   tns max -152452.14
+
+``scripts/clock_tree_report.tcl`` on that database (placement parasitics, the engines' tree path
+from their timing model) reads the clock's insertion from the top pin far above the 595 ps
+allowed. The engine pins see the clock at about 500 to 530 ps at SS, and the tree holds the top's
+own registers back to match the engines' registers behind them, through 22 to 42 stages with 169
+delay buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - insertion at the top's registers
+     - 803.9 to 1,270.8 ps
+     - 538.7 to 906.5 ps (with the engines' internal path)
+   * - clock at an engine pin (u_engine2, u_engine1)
+     - 532.7 ps (fall)
+     - 426.3 ps
+   * - setup skew, merge's W slice to an engine
+     - 764.2 ps
+     - 483.3 ps
+   * - tree cells, hold buffers
+     - 1,024 (742 buffers, 169 delay buffers, 69 gates), 2,446 hold buffers
+     -
+
+Global route converged with no overflow (769,899 um; 51,427 instances). Detailed routing ran at
+eight threads: its first iteration peaked at 15.4 GB and ended with 15,274 violations after 42
+minutes, about six of them with the router stopped while another run's memory peaked.
+
+Not run on r7: the top past its detailed route, the top's GDS with the engines merged, `signoff
+run` at the top, and the project's scripts that need both levels (flat timing, clock insertion on
+final databases, idle power, flops behind gates, the four-state simulation and the top's scan shift
+simulation).
