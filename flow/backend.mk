@@ -10,7 +10,7 @@ export SETUP_SLACK_MARGIN = 5
 
 # Detailed route
 # flow/route_watch.sh reads the router's memory at 10% of its first
-# iteration and stops the route when the iteration would end above this
+# iteration and stops the route when its projected peak is above this
 # figure, or as soon as the router passes it. The machine has 48 GB.
 export SGM_ROUTE_MEMORY_GB = 40
 
