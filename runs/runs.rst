@@ -4,8 +4,8 @@ Runs
 Figures at placement: SS with 5% OCV (10% on the SRAMs), 35 ps setup uncertainty, ideal clocks,
 after ``repair_design``; hold at FF before hold repair. From the clock tree on, WNS and hold are the
 flow's own figures after its repair (propagated clocks, placement parasitics, clock wires estimated
-on M5), and overflow is the global router's total. No run has finished detailed routing, so there
-are no DRC counts yet.
+on M5), and overflow is the global router's total. DRC is the detailed router's count of
+violations.
 
 .. list-table::
    :header-rows: 1
@@ -351,6 +351,28 @@ are no DRC counts yet.
      - n/a
      - n/a
      - as r7
+     - r7-back-end
+   * - r7d
+     - engine
+     - e6ca0f5
+     - detailed route in full (64 iterations, peak 27.9 GB), fill, GDS and views from the final database; ``signoff run`` in full
+     - see the sign-off
+     - see the sign-off
+     - see the sign-off
+     - 0 (global route of r7)
+     - 3 after routing (metal spacing at memory pins)
+     - 56.43% routed, 80,170 cells in the final netlist, 2.66% LVT
+     - r7-back-end
+   * - r7t
+     - top
+     - e6ca0f5
+     - clock tree again with the setup repair held to the worst endpoint, global route, detailed route not finished in the session (1,763 violations after its second iteration)
+     - -591.34 ps (results into the merge)
+     - -152,452 ps
+     - +14.28 ps
+     - 0
+     - n/a
+     - 769,899 um of wire, 2,446 hold buffers, 1,024 tree cells
      - r7-back-end
    * - s1
      - engine, size changes, LANES = 4

@@ -76,13 +76,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, their chains and the clock gates' test enables are added by the flow's scan script after synthesis"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in*"]
-reason = "the scan inputs stand in the RTL unconnected; the flow stitches the chains to them after placement"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out*"]
-reason = "the RTL ties the scan outputs low; the flow stitches the chains to them after placement"

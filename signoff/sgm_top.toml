@@ -93,8 +93,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, their chains and the clock gates' test enables are added by the flow's scan script after synthesis"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out[24]", "scan_out[25]", "scan_out[26]", "scan_out[27]"]
-reason = "the RTL ties the top's own scan outputs low; the flow stitches its chains to them after placement"
