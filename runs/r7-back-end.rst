@@ -200,6 +200,44 @@ Checks on the routed engine, each run by hand on ``6_final``:
    * - ``scripts/count_slvt``
      - no SLVT instance; 2,129 LVT of 80,170 cells (2.66%) in ``6_final.v``, power recovery left out
 
+Sign-off on the routed engine
+-----------------------------
+
+``signoff run -j 4 signoff/sgm_engine.toml -D build=build/r7 --record`` started on the routed
+engine at 06:22 and was still running when these lines were written, 95 minutes later: the drc
+check works through 69 windows of the GDS, 11 of them done in the first hour, and the bench,
+coverage, mutants, gatesim, rtl, routing, power, ir, clocks and macros checks had not reported.
+The checks that had reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figure
+   * - lock, placement, design, lvs, grid, equiv, crossings, parasitics, corners
+     - pass
+     - equiv compares with scan_en and test_mode at 0
+   * - size
+     - open (listed)
+     - 72,223 cells, 72,000 allowed
+   * - structure
+     - fail
+     - the scan ports' two [[allow]] entries match nothing in the final netlist; removed from the configuration since
+   * - slack
+     - fail
+     - setup in func at SS -6.1 ps on 4 of 34,253 endpoints (``u_ctrl/_1332_/QN`` to ``u_line_buffer/view_final[2][6]``); hold and the shift mode met
+   * - electrical
+     - fail
+     - slew on the scan enable's pins, 108 over 320 ps at SS (worst 364 ps at ``u_landing/u_luma_pool/order[0][3]``/SE), in both modes
+
+::
+
+   FAIL  slack        35 of 36 items passed, 5448 s
+           fail setup/func/SS: -0.006113 ns (at least 0), u_ctrl/_1332_/QN to u_line_buffer/view_final[2][6]$_DFFE_PP_/D; 4 of 34253 endpoints miss, by 0.01173 ns in all
+   FAIL  electrical   7 of 13 items passed, 5442 s
+           fail slew/func/SS: 108 pins over; worst u_landing/u_luma_pool/order[0][3]$_DFFE_PP_/SE 0.3643 ns (at most 0.32), u_landing/u_luma_pool/order[1][2]$_DFFE_PP_/SE 0.3642 ns (at most 0.32)
+
 Top
 ---
 
@@ -255,10 +293,19 @@ delay buffers:
      -
 
 Global route converged with no overflow (769,899 um; 51,427 instances). Detailed routing ran at
-eight threads: its first iteration peaked at 15.4 GB and ended with 15,274 violations after 42
-minutes, about six of them with the router stopped while another run's memory peaked.
+eight threads and finished clean in 1 h 57 min (686,410 um), with a peak of 16.4 GB (15.4 GB in
+the first iteration), about six minutes of it with the router stopped while another run's memory
+peaked::
 
-Not run on r7: the top past its detailed route, the top's GDS with the engines merged, `signoff
-run` at the top, and the project's scripts that need both levels (flat timing, clock insertion on
+   violations after each iteration: 15,274, 1,763, 1,071, 22, 2, 2, 0
+
+The top's memory levelled off much earlier in its first iteration than the engine's (11.4 GB at 10%
+and 11.0 GB at 20%), although it has about eight times the area; we have not read why.
+
+The final report was running at the time of this record. Its static drop analysis, the flow's own
+and not the sign-off's, reads a worst drop of 0.901 V (143.01%) on the top, so that analysis does not
+see a complete grid from the engines to the top's straps; we have not yet read why.
+
+Not run on r7 in this session: the top's GDS, `signoff run` at the top, and the project's scripts that need both levels (flat timing, clock insertion on
 final databases, idle power, flops behind gates, the four-state simulation and the top's scan shift
 simulation).

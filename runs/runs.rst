@@ -366,13 +366,13 @@ violations.
    * - r7t
      - top
      - e6ca0f5
-     - clock tree again with the setup repair held to the worst endpoint, global route, detailed route not finished in the session (1,763 violations after its second iteration)
+     - clock tree again with the setup repair held to the worst endpoint, global route, detailed route clean in seven iterations (peak 16.4 GB), fill and final report
      - -591.34 ps (results into the merge)
      - -152,452 ps
      - +14.28 ps
      - 0
-     - n/a
-     - 769,899 um of wire, 2,446 hold buffers, 1,024 tree cells
+     - 0 after routing
+     - 686,410 um of wire, 2,446 hold buffers, 1,024 tree cells
      - r7-back-end
    * - s1
      - engine, size changes, LANES = 4

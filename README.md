@@ -50,12 +50,22 @@ in the RTL, each fixed since on its own branch and merged in commit e6ca0f5:
   cells with +137 ps at synthesis (run t7), also still above its bar of 36,000.
 
 Run r7 took the merged engine (commit e6ca0f5) through placement (+19.6 ps), its clock tree
-(+27.8 ps, TNS 0, 354 hold buffers) and global route without overflow, and its memory watch then
-stopped the detailed route at 9.6 GB a tenth of the way into the first iteration, about 72 GB
-projected against the machine's 48 GB (record `runs/r7-back-end.rst`). The router's growth falls
-with the design but would have to halve again, and its cause is not found. No database of either
-level has been routed, so there is no GDS and `signoff run` has not run in full at either level.
-Every open item stands in `signoff/pending` with its figure.
+(+27.8 ps, TNS 0, 354 hold buffers), global route without overflow and detailed route, which left
+3 spacing violations at memory pins after 64 iterations. The router's memory peaked at 27.9 GB.
+The earlier stops of the route came from a wrong projection: the router keeps each window's data
+until its batch of windows ends, so its memory climbs over the first quarter of the first iteration
+and then levels off, and the memory watch now projects that peak (record `runs/r7-back-end.rst`).
+The routed engine has its GDS, its views for the top from the final database, and a first
+`signoff run` in full that had not finished at this commit (figures below). The top of the same
+commit went through its tree (setup -591 ps on the result merge), global route without overflow
+and a clean detailed route, and its final report was being written at this commit; the top has no
+GDS yet and `signoff run` has not run at the top. Every open item stands in `signoff/pending` with its figure.
+
+Synthesis now maps with ABC's `&nf` mapper (run s2, record `runs/s2-engine-polarity.rst`). By the
+size check's own count (buffers and ties aside), the engine falls from 72,223 to 60,506 cells and
+the top's own logic from 37,723 to 33,474, both under their bars. Setup at synthesis (SS, no
+wires) moves from +129.1 to +153.4 ps in the engine and from +136.9 to +83.3 ps in the top.
+No layout of these netlists exists yet.
 
 Rows from runs r3 and r4 are figures of the first pass's design at eight lanes, before the storage
 rework.
@@ -70,21 +80,24 @@ rework.
 | top setup at SS after placement, functional mode | WNS -59 ps or better | -841.29 ps, TNS -94,791 ps, results from the far engines into the merge (missed); first pass +6.9 ps | r7, commit e6ca0f5, engine views of r7's tree; r4t, commit 8cdcf7e |
 | engine after the clock tree, flow's figures | setup and hold met | setup +27.77 ps, hold +15.00 ps, TNS 0, 354 hold buffers (power recovery left out) | r7, commit e6ca0f5 |
 | engine global route | no overflow | 0 overflow, 570,242 um | r7, commit e6ca0f5 |
-| engine detailed route | clean | stopped by the memory watch at 10% of the first iteration, 9.6 GB held, about 72 GB projected (r6: 11.7 GB, about 84 GB) | r7, commit e6ca0f5; r6, commit 7f0d3a2 |
-| top global route | no overflow | 0 with a 48 um hub (30,062 and not converging with 24 um) | r4, commits be2d15e (48 um) and 037b34c (24 um) |
-| top detailed route | clean | stopped in the second iteration, 10,914 violations at 30% | r4, commit be2d15e |
+| engine detailed route | clean | 3 metal spacing violations at memory pins after 64 iterations, router's peak 27.9 GB (the earlier stops at 10% came from a wrong projection) | r7, commit e6ca0f5 |
+| top global route | no overflow | 0 overflow, 769,899 um | r7, commit e6ca0f5 |
+| top detailed route | clean | 0 violations after seven iterations (peak 16.4 GB, 686,410 um) | r7, commit e6ca0f5 |
 | engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 298.4 to 485.0 ps at SS, 9 to 17 stages, 44 delay buffers (missed) | r7, commit e6ca0f5, placement parasitics |
-| clock insertion, top pin to any flop | at most 595 ps | up to 1,705 ps at the top's own registers (missed) | r4 top clock tree with the 24 um hub, commit 037b34c, placement parasitics |
-| engine cells (synthesized) | 24,000 planned, 72,000 allowed | 76,020 and 16,627 flops at four lanes (missed); 76,887 on the size branch alone (by unit in `runs/s1-engine-size.rst`); 94,838 at four and 103,593 at eight lanes before the size changes | r7, commit e6ca0f5; s1, commit da8dd04; r5 and r5l8, commit e423c6e |
-| top's own cells (synthesized) | 12,000 planned, 36,000 allowed (1.5 x the locked 24,000) | 40,099 and 8,348 flops (missed; 77,023 before the read DMA's luma logic was shared; by unit in `runs/t1-top-size.rst`) | t7, commit d068682 |
-| partition utilization at start | 53% | 53% (engine 228.690 x 142.830 um, from the flow's floorplan report) | r7, commit e6ca0f5; `scripts/partition_check.tcl` not run on it |
-| plain channels | at most 12 um | 9.98 and 10.03 um between engines, 2.16 um between SRAMs | same |
+| clock insertion, top pin to any flop | at most 595 ps | 803.9 to 1,270.8 ps at SS at the top's own registers, about 530 ps at the engine pins (missed) | r7 top after its tree, commit e6ca0f5, placement parasitics and the engine views of r7's tree |
+| engine cells (synthesized, size check's count) | 24,000 planned, 72,000 allowed | 72,223 (76,020 in all, 16,627 flops; missed); 60,506 with the `&nf` mapper | r7, commit e6ca0f5; s2 |
+| top's own cells (synthesized, size check's count) | 12,000 planned, 36,000 allowed (1.5 x the locked 24,000) | 37,723 (40,099 in all, 8,348 flops; missed); 33,474 with the `&nf` mapper | r7 and t7, commit e6ca0f5; s2 |
+| partition utilization at start | 53% | 52.97% at the start, 56.43% routed (engine 228.690 x 142.830 um); top aspect 1.92:1 against 1.6:1 (missed) | r7, commit e6ca0f5, `scripts/partition_check.tcl` on the routed engine and the placed top |
+| plain channels | at most 12 um | 9.97 to 10.01 um between engines, none in the engine | same |
 | flops behind clock gates, whole block | at least 95% | 98.84% | `make gated-flops` on r3, commit 1fd4792 |
-| SLVT instances | zero | zero in the engine's global-routed database (142,433 instances) and the top's clock-tree database (39,541) | r4, commits 037b34c (engine) and be2d15e (top), a count of masters |
+| SLVT instances | zero | zero in the engine's final netlist (80,170 cells, 2.66% LVT) and synthesized netlist | r7, commit e6ca0f5, `scripts/count_slvt` |
+| scan shift through every chain | every chain passes | engine 4 of 4 chains (16,606 flops) on its final netlist; the top not run (not routed) | r7, commit e6ca0f5, `scripts/scan_shift_sim` |
 | idle standard-cell power | at most 15% of full load | 18.9% (missed; estimate from RTL activity on r3's placed netlists) | `scripts/idle_power` on r3 (commit 1fd4792) |
 | static IR drop | 1.0% engine, 1.5% top | not measured (not routed) | |
 | flat timing across the hierarchy | met | not run on final netlists; on r3's placed netlists functional setup -207 ps at SS | `scripts/flat_timing.tcl` on r3 (commit 1fd4792) |
-| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | not run (not routed) | |
+| engine setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | setup in func at SS -6.1 ps on 4 of 34,253 endpoints (missed); hold and shift met | r7, commit e6ca0f5, `signoff run` on the routed engine |
+| engine slew and capacitance | within Liberty and the SDC | 108 scan enable pins over 320 ps at SS, worst 364 ps (missed) | same |
+| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | engine: LVS, grid, equivalence, crossings, parasitics and corners pass; DRC and the function, power and routing checks had not reported at this commit; top: not run | same |
 
 ## RTL freeze
 
