@@ -302,10 +302,14 @@ peaked::
 The top's memory levelled off much earlier in its first iteration than the engine's (11.4 GB at 10%
 and 11.0 GB at 20%), although it has about eight times the area; we have not read why.
 
-The final report was running at the time of this record. Its static drop analysis, the flow's own
+The final report and the GDS with the engines merged followed (no SLVT, 1,963 LVT of 46,821 cells,
+4.19%). The final report's static drop analysis, the flow's own
 and not the sign-off's, reads a worst drop of 0.901 V (143.01%) on the top, so that analysis does not
 see a complete grid from the engines to the top's straps; we have not yet read why.
 
-Not run on r7 in this session: the top's GDS, `signoff run` at the top, and the project's scripts that need both levels (flat timing, clock insertion on
+The top after routing is drawn in ``doc/images/top_final.png`` (``scripts/layout_picture.py`` on its
+final database, engines in grey).
+
+Not run on r7 in this session: `signoff run` at the top, and the project's scripts that need both levels (flat timing, clock insertion on
 final databases, idle power, flops behind gates, the four-state simulation and the top's scan shift
 simulation).

@@ -58,8 +58,8 @@ and then levels off, and the memory watch now projects that peak (record `runs/r
 The routed engine has its GDS, its views for the top from the final database, and a first
 `signoff run` in full that had not finished at this commit (figures below). The top of the same
 commit went through its tree (setup -591 ps on the result merge), global route without overflow
-and a clean detailed route, and its final report was being written at this commit; the top has no
-GDS yet and `signoff run` has not run at the top. Every open item stands in `signoff/pending` with its figure.
+and a clean detailed route, then its final report and its GDS with the engines merged (no SLVT,
+4.19% LVT); `signoff run` has not run at the top. Every open item stands in `signoff/pending` with its figure.
 
 Synthesis now maps with ABC's `&nf` mapper (run s2, record `runs/s2-engine-polarity.rst`). By the
 size check's own count (buffers and ties aside), the engine falls from 72,223 to 60,506 cells and
@@ -90,7 +90,7 @@ rework.
 | partition utilization at start | 53% | 52.97% at the start, 56.43% routed (engine 228.690 x 142.830 um); top aspect 1.92:1 against 1.6:1 (missed) | r7, commit e6ca0f5, `scripts/partition_check.tcl` on the routed engine and the placed top |
 | plain channels | at most 12 um | 9.97 to 10.01 um between engines, none in the engine | same |
 | flops behind clock gates, whole block | at least 95% | 98.84% | `make gated-flops` on r3, commit 1fd4792 |
-| SLVT instances | zero | zero in the engine's final netlist (80,170 cells, 2.66% LVT) and synthesized netlist | r7, commit e6ca0f5, `scripts/count_slvt` |
+| SLVT instances | zero | zero in the final netlists of both levels (engine 80,170 cells, 2.66% LVT; top 46,821, 4.19% LVT) and the synthesized engine | r7, commit e6ca0f5, `scripts/count_slvt` |
 | scan shift through every chain | every chain passes | engine 4 of 4 chains (16,606 flops) on its final netlist; the top not run (not routed) | r7, commit e6ca0f5, `scripts/scan_shift_sim` |
 | idle standard-cell power | at most 15% of full load | 18.9% (missed; estimate from RTL activity on r3's placed netlists) | `scripts/idle_power` on r3 (commit 1fd4792) |
 | static IR drop | 1.0% engine, 1.5% top | not measured (not routed) | |
