@@ -204,10 +204,9 @@ Sign-off on the routed engine
 -----------------------------
 
 ``signoff run -j 4 signoff/sgm_engine.toml -D build=build/r7 --record`` started on the routed
-engine at 06:22 and was still running when these lines were written, 95 minutes later: the drc
-check works through 69 windows of the GDS, 11 of them done in the first hour, and the bench,
-coverage, mutants, gatesim, rtl, routing, power, ir, clocks and macros checks had not reported.
-The checks that had reported:
+engine at 06:22 and was stopped after 2 h 38 min, before the end of the session, so it wrote no
+report and no record line. Its drc check had read 40 of the GDS's 69 windows, and the mutants,
+gatesim, power and ir checks had not reported. The checks that had reported:
 
 .. list-table::
    :header-rows: 1
@@ -215,21 +214,27 @@ The checks that had reported:
    * - check
      - verdict
      - figure
-   * - lock, placement, design, lvs, grid, equiv, crossings, parasitics, corners
+   * - lock, placement, design, lvs, grid, equiv, crossings, parasitics, corners, bench, coverage, exceptions, constrained, clocks, sdc, macros
      - pass
-     - equiv compares with scan_en and test_mode at 0
+     - equiv and rtl compare with scan_en and test_mode at 0
    * - size
      - open (listed)
      - 72,223 cells, 72,000 allowed
+   * - rtl
+     - open (listed)
+     - 3,138 of 15,173 registers' next states differ, with 1,485 and 1,456 registers left without a partner
    * - structure
      - fail
-     - the scan ports' two [[allow]] entries match nothing in the final netlist; removed from the configuration since
+     - the scan ports' two [[allow]] entries match nothing in the final netlist; removed from the configuration since, not yet run again
    * - slack
      - fail
      - setup in func at SS -6.1 ps on 4 of 34,253 endpoints (``u_ctrl/_1332_/QN`` to ``u_line_buffer/view_final[2][6]``); hold and the shift mode met
    * - electrical
      - fail
      - slew on the scan enable's pins, 108 over 320 ps at SS (worst 364 ps at ``u_landing/u_luma_pool/order[0][3]``/SE), in both modes
+   * - routing
+     - fail
+     - the router's 3 metal spacing violations at memory pins
 
 ::
 
@@ -237,6 +242,14 @@ The checks that had reported:
            fail setup/func/SS: -0.006113 ns (at least 0), u_ctrl/_1332_/QN to u_line_buffer/view_final[2][6]$_DFFE_PP_/D; 4 of 34253 endpoints miss, by 0.01173 ns in all
    FAIL  electrical   7 of 13 items passed, 5442 s
            fail slew/func/SS: 108 pins over; worst u_landing/u_luma_pool/order[0][3]$_DFFE_PP_/SE 0.3643 ns (at most 0.32), u_landing/u_luma_pool/order[1][2]$_DFFE_PP_/SE 0.3642 ns (at most 0.32)
+   PASS  bench        15 of 15 items passed, 7477 s
+   FAIL  routing      5 of 6 items passed, 8932 s
+   PASS  coverage     3 of 3 items passed, 8939 s
+   OPEN  rtl          5 of 6 items passed, 9397 s
+           fail registers: 3138 of 15173 registers' next states differ from the RTL: u_aggregation.u_path_left.offset[1][0], ...
+
+The drc check alone reads about 15 windows an hour at four cores here, so it needs a run of its
+own of about five hours on the engine.
 
 Top
 ---

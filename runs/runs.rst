@@ -355,10 +355,10 @@ violations.
    * - r7d
      - engine
      - e6ca0f5
-     - detailed route in full (64 iterations, peak 27.9 GB), fill, GDS and views from the final database; ``signoff run`` in full
-     - see the sign-off
-     - see the sign-off
-     - see the sign-off
+     - detailed route in full (64 iterations, peak 27.9 GB), fill, GDS and views from the final database; ``signoff run`` in full, stopped with DRC unfinished
+     - -6.1 ps (sign-off, func SS)
+     - -11.7 ps (4 endpoints)
+     - met (sign-off)
      - 0 (global route of r7)
      - 3 after routing (metal spacing at memory pins)
      - 56.43% routed, 80,170 cells in the final netlist, 2.66% LVT

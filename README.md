@@ -56,7 +56,7 @@ The earlier stops of the route came from a wrong projection: the router keeps ea
 until its batch of windows ends, so its memory climbs over the first quarter of the first iteration
 and then levels off, and the memory watch now projects that peak (record `runs/r7-back-end.rst`).
 The routed engine has its GDS, its views for the top from the final database, and a first
-`signoff run` in full that had not finished at this commit (figures below). The top of the same
+`signoff run` in full, stopped after 2 h 38 min with its DRC unfinished (figures below). The top of the same
 commit went through its tree (setup -591 ps on the result merge), global route without overflow
 and a clean detailed route, then its final report and its GDS with the engines merged (no SLVT,
 4.19% LVT); `signoff run` has not run at the top. Every open item stands in `signoff/pending` with its figure.
@@ -93,11 +93,11 @@ rework.
 | SLVT instances | zero | zero in the final netlists of both levels (engine 80,170 cells, 2.66% LVT; top 46,821, 4.19% LVT) and the synthesized engine | r7, commit e6ca0f5, `scripts/count_slvt` |
 | scan shift through every chain | every chain passes | engine 4 of 4 chains (16,606 flops) on its final netlist; the top not run (not routed) | r7, commit e6ca0f5, `scripts/scan_shift_sim` |
 | idle standard-cell power | at most 15% of full load | 18.9% (missed; estimate from RTL activity on r3's placed netlists) | `scripts/idle_power` on r3 (commit 1fd4792) |
-| static IR drop | 1.0% engine, 1.5% top | not measured (not routed) | |
+| static IR drop | 1.0% engine, 1.5% top | engine: the sign-off's grid check passes, its ir check did not report; top: not judged (the flow's own analysis reads 143%, not explained) | r7, commit e6ca0f5 |
 | flat timing across the hierarchy | met | not run on final netlists; on r3's placed netlists functional setup -207 ps at SS | `scripts/flat_timing.tcl` on r3 (commit 1fd4792) |
 | engine setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | setup in func at SS -6.1 ps on 4 of 34,253 endpoints (missed); hold and shift met | r7, commit e6ca0f5, `signoff run` on the routed engine |
 | engine slew and capacitance | within Liberty and the SDC | 108 scan enable pins over 320 ps at SS, worst 364 ps (missed) | same |
-| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | engine: LVS, grid, equivalence, crossings, parasitics and corners pass; DRC and the function, power and routing checks had not reported at this commit; top: not run | same |
+| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | engine, stopped after 2 h 38 min: LVS, grid, equivalence, crossings, parasitics, corners, bench, coverage, clocks, constraints and macros pass; slack, electrical, routing (3 spacing) and structure fail, size and rtl open; DRC (40 of 69 windows read), mutants, gatesim, power and ir did not report; top: not run (GDS exists) | same |
 
 ## RTL freeze
 
