@@ -1,9 +1,10 @@
-// Result merge. Engines are served one 4-beat result burst at a time in
-// round-robin order. The burst's address is worked out from its first beat, one
-// AW of 4 beats is issued and the 4 W beats follow from that engine alone, which
-// offers a burst only when all of its beats are ready. Each engine keeps its
-// unanswered bursts in a two-entry FIFO, popped by BID in order, and the B of a
-// tile's last burst reports the tile as complete.
+// Result merge. Each engine's result port is registered first, one beat deep,
+// and the engines are served one 4-beat result burst at a time in round-robin
+// order from those registers. The burst's address is worked out from its first
+// beat, one AW of 4 beats is issued and the 4 W beats follow from that engine
+// alone, which offers a burst only when all of its beats are ready. Each engine
+// keeps its unanswered bursts in a two-entry FIFO, popped by BID in order, and
+// the B of a tile's last burst reports the tile as complete.
 module sgm_write_merge (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -13,14 +14,14 @@ module sgm_write_merge (
   input  logic [15:8]          eye_stride,
 
   // engines
-  input  logic [5:0]           out_valid,
-  output logic [5:0]           out_ready,
-  input  logic [5:0][127:0]    out_data,
-  input  logic [5:0][15:0]     out_strb,
-  input  logic [5:0]           out_eye,
-  input  logic [5:0][10:0]     out_row,
-  input  logic [5:0][10:0]     out_col,
-  input  logic [5:0]           out_last,
+  input  logic [5:0]           engine_valid,
+  output logic [5:0]           engine_ready,
+  input  logic [5:0][127:0]    engine_data,
+  input  logic [5:0][15:0]     engine_strb,
+  input  logic [5:0]           engine_eye,
+  input  logic [5:0][10:0]     engine_row,
+  input  logic [5:0][10:0]     engine_col,
+  input  logic [5:0]           engine_last,
 
   // AXI write
   output logic                 aw_valid,
@@ -72,6 +73,56 @@ module sgm_write_merge (
   logic             push_tile_last;
   logic [39:6]      push_address;
   logic             stage_ready;
+  logic             stage_valid;
+  logic             stage_ready_next;
+  logic             serve_next;
+
+  // result registers
+  // An engine's result port is registered here before the arbitration,
+  // because the far engines' outputs take most of a cycle to reach the hub,
+  // and its ready comes from a flop. A register holds one beat, and still
+  // passes a beat every cycle of a burst: the ready flop is set when the
+  // register will be empty or drained in the next cycle, which the merge
+  // knows one cycle ahead (out_ready_next). The flops sit in this module so
+  // that the data select absorbs their output inverters.
+  logic [5:0]         out_valid;
+  logic [5:0]         out_ready;
+  logic [5:0]         out_ready_next;
+  logic [5:0][127:0]  out_data;
+  logic [5:0][15:0]   out_strb;
+  logic [5:0]         out_eye;
+  logic [5:0][10:0]   out_row;
+  logic [5:0][10:4]   out_col;
+  logic [5:0]         out_last;
+
+  for (genvar e = 0; e < 6; e++) begin : g_result
+    logic take;
+    logic keep;
+
+    assign take = engine_valid[e] & engine_ready[e];
+    assign keep = out_valid[e] & ~out_ready[e];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_valid[e] <= 1'b0;
+        engine_ready[e] <= 1'b0;
+      end else begin
+        out_valid[e] <= take | keep;
+        engine_ready[e] <= ~(take | keep) | out_ready_next[e];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take) begin
+        out_data[e] <= engine_data[e];
+        out_strb[e] <= engine_strb[e];
+        out_eye[e] <= engine_eye[e];
+        out_row[e] <= engine_row[e];
+        out_col[e] <= engine_col[e][10:4];
+        out_last[e] <= engine_last[e];
+      end
+    end
+  end
 
   for (genvar e = 0; e < 6; e++) begin : g_candidate
     assign candidate[e] = out_valid[e] & (pending_count[e] != 2'd2);
@@ -172,7 +223,7 @@ module sgm_write_merge (
   sgm_skid_slice #(.WIDTH(145)) u_w_slice (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  ((state == DATA) & out_valid[selected]),
+    .in_valid  (stage_valid),
     .in_ready  (stage_ready),
     .in_data   ({beat == 2'd3, out_strb[selected], out_data[selected]}),
     .out_valid (w_valid),
@@ -180,8 +231,17 @@ module sgm_write_merge (
     .out_data  ({w_last, w_strb, w_data})
   );
 
+  assign stage_valid = (state == DATA) & out_valid[selected];
+
+  // Ready of the next cycle, for the result registers. It follows the W
+  // slice's own next state, so a register that is told it will be drained is
+  // drained exactly then.
+  assign stage_ready_next = ~w_valid | w_ready | (stage_ready & ~stage_valid);
+  assign serve_next = ((state == REQUEST) & aw_ready) | ((state == DATA) & ~burst_done);
+
   for (genvar e = 0; e < 6; e++) begin : g_ready
     assign out_ready[e] = (state == DATA) & (selected == 3'(e)) & stage_ready;
+    assign out_ready_next[e] = serve_next & (selected == 3'(e)) & stage_ready_next;
   end
 
   // bursts waiting for B, per engine
