@@ -157,6 +157,10 @@ module sgm_ahb_regs (
   assign write_access = access & phase_write & phase_word;
 
   // configuration registers
+  // Every copy of the configuration that feeds another copy or the core is
+  // kept in the opposite sense to its source. The kit's flop has a QN output
+  // alone, so each copy then takes its source's QN and no bit of the 405 needs
+  // an inverter in the live registers, the shadow or the core's copy.
   logic [39:5]      live_desc_base;
   logic [15:0]      live_desc_count;
   logic [10:0]      live_width;
@@ -166,35 +170,45 @@ module sgm_ahb_regs (
   logic [15:4]      live_colour_stride;
   logic [15:8]      live_eye_stride;
   logic [15:4]      live_mask_stride;
+  logic [39:5]      live_desc_base_inverted;
+  logic [15:0]      live_desc_count_inverted;
+  logic [10:0]      live_width_inverted;
+  logic [10:0]      live_height_inverted;
+  logic [7:0][39:4] live_plane_base_inverted;
+  logic [15:4]      live_luma_stride_inverted;
+  logic [15:4]      live_colour_stride_inverted;
+  logic [15:8]      live_eye_stride_inverted;
+  logic [15:4]      live_mask_stride_inverted;
   job_config_t      live;
   job_config_t      shadow;
-  job_config_t core_config;
+  job_config_t      core_config;
+  job_config_t      core_config_inverted;
 
   always_ff @(posedge hclk) begin
     if (!hreset_n) begin
-      live_desc_base <= '0;
+      live_desc_base_inverted <= '1;
     end else if (write_access && phase_address == ADDR_DESC_BASE_LO) begin
-      live_desc_base[31:5] <= ahb_hwdata[31:5];
+      live_desc_base_inverted[31:5] <= ~ahb_hwdata[31:5];
     end else if (write_access && phase_address == ADDR_DESC_BASE_HI) begin
-      live_desc_base[39:32] <= ahb_hwdata[7:0];
+      live_desc_base_inverted[39:32] <= ~ahb_hwdata[7:0];
     end
   end
 
   always_ff @(posedge hclk) begin
     if (!hreset_n) begin
-      live_desc_count <= '0;
+      live_desc_count_inverted <= '1;
     end else if (write_access && phase_address == ADDR_DESC_COUNT) begin
-      live_desc_count <= ahb_hwdata[15:0];
+      live_desc_count_inverted <= ~ahb_hwdata[15:0];
     end
   end
 
   always_ff @(posedge hclk) begin
     if (!hreset_n) begin
-      live_width <= '0;
-      live_height <= '0;
+      live_width_inverted <= '1;
+      live_height_inverted <= '1;
     end else if (write_access && phase_address == ADDR_IMAGE_SIZE) begin
-      live_width <= ahb_hwdata[10:0];
-      live_height <= ahb_hwdata[26:16];
+      live_width_inverted <= ~ahb_hwdata[10:0];
+      live_height_inverted <= ~ahb_hwdata[26:16];
     end
   end
 
@@ -206,36 +220,46 @@ module sgm_ahb_regs (
 
     always_ff @(posedge hclk) begin
       if (!hreset_n) begin
-        live_plane_base[n] <= '0;
+        live_plane_base_inverted[n] <= '1;
       end else if (write_access && phase_address == ADDR_LO) begin
-        live_plane_base[n][31:4] <= ahb_hwdata[31:4] & LOW_MASK;
+        live_plane_base_inverted[n][31:4] <= ~(ahb_hwdata[31:4] & LOW_MASK);
       end else if (write_access && phase_address == ADDR_HI) begin
-        live_plane_base[n][39:32] <= ahb_hwdata[7:0];
+        live_plane_base_inverted[n][39:32] <= ~ahb_hwdata[7:0];
       end
     end
   end
 
   always_ff @(posedge hclk) begin
     if (!hreset_n) begin
-      live_luma_stride <= '0;
-      live_colour_stride <= '0;
-      live_eye_stride <= '0;
-      live_mask_stride <= '0;
+      live_luma_stride_inverted <= '1;
+      live_colour_stride_inverted <= '1;
+      live_eye_stride_inverted <= '1;
+      live_mask_stride_inverted <= '1;
     end else if (write_access) begin
       if (phase_address == ADDR_LUMA_STRIDE) begin
-        live_luma_stride <= ahb_hwdata[15:4];
+        live_luma_stride_inverted <= ~ahb_hwdata[15:4];
       end
       if (phase_address == ADDR_COLOUR_STRIDE) begin
-        live_colour_stride <= ahb_hwdata[15:4];
+        live_colour_stride_inverted <= ~ahb_hwdata[15:4];
       end
       if (phase_address == ADDR_EYE_STRIDE) begin
-        live_eye_stride <= ahb_hwdata[15:8];
+        live_eye_stride_inverted <= ~ahb_hwdata[15:8];
       end
       if (phase_address == ADDR_MASK_STRIDE) begin
-        live_mask_stride <= ahb_hwdata[15:4];
+        live_mask_stride_inverted <= ~ahb_hwdata[15:4];
       end
     end
   end
+
+  assign live_desc_base = ~live_desc_base_inverted;
+  assign live_desc_count = ~live_desc_count_inverted;
+  assign live_width = ~live_width_inverted;
+  assign live_height = ~live_height_inverted;
+  assign live_plane_base = ~live_plane_base_inverted;
+  assign live_luma_stride = ~live_luma_stride_inverted;
+  assign live_colour_stride = ~live_colour_stride_inverted;
+  assign live_eye_stride = ~live_eye_stride_inverted;
+  assign live_mask_stride = ~live_mask_stride_inverted;
 
   assign live = '{
     desc_base: live_desc_base,
@@ -484,9 +508,11 @@ module sgm_ahb_regs (
   // here; the path is bounded by a maximum delay of one clk period.
   always_ff @(posedge clk) begin
     if (capture) begin
-      core_config <= shadow;
+      core_config_inverted <= ~shadow;
     end
   end
+
+  assign core_config = ~core_config_inverted;
 
   always_ff @(posedge clk) begin
     if (job_start) begin

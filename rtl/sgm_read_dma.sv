@@ -129,9 +129,14 @@ module sgm_read_dma
   // word plus the pass's base (0 for the fill passes, 35 + 64 (q - 2) for
   // census pass q), and beats go out by key, then pass, then fetch. Three
   // passes are open at a time, because the fourth starts past the first's end.
+  // Fetches v and v + 2 of a pass (v = 0 reference, 1 other) have the same keys
+  // beat for beat, and ties go to the lower fetch, so fetch v + 2 is never
+  // ahead of fetch v and trails it by at most one beat. The state keeps the
+  // next beat of fetch v (lead) and whether fetch v + 2 is one behind (trail).
   typedef struct packed {
-    logic [5:0]            first_pass;
-    logic [2:0][3:0][3:0]  beat;
+    logic [5:0]           first_pass;
+    logic [2:0][1:0][3:0] lead;
+    logic [2:0][1:0]      trail;
   } luma_order_t;
 
   typedef struct packed {
@@ -170,39 +175,38 @@ module sgm_read_dma
     return fields;
   endfunction
 
-  // On equal keys the first argument wins, so a tree of these keeps the
-  // order's tie rule of pass first, then fetch.
-  function automatic luma_candidate_t luma_earlier(input luma_candidate_t first, input luma_candidate_t second);
-    if (second.valid && (!first.valid || (second.key < first.key))) begin
-      return second;
+  // Next beat of one view of open pass r (n = 0 reference, n = 1 other), by
+  // the word of first use alone: fetch n + 2 if it trails, else fetch n. The
+  // pass's base is added to its winner.
+  function automatic luma_candidate_t luma_view_pick(input luma_tile_t tile, input luma_order_t order, input int r, input int n);
+    luma_candidate_t candidate;
+    logic [5:0]      q;
+    logic [3:0]      count;
+    logic [9:0]      word;
+    logic [3:0]      i;
+    q = order.first_pass + 6'(r);
+    i = order.lead[r][n] - {3'd0, order.trail[r][n]};
+    count = (n == 1) ? tile.other_count : {1'b0, tile.ref_count};
+    if (i == 4'd0) begin
+      word = (n == 1) ? 10'd0 : 10'd31;
+    end else begin
+      word = {1'b0, (n == 1) ? tile.other_use : tile.ref_use} + {2'd0, i - 4'd1, 4'd0};
     end
-    return first;
+    candidate.valid = (q <= tile.pairs + 6'd1) && (i < count);
+    candidate.key = {2'd0, word};
+    candidate.pass = 2'(r);
+    candidate.fetch = order.trail[r][n] ? 2'(n + 2) : 2'(n);
+    candidate.beat = i;
+    return candidate;
   endfunction
 
-  // Earlier of fetches 2h and 2h + 1 of open pass r, by the word of first use
-  // alone. Both share the pass's base, which is added to the pass's winner.
-  function automatic luma_candidate_t luma_pair_pick(input luma_tile_t tile, input luma_order_t order, input int r, input int h);
-    luma_candidate_t candidate [2];
-    logic [5:0]      q;
-    q = order.first_pass + 6'(r);
-    for (int n = 0; n < 2; n++) begin
-      logic [3:0]  count;
-      logic [9:0]  word;
-      logic [3:0]  i;
-      i = order.beat[r][2 * h + n];
-      count = (n == 1) ? tile.other_count : {1'b0, tile.ref_count};
-      if (i == 4'd0) begin
-        word = (n == 1) ? 10'd0 : 10'd31;
-      end else begin
-        word = {1'b0, (n == 1) ? tile.other_use : tile.ref_use} + {2'd0, i - 4'd1, 4'd0};
-      end
-      candidate[n].valid = (q <= tile.pairs + 6'd1) && (i < count);
-      candidate[n].key = {2'd0, word};
-      candidate[n].pass = 2'(r);
-      candidate[n].fetch = 2'(2 * h + n);
-      candidate[n].beat = i;
+  // Earlier of the two views of one pass. On equal keys the lower fetch wins.
+  function automatic luma_candidate_t luma_view_earlier(input luma_candidate_t reference, input luma_candidate_t other);
+    if (other.valid && (!reference.valid || (other.key < reference.key)
+        || ((other.key == reference.key) && (other.fetch < reference.fetch)))) begin
+      return other;
     end
-    return luma_earlier(candidate[0], candidate[1]);
+    return reference;
   endfunction
 
   // key base of pass q: 0 for the fill passes, 35 + 64 (q - 2) for census pass q
@@ -212,35 +216,50 @@ module sgm_read_dma
     return (q < 6'd2) ? 12'd0 : {census, 6'd35};
   endfunction
 
+  // order with the picked beat taken
+  function automatic luma_order_t luma_take(input luma_order_t order, input luma_pick_t pick);
+    luma_order_t next;
+    next = order;
+    if (pick.fetch[1]) begin
+      next.trail[pick.pass][pick.fetch[0]] = 1'b0;
+    end else begin
+      next.lead[pick.pass][pick.fetch[0]] = order.lead[pick.pass][pick.fetch[0]] + 4'd1;
+      next.trail[pick.pass][pick.fetch[0]] = 1'b1;
+    end
+    return next;
+  endfunction
+
+  // whether every fetch of the oldest open pass has all its beats
+  function automatic logic luma_pass_done(input luma_tile_t tile, input luma_order_t order);
+    return (order.lead[0][0] == {1'b0, tile.ref_count}) && !order.trail[0][0]
+        && (order.lead[0][1] == tile.other_count) && !order.trail[0][1];
+  endfunction
+
+  // the oldest pass closed, the others moved down
+  function automatic luma_order_t luma_shift(input luma_order_t order);
+    luma_order_t next;
+    next.first_pass = order.first_pass + 6'd1;
+    next.lead = {8'd0, order.lead[2], order.lead[1]};
+    next.trail = {2'd0, order.trail[2], order.trail[1]};
+    return next;
+  endfunction
+
+  // beat number of fetch f of open pass r
+  function automatic logic [3:0] luma_beat(input luma_order_t order, input logic [1:0] r, input logic [1:0] f);
+    return order.lead[r][f[0]] - {3'd0, f[1] & order.trail[r][f[0]]};
+  endfunction
+
   // whether the picked beat is the tile's last
   function automatic logic luma_last(input luma_tile_t tile, input luma_order_t order, input luma_pick_t pick);
-    logic [3:0] beat [4];
-    logic       complete;
-    for (int j = 0; j < 4; j++) begin
-      beat[j] = order.beat[0][j] + (((pick.pass == 2'd0) && (pick.fetch == 2'(j))) ? 4'd1 : 4'd0);
-    end
-    complete = 1'b1;
-    for (int j = 0; j < 4; j++) begin
-      complete = complete && (beat[j] == (j[0] ? tile.other_count : {1'b0, tile.ref_count}));
-    end
-    return complete && (order.first_pass == tile.pairs + 6'd1);
+    return luma_pass_done(tile, luma_take(order, pick)) && (order.first_pass == tile.pairs + 6'd1);
   endfunction
 
   // order after the picked beat
   function automatic luma_order_t luma_advance(input luma_tile_t tile, input luma_order_t order, input luma_pick_t pick);
     luma_order_t next;
-    logic        complete;
-    next = order;
-    next.beat[pick.pass][pick.fetch] = order.beat[pick.pass][pick.fetch] + 4'd1;
-    complete = 1'b1;
-    for (int j = 0; j < 4; j++) begin
-      complete = complete && (next.beat[0][j] == (j[0] ? tile.other_count : {1'b0, tile.ref_count}));
-    end
-    if (complete) begin
-      next.first_pass = order.first_pass + 6'd1;
-      next.beat[0] = next.beat[1];
-      next.beat[1] = next.beat[2];
-      next.beat[2] = '0;
+    next = luma_take(order, pick);
+    if (luma_pass_done(tile, next)) begin
+      next = luma_shift(next);
     end
     if (luma_last(tile, order, pick)) begin
       next = '0;
@@ -251,13 +270,9 @@ module sgm_read_dma
   // the same step, with the closing of the oldest pass given
   function automatic luma_order_t luma_follow(input luma_order_t order, input luma_pick_t pick, input logic shift);
     luma_order_t next;
-    next = order;
-    next.beat[pick.pass][pick.fetch] = order.beat[pick.pass][pick.fetch] + 4'd1;
+    next = luma_take(order, pick);
     if (shift) begin
-      next.first_pass = order.first_pass + 6'd1;
-      next.beat[0] = next.beat[1];
-      next.beat[1] = next.beat[2];
-      next.beat[2] = '0;
+      next = luma_shift(next);
     end
     return next;
   endfunction
@@ -600,13 +615,13 @@ module sgm_read_dma
     end
   end
 
-  // The pick runs over three cycles: fetch pairs within each pass, the pass's
-  // winner with its key, then the earliest of the three passes. It lands in
-  // the cycle before the stream's earliest next grant reads it.
+  // The pick runs over three cycles: each view's next beat within each pass,
+  // the pass's winner with its key, then the earliest of the three passes. It
+  // lands in the cycle before the stream's earliest next grant reads it.
   logic                       pair_valid;
   logic [2:0]                 pair_engine;
   logic [5:0]                 pair_first;
-  luma_candidate_t [2:0][1:0] pair_best;
+  luma_candidate_t [2:0][1:0] view_best;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -621,8 +636,8 @@ module sgm_read_dma
       pair_engine <= pick_engine;
       pair_first <= pick_order.first_pass;
       for (int r = 0; r < 3; r++) begin
-        for (int h = 0; h < 2; h++) begin
-          pair_best[r][h] <= luma_pair_pick(pick_tile, pick_order, r, h);
+        for (int n = 0; n < 2; n++) begin
+          view_best[r][n] <= luma_view_pick(pick_tile, pick_order, r, n);
         end
       end
     end
@@ -647,7 +662,7 @@ module sgm_read_dma
       pass_engine <= pair_engine;
       for (int r = 0; r < 3; r++) begin
         luma_candidate_t best;
-        best = luma_earlier(pair_best[r][0], pair_best[r][1]);
+        best = luma_view_earlier(view_best[r][0], view_best[r][1]);
         best.key = pass_base(pair_first + 6'(r)) + best.key;
         pass_best[r] <= best;
         pass_number[r] <= pair_first + 6'(r);
@@ -865,13 +880,12 @@ module sgm_read_dma
     end
   end
 
-  // stage 4: image row, first beat, plane
+  // stage 4: image row, first beat, camera
   logic signed [12:0] p4_row;
   logic [8:0]         p4_first;
   logic [4:0]         p4_remaining;
   logic               p4_tile_last;
-  logic [39:4]        p4_base;
-  logic [15:4]        p4_stride;
+  logic               p4_camera;
   logic               camera;
   logic [7:0]         last_fetch;
 
@@ -886,38 +900,26 @@ module sgm_read_dma
         p4_first <= '0;
         p4_remaining <= 5'd2;
         p4_tile_last <= 1'b0;
-        p4_base <= {desc_address, 1'b0};
-        p4_stride <= '0;
       end else begin
         p4_row <= $signed({2'b00, p3_y0}) + 13'(p3_row_offset);
         p4_first <= p3_first + {4'd0, p3_beat};
         p4_remaining <= p3_count - p3_beat;
         p4_tile_last <= p3_fetch == last_fetch;
-        case (op_stream[3])
-          2'd0: begin
-            p4_base <= luma_base[camera];
-            p4_stride <= luma_stride;
-          end
-          2'd1: begin
-            p4_base <= colour_base[camera];
-            p4_stride <= colour_stride;
-          end
-          default: begin
-            p4_base <= mask_base[camera];
-            p4_stride <= mask_stride;
-          end
-        endcase
       end
+      p4_camera <= camera;
     end
   end
 
-  // stage 5: clamp the row
+  // stage 5: clamp the row, plane stride
+  // The plane's stride and base are looked up from the stream and camera in
+  // the stage that first needs them, because the configuration holds still
+  // through the job and a descriptor address until its read is issued.
   logic [10:0] p5_row;
   logic [8:0]  p5_first;
   logic [4:0]  p5_remaining;
   logic [4:0]  p5_need;
   logic        p5_tile_last;
-  logic [39:4] p5_base;
+  logic        p5_camera;
   logic [15:4] p5_stride;
   logic [4:0]  cap;
 
@@ -943,8 +945,16 @@ module sgm_read_dma
       p5_remaining <= p4_remaining;
       p5_need <= (p4_remaining > cap) ? cap : p4_remaining;
       p5_tile_last <= p4_tile_last;
-      p5_base <= p4_base;
-      p5_stride <= p4_stride;
+      p5_camera <= p4_camera;
+      if (op_type[4] == OP_DESC) begin
+        p5_stride <= '0;
+      end else begin
+        case (op_stream[4])
+          2'd0: p5_stride <= luma_stride;
+          2'd1: p5_stride <= colour_stride;
+          default: p5_stride <= mask_stride;
+        endcase
+      end
     end
   end
 
@@ -956,7 +966,7 @@ module sgm_read_dma
   logic [4:0]  p6_remaining;
   logic [4:0]  p6_need;
   logic        p6_tile_last;
-  logic [39:4] p6_base;
+  logic        p6_camera;
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -967,7 +977,7 @@ module sgm_read_dma
       p6_remaining <= p5_remaining;
       p6_need <= p5_need;
       p6_tile_last <= p5_tile_last;
-      p6_base <= p5_base;
+      p6_camera <= p5_camera;
     end
   end
 
@@ -987,7 +997,15 @@ module sgm_read_dma
       p7_remaining <= p6_remaining;
       p7_need <= p6_need;
       p7_tile_last <= p6_tile_last;
-      p7_base <= p6_base;
+      if (op_type[6] == OP_DESC) begin
+        p7_base <= {desc_address, 1'b0};
+      end else begin
+        case (op_stream[6])
+          2'd0: p7_base <= luma_base[p6_camera];
+          2'd1: p7_base <= colour_base[p6_camera];
+          default: p7_base <= mask_base[p6_camera];
+        endcase
+      end
     end
   end
 
@@ -1007,19 +1025,23 @@ module sgm_read_dma
   end
 
   // stage 9: length, stopping at the 4 KB boundary
+  // The address is held inverted, so that the kit's flop, which has a QN
+  // output alone, takes stage 8's QN and drives the AR slice from its own.
   logic [39:4] p9_address;
+  logic [39:4] p9_address_inverted;
   logic [4:0]  p9_length;
   logic        p9_row_end;
   logic        p9_tile_end;
   logic [8:0]  page_room;
   logic [4:0]  length;
 
+  assign p9_address = ~p9_address_inverted;
   assign page_room = 9'd256 - {1'b0, p8_address[11:4]};
   assign length = ({4'd0, p8_need} > page_room) ? page_room[4:0] : p8_need;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      p9_address <= p8_address;
+      p9_address_inverted <= ~p8_address;
       p9_length <= length;
       p9_row_end <= length == p8_remaining;
       p9_tile_end <= (length == p8_remaining) & p8_tile_last;
@@ -1316,7 +1338,7 @@ module sgm_read_dma
     assign receive_shift = luma_cursor[luma_read_pointer][3:2] == 2'd3;
     assign receive_pick.pass = receive_shift ? 2'd0 : luma_cursor[luma_read_pointer][3:2];
     assign receive_pick.fetch = luma_cursor[luma_read_pointer][1:0];
-    assign receive_pick.beat = receive_order.beat[receive_pick.pass][receive_pick.fetch];
+    assign receive_pick.beat = luma_beat(receive_order, receive_pick.pass, receive_pick.fetch);
 
     // the tag's tile_last marks a tile's last luma beat
     always_ff @(posedge clk) begin

@@ -251,6 +251,7 @@ module sgm_scheduler
 
   // dispatch and skip
   descriptor_t command_tile;
+  descriptor_t command_tile_inverted;
   logic head_valid;
   logic skip_now;
   logic dispatch_now;
@@ -272,12 +273,16 @@ module sgm_scheduler
     end
   end
 
+  // The command is held inverted, so that the kit's flop, which has a QN
+  // output alone, drives the read DMA without an inverter on each bit.
   always_ff @(posedge clk) begin
     if (dispatch_now) begin
       command_engine <= chosen;
-      command_tile <= head;
+      command_tile_inverted <= ~head;
     end
   end
+
+  assign command_tile = ~command_tile_inverted;
 
   assign command.image_width = image_width;
   assign command.image_height = image_height;

@@ -247,7 +247,8 @@ module sgm_write_merge (
   // bursts waiting for B, per engine
   // A burst enters its FIFO one cycle after its last W beat was taken. Its B
   // comes at least two cycles after the beat leaves the W slice, and no burst
-  // is selected while the entry is still on its way.
+  // is selected while the entry is still on its way, so the selected engine
+  // and the burst's address still hold when it enters.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_waiting <= 1'b0;
@@ -258,11 +259,12 @@ module sgm_write_merge (
 
   always_ff @(posedge clk) begin
     if (burst_done) begin
-      push_engine <= selected;
       push_tile_last <= out_last[selected];
-      push_address <= {row_address, row_burst};
     end
   end
+
+  assign push_engine = selected;
+  assign push_address = {row_address, row_burst};
 
   // B register
   // Each response is registered in the hub before it is matched, because the
