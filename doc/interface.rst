@@ -509,6 +509,11 @@ while ``out_ready`` is high it offers the next beat of the burst in the cycle af
 one, so W never waits on an engine. The tile's last beat is sent only after every read beat of the
 tile has arrived and been consumed.
 
+The top registers each engine's result port in a register of one beat, and drives ``out_ready``
+from a flop. ``out_ready`` is 1 in a cycle only if that register is empty or is emptied in the same
+cycle, so it is 1 while the register is empty, and within a burst it stays 1 while W takes a beat
+every cycle. The burst rule above holds at the register's output.
+
 The merge writes burst j of row Y at EYE_BASE + Y * EYE_STRIDE + 4 x0 + 64 j with AWLEN 3. It takes
 the bursts of the engines in round-robin order, sends the four W beats of a burst together after
 its AW, and never sends a burst's AW before the engine offers its first beat. It keeps up to two

@@ -714,18 +714,31 @@ has not yet accepted owns every key from its base on, so a candidate above that 
 The service moves to the next tile when its last pass has been accepted and none of its cursors
 needs a beat.
 
-In the read DMA each engine keeps its own order state (the first open pass and the next beat of
-each of its 12 cursors) and the registered choice of its next beat, but the logic that works them
-out is shared, because at most one burst is committed a cycle. When a luma burst is committed, one
-step unit advances that engine's order, and a pick pipeline of three stages finds the next beat:
-the earlier of each pair of fetches within a pass by the word of first use alone (both share the
-pass's base), then each pass's winner with its base added, then the earliest of the three. The new
-choice lands three cycles after the commit, which is the cycle before the stream's earliest next
-grant reads it. A tile's first beat needs no pick, since it is always the other view's beat 0 of
-the first fill pass.
+The two fetches of one view in a pass (the reference views of the pass's two rows, or their other
+views) have the same keys beat for beat, and the first row's fetch wins a tie, so the second row's
+fetch is never ahead of the first and trails it by at most one beat. The order of an open pass
+therefore needs, for each view, only the next beat of the first row's fetch and whether the second
+row's trails it.
+
+In the read DMA each engine keeps its own order state (the first open pass, and for each open pass
+and view the next beat of the first row's fetch and a trail bit, 36 bits) and the registered choice
+of its next beat, but the logic that works them out is shared, because at most one burst is
+committed a cycle. When a luma burst is committed, one step unit advances that engine's order, and
+a pick pipeline of three stages finds the next beat: each view's next beat within each pass (the
+second row's fetch if it trails, else the first row's) by the word of first use alone, then each
+pass's winner with its base added (the lower fetch on equal keys), then the earliest of the three.
+The new choice lands three cycles after the commit, which is the cycle before the stream's earliest
+next grant reads it. A tile's first beat needs no pick, since it is always the other view's beat 0
+of the first fill pass.
+
+Every tile that reaches an engine has x0 mod 64 = 0 and x0 < W, so the tile slot keeps x0 in units
+of 64 columns, and the reference view's first beat (x0 / 16 - 1, or 0 at x0 = 0), its word of first
+use u (33, or 49 at x0 = 0) and the mask beat (x0 / 128) follow from it.
 
 Each engine also keeps a FIFO of 16 entries, one for each luma credit, with the cursor of every
-issued beat (pass and fetch) and whether it closed the oldest pass. A second copy of the order
+issued beat (pass and fetch) and whether it closed the oldest pass. This FIFO and the tag FIFO of
+28 entries shift at every push and are read at their count, so that all of a FIFO's flops share one
+clock gate. A second copy of the order
 state follows the returning beats with it, so the fetch and beat of a failing beat are known for
 its address. The tag of a tile's last luma beat has its tile end set, which resets that copy.
 
@@ -824,7 +837,8 @@ Top
    * - ``sgm_read_dma``
      - A request generator per engine, one credit counter per stream, AR arbiter, R routing by RID
    * - ``sgm_write_merge``
-     - Takes each engine's result bursts in turn, issues AW and W, counts B per burst
+     - Registers each engine's result port, takes the engines' result bursts in turn, issues AW and
+       W, counts B per burst
    * - ``sgm_axi_port``
      - Register slices on all five channels beside the south pins
    * - ``sgm_skid_slice``
@@ -834,7 +848,18 @@ Top
      - Synchronizers behind wrappers
 
 R beats are registered once in the hub and then go to the engine named by RID. RREADY is 1 except while the core is in reset, so
-a slow engine never holds up another. A result row is four 4-beat bursts of 64 bytes at
+a slow engine never holds up another.
+
+Each engine's result port is registered in the merge before the arbitration, because the far
+engines' outputs take most of a cycle to reach the hub (in run r7, ``out_valid`` left the engine
+239 ps after the clock and crossed about 550 ps of repeaters). The register holds one beat, and the
+engine's ``out_ready`` comes straight from a flop. That flop is set for a cycle only when the
+register will be empty in it, or will be drained in it. The merge knows a cycle ahead whether it
+drains a register, since that follows from its state and from the W slice's next state, so one
+beat a register still passes a beat every cycle of a burst. A two-entry slice such as
+``sgm_skid_slice`` would cost twice the flops (1,968 rather than 984 for the six engines) and gain
+nothing, because it is only needed where the reader's ready is not known a cycle ahead. A result
+beat reaches W one cycle later than before, and the merge's time for a burst does not change. A result row is four 4-beat bursts of 64 bytes at
 EYE_BASE + Y * EYE_STRIDE + 4 x0 + 64 j (j from 0 to 3), each sent even when none of its pixels is
 a hole. A 64-byte burst at a multiple of 64 never crosses 4 KB. A job completes when
 every descriptor is skipped or has all its bursts answered on B.

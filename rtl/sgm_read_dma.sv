@@ -101,19 +101,20 @@ module sgm_read_dma
     return (stream_beats(k) < 16) ? stream_beats(k) : 16;
   endfunction
 
+  // A slot keeps the tile's x0 in units of 64 columns (column), because every
+  // tile that reaches an engine has x0 mod 64 = 0 and x0 < W. The reference
+  // view's first beat and first use and the mask beat follow from it.
   typedef struct packed {
     logic [10:0] y0;
     logic [6:0]  height;
     logic        eye;
-    logic [6:0]  ref_first;
+    logic [4:0]  column;
     logic [2:0]  ref_count;
     logic [6:0]  other_first;
     logic [3:0]  other_count;
-    logic [8:0]  ref_use;
     logic [8:0]  other_use;
     logic [8:0]  colour_first;
     logic [4:0]  colour_count;
-    logic [3:0]  mask_first;
   } slot_t;
 
   typedef struct packed {
@@ -165,12 +166,22 @@ module sgm_read_dma
 
   localparam luma_pick_t LUMA_FIRST = '{valid: 1'b1, pass: 2'd0, fetch: 2'd1, beat: 4'd0};
 
+  // reference view's first beat, x0 - 2 clamped at 0, in beats
+  function automatic logic [6:0] ref_first_of(input logic [4:0] column);
+    return (column == 5'd0) ? 7'd0 : {column - 5'd1, 2'b11};
+  endfunction
+
+  // word of the reference view's beat 1: 16 - (x0 - 2) mod 16 + 31, or 49 at x0 = 0
+  function automatic logic [8:0] ref_use_of(input logic [4:0] column);
+    return (column == 5'd0) ? 9'd49 : 9'd33;
+  endfunction
+
   function automatic luma_tile_t luma_fields(input slot_t tile);
     luma_tile_t fields;
     fields.pairs = tile.height[6:1];
     fields.ref_count = tile.ref_count;
     fields.other_count = tile.other_count;
-    fields.ref_use = tile.ref_use;
+    fields.ref_use = ref_use_of(tile.column);
     fields.other_use = tile.other_use;
     return fields;
   endfunction
@@ -300,7 +311,6 @@ module sgm_read_dma
   logic [10:0]        colour_high_clamped;
   logic [12:0]        colour_first_byte;
   logic [12:0]        colour_last_byte;
-  logic [12:0]        ref_use;
   logic [12:0]        other_use;
   slot_t              new_slot;
 
@@ -365,7 +375,6 @@ module sgm_read_dma
 
     // stage 5: colour bytes
     if (setup_valid[3]) begin
-      ref_use <= {2'b00, ref_low_clamped[10:4] + 7'd1, 4'd0} - ref_low + 13'd31;
       other_use <= {2'b00, other_low_clamped[10:4] + 7'd1, 4'd0} - other_low;
       colour_first_byte <= {colour_low_clamped, 1'b0} + {2'b00, colour_low_clamped};
       colour_last_byte <= {colour_high_clamped, 1'b0} + {2'b00, colour_high_clamped} + 13'd2;
@@ -375,15 +384,13 @@ module sgm_read_dma
   assign new_slot.y0 = setup_y0;
   assign new_slot.height = setup_height;
   assign new_slot.eye = setup_eye;
-  assign new_slot.ref_first = ref_low_clamped[10:4];
+  assign new_slot.column = setup_x0[10:6];
   assign new_slot.ref_count = 3'(ref_high_clamped[10:4] - ref_low_clamped[10:4] + 7'd1);
   assign new_slot.other_first = other_low_clamped[10:4];
   assign new_slot.other_count = 4'(other_high_clamped[10:4] - other_low_clamped[10:4] + 7'd1);
-  assign new_slot.ref_use = ref_use[8:0];
   assign new_slot.other_use = (other_use > 13'd511) ? 9'd511 : other_use[8:0];
   assign new_slot.colour_first = colour_first_byte[12:4];
   assign new_slot.colour_count = 5'(colour_last_byte[12:4] - colour_first_byte[12:4] + 9'd1);
-  assign new_slot.mask_first = setup_x0[10:7];
 
   // tile slots and stream state
   slot_t [5:0][1:0]                  slots;
@@ -860,7 +867,7 @@ module sgm_read_dma
             p3_first <= {2'b00, p2_tile.other_first};
             p3_count <= {1'b0, p2_tile.other_count};
           end else begin
-            p3_first <= {2'b00, p2_tile.ref_first};
+            p3_first <= {2'b00, ref_first_of(p2_tile.column)};
             p3_count <= {2'b00, p2_tile.ref_count};
           end
         end
@@ -873,7 +880,7 @@ module sgm_read_dma
         default: begin
           p3_last_fetch_base <= {1'b0, p2_tile.height};
           p3_row_offset <= $signed({1'b0, p2_fetch});
-          p3_first <= {5'd0, p2_tile.mask_first};
+          p3_first <= {5'd0, p2_tile.column[4:1]};
           p3_count <= 5'd1;
         end
       endcase
@@ -1120,9 +1127,12 @@ module sgm_read_dma
   end
 
   // tag FIFOs, one per engine, in AR order
+  // A push shifts every entry of the engine's FIFO along and the oldest tag
+  // is read at its count less one. All of a FIFO's flops then share one
+  // enable and one clock gate, where an entry written in place would need a
+  // multiplexer on each bit.
   tag_t [5:0][TAG_DEPTH-1:0] tags;
-  logic [5:0][TAG_BITS-1:0]  tag_write_pointer;
-  logic [5:0][TAG_BITS-1:0]  tag_read_pointer;
+  logic [5:0][TAG_BITS-1:0]  tag_count;
   tag_t [5:0]                tag_head;
   logic [5:0]                tag_pop;
 
@@ -1131,33 +1141,23 @@ module sgm_read_dma
 
   assign tag_tile_last = (commit_stream == 2'd0) ? luma_step_last : commit_tile_end;
 
-  function automatic logic [TAG_BITS-1:0] tag_next(input logic [TAG_BITS-1:0] pointer);
-    return (pointer == TAG_BITS'(TAG_DEPTH - 1)) ? '0 : pointer + 1'b1;
-  endfunction
-
   for (genvar e = 0; e < 6; e++) begin : g_tags
     logic push;
 
     assign push = commit & (commit_engine == 3'(e));
-    assign tag_head[e] = tags[e][tag_read_pointer[e]];
+    assign tag_head[e] = tags[e][tag_count[e] - 1'b1];
 
     always_ff @(posedge clk) begin
       if (push) begin
-        tags[e][tag_write_pointer[e]] <= '{kind: 2'(commit_stream + 2'd1), row_last: commit_row_end, tile_last: tag_tile_last};
+        tags[e] <= {tags[e][TAG_DEPTH-2:0], tag_t'{kind: 2'(commit_stream + 2'd1), row_last: commit_row_end, tile_last: tag_tile_last}};
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        tag_write_pointer[e] <= '0;
-        tag_read_pointer[e] <= '0;
-      end else begin
-        if (push) begin
-          tag_write_pointer[e] <= tag_next(tag_write_pointer[e]);
-        end
-        if (tag_pop[e]) begin
-          tag_read_pointer[e] <= tag_next(tag_read_pointer[e]);
-        end
+        tag_count[e] <= '0;
+      end else if (push != tag_pop[e]) begin
+        tag_count[e] <= push ? tag_count[e] + 1'b1 : tag_count[e] - 1'b1;
       end
     end
   end
@@ -1301,9 +1301,10 @@ module sgm_read_dma
     // beat and whether it closed the oldest pass, and a copy of the order state
     // follows the returning beats with it, to name the fetch and beat of each.
     // The FIFO never holds more than the stream's credits. Only a beat of pass
-    // 0 can close it, so such a beat is kept as pass 3.
+    // 0 can close it, so such a beat is kept as pass 3. It shifts at each
+    // push, as the tag FIFOs do.
     logic [LUMA_BEATS-1:0][3:0]        luma_cursor;
-    logic [$clog2(LUMA_BEATS)-1:0]     luma_write_pointer;
+    logic [$clog2(LUMA_BEATS):0]       luma_count;
     logic [$clog2(LUMA_BEATS)-1:0]     luma_read_pointer;
     logic                              luma_push;
     logic                              luma_pop;
@@ -1316,23 +1317,19 @@ module sgm_read_dma
 
     always_ff @(posedge clk) begin
       if (luma_push) begin
-        luma_cursor[luma_write_pointer] <= {luma_step_shift ? 2'd3 : luma_step_choice.pass, luma_step_choice.fetch};
+        luma_cursor <= {luma_cursor[LUMA_BEATS-2:0], luma_step_shift ? 2'd3 : luma_step_choice.pass, luma_step_choice.fetch};
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        luma_write_pointer <= '0;
-        luma_read_pointer <= '0;
-      end else begin
-        if (luma_push) begin
-          luma_write_pointer <= luma_write_pointer + 1'b1;
-        end
-        if (luma_pop) begin
-          luma_read_pointer <= luma_read_pointer + 1'b1;
-        end
+        luma_count <= '0;
+      end else if (luma_push != luma_pop) begin
+        luma_count <= luma_push ? luma_count + 1'b1 : luma_count - 1'b1;
       end
     end
+
+    assign luma_read_pointer = $clog2(LUMA_BEATS)'(luma_count - 1'b1);
 
     assign receive_pick.valid = 1'b1;
     assign receive_shift = luma_cursor[luma_read_pointer][3:2] == 2'd3;
