@@ -738,9 +738,9 @@ use u (33, or 49 at x0 = 0) and the mask beat (x0 / 128) follow from it.
 Each engine also keeps a FIFO of 16 entries, one for each luma credit, with the cursor of every
 issued beat (pass and fetch) and whether it closed the oldest pass. This FIFO and the tag FIFO of
 28 entries shift at every push and are read at their count, so that all of a FIFO's flops share one
-clock gate. A second copy of the order
-state follows the returning beats with it, so the fetch and beat of a failing beat are known for
-its address. The tag of a tile's last luma beat has its tile end set, which resets that copy.
+clock gate. A second copy of the order state follows the returning beats with it, so the fetch and
+beat of a failing beat are known for its address. The tag of a tile's last luma beat has its tile
+end set, which resets that copy.
 
 The search for the owner takes two registered stages, the best cursor of each context and then the
 best context, and the offered pass is registered with the first stage. Its result is therefore two
@@ -848,21 +848,21 @@ Top
      - Synchronizers behind wrappers
 
 R beats are registered once in the hub and then go to the engine named by RID. RREADY is 1 except while the core is in reset, so
-a slow engine never holds up another.
-
-Each engine's result port is registered in the merge before the arbitration, because the far
-engines' outputs take most of a cycle to reach the hub (in run r7, ``out_valid`` left the engine
-239 ps after the clock and crossed about 550 ps of repeaters). The register holds one beat, and the
-engine's ``out_ready`` comes straight from a flop. That flop is set for a cycle only when the
-register will be empty in it, or will be drained in it. The merge knows a cycle ahead whether it
-drains a register, since that follows from its state and from the W slice's next state, so one
-beat a register still passes a beat every cycle of a burst. A two-entry slice such as
-``sgm_skid_slice`` would cost twice the flops (1,968 rather than 984 for the six engines) and gain
-nothing, because it is only needed where the reader's ready is not known a cycle ahead. A result
-beat reaches W one cycle later than before, and the merge's time for a burst does not change. A result row is four 4-beat bursts of 64 bytes at
+a slow engine never holds up another. A result row is four 4-beat bursts of 64 bytes at
 EYE_BASE + Y * EYE_STRIDE + 4 x0 + 64 j (j from 0 to 3), each sent even when none of its pixels is
 a hole. A 64-byte burst at a multiple of 64 never crosses 4 KB. A job completes when
 every descriptor is skipped or has all its bursts answered on B.
+
+Each engine's result port is registered in the merge before the arbitration, because the far
+engines' outputs take most of a cycle to reach the hub: ``out_valid`` leaves an engine about 240 ps
+after the clock, and the wire to the merge takes about 550 ps with its repeaters. The register holds
+one beat, and the engine's ``out_ready`` comes straight from a flop. That flop is set for a cycle
+only when the register will be empty in it, or will be drained in it. The merge knows a cycle ahead
+whether it drains a register, since that follows from its state and from the W slice's next state,
+so one beat a register still passes a beat every cycle of a burst. A two-entry slice such as
+``sgm_skid_slice`` would cost twice the flops (1,968 rather than 984 for the six engines) and gain
+nothing, because it is only needed where the reader's ready is not known a cycle ahead. The
+register adds one cycle between an engine and W, and the merge's time for a burst does not change.
 
 Clocks and resets
 -----------------
