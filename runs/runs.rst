@@ -220,6 +220,28 @@ are no DRC counts yet.
      - n/a
      - 40,099 cells, 8,348 flops
      - t1-top-size
+   * - t8
+     - top
+     - 3564ccf
+     - synthesis; setup at synthesis +168.95 ps (ideal clock, no wires)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 35,118 cells, 8,689 flops
+     - t8-top-hub
+   * - t8
+     - top, engine views of r7's tree
+     - 3564ccf
+     - placement
+     - -69.07 ps (read DMA's luma step; merge -38.16 ps)
+     - -6,135 ps
+     - +17.67 ps
+     - n/a
+     - n/a
+     - 714.2 x 372.9 um (1.92:1), 35,118 own cells, 78% after placement
+     - t8-top-hub
    * - lb2
      - engine, owner search and port issue registered
      - f89de71

@@ -57,17 +57,23 @@ with the design but would have to halve again, and its cause is not found. No da
 level has been routed, so there is no GDS and `signoff run` has not run in full at either level.
 Every open item stands in `signoff/pending` with its figure.
 
+Run t8 (commit 3564ccf) registers each engine's result port in the hub before the merge's
+arbitration, one beat deep with the engine's `out_ready` from a flop, and brings the top's own
+logic to 35,118 cells (33,132 by the sign-off's size check) with shift FIFOs for the read DMA's tags
+and luma cursors and a smaller luma order state. Placed with r7's engine views, the top misses
+setup by 69.07 ps (record `runs/t8-top-hub.rst`).
+
 Rows from runs r3 and r4 are figures of the first pass's design at eight lanes, before the storage
 rework.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput, six engines, 32-row tiles | at least 713 pixels a kcycle (four lanes) | 721 (FIGURE of the sign-off's bench; 721.0 in the record of run lb3) | `make ci` on commit e6ca0f5 |
-| throughput with 8-row tiles (reported) | none | 645.7 | bench run `test=thin`, same |
-| testbench on the RTL, 12 runs | all pass | 12 pass at both levels; workload 721, thin 645.7 pixels a kcycle | `make ci` from a clean clone of commit e6ca0f5 |
-| coverage and mutants | 90% each; 26 of 30 and 14 of 20 | engine lines 100%, branches 100%, 28 of 30 and 19 of 20; top lines 100%, branches 99.9%, 26 of 30 and 16 of 20 (survivors listed in `signoff/pending`) | same |
+| sustained throughput, six engines, 32-row tiles | at least 713 pixels a kcycle (four lanes) | 722.2 (FIGURE of the sign-off's bench; 721 on commit e6ca0f5) | top's function sign-off on commit 3564ccf (run t8) |
+| throughput with 8-row tiles (reported) | none | 648.8 | bench run `test=thin`, same |
+| testbench on the RTL, 12 runs | all pass | 12 pass at the top on commit 3564ccf; 12 pass at both levels on commit e6ca0f5 | run t8; `make ci` from a clean clone of commit e6ca0f5 |
+| coverage and mutants | 90% each; 26 of 30 and 14 of 20 | top lines 100%, branches 99.9%, 25 of 30 (missed) and 15 of 20 on commit 3564ccf; engine lines 100%, branches 100%, 28 of 30 and 19 of 20 on commit e6ca0f5 (survivors listed in `signoff/pending`) | run t8; `make ci` on commit e6ca0f5 |
 | engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | +19.64 ps, TNS 0 (-855.85 ps before the line buffer's fix, r6 on commit 7f0d3a2) | r7, commit e6ca0f5 |
-| top setup at SS after placement, functional mode | WNS -59 ps or better | -841.29 ps, TNS -94,791 ps, results from the far engines into the merge (missed); first pass +6.9 ps | r7, commit e6ca0f5, engine views of r7's tree; r4t, commit 8cdcf7e |
+| top setup at SS after placement, functional mode | WNS -59 ps or better | -69.07 ps, TNS -6,135 ps, the read DMA's luma step, and -38.16 ps in the merge's arbitration (missed); -841.29 ps before the result registers (r7); first pass +6.9 ps | t8, commit 3564ccf, engine views of r7's tree; r7, commit e6ca0f5; r4t, commit 8cdcf7e |
 | engine after the clock tree, flow's figures | setup and hold met | setup +27.77 ps, hold +15.00 ps, TNS 0, 354 hold buffers (power recovery left out) | r7, commit e6ca0f5 |
 | engine global route | no overflow | 0 overflow, 570,242 um | r7, commit e6ca0f5 |
 | engine detailed route | clean | stopped by the memory watch at 10% of the first iteration, 9.6 GB held, about 72 GB projected (r6: 11.7 GB, about 84 GB) | r7, commit e6ca0f5; r6, commit 7f0d3a2 |
@@ -76,7 +82,7 @@ rework.
 | engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 298.4 to 485.0 ps at SS, 9 to 17 stages, 44 delay buffers (missed) | r7, commit e6ca0f5, placement parasitics |
 | clock insertion, top pin to any flop | at most 595 ps | up to 1,705 ps at the top's own registers (missed) | r4 top clock tree with the 24 um hub, commit 037b34c, placement parasitics |
 | engine cells (synthesized) | 24,000 planned, 72,000 allowed | 76,020 and 16,627 flops at four lanes (missed); 76,887 on the size branch alone (by unit in `runs/s1-engine-size.rst`); 94,838 at four and 103,593 at eight lanes before the size changes | r7, commit e6ca0f5; s1, commit da8dd04; r5 and r5l8, commit e423c6e |
-| top's own cells (synthesized) | 12,000 planned, 36,000 allowed (1.5 x the locked 24,000) | 40,099 and 8,348 flops (missed; 77,023 before the read DMA's luma logic was shared; by unit in `runs/t1-top-size.rst`) | t7, commit d068682 |
+| top's own cells (synthesized) | 12,000 planned, 36,000 allowed (1.5 x the locked 24,000) | 35,118 and 8,689 flops, 33,132 by the sign-off's size check (met; 40,099 in t7, 77,023 before the read DMA's luma logic was shared; by unit in `runs/t8-top-hub.rst`) | t8, commit 3564ccf |
 | partition utilization at start | 53% | 53% (engine 228.690 x 142.830 um, from the flow's floorplan report) | r7, commit e6ca0f5; `scripts/partition_check.tcl` not run on it |
 | plain channels | at most 12 um | 9.98 and 10.03 um between engines, 2.16 um between SRAMs | same |
 | flops behind clock gates, whole block | at least 95% | 98.84% | `make gated-flops` on r3, commit 1fd4792 |
