@@ -232,7 +232,17 @@ that only adds reads that no output uses, but only after an analysis that it doe
 top ("the design is too large"), and we have not shown that no output can differ. In
 ``sgm_axi_port.sv:149`` ``b_id`` is loaded in every cycle, and the merge reads it only with
 ``b_valid``, which is loaded in the same cycle. A better test is still owed, most likely for one of
-the three engine survivors; none was written in this run. The control survivors are ``sgm_read_dma.sv:1244`` (``skid_last``) and
+the three engine survivors. Two attempts were run against the sign-off's own mutant build (its
+command files, with regenerated cases) and not kept, because the survivor stayed:
+
+- Survivor 4 (``mask_full`` set while no mask is stored): the late run's second job with the mask
+  beat of each tile's first row returned 3,000 cycles late. The job took 5,281 cycles longer, but
+  beats of one ID return in order, so the late mask beat holds back the row's luma and colour as
+  well, and the fill never waits on the mask alone.
+- Survivor 15 (bit 7 of one cost in a pair compare of engine 2's path store): stress tiles with
+  P1 from 100 to 132, P2 255 or P1 + 8, and T 0, so that path costs lie near 128, first in the
+  8-row band and then in every tile. With the band alone changed, the normal bench passed and
+  mutant 98, the one that the stress run catches, stayed caught. The control survivors are ``sgm_read_dma.sv:1244`` (``skid_last``) and
 ``sgm_read_dma.sv:1360`` (a bit of a colour or mask receive position, reset value), and in the
 engine ``sgm_census.sv:479``, ``sgm_aggregation.sv:48`` and ``sgm_line_buffer.sv:388``.
 
