@@ -583,7 +583,10 @@ Every macro is single-port, so each has a fixed place in the slot.
        a pixel. The skid writes in every cycle that the sampler leaves free. While the skid holds
        more than 4 beats and its head can be written, the sampler issues no new pixel, so within
        6 cycles the skid has the port to itself and drains at half a beat a cycle. A row's words are freed when its last pixel
-       has been read.
+       has been read. The ring can be full, for example with four rows of 16 beats where the
+       image's right edge cuts the colour rows of a right-eye tile, and the next word to be written
+       is then the first word of the oldest row, which may not have been read yet. The memory is
+       therefore enabled only in cycles in which the sampler reads or the skid writes a word.
 
 Written in place, the up-left word of column x would be overwritten before column x+1 of the next
 row reads it. We store the diagonal paths with a row rotation r instead. The up-left word of pixel

@@ -1261,7 +1261,8 @@ module sgm_tb;
     check_job();
   endtask
 
-  // tiles at every border with d_bg 0 and 255, partly outside tiles and illegal descriptors
+  // tiles at every border with d_bg 0 and 255, partly outside tiles and illegal descriptors,
+  // then tiles whose colour rows, cut by the right edge, fill the colour memory
   task automatic test_borders();
     power_on(1'b0);
     load_case("borders");
@@ -1269,6 +1270,7 @@ module sgm_tb;
     reg_write(IRQ_ENABLE, DONE | DESC_ERROR);
     run_job(0);
     run_job(1);
+    run_job(2);
   endtask
 
   // error responses on a descriptor, a mask beat, a luma beat, a colour beat and a write

@@ -351,10 +351,15 @@ def case_borders():
     first.insert(6, illegal[2])
     first += [illegal[3], tile(64, 16, 64, 0, 255, 0, 255, 0), illegal[4], illegal[5], illegal[6]]
     second = borders(255, 0) + [illegal[7], tile(64, 11, 64, 1, 0, 255, 255, 1023)]
-    lists = [case.place_descriptors(first), case.place_descriptors(second)]
+    # With the image cut to 164 columns, every colour row of these right-eye tiles is 16 beats, so
+    # four rows fill the colour memory and the next word to be written is the first word of row 0
+    # while that row still waits for its winners. Row 0 has a hole pixel that samples that word.
+    narrow = [tile(64, y0, 8, 1, 16) for y0 in (7, 62, 31, 43, 54)]
+    lists = [case.place_descriptors(first), case.place_descriptors(second), case.place_descriptors(narrow)]
     case.fill_memory(lists)
-    for descriptors in lists:
-        case.job(descriptors)
+    case.job(lists[0])
+    case.job(lists[1])
+    case.job(lists[2], width=164)
     return case
 
 
