@@ -1850,13 +1850,15 @@ module sgm_tb;
     run_job(1);
   endtask
 
-  // heavy back-pressure, interleaved read data, mixed heights and penalties
+  // heavy back-pressure, interleaved read data, mixed heights and penalties, then one tile an
+  // engine with up-left levels from 128 up beside the path minimum
   task automatic test_stress();
     power_on(1'b0);
     load_case("stress");
     memory_harsh();
     ahb_noise = 1'b1;
     run_job(0);
+    run_job(1);
   endtask
 
   initial begin

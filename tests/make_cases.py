@@ -515,9 +515,23 @@ def case_stress():
                 descriptors.append(tile(x0, y0, height, eye, d_bg, *params))
             y0 += height
     case.rng.shuffle(descriptors)
-    lists = [case.place_descriptors(descriptors)]
+    # One tile an engine, with P1 from 113 to 215, P2 255 and T from 0 to 2, placed where some
+    # up-left predecessor has its only minimum level at k = 7 and a level from 128 to 128 plus that
+    # minimum at k = 6, so that the minimum depends on both bytes of that pair in full. The
+    # winners of filled pixels there depend on the minimum.
+    high = [tile(64, 0, 32, 0, 32, 167, 255, 0), tile(192, 32, 32, 0, 10, 215, 255, 2),
+            tile(256, 32, 32, 0, 21, 177, 255, 0), tile(0, 0, 32, 1, 23, 121, 255, 0),
+            tile(64, 32, 32, 1, 11, 113, 255, 0), tile(128, 32, 32, 1, 19, 150, 255, 1)]
+    lists = [case.place_descriptors(descriptors), case.place_descriptors(high)]
     case.fill_memory(lists)
     case.job(lists[0])
+    job = case.job(lists[1])
+    for descriptor in high:
+        levels = m.tile_detail(case.memory, job, descriptor)["paths"][1][:-1, :-1].astype(int)
+        low = levels.min(axis=-1)
+        others = np.delete(levels, 7, axis=-1).min(axis=-1)
+        near = (levels[..., 7] == low) & (others > low) & (levels[..., 6] >= 128) & (levels[..., 6] < 128 + low)
+        assert near.any(), f"stress: tile at {descriptor.x0}, {descriptor.y0} has no up-left level near 128"
     return case
 
 
