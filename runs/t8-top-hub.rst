@@ -252,6 +252,74 @@ the size changes, not committed) passed all 12 runs, workload 722.2 and thin 648
 ``signoff run --early`` on the s9 netlist passes its constraint checks (exceptions, constrained,
 sdc; 19,738 timed endpoints).
 
+Tests for survivors 21 and 15
+-----------------------------
+
+Survivor 21 is not only extra reads. The fill drives the colour memory's write pin high in every
+cycle in which the sampler does not read, and holds the chip enable low when no word is written,
+so with the enable stuck at 1 every idle cycle writes the last written word again at the next
+write address. That address holds a live word only when the ring is full. A row inside the image
+is 18 or 19 beats, fetched as bursts of 8, 8 and 2 or 3, so three rows and the fourth row's first
+burst stop at 62 or 57 beats. Where the image's right edge cuts the colour rows of a right-eye tile to 16 beats,
+rows 0 to 3 fill all 64 beats while row 0 waits for its winners, and the next write address is row
+0's first word. The specification's colour memory schedule now says that the ring can be full and
+that the memory is enabled only for the sampler's reads and the skid's writes.
+
+The borders run has a third job for this: five right-eye tiles at x0 = 64 with d_bg 16 and an
+image of 164 columns, each with a hole in row 0 whose colour lies in row 0's first word (rows
+picked with the model in a scratch search). Survivor 15 needed an up-left predecessor whose only
+minimum level is at k = 7 and whose level at k = 6 lies from 128 to 128 plus that minimum, and a
+filled pixel whose winner follows the minimum. A search with the model of the stress scene and of
+the mutated compare (not committed) found such tiles at P1 113 to 215, P2 255 and T 0 to 2,
+a few tiles in a hundred. The stress run has a second job with six such 32-row tiles, one an engine,
+and the generator asserts the level condition for each. Both are checks at the ports, through the
+written eye images, and add no reference into the design.
+
+Before the full run we built the sign-off's mutant netlist of commit 3564ccf (``mutated.v``, the
+RTL is unchanged) with the new bench in a scratch folder. With mutant 21 the borders run fails:
+
+::
+
+   ERROR: memory at cycle 84138: byte a5c0051104 written as ff, expected f0 (beat data ff000612fff80006ff1274ffff0cce1d, strobes 00ff)
+   BENCH FAIL: checks failed (test borders, 3 errors)
+
+and it passes with no mutant. The stress job alone, as a scratch case, failed with mutant 15 for
+each of the six rotations of its tile list, so the tile on engine 2 kills it whichever it is.
+
+``signoff run -j 3 signoff/sgm_top.toml --only lock,design,bench,coverage,mutants`` on commit
+4066654 (116 minutes) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 3564ccf
+     - 4066654
+   * - bench, 12 runs
+     - all pass (42 s together)
+     - all pass (43 s together; borders 96 to 103 us, stress 99 to 121 us of simulated time)
+   * - ``pixels_per_kcycle``, ``thin_pixels_per_kcycle``
+     - 722.2, 648.8
+     - 722.2, 648.8
+   * - coverage, lines and branches
+     - 100%, 99.906%
+     - 100% (2,422), 99.906% (1,062 of 1,063)
+   * - mutants, all (at least 26 of 30)
+     - 25 of 30 (missed)
+     - 27 of 30 (pass)
+   * - mutants, control (at least 14 of 20)
+     - 15 of 20
+     - 15 of 20
+
+The draw is the same. Mutant 21 is caught by ``test=borders`` and mutant 15 by
+``test=stress,seed=3``. The survivors are 4, 10 and 14 (all) and 93, 94, 97, 102 and 107
+(control). Survivor 14 changes ``b_id`` only in cycles in which ``b_valid`` is low, and the merge
+reads it only with ``b_valid``, so no output can differ; the sign-off's proof of that did not
+finish on the top. Survivor 4 needs a row whose winners and colour are in before its mask beat,
+but by the specification's timing the mask of a row is requested before the luma of its pair on
+the same ID, and beats of one ID return in order. Survivor 10, by our reading, only holds back
+context 0's first fill pass, which changes timing and no data. The bench's time note (``over 40 s makes gatesim and mutants slow``) stands at 43 s.
+
 Not run
 -------
 
@@ -259,4 +327,6 @@ The engine's function sign-off was not rerun (its RTL is unchanged, and its benc
 file). The gate-level simulation, equivalence, crossings and structure checks need a final netlist
 and did not run. The crossing check's reading of the core's inverted copy of the shadow (an
 inverter on the qualified path in the RTL, none in the netlist) is therefore not yet seen. The
-placement used r7's engine views; no clock tree, route or sign-off timing was run.
+placement used r7's engine views; no clock tree, route or sign-off timing was run. The engine's function sign-off, whose bench
+list is this bench with the same runs, was not rerun with the two new jobs, so the engine's gate
+runs and mutants have not seen them and its run time grows by about as much as the top's.
