@@ -359,7 +359,15 @@ def case_borders():
     case.fill_memory(lists)
     case.job(lists[0])
     case.job(lists[1])
-    case.job(lists[2], width=164)
+    job = case.job(lists[2], width=164)
+    for descriptor in narrow:
+        rows = m.row_fetches(job, descriptor)["colour"]
+        assert sum(beats for row in rows[:4] for _, beats in row) == 4 * 16, "borders: colour rows are not 16 beats"
+        detail = m.tile_detail(case.memory, job, descriptor)
+        source = np.clip(descriptor.x0 + np.arange(64) + descriptor.d_bg + detail["k_win"][0], 0, job.width - 1)
+        address = job.plane_base[m.COLOUR_LEFT] + descriptor.y0 * job.colour_stride + 3 * source
+        first_word = detail["filled"][0] & (address < rows[0][0][0] + 8)
+        assert first_word.any(), f"borders: row {descriptor.y0} has no hole that samples its first colour word"
     return case
 
 
@@ -517,8 +525,8 @@ def case_stress():
     case.rng.shuffle(descriptors)
     # One tile an engine, with P1 from 113 to 215, P2 255 and T from 0 to 2, placed where some
     # up-left predecessor has its only minimum level at k = 7 and a level from 128 to 128 plus that
-    # minimum at k = 6, so that the minimum depends on both bytes of that pair in full. The
-    # winners of filled pixels there depend on the minimum.
+    # minimum at k = 6, so the minimum is right only if the compare of k = 6 and 7 uses every bit
+    # of both levels. The winners of filled pixels there depend on the minimum.
     high = [tile(64, 0, 32, 0, 32, 167, 255, 0), tile(192, 32, 32, 0, 10, 215, 255, 2),
             tile(256, 32, 32, 0, 21, 177, 255, 0), tile(0, 0, 32, 1, 23, 121, 255, 0),
             tile(64, 32, 32, 1, 11, 113, 255, 0), tile(128, 32, 32, 1, 19, 150, 255, 1)]
