@@ -267,7 +267,8 @@ that the memory is enabled only for the sampler's reads and the skid's writes.
 
 The borders run has a third job for this: five right-eye tiles at x0 = 64 with d_bg 16 and an
 image of 164 columns, each with a hole in row 0 whose colour lies in row 0's first word (rows
-picked with the model in a scratch search). Survivor 15 needed an up-left predecessor whose only
+picked with the model in a scratch search). The generator asserts both the 16-beat rows and that
+hole. Survivor 15 needed an up-left predecessor whose only
 minimum level is at k = 7 and whose level at k = 6 lies from 128 to 128 plus that minimum, and a
 filled pixel whose winner follows the minimum. A search with the model of the stress scene and of
 the mutated compare (not committed) found such tiles at P1 113 to 215, P2 255 and T 0 to 2,
@@ -327,6 +328,10 @@ The engine's function sign-off was not rerun (its RTL is unchanged, and its benc
 file). The gate-level simulation, equivalence, crossings and structure checks need a final netlist
 and did not run. The crossing check's reading of the core's inverted copy of the shadow (an
 inverter on the qualified path in the RTL, none in the netlist) is therefore not yet seen. The
-placement used r7's engine views; no clock tree, route or sign-off timing was run. The engine's function sign-off, whose bench
-list is this bench with the same runs, was not rerun with the two new jobs, so the engine's gate
-runs and mutants have not seen them and its run time grows by about as much as the top's.
+placement used r7's engine views; no clock tree, route or sign-off timing was run.
+
+The engine's function sign-off runs this bench with the same twelve runs. Only its mutants were
+rerun with the two new jobs (``signoff run -j 3 signoff/sgm_engine.toml --only mutants`` on commit
+9b19ac1, 38 minutes): 28 of 30 and 19 of 20 as before, with the same survivors 2, 22 and 107. Its
+bench, coverage and gate-level runs were not rerun, and their time grows by about as much as the
+top's.
