@@ -1261,7 +1261,8 @@ module sgm_tb;
     check_job();
   endtask
 
-  // tiles at every border with d_bg 0 and 255, partly outside tiles and illegal descriptors
+  // tiles at every border with d_bg 0 and 255, partly outside tiles and illegal descriptors,
+  // then tiles whose colour rows, cut by the right edge, fill the colour memory
   task automatic test_borders();
     power_on(1'b0);
     load_case("borders");
@@ -1269,6 +1270,7 @@ module sgm_tb;
     reg_write(IRQ_ENABLE, DONE | DESC_ERROR);
     run_job(0);
     run_job(1);
+    run_job(2);
   endtask
 
   // error responses on a descriptor, a mask beat, a luma beat, a colour beat and a write
@@ -1848,13 +1850,15 @@ module sgm_tb;
     run_job(1);
   endtask
 
-  // heavy back-pressure, interleaved read data, mixed heights and penalties
+  // heavy back-pressure, interleaved read data, mixed heights and penalties, then one tile an
+  // engine with up-left levels from 128 up beside the path minimum
   task automatic test_stress();
     power_on(1'b0);
     load_case("stress");
     memory_harsh();
     ahb_noise = 1'b1;
     run_job(0);
+    run_job(1);
   endtask
 
   initial begin

@@ -351,10 +351,23 @@ def case_borders():
     first.insert(6, illegal[2])
     first += [illegal[3], tile(64, 16, 64, 0, 255, 0, 255, 0), illegal[4], illegal[5], illegal[6]]
     second = borders(255, 0) + [illegal[7], tile(64, 11, 64, 1, 0, 255, 255, 1023)]
-    lists = [case.place_descriptors(first), case.place_descriptors(second)]
+    # With the image cut to 164 columns, every colour row of these right-eye tiles is 16 beats, so
+    # four rows fill the colour memory and the next word to be written is the first word of row 0
+    # while that row still waits for its winners. Row 0 has a hole pixel that samples that word.
+    narrow = [tile(64, y0, 8, 1, 16) for y0 in (7, 62, 31, 43, 54)]
+    lists = [case.place_descriptors(first), case.place_descriptors(second), case.place_descriptors(narrow)]
     case.fill_memory(lists)
-    for descriptors in lists:
-        case.job(descriptors)
+    case.job(lists[0])
+    case.job(lists[1])
+    job = case.job(lists[2], width=164)
+    for descriptor in narrow:
+        rows = m.row_fetches(job, descriptor)["colour"]
+        assert sum(beats for row in rows[:4] for _, beats in row) == 4 * 16, "borders: colour rows are not 16 beats"
+        detail = m.tile_detail(case.memory, job, descriptor)
+        source = np.clip(descriptor.x0 + np.arange(64) + descriptor.d_bg + detail["k_win"][0], 0, job.width - 1)
+        address = job.plane_base[m.COLOUR_LEFT] + descriptor.y0 * job.colour_stride + 3 * source
+        first_word = detail["filled"][0] & (address < rows[0][0][0] + 8)
+        assert first_word.any(), f"borders: row {descriptor.y0} has no hole that samples its first colour word"
     return case
 
 
@@ -510,9 +523,23 @@ def case_stress():
                 descriptors.append(tile(x0, y0, height, eye, d_bg, *params))
             y0 += height
     case.rng.shuffle(descriptors)
-    lists = [case.place_descriptors(descriptors)]
+    # One tile an engine, with P1 from 113 to 215, P2 255 and T from 0 to 2, placed where some
+    # up-left predecessor has its only minimum level at k = 7 and a level from 128 to 128 plus that
+    # minimum at k = 6, so the minimum is right only if the compare of k = 6 and 7 uses every bit
+    # of both levels. The winners of filled pixels there depend on the minimum.
+    high = [tile(64, 0, 32, 0, 32, 167, 255, 0), tile(192, 32, 32, 0, 10, 215, 255, 2),
+            tile(256, 32, 32, 0, 21, 177, 255, 0), tile(0, 0, 32, 1, 23, 121, 255, 0),
+            tile(64, 32, 32, 1, 11, 113, 255, 0), tile(128, 32, 32, 1, 19, 150, 255, 1)]
+    lists = [case.place_descriptors(descriptors), case.place_descriptors(high)]
     case.fill_memory(lists)
     case.job(lists[0])
+    job = case.job(lists[1])
+    for descriptor in high:
+        levels = m.tile_detail(case.memory, job, descriptor)["paths"][1][:-1, :-1].astype(int)
+        low = levels.min(axis=-1)
+        others = np.delete(levels, 7, axis=-1).min(axis=-1)
+        near = (levels[..., 7] == low) & (others > low) & (levels[..., 6] >= 128) & (levels[..., 6] < 128 + low)
+        assert near.any(), f"stress: tile at {descriptor.x0}, {descriptor.y0} has no up-left level near 128"
     return case
 
 

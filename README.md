@@ -67,17 +67,23 @@ the top's own logic from 37,723 to 33,474, both under their bars. Setup at synth
 wires) moves from +129.1 to +153.4 ps in the engine and from +136.9 to +83.3 ps in the top.
 No layout of these netlists exists yet.
 
+Run t8 (commit 3564ccf) registers each engine's result port in the hub before the merge's
+arbitration, one beat deep with the engine's `out_ready` from a flop, and brings the top's own
+logic to 35,118 cells (33,132 by the sign-off's size check) with shift FIFOs for the read DMA's tags
+and luma cursors and a smaller luma order state. Placed with r7's engine views, the top misses
+setup by 69.07 ps (record `runs/t8-top-hub.rst`).
+
 Rows from runs r3 and r4 are figures of the first pass's design at eight lanes, before the storage
 rework.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput, six engines, 32-row tiles | at least 713 pixels a kcycle (four lanes) | 721 (FIGURE of the sign-off's bench; 721.0 in the record of run lb3) | `make ci` on commit e6ca0f5 |
-| throughput with 8-row tiles (reported) | none | 645.7 | bench run `test=thin`, same |
-| testbench on the RTL, 12 runs | all pass | 12 pass at both levels; workload 721, thin 645.7 pixels a kcycle | `make ci` from a clean clone of commit e6ca0f5 |
-| coverage and mutants | 90% each; 26 of 30 and 14 of 20 | engine lines 100%, branches 100%, 28 of 30 and 19 of 20; top lines 100%, branches 99.9%, 26 of 30 and 16 of 20 (survivors listed in `signoff/pending`) | same |
+| sustained throughput, six engines, 32-row tiles | at least 713 pixels a kcycle (four lanes) | 722.2 (FIGURE of the sign-off's bench; 721 on commit e6ca0f5) | top's function sign-off on commit 3564ccf (run t8) |
+| throughput with 8-row tiles (reported) | none | 648.8 | bench run `test=thin`, same |
+| testbench on the RTL, 12 runs | all pass | 12 pass at the top on commit 4066654 (43 s together); 12 pass at both levels on commit e6ca0f5 | run t8; `make ci` from a clean clone of commit e6ca0f5 |
+| coverage and mutants | 90% each; 26 of 30 and 14 of 20 | top lines 100%, branches 99.9%, 27 of 30 and 15 of 20 on commit 4066654 (25 of 30 on commit 3564ccf); engine lines 100%, branches 100%, 28 of 30 and 19 of 20 on commit e6ca0f5 (survivors listed in `signoff/pending`) | run t8; `make ci` on commit e6ca0f5 |
 | engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | +19.64 ps, TNS 0 (-855.85 ps before the line buffer's fix, r6 on commit 7f0d3a2) | r7, commit e6ca0f5 |
-| top setup at SS after placement, functional mode | WNS -59 ps or better | -841.29 ps, TNS -94,791 ps, results from the far engines into the merge (missed); first pass +6.9 ps | r7, commit e6ca0f5, engine views of r7's tree; r4t, commit 8cdcf7e |
+| top setup at SS after placement, functional mode | WNS -59 ps or better | -69.07 ps, TNS -6,135 ps, the read DMA's luma step, and -38.16 ps in the merge's arbitration (missed); -841.29 ps before the result registers (r7); first pass +6.9 ps | t8, commit 3564ccf, engine views of r7's tree; r7, commit e6ca0f5; r4t, commit 8cdcf7e |
 | engine after the clock tree, flow's figures | setup and hold met | setup +27.77 ps, hold +15.00 ps, TNS 0, 354 hold buffers (power recovery left out) | r7, commit e6ca0f5 |
 | engine global route | no overflow | 0 overflow, 570,242 um | r7, commit e6ca0f5 |
 | engine detailed route | clean | 3 metal spacing violations at memory pins after 64 iterations, router's peak 27.9 GB (the earlier stops at 10% came from a wrong projection) | r7, commit e6ca0f5 |
@@ -86,7 +92,7 @@ rework.
 | engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 298.4 to 485.0 ps at SS, 9 to 17 stages, 44 delay buffers (missed) | r7, commit e6ca0f5, placement parasitics |
 | clock insertion, top pin to any flop | at most 595 ps | 803.9 to 1,270.8 ps at SS at the top's own registers, about 530 ps at the engine pins (missed) | r7 top after its tree, commit e6ca0f5, placement parasitics and the engine views of r7's tree |
 | engine cells (synthesized, size check's count) | 24,000 planned, 72,000 allowed | 72,223 (76,020 in all, 16,627 flops; missed); 60,506 with the `&nf` mapper | r7, commit e6ca0f5; s2 |
-| top's own cells (synthesized, size check's count) | 12,000 planned, 36,000 allowed (1.5 x the locked 24,000) | 37,723 (40,099 in all, 8,348 flops; missed); 33,474 with the `&nf` mapper | r7 and t7, commit e6ca0f5; s2 |
+| top's own cells (synthesized, size check's count) | 12,000 planned, 36,000 allowed (1.5 x the locked 24,000) | 37,723 (40,099 in all, 8,348 flops; missed); 33,474 with the `&nf` mapper on the same RTL; 33,132 (35,118 in all, 8,689 flops) with the hub's result registers and the read DMA's shift FIFOs, mapped without `&nf` (by unit in `runs/t8-top-hub.rst`) | r7 and t7, commit e6ca0f5; s2; t8, commit 3564ccf |
 | partition utilization at start | 53% | 52.97% at the start, 56.43% routed (engine 228.690 x 142.830 um); top aspect 1.92:1 against 1.6:1 (missed) | r7, commit e6ca0f5, `scripts/partition_check.tcl` on the routed engine and the placed top |
 | plain channels | at most 12 um | 9.97 to 10.01 um between engines, none in the engine | same |
 | flops behind clock gates, whole block | at least 95% | 98.84% | `make gated-flops` on r3, commit 1fd4792 |
