@@ -1159,10 +1159,14 @@ the outline from the engine's abstract, and counts the hub's wires from its pins
      - 729.4 x 493.0
      - 1.48:1
 
-The top's aspect must lie within a tenth of 1.6:1, from 1.44 to 1.76. The height is fixed by the
-path memories and the hub, so the aspect follows from the engine's width alone. An engine from
-169.6 to 209.4 um wide meets it, which is a synthesized engine area from about 12,500 to
-15,500 um2, memories included. Today's RTL is well over that, and the planned engine is inside it.
+The top's aspect must lie within a tenth of 1.6:1, from 1.44 to 1.76. With the engine's core
+only as high as its path memory stack, the aspect follows from the engine's width alone, and an
+engine from 169.6 to 209.4 um wide meets it, which is a synthesized engine area from about 12,500
+to 15,500 um2, memories included. The engine of run s2 needs about 16,000 um2 and would be
+217.2 um wide, which makes the top 1.82:1. ``flow/engine_outline.tcl`` therefore makes the
+engine's core taller than the stack, a row at a time, until the top comes to 1.6:1 at the same
+utilization. For that engine this gives 201.2 x 154.2 um and a top of about 632 x 395 um. The
+spare height lies at the engine's north edge, above the stack, away from the interface edge.
 The top's own 12,000 cells take about 2,100 um2 if a third are flops, a small part of the hub and
 the strip, so the top's size is set by the engines and its wiring.
 

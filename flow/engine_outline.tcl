@@ -30,12 +30,30 @@ if {$path_memories != 3} {
   error "engine outline: $path_memories path memories found, three expected"
 }
 
-# The stack sets the core's height, in whole rows with one to spare for the
-# track snap of the memories. The width then gives the utilization.
+# The stack sets the least core height, in whole rows with one to spare for
+# the track snap of the memories. The width then gives the utilization.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set margin $::env(CORE_MARGIN)
 set core_height [expr {(ceil($stack / $row_height - 1e-6) + 1) * $row_height}]
 set core_width [expr {ceil($area / $utilization / $core_height / $site_width) * $site_width}]
-set margin $::env(CORE_MARGIN)
+
+# Top's aspect
+# A wide engine makes the top, three engines wide and two high around the
+# hub, too flat. The core then grows a row at a time above the stack until
+# the top's outline (as flow/top_outline.tcl draws it) is no wider than
+# SGM_TOP_ASPECT times its height.
+proc top_aspect {core_width core_height margin} {
+  set engine_width [expr {$core_width + 2 * $margin}]
+  set engine_height [expr {$core_height + 2 * $margin}]
+  set width [expr {3 * $engine_width + 2 * $::env(SGM_TOP_CHANNEL) + 2 * $::env(SGM_TOP_MARGIN)}]
+  set height [expr {$::env(SGM_TOP_STRIP) + 2 * $engine_height + $::env(SGM_TOP_HUB) + 0.27 + 2 * $::env(SGM_TOP_MARGIN)}]
+  return [expr {$width / $height}]
+}
+while {[top_aspect $core_width $core_height $margin] > $::env(SGM_TOP_ASPECT)} {
+  set core_height [expr {$core_height + $row_height}]
+  set core_width [expr {ceil($area / $utilization / $core_height / $site_width) * $site_width}]
+}
+puts [format "engine outline: top at %.3f:1" [top_aspect $core_width $core_height $margin]]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "engine outline: %.0f um2 synthesized, core %.3f x %.3f um (%.1f%%), die %.3f x %.3f um" \

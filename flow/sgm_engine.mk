@@ -13,11 +13,18 @@ export SGM_SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
 export SGM_FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
 
 # Floorplan
-# flow/engine_outline.tcl sizes the core: as high as the path memory
-# stack and as wide as 53% of the synthesized area, scan flops and
-# memories included, needs.
+# flow/engine_outline.tcl sizes the core: at least as high as the path
+# memory stack, as wide as 53% of the synthesized area (scan flops and
+# memories included) needs, and taller where the top would be flatter than
+# 1.6:1. The top's channel, strip, margin and hub are those that
+# flow/top_outline.tcl gives (its hub for the engine's pins of run r7).
 export CORE_UTILIZATION = 53
 export CORE_MARGIN = 1.08
+export SGM_TOP_ASPECT = 1.6
+export SGM_TOP_CHANNEL = 10
+export SGM_TOP_STRIP = 9
+export SGM_TOP_MARGIN = 4.05
+export SGM_TOP_HUB = 69.66
 export PRE_FLOORPLAN_TCL = flow/engine_outline.tcl
 export MACRO_PLACEMENT_TCL = flow/engine_macros.tcl
 export MACRO_ROWS_HALO_X = 2
