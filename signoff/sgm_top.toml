@@ -14,7 +14,7 @@ gds = "$build/sgm_top/results/asap7/sgm_top/base/6_final.gds"
 # Power at the sustained workload's window, which the bench marks with
 # FIGURE lines
 [power]
-workload = "workload"
+workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
