@@ -357,19 +357,19 @@ top-timing: $(T)/place.done
 	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/report_timing.tcl > $(T)/timing.txt
 	grep -A3 "^worst slack\|^tns" $(T)/timing.txt || true
 
-# Clock tree of each level after CTS: stages, insertion at SS and FF, skew,
-# tree cells and hold buffers
+# Clock tree of each level after CTS, one session a corner: stages,
+# insertion, skew, clock slew, the slowest branches, tree cells and hold buffers
+TREE_REPORT = for corner in slow typical fast; do \
+	  case $$corner in slow) libs="$(SGM_SLOW_LIBS)";; typical) libs="$(SGM_TYPICAL_LIBS)";; fast) libs="$(SGM_FAST_LIBS)";; esac; \
+	  env SGM_CORNER=$$corner SGM_LIBS="$$libs $(2)" $(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -no_splash -exit -threads $(NUM_CORES) scripts/clock_tree_report.tcl || exit 1; \
+	done
 engine-tree-report: $(E)/cts.done
-	SGM_SLOW_LIBS="$(SGM_SLOW_LIBS) $(E_MACRO_LIBS)" SGM_FAST_LIBS="$(SGM_FAST_LIBS) $(E_MACRO_LIBS)" \
-	  SGM_ODB=$(E_RESULTS)/4_cts.odb SGM_SDC=flow/sdc/sgm_engine.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/clock_tree_report.tcl > $(E)/clock_tree.txt
+	$(call TREE_REPORT,SGM_ODB=$(E_RESULTS)/4_cts.odb SGM_SDC=flow/sdc/sgm_engine.sdc,$(E_MACRO_LIBS)) > $(E)/clock_tree.txt
 	grep -v "^\[WARNING" $(E)/clock_tree.txt
 
 top-tree-report: $(T)/cts.done
-	SGM_SLOW_LIBS="$(SGM_SLOW_LIBS) $(E_MACRO_LIBS) $(ENGINE_VIEWS)/sgm_engine_slow.lib" \
-	  SGM_FAST_LIBS="$(SGM_FAST_LIBS) $(E_MACRO_LIBS) $(ENGINE_VIEWS)/sgm_engine_fast.lib" \
-	  SGM_ODB=$(T_RESULTS)/4_cts.odb SGM_SDC=flow/sdc/sgm_top.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/clock_tree_report.tcl > $(T)/clock_tree.txt
+	$(call TREE_REPORT,SGM_ODB=$(T_RESULTS)/4_cts.odb SGM_SDC=flow/sdc/sgm_top.sdc,$(E_MACRO_LIBS) $(ENGINE_VIEWS)/sgm_engine_$$corner.lib) > $(T)/clock_tree.txt
 	grep -v "^\[WARNING" $(T)/clock_tree.txt
 
 # Flops behind clock gates over the whole block: the engine counts six times

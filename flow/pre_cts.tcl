@@ -1,6 +1,8 @@
 # Root gate beside the clock pin
-# The gate closes the whole tree behind it, so it sits at the pin and the
-# insertion ahead of it is one short wire.
+# The tree builder moves every clock gate to the middle of its sinks, so the
+# root gate ends near the centre of the die, two buffers after the pin.
+# Holding it at the pin (FIRM) only moved that trunk below the gate and made
+# the port gates wait behind 12 delay buffers (run c1a), so it stays free.
 set block [ord::get_db_block]
 set clock_pin [$block findBTerm clk]
 set pin_box [$clock_pin getBBox]
