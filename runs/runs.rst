@@ -396,6 +396,17 @@ violations.
      - 0 after routing
      - 686,410 um of wire, 2,446 hold buffers, 1,024 tree cells
      - r7-back-end
+   * - c1a
+     - engine, r7's placement, root and port gates held at the clock pin
+     - 04cb498, flow/pre_cts.tcl changed (working tree)
+     - clock tree (no power recovery); 314.0 to 502.1 ps at SS, 19 stages at most, 72 delay buffers
+     - +5.02 ps
+     - 0
+     - +15.00 ps
+     - n/a
+     - n/a
+     - 877 hold buffers after the tree
+     - c1-engine-clock
    * - s1
      - engine, size changes, LANES = 4
      - da8dd04
