@@ -72,7 +72,7 @@ foreach column_x $column_xs {
   } else {
     set column_net [trunk_buffer clock_engine_tap_[llength $taps] $column_x [expr {$hub_y - 2 * $row}] $trunk]
     lappend taps $column_net
-    if {![info exists register_input]} {
+    if {$column_x == [lindex $column_xs 1]} {
       set register_input $trunk
     }
     set trunk [trunk_buffer clock_trunk_[incr stations] $column_x $hub_y $trunk]
@@ -84,8 +84,12 @@ foreach column_x $column_xs {
 }
 
 # Root of the top's own registers
-# It hangs on the trunk at the west column, and the tree builder grows the
-# registers' tree and the gated branches from there.
+# The engines clock their flops 270 to 480 ps (SS) behind their pins, so
+# the top's registers are clocked late on purpose. Their root hangs on the
+# trunk at the middle column and sits at the registers' centre, and the wire
+# back west gives the delay that the tree builder otherwise made from
+# chains of delay buffers. The tree builder grows the registers' tree and
+# the gated branches from there.
 lassign {0 0} sum_x sum_y
 foreach iterm $sinks {
   lassign [box_center [[$iterm getInst] getBBox]] x y

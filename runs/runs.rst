@@ -396,6 +396,28 @@ violations.
      - 0 after routing
      - 686,410 um of wire, 2,446 hold buffers, 1,024 tree cells
      - r7-back-end
+   * - c2a
+     - top
+     - e6ca0f5 placed, flow of this run
+     - clock tree with the trunk to the engine pins, register root on the west column; setup repair held to 3 iterations
+     - -1,128.92 ps (results into the merge)
+     - -111,572 ps
+     - -119.62 ps
+     - n/a
+     - n/a
+     - 2 delay buffers, 824 tree cells
+     - c2-top-clock
+   * - c2b
+     - top
+     - e6ca0f5 placed, flow of this run
+     - as c2a, register root on the middle column
+     - -1,035.24 ps (results into the merge)
+     - -80,866 ps
+     - -130.08 ps
+     - n/a
+     - n/a
+     - 2 delay buffers, 825 tree cells
+     - c2-top-clock
    * - s1
      - engine, size changes, LANES = 4
      - da8dd04
