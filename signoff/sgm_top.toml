@@ -49,6 +49,22 @@ lef = "$build/sgm_engine/views/sgm_engine.lef"
 gds = "$build/sgm_engine/results/asap7/sgm_engine/base/6_final.gds"
 lib = { slow = "$build/sgm_engine/views/sgm_engine_slow.lib", typical = "$build/sgm_engine/views/sgm_engine_typical.lib", fast = "$build/sgm_engine/views/sgm_engine_fast.lib" }
 
+# Ports that the interface leaves unused or fixed
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the AHB-Lite registers answer every transfer OKAY, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst*", "ahb_hprot*"]
+reason = "registers are word addressed with address bits 1 and 0 ignored, a transfer is taken on htrans[1] alone (NONSEQ and SEQ alike), and burst and protection carry nothing for the registers"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]", "m_axi_rresp[0]"]
+reason = "the block issues no exclusive access, so EXOKAY cannot come back, and bit 1 alone marks SLVERR and DECERR"
+
 # Resets
 [[crossing]]
 scheme = "reset"
