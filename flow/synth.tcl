@@ -15,6 +15,15 @@ foreach block [env_var_or_empty SYNTH_BLACKBOXES] {
   }
 }
 
+# Arrays to flops
+# Unpacked arrays are mapped here, one register per element, named as in the
+# RTL (offset[2]). In the memory passes of synth, memory_share would join the
+# ports of neighbouring elements and opt_mem_widen would then widen the words,
+# so that offset[1] held elements 2 and 3 and the RTL comparison paired the
+# wrong registers. Read registers are kept out of the memory for the same reason.
+yosys proc
+memory -nowiden -nordff
+
 # Coarse synthesis, every module kept
 # Adders take the flow's Kogge-Stone carry map, because ripple carries are
 # too slow at 850 MHz.
