@@ -16,13 +16,15 @@ foreach block [env_var_or_empty SYNTH_BLACKBOXES] {
 }
 
 # Arrays to flops
-# Unpacked arrays are mapped here, one register per element, named as in the
-# RTL (offset[2]). In the memory passes of synth, memory_share would join the
-# ports of neighbouring elements and opt_mem_widen would then widen the words,
-# so that offset[1] held elements 2 and 3 and the RTL comparison paired the
-# wrong registers. Read registers are kept out of the memory for the same reason.
+# Unpacked arrays are mapped here, one register per element and bit, named as
+# in the RTL (offset[2][5]). The memory passes of synth would otherwise join
+# the ports of neighbouring elements and widen the words (offset[1] holding
+# elements 2 and 3), drop constant bits and number the rest from 0, and merge
+# read registers into the array, so that the RTL comparison paired the wrong
+# registers.
 yosys proc
-memory -nowiden -nordff
+memory_collect
+memory_map
 
 # Coarse synthesis, every module kept
 # Adders take the flow's Kogge-Stone carry map, because ripple carries are

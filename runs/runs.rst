@@ -462,6 +462,17 @@ violations.
      - n/a
      - 63,994 cells, 16,611 flops; rtl check 136 of 16,670 registers differ (3,078 of 15,173 before)
      - s3-engine-rtl-names
+   * - s3
+     - engine, arrays mapped by memory_map alone
+     - see record
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64,183 cells, 16,611 flops; rtl check 114 of 16,668 registers differ, all in the line buffer's view arrays
+     - s3-engine-rtl-names
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants. The burst run's fix and the function sign-off of both

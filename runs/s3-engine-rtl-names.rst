@@ -131,7 +131,25 @@ With ``memory_collect`` and ``memory_map`` alone the same module keeps ``start_r
 two-dimensional arrays (``[CONTEXTS][2]``), which come out as one word a context holding both
 views. ``view_origin`` keeps 24 of its 26 bits a context and its upper bits differ, which fits the
 same renumbering. The script should therefore map arrays with ``memory_collect`` and ``memory_map``
-only. That change was built last, and its figures are below if its run finished in time.
+only. We built the engine again with that script (commit after 26a084f) and judged it the same way:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 71 s
+    OPEN  rtl          5 of 6 items passed, 683 s
+            fail registers: 114 of 16668 registers' next states differ from the RTL: u_line_buffer.view_column[0][11], ...
+            note: 10 registers of the RTL have no partner: u_ctrl.start_reference[1][5], ...
+            note: every difference comes through those registers: rebuild if the RTL changed; ...
+
+``start_reference`` now keeps its bit numbers, and the 10 RTL registers without a partner are its
+constant low bits, which synthesis removes. All 114 differing registers are in the line buffer's
+two-dimensional arrays (44 in ``view_origin``, 26 in ``view_final``, 24 in ``view_column`` and 20
+in ``view_sum``), so these are the next step. A scratch module with a ``[4][2]`` array written by
+both indices should show how the two sides name the inner index. Writing these four arrays as
+packed ``[CONTEXTS][2]`` arrays is the fallback if the script cannot keep their names. This
+netlist has 64,183 cells, 16,611 flops and 153 clock gates (14,647.3 um2). The scratch designs
+were not run again with this last script.
+
 
 Not run
 -------
