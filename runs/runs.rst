@@ -464,7 +464,7 @@ violations.
      - s3-engine-rtl-names
    * - s3
      - engine, arrays mapped by memory_map alone
-     - see record
+     - 65bbe83
      - synthesis
      - n/a
      - n/a

@@ -131,7 +131,7 @@ With ``memory_collect`` and ``memory_map`` alone the same module keeps ``start_r
 two-dimensional arrays (``[CONTEXTS][2]``), which come out as one word a context holding both
 views. ``view_origin`` keeps 24 of its 26 bits a context and its upper bits differ, which fits the
 same renumbering. The script should therefore map arrays with ``memory_collect`` and ``memory_map``
-only. We built the engine again with that script (commit after 26a084f) and judged it the same way:
+only. We built the engine again with that script (commit 65bbe83) and judged it the same way:
 
 ::
 
@@ -148,7 +148,7 @@ in ``view_sum``), so these are the next step. A scratch module with a ``[4][2]``
 both indices should show how the two sides name the inner index. Writing these four arrays as
 packed ``[CONTEXTS][2]`` arrays is the fallback if the script cannot keep their names. This
 netlist has 64,183 cells, 16,611 flops and 153 clock gates (14,647.3 um2). The scratch designs
-were not run again with this last script.
+were not run again with this last script, which runs no memory_share at all. The engine keeps its 153 clock gates with it.
 
 
 Not run
