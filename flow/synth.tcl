@@ -15,6 +15,17 @@ foreach block [env_var_or_empty SYNTH_BLACKBOXES] {
   }
 }
 
+# Arrays to flops
+# Unpacked arrays are mapped here, one register per element and bit, named as
+# in the RTL (offset[2][5]). The memory passes of synth would otherwise join
+# the ports of neighbouring elements and widen the words (offset[1] holding
+# elements 2 and 3), drop constant bits and number the rest from 0, and merge
+# read registers into the array, so that the RTL comparison paired the wrong
+# registers.
+yosys proc
+memory_collect
+memory_map
+
 # Coarse synthesis, every module kept
 # Adders take the flow's Kogge-Stone carry map, because ripple carries are
 # too slow at 850 MHz.
