@@ -33,6 +33,10 @@ export TAPCELL_TCL = flow/tapcell.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
+# Slew is repaired against the estimated wires to 80% of the Liberty's
+# 320 ps, because the scan enable tree that passed at placement came out
+# up to 14% over the limit once routed (run r7).
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = flow/supplies.tcl
 export POST_RESIZE_TCL = flow/supplies.tcl
 export POST_DETAIL_PLACE_TCL = flow/supplies.tcl

@@ -4,6 +4,13 @@ set ::clock_tree_built 1
 source $::env(SGM_SDC_PATH)
 estimate_parasitics -placement
 
+# Slew after the tree
+# The last slew repair ran at placement, and the routed scan enable tree
+# then reached 364 ps at its SE pins against the Liberty's 320 ps (run r7),
+# so the nets are repaired again here with the tree in place, at the flow's
+# slew margin.
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+
 # LVT only where a path needs it
 # Up to here the LVT logic cells are barred. Setup repair may now swap a
 # cell on a failing path to LVT, and power recovery then returns cells with
