@@ -32,6 +32,10 @@ foreach {role master pattern} $roles {
 
 # Stacks from the interface edge up. Each memory goes on the top of the one
 # below as placed, because place_macro snaps to the routing tracks.
+# A fakeram's rd_out[0] pin lies 0.048 um above its bottom edge, and M4
+# needs 0.072 um between a wire and the wide blockage of a memory below,
+# so abutted memories left a spacing marker at that pin (run r7). One M4
+# track between them clears it, within the row that the outline keeps spare.
 proc stack {side orientation memories} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -44,7 +48,7 @@ proc stack {side orientation memories} {
     }
     place_macro -macro_name [$inst getName] -orientation $orientation -location [list $x $y]
     $inst setPlacementStatus FIRM
-    set y [expr {[[$inst getBBox] yMax] / $micron}]
+    set y [expr {[[$inst getBBox] yMax] / $micron + 0.048}]
   }
 }
 stack east R0 [list $memory(up_right) $memory(up) $memory(up_left)]
