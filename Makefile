@@ -93,6 +93,29 @@ $(E)/route.done: $(E)/cts.hash | $(E)/cts.done
 	$(ROUTE_WATCH) $(call BARE,$(E_BACK_FLOW)) do-5_2_route
 	$(E_BACK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
+
+# ECO on the routed engine: slew, setup and the router's markers. It writes
+# 6_1_fill.odb of the flow variant eco. Parasitics come from a session of
+# their own. The stage has not yet completed on a routed engine, so the
+# final report, the GDS and their readers still take the routed database.
+E_ECO_RESULTS = $(E)/results/asap7/sgm_engine/eco
+E_ECO_LOGS = $(E)/logs/asap7/sgm_engine/eco
+E_ECO_FLOW = $(E_BACK_FLOW) FLOW_VARIANT=eco
+E_ECO_MARGINS = SGM_ECO_SLEW_MARGIN=10 SGM_ECO_SETUP_MARGIN=5 SGM_ECO_ROUTE_ITERATIONS=10
+$(E)/eco.hash: $(E)/cts.hash FORCE
+	@$(STAMP) $@ $(E)/cts.hash flow/extract.tcl flow/engine_eco.tcl $(E_ECO_MARGINS)
+$(E)/eco.done: $(E)/eco.hash | $(E)/route.done
+	mkdir -p $(E_ECO_RESULTS) $(E_ECO_LOGS) $(E)/reports/asap7/sgm_engine/eco
+	env SGM_ODB=$(E_RESULTS)/5_route.odb SGM_SPEF_OUT=$(E_ECO_RESULTS)/5_route.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl > $(E_ECO_LOGS)/5_4_extract.log 2>&1
+	env $(E_ECO_MARGINS) PLATFORM_DIR=$(PLATFORM_DIR) SGM_ROUTED_ODB=$(E_RESULTS)/5_route.odb \
+	  SGM_ECO_SPEF=$(E_ECO_RESULTS)/5_route.spef SGM_SDC_PATH=flow/sdc/sgm_engine.sdc \
+	  SGM_ECO_RESULTS=$(E_ECO_RESULTS) SGM_ECO_REPORTS=$(E)/reports/asap7/sgm_engine/eco \
+	  SGM_SLOW_LIBS="$(SGM_SLOW_LIBS) $(E_MACRO_LIBS)" SGM_FAST_LIBS="$(SGM_FAST_LIBS) $(E_MACRO_LIBS)" \
+	  SGM_DONT_USE="$(SGM_DONT_USE)" SGM_LVT_LOGIC="$(SGM_LVT_LOGIC)" \
+	  openroad -no_splash -threads $(NUM_CORES) -exit flow/engine_eco.tcl > $(E_ECO_LOGS)/5_4_eco.log 2>&1 \
+	  || { tail -20 $(E_ECO_LOGS)/5_4_eco.log; exit 1; }
+	touch $@
 $(E)/final.done: $(E)/cts.hash | $(E)/route.done
 	$(E_BACK_FLOW) do-finish
 	$(E_BACK_FLOW) do-gds
@@ -139,9 +162,10 @@ $(E)/abstract.done: $(E)/abstract.hash | $(ABSTRACT_DONE)
 engine-flow-%: FORCE
 	$(E_FLOW) $*
 
-.PHONY: engine-synth engine-floorplan engine-global-place engine-place engine-cts engine-route engine-final engine-abstract
+.PHONY: engine-synth engine-floorplan engine-global-place engine-place engine-cts engine-route engine-eco engine-final engine-abstract
 engine-cts: $(E)/cts.done
 engine-route: $(E)/route.done
+engine-eco: $(E)/eco.done
 engine-final: $(E)/final.done
 engine-back-flow-%: FORCE
 	$(E_BACK_FLOW) $*

@@ -396,6 +396,17 @@ violations.
      - 0 after routing
      - 686,410 um of wire, 2,446 hold buffers, 1,024 tree cells
      - r7-back-end
+   * - r7e
+     - engine
+     - branch engine-eco (9b9e7a7) on r7's routed database
+     - ECO stage on a copy of r7's ``5_route.odb``: slew repair (15 buffers on 12 scan enable nets) and setup repair (one LVT swap); its detailed route of 34 nets was killed (signal 9) as its first iteration began, so no database was written
+     - +7.95 ps (ECO session, SS, before its route)
+     - 0
+     - +3.65 ps before the ECO (ECO session)
+     - n/a
+     - not routed
+     - 16 cells added or resized
+     - r7e-engine-eco
    * - c1a
      - engine, r7's placement, root and port gates held at the clock pin
      - 04cb498, flow/pre_cts.tcl changed (working tree)

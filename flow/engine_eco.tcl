@@ -1,0 +1,143 @@
+# Engine ECO on the routed database: slew, setup and router markers
+set platform $::env(PLATFORM_DIR)
+set results $::env(SGM_ECO_RESULTS)
+set reports $::env(SGM_ECO_REPORTS)
+file mkdir $results $reports
+
+# Corners and database
+define_corners slow fast
+foreach lib $::env(SGM_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(SGM_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(SGM_ROUTED_ODB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(SGM_SDC_PATH)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $::env(SGM_DONT_USE)
+set_dont_use $::env(SGM_LVT_LOGIC)
+
+# Extracted parasitics
+# They come from a session of their own (flow/extract.tcl), because
+# extraction drops the router's patches from the database it reads. The kit
+# has one set of extraction rules, so both corners read the same SPEF.
+read_spef -corner slow $::env(SGM_ECO_SPEF)
+read_spef -corner fast $::env(SGM_ECO_SPEF)
+
+puts "Before the ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.rpt
+puts "slew violations before: [sta::max_slew_violation_count]"
+
+# State before the edits
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set filler_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $filler_masters} {
+    lappend filler_masters [$master getName]
+  }
+}
+
+remove_fillers
+set_routing_layers -signal M2-M6
+global_route -start_incremental
+
+# Slew
+# The routed scan enable tree loads its buffers past the Liberty limit of
+# 320 ps at SS. The margin keeps the repaired nets clear of the limit at
+# the sign-off's extraction.
+repair_design -slew_margin $::env(SGM_ECO_SLEW_MARGIN) -verbose
+
+# Setup
+# LVT logic is allowed on failing paths only, as after the clock tree.
+unset_dont_use $::env(SGM_LVT_LOGIC)
+repair_timing -setup -setup_margin $::env(SGM_ECO_SETUP_MARGIN) -verbose
+set_dont_use $::env(SGM_LVT_LOGIC)
+
+# Legalize new and resized cells only
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+puts "ECO: [llength $changed] cells added or resized"
+
+# Nets to route again
+# Every net on a new, resized or moved cell loses its wire, and so do the
+# nets of the router's markers, bit 0 of each memory's read data.
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set net [[$inst findITerm {rd_out[0]}] getNet]
+    dict set nets [$net getName] $net
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $nets] nets to route again"
+global_route -end_incremental
+
+# Detailed route
+detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(SGM_ECO_ROUTE_ITERATIONS) -verbose 1
+
+# Fill and supplies
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+
+# Results for the final report
+write_db $results/6_1_fill.odb
+write_sdc -no_timestamp $results/6_1_fill.sdc
+
+# Timing on the patched wires
+# Extraction comes after the database is written, for the reason above.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/eco_patched.spef
+read_spef -corner slow $results/eco_patched.spef
+read_spef -corner fast $results/eco_patched.spef
+puts "After the ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_after.rpt
+puts "slew violations after: [sta::max_slew_violation_count]"
