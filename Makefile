@@ -299,19 +299,109 @@ four-state-sim: $(E)/final.done $(T)/final.done
 	  SGM_WORK=$(T)/four_state tclsh scripts/four_state_sim
 
 # ---------------------------------------------------------------- hand-off
-# Views for chip integration: GDS, LEF, Liberty of each corner, netlist,
-# SPEF and SDC of each level, the scan chain descriptions and the cell-list
-# script
+# Views for chip integration from the final databases: GDS, LEF, Liberty of
+# each corner, netlist, SPEF and SDC of each mode for both levels, the scan
+# chain descriptions and the cell-list pair. ASAP7 has one set of extraction
+# rules for every corner, so each level gets one SPEF, named for all corners.
 HANDOFF = $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(E)/final.done $(E)/abstract.done $(T)/final.done $(E_CHAINS) $(T_CHAINS)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/sgm_engine $(HANDOFF)/sgm_top
-	cp $(E_RESULTS)/6_final.gds $(E_RESULTS)/6_final.v $(E_RESULTS)/6_final.spef $(E_RESULTS)/6_final.sdc \
-	  $(ENGINE_VIEWS)/sgm_engine.lef $(ENGINE_VIEWS)/sgm_engine_*.lib $(E_CHAINS) $(HANDOFF)/sgm_engine/
-	cp $(T_RESULTS)/6_final.gds $(T_RESULTS)/6_final.v $(T_RESULTS)/6_final.spef $(T_RESULTS)/6_final.sdc \
-	  $(T_CHAINS) $(HANDOFF)/sgm_top/
-	cp flow/cell_list.tcl $(HANDOFF)/
+HANDOFF_LOGS = $(BUILD)/handoff_logs
+H_E = $(HANDOFF)/sgm_engine
+H_T = $(HANDOFF)/sgm_top
+E_FINAL = $(E_RESULTS)/6_final
+T_FINAL = $(T_RESULTS)/6_final
+CORNERS = slow typical fast
+CORNER_LIBS = $(if $(filter slow,$(1)),$(SGM_SLOW_LIBS),$(if $(filter fast,$(1)),$(SGM_FAST_LIBS),$(SGM_TYPICAL_LIBS)))
+
+# The final files and the engine's views come from their stages; a missing
+# one stops the copy or the session that reads it.
+$(E_FINAL).odb $(E_FINAL).gds $(E_FINAL).v $(E_FINAL).spef: $(E)/final.done ;
+$(T_FINAL).odb $(T_FINAL).gds $(T_FINAL).v $(T_FINAL).spef: $(T)/final.done ;
+$(ENGINE_VIEWS)/sgm_engine.lef $(addprefix $(ENGINE_VIEWS)/sgm_engine_,$(addsuffix .lib,$(CORNERS))): $(E)/abstract.done ;
+
+COPY = mkdir -p $(@D) && test -s $< && cp $< $@
+$(H_E)/sgm_engine.gds: $(E_FINAL).gds
+	$(COPY)
+$(H_E)/sgm_engine.v: $(E_FINAL).v
+	$(COPY)
+$(H_E)/sgm_engine_all_corners.spef: $(E_FINAL).spef
+	$(COPY)
+$(H_E)/sgm_engine.lef: $(ENGINE_VIEWS)/sgm_engine.lef
+	$(COPY)
+$(H_E)/sgm_engine_%.lib: $(ENGINE_VIEWS)/sgm_engine_%.lib
+	$(COPY)
+$(H_E)/sgm_engine_scan_chains.txt: $(E_CHAINS)
+	$(COPY)
+$(H_T)/sgm_top.gds: $(T_FINAL).gds
+	$(COPY)
+$(H_T)/sgm_top.v: $(T_FINAL).v
+	$(COPY)
+$(H_T)/sgm_top_all_corners.spef: $(T_FINAL).spef
+	$(COPY)
+$(H_T)/sgm_top_scan_chains.txt: $(T_CHAINS)
+	$(COPY)
+$(HANDOFF)/cell_list/%: %
+	$(COPY)
+
+# The top's timing model for the SoC, one session a corner with the engine's
+# model of that corner; the slow session also writes the LEF.
+SESSION = > $(HANDOFF_LOGS)/$(@F).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(@F).log; exit 1; }
+$(H_T)/sgm_top_%.lib: $(T_FINAL).odb $(T_FINAL).spef $(ENGINE_VIEWS)/sgm_engine_%.lib flow/abstract.tcl flow/sdc/sgm_top.sdc
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	env SGM_CORNER=$* SGM_LIBS="$(call CORNER_LIBS,$*) $(ENGINE_VIEWS)/sgm_engine_$*.lib" \
+	  SGM_ODB=$(T_FINAL).odb SGM_SPEF=$(T_FINAL).spef SGM_SDC=flow/sdc/sgm_top.sdc SGM_LIB_OUT=$@ \
+	  $(if $(filter slow,$*),SGM_LEF_OUT=$(H_T)/sgm_top.lef) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_splash -threads $(NUM_CORES) -exit flow/abstract.tcl $(SESSION)
+$(H_T)/sgm_top.lef: $(H_T)/sgm_top_slow.lib
+	test -s $@
+
+# Constraints of each level and mode, written out as sign-off reads them
+MODE_SDC = mkdir -p $(@D) $(HANDOFF_LOGS) && env SGM_MODE=$(1) SGM_LIBS="$(SGM_SLOW_LIBS) $(2)" \
+  SGM_ODB=$(3).odb SGM_SPEF=$(3).spef SGM_SDC=$< SGM_SDC_OUT=$@ \
+  openroad -no_splash -threads $(NUM_CORES) -exit flow/mode_sdc.tcl $(SESSION)
+$(H_E)/sgm_engine_func.sdc: flow/sdc/sgm_engine.sdc flow/mode_sdc.tcl $(E_FINAL).odb $(E_FINAL).spef
+	$(call MODE_SDC,func,$(E_MACRO_LIBS),$(E_FINAL))
+$(H_E)/sgm_engine_shift.sdc: flow/sdc/sgm_engine_shift.sdc flow/mode_sdc.tcl $(E_FINAL).odb $(E_FINAL).spef
+	$(call MODE_SDC,shift,$(E_MACRO_LIBS),$(E_FINAL))
+$(H_T)/sgm_top_func.sdc: flow/sdc/sgm_top.sdc flow/mode_sdc.tcl $(T_FINAL).odb $(T_FINAL).spef $(ENGINE_VIEWS)/sgm_engine_slow.lib
+	$(call MODE_SDC,func,$(ENGINE_VIEWS)/sgm_engine_slow.lib,$(T_FINAL))
+$(H_T)/sgm_top_shift.sdc: flow/sdc/sgm_top_shift.sdc flow/mode_sdc.tcl $(T_FINAL).odb $(T_FINAL).spef $(ENGINE_VIEWS)/sgm_engine_slow.lib
+	$(call MODE_SDC,shift,$(ENGINE_VIEWS)/sgm_engine_slow.lib,$(T_FINAL))
+
+HANDOFF_FILES = \
+  $(addprefix $(H_E)/sgm_engine,.gds .lef .v _all_corners.spef _func.sdc _shift.sdc _scan_chains.txt) \
+  $(addprefix $(H_E)/sgm_engine_,$(addsuffix .lib,$(CORNERS))) \
+  $(addprefix $(H_T)/sgm_top,.gds .lef .v _all_corners.spef _func.sdc _shift.sdc _scan_chains.txt) \
+  $(addprefix $(H_T)/sgm_top_,$(addsuffix .lib,$(CORNERS))) \
+  $(HANDOFF)/cell_list/flow/cell_list.tcl $(HANDOFF)/cell_list/scripts/count_slvt
+.PHONY: handoff handoff-check
+handoff: $(HANDOFF_FILES)
+	tclsh scripts/count_slvt $(H_E)/sgm_engine.v $(H_T)/sgm_top.v
+	ls -l $(HANDOFF_FILES)
+
+# The views read back by the tools that use them: the top timed with the
+# engine's models against both netlists flat, at SS and FF, and the LEF of
+# each level placed by the floorplanner
+handoff-check: $(HANDOFF_FILES)
+	mkdir -p $(HANDOFF_LOGS)
+	status=0; \
+	for corner in slow fast; do \
+	  libs="$(SGM_SLOW_LIBS)"; [ $$corner = fast ] && libs="$(SGM_FAST_LIBS)"; \
+	  for view in model flat; do \
+	    log=$(HANDOFF_LOGS)/view_timing_$${view}_$$corner.log; \
+	    env SGM_VIEW=$$view SGM_CORNER=$$corner SGM_MODE=func SGM_SDC=flow/sdc/sgm_top.sdc \
+	      SGM_LIBS="$$libs $(E_MACRO_LIBS)" SGM_ENGINE_LIB=$(H_E)/sgm_engine_$$corner.lib \
+	      SGM_TOP_NETLIST=$(H_T)/sgm_top.v SGM_ENGINE_NETLIST=$(H_E)/sgm_engine.v \
+	      SGM_TOP_SPEF=$(H_T)/sgm_top_all_corners.spef SGM_ENGINE_SPEF=$(H_E)/sgm_engine_all_corners.spef \
+	      $(STA) scripts/view_timing.tcl > $$log 2>&1 || status=1; \
+	    grep -h "^FIGURE\|^VIEW TIMING" $$log || status=1; \
+	  done; \
+	done; \
+	for level in sgm_engine sgm_top; do \
+	  SGM_LEF=$(HANDOFF)/$$level/$$level.lef SGM_NETLIST=$(HANDOFF)/$$level/$$level.v PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -no_splash -exit -threads 1 scripts/lef_floorplan.tcl > $(HANDOFF_LOGS)/lef_floorplan_$$level.log 2>&1 || status=1; \
+	  grep -h "^lef_floorplan\|^FIGURE" $(HANDOFF_LOGS)/lef_floorplan_$$level.log || status=1; \
+	done; \
+	exit $$status
 
 # ---------------------------------------------------------------- sign-off
 # Both levels from a clean checkout to GDS, the sign-off command in full on

@@ -1,6 +1,12 @@
 # Cell list for synthesis, repair, clock tree and ECOs, read from the kit's
-# RVT and LVT Liberty. Usage: tclsh flow/cell_list.tcl PLATFORM_DIR OUT_DIR
+# RVT and LVT Liberty. Usage: tclsh cell_list.tcl PLATFORM_DIR OUT_DIR
+# (PLATFORM_DIR is the ASAP7 platform of OpenROAD-flow-scripts). Its
+# partner, count_slvt, counts SLVT instances in the netlists.
 
+if {[llength $argv] != 2} {
+  puts stderr "usage: tclsh cell_list.tcl PLATFORM_DIR OUT_DIR"
+  exit 2
+}
 lassign $argv platform_dir out_dir
 set lib_dir $platform_dir/lib/NLDM
 file mkdir $out_dir
@@ -127,5 +133,12 @@ puts $stream [list set ::sgm_clock_buffers $clock_buffers]
 puts $stream [list set ::sgm_clock_gate $clock_gate]
 puts $stream [list set ::sgm_lvt_logic $lvt_logic]
 close $stream
+
+# Plain lists, one cell a line, for tools outside the flow
+foreach {name cells} [list allowed $allowed dont_use $dont_use lvt_logic $lvt_logic] {
+  set stream [open $out_dir/$name.txt w]
+  puts $stream [join $cells \n]
+  close $stream
+}
 
 puts "cell list: [llength $allowed] cells allowed, [llength $dont_use] barred ([llength $lvt_logic] of them LVT logic freed after the tree), from [llength $libs(slow)] libraries a corner"

@@ -31,9 +31,13 @@ set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize*
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* irq}]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk hclk}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \
-  [concat $axi_inputs $ahb_inputs [get_ports {rst_n hresetn scan_en test_mode scan_in*}]]
+# The timing model for the SoC is written without drivers, because it would
+# count the clock driver into every arc.
+if {![info exists ::sgm_abstract]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk hclk}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \
+    [concat $axi_inputs $ahb_inputs [get_ports {rst_n hresetn scan_en test_mode scan_in*}]]
+}
 set_load 3 [concat $axi_outputs [get_ports scan_out*]]
 set_load 8 $ahb_outputs
 

@@ -12,6 +12,16 @@ module sgm_scan_engine_tb;
   logic [CHAINS-1:0] done;
   logic [CHAINS-1:0] failed;
 
+  // scan_en and test_mode in shift, as the chain description gives them
+  logic shift_scan_en;
+  logic shift_test_mode;
+  initial begin
+    if (!$value$plusargs("scan_en=%b", shift_scan_en) || !$value$plusargs("test_mode=%b", shift_test_mode)) begin
+      $display("scan shift: no scan_en or test_mode value for shift given, FAIL");
+      $finish;
+    end
+  end
+
   always #(PERIOD / 2) clk = ~clk;
 
   // shift mode, every other input idle
@@ -24,8 +34,8 @@ module sgm_scan_engine_tb;
     .in_error   (1'b0),
     .in_data    (128'd0),
     .out_ready  (1'b0),
-    .scan_en    (1'b1),
-    .test_mode  (1'b1),
+    .scan_en    (shift_scan_en),
+    .test_mode  (shift_test_mode),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );

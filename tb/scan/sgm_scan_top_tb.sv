@@ -13,6 +13,16 @@ module sgm_scan_top_tb;
   logic [CHAINS-1:0] done;
   logic [CHAINS-1:0] failed;
 
+  // scan_en and test_mode in shift, as the chain description gives them
+  logic shift_scan_en;
+  logic shift_test_mode;
+  initial begin
+    if (!$value$plusargs("scan_en=%b", shift_scan_en) || !$value$plusargs("test_mode=%b", shift_test_mode)) begin
+      $display("scan shift: no scan_en or test_mode value for shift given, FAIL");
+      $finish;
+    end
+  end
+
   // Both clocks run at the shift rate, hclk a few ns behind clk.
   always #(PERIOD / 2) clk = ~clk;
   initial begin
@@ -46,8 +56,8 @@ module sgm_scan_top_tb;
     .ahb_hprot      (4'd0),
     .ahb_hwdata     (32'd0),
     .ahb_hready     (1'b1),
-    .scan_en        (1'b1),
-    .test_mode      (1'b1),
+    .scan_en        (shift_scan_en),
+    .test_mode      (shift_test_mode),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
