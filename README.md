@@ -130,6 +130,11 @@ reference model).
   20 minutes aimed at.
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
   detailed routing does not fit in 48 GB (see Status).
+- `make handoff` writes the views for chip integration from the final databases (GDS, LEF,
+  Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for both levels, the scan chain
+  descriptions and the cell-list pair) into `build/handoff`, and `make handoff-check` reads them
+  back: the top timed with the engine's models against both netlists flat, and each LEF placed by
+  the floorplanner. The document Integration notes describes them.
 - `make signoff` runs the sign-off command in full on both levels and the project's own checks:
   flat timing, clock insertion, idle power, partition and channels, scan chain descriptions, scan
   shift and four-state simulations, gated flops, SLVT count and the floorplan check.
