@@ -396,6 +396,17 @@ violations.
      - 0 after routing
      - 686,410 um of wire, 2,446 hold buffers, 1,024 tree cells
      - r7-back-end
+   * - h1
+     - both
+     - e6ca0f5 (r7's final databases)
+     - hand-off views, their read-back and the engine's scan shift
+     - see record (model against flat)
+     - n/a
+     - see record
+     - n/a
+     - n/a
+     - top 714.204 x 372.870 um, 556 signal pins; no SLVT
+     - h1-handoff
    * - s1
      - engine, size changes, LANES = 4
      - da8dd04

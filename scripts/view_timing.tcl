@@ -56,23 +56,25 @@ if {$view eq "flat"} {
 
 # Worst slack over paths that match the options, in ps
 proc worst {delay args} {
-  set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$args]
-  if {[llength $ends] == 0} {
+  set slacks {}
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+    lappend slacks [$end slack]
+  }
+  if {[llength $slacks] == 0} {
     return "none"
   }
-  return [format %.1f [expr {[[lindex $ends 0] slack] * 1e12}]]
+  return [format %.1f [expr {[tcl::mathfunc::min {*}$slacks] * 1e12}]]
 }
 
-# Top endpoints are the top's own registers and output ports. Engine
-# inputs are the checks at the engines' pins in the model, and the paths
-# through those pins when flat.
+# Top endpoints are every endpoint outside the engines, clock gate enables
+# and ports included. Engine inputs are the checks at the engines' pins in
+# the model, and the paths through those pins when flat.
 set top_ends {}
-foreach pin [concat [all_registers -data_pins] [get_pins -quiet -hierarchical */D]] {
+foreach pin [sta::endpoints] {
   if {![string match u_engine* [get_full_name $pin]]} {
     lappend top_ends $pin
   }
 }
-set top_ends [concat [lsort -unique $top_ends] [all_outputs]]
 set engine_inputs {}
 foreach pin [get_pins -quiet u_engine*/*] {
   if {[get_property $pin direction] eq "input" && ![string match */clk [get_full_name $pin]]} {
