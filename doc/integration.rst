@@ -29,7 +29,9 @@ Views
      - Abstract: outline, pins, supply pins and blockages
    * - ``sgm_top/sgm_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - Timing model at SS (0.63 V, 100 C), TT and FF, each written in a session of its own from
-       the functional SDC without port drivers, with the engines' models of the same corner
+       the functional SDC without port drivers, with the engines' models of the same corner. As in
+       that SDC, the chain ports and ``scan_en`` and ``test_mode`` keep their hold arcs and have
+       no setup arcs, so shift timing at the SoC needs the shift SDC and the netlist.
    * - ``sgm_top/sgm_top.v``
      - Final netlist, with the engines as instances of ``sgm_engine``
    * - ``sgm_top/sgm_top_all_corners.spef``
@@ -209,8 +211,7 @@ Power
 -----
 
 The block has one supply, VDD and VSS. The top's grid runs M8 and M9 straps of 1.6 um at a 20 um
-pitch over the whole die, and its pins are the M9 straps (41 rectangles of each net in the LEF of
-run r7). It lands on each engine's M6 pins by stacked vias, and the engines have M1 and M2 rails
+pitch over the whole die, and its pins are the M9 straps (41 rectangles of VDD in the LEF of run r7). It lands on each engine's M6 pins by stacked vias, and the engines have M1 and M2 rails
 and M5 and M6 straps.
 
 The static IR drop is limited to 2.5% of 0.63 V a rail, and the drops of the levels add. The top's
