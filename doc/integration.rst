@@ -366,6 +366,10 @@ pins when flat. Paths inside an engine appear only in the flat figures for all e
 top misses setup after its tree (open item ``top_detailed_route``), so the figures compare the
 views and do not judge the design.
 
+At SS the engines' models were 57.4 ps optimistic against the flat netlists on paths into the
+engines (-198.3 against -255.7 ps), and agreed on the other figures to within 10.6 ps. Until the
+cause is known, the SoC should take paths into the engines from flat timing.
+
 .. list-table:: Worst slack of the top of run r7 in ps, functional mode, engine models against both netlists flat (run h1)
    :header-rows: 1
    :widths: 10 10 24 28 28
@@ -379,59 +383,59 @@ views and do not judge the design.
      - setup
      - all endpoints
      - -943.9
-     - not finished
+     - -954.5
    * - SS
      - setup
      - top endpoints
      - -943.9
-     - not finished
+     - -954.5
    * - SS
      - setup
      - engine inputs
      - -198.3
-     - not finished
+     - -255.7
    * - SS
      - hold
      - all endpoints
      - -253.7
-     - not finished
+     - -253.7
    * - SS
      - hold
      - top endpoints
      - -253.7
-     - not finished
+     - -253.7
    * - SS
      - hold
      - engine inputs
      - +253.7
-     - not finished
+     - +253.2
    * - FF
      - setup
      - all endpoints
-     - not finished
+     - -308.0
      - not finished
    * - FF
      - setup
      - top endpoints
-     - not finished
+     - -308.0
      - not finished
    * - FF
      - setup
      - engine inputs
-     - not finished
+     - +348.2
      - not finished
    * - FF
      - hold
      - all endpoints
-     - not finished
+     - -291.3
      - not finished
    * - FF
      - hold
      - top endpoints
-     - not finished
+     - -291.3
      - not finished
    * - FF
      - hold
      - engine inputs
-     - not finished
+     - +101.0
      - not finished

@@ -111,62 +111,68 @@ the models ends at a clock gate enable of the AXI port's W slice::
      - setup
      - all endpoints
      - -943.9
-     - not finished
+     - -954.5
    * - SS
      - setup
      - top endpoints
      - -943.9
-     - not finished
+     - -954.5
    * - SS
      - setup
      - engine inputs
      - -198.3
-     - not finished
+     - -255.7
    * - SS
      - hold
      - all endpoints
      - -253.7
-     - not finished
+     - -253.7
    * - SS
      - hold
      - top endpoints
      - -253.7
-     - not finished
+     - -253.7
    * - SS
      - hold
      - engine inputs
      - +253.7
-     - not finished
+     - +253.2
    * - FF
      - setup
      - all endpoints
-     - not finished
+     - -308.0
      - not finished
    * - FF
      - setup
      - top endpoints
-     - not finished
+     - -308.0
      - not finished
    * - FF
      - setup
      - engine inputs
-     - not finished
+     - +348.2
      - not finished
    * - FF
      - hold
      - all endpoints
-     - not finished
+     - -291.3
      - not finished
    * - FF
      - hold
      - top endpoints
-     - not finished
+     - -291.3
      - not finished
    * - FF
      - hold
      - engine inputs
+     - +101.0
      - not finished
-     - not finished
+
+At SS the models agree with the flat netlists on hold to 0.5 ps and on the worst setup to
+10.6 ps (-943.9 against -954.5 ps, both at the top's endpoints), but on the paths into the engines
+they are 57.4 ps optimistic (-198.3 against -255.7 ps). The cause has not been looked into; the
+engine's models were written with the slew of their own run at the clock pin, and the plan keeps
+45 ps of the insertion budget for the change of that slew in the top.
 
 LEF in the floorplanner
 -----------------------
