@@ -367,8 +367,8 @@ top misses setup after its tree (open item ``top_detailed_route``), so the figur
 views and do not judge the design.
 
 At SS the engines' models were 57.4 ps optimistic against the flat netlists on paths into the
-engines (-198.3 against -255.7 ps), and agreed on the other figures to within 10.6 ps. Until the
-cause is known, the SoC should take paths into the engines from flat timing.
+engines (-198.3 against -255.7 ps), and agreed on the other figures to within 10.6 ps. The top's own model
+rests on the engines' models only where a port reaches an engine directly, at the chain ports.
 
 .. list-table:: Worst slack of the top of run r7 in ps, functional mode, engine models against both netlists flat (run h1)
    :header-rows: 1
