@@ -70,11 +70,11 @@ Clocks
 
 Both clock pins are on the west edge. The block holds its own clock gates, one root gate at each
 engine's clock pin and one level of gates below it, so it needs no gating from outside to idle.
-The SoC's tree sees each clock pin as one sink. The specification limits the insertion delay from
+The specification limits the insertion delay from
 the block's clock pin to any flop to 595 ps, derated at SS, of which 220 ps go to the top's tree
 up to the engines' clock pins and 330 ps to each engine's tree.
 
-The SoC's tree sees the clock pins as the top's timing model gives them. In the models of run r7
+The SoC's tree sees each clock pin as one sink, as the top's timing model gives it. In the models of run r7
 the pins load the tree as below, and the clock tree path arcs give the shortest and longest arrival
 from the pin to the registers (rise and fall, ps). Run r7 misses the cap: its top's tree holds the
 top's registers back to the engines' registers with chains of delay buffers (open item
@@ -211,17 +211,22 @@ Power
 -----
 
 The block has one supply, VDD and VSS. The top's grid runs M8 and M9 straps of 1.6 um at a 20 um
-pitch over the whole die, and its pins are the M9 straps (41 rectangles of VDD in the LEF of run r7). It lands on each engine's M6 pins by stacked vias, and the engines have M1 and M2 rails
-and M5 and M6 straps.
+pitch over the whole die, and its pins are the M9 straps (41 rectangles of VDD in the LEF of run
+r7). It lands on each engine's M6 pins by stacked vias, and the engines have M1 and M2 rails and
+M5 and M6 straps.
 
 The static IR drop is limited to 2.5% of 0.63 V a rail, and the drops of the levels add. The top's
 grid takes 1.5% (9.45 mV) from its M9 pins to the engines' M6 pins, and each engine 1.0% (6.3 mV)
 from its M6 pins. The supply must reach the top's M9 pins over the whole area of the block. These
 shares rest on 4 mW for each 64x256 SRAM and 2 mW for each 128x64, 16 mW an engine, which are
-estimates.
+estimates. Neither drop has been measured yet. The sign-off's ir check did not report on
+the engine of run r7 before that run was stopped, and the top has not been judged (open item
+``ir_drop``).
 
 Standard-cell idle power is limited to 15% of the sustained workload's at SS. With no tile each
-engine's root gate is closed, and STATUS bits CLOCK_ON show which engines are clocked. The block
+engine's root gate is closed, and STATUS bits CLOCK_ON show which engines are clocked. Run r3
+gave 18.9%, from RTL activity on its placed netlists, which misses the target (open item
+``idle_power``). The block
 uses RVT and LVT cells only, with no SLVT instance.
 
 Floorplan
