@@ -198,6 +198,10 @@ failed as it should::
 Not done
 --------
 
+The flat session at FF is in the table only if it finished before this record was committed.
 The GDS files were copied, not read back. The scan shift simulation of the top with its six
 engines was not run, and the new test enable check of ``scripts/scan_chains`` was not yet seen to
 fail on a tied SE.
+
+The views script, the cell list and the top's SDC changed in content, so their stamps make the
+next ``make`` redo both levels from synthesis.
