@@ -371,8 +371,9 @@ pins when flat. Paths inside an engine appear only in the flat figures for all e
 top misses setup after its tree (open item ``top_detailed_route``), so the figures compare the
 views and do not judge the design.
 
-At SS the engines' models were 57.4 ps optimistic against the flat netlists on paths into the
-engines (-198.3 against -255.7 ps), and agreed on the other figures to within 10.6 ps. The top's own model
+The engines' models were optimistic against the flat netlists on paths into the engines, by
+57.4 ps of setup at SS (-198.3 against -255.7 ps), 30.2 ps of setup and 5.9 ps of hold at FF,
+and agreed on the top's endpoints to within 10.6 ps. The cause is not yet known. The top's own model
 rests on the engines' models only where a port reaches an engine directly, at the chain ports.
 
 .. list-table:: Worst slack of the top of run r7 in ps, functional mode, engine models against both netlists flat (run h1)
@@ -418,29 +419,29 @@ rests on the engines' models only where a port reaches an engine directly, at th
      - setup
      - all endpoints
      - -308.0
-     - not finished
+     - -317.9
    * - FF
      - setup
      - top endpoints
      - -308.0
-     - not finished
+     - -317.9
    * - FF
      - setup
      - engine inputs
      - +348.2
-     - not finished
+     - +318.0
    * - FF
      - hold
      - all endpoints
      - -291.3
-     - not finished
+     - -291.7
    * - FF
      - hold
      - top endpoints
      - -291.3
-     - not finished
+     - -291.7
    * - FF
      - hold
      - engine inputs
      - +101.0
-     - not finished
+     - +95.1

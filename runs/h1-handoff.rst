@@ -141,38 +141,41 @@ the models ends at a clock gate enable of the AXI port's W slice::
      - setup
      - all endpoints
      - -308.0
-     - not finished
+     - -317.9
    * - FF
      - setup
      - top endpoints
      - -308.0
-     - not finished
+     - -317.9
    * - FF
      - setup
      - engine inputs
      - +348.2
-     - not finished
+     - +318.0
    * - FF
      - hold
      - all endpoints
      - -291.3
-     - not finished
+     - -291.7
    * - FF
      - hold
      - top endpoints
      - -291.3
-     - not finished
+     - -291.7
    * - FF
      - hold
      - engine inputs
      - +101.0
-     - not finished
+     - +95.1
 
 At SS the models agree with the flat netlists on hold to 0.5 ps and on the worst setup to
 10.6 ps (-943.9 against -954.5 ps, both at the top's endpoints), but on the paths into the engines
 they are 57.4 ps optimistic (-198.3 against -255.7 ps). The cause has not been looked into; the
 engine's models were written with the slew of their own run at the clock pin, and the plan keeps
 45 ps of the insertion budget for the change of that slew in the top.
+At FF the models are again optimistic on the paths into the engines, by 30.2 ps of setup
+(+348.2 against +318.0 ps) and 5.9 ps of hold (+101.0 against +95.1 ps), and agree on the top's
+endpoints to 9.9 ps of setup and 0.4 ps of hold.
 
 LEF in the floorplanner
 -----------------------
@@ -198,7 +201,6 @@ failed as it should::
 Not done
 --------
 
-The flat session at FF is in the table only if it finished before this record was committed.
 The GDS files were copied, not read back. The scan shift simulation of the top with its six
 engines was not run, and the new test enable check of ``scripts/scan_chains`` was not yet seen to
 fail on a tied SE.
