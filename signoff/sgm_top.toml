@@ -104,6 +104,34 @@ from = ["u_engine*clock_on*"]
 modes = ["func"]
 reason = "each engine's root gate level, read in STATUS for software and the testbench, each bit through two stages on its own"
 
+# Errors and results, clk to hclk, qualified by the synchronized status
+[[crossing]]
+scheme = "qualified"
+from = ["u_scheduler.axi_error", "u_scheduler.desc_error"]
+modes = ["func"]
+reason = "the job's error levels are held from the job's end and taken into the STATUS flags only by the done event of the synchronized core_done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_scheduler.error_address", "u_scheduler.tiles_done", "u_scheduler.tiles_skipped"]
+modes = ["func"]
+reason = "result words held after the job's end, read on ahb_hrdata only while the synchronized core_results_valid is set and no job is requested or running"
+
+# Scan inputs into the engines
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+to = ["u_engine*"]
+modes = ["func"]
+reason = "each scan_in port reaches only the test input of an engine's first scan flop, which takes it only while scan_en is 1 in the shift mode"
+
+# The handshake's synchronizers in test mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs*request", "u_ahb_regs*core_busy", "u_ahb_regs*core_ack", "u_ahb_regs*core_results_valid", "u_ahb_regs*core_done", "u_engine*clock_on*"]
+modes = ["shift"]
+reason = "the same two-stage synchronizers as in the functional mode, whose structure the test mode leaves as it is"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
