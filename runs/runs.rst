@@ -407,6 +407,39 @@ violations.
      - not routed
      - 16 cells added or resized
      - r7e-engine-eco
+   * - r8
+     - engine
+     - 865e627
+     - placement
+     - +26.73 ps
+     - 0
+     - -6.21 ps
+     - n/a
+     - n/a
+     - 201.204 x 154.170 um (53.0%), 64,368 cells (60,506 by the size check)
+     - r8-outline
+   * - r8
+     - top, engine views of r8's placement
+     - 865e627
+     - placement
+     - -50.00 ps (read DMA's luma_cursor)
+     - -2,778 ps
+     - +20.83 ps
+     - n/a
+     - n/a
+     - 631.746 x 395.550 um (1.60:1), 31,287 own cells (29,253 by the size check)
+     - r8-outline
+   * - r8
+     - engine
+     - 865e627
+     - clock tree (r7's settings); 323.3 to 472.8 ps at SS, 10 to 17 stages, 68 delay buffers
+     - +3.31 ps
+     - 0
+     - +15.00 ps
+     - n/a
+     - n/a
+     - 2,751 hold buffers (path memories' write data)
+     - r8-outline
    * - c1a
      - engine, r7's placement, root and port gates held at the clock pin
      - 04cb498, flow/pre_cts.tcl changed (working tree)

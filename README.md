@@ -9,14 +9,15 @@ the NoC and an AHB-Lite subordinate for its registers. It is built on ASAP7 with
 only, at 850 MHz, as one engine partition (`sgm_engine`, three 64x256 and two 128x64 SRAMs) placed
 six times in a shared top (`sgm_top`).
 
-![Engine partition after its clock tree](doc/images/engine_cts.png)
+![Engine partition after detailed routing](doc/images/engine_final.png)
 
-The engine partition after its clock tree (run r7, commit e6ca0f5, drawn by
-`scripts/layout_picture.py` and converted to PNG). The path memories (grey, right) are stacked on the
-east edge with their pins facing the middle, and the luma and colour memories stand at the west
-edge's interface end. Blue is the landing buffers, green the line buffer, yellow the census, magenta
-the aggregation beside the path memories and red the fill; white cells are the port block, the
-clock tree and the repair and hold buffers.
+The engine partition after its detailed route (run r7, commit e6ca0f5, drawn by
+`scripts/layout_picture.py` from its final database). The path memories (grey, right) are stacked
+on the east edge with their pins facing the middle, and the luma and colour memories stand at the
+west edge's interface end, at the bottom. Blue is the landing buffers, green the line buffer,
+yellow the census, magenta the aggregation beside the path memories and red the fill; white cells
+are the port block, the clock tree and the repair and hold buffers. The top of the same run is in
+`doc/images/top_final.png`.
 
 ## Status
 
@@ -49,58 +50,55 @@ in the RTL, each fixed since on its own branch and merged in commit e6ca0f5:
   search, which also missed setup by 3.27 ns. One shared step unit and pick bring it to 40,099
   cells with +137 ps at synthesis (run t7), also still above its bar of 36,000.
 
-Run r7 took the merged engine (commit e6ca0f5) through placement (+19.6 ps), its clock tree
-(+27.8 ps, TNS 0, 354 hold buffers), global route without overflow and detailed route, which left
-3 spacing violations at memory pins after 64 iterations. The router's memory peaked at 27.9 GB.
-The earlier stops of the route came from a wrong projection: the router keeps each window's data
-until its batch of windows ends, so its memory climbs over the first quarter of the first iteration
-and then levels off, and the memory watch now projects that peak (record `runs/r7-back-end.rst`).
-The routed engine has its GDS, its views for the top from the final database, and a first
-`signoff run` in full, stopped after 2 h 38 min with its DRC unfinished (figures below). The top of the same
-commit went through its tree (setup -591 ps on the result merge), global route without overflow
-and a clean detailed route, then its final report and its GDS with the engines merged (no SLVT,
-4.19% LVT); `signoff run` has not run at the top. Every open item stands in `signoff/pending` with its figure.
+Run r7 (commit e6ca0f5) is the first pass with both levels routed and streamed. Its engine routed
+with 3 spacing markers at memory pins (router's peak 27.9 GB), and its top routed clean with the
+engines merged into its GDS (record `runs/r7-back-end.rst`). The sign-off command has run on
+r7's databases in parts, but not yet in one whole run at either level, because the runs of both
+levels side by side exhausted the machine's memory and two whole runs ended without a verdict
+(record `runs/r7s-signoff.rst`). The project's own checks ran on r7's final databases: idle power
+(13.44%), flops behind gates (97.42%), scan shift (28 of 28 chains at the top) and the four-state
+simulation pass; flat timing and the clock's insertion from the top pin (up to 1,550 ps) miss.
 
-Synthesis now maps with ABC's `&nf` mapper (run s2, record `runs/s2-engine-polarity.rst`). By the
-size check's own count (buffers and ties aside), the engine falls from 72,223 to 60,506 cells and
-the top's own logic from 37,723 to 33,474, both under their bars. Setup at synthesis (SS, no
-wires) moves from +129.1 to +153.4 ps in the engine and from +136.9 to +83.3 ps in the top.
-No layout of these netlists exists yet.
+Run r8 (commit 865e627, record `runs/r8-outline.rst`) synthesizes both levels with ABC's `&nf`
+mapper and the hub's result registers (runs s2 and t8), and both pass the size check (engine
+60,506 and top 29,253 cells against 72,000 and 36,000). The engine's core now grows above its
+memory stack until the top comes to 1.6:1, so the engine is 201.204 x 154.170 um and the top
+631.746 x 395.550 um. The engine placed at +26.73 ps and the top at -50.00 ps. The engine's tree,
+built with r7's settings, still misses 330 ps (323.3 to 472.8 ps at SS).
 
-Run t8 (commit 3564ccf) registers each engine's result port in the hub before the merge's
-arbitration, one beat deep with the engine's `out_ready` from a flop, and brings the top's own
-logic to 35,118 cells (33,132 by the sign-off's size check) with shift FIFOs for the read DMA's tags
-and luma cursors and a smaller luma order state. Placed with r7's engine views, the top misses
-setup by 69.07 ps (record `runs/t8-top-hub.rst`).
+Since then, the flow repairs slew after the tree (r7's scan enable slew), leaves one M4 track
+between stacked memories (r7's 3 spacing markers), maps unpacked arrays per element before
+synthesis (the rtl check's unpartnered registers, run s3), brings the clock to the engine pins on
+a buffered trunk along the hub (run c2), and has an ECO stage for the routed engine that has not
+yet completed (run r7e). None of these has been through a layout yet. Every open item stands in
+`signoff/pending` with its figure.
 
-Rows from runs r3 and r4 are figures of the first pass's design at eight lanes, before the storage
-rework.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput, six engines, 32-row tiles | at least 713 pixels a kcycle (four lanes) | 722.2 (FIGURE of the sign-off's bench; 721 on commit e6ca0f5) | top's function sign-off on commit 3564ccf (run t8) |
+| sustained throughput, six engines, 32-row tiles | at least 713 pixels a kcycle (four lanes) | 722.2 (FIGURE of the sign-off's bench) | `.ci/run` from a clean clone of commit 04cb498 (106 minutes) |
 | throughput with 8-row tiles (reported) | none | 648.8 | bench run `test=thin`, same |
-| testbench on the RTL, 12 runs | all pass | 12 pass at the top on commit 4066654 (43 s together); 12 pass at both levels on commit e6ca0f5 | run t8; `make ci` from a clean clone of commit e6ca0f5 |
-| coverage and mutants | 90% each; 26 of 30 and 14 of 20 | top lines 100%, branches 99.9%, 27 of 30 and 15 of 20 on commit 4066654 (25 of 30 on commit 3564ccf); engine lines 100%, branches 100%, 28 of 30 and 19 of 20 on commit e6ca0f5 (survivors listed in `signoff/pending`) | run t8; `make ci` on commit e6ca0f5 |
-| engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | +19.64 ps, TNS 0 (-855.85 ps before the line buffer's fix, r6 on commit 7f0d3a2) | r7, commit e6ca0f5 |
-| top setup at SS after placement, functional mode | WNS -59 ps or better | -69.07 ps, TNS -6,135 ps, the read DMA's luma step, and -38.16 ps in the merge's arbitration (missed); -841.29 ps before the result registers (r7); first pass +6.9 ps | t8, commit 3564ccf, engine views of r7's tree; r7, commit e6ca0f5; r4t, commit 8cdcf7e |
-| engine after the clock tree, flow's figures | setup and hold met | setup +27.77 ps, hold +15.00 ps, TNS 0, 354 hold buffers (power recovery left out) | r7, commit e6ca0f5 |
+| testbench on the RTL, 12 runs | all pass | 12 pass at both levels | same |
+| coverage and mutants | 90% each; 26 of 30 and 14 of 20 | top lines 100%, branches 99.9%, 27 of 30 and 15 of 20; engine lines 100%, branches 100%, 28 of 30 and 19 of 20 (survivors listed in `signoff/pending`) | same |
+| engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | +26.73 ps, TNS 0 (r7: +19.64 ps) | r8, commit 865e627 |
+| top setup at SS after placement, functional mode | WNS -59 ps or better | -50.00 ps, TNS -2,778 ps, the read DMA's luma_cursor (met); -841.29 ps in r7 before the result registers | r8, commit 865e627, views of r8's placed engine; r7, commit e6ca0f5 |
+| engine after the clock tree, flow's figures | setup and hold met | setup +3.31 ps, hold +15.00 ps, TNS 0, 2,751 hold buffers, most at the path memories' write data (r7: +27.77 ps, 354 hold buffers) | r8, commit 865e627 |
 | engine global route | no overflow | 0 overflow, 570,242 um | r7, commit e6ca0f5 |
 | engine detailed route | clean | 3 metal spacing violations at memory pins after 64 iterations, router's peak 27.9 GB (the earlier stops at 10% came from a wrong projection) | r7, commit e6ca0f5 |
 | top global route | no overflow | 0 overflow, 769,899 um | r7, commit e6ca0f5 |
 | top detailed route | clean | 0 violations after seven iterations (peak 16.4 GB, 686,410 um) | r7, commit e6ca0f5 |
-| engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 298.4 to 485.0 ps at SS, 9 to 17 stages, 44 delay buffers (missed) | r7, commit e6ca0f5, placement parasitics |
-| clock insertion, top pin to any flop | at most 595 ps | 803.9 to 1,270.8 ps at SS at the top's own registers, about 530 ps at the engine pins (missed) | r7 top after its tree, commit e6ca0f5, placement parasitics and the engine views of r7's tree |
-| engine cells (synthesized, size check's count) | 24,000 planned, 72,000 allowed | 72,223 (76,020 in all, 16,627 flops; missed); 60,506 with the `&nf` mapper | r7, commit e6ca0f5; s2 |
-| top's own cells (synthesized, size check's count) | 12,000 planned, 36,000 allowed (1.5 x the locked 24,000) | 37,723 (40,099 in all, 8,348 flops; missed); 33,474 with the `&nf` mapper on the same RTL; 33,132 (35,118 in all, 8,689 flops) with the hub's result registers and the read DMA's shift FIFOs, mapped without `&nf` (by unit in `runs/t8-top-hub.rst`) | r7 and t7, commit e6ca0f5; s2; t8, commit 3564ccf |
-| partition utilization at start | 53% | 52.97% at the start, 56.43% routed (engine 228.690 x 142.830 um); top aspect 1.92:1 against 1.6:1 (missed) | r7, commit e6ca0f5, `scripts/partition_check.tcl` on the routed engine and the placed top |
-| plain channels | at most 12 um | 9.97 to 10.01 um between engines, none in the engine | same |
-| flops behind clock gates, whole block | at least 95% | 98.84% | `make gated-flops` on r3, commit 1fd4792 |
-| SLVT instances | zero | zero in the final netlists of both levels (engine 80,170 cells, 2.66% LVT; top 46,821, 4.19% LVT) and the synthesized engine | r7, commit e6ca0f5, `scripts/count_slvt` |
-| scan shift through every chain | every chain passes | engine 4 of 4 chains (16,606 flops) on its final netlist; the top not run (not routed) | r7, commit e6ca0f5, `scripts/scan_shift_sim` |
-| idle standard-cell power | at most 15% of full load | 18.9% (missed; estimate from RTL activity on r3's placed netlists) | `scripts/idle_power` on r3 (commit 1fd4792) |
+| engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 323.3 to 472.8 ps at SS, 10 to 17 stages, 68 delay buffers, clock slew 33.9 ps at TT (missed; r7: 298.4 to 485.0 ps) | r8, commit 865e627, placement parasitics |
+| clock insertion, top pin to any flop | at most 595 ps | 1,550.1 ps at the top's registers and 992.2 ps at the engines' flops, engine pins at 550.4 ps (missed); with the hub trunk 123.9 to 373.4 ps at the engine pins and up to 1,041.9 ps at the top's registers (placement estimate) | r7 final databases, `scripts/clock_insertion.tcl`; c2b on r7's placed top |
+| engine cells (synthesized, size check's count) | 24,000 planned, 72,000 allowed | 60,506 (64,368 in all, 16,627 flops; met); r7: 72,223 | r8, commit 865e627, `signoff run --only size` |
+| top's own cells (synthesized, size check's count) | 12,000 planned, 36,000 allowed (1.5 x the locked 24,000) | 29,253 (31,287 in all, 8,689 flops; met); r7: 37,723 | same |
+| partition utilization at start, top aspect | 53%; 1.44 to 1.76 | 53.0% (engine 201.204 x 154.170 um), top 631.746 x 395.550 um, 1.60:1 (from the flow's outline; `scripts/partition_check.tcl` not run on r8); r7: 1.92:1 (missed) | r8, commit 865e627; r7 |
+| plain channels | at most 12 um | 9.97 to 10.01 um between engines, none in the engine | r7, `scripts/partition_check.tcl` |
+| flops behind clock gates, whole block | at least 95% | 97.42% (engine 16,597 of 16,606, top 5,619 of 8,348) | `make gated-flops` on r7's final databases |
+| SLVT instances | zero | zero in the final netlists of both levels (engine 80,170 cells, 2.66% LVT; top 46,821, 4.19% LVT) and in r8's netlists | r7, r8, `scripts/count_slvt` |
+| scan shift through every chain | every chain passes | engine 4 of 4 chains (16,606 flops), top 28 of 28 (107,980 flops with the engines) | r7 final netlists, `scripts/scan_shift_sim` |
+| idle standard-cell power | at most 15% of full load | 13.44% (estimate: RTL activity on 10.21% of the leaf pins, the timer's propagation on the rest) | `scripts/idle_power` on r7's final netlists |
 | static IR drop | 1.0% engine, 1.5% top | engine: the sign-off's grid check passes, its ir check did not report; top: not judged (the flow's own analysis reads 143%, not explained) | r7, commit e6ca0f5 |
-| flat timing across the hierarchy | met | not run on final netlists; on r3's placed netlists functional setup -207 ps at SS | `scripts/flat_timing.tcl` on r3 (commit 1fd4792) |
+| flat timing across the hierarchy | met | func at SS setup -954.5 ps, hold -253.7 ps; func at FF setup -317.9 ps, hold -291.7 ps (missed, at the top's port registers and the old result merge) | `scripts/flat_timing.tcl` on r7's final netlists |
 | engine setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | setup in func at SS -6.1 ps on 4 of 34,253 endpoints (missed); hold and shift met | r7, commit e6ca0f5, `signoff run` on the routed engine |
 | engine slew and capacitance | within Liberty and the SDC | 108 scan enable pins over 320 ps at SS, worst 364 ps (missed) | same |
 | DRC, LVS, antennas, full sign-off | SIGNOFF PASS | engine, stopped after 2 h 38 min: LVS, grid, equivalence, crossings, parasitics, corners, bench, coverage, clocks, constraints and macros pass; slack, electrical, routing (3 spacing) and structure fail, size and rtl open; DRC (40 of 69 windows read), mutants, gatesim, power and ir did not report; top: not run (GDS exists) | same |
@@ -108,8 +106,8 @@ rework.
 ## RTL freeze
 
 The freeze declared at commit 8cdcf7e is withdrawn: the storage rework changed the engine's RTL.
-The outlines now follow from the reworked synthesis (the engine's height from its path memory
-stack, its width from 53% of its synthesized area, and the top's outline from the engine's, see the
+The outlines now follow from the reworked synthesis (the engine at 53% of its synthesized area, at least as high as its path memory
+stack and taller until the top comes to 1.6:1, and the top's outline from the engine's, see the
 specification's section Outlines), and they are fixed again when the reworked engine has been
 through its full pass.
 
@@ -125,11 +123,13 @@ reference model).
   checks and the trace of its scan chains (`scripts/scan_chains`), and `signoff run --early` on both
   levels. `.ci/run` installs what is missing and calls it.
   The function sign-off of the two levels runs side by side. From a clean clone with an empty
-  HOME, `make ci` passed on commit e6ca0f5 in 98 minutes, on a machine that was also running an
-  engine flow at seven threads; the bench build and the mutants take most of it, well over the
-  20 minutes aimed at.
+  HOME, `.ci/run` passed on commit 04cb498 in 106 minutes, on a machine that was also running two
+  sign-off runs; the bench build and the mutants take most of it, well over the 20 minutes aimed
+  at.
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
-  detailed routing does not fit in 48 GB (see Status).
+  detailed route peaks near 28 GB and takes about three hours at eight threads, the top's about
+  two. `make engine-eco` runs the ECO stage on the routed engine; it is not yet on the default
+  path (see Status).
 - `make handoff` writes the views for chip integration from the final databases (GDS, LEF,
   Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for both levels, the scan chain
   descriptions and the cell-list pair) into `build/handoff`, and `make handoff-check` reads them
