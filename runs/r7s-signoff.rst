@@ -59,10 +59,18 @@ From the second whole run, in order of finishing:
    * - routing
      - OPEN, 3 M4 spacing markers at memory pins (cause found in run r7e)
    * - drc, power, ir, gatesim, mutants
-     - not reported before the run ended
+     - not reported before the run ended (drc since passed on its own, below)
 
 The engine's mutants ran in the CI rehearsal of commit 04cb498 on the same engine RTL (28 of 30
-and 19 of 20). A run of the engine's remaining layout checks is recorded below.
+and 19 of 20). The engine's remaining checks then ran on their own (``--only
+drc,power,ir,gatesim``, ``-j 7``). Its drc passed::
+
+   PASS  drc          3 of 3 items passed, 5611 s
+           note: the deck ran on 69 of the die's 345 windows; --seed draws others
+           note: 26803 markers lie in 13 rules that stock blocks break too, and are not judged
+
+Its gatesim and the workload simulation for power and ir were still running when these records
+were written, and have not reported.
 
 What the top's runs reported
 ----------------------------
@@ -77,7 +85,7 @@ the function checks of the top's current RTL ran in CI):
      - result
    * - lock, structure, placement, equiv, parasitics, grid, corners, exceptions, constrained, sdc,
        macros, lvs, routing
-     - PASS
+     - PASS (verdict of the run: SIGNOFF FAIL, 14 passed)
    * - size
      - OPEN, 37,723 cells against 36,000 (r7's netlist)
    * - crossings
@@ -95,6 +103,12 @@ the function checks of the top's current RTL ran in CI):
    * - rtl
      - FAIL, 6 of 289 outputs, 1,200 of 8,394 registers and 11 engine inputs differ, with the
        merge's state machine re-encoded and 40 RTL registers unpartnered
+   * - power
+     - PASS, 11.16 mW of the top's own cells (clock 5.97 mW), the engines counted only by their
+       Liberty, so an estimate
+   * - ir
+     - FAIL, 137.08% on VSS and 102.65% on VDD at clock buffers of the AXI slices at the die's west
+       edge (4.968, 156.87 um), the rails fed over their 40 M9 pin shapes; not yet read
 
 The top's drc was not run. Its die gives 548 windows of 10 um, which took about 2.5 minutes each at
 two cores in a short probe of this session, so the check alone needs about three hours at eight

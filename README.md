@@ -97,11 +97,11 @@ yet completed (run r7e). None of these has been through a layout yet. Every open
 | SLVT instances | zero | zero in the final netlists of both levels (engine 80,170 cells, 2.66% LVT; top 46,821, 4.19% LVT) and in r8's netlists | r7, r8, `scripts/count_slvt` |
 | scan shift through every chain | every chain passes | engine 4 of 4 chains (16,606 flops), top 28 of 28 (107,980 flops with the engines) | r7 final netlists, `scripts/scan_shift_sim` |
 | idle standard-cell power | at most 15% of full load | 13.44% (estimate: RTL activity on 10.21% of the leaf pins, the timer's propagation on the rest) | `scripts/idle_power` on r7's final netlists |
-| static IR drop | 1.0% engine, 1.5% top | engine: the sign-off's grid check passes, its ir check did not report; top: not judged (the flow's own analysis reads 143%, not explained) | r7, commit e6ca0f5 |
+| static IR drop | 1.0% engine, 1.5% top | top 137.08% on VSS and 102.65% on VDD at the AXI slices' clock buffers at the west edge (missed, not yet read); engine: still running at the time of this commit | r7, `signoff run --only` on the top's layout checks |
 | flat timing across the hierarchy | met | func at SS setup -954.5 ps, hold -253.7 ps; func at FF setup -317.9 ps, hold -291.7 ps (missed, at the top's port registers and the old result merge) | `scripts/flat_timing.tcl` on r7's final netlists |
 | engine setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | setup in func at SS -6.1 ps on 4 of 34,253 endpoints (missed); hold and shift met | r7, commit e6ca0f5, `signoff run` on the routed engine |
 | engine slew and capacitance | within Liberty and the SDC | 108 scan enable pins over 320 ps at SS, worst 364 ps (missed) | same |
-| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | engine, stopped after 2 h 38 min: LVS, grid, equivalence, crossings, parasitics, corners, bench, coverage, clocks, constraints and macros pass; slack, electrical, routing (3 spacing) and structure fail, size and rtl open; DRC (40 of 69 windows read), mutants, gatesim, power and ir did not report; top: not run (GDS exists) | same |
+| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | no whole run has finished at either level (record `runs/r7s-signoff.rst`). Engine: DRC (69 of 345 windows, as the command draws them), LVS, grid, equivalence, crossings, structure, bench, coverage, clocks, constraints and macros pass; slack, electrical, routing, size and rtl missed. Top: LVS, grid, routing, equivalence, structure and power pass; slack, electrical, clocks, crossings (shift), rtl and ir fail; its DRC has not run | r7, commit e6ca0f5, configurations of this run |
 
 ## RTL freeze
 
