@@ -61,7 +61,7 @@ $(E)/synth.done: $(E)/synth.hash
 	touch $@
 
 $(E)/floorplan.hash: $(E)/synth.hash FORCE
-	@$(STAMP) $@ $(E)/synth.hash flow/engine_outline.tcl flow/engine_macros.tcl flow/engine_pdn.tcl
+	@$(STAMP) $@ $(E)/synth.hash flow/engine_outline.tcl flow/top_aspect.tcl flow/engine_macros.tcl flow/engine_pdn.tcl
 $(E)/floorplan.done: $(E)/floorplan.hash | $(E)/synth.done
 	$(E_FLOW) do-floorplan
 	touch $@
@@ -144,7 +144,7 @@ ABSTRACT_FILES = SGM_ODB=$(E_RESULTS)/6_final.odb SGM_SPEF=$(E_RESULTS)/6_final.
 endif
 ENGINE_VIEWS = $(E)/views
 $(E)/abstract.hash: $(ABSTRACT_FROM) FORCE
-	@$(STAMP) $@ $(ABSTRACT_FROM) flow/abstract.tcl stage=$(ABSTRACT_STAGE)
+	@$(STAMP) $@ $(ABSTRACT_FROM) flow/abstract.tcl flow/session_inputs.tcl stage=$(ABSTRACT_STAGE)
 $(E)/abstract.done: $(E)/abstract.hash | $(ABSTRACT_DONE)
 	mkdir -p $(ENGINE_VIEWS)
 	for corner in slow typical fast; do \
@@ -369,7 +369,7 @@ $(HANDOFF)/cell_list/%: %
 # The top's timing model for the SoC, one session a corner with the engine's
 # model of that corner; the slow session also writes the LEF.
 SESSION = > $(HANDOFF_LOGS)/$(@F).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(@F).log; exit 1; }
-$(H_T)/sgm_top_%.lib: $(T_FINAL).odb $(T_FINAL).spef $(ENGINE_VIEWS)/sgm_engine_%.lib flow/abstract.tcl flow/sdc/sgm_top.sdc
+$(H_T)/sgm_top_%.lib: $(T_FINAL).odb $(T_FINAL).spef $(ENGINE_VIEWS)/sgm_engine_%.lib flow/abstract.tcl flow/session_inputs.tcl flow/sdc/sgm_top.sdc
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	env SGM_CORNER=$* SGM_LIBS="$(call CORNER_LIBS,$*) $(ENGINE_VIEWS)/sgm_engine_$*.lib" \
 	  SGM_ODB=$(T_FINAL).odb SGM_SPEF=$(T_FINAL).spef SGM_SDC=flow/sdc/sgm_top.sdc SGM_LIB_OUT=$@ \
@@ -382,13 +382,13 @@ $(H_T)/sgm_top.lef: $(H_T)/sgm_top_slow.lib
 MODE_SDC = mkdir -p $(@D) $(HANDOFF_LOGS) && env SGM_MODE=$(1) SGM_LIBS="$(SGM_SLOW_LIBS) $(2)" \
   SGM_ODB=$(3).odb SGM_SPEF=$(3).spef SGM_SDC=$< SGM_SDC_OUT=$@ \
   openroad -no_splash -threads $(NUM_CORES) -exit flow/mode_sdc.tcl $(SESSION)
-$(H_E)/sgm_engine_func.sdc: flow/sdc/sgm_engine.sdc flow/mode_sdc.tcl $(E_FINAL).odb $(E_FINAL).spef
+$(H_E)/sgm_engine_func.sdc: flow/sdc/sgm_engine.sdc flow/mode_sdc.tcl flow/session_inputs.tcl $(E_FINAL).odb $(E_FINAL).spef
 	$(call MODE_SDC,func,$(E_MACRO_LIBS),$(E_FINAL))
-$(H_E)/sgm_engine_shift.sdc: flow/sdc/sgm_engine_shift.sdc flow/mode_sdc.tcl $(E_FINAL).odb $(E_FINAL).spef
+$(H_E)/sgm_engine_shift.sdc: flow/sdc/sgm_engine_shift.sdc flow/mode_sdc.tcl flow/session_inputs.tcl $(E_FINAL).odb $(E_FINAL).spef
 	$(call MODE_SDC,shift,$(E_MACRO_LIBS),$(E_FINAL))
-$(H_T)/sgm_top_func.sdc: flow/sdc/sgm_top.sdc flow/mode_sdc.tcl $(T_FINAL).odb $(T_FINAL).spef $(ENGINE_VIEWS)/sgm_engine_slow.lib
+$(H_T)/sgm_top_func.sdc: flow/sdc/sgm_top.sdc flow/mode_sdc.tcl flow/session_inputs.tcl $(T_FINAL).odb $(T_FINAL).spef $(ENGINE_VIEWS)/sgm_engine_slow.lib
 	$(call MODE_SDC,func,$(ENGINE_VIEWS)/sgm_engine_slow.lib,$(T_FINAL))
-$(H_T)/sgm_top_shift.sdc: flow/sdc/sgm_top_shift.sdc flow/mode_sdc.tcl $(T_FINAL).odb $(T_FINAL).spef $(ENGINE_VIEWS)/sgm_engine_slow.lib
+$(H_T)/sgm_top_shift.sdc: flow/sdc/sgm_top_shift.sdc flow/mode_sdc.tcl flow/session_inputs.tcl $(T_FINAL).odb $(T_FINAL).spef $(ENGINE_VIEWS)/sgm_engine_slow.lib
 	$(call MODE_SDC,shift,$(ENGINE_VIEWS)/sgm_engine_slow.lib,$(T_FINAL))
 
 HANDOFF_FILES = \

@@ -4,33 +4,12 @@
 # Environment: SGM_LIBS, SGM_ODB, SGM_SDC, SGM_CORNER, SGM_LIB_OUT, and
 # optionally SGM_SPEF (routed), SGM_TREE (clock tree built, wires estimated)
 # and SGM_LEF_OUT
-proc fail {message} {
-  puts "abstract: $message"
-  exit 1
+set session abstract
+source flow/session_inputs.tcl
+foreach name {SGM_CORNER SGM_LIB_OUT} {
+  setting $name
 }
-
-proc input {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    fail "$name is not set"
-  }
-  set path [string trim $::env($name)]
-  if {![file isfile $path] || [file size $path] == 0} {
-    fail "$name: $path is missing or empty"
-  }
-  return $path
-}
-
-foreach name {SGM_CORNER SGM_LIB_OUT SGM_LIBS} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    fail "$name is not set"
-  }
-}
-foreach lib $::env(SGM_LIBS) {
-  if {![file isfile $lib]} {
-    fail "Liberty file $lib is missing"
-  }
-  read_liberty $lib
-}
+read_libraries
 read_db [input SGM_ODB]
 set design [[ord::get_db_block] getName]
 

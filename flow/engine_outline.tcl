@@ -42,18 +42,16 @@ set core_width [expr {ceil($area / $utilization / $core_height / $site_width) * 
 # hub, too flat. The core then grows a row at a time above the stack until
 # the top's outline (as flow/top_outline.tcl draws it) is no wider than
 # SGM_TOP_ASPECT times its height.
-proc top_aspect {core_width core_height margin} {
-  set engine_width [expr {$core_width + 2 * $margin}]
-  set engine_height [expr {$core_height + 2 * $margin}]
-  set width [expr {3 * $engine_width + 2 * $::env(SGM_TOP_CHANNEL) + 2 * $::env(SGM_TOP_MARGIN)}]
-  set height [expr {$::env(SGM_TOP_STRIP) + 2 * $engine_height + $::env(SGM_TOP_HUB) + 0.27 + 2 * $::env(SGM_TOP_MARGIN)}]
-  return [expr {$width / $height}]
+source flow/top_aspect.tcl
+set top_settings {}
+foreach name {CORE_MARGIN SGM_TOP_CHANNEL SGM_TOP_STRIP SGM_TOP_MARGIN SGM_TOP_HUB} {
+  dict set top_settings $name $::env($name)
 }
-while {[top_aspect $core_width $core_height $margin] > $::env(SGM_TOP_ASPECT)} {
+while {[top_aspect $top_settings $core_width $core_height] > $::env(SGM_TOP_ASPECT)} {
   set core_height [expr {$core_height + $row_height}]
   set core_width [expr {ceil($area / $utilization / $core_height / $site_width) * $site_width}]
 }
-puts [format "engine outline: top at %.3f:1" [top_aspect $core_width $core_height $margin]]
+puts [format "engine outline: top at %.3f:1" [top_aspect $top_settings $core_width $core_height]]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "engine outline: %.0f um2 synthesized, core %.3f x %.3f um (%.1f%%), die %.3f x %.3f um" \

@@ -3,33 +3,12 @@
 # budgets become delays against a reference pin, case analysis and drivers
 # stay as in the committed SDC.
 # Environment: SGM_LIBS, SGM_ODB, SGM_SPEF, SGM_SDC, SGM_MODE, SGM_SDC_OUT
-proc fail {message} {
-  puts "mode_sdc: $message"
-  exit 1
+set session mode_sdc
+source flow/session_inputs.tcl
+foreach name {SGM_MODE SGM_SDC_OUT} {
+  setting $name
 }
-
-proc input {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    fail "$name is not set"
-  }
-  set path [string trim $::env($name)]
-  if {![file isfile $path] || [file size $path] == 0} {
-    fail "$name: $path is missing or empty"
-  }
-  return $path
-}
-
-foreach name {SGM_LIBS SGM_MODE SGM_SDC_OUT} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    fail "$name is not set"
-  }
-}
-foreach lib $::env(SGM_LIBS) {
-  if {![file isfile $lib]} {
-    fail "Liberty file $lib is missing"
-  }
-  read_liberty $lib
-}
+read_libraries
 read_db [input SGM_ODB]
 set spef [input SGM_SPEF]
 set sdc [input SGM_SDC]
