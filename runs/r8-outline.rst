@@ -123,3 +123,18 @@ We stopped it in the floorplan step. Its synthesis had already written a new ``1
 netlist beside them; their figures above were all read before that. The first attempt at the tree
 was stopped by the kernel's out-of-memory killer while sign-off runs held most of the machine's
 memory, and the run above is the second.
+
+Floorplan check
+---------------
+
+The first rehearsal of ``make ci-flow`` on the taller outline (commit c456d95) failed on the
+project's own floorplan check, whose rule still allowed at most two rows above the stack::
+
+   engine: path memory stack 140.496 um in a core 152.010 um high
+   FLOORPLAN CHECK FAIL macros: the core is 11.514 um higher than the path memory stack, not at most two rows
+
+The check now accepts a taller core only when it is the first height, row by row, that brings the
+top to its aspect, with the same formula as the outline (``flow/top_aspect.tcl``). On the same
+database it reads ``the top at 1.595:1 (1.600:1 a row lower), limit 1.60:1`` and passes, and with
+the limit set to 1.9 in a scratch copy of the settings it fails as it should. ``make ci-flow`` then
+passed from a clean clone of commit a60bc10 in 33 minutes.
