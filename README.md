@@ -88,20 +88,28 @@ yet completed (run r7e). None of these has been through a layout yet. Every open
 | top global route | no overflow | 0 overflow, 769,899 um | r7, commit e6ca0f5 |
 | top detailed route | clean | 0 violations after seven iterations (peak 16.4 GB, 686,410 um) | r7, commit e6ca0f5 |
 | engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 323.3 to 472.8 ps at SS, 10 to 17 stages, 68 delay buffers, clock slew 33.9 ps at TT (missed; r7: 298.4 to 485.0 ps) | r8, commit 865e627, placement parasitics |
-| clock insertion, top pin to any flop | at most 595 ps | 1,550.1 ps at the top's registers and 992.2 ps at the engines' flops, engine pins at 550.4 ps (missed); with the hub trunk 123.9 to 373.4 ps at the engine pins and up to 1,041.9 ps at the top's registers (placement estimate) | r7 final databases, `scripts/clock_insertion.tcl`; c2b on r7's placed top |
+| clock insertion, top pin to any flop | at most 595 ps | 1,550.1 ps at the top's registers and 992.2 ps at the engines' flops, engine pins at 550.4 ps (missed); with the hub trunk 123.9 to 373.4 ps at the engine pins and up to 1,041.9 ps at the top's registers (placement estimate) | r7, commit e6ca0f5, `scripts/clock_insertion.tcl` on its final databases (record r7s-signoff); c2b, commit 86c543b, on r7's placed top |
 | engine cells (synthesized, size check's count) | 24,000 planned, 72,000 allowed | 60,506 (64,368 in all, 16,627 flops; met); r7: 72,223 | r8, commit 865e627, `signoff run --only size` |
 | top's own cells (synthesized, size check's count) | 12,000 planned, 36,000 allowed (1.5 x the locked 24,000) | 29,253 (31,287 in all, 8,689 flops; met); r7: 37,723 | same |
 | partition utilization at start, top aspect | 53%; 1.44 to 1.76 | 53.0% (engine 201.204 x 154.170 um), top 631.746 x 395.550 um, 1.60:1 (from the flow's outline; `scripts/partition_check.tcl` not run on r8); r7: 1.92:1 (missed) | r8, commit 865e627; r7 |
-| plain channels | at most 12 um | 9.97 to 10.01 um between engines, none in the engine | r7, `scripts/partition_check.tcl` |
-| flops behind clock gates, whole block | at least 95% | 97.42% (engine 16,597 of 16,606, top 5,619 of 8,348) | `make gated-flops` on r7's final databases |
-| SLVT instances | zero | zero in the final netlists of both levels (engine 80,170 cells, 2.66% LVT; top 46,821, 4.19% LVT) and in r8's netlists | r7, r8, `scripts/count_slvt` |
-| scan shift through every chain | every chain passes | engine 4 of 4 chains (16,606 flops), top 28 of 28 (107,980 flops with the engines) | r7 final netlists, `scripts/scan_shift_sim` |
-| idle standard-cell power | at most 15% of full load | 13.44% (estimate: RTL activity on 10.21% of the leaf pins, the timer's propagation on the rest) | `scripts/idle_power` on r7's final netlists |
-| static IR drop | 1.0% engine, 1.5% top | top 137.08% on VSS and 102.65% on VDD at the AXI slices' clock buffers at the west edge (missed, not yet read); engine: still running at the time of this commit | r7, `signoff run --only` on the top's layout checks |
-| flat timing across the hierarchy | met | func at SS setup -954.5 ps, hold -253.7 ps; func at FF setup -317.9 ps, hold -291.7 ps (missed, at the top's port registers and the old result merge) | `scripts/flat_timing.tcl` on r7's final netlists |
+| plain channels | at most 12 um | 9.97 to 10.01 um between engines, none in the engine | r7, commit e6ca0f5, `scripts/partition_check.tcl` |
+| flops behind clock gates, whole block | at least 95% | 97.42% (engine 16,597 of 16,606, top 5,619 of 8,348) | `make gated-flops` on the final databases of r7, commit e6ca0f5 (record r7s-signoff) |
+| SLVT instances | zero | zero in the final netlists of both levels (engine 80,170 cells, 2.66% LVT; top 46,821, 4.19% LVT) and in r8's netlists | r7 (commit e6ca0f5) and r8 (commit 865e627), `scripts/count_slvt` |
+| scan shift through every chain | every chain passes | engine 4 of 4 chains (16,606 flops), top 28 of 28 (107,980 flops with the engines) | final netlists of r7, commit e6ca0f5, `scripts/scan_shift_sim` (record r7s-signoff) |
+| idle standard-cell power | at most 15% of full load | 13.44% (estimate: RTL activity on 10.21% of the leaf pins, the timer's propagation on the rest) | `scripts/idle_power` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
+| static IR drop | 1.0% engine, 1.5% top | top 137.08% on VSS and 102.65% on VDD at the AXI slices' clock buffers at the west edge (missed, not yet read); engine: still running at the time of this commit | r7, commit e6ca0f5, `signoff run --only` on the top's layout checks (record r7s-signoff) |
+| flat timing across the hierarchy | met | func at SS setup -954.5 ps, hold -253.7 ps; func at FF setup -317.9 ps, hold -291.7 ps (missed, at the top's port registers and the old result merge) | `scripts/flat_timing.tcl` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
 | engine setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | setup in func at SS -6.1 ps on 4 of 34,253 endpoints (missed); hold and shift met | r7, commit e6ca0f5, `signoff run` on the routed engine |
 | engine slew and capacitance | within Liberty and the SDC | 108 scan enable pins over 320 ps at SS, worst 364 ps (missed) | same |
-| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | no whole run has finished at either level (record `runs/r7s-signoff.rst`). Engine: DRC (69 of 345 windows, as the command draws them), LVS, grid, equivalence, crossings, structure, bench, coverage, clocks, constraints and macros pass; slack, electrical, routing, size and rtl missed. Top: LVS, grid, routing, equivalence, structure and power pass; slack, electrical, clocks, crossings (shift), rtl and ir fail; its DRC has not run | r7, commit e6ca0f5, configurations of this run |
+| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | no whole run has finished at either level (record `runs/r7s-signoff.rst`). Engine: DRC (69 of 345 windows, as the command draws them), LVS, grid, equivalence, crossings, structure, bench, coverage, clocks, constraints and macros pass; slack, electrical, routing, size and rtl missed. Top: LVS, grid, routing, equivalence, structure and power pass; slack, electrical, clocks, crossings (shift), rtl and ir fail; its DRC has not run | r7, commit e6ca0f5, judged from commit a18ba61 with the configuration fixes of record r7s-signoff |
+
+Met on the latest figures: throughput, the bench, coverage and mutants, placement setup at both
+levels, both size bars, the top's aspect (from the outline), channels, flops behind gates, SLVT,
+scan shift, idle power, both global routes and the top's detailed route. Missed and open in
+`signoff/pending`: the engine's tree and the clock's insertion from the top pin, flat timing, the
+engine's routed slack, slew and 3 route markers, the top's routed slack, slew, clocks, crossings in
+the shift mode, both levels' RTL comparison, the top's IR drop, the top's DRC (not run) and a whole
+sign-off run at either level.
 
 ## RTL freeze
 
