@@ -81,7 +81,7 @@ $(E)/place.done: $(E)/place.hash | $(E)/global_place.done
 
 # Clock tree and routing
 E_BACK_FLOW = $(subst flow/sgm_engine.mk,flow/engine_backend.mk,$(E_FLOW))
-BACKEND_SCRIPTS = flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl
+BACKEND_SCRIPTS = flow/backend.mk flow/pre_cts.tcl flow/split_gates.tcl flow/post_cts.tcl
 $(E)/cts.hash: $(E)/place.hash FORCE
 	@$(STAMP) $@ $(E)/place.hash $(BACKEND_SCRIPTS) flow/engine_backend.mk
 $(E)/cts.done: $(E)/cts.hash | $(E)/place.done

@@ -13,7 +13,11 @@ export SYNTH_SCRIPT = flow/synth.tcl
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export SYNTH_ARGS = -noabc
+# State machines keep the RTL's encoding (-nofsm): the sign-off's RTL
+# comparison of run r7's top found the result merge's state re-encoded
+# (state[1] of the RTL and state[3] to [5] of the netlist without partners),
+# and every register fed by it counted as differing.
+export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE =
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1176

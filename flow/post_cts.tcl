@@ -1,5 +1,6 @@
 # After the clock tree: the port budgets follow the built tree, so the
 # constraints are read again before setup and hold repair.
+sgm_attach_memory_clocks
 set ::clock_tree_built 1
 source $::env(SGM_SDC_PATH)
 estimate_parasitics -placement

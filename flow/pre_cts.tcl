@@ -17,6 +17,14 @@ foreach iterm [[$clock_pin getNet] getITerms] {
   }
 }
 
+# Clock gates split by location and memory clocks off the macro tree
+# (flow/split_gates.tcl); the copies are legalized with the rest.
+source flow/split_gates.tcl
+if {[sgm_split_gates] > 0} {
+  detailed_placement
+}
+sgm_detach_memory_clocks
+
 # Clock wires on M5, which the tree mostly uses; the platform's estimate
 # is about three times its resistance.
 set_wire_rc -clock -layer M5

@@ -31,7 +31,8 @@ memory_map
 # too slow at 850 MHz.
 set synth_args [concat $::env(SYNTH_ARGS) \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -run :fine
+# Both coarse passes take SYNTH_ARGS, whose -nofsm keeps state encodings.
+synth -run :fine {*}$::env(SYNTH_ARGS)
 keep_hierarchy
 synth -flatten -run coarse:fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args

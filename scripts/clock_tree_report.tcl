@@ -282,7 +282,9 @@ foreach kind [lsort [array names by_kind]] {
 }
 set hold_buffers 0
 foreach inst [$block getInsts] {
-  if {[string match hold* [lindex [split [$inst getName] /] end]]} {
+  # The resizer names its hold cells holdN; registers such as hold_cost[3]
+  # are not counted.
+  if {[regexp {^hold[0-9]+$} [lindex [split [$inst getName] /] end]]} {
     incr hold_buffers
   }
 }
