@@ -286,17 +286,20 @@ carry the top's own chains (24 to 26 in ``clk``, 27 in ``hclk``).
    * - Capture
      - 0
      - 1
-     - as the tester applies them
+     - one at a time: a capture cycle pulses ``clk`` or ``hclk``, never both
 
-``test_mode`` stays 1 for the whole test. It makes the reset pins act directly and keeps the
-SRAMs disabled. Every scan flop's and every clock gate's test enable follows ``scan_en``, so shift
-reaches every flop. ASAP7 scan flops have only a QN output, so each flop inverts the chain. The
-chain description gives, for each chain, its ports, clock, length and the polarity at
-``scan_out``, and for each flop in shift order its instance and the polarity of its state and of
-its QN against the bit shifted in at ``scan_in``. In the top's description ``block`` lines show
-where each engine chain sits. It is generated from the final database by ``scripts/scan_chains``,
-and the scan shift simulation (``scripts/scan_shift_sim``) takes its chains and its shift values
-from it.
+The two clocks are asynchronous in the functional mode, and the words that cross between them are
+qualified by synchronized status (Ports and registers, section Starting a job). A capture cycle
+that pulsed both clocks could take such a word while it changes, so the sign-off's crossing entries
+for the shift mode rest on capture cycles of one clock each. ``test_mode`` stays 1 for the whole
+test. It makes the reset pins act directly and keeps the SRAMs disabled. Every scan flop's and
+every clock gate's test enable follows ``scan_en``, so shift reaches every flop. ASAP7 scan flops
+have only a QN output, so each flop inverts the chain. The chain description gives, for each chain,
+its ports, clock, length and the polarity at ``scan_out``, and for each flop in shift order its
+instance and the polarity of its state and of its QN against the bit shifted in at ``scan_in``. In
+the top's description ``block`` lines show where each engine chain sits. It is generated from the
+final database by ``scripts/scan_chains``, and the scan shift simulation
+(``scripts/scan_shift_sim``) takes its chains and its shift values from it.
 
 The descriptions of run r7 hold 107,980 flops in the top's 28 chains. Each engine chain is
 4,151 or 4,152 flops long (16,606 flops an engine) and reaches its top ports with no flop or

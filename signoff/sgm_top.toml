@@ -128,9 +128,18 @@ reason = "each scan_in port reaches only the test input of an engine's first sca
 # The handshake's synchronizers in test mode
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs*request", "u_ahb_regs*core_busy", "u_ahb_regs*core_ack", "u_ahb_regs*core_results_valid", "u_ahb_regs*core_done", "u_engine*clock_on*"]
+from = ["u_ahb_regs*request", "u_ahb_regs*ahb_running", "u_ahb_regs*core_running", "u_ahb_regs*core_busy", "u_ahb_regs*core_ack", "u_ahb_regs*core_results_valid", "u_ahb_regs*core_done", "u_engine*clock_on*"]
 modes = ["shift"]
 reason = "the same two-stage synchronizers as in the functional mode, whose structure the test mode leaves as it is"
+
+# Qualified words in test mode. A capture cycle pulses clk and hclk one at
+# a time (the integration notes' scan section), so no register samples a
+# word of the other domain while it changes.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs*shadow*", "u_scheduler.axi_error", "u_scheduler.desc_error", "u_scheduler.error_address", "u_scheduler.tiles_done", "u_scheduler.tiles_skipped"]
+modes = ["shift"]
+reason = "the same qualified words as in the functional mode; in the test mode the tester pulses clk and hclk in separate capture cycles, and shift takes only the scan inputs"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
