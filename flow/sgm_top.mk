@@ -23,10 +23,13 @@ export SGM_FAST_MACRO_LIBS = $(SGM_ENGINE_VIEWS)/sgm_engine_fast.lib
 -include $(SGM_OUTLINE)
 
 # Rows within 10 um beside an engine are cut, which clears the channels
-# between engines.
+# between engines. Above and below an engine the rows start 1.08 um away,
+# outside the grid's 1 um halo around it (flow/top_pdn.tcl): with 0.54 um,
+# the hub's first row had no strap over it, and the sign-off's ir check of
+# run r7 read 137% on its VSS rail at the AXI slices' clock buffers.
 export MACRO_PLACEMENT_TCL = flow/top_macros.tcl
 export MACRO_ROWS_HALO_X = 10
-export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = flow/top_pdn.tcl
 
 # Pins and routing layers
