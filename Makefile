@@ -235,6 +235,8 @@ $(T)/final.done: $(T)/cts.hash | $(T)/route.done $(E)/final.done
 
 top-flow-%: FORCE
 	$(T_FLOW) $*
+top-place-flow-%: FORCE
+	$(T_PLACE_FLOW) $*
 top-back-flow-%: FORCE
 	$(T_BACK_FLOW) $*
 

@@ -59,7 +59,8 @@ foreach name $cells {
 # scan flops and clock gates away from synthesis; our own scripts place
 # those. DFFHQx4 and DFFLQx4 have no scan twin, so a flop mapped to them
 # could not join a chain. The hold buffers (HB*) share the platform's
-# small-cell pattern but are freed, because hold repair needs their delay.
+# small-cell pattern but are kept out of it, because hold repair needs their
+# delay (see Hold cells below).
 set barred_patterns {*x1p*_ASAP7_* *xp*_ASAP7_* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 set dont_use {}
 set allowed {}
@@ -105,10 +106,22 @@ foreach name $allowed {
     lappend lvt_logic $name
   }
 }
-set dont_use [concat $dont_use $lvt_logic]
+
+# Hold cells
+# The resizer took HB3xp67 and HB4xp67 as plain buffers at the ports and in
+# placement, where a delay cell costs 118 to 437 ps (run r9's top, from
+# rst_n into the read DMA). They are barred like the LVT logic and freed
+# only for hold repair (flow/post_cts.tcl).
+set hold_cells {}
+foreach name $allowed {
+  if {[string match HB* $name] && $name ni $lvt_logic} {
+    lappend hold_cells $name
+  }
+}
+set dont_use [concat $dont_use $lvt_logic $hold_cells]
 set rvt_and_clock {}
 foreach name $allowed {
-  if {$name ni $lvt_logic} {
+  if {$name ni $lvt_logic && $name ni $hold_cells} {
     lappend rvt_and_clock $name
   }
 }
@@ -121,6 +134,7 @@ puts $stream "SGM_TYPICAL_LIBS = $libs(typical)"
 puts $stream "SGM_FAST_LIBS = $libs(fast)"
 puts $stream "SGM_DONT_USE = $dont_use"
 puts $stream "export SGM_LVT_LOGIC = $lvt_logic"
+puts $stream "export SGM_HOLD_CELLS = $hold_cells"
 puts $stream "SGM_CLOCK_BUFFERS = $clock_buffers"
 puts $stream "SGM_CLOCK_GATE = $clock_gate"
 close $stream
@@ -132,13 +146,14 @@ puts $stream [list set ::sgm_dont_use $dont_use]
 puts $stream [list set ::sgm_clock_buffers $clock_buffers]
 puts $stream [list set ::sgm_clock_gate $clock_gate]
 puts $stream [list set ::sgm_lvt_logic $lvt_logic]
+puts $stream [list set ::sgm_hold_cells $hold_cells]
 close $stream
 
 # Plain lists, one cell a line, for tools outside the flow
-foreach {name cells} [list allowed $allowed dont_use $dont_use lvt_logic $lvt_logic] {
+foreach {name cells} [list allowed $allowed dont_use $dont_use lvt_logic $lvt_logic hold_cells $hold_cells] {
   set stream [open $out_dir/$name.txt w]
   puts $stream [join $cells \n]
   close $stream
 }
 
-puts "cell list: [llength $allowed] cells allowed, [llength $dont_use] barred ([llength $lvt_logic] of them LVT logic freed after the tree), from [llength $libs(slow)] libraries a corner"
+puts "cell list: [llength $allowed] cells allowed, [llength $dont_use] barred ([llength $lvt_logic] of them LVT logic freed after the tree, [llength $hold_cells] hold cells freed for hold repair), from [llength $libs(slow)] libraries a corner"

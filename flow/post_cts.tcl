@@ -36,7 +36,10 @@ if {$recover_percent > 0} {
   repair_timing -recover_power $recover_percent -verbose
 }
 set_dont_use $::env(SGM_LVT_LOGIC)
+# Hold repair alone takes the delay cells (flow/cell_list.tcl).
+unset_dont_use $::env(SGM_HOLD_CELLS)
 repair_timing_helper -hold
+set_dont_use $::env(SGM_HOLD_CELLS)
 detailed_placement
 check_placement -verbose
 
