@@ -561,6 +561,72 @@ violations.
      - n/a
      - 64,183 cells, 16,611 flops; rtl check 114 of 16,668 registers differ, all in the line buffer's view arrays
      - s3-engine-rtl-names
+   * - c3
+     - engine, r8 placement, gates split by location, memories on gate leaves
+     - 9f0a782 (working tree)
+     - clock tree
+     - +7.18 ps
+     - 0
+     - +15.01 ps
+     - n/a
+     - n/a
+     - tree 362.7 to 490.4 ps at SS, 1,427 hold cells
+     - c3-engine-tree-memories
+   * - c4
+     - engine, r8 placement, memories on gate leaves
+     - 9f0a782 (working tree)
+     - clock tree
+     - +5.04 ps
+     - 0
+     - +15.00 ps
+     - n/a
+     - n/a
+     - tree 391.6 to 474.3 ps at SS, 884 hold cells
+     - c3-engine-tree-memories
+   * - c5
+     - engine, r8 placement, memories on register leaves
+     - 9f0a782 (working tree)
+     - clock tree
+     - +7.67 ps
+     - 0
+     - -18.37 ps
+     - n/a
+     - n/a
+     - memory clocks up to 490.2 ps at SS, 2,919 hold cells
+     - c3-engine-tree-memories
+   * - c6
+     - engine, r8 placement, copies of register leaves at the memories
+     - 9f0a782 (working tree)
+     - clock tree
+     - +12.60 ps
+     - 0
+     - +15.00 ps
+     - n/a
+     - n/a
+     - tree 376.3 to 465.9 ps at SS, 2,467 hold cells
+     - c3-engine-tree-memories
+   * - r9
+     - engine
+     - 6cd4010 (synthesis 9f0a782 less a comment line)
+     - global route
+     - -8.6 ps
+     - -8.6 ps
+     - +15.0 ps
+     - 0
+     - n/a
+     - 200.826 x 153.900 um, 63,950 cells at synthesis; tree 387.8 to 472.1 ps, 924 hold cells after the tree
+     - r9-tree-and-cells
+   * - r9
+     - top, engine views after the tree
+     - 6cd4010
+     - clock tree
+     - -214.23 ps
+     - -163,443 ps
+     - -26.58 ps
+     - n/a
+     - n/a
+     - 630.612 x 395.010 um, 31,356 own cells at synthesis; placement -28.76 ps
+     - r9-tree-and-cells
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants. The burst run's fix and the function sign-off of both

@@ -1,0 +1,121 @@
+r9: both levels from synthesis with the new tree and cell settings, through the tree (engine through global route)
+==================================================================================================================
+
+Run r9 took both levels from synthesis with the flow of commits 9f0a782 to 6cd4010:
+
+- synthesis with ``-nofsm`` in both coarse passes, so that state machines keep the RTL's
+  encoding (the top's rtl check of r7 paired no register with the merge's re-encoded state);
+- the memories' clock pins off the macro tree and on their net's gate-tree leaves (run c4);
+- clock gates split by location in the top only (``flow/split_gates.tcl``);
+- the top's rows 1.08 um above and below the engines, outside the grid's 1 um halo.
+
+Commands, with the stamps of synthesis held (``-o``) because a comment line of
+``flow/synth.tcl`` changed after the two netlists were written::
+
+   make BUILD=build/r9 NUM_CORES=4 engine-place
+   make BUILD=build/r9 NUM_CORES=3 top-netlist
+   make BUILD=build/r9 NUM_CORES=4 -o build/r9/sgm_engine/synth.hash engine-cts
+   make BUILD=build/r9 ... ABSTRACT_STAGE=cts engine-abstract top-place top-cts
+   make BUILD=build/r9 ... engine-back-flow-do-5_1_grt
+
+Run r9 ran beside the whole sign-off runs of r7 (record r7w-whole-signoff), at three to six
+threads.
+
+Engine
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r8 (865e627)
+     - r9
+   * - cells in ``synth_stat.txt``, area
+     - 64,368
+     - 63,950, 14,615.4 um2
+   * - die
+     - 201.204 x 154.170 um
+     - 200.826 x 153.900 um (top at 1.597:1)
+   * - placement, setup and hold (``scripts/report_timing.tcl``, SS and FF)
+     - +26.73 ps
+     - -24.48 ps (scan_en to the luma pool's SE pins, ideal clock), hold -6.07 ps
+   * - after the tree and its repair
+     - +3.31 and +15.00 ps, 2,751 hold cells
+     - +9.08 and +15.00 ps, 924 hold cells
+   * - tree at SS, flops
+     - 323.3 to 472.8 ps
+     - 387.8 to 472.1 ps; the memories from 271.8 ps
+   * - stages, deepest flop
+     - 10 to 17
+     - 9 to 16
+   * - clock slew at register pins, TT
+     -
+     - 36.6 ps
+   * - global route
+     -
+     - no overflow (M2 38.3%, M3 29.6%, M4 20.4%); after its repair setup -8.6 ps on one
+       endpoint (scan_en to ``u_landing/u_luma_pool/entry[11][112]`` SE), hold +15.0 ps, 225
+       hold insertions
+
+The engine is ready for its detailed route, which was not started in this session: the two whole
+sign-off runs held about 20 GB, and r7's router peaked at 27.9 GB.
+
+Top
+---
+
+The top was placed and its tree built against the engine's views after its tree
+(``ABSTRACT_STAGE=cts``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r7 (e6ca0f5)
+     - r9
+   * - top's own cells in ``synth_stat.txt``
+     - 40,099
+     - 31,356 (4,707.1 um2)
+   * - die
+     - 714.204 x 372.870 um (1.92:1)
+     - 630.612 x 395.010 um (1.60:1), core utilization 79% with the engines
+   * - placement, setup (ideal clock)
+     -
+     - -28.76 ps, TNS -944.9 ps (``u_read_dma/luma_choice``), hold +20.76 ps
+   * - after the tree and its repair (flow's own figures)
+     - -591.34 ps
+     - -214.23 ps, TNS -163,443 ps, hold -26.58 ps (RSZ-0062 and RSZ-0064)
+   * - engine clock pins at SS
+     - about 530 ps
+     - 117.6 to 388.3 ps
+   * - top registers at SS
+     - up to 1,041.9 ps
+     - ungated 439.8 to 497.9 ps, gated up to 761.9 ps
+   * - clock gates split
+     -
+     - 52 gates, 138 copies (the AXI gate in 8 groups, one of them of a single flop)
+   * - clock slew
+     -
+     - 122.7 ps, 4 register clock pins over 60 ps (a leaf of 202.7 um from the hub to the
+       AXI strip)
+
+What the top's paths show (``scripts/report_timing.tcl`` on ``4_cts.odb``, placement
+parasitics, engine views after the tree):
+
+- The worst path of the ``clk`` group starts at ``u_engine2`` in the east column, whose pin
+  the trunk reaches at 563.6 ps. Its ``tile_ready`` leaves 895.9 ps later (the engine's own tree
+  and output path in its view) and crosses to the scheduler in the hub's middle through four
+  placement buffers (395 ps of wire), to a register clocked at 491.6 ps: -270.5 ps. The east
+  column's outputs need a register stage near their pins or a shorter trunk, not repair.
+- The group ``path delay`` (the test mode's reset bypass, timed by ``set_max_delay``) starts at
+  ``rst_n``: an HB3xp67 port buffer (117.8 ps) and an HB4xp67 placement buffer at fanout 34
+  (436.9 ps), then the read DMA, -193.8 ps. The resizer took the hold cells as plain buffers.
+  The cell list now bars them outside hold repair (commit 740fc35), and a placement and tree of
+  the same floorplan with that list is run h1 (below).
+- Outputs on ``m_axi_wdata`` miss by up to 257.5 ps.
+
+The AXI strip's registers sit below the lower engines, 150 to 200 um from the registers' root in
+the hub; a leaf of 202.7 um reaches them, with 122.7 ps of clock slew. The strip needs a branch
+of its own from the trunk, which ``flow/top_clock_trunk.tcl`` does not yet give.
+
+Not run: the detailed route and everything after it at either level; the top's rtl check on
+r9's netlist.
