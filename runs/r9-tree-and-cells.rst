@@ -117,5 +117,39 @@ The AXI strip's registers sit below the lower engines, 150 to 200 um from the re
 the hub; a leaf of 202.7 um reaches them, with 122.7 ps of clock slew. The strip needs a branch
 of its own from the trunk, which ``flow/top_clock_trunk.tcl`` does not yet give.
 
+Run h1: the hold cells barred outside hold repair
+-------------------------------------------------
+
+Run h1 placed the top again from r9's floorplan with the cell list of commit 740fc35, which bars
+HB1xp67 to HB4xp67 except around hold repair, and built its tree::
+
+   make BUILD=build/r9 NUM_CORES=6 ABSTRACT_STAGE=cts FLOW_VARIANT=h1 top-place-flow-do-place
+   make BUILD=build/r9 NUM_CORES=6 ABSTRACT_STAGE=cts FLOW_VARIANT=h1 top-back-flow-do-cts
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after the tree (flow's own)
+     - r9
+     - h1
+   * - setup WNS, TNS
+     - -214.23 ps, -163,443 ps
+     - -237.76 ps, -135,107 ps
+   * - hold
+     - -26.58 ps (RSZ-0064)
+     - +15.00 ps
+   * - hold insertions
+     - 291
+     - 2,082
+   * - ``rst_n`` into the read DMA (``scripts/report_timing.tcl``)
+     - -193.8 ps
+     - -108.9 ps
+
+The reset bypass paths gained 85 ps and hold closed, while the worst path is still the east
+engine's ``tile_ready`` into the scheduler (-274.4 ps in the same report), which the cell list
+does not touch. The flow keeps the new list. ``scripts/report_timing.tcl`` estimates clock wires
+with the platform's figures, not on M5 as the flow does, so its hold figures (-203.3 ps on h1)
+do not match the flow's and are not used here.
+
 Not run: the detailed route and everything after it at either level; the top's rtl check on
 r9's netlist.

@@ -627,6 +627,17 @@ violations.
      - n/a
      - 630.612 x 395.010 um, 31,356 own cells at synthesis; placement -28.76 ps
      - r9-tree-and-cells
+   * - h1
+     - top, r9 floorplan, hold cells barred outside hold repair
+     - 740fc35
+     - clock tree
+     - -237.76 ps
+     - -135,107 ps
+     - +15.00 ps
+     - n/a
+     - n/a
+     - rst_n into the read DMA -108.9 ps (r9 -193.8 ps)
+     - r9-tree-and-cells
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants. The burst run's fix and the function sign-off of both

@@ -1,6 +1,10 @@
 # Stereo hole-fill disparity engine: the engine partition, as laid out by the flow
 include = "signoff/sgm_engine.limits.toml"
 design = "designs/sgm_engine.json"
+# The gate-level run test=errors had no verdict within the sign-off's 20
+# minutes in run r7's whole sign-off, with the top's run beside it on the
+# machine; the time-outs are doubled.
+patience = 2
 
 [vars]
 build = "build"
