@@ -219,9 +219,10 @@ The static IR drop is limited to 2.5% of 0.63 V a rail, and the drops of the lev
 grid takes 1.5% (9.45 mV) from its M9 pins to the engines' M6 pins, and each engine 1.0% (6.3 mV)
 from its M6 pins. The supply must reach the top's M9 pins over the whole area of the block. These
 shares rest on 4 mW for each 64x256 SRAM and 2 mW for each 128x64, 16 mW an engine, which are
-estimates. Neither drop has been measured yet. The sign-off's ir check did not report on
-the engine of run r7 before that run was stopped, and the top has not been judged (open item
-``ir_drop``).
+estimates. The sign-off's ir check of run r7's routed engine reads 0.632% on VDD and 0.577% on
+VSS, within its share. The top's reads 137% on one row of the hub that stood inside the grid's halo
+around the lower engines, which the floorplan now avoids; a routed top has not been judged since
+(open item ``sgm_top:ir``).
 
 Standard-cell idle power is limited to 15% of the sustained workload's at SS. With no tile each
 engine's root gate is closed, and STATUS bits CLOCK_ON show which engines are clocked. Run r3

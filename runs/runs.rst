@@ -638,6 +638,28 @@ violations.
      - n/a
      - rst_n into the read DMA -108.9 ps (r9 -193.8 ps)
      - r9-tree-and-cells
+   * - r7w
+     - engine, whole sign-off of r7's final database
+     - e2d21c3 (configuration; design e6ca0f5)
+     - signoff run, SIGNOFF FAIL
+     - -6.1 ps (sign-off, func SS)
+     - -11.7 ps
+     - met
+     - n/a
+     - 3 route markers; DRC 0 on 69 windows
+     - 21 checks pass; gatesim timed out, size 72,223; ir 0.632%
+     - r7w-whole-signoff
+   * - r7w
+     - top, whole sign-off of r7's final database
+     - e2d21c3 (configuration; design e6ca0f5)
+     - signoff run, SIGNOFF FAIL
+     - -943.9 ps (sign-off, func SS)
+     - -189.4 ns
+     - -253.7 ps
+     - n/a
+     - DRC 50,267 markers in 3 rules on 548 windows (grid via stacks)
+     - 20 checks pass; ir 137.08%, levels, size 37,723
+     - r7w-whole-signoff
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants. The burst run's fix and the function sign-off of both
