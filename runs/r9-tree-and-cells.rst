@@ -33,6 +33,9 @@ Engine
    * - cells in ``synth_stat.txt``, area
      - 64,368
      - 63,950, 14,615.4 um2
+   * - size check's count (``signoff run --only size``, 72,000 allowed)
+     - 60,506
+     - 60,068 (pass)
    * - die
      - 201.204 x 154.170 um
      - 200.826 x 153.900 um (top at 1.597:1)
@@ -75,6 +78,9 @@ The top was placed and its tree built against the engine's views after its tree
    * - top's own cells in ``synth_stat.txt``
      - 40,099
      - 31,356 (4,707.1 um2)
+   * - size check's count (36,000 allowed)
+     - 37,723
+     - 29,311 (pass)
    * - die
      - 714.204 x 372.870 um (1.92:1)
      - 630.612 x 395.010 um (1.60:1), core utilization 79% with the engines
