@@ -118,9 +118,12 @@ The command's last line::
    * - drc
      - fail
      - 548 of 2,736 windows: M6.W.2 502 markers (M6 wider than 640 nm), M7.W.2 660 (M7 wider than
-       640 nm), V6.S.1-2-3 49,105 (V6 cuts closer than 45 nm), at the top's own M5-to-M8 via
-       stacks in the hub (101.5, 186.1 um) and the AXI strip (386.1, 19.3 um); 238,978 markers in
-       19 rules that stock blocks break too are not judged
+       640 nm), V6.S.1-2-3 49,105 (V6 cuts closer than 45 nm). By their place in
+       ``drc/violations.txt``: every M7 marker and 17,567 V6 markers lie over the engines, at the
+       via stacks from their M6 pins to the top's M9 straps; 491 M6 markers and 31,538 V6
+       markers lie in the hub, the strip and the die's edge, at the stacks from the top's M5
+       straps to M8 (first at 101.5, 186.1 um). 238,978 markers in 19 rules that stock blocks
+       break too are not judged
    * - ir
      - fail
      - 137.08% on VSS and 102.65% on VDD, on the hub's first row (record r9-tree-and-cells and
@@ -164,8 +167,9 @@ What the whole runs add to the runs in parts
 - Both levels now have a verdict from one whole run each, in both modes, on the same databases.
 - The engine's ir (0.63%), power (40.42 mW), gatesim (time-out) and mutants had not reported
   before; the top's drc had not run.
-- The top's drc fails in its power grid: the M5-to-M8 via stacks of ``flow/top_pdn.tcl`` leave M6
-  and M7 pads wider than 640 nm and V6 cuts 34 nm apart. The command's note and the flow notes
+- The top's drc fails in its power grid: the via stacks of ``flow/top_pdn.tcl`` (M5 to M8 in the
+  top's own grid, M6 to M9 onto the engines' pins) leave M6 and M7 pads wider than 640 nm and V6
+  cuts 34 nm apart. The command's note and the flow notes
   point at ``add_pdn_connect -cut_pitch`` and at M6 and M7 straps of at most 0.544 um between
   M5 and M8; the grid has not been changed yet.
 - The engine's drc passes on the 69 windows drawn, with the memories as black boxes.
