@@ -119,9 +119,9 @@ parasitics, engine views after the tree):
   the same floorplan with that list is run h1 (below).
 - Outputs on ``m_axi_wdata`` miss by up to 257.5 ps.
 
-The AXI strip's registers sit below the lower engines, 150 to 200 um from the registers' root in
-the hub; a leaf of 202.7 um reaches them, with 122.7 ps of clock slew. The strip needs a branch
-of its own from the trunk, which ``flow/top_clock_trunk.tcl`` does not yet give.
+The slowest branches in the report include a leaf of 202.7 um from the registers' root in the hub
+down to the AXI strip, and the clock slew reaches 122.7 ps. A root of its own for the strip did
+not change the worst slew (run h2, below).
 
 Run h1: the hold cells barred outside hold repair
 -------------------------------------------------
@@ -156,6 +156,36 @@ engine's ``tile_ready`` into the scheduler (-274.4 ps in the same report), which
 does not touch. The flow keeps the new list. ``scripts/report_timing.tcl`` estimates clock wires
 with the platform's figures, not on M5 as the flow does, so its hold figures (-203.3 ps on h1)
 do not match the flow's and are not used here.
+
+Run h2: a clock root of its own for the AXI strip (not kept)
+------------------------------------------------------------
+
+Run h2 built the tree again on h1's placement with a change to ``flow/top_clock_trunk.tcl`` that
+gave the sinks below the lower engines (23 of them, registers and gate copies) a root of their own
+at their middle, reached from the trunk through a repeater in the channel nearest to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after the tree
+     - h1
+     - h2
+   * - setup WNS, TNS (flow's own)
+     - -237.76 ps, -135,107 ps
+     - -251.42 ps, -177,076 ps
+   * - hold (flow's own)
+     - +15.00 ps
+     - +3.06 ps (RSZ-0064)
+   * - clock slew at register pins, TT (``scripts/clock_tree_report.tcl``)
+     - 116.8 ps, 4 pins over 60 ps
+     - 116.8 ps, 4 pins over 60 ps
+   * - ungated registers at TT
+     - 353.6 to 410.2 ps
+     - 338.2 to 394.8 ps
+
+The worst slew stayed at ``u_axi_port/u_w_slice/out_valid`` and its neighbours, which are not among
+the strip's sinks, so the cause named above was not the one at that pin, and timing was worse. The
+change was not kept; the four pins' branch has still to be read.
 
 Not run: the detailed route and everything after it at either level; the top's rtl check on
 r9's netlist.

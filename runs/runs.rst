@@ -660,6 +660,17 @@ violations.
      - DRC 50,267 markers in 3 rules on 548 windows (grid via stacks)
      - 20 checks pass; ir 137.08%, levels, size 37,723
      - r7w-whole-signoff
+   * - h2
+     - top, h1 placement, a clock root of its own for the AXI strip (not kept)
+     - 7034c57 (working tree)
+     - clock tree
+     - -251.42 ps
+     - -177,076 ps
+     - +3.06 ps
+     - n/a
+     - n/a
+     - clock slew 116.8 ps at TT as in h1
+     - r9-tree-and-cells
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants. The burst run's fix and the function sign-off of both
