@@ -174,5 +174,8 @@ What the whole runs add to the runs in parts
   M5 and M8; the grid has not been changed yet.
 - The engine's drc passes on the 69 windows drawn, with the memories as black boxes.
 
-Not run: a whole run of either level on a later layout (r8 and r9 are not routed), and the
-engine's gate-level runs with the longer time-outs.
+Not run to its end: the engine's gate-level runs with the longer time-outs (``signoff run
+--only gatesim`` on the same database with ``patience = 2``) compiled the netlist in about 45
+minutes and had passed no verdict when this was written; the runs test=workload, thin and borders
+had been started before test=errors. Not run: a whole run of either level on a later layout (r8
+and r9 are not routed).
