@@ -60,8 +60,10 @@ Engine
        endpoint (scan_en to ``u_landing/u_luma_pool/entry[11][112]`` SE), hold +15.0 ps, 225
        hold insertions
 
-The engine is ready for its detailed route, which was not started in this session: the two whole
-sign-off runs held about 20 GB, and r7's router peaked at 27.9 GB.
+The engine is ready for its detailed route. It was started once the whole sign-off runs had
+passed their largest steps, at four threads and with its out-of-memory score raised so that the
+kernel would end it first, and had reached 80% of its first iteration (13,053 violations, 19 GB)
+without finishing when this was written.
 
 Top
 ---
