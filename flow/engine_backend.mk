@@ -19,9 +19,10 @@ export SGM_SDC_PATH = flow/sdc/sgm_engine.sdc
 # root gate's tree, two buffer levels still stood below each copy, and the
 # builder padded to 490.4 ps, against 474.3 ps with the gates whole (runs c3
 # and c4 on r8's placement). In both runs the memories' clock pins were hung
-# on their net's gate tree after it was built (flow/split_gates.tcl).
+# on their net's gate tree after it was built (flow/split_gates.tcl). The
+# port gates at the clock pin were kept whole there: split too, they stopped
+# the builder's clustering of the gates on "clk" on an assertion.
 export SGM_SPLIT_GATES = 0
-export SGM_GATE_SPLIT_KEEP = *root_gate* *in_gate* *out_gate* *skid_gate*
 
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list "$(SGM_CLOCK_BUFFERS)" \

@@ -10,11 +10,9 @@
 # each group is within both, and each group after the first gets a copy of
 # the gate on the same clock, enable and test enable, placed at the group's
 # middle. A copy computes the same gated clock as the gate, so the function
-# is unchanged. Gates whose names match SGM_GATE_SPLIT_KEEP are left whole:
-# the engine's root gate, whose sinks are the other gates and the flops whose
-# enables stay muxes, and its port gates beside the clock pin. With the port
-# gates split, the tree builder's clustering of the 13 gates on the clock
-# port stopped on an assertion (run c3, CTS-0011 on "clk" with 13 sinks).
+# is unchanged. A root gate (the engine's, whose sinks are the other gates
+# and the flops whose enables stay muxes) is left whole. SGM_SPLIT_GATES = 0
+# turns the split off; the engine keeps it off (flow/engine_backend.mk).
 #
 # Sourced by flow/pre_cts.tcl, after placement and before the tree.
 
@@ -56,19 +54,9 @@ proc sgm_split_gates {} {
   set micron [$block getDbUnitsPerMicron]
   set max_flops [sgm_env_number SGM_GATE_GROUP_FLOPS 64]
   set max_span [expr {round([sgm_env_number SGM_GATE_GROUP_UM 30] * $micron)}]
-  set keep [sgm_env_number SGM_GATE_SPLIT_KEEP *root_gate*]
   set gates {}
   foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set kept 0
-    foreach pattern $keep {
-      if {[string match $pattern [$inst getName]]} {
-        set kept 1
-      }
-    }
-    if {!$kept} {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match *root_gate* [$inst getName]]} {
       lappend gates $inst
     }
   }

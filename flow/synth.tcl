@@ -31,8 +31,9 @@ memory_map
 # too slow at 850 MHz.
 set synth_args [concat $::env(SYNTH_ARGS) \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-# Both coarse passes take SYNTH_ARGS, whose -nofsm keeps state encodings.
-synth -run :fine {*}$::env(SYNTH_ARGS)
+# Both coarse passes take the same arguments, whose -nofsm keeps state
+# encodings; the carry map is used only from the fine step on.
+synth -run :fine {*}$synth_args
 keep_hierarchy
 synth -flatten -run coarse:fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
