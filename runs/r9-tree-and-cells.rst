@@ -189,5 +189,22 @@ The worst slew stayed at ``u_axi_port/u_w_slice/out_valid`` and its neighbours, 
 the strip's sinks, so the cause named above was not the one at that pin, and timing was worse. The
 change was not kept; the four pins' branch has still to be read.
 
+Run p1: the top's grid rebuilt on r9's floorplan
+------------------------------------------------
+
+The whole sign-off of r7 (record r7w-whole-signoff) found 50,267 drc markers at the top grid's via
+stacks from M5 to M8 and from the engines' M6 pins to M9. ``flow/top_pdn.tcl`` now puts M6 straps
+(0.288 um, 10.8 um apart) and M7 straps (0.544 um, 21.6 um apart) between M5 and M8, joins each
+layer only to its neighbour, lands the engines' M6 pins on the M7 straps, and gives V6 a cut
+pitch of 78 nm (V8 keeps 114 nm). Run p1 built the floorplan again with it::
+
+   make BUILD=build/r9 NUM_CORES=4 ABSTRACT_STAGE=cts FLOW_VARIANT=p1 top-flow-do-floorplan
+
+pdngen inserted the core grid and the six engine grids without a warning, and
+``check_power_grid`` reads ``[INFO PSM-0040] All shapes on net VDD are connected`` and the same for
+VSS. The database holds, for VDD, 1,832 M6-to-M7 vias (4 x 7 cuts at 78 nm), 597 M7-to-M8 and
+620 M8-to-M9 vias, 870 M5-to-M6 vias, and 440 vias inside ``u_engine0``'s outline. No routed top
+with this grid has been through the drc or the ir check.
+
 Not run: the detailed route and everything after it at either level; the top's rtl check on
 r9's netlist.

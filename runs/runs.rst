@@ -671,6 +671,17 @@ violations.
      - n/a
      - clock slew 116.8 ps at TT as in h1
      - r9-tree-and-cells
+   * - p1
+     - top, r9 floorplan, grid with M6 and M7 straps
+     - 7034c57
+     - floorplan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every shape of VDD and VSS connected (check_power_grid); no drc yet
+     - r9-tree-and-cells
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants. The burst run's fix and the function sign-off of both
