@@ -112,7 +112,7 @@ cells outside hold repair (run h1) took 85 ps off the reset bypass paths and clo
 | scan shift through every chain | every chain passes | engine 4 of 4 chains (16,606 flops), top 28 of 28 (107,980 flops with the engines) | final netlists of r7, commit e6ca0f5, `scripts/scan_shift_sim` (record r7s-signoff) |
 | idle standard-cell power | at most 15% of full load | 13.44% (estimate: RTL activity on 10.21% of the leaf pins, the timer's propagation on the rest) | `scripts/idle_power` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
 | static IR drop | 1.0% engine, 1.5% top | engine 0.632% on VDD and 0.577% on VSS (met); top 137.08% on VSS and 102.65% on VDD on the hub's first row, which stood inside the grid's halo around the lower engines (missed; the floorplan now keeps rows out of it, not yet routed) | r7, commit e6ca0f5, whole sign-off runs (record r7w-whole-signoff) |
-| clock-domain crossings | every crossing listed with its scheme | engine 4 of 4; top functional mode passes, 473 shift-mode crossings unlisted in the whole run; with the shift-mode entries of commit b955028 the check passes on the same database (15 of 16 items, the 16th the open item they removed) | r7, whole run and `signoff run --only crossings` |
+| clock-domain crossings | every crossing listed with its scheme | engine 4 of 4; top functional mode passes, 473 shift-mode crossings unlisted in the whole run; with the shift-mode entries of commit b955028 the check passes on the same database (15 of 16 items, the 16th the open item they removed) | r7, commit e6ca0f5: whole run r7w (configuration e2d21c3) and `signoff run --only crossings` with the entries of commit b955028 |
 | flat timing across the hierarchy | met | func at SS setup -954.5 ps, hold -253.7 ps; func at FF setup -317.9 ps, hold -291.7 ps (missed, at the top's port registers and the old result merge) | `scripts/flat_timing.tcl` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
 | engine setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | setup in func at SS -6.1 ps on 4 of 34,253 endpoints (missed); hold and shift met | r7, commit e6ca0f5, `signoff run` on the routed engine |
 | engine slew and capacitance | within Liberty and the SDC | 108 scan enable pins over 320 ps at SS, worst 364 ps (missed) | same |
