@@ -147,7 +147,7 @@ reference model).
   checks and the trace of its scan chains (`scripts/scan_chains`), and `signoff run --early` on both
   levels. `.ci/run` installs what is missing and calls it.
   The function sign-off of the two levels runs side by side. From a clean clone with an empty
-  HOME, `.ci/run` passed on commit e55e4a5 in 112 minutes (and on 04cb498 in 106, on a machine that was also running two
+  HOME, `.ci/run` passed on commit 8d2456f in 106 minutes (throughput FIGURE 722.2; later commits change only records and this README), on e55e4a5 in 112 minutes (and on 04cb498 in 106, on a machine that was also running two
   sign-off runs); the bench build and the mutants take most of it, well over the 20 minutes aimed
   at.
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
