@@ -327,9 +327,9 @@ Cell list
 - ``tclsh count_slvt NETLIST_OR_FOLDER...`` counts SLVT instances and the LVT share of each
   netlist, and exits 1 when any instance is SLVT or a netlist holds no kit cell.
 
-On the installed kit the list allows 124 cells and bars 280: among them the 118 LVT logic
-cells and the four RVT hold cells (HB1xp67 to HB4xp67, ``hold_cells.txt``), which only hold
-repair may take. The final netlists of run r7 hold no SLVT instance (engine 80,170 cells, 2.66% LVT, top
+On the installed kit the list allows 124 cells and bars 280: among them the 114 LVT logic
+cells, the four RVT hold cells (HB1xp67 to HB4xp67, ``hold_cells.txt``), which only hold
+repair may take, and the four LVT delay cells of the same names, which nothing takes. The final netlists of run r7 hold no SLVT instance (engine 80,170 cells, 2.66% LVT, top
 46,821 cells, 4.19% LVT). A copy of the engine's netlist with one buffer changed to
 BUFx2_ASAP7_75t_SL made the count fail with 1 SLVT instance, and a netlist without cells failed
 as unreadable.

@@ -99,11 +99,19 @@ if {$clock_gate ni $cells} {
 # with the rest, and only the timing repair after the clock tree frees them
 # (flow/post_cts.tcl), so that its Vt swap reaches for LVT where a path needs
 # it. Clock buffers, the clock gate, fill, decap and tap cells stay free.
+# The LVT delay cells (HB*_L) are not among them: the tree's power recovery
+# took about 2,000 of them as buffers in run h1's top (334 ps at fanout 32
+# on the reset into the read DMA), so they stay barred throughout.
 set lvt_logic {}
+set lvt_delay {}
 foreach name $allowed {
   if {[string match *_ASAP7_75t_L $name] && $name ni $clock_buffers
       && ![regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
-    lappend lvt_logic $name
+    if {[string match HB* $name]} {
+      lappend lvt_delay $name
+    } else {
+      lappend lvt_logic $name
+    }
   }
 }
 
@@ -111,17 +119,17 @@ foreach name $allowed {
 # The resizer took HB3xp67 and HB4xp67 as plain buffers at the ports and in
 # placement, where a delay cell costs 118 to 437 ps (run r9's top, from
 # rst_n into the read DMA). They are barred like the LVT logic and freed
-# only for hold repair (flow/post_cts.tcl).
+# only for hold repair (flow/post_cts.tcl), RVT ones alone.
 set hold_cells {}
 foreach name $allowed {
-  if {[string match HB* $name] && $name ni $lvt_logic} {
+  if {[string match HB* $name] && $name ni $lvt_delay} {
     lappend hold_cells $name
   }
 }
-set dont_use [concat $dont_use $lvt_logic $hold_cells]
+set dont_use [concat $dont_use $lvt_logic $lvt_delay $hold_cells]
 set rvt_and_clock {}
 foreach name $allowed {
-  if {$name ni $lvt_logic && $name ni $hold_cells} {
+  if {$name ni $lvt_logic && $name ni $lvt_delay && $name ni $hold_cells} {
     lappend rvt_and_clock $name
   }
 }
@@ -156,4 +164,4 @@ foreach {name cells} [list allowed $allowed dont_use $dont_use lvt_logic $lvt_lo
   close $stream
 }
 
-puts "cell list: [llength $allowed] cells allowed, [llength $dont_use] barred ([llength $lvt_logic] of them LVT logic freed after the tree, [llength $hold_cells] hold cells freed for hold repair), from [llength $libs(slow)] libraries a corner"
+puts "cell list: [llength $allowed] cells allowed, [llength $dont_use] barred ([llength $lvt_logic] of them LVT logic freed after the tree, [llength $hold_cells] hold cells freed for hold repair, [llength $lvt_delay] LVT delay cells barred throughout), from [llength $libs(slow)] libraries a corner"

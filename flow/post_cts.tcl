@@ -28,11 +28,17 @@ if {[info exists ::env(SGM_SETUP_ITERATIONS)]} {
 repair_timing_helper -setup {*}$setup_limit
 # The recovery walks every instance with slack, about an hour at 100,000
 # cells while a path misses by 700 ps; SGM_RECOVER_POWER can narrow it.
+# It lets every path slow down to the worst slack, so it runs only once
+# setup is met: in run h1's top, at -237.8 ps, it resized 2,405 cells and
+# the failing endpoints went from 36 (TNS -3,977 ps) to 1,638 (-135,107 ps).
 set recover_percent 100
 if {[info exists ::env(SGM_RECOVER_POWER)]} {
   set recover_percent $::env(SGM_RECOVER_POWER)
 }
-if {$recover_percent > 0} {
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$recover_percent > 0 && $setup_wns < 0} {
+  puts "post_cts: power recovery skipped, setup misses by [format %.2f [expr {-$setup_wns}]] after repair"
+} elseif {$recover_percent > 0} {
   repair_timing -recover_power $recover_percent -verbose
 }
 set_dont_use $::env(SGM_LVT_LOGIC)
