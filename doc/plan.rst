@@ -846,7 +846,7 @@ Top
      - Register slices on all five channels beside the south pins
    * - ``sgm_skid_slice``
      - Valid/ready register slice with one skid entry, used for AR, AW and W at the pins, for AR in
-       the read DMA and for W in the merge
+       the read DMA, for W in the merge and for each engine's result port at the top's boundary
    * - ``sgm_sync``, ``sgm_reset_sync``
      - Synchronizers behind wrappers
 
@@ -856,16 +856,28 @@ EYE_BASE + Y * EYE_STRIDE + 4 x0 + 64 j (j from 0 to 3), each sent even when non
 a hole. A 64-byte burst at a multiple of 64 never crosses 4 KB. A job completes when
 every descriptor is skipped or has all its bursts answered on B.
 
-Each engine's result port is registered in the merge before the arbitration, because the far
-engines' outputs take most of a cycle to reach the hub: ``out_valid`` leaves an engine about 240 ps
-after the clock, and the wire to the merge takes about 550 ps with its repeaters. The register holds
-one beat, and the engine's ``out_ready`` comes straight from a flop. That flop is set for a cycle
-only when the register will be empty in it, or will be drained in it. The merge knows a cycle ahead
-whether it drains a register, since that follows from its state and from the W slice's next state,
-so one beat a register still passes a beat every cycle of a burst. A two-entry slice such as
-``sgm_skid_slice`` would cost twice the flops (1,968 rather than 984 for the six engines) and gain
-nothing, because it is only needed where the reader's ready is not known a cycle ahead. The
-register adds one cycle between an engine and W, and the merge's time for a burst does not change.
+Each engine's outputs leave it late in the cycle, after the engine's own clock tree: in the
+engine's views after its tree, ``tile_ready``, ``credit_*`` and ``out_valid`` leave 800 to 900 ps
+after the clock at the engine's pin at SS, and the east column's then cross the hub. So the top
+registers them at its boundary with the engines. ``tile_ready`` and the three credit pulses pass one
+flop each; the scheduler ignores an engine for five cycles after a COMMAND, which covers the engine's
+three cycles to drop ``tile_ready``, the boundary flop and the scheduler's own register, and a credit
+returned a cycle later only lets the read DMA send later. The result port passes a register slice
+(``sgm_skid_slice``, one skid entry), whose flops take the engine's outputs with nothing but the
+slice's own state, and whose ready to the engine comes from its skid flop, so that it can stand beside
+the engine and leave the wire to the merge a whole cycle. In run h3, before the slices, the merge's
+own register missed setup by 121 ps from the east column and the scheduler's ``ready_seen`` by
+274 ps (placement parasitics).
+
+The merge registers each result port once more before the arbitration. That register holds one
+beat, and its ready to the slice comes straight from a flop, set for a cycle only when the register
+will be empty in it, or will be drained in it. The merge knows a cycle ahead whether it drains a
+register, since that follows from its state and from the W slice's next state, so one beat a
+register still passes a beat every cycle of a burst. The slices cost 2,016 flops for the six engines,
+and the slice and the register add two cycles between an engine and W; the merge's time for a burst
+does not change. The merge also keeps registered copies of EYE_BASE and EYE_STRIDE, which the
+register block holds from a job's start to its end: the merge reads them only for result bursts,
+many cycles after the start.
 
 Clocks and resets
 -----------------
@@ -1264,8 +1276,10 @@ buffers (see the run records).
 Synthesis, placement and the clock tree step up to its final repair use RVT only, because an LVT cell
 leaks about seven times as much at SS. The cell list bars the LVT logic cells, and the repair after
 the tree frees them, so that its Vt swap takes LVT only on paths that fail. Power recovery
-(``repair_timing -recover_power``) then returns cells with slack to RVT or a smaller size, and hold
-repair follows with LVT barred again.
+(``repair_timing -recover_power``) then returns cells with slack to RVT or a smaller size, but only
+once setup is met, because it lets every path slow down to the worst slack. Hold repair follows
+with LVT barred again. The LVT delay cells (HB1xp67 to HB4xp67 in LVT) stay barred throughout, since
+recovery took them as buffers.
 ``scripts/count_slvt`` gives the LVT share of each netlist, and ``scripts/clock_tree_report.tcl``
 gives the stages, the insertion at SS and FF, the skew and the hold buffers of a level after its
 tree.

@@ -118,5 +118,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
+# The builder splits the names at spaces and looks each up as it stands, so
+# they go joined, not as a Tcl list: a list braces a name with escaped
+# brackets (g_boundary\[0\].u_result_slice/...), and the braces then stop
+# the lookup (CTS-0056).
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "]]]
 puts "clock trunk: [llength $tree_nets] nets left to the tree builder"

@@ -201,8 +201,9 @@ module sgm_scheduler
 
   // engine choice
   // The engine's tile_ready is registered here, and an engine that has just
-  // been sent a command is not looked at for four cycles, which covers the
-  // engine's three cycles to drop tile_ready plus this register.
+  // been sent a command is not looked at for five cycles, which covers the
+  // engine's three cycles to drop tile_ready, the top's boundary register
+  // and this register.
   logic [5:0]      ready_seen;
   logic [5:0][2:0] holdoff;
   logic [5:0]      candidate;
@@ -223,7 +224,7 @@ module sgm_scheduler
       if (!rst_n) begin
         holdoff[e] <= '0;
       end else if (command_taken && command_engine == 3'(e)) begin
-        holdoff[e] <= 3'd4;
+        holdoff[e] <= 3'd5;
       end else if (holdoff[e] != 3'd0) begin
         holdoff[e] <= holdoff[e] - 3'd1;
       end

@@ -387,6 +387,55 @@ module sgm_top
   // every tile's last row.
   logic [5:0] engine_busy;
 
+  // Engine boundary
+  // An engine's outputs leave it late in the cycle, after its own clock
+  // tree, and the east column's cross the hub to the scheduler, the read DMA
+  // and the merge. Each engine's tile_ready and credit pulses are registered
+  // here, and its result port passes a register slice, so that the hub's
+  // logic sees them from flops. The scheduler's hold-off after a command
+  // counts the extra cycle of tile_ready; a credit returned one cycle later
+  // only lets the read DMA send later.
+  logic [5:0]         engine_tile_ready;
+  logic [5:0]         engine_credit_luma;
+  logic [5:0]         engine_credit_colour;
+  logic [5:0]         engine_credit_mask;
+  logic [5:0]         engine_out_valid;
+  logic [5:0]         engine_out_ready;
+  logic [5:0][127:0]  engine_out_data;
+  logic [5:0][15:0]   engine_out_strb;
+  logic [5:0]         engine_out_eye;
+  logic [5:0][10:0]   engine_out_row;
+  logic [5:0][10:0]   engine_out_col;
+  logic [5:0]         engine_out_last;
+
+  for (genvar e = 0; e < 6; e++) begin : g_boundary
+    always_ff @(posedge clk) begin
+      if (!engine_reset_n[e]) begin
+        tile_ready[e] <= 1'b0;
+        credit_luma[e] <= 1'b0;
+        credit_colour[e] <= 1'b0;
+        credit_mask[e] <= 1'b0;
+      end else begin
+        tile_ready[e] <= engine_tile_ready[e];
+        credit_luma[e] <= engine_credit_luma[e];
+        credit_colour[e] <= engine_credit_colour[e];
+        credit_mask[e] <= engine_credit_mask[e];
+      end
+    end
+
+    sgm_skid_slice #(.WIDTH(168)) u_result_slice (
+      .clk       (clk),
+      .rst_n     (engine_reset_n[e]),
+      .in_valid  (engine_out_valid[e]),
+      .in_ready  (engine_out_ready[e]),
+      .in_data   ({engine_out_data[e], engine_out_strb[e], engine_out_eye[e],
+                   engine_out_row[e], engine_out_col[e], engine_out_last[e]}),
+      .out_valid (out_valid[e]),
+      .out_ready (out_ready[e]),
+      .out_data  ({out_data[e], out_strb[e], out_eye[e], out_row[e], out_col[e], out_last[e]})
+    );
+  end
+
   sgm_engine u_engine0 (
     .clk           (clk),
     .rst_n         (engine_reset_n[0]),
@@ -395,18 +444,18 @@ module sgm_top
     .in_last       (in_last),
     .in_error      (in_error),
     .in_data       (in_data),
-    .credit_luma   (credit_luma[0]),
-    .credit_colour (credit_colour[0]),
-    .credit_mask   (credit_mask[0]),
-    .out_valid     (out_valid[0]),
-    .out_ready     (out_ready[0]),
-    .out_data      (out_data[0]),
-    .out_strb      (out_strb[0]),
-    .out_eye       (out_eye[0]),
-    .out_row       (out_row[0]),
-    .out_col       (out_col[0]),
-    .out_last      (out_last[0]),
-    .tile_ready    (tile_ready[0]),
+    .credit_luma   (engine_credit_luma[0]),
+    .credit_colour (engine_credit_colour[0]),
+    .credit_mask   (engine_credit_mask[0]),
+    .out_valid     (engine_out_valid[0]),
+    .out_ready     (engine_out_ready[0]),
+    .out_data      (engine_out_data[0]),
+    .out_strb      (engine_out_strb[0]),
+    .out_eye       (engine_out_eye[0]),
+    .out_row       (engine_out_row[0]),
+    .out_col       (engine_out_col[0]),
+    .out_last      (engine_out_last[0]),
+    .tile_ready    (engine_tile_ready[0]),
     .busy          (engine_busy[0]),
     .clock_on      (engine_clock_on[0]),
     .scan_en       (scan_en),
@@ -423,18 +472,18 @@ module sgm_top
     .in_last       (in_last),
     .in_error      (in_error),
     .in_data       (in_data),
-    .credit_luma   (credit_luma[1]),
-    .credit_colour (credit_colour[1]),
-    .credit_mask   (credit_mask[1]),
-    .out_valid     (out_valid[1]),
-    .out_ready     (out_ready[1]),
-    .out_data      (out_data[1]),
-    .out_strb      (out_strb[1]),
-    .out_eye       (out_eye[1]),
-    .out_row       (out_row[1]),
-    .out_col       (out_col[1]),
-    .out_last      (out_last[1]),
-    .tile_ready    (tile_ready[1]),
+    .credit_luma   (engine_credit_luma[1]),
+    .credit_colour (engine_credit_colour[1]),
+    .credit_mask   (engine_credit_mask[1]),
+    .out_valid     (engine_out_valid[1]),
+    .out_ready     (engine_out_ready[1]),
+    .out_data      (engine_out_data[1]),
+    .out_strb      (engine_out_strb[1]),
+    .out_eye       (engine_out_eye[1]),
+    .out_row       (engine_out_row[1]),
+    .out_col       (engine_out_col[1]),
+    .out_last      (engine_out_last[1]),
+    .tile_ready    (engine_tile_ready[1]),
     .busy          (engine_busy[1]),
     .clock_on      (engine_clock_on[1]),
     .scan_en       (scan_en),
@@ -451,18 +500,18 @@ module sgm_top
     .in_last       (in_last),
     .in_error      (in_error),
     .in_data       (in_data),
-    .credit_luma   (credit_luma[2]),
-    .credit_colour (credit_colour[2]),
-    .credit_mask   (credit_mask[2]),
-    .out_valid     (out_valid[2]),
-    .out_ready     (out_ready[2]),
-    .out_data      (out_data[2]),
-    .out_strb      (out_strb[2]),
-    .out_eye       (out_eye[2]),
-    .out_row       (out_row[2]),
-    .out_col       (out_col[2]),
-    .out_last      (out_last[2]),
-    .tile_ready    (tile_ready[2]),
+    .credit_luma   (engine_credit_luma[2]),
+    .credit_colour (engine_credit_colour[2]),
+    .credit_mask   (engine_credit_mask[2]),
+    .out_valid     (engine_out_valid[2]),
+    .out_ready     (engine_out_ready[2]),
+    .out_data      (engine_out_data[2]),
+    .out_strb      (engine_out_strb[2]),
+    .out_eye       (engine_out_eye[2]),
+    .out_row       (engine_out_row[2]),
+    .out_col       (engine_out_col[2]),
+    .out_last      (engine_out_last[2]),
+    .tile_ready    (engine_tile_ready[2]),
     .busy          (engine_busy[2]),
     .clock_on      (engine_clock_on[2]),
     .scan_en       (scan_en),
@@ -479,18 +528,18 @@ module sgm_top
     .in_last       (in_last),
     .in_error      (in_error),
     .in_data       (in_data),
-    .credit_luma   (credit_luma[3]),
-    .credit_colour (credit_colour[3]),
-    .credit_mask   (credit_mask[3]),
-    .out_valid     (out_valid[3]),
-    .out_ready     (out_ready[3]),
-    .out_data      (out_data[3]),
-    .out_strb      (out_strb[3]),
-    .out_eye       (out_eye[3]),
-    .out_row       (out_row[3]),
-    .out_col       (out_col[3]),
-    .out_last      (out_last[3]),
-    .tile_ready    (tile_ready[3]),
+    .credit_luma   (engine_credit_luma[3]),
+    .credit_colour (engine_credit_colour[3]),
+    .credit_mask   (engine_credit_mask[3]),
+    .out_valid     (engine_out_valid[3]),
+    .out_ready     (engine_out_ready[3]),
+    .out_data      (engine_out_data[3]),
+    .out_strb      (engine_out_strb[3]),
+    .out_eye       (engine_out_eye[3]),
+    .out_row       (engine_out_row[3]),
+    .out_col       (engine_out_col[3]),
+    .out_last      (engine_out_last[3]),
+    .tile_ready    (engine_tile_ready[3]),
     .busy          (engine_busy[3]),
     .clock_on      (engine_clock_on[3]),
     .scan_en       (scan_en),
@@ -507,18 +556,18 @@ module sgm_top
     .in_last       (in_last),
     .in_error      (in_error),
     .in_data       (in_data),
-    .credit_luma   (credit_luma[4]),
-    .credit_colour (credit_colour[4]),
-    .credit_mask   (credit_mask[4]),
-    .out_valid     (out_valid[4]),
-    .out_ready     (out_ready[4]),
-    .out_data      (out_data[4]),
-    .out_strb      (out_strb[4]),
-    .out_eye       (out_eye[4]),
-    .out_row       (out_row[4]),
-    .out_col       (out_col[4]),
-    .out_last      (out_last[4]),
-    .tile_ready    (tile_ready[4]),
+    .credit_luma   (engine_credit_luma[4]),
+    .credit_colour (engine_credit_colour[4]),
+    .credit_mask   (engine_credit_mask[4]),
+    .out_valid     (engine_out_valid[4]),
+    .out_ready     (engine_out_ready[4]),
+    .out_data      (engine_out_data[4]),
+    .out_strb      (engine_out_strb[4]),
+    .out_eye       (engine_out_eye[4]),
+    .out_row       (engine_out_row[4]),
+    .out_col       (engine_out_col[4]),
+    .out_last      (engine_out_last[4]),
+    .tile_ready    (engine_tile_ready[4]),
     .busy          (engine_busy[4]),
     .clock_on      (engine_clock_on[4]),
     .scan_en       (scan_en),
@@ -535,18 +584,18 @@ module sgm_top
     .in_last       (in_last),
     .in_error      (in_error),
     .in_data       (in_data),
-    .credit_luma   (credit_luma[5]),
-    .credit_colour (credit_colour[5]),
-    .credit_mask   (credit_mask[5]),
-    .out_valid     (out_valid[5]),
-    .out_ready     (out_ready[5]),
-    .out_data      (out_data[5]),
-    .out_strb      (out_strb[5]),
-    .out_eye       (out_eye[5]),
-    .out_row       (out_row[5]),
-    .out_col       (out_col[5]),
-    .out_last      (out_last[5]),
-    .tile_ready    (tile_ready[5]),
+    .credit_luma   (engine_credit_luma[5]),
+    .credit_colour (engine_credit_colour[5]),
+    .credit_mask   (engine_credit_mask[5]),
+    .out_valid     (engine_out_valid[5]),
+    .out_ready     (engine_out_ready[5]),
+    .out_data      (engine_out_data[5]),
+    .out_strb      (engine_out_strb[5]),
+    .out_eye       (engine_out_eye[5]),
+    .out_row       (engine_out_row[5]),
+    .out_col       (engine_out_col[5]),
+    .out_last      (engine_out_last[5]),
+    .tile_ready    (engine_tile_ready[5]),
     .busy          (engine_busy[5]),
     .clock_on      (engine_clock_on[5]),
     .scan_en       (scan_en),

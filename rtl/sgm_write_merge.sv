@@ -192,6 +192,19 @@ module sgm_write_merge (
   logic [19:0] row_offset;
   logic [39:8] row_address;
 
+  // Registered copies of the configuration, which comes from the register
+  // block at the pins' side of the die. It is captured at the job's start
+  // and held until its end, and the merge reads it only for result bursts,
+  // which follow the job's start by many cycles, so a copy one cycle behind
+  // reads the same values.
+  logic [1:0][39:8] eye_base_q;
+  logic [15:8]      eye_stride_q;
+
+  always_ff @(posedge clk) begin
+    eye_base_q <= eye_base;
+    eye_stride_q <= eye_stride;
+  end
+
   always_ff @(posedge clk) begin
     if (state == SELECT && found && !push_waiting) begin
       selected <= pick;
@@ -201,14 +214,14 @@ module sgm_write_merge (
       row_burst <= out_col[pick][5:4];
     end
     if (state == PRODUCT) begin
-      product_low <= row_index * eye_stride[11:8];
-      product_high <= row_index * eye_stride[15:12];
+      product_low <= row_index * eye_stride_q[11:8];
+      product_high <= row_index * eye_stride_q[15:12];
     end
     if (state == SUM) begin
       row_offset <= {5'd0, product_low} + {1'b0, product_high, 4'd0} + {15'd0, row_column};
     end
     if (state == ADD) begin
-      row_address <= eye_base[row_eye] + {12'd0, row_offset};
+      row_address <= eye_base_q[row_eye] + {12'd0, row_offset};
     end
   end
 
