@@ -20,3 +20,12 @@ export ADDITIONAL_GDS = $(SGM_ENGINE_GDS)
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/top_layer_rc.tcl
+
+# Global route
+# The repair after the first global route buffered 217 nets, and the
+# incremental route after it stopped with GRT-0232 (run r10): one buffered
+# net ran over the lower west engine in a column of gcells that the grid's
+# M7 straps over the engines leave without vertical capacity, while the
+# first route had no overflow. The top therefore takes no repair at global
+# route; its last repair is the one after the tree, on placement parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
