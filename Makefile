@@ -101,7 +101,7 @@ $(E)/route.done: $(E)/cts.hash | $(E)/cts.done
 E_ECO_RESULTS = $(E)/results/asap7/sgm_engine/eco
 E_ECO_LOGS = $(E)/logs/asap7/sgm_engine/eco
 E_ECO_FLOW = $(E_BACK_FLOW) FLOW_VARIANT=eco
-E_ECO_MARGINS = SGM_ECO_SLEW_MARGIN=10 SGM_ECO_SETUP_MARGIN=5 SGM_ECO_ROUTE_ITERATIONS=10
+E_ECO_MARGINS = SGM_ECO_SLEW_MARGIN=35 SGM_ECO_SETUP_MARGIN=5 SGM_ECO_ROUTE_ITERATIONS=10
 $(E)/eco.hash: $(E)/cts.hash FORCE
 	@$(STAMP) $@ $(E)/cts.hash flow/extract.tcl flow/engine_eco.tcl $(E_ECO_MARGINS)
 $(E)/eco.done: $(E)/eco.hash | $(E)/route.done
@@ -445,7 +445,7 @@ signoff-top:
 	signoff run -j $(SIGNOFF_CORES) signoff/sgm_top.toml -D build=$(BUILD)
 
 # ---------------------------------------------------------------- checks
-.PHONY: all check-flow check-floorplan engine-timing top-timing engine-tree-report top-tree-report gated-flops count-slvt early signoff-function signoff-function-top signoff-function-engine ci ci-function ci-flow ci-placed clean
+.PHONY: all check-flow check-floorplan engine-timing top-timing top-timing-classes engine-tree-report top-tree-report gated-flops count-slvt early signoff-function signoff-function-top signoff-function-engine ci ci-function ci-flow ci-placed clean
 all: $(E)/final.done $(E)/abstract.done $(T)/final.done
 
 # Flow checks on the engine at global placement
@@ -472,6 +472,14 @@ top-timing: $(T)/place.done
 	  SGM_ODB=$(T_RESULTS)/3_place.odb SGM_SDC=flow/sdc/sgm_top.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/report_timing.tcl > $(T)/timing.txt
 	grep -A3 "^worst slack\|^tns" $(T)/timing.txt || true
+
+# Failing setup endpoints of the top after its tree, grouped by where their
+# paths start and end (placement parasitics); CLASSES_ODB names another stage
+CLASSES_ODB ?= $(T_RESULTS)/4_cts.odb
+top-timing-classes: $(T)/cts.done
+	SGM_SLOW_LIBS="$(SGM_SLOW_LIBS) $(E_MACRO_LIBS) $(ENGINE_VIEWS)/sgm_engine_slow.lib" SGM_FAST_LIBS="$(SGM_FAST_LIBS) $(E_MACRO_LIBS) $(ENGINE_VIEWS)/sgm_engine_fast.lib" \
+	  SGM_ODB=$(CLASSES_ODB) SGM_SDC=flow/sdc/sgm_top.sdc SGM_TREE=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/timing_classes.tcl | grep "^timing classes\|^class"
 
 # Clock tree of each level after CTS, one session a corner: stages,
 # insertion, skew, clock slew, the slowest branches, tree cells and hold buffers

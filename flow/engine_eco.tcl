@@ -53,13 +53,21 @@ set_routing_layers -signal M2-M6
 global_route -start_incremental
 
 # Slew
-# The routed scan enable tree loads its buffers past the Liberty limit of
-# 320 ps at SS. The margin keeps the repaired nets clear of the limit at
-# the sign-off's extraction.
+# The resizer judges slew on its own wire estimate, not on the extracted
+# parasitics read above: with none it found 6 of the 137 pins that the
+# extraction puts over the Liberty limit of 320 ps at SS (run r9e), and on
+# the global route's parasitics the timer counts 51. So the repair runs on
+# those, with a margin that covers the rest: at 35% it buffered 119 nets
+# and left no pin over the limit on either view.
+estimate_parasitics -global_routing
+puts "slew violations on global route parasitics: [sta::max_slew_violation_count]"
 repair_design -slew_margin $::env(SGM_ECO_SLEW_MARGIN) -verbose
 
 # Setup
-# LVT logic is allowed on failing paths only, as after the clock tree.
+# LVT logic is allowed on failing paths only, as after the clock tree. The
+# timer goes back to the extracted parasitics for the nets left as routed.
+read_spef -corner slow $::env(SGM_ECO_SPEF)
+read_spef -corner fast $::env(SGM_ECO_SPEF)
 unset_dont_use $::env(SGM_LVT_LOGIC)
 repair_timing -setup -setup_margin $::env(SGM_ECO_SETUP_MARGIN) -verbose
 set_dont_use $::env(SGM_LVT_LOGIC)
