@@ -683,6 +683,51 @@ violations.
      - every shape of VDD and VSS connected (check_power_grid); no drc yet
      - r9-tree-and-cells
 
+   * - r9
+     - engine, detailed route and final
+     - 6cd4010 (flow)
+     - final, routed
+     - -20.63 ps (sign-off, func SS)
+     - -50.3 ps
+     - +5.93 ps
+     - 0
+     - 0 (8 iterations)
+     - 200.826 x 153.900 um, 67,397 cells, 56.7%
+     - r10-top-boundary
+   * - h3
+     - top, h1 placement, tree without power recovery
+     - ca9e6b7 (working tree)
+     - clock tree
+     - -237.76 ps
+     - -6,630.87 ps
+     - +15.00 ps
+     - n/a
+     - n/a
+     - 2,114 hold buffers
+     - r10-top-boundary
+   * - p1
+     - top, r9 floorplan with the new grid, placed and through its tree
+     - ca9e6b7 (working tree)
+     - clock tree
+     - -229.78 ps
+     - -4,230.93 ps
+     - +15.00 ps
+     - n/a
+     - n/a
+     - placement -56.24 ps; 1,833 hold buffers
+     - r10-top-boundary
+   * - r10
+     - top, boundary registers, new grid
+     - ad2e0c5
+     - clock tree; global route stopped (GRT-0232) after its repair
+     - -28.52 ps
+     - -62.59 ps
+     - -32.27 ps
+     - 0 at the first route
+     - n/a
+     - 34,461 cells (size check), placement -7.35 ps
+     - r10-top-boundary
+
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants. The burst run's fix and the function sign-off of both
 levels after it are in function-signoff-burst.

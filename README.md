@@ -11,13 +11,13 @@ six times in a shared top (`sgm_top`).
 
 ![Engine partition after detailed routing](doc/images/engine_final.png)
 
-The engine partition after its detailed route (run r7, commit e6ca0f5, drawn by
+The engine partition after its detailed route (run r9, flow of commit 6cd4010, drawn by
 `scripts/layout_picture.py` from its final database). The path memories (grey, right) are stacked
 on the east edge with their pins facing the middle, and the luma and colour memories stand at the
 west edge's interface end, at the bottom. Blue is the landing buffers, green the line buffer,
 yellow the census, magenta the aggregation beside the path memories and red the fill; white cells
-are the port block, the clock tree and the repair and hold buffers. The top of the same run is in
-`doc/images/top_final.png`.
+are the port block, the clock tree and the repair and hold buffers. The top in
+`doc/images/top_final.png` is still that of run r7.
 
 ## Status
 
@@ -86,25 +86,39 @@ endpoint; its detailed route had not finished at this commit. The top after its 
 setup by 214 to 238 ps, mostly on the east engines' outputs crossing the hub; barring the hold
 cells outside hold repair (run h1) took 85 ps off the reset bypass paths and closed its hold.
 
+Record `runs/r10-top-boundary.rst` follows r9 on. r9's engine routed with no marker after eight
+iterations (2 h 22 min at eight threads, peak 27.0 GB); `signoff run --only` of its
+layout and timing checks passes routing, LVS, equivalence, clocks and the rest, and leaves setup at
+-20.6 ps on 7 endpoints and slew on 137 pins at SS, which the ECO stage takes (below). In the top,
+the tree's power recovery had turned about 2,000 placement buffers into LVT delay cells and let
+every path slow down to the worst slack (run h1); with the delay cells barred and recovery only
+once setup is met, the same placement ends its tree at TNS -6,631 ps instead of -135,107 ps (run
+h3). What was left were the engines' outputs into the hub and the configuration into the merge, so
+the top's RTL now registers each engine's `tile_ready` and credits, passes each result port
+through a register slice, and keeps copies of the merge's configuration (commit ad2e0c5; the top's
+bench, coverage and mutants pass on it). Run r10, from that RTL with the new grid, ends its tree at
+-28.52 ps setup (TNS -62.59 ps) and -32.27 ps hold, and its detailed route had not ended when this
+README was written.
+
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput, six engines, 32-row tiles | at least 713 pixels a kcycle (four lanes) | 722.2 (FIGURE of the sign-off's bench) | `.ci/run` from a clean clone of commit 04cb498 (106 minutes) |
-| throughput with 8-row tiles (reported) | none | 648.8 | bench run `test=thin`, same |
-| testbench on the RTL, 12 runs | all pass | 12 pass at both levels | same |
-| coverage and mutants | 90% each; 26 of 30 and 14 of 20 | top lines 100%, branches 99.9%, 27 of 30 and 15 of 20; engine lines 100%, branches 100%, 28 of 30 and 19 of 20 (survivors listed in `signoff/pending`) | same |
+| sustained throughput, six engines, 32-row tiles | at least 713 pixels a kcycle (four lanes) | 721.6 (FIGURE of the sign-off's bench on the boundary registers); 722.2 before them | `signoff run --only bench` of the top on commit ad2e0c5; `.ci/run` from a clean clone of commit 8d2456f |
+| throughput with 8-row tiles (reported) | none | 647.0 (648.8 before the boundary registers) | bench run `test=thin`, same |
+| testbench on the RTL, 12 runs | all pass | 12 pass at both levels (the top's 16 items on commit ad2e0c5) | same |
+| coverage and mutants | 90% each; 26 of 30 and 14 of 20 | top lines 100%, branches 99.9%, 27 of 30 and 16 of 20 (commit ad2e0c5); engine lines 100%, branches 100%, 28 of 30 and 19 of 20 (commit 8d2456f); survivors listed in `signoff/pending` | `signoff run --only coverage,mutants` of the top on ad2e0c5; `.ci/run` of 8d2456f |
 | engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | +26.73 ps, TNS 0 (r7: +19.64 ps) | r8, commit 865e627 |
-| top setup at SS after placement, functional mode | WNS -59 ps or better | -28.76 ps, TNS -944.9 ps, the read DMA's luma_choice (met); r8 -50.00 ps; -841.29 ps in r7 before the result registers | r9, commit 6cd4010, views of r9's engine after its tree; r8; r7 |
+| top setup at SS after placement, functional mode | WNS -59 ps or better | -7.35 ps, TNS -17.70 ps (met); h1 -67.45 ps before the boundary registers | r10, commit ad2e0c5, views of r9's engine after its tree; h1 |
 | engine after the clock tree, flow's figures | setup and hold met | setup +9.08 ps, hold +15.00 ps, TNS 0, 924 hold cells (r8: 2,751, most at the path memories' write data) | r9, commit 6cd4010 |
-| top after the clock tree, flow's figures | setup and hold met | setup -237.76 ps, TNS -135,107 ps, hold +15.00 ps (missed: the east engines' tile_ready into the scheduler, the reset bypass paths, m_axi_wdata outputs) | h1 (r9's floorplan, commit 740fc35), engine views after its tree |
+| top after the clock tree, flow's figures | setup and hold met | setup -28.52 ps, TNS -62.59 ps, hold -32.27 ps at one result slice's scan inputs (missed); h3 -237.76 ps, TNS -6,631 ps with the old RTL; h1 TNS -135,107 ps with power recovery | r10, commit ad2e0c5; h3 and h1 on r9's floorplan |
 | engine global route | no overflow | 0 overflow; after its repair setup -8.6 ps on one scan enable endpoint, hold +15.0 ps | r9, commit 6cd4010 |
-| engine detailed route | clean | 3 metal spacing violations at memory pins after 64 iterations, router's peak 27.9 GB (the earlier stops at 10% came from a wrong projection) | r7, commit e6ca0f5 |
-| top global route | no overflow | 0 overflow, 769,899 um | r7, commit e6ca0f5 |
+| engine detailed route | clean | 0 violations after 8 iterations, 2 h 22 min at eight threads, peak 27.0 GB, 387,214 um; the sign-off's routing check passes (r7 had 3 markers at memory pins) | r9, commit 6cd4010's flow, `signoff run --only` (output `r9-engine-layout`) |
+| top global route | no overflow | 0 overflow, 697,267 um at the first route; the incremental route after its repair stopped with GRT-0232 on one net, and the top now skips that repair | r10, commit ad2e0c5 |
 | top detailed route | clean | 0 violations after seven iterations (peak 16.4 GB, 686,410 um) | r7, commit e6ca0f5 |
-| engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 387.8 to 472.1 ps at SS, 9 to 16 stages, clock slew 36.6 ps at TT (missed; split gates gave 490.4 ps in run c3, gates held at the pin 502.1 ps in run c1a) | r9, commit 6cd4010, placement parasitics |
+| engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 387.8 to 472.1 ps at SS, 9 to 16 stages, clock slew 36.6 ps at TT (missed; split gates gave 490.4 ps in run c3, gates held at the pin 502.1 ps in run c1a) | r9, commit 6cd4010, placement parasitics; routed r9: the sign-off's clocks check passes, its latency figure 381.4 ps and skew 81.3 ps at SS |
 | clock insertion, top pin to any flop | at most 595 ps | 1,550.1 ps at the top's registers and 992.2 ps at the engines' flops, engine pins at 550.4 ps (missed); with the hub trunk 123.9 to 373.4 ps at the engine pins and up to 1,041.9 ps at the top's registers (placement estimate) | r7, commit e6ca0f5, `scripts/clock_insertion.tcl` on its final databases (record r7s-signoff); c2b, commit 86c543b, on r7's placed top |
 | engine cells (synthesized, size check's count) | 24,000 planned, 72,000 allowed | 60,068 (63,950 in all; met); r8: 60,506; r7: 72,223 | r9, commit 9f0a782's synthesis, `signoff run --only size` |
-| top's own cells (synthesized, size check's count) | 12,000 planned, 36,000 allowed (1.5 x the locked 24,000) | 29,311 (31,356 in all; met); r8: 29,253; r7: 37,723 | same |
+| top's own cells (synthesized, size check's count) | 12,000 planned, 36,000 allowed (1.5 x the locked 24,000) | 34,461 (36,757 in all; met) with the boundary registers; r9: 29,311; r7: 37,723 | r10, commit ad2e0c5, `signoff run --only size`; r9 |
 | partition utilization at start, top aspect | 53%; 1.44 to 1.76 | 53.0% (engine 201.204 x 154.170 um), top 631.746 x 395.550 um, 1.60:1 (from the flow's outline; `scripts/partition_check.tcl` not run on r8); r7: 1.92:1 (missed) | r8, commit 865e627; r7 |
 | plain channels | at most 12 um | 9.97 to 10.01 um between engines, none in the engine | r7, commit e6ca0f5, `scripts/partition_check.tcl` |
 | flops behind clock gates, whole block | at least 95% | 97.42% (engine 16,597 of 16,606, top 5,619 of 8,348) | `make gated-flops` on the final databases of r7, commit e6ca0f5 (record r7s-signoff) |
@@ -114,18 +128,19 @@ cells outside hold repair (run h1) took 85 ps off the reset bypass paths and clo
 | static IR drop | 1.0% engine, 1.5% top | engine 0.632% on VDD and 0.577% on VSS (met); top 137.08% on VSS and 102.65% on VDD on the hub's first row, which stood inside the grid's halo around the lower engines (missed; the floorplan now keeps rows out of it, not yet routed) | r7, commit e6ca0f5, whole sign-off runs (record r7w-whole-signoff) |
 | clock-domain crossings | every crossing listed with its scheme | engine 4 of 4; top functional mode passes, 473 shift-mode crossings unlisted in the whole run; with the shift-mode entries of commit b955028 the check passes on the same database (15 of 16 items, the 16th the open item they removed) | r7, commit e6ca0f5: whole run r7w (configuration e2d21c3) and `signoff run --only crossings` with the entries of commit b955028 |
 | flat timing across the hierarchy | met | func at SS setup -954.5 ps, hold -253.7 ps; func at FF setup -317.9 ps, hold -291.7 ps (missed, at the top's port registers and the old result merge) | `scripts/flat_timing.tcl` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
-| engine setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | setup in func at SS -6.1 ps on 4 of 34,253 endpoints (missed); hold and shift met | r7, commit e6ca0f5, `signoff run` on the routed engine |
-| engine slew and capacitance | within Liberty and the SDC | 108 scan enable pins over 320 ps at SS, worst 364 ps (missed) | same |
+| engine setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | setup in func at SS -20.6 ps on 7 of 34,217 endpoints (missed); TT, FF, hold and shift met; r7 -6.1 ps | r9 (flow of 6cd4010), `signoff run --only` (output `r9-engine-layout`); r7 |
+| engine slew and capacitance | within Liberty and the SDC | 137 pins over 320 ps at SS, worst 352 ps (missed); the ECO stage (run r9e) left none on its own views before its route, not yet judged | same |
 | DRC, LVS, antennas, full sign-off | SIGNOFF PASS | whole runs on r7: engine SIGNOFF FAIL, 21 checks pass (DRC on 69 of 345 windows, LVS, equivalence, bench, coverage, mutants, power, IR), gatesim timed out, size 72,223; top SIGNOFF FAIL, 20 pass (LVS, routing, gate-level runs, power), DRC 50,267 markers in three rules at the grid's via stacks, IR, levels, size 37,723; rtl, slack, electrical and clocks open at one or both | r7, commit e6ca0f5, configuration e2d21c3 (record r7w-whole-signoff) |
 
 Met on the latest figures: throughput, the bench, coverage and mutants, placement setup at both
-levels, both size bars (r9's netlists), the top's aspect (from the outline), channels, flops
-behind gates, SLVT, scan shift, idle power, the engine's IR drop, DRC and LVS, the top's LVS,
-routing and gate-level runs, both global routes and the top's detailed route. Missed and open in
-`signoff/pending`: the engine's tree and the clock's insertion from the top pin, flat timing, the
-engine's routed slack, slew and 3 route markers, its gate-level runs (timed out), the top's slack
-after its tree and routed, slew, clocks, DRC in its grid, IR drop, both levels' RTL comparison,
-and SIGNOFF PASS at either level.
+levels, both size bars (r9's engine and r10's top), the top's aspect (from the outline), channels,
+flops behind gates, SLVT, scan shift, idle power, the engine's IR drop, DRC and LVS, the engine's
+detailed route (r9, no marker), the top's LVS, routing and gate-level runs (r7), and the first
+global route at both levels. Missed and open in `signoff/pending`: the engine's tree and the
+clock's insertion from the top pin, flat timing, the engine's routed slack and slew (r9, the ECO
+not yet judged), its gate-level runs (timed out), the top's setup and hold after its tree (r10),
+its routed slack, slew and clocks, DRC in its grid and IR drop (r7; the new grid not yet routed
+and judged), both levels' RTL comparison, and SIGNOFF PASS at either level.
 
 ## RTL freeze
 
@@ -153,7 +168,7 @@ reference model).
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
   detailed route peaks near 28 GB and takes about three hours at eight threads, the top's about
   two. `make engine-eco` runs the ECO stage on the routed engine; it is not yet on the default
-  path (see Status).
+  path, since no run of it has been through its route (see Status).
 - `make handoff` writes the views for chip integration from the final databases (GDS, LEF,
   Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for both levels, the scan chain
   descriptions and the cell-list pair) into `build/handoff`, and `make handoff-check` reads them
