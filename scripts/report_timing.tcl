@@ -3,23 +3,7 @@
 # SGM_PATHS (number of endpoints to list, default 30), SGM_MODE (set it to
 # func to hold scan_en and test_mode at 0 as the sign-off's functional mode
 # does), SGM_TREE (set it to 1 once the clock tree is built)
-define_corners slow fast
-foreach lib $::env(SGM_SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(SGM_FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
-read_db $::env(SGM_ODB)
-if {[info exists ::env(SGM_MODE)]} {
-  set ::SIGNOFF_MODE $::env(SGM_MODE)
-}
-if {[info exists ::env(SGM_TREE)] && $::env(SGM_TREE)} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(SGM_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+source [file join [file dirname [info script]] timing_session.tcl]
 
 set count [expr {[info exists ::env(SGM_PATHS)] ? $::env(SGM_PATHS) : 30}]
 report_worst_slack -max

@@ -6,21 +6,8 @@
 # (1 once the clock tree is built), PLATFORM_DIR. Placement parasitics and
 # the platform's wire figures, as scripts/report_timing.tcl, in the
 # functional mode (scan_en and test_mode held at 0).
-define_corners slow fast
-foreach lib $::env(SGM_SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(SGM_FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
-read_db $::env(SGM_ODB)
-set ::SIGNOFF_MODE func
-if {[info exists ::env(SGM_TREE)] && $::env(SGM_TREE)} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(SGM_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set ::env(SGM_MODE) func
+source [file join [file dirname [info script]] timing_session.tcl]
 
 # The place of a pin: a port, an engine pin (the engines are u_engine0 to
 # u_engine5), or a unit's flops, named by the first level of the pin's
