@@ -154,6 +154,9 @@ coverage,mutants``, outputs under ``build/signoff/sgm_top-bench`` and ``sgm_top-
      - 27 of 30, 15 of 20
      - 27 of 30, 16 of 20
 
+``signoff run --early`` of the top on r10's synthesized netlist (the check that CI runs) passes
+lock, constrained (19 of 19), exceptions and sdc (21 of 21), with 24,004 timed endpoints.
+
 The survivors are 4, 10 and 14, and among the control mutants 93, 94, 97 and 102; 107 is now
 caught. The run notes that the survivors were not tried for equivalence because its Yosys exited
 with -9: the kernel's out-of-memory killer stopped it (12.1 GB) while the engine's ECO route and
@@ -303,7 +306,7 @@ extraction again for the setup repair.
 The second try repaired slew as above and setup to +5.59 ps in its own view (1 buffer removed,
 9 cells resized, 1 inserted), and sent 524 nets of 303 new or resized cells back to the router.
 The router's first pass over the engine with those nets took about an hour at four threads beside
-the top's route, and the stage had not ended when this record was written. Its output (variant
+the top's route and left 4,300 markers, and the stage had not ended when this record was written. Its output (variant
 ``eco``) is therefore not judged, and the final report, the GDS and the sign-off still take the
 routed database.
 
