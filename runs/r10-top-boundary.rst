@@ -231,6 +231,14 @@ lists one net (``net11467``) with a demand of 1 against a capacity of 0 in gcell
 engine takes the column's vertical capacity. ``flow/top_backend.mk`` now sets
 ``SKIP_INCREMENTAL_REPAIR = 1`` for the top, so its last repair is the one after the tree.
 
+Detailed route
+~~~~~~~~~~~~~~
+
+With the repair skipped, global route had no overflow, and the detailed route (eight threads,
+beside the engine's ECO) ended with no violation after seven iterations (18,355 markers after the
+first, then 2,298, 1,456, 59, 1, 1 and 0), in 2 h 36 min with a peak of 16.2 GB, 615,541 um of
+wire and 471,608 vias. Fill followed; the final report had started when the runs were stopped.
+
 r9's engine: detailed route and final stage
 -------------------------------------------
 
@@ -313,9 +321,8 @@ routed database.
 Not run in this record
 ----------------------
 
-- The detailed route of r10's top had not ended (2,298 markers after its first optimization
-  iteration, beside the engine's ECO), so no top with the boundary registers or the new grid has
-  been through drc, ir, lvs, rtl or the other layout checks.
+- r10's final report and GDS had not been written when the runs were stopped, so no top with the
+  boundary registers or the new grid has been through drc, ir, lvs, rtl or the other layout checks.
 - The engine's gate-level runs, rtl, power, ir and drc were not rerun on r9; their last figures
   are those of r7's whole run.
 - ``make handoff`` was not rerun.

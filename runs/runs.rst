@@ -719,12 +719,12 @@ violations.
    * - r10
      - top, boundary registers, new grid
      - ad2e0c5
-     - clock tree; global route stopped (GRT-0232) after its repair
-     - -28.52 ps
+     - detailed route (the repair at global route skipped after GRT-0232)
+     - -28.52 ps (after the tree)
      - -62.59 ps
      - -32.27 ps
-     - 0 at the first route
-     - n/a
+     - 0
+     - 0 (7 iterations)
      - 34,461 cells (size check), placement -7.35 ps
      - r10-top-boundary
 

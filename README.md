@@ -97,8 +97,8 @@ h3). What was left were the engines' outputs into the hub and the configuration 
 the top's RTL now registers each engine's `tile_ready` and credits, passes each result port
 through a register slice, and keeps copies of the merge's configuration (commit ad2e0c5; the top's
 bench, coverage and mutants pass on it). Run r10, from that RTL with the new grid, ends its tree at
--28.52 ps setup (TNS -62.59 ps) and -32.27 ps hold, and its detailed route had not ended when this
-README was written.
+-28.52 ps setup (TNS -62.59 ps) and -32.27 ps hold, and routed with no violation; its final report
+and GDS, and so its sign-off, are still to come.
 
 
 | target | limit | measured | run |
@@ -114,7 +114,7 @@ README was written.
 | engine global route | no overflow | 0 overflow; after its repair setup -8.6 ps on one scan enable endpoint, hold +15.0 ps | r9, commit 6cd4010 |
 | engine detailed route | clean | 0 violations after 8 iterations, 2 h 22 min at eight threads, peak 27.0 GB, 387,214 um; the sign-off's routing check passes (r7 had 3 markers at memory pins) | r9, commit 6cd4010's flow, `signoff run --only` (output `r9-engine-layout`) |
 | top global route | no overflow | 0 overflow, 697,267 um at the first route; the incremental route after its repair stopped with GRT-0232 on one net, and the top now skips that repair | r10, commit ad2e0c5 |
-| top detailed route | clean | 0 violations after seven iterations (peak 16.4 GB, 686,410 um) | r7, commit e6ca0f5 |
+| top detailed route | clean | 0 violations after seven iterations (2 h 36 min at eight threads, peak 16.2 GB, 615,541 um), final report and GDS not yet written; r7 also clean | r10, commit de81b93's flow |
 | engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 387.8 to 472.1 ps at SS, 9 to 16 stages, clock slew 36.6 ps at TT (missed; split gates gave 490.4 ps in run c3, gates held at the pin 502.1 ps in run c1a) | r9, commit 6cd4010, placement parasitics; routed r9: the sign-off's clocks check passes, its latency figure 381.4 ps and skew 81.3 ps at SS |
 | clock insertion, top pin to any flop | at most 595 ps | 1,550.1 ps at the top's registers and 992.2 ps at the engines' flops, engine pins at 550.4 ps (missed); with the hub trunk 123.9 to 373.4 ps at the engine pins and up to 1,041.9 ps at the top's registers (placement estimate) | r7, commit e6ca0f5, `scripts/clock_insertion.tcl` on its final databases (record r7s-signoff); c2b, commit 86c543b, on r7's placed top |
 | engine cells (synthesized, size check's count) | 24,000 planned, 72,000 allowed | 60,068 (63,950 in all; met); r8: 60,506; r7: 72,223 | r9, commit 9f0a782's synthesis, `signoff run --only size` |
