@@ -237,7 +237,11 @@ Detailed route
 With the repair skipped, global route had no overflow, and the detailed route (eight threads,
 beside the engine's ECO) ended with no violation after seven iterations (18,355 markers after the
 first, then 2,298, 1,456, 59, 1, 1 and 0), in 2 h 36 min with a peak of 16.2 GB, 615,541 um of
-wire and 471,608 vias. Fill followed; the final report had started when the runs were stopped.
+wire and 471,608 vias. Fill followed, and the final report was stopped with the other runs before it
+wrote its database. Its static IR analysis had printed, for VDD at the slow corner, a worst drop of
+26.0 mV (4.13%, total power 39.5 mW). That is the flow's own analysis, with its default feed points,
+not the sign-off's ir check, which feeds the grid at the top's M9 pins against 1.5%. Where the
+worst point lies was not read.
 
 r9's engine: detailed route and final stage
 -------------------------------------------
