@@ -164,9 +164,8 @@ reference model).
   The function sign-off of the two levels runs side by side. From a clean clone with an empty
   HOME, `.ci/run` passed on commit 8d2456f in 106 minutes (throughput FIGURE 722.2), on e55e4a5 in 112 minutes (and on 04cb498 in 106, on a machine that was also running two
   sign-off runs); the bench build and the mutants take most of it, well over the 20 minutes aimed
-  at. The commits after 8d2456f change the top's RTL and the flow. Their top-level bench, coverage
-  and mutants and the top's `--early` check were run one by one and pass (record r10-top-boundary),
-  and the whole `.ci/run` has not been rehearsed on them.
+  at. The commits after 8d2456f change the top's RTL and the flow. On commit 76715f0, `.ci/run` from a
+  clean clone with an empty HOME passed in 100 minutes (throughput FIGURE 721.6).
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
   detailed route peaks near 28 GB and takes about three hours at eight threads, the top's about
   two. `make engine-eco` runs the ECO stage on the routed engine; it is not yet on the default
