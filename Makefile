@@ -101,9 +101,9 @@ $(E)/route.done: $(E)/cts.hash | $(E)/cts.done
 E_ECO_RESULTS = $(E)/results/asap7/sgm_engine/eco
 E_ECO_LOGS = $(E)/logs/asap7/sgm_engine/eco
 E_ECO_FLOW = $(E_BACK_FLOW) FLOW_VARIANT=eco
-E_ECO_MARGINS = SGM_ECO_SLEW_MARGIN=35 SGM_ECO_SETUP_MARGIN=5 SGM_ECO_ROUTE_ITERATIONS=10
+E_ECO_MARGINS = SGM_ECO_SLEW_MARGIN=35 SGM_ECO_SETUP_MARGIN=5 SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_SIGNAL_LAYERS=M2-M6
 $(E)/eco.hash: $(E)/cts.hash FORCE
-	@$(STAMP) $@ $(E)/cts.hash flow/extract.tcl flow/engine_eco.tcl $(E_ECO_MARGINS)
+	@$(STAMP) $@ $(E)/cts.hash flow/extract.tcl flow/eco.tcl $(E_ECO_MARGINS)
 $(E)/eco.done: $(E)/eco.hash | $(E)/route.done
 	mkdir -p $(E_ECO_RESULTS) $(E_ECO_LOGS) $(E)/reports/asap7/sgm_engine/eco
 	env SGM_ODB=$(E_RESULTS)/5_route.odb SGM_SPEF_OUT=$(E_ECO_RESULTS)/5_route.spef PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -113,7 +113,7 @@ $(E)/eco.done: $(E)/eco.hash | $(E)/route.done
 	  SGM_ECO_RESULTS=$(E_ECO_RESULTS) SGM_ECO_REPORTS=$(E)/reports/asap7/sgm_engine/eco \
 	  SGM_SLOW_LIBS="$(SGM_SLOW_LIBS) $(E_MACRO_LIBS)" SGM_FAST_LIBS="$(SGM_FAST_LIBS) $(E_MACRO_LIBS)" \
 	  SGM_DONT_USE="$(SGM_DONT_USE)" SGM_LVT_LOGIC="$(SGM_LVT_LOGIC)" \
-	  openroad -no_splash -threads $(NUM_CORES) -exit flow/engine_eco.tcl > $(E_ECO_LOGS)/5_4_eco.log 2>&1 \
+	  openroad -no_splash -threads $(NUM_CORES) -exit flow/eco.tcl > $(E_ECO_LOGS)/5_4_eco.log 2>&1 \
 	  || { tail -20 $(E_ECO_LOGS)/5_4_eco.log; exit 1; }
 	touch $@
 $(E)/final.done: $(E)/cts.hash | $(E)/route.done
@@ -232,6 +232,40 @@ $(T)/final.done: $(T)/cts.hash | $(T)/route.done $(E)/final.done
 	$(T_BACK_FLOW) do-gds
 	tclsh scripts/count_slvt $(T_RESULTS)
 	touch $@
+
+# ECO on the routed top: slew, setup and hold (flow/eco.tcl), written as
+# 6_1_fill.odb of the flow variant eco; its final report and GDS follow
+# (make top-eco-final). Run r10's routed top missed the slew limit on 535
+# pins at SS (long hub-to-strip wires, with no repair after the global
+# route) and hold by 273 ps at one result slice, whose split clock gates
+# are clocked about 600 ps apart. The stage is not yet on the default path.
+T_ECO_RESULTS = $(T)/results/asap7/sgm_top/eco
+T_ECO_LOGS = $(T)/logs/asap7/sgm_top/eco
+T_ECO_MARGINS = SGM_ECO_SLEW_MARGIN=35 SGM_ECO_SETUP_MARGIN=5 SGM_ECO_HOLD_MARGIN=15 \
+  SGM_ECO_HOLD_SETUP_KEEP=100 SGM_ECO_HOLD_CELLS_AN_ENDPOINT=10 SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_SIGNAL_LAYERS=M2-M7
+$(T)/eco.hash: $(T)/cts.hash FORCE
+	@$(STAMP) $@ $(T)/cts.hash $(E)/abstract.hash flow/extract.tcl flow/eco.tcl $(T_ECO_MARGINS)
+$(T)/eco.done: $(T)/eco.hash | $(T)/route.done $(E)/abstract.done
+	mkdir -p $(T_ECO_RESULTS) $(T_ECO_LOGS) $(T)/reports/asap7/sgm_top/eco
+	env SGM_ODB=$(T_RESULTS)/5_route.odb SGM_SPEF_OUT=$(T_ECO_RESULTS)/5_route.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl > $(T_ECO_LOGS)/5_4_extract.log 2>&1
+	env $(T_ECO_MARGINS) PLATFORM_DIR=$(PLATFORM_DIR) SGM_ROUTED_ODB=$(T_RESULTS)/5_route.odb \
+	  SGM_ECO_SPEF=$(T_ECO_RESULTS)/5_route.spef SGM_SDC_PATH=flow/sdc/sgm_top.sdc \
+	  SGM_ECO_RESULTS=$(T_ECO_RESULTS) SGM_ECO_REPORTS=$(T)/reports/asap7/sgm_top/eco \
+	  SGM_SLOW_LIBS="$(SGM_SLOW_LIBS) $(E_MACRO_LIBS) $(ENGINE_VIEWS)/sgm_engine_slow.lib" \
+	  SGM_FAST_LIBS="$(SGM_FAST_LIBS) $(E_MACRO_LIBS) $(ENGINE_VIEWS)/sgm_engine_fast.lib" \
+	  SGM_DONT_USE="$(SGM_DONT_USE)" SGM_LVT_LOGIC="$(SGM_LVT_LOGIC)" SGM_HOLD_CELLS="$(SGM_HOLD_CELLS)" \
+	  openroad -no_splash -threads $(NUM_CORES) -exit flow/eco.tcl > $(T_ECO_LOGS)/5_4_eco.log 2>&1 \
+	  || { tail -20 $(T_ECO_LOGS)/5_4_eco.log; exit 1; }
+	cp $(T_RESULTS)/5_route.sdc $(T_ECO_RESULTS)/5_route.sdc
+	touch $@
+$(T)/eco_final.done: $(T)/eco.hash | $(T)/eco.done $(E)/final.done
+	$(T_BACK_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(T_BACK_FLOW) FLOW_VARIANT=eco do-gds
+	touch $@
+.PHONY: top-eco top-eco-final
+top-eco: $(T)/eco.done
+top-eco-final: $(T)/eco_final.done
 
 top-flow-%: FORCE
 	$(T_FLOW) $*

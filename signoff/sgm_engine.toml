@@ -8,11 +8,14 @@ patience = 2
 
 [vars]
 build = "build"
+# The flow variant whose final database and GDS are judged: base, or eco
+# once the ECO stage has run (make engine-eco-final)
+variant = "base"
 
 [files]
 synth = "$build/sgm_engine/results/asap7/sgm_engine/base/1_2_yosys.v"
-odb = "$build/sgm_engine/results/asap7/sgm_engine/base/6_final.odb"
-gds = "$build/sgm_engine/results/asap7/sgm_engine/base/6_final.gds"
+odb = "$build/sgm_engine/results/asap7/sgm_engine/$variant/6_final.odb"
+gds = "$build/sgm_engine/results/asap7/sgm_engine/$variant/6_final.gds"
 
 # Power at the sustained workload's window, which the bench marks with
 # FIGURE lines

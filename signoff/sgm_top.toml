@@ -5,11 +5,15 @@ patience = 3
 
 [vars]
 build = "build"
+# The flow variants whose final databases and GDS are judged: base, or eco
+# once a level's ECO stage has run (make top-eco-final, engine-eco-final)
+variant = "base"
+engine_variant = "base"
 
 [files]
 synth = "$build/sgm_top/results/asap7/sgm_top/base/1_2_yosys.v"
-odb = "$build/sgm_top/results/asap7/sgm_top/base/6_final.odb"
-gds = "$build/sgm_top/results/asap7/sgm_top/base/6_final.gds"
+odb = "$build/sgm_top/results/asap7/sgm_top/$variant/6_final.odb"
+gds = "$build/sgm_top/results/asap7/sgm_top/$variant/6_final.gds"
 
 # Power at the sustained workload's window, which the bench marks with
 # FIGURE lines
@@ -46,7 +50,7 @@ model = ["sim/fakeram7_128x64.sv"]
 [[macro]]
 name = "sgm_engine"
 lef = "$build/sgm_engine/views/sgm_engine.lef"
-gds = "$build/sgm_engine/results/asap7/sgm_engine/base/6_final.gds"
+gds = "$build/sgm_engine/results/asap7/sgm_engine/$engine_variant/6_final.gds"
 lib = { slow = "$build/sgm_engine/views/sgm_engine_slow.lib", typical = "$build/sgm_engine/views/sgm_engine_typical.lib", fast = "$build/sgm_engine/views/sgm_engine_fast.lib" }
 
 # Ports that the interface leaves unused or fixed

@@ -1,4 +1,5 @@
-# Engine ECO on the routed database: slew, setup and router markers
+# ECO on a routed database of either level: slew, setup, hold (when
+# SGM_ECO_HOLD_MARGIN is given) and the router's markers
 set platform $::env(PLATFORM_DIR)
 set results $::env(SGM_ECO_RESULTS)
 set reports $::env(SGM_ECO_REPORTS)
@@ -49,7 +50,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-set_routing_layers -signal M2-M6
+set_routing_layers -signal $::env(SGM_ECO_SIGNAL_LAYERS)
 global_route -start_incremental
 
 # Slew
@@ -71,6 +72,52 @@ read_spef -corner fast $::env(SGM_ECO_SPEF)
 unset_dont_use $::env(SGM_LVT_LOGIC)
 repair_timing -setup -setup_margin $::env(SGM_ECO_SETUP_MARGIN) -verbose
 set_dont_use $::env(SGM_LVT_LOGIC)
+
+# Hold
+# Hold repair takes the delay cells alone, as after the tree. Where the
+# resizer leaves an endpoint (RSZ-0064), a delay cell goes straight before
+# its pin, one at a time while the endpoint misses and keeps at least
+# SGM_ECO_HOLD_SETUP_KEEP of setup slack (a delay cell's delay at SS), up to
+# SGM_ECO_HOLD_CELLS_AN_ENDPOINT cells.
+if {[info exists ::env(SGM_ECO_HOLD_MARGIN)]} {
+  unset_dont_use $::env(SGM_HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(SGM_ECO_HOLD_MARGIN) -verbose
+  set delay_cell [lindex $::env(SGM_HOLD_CELLS) end]
+  set inserted 0
+  for {set round 0} {$round < $::env(SGM_ECO_HOLD_CELLS_AN_ENDPOINT)} {incr round} {
+    # The paths are read out before any setup slack is asked for, since a
+    # setup search frees them (a crash in run r10's probe).
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(SGM_ECO_HOLD_MARGIN)] {
+      set pin [get_property $path endpoint]
+      if {![get_property $pin is_port] && [get_property $path slack] < $::env(SGM_ECO_HOLD_MARGIN)} {
+        lappend ends [get_full_name $pin]
+      }
+    }
+    set left {}
+    foreach name $ends {
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      if {$setup ne "INFINITY" && $setup < $::env(SGM_ECO_HOLD_SETUP_KEEP)} {
+        puts "ECO: hold left at [get_full_name $pin]: setup slack $setup"
+        continue
+      }
+      lappend left $pin
+    }
+    if {![llength $left]} {
+      break
+    }
+    foreach pin $left {
+      set net [get_full_name [get_nets -of_objects $pin]]
+      insert_buffer -buffer_cell $delay_cell -net $net -load_pins [get_full_name $pin] \
+        -buffer_name eco_hold_${round}_$inserted -net_name eco_hold_net_${round}_$inserted
+      incr inserted
+    }
+    puts "ECO: round $round, [llength $left] delay cells before hold endpoints"
+  }
+  puts "ECO: $inserted delay cells before hold endpoints"
+  set_dont_use $::env(SGM_HOLD_CELLS)
+}
 
 # Legalize new and resized cells only
 set changed {}
@@ -111,7 +158,11 @@ foreach inst [$block getInsts] {
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set net [[$inst findITerm {rd_out[0]}] getNet]
+    set iterm [$inst findITerm {rd_out[0]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
     dict set nets [$net getName] $net
   }
 }
@@ -122,7 +173,7 @@ foreach net [dict values $nets] {
   }
 }
 puts "ECO: [dict size $nets] nets to route again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
 # Detailed route
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(SGM_ECO_ROUTE_ITERATIONS) -verbose 1
