@@ -101,7 +101,8 @@ $(E)/route.done: $(E)/cts.hash | $(E)/cts.done
 E_ECO_RESULTS = $(E)/results/asap7/sgm_engine/eco
 E_ECO_LOGS = $(E)/logs/asap7/sgm_engine/eco
 E_ECO_FLOW = $(E_BACK_FLOW) FLOW_VARIANT=eco
-E_ECO_MARGINS = SGM_ECO_SLEW_MARGIN=35 SGM_ECO_SETUP_MARGIN=5 SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_SIGNAL_LAYERS=M2-M6
+E_ECO_MARGINS = SGM_ECO_SLEW_MARGIN=35 SGM_ECO_SETUP_MARGIN=5 SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_SIGNAL_LAYERS=M2-M6 \
+  SGM_ECO_NEIGHBOUR_HALO=1.0
 $(E)/eco.hash: $(E)/cts.hash FORCE
 	@$(STAMP) $@ $(E)/cts.hash flow/extract.tcl flow/eco.tcl $(E_ECO_MARGINS)
 $(E)/eco.done: $(E)/eco.hash | $(E)/route.done
@@ -115,6 +116,7 @@ $(E)/eco.done: $(E)/eco.hash | $(E)/route.done
 	  SGM_DONT_USE="$(SGM_DONT_USE)" SGM_LVT_LOGIC="$(SGM_LVT_LOGIC)" \
 	  openroad -no_splash -threads $(NUM_CORES) -exit flow/eco.tcl > $(E_ECO_LOGS)/5_4_eco.log 2>&1 \
 	  || { tail -20 $(E_ECO_LOGS)/5_4_eco.log; exit 1; }
+	cp $(E_RESULTS)/5_route.sdc $(E_ECO_RESULTS)/5_route.sdc
 	touch $@
 $(E)/final.done: $(E)/cts.hash | $(E)/route.done
 	$(E_BACK_FLOW) do-finish
@@ -242,7 +244,8 @@ $(T)/final.done: $(T)/cts.hash | $(T)/route.done $(E)/final.done
 T_ECO_RESULTS = $(T)/results/asap7/sgm_top/eco
 T_ECO_LOGS = $(T)/logs/asap7/sgm_top/eco
 T_ECO_MARGINS = SGM_ECO_SLEW_MARGIN=35 SGM_ECO_SETUP_MARGIN=5 SGM_ECO_HOLD_MARGIN=15 \
-  SGM_ECO_HOLD_SETUP_KEEP=100 SGM_ECO_HOLD_CELLS_AN_ENDPOINT=10 SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_SIGNAL_LAYERS=M2-M7
+  SGM_ECO_HOLD_SETUP_KEEP=100 SGM_ECO_HOLD_CELLS_AN_ENDPOINT=10 SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_SIGNAL_LAYERS=M2-M7 \
+  SGM_ECO_NEIGHBOUR_HALO=1.0
 $(T)/eco.hash: $(T)/cts.hash FORCE
 	@$(STAMP) $@ $(T)/cts.hash $(E)/abstract.hash flow/extract.tcl flow/eco.tcl $(T_ECO_MARGINS)
 $(T)/eco.done: $(T)/eco.hash | $(T)/route.done $(E)/abstract.done

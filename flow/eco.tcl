@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 set_routing_layers -signal $::env(SGM_ECO_SIGNAL_LAYERS)
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # Slew
 # The resizer judges slew on its own wire estimate, not on the extracted
@@ -142,13 +142,15 @@ puts "ECO: [llength $changed] cells added or resized"
 
 # Nets to route again
 # Every net on a new, resized or moved cell loses its wire, and so do the
-# nets of the router's markers, bit 0 of each memory's read data.
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
+# nets of the cells beside it, within SGM_ECO_NEIGHBOUR_HALO um in its own
+# row and the rows above and below: r9e's route stopped with DRT-1231 at a
+# flop's scan input that had lost its access point, on a net that the edits
+# had not touched, and again with the halo in the cell's own row alone. The
+# router works out access points again only for cells on nets that lose
+# their wires. The nets of the router's markers, bit 0 of each memory's read
+# data, go too.
+proc sgm_eco_add_nets {nets_var inst} {
+  upvar 1 $nets_var nets
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -156,6 +158,42 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set halo [expr {round($::env(SGM_ECO_NEIGHBOUR_HALO) * [$block getDbUnitsPerMicron])}]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set nets {}
+set edited 0
+set neighbours {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr edited
+  sgm_eco_add_nets nets $inst
+  set box [$inst getBBox]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    foreach other [dict get $rows $y] {
+      set obox [$other getBBox]
+      if {[$obox xMax] >= [$box xMin] - $halo && [$obox xMin] <= [$box xMax] + $halo && $other ne $inst} {
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+foreach other [dict values $neighbours] {
+  sgm_eco_add_nets nets $other
+}
+puts "ECO: $edited cells edited or moved, [dict size $neighbours] beside them"
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set iterm [$inst findITerm {rd_out[0]}]
@@ -174,6 +212,9 @@ foreach net [dict values $nets] {
 }
 puts "ECO: [dict size $nets] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+
+# The edited database before its detailed route, to start the route again
+write_db $results/5_4_eco_edits.odb
 
 # Detailed route
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(SGM_ECO_ROUTE_ITERATIONS) -verbose 1

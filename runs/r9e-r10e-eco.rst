@@ -1,0 +1,63 @@
+r9e and r10e: the ECO stage on the routed engine and the routed top
+=====================================================================
+
+``flow/eco.tcl`` (until commit 285ba15 ``flow/engine_eco.tcl``, engine only) edits a routed
+database and routes the edits. It first extracts parasitics in a session of its own
+(``flow/extract.tcl``). It then repairs slew on the global route's parasitics at a 35% margin and
+setup at a 5 ps margin on the extraction, and, where the level asks for it, hold at a 15 ps margin.
+New and resized cells are legalized with every other cell locked. The nets of edited cells lose
+their wires, and the incremental global and detailed routes follow. The result is written as
+``6_1_fill.odb`` of flow variant ``eco``. All runs in this record are at fixed thread counts: the
+engine at eight, the top at six.
+
+Run r9e: the engine (build/r9, flow of commit 6cd4010, routed database of record r10-top-boundary)
+----------------------------------------------------------------------------------------------------
+
+The second try of record r10-top-boundary was run again at eight threads (``engine_eco.tcl`` of
+commit c0b9476). Its edits were the same as before: 211 slew violations found, 201 buffers in 119
+nets, 94 cells resized, setup to +5.59 ps in its own view, 303 cells edited and 524 nets sent back
+to the router. The router's first pass ended after 23 minutes with 1,516 markers. In the second
+pass it stopped::
+
+   [ERROR DRT-1231] Pin u_aggregation/u_path_left/g_horizontal.history\[0\]\[111\]$_DFFE_PP_/SI does not have access point
+
+That flop's net had not been edited. Its scan input had lost its access point, presumably to a
+new or resized cell beside it (the database was not written, so this was not checked). The stage
+now also takes the wires off the nets of every cell within 0.5 um of an edited cell in its row
+(``SGM_ECO_NEIGHBOUR_HALO``). In the third try that was 550 cells beside the 303 edited ones, and
+2,129 nets to route again. The third try ran ``flow/eco.tcl`` of this record's commit, whose
+steps for the engine are those of the second try plus that one; the hold step does not run at
+this level.
+
+The router's first pass left 9,244 markers and its second 1,801. In the third pass it stopped
+with DRT-1231 at the same pin. The router works out access points again only for cells on nets
+that lose their wires, and this flop had not been beside an edited cell in its own row. The
+stage now takes the wires off the nets of cells within 1.0 um of an edited cell, in its own row
+and in the rows above and below. It also writes the edited database before the detailed route
+(``5_4_eco_edits.odb``), so that the route can be started again alone. The fourth try runs with
+that.
+
+Run r10e: the top (build/r10, RTL of commit ad2e0c5, routed database of record r10-top-boundary)
+----------------------------------------------------------------------------------------------------
+
+The first try stopped with GRT-0232 at the end of ``repair_design``: the incremental global route
+had been opened without ``-allow_congestion``, and the top's grid leaves gcells over the engines
+with no M7 capacity (record r10s-top-layout-checks). The stage now opens and closes the
+incremental route with congestion allowed and writes the congestion report, so that the detailed
+route settles what is left.
+
+The second try read the same figures as the sign-off before its edits::
+
+   Before the ECO
+   worst slack max -639.82
+   worst slack min -321.34
+   tns max -14062.33
+   slew violations before: 535
+   slew violations on global route parasitics: 444
+
+``repair_design`` found 864 violations at the 35% margin, inserted 1,547 buffers in 813 nets and
+resized 174 cells, which took setup from -639.8 ps to -34.9 ps. Setup repair then took it to
+-21.6 ps (read DMA endpoints, 3 buffers, 17 cells resized, 1 cloned). Hold repair found 578
+endpoints, the worst -321.3 ps at result slice 3's scan inputs. After about 620 rounds it stood
+at -112.1 ps (TNS -3,464 ps). This try runs with the halo in the cell's own row only (0.5 um),
+the script as it stood before the engine's third stop.

@@ -97,8 +97,16 @@ h3). What was left were the engines' outputs into the hub and the configuration 
 the top's RTL now registers each engine's `tile_ready` and credits, passes each result port
 through a register slice, and keeps copies of the merge's configuration (commit ad2e0c5; the top's
 bench, coverage and mutants pass on it). Run r10, from that RTL with the new grid, ends its tree at
--28.52 ps setup (TNS -62.59 ps) and -32.27 ps hold, and routed with no violation; its final report
-and GDS, and so its sign-off, are still to come.
+-28.52 ps setup (TNS -62.59 ps) and -32.27 ps hold, and routed with no violation.
+
+Record `runs/r10s-top-layout-checks.rst` takes r10's routed top through 22 of the sign-off's
+checks (`signoff run --only`, output `r10-top-layout`): with the new grid its IR drop passes
+(0.983% on VDD, 0.963% on VSS, against 1.5%), and LVS, routing, power, grid, macros and
+equivalence pass. Setup misses by 671.1 ps, hold by 321.3 ps, and slew on 535 pins. The
+strip-to-hub nets ran through the channels on the lower layers (5,450 um of M7 in the whole top),
+with no repair on the global route's parasitics, and the AXI slices' port skew (255.3 ps) comes
+from the same crossing. The ECO stage, now shared by both levels (`flow/eco.tcl`, `make
+top-eco`), takes these on; record `runs/r9e-r10e-eco.rst` gives its runs on both levels.
 
 
 | target | limit | measured | run |
@@ -114,7 +122,9 @@ and GDS, and so its sign-off, are still to come.
 | engine global route | no overflow | 0 overflow; after its repair setup -8.6 ps on one scan enable endpoint, hold +15.0 ps | r9, commit 6cd4010 |
 | engine detailed route | clean | 0 violations after 8 iterations, 2 h 22 min at eight threads, peak 27.0 GB, 387,214 um; the sign-off's routing check passes (r7 had 3 markers at memory pins) | r9, commit 6cd4010's flow, `signoff run --only` (output `r9-engine-layout`) |
 | top global route | no overflow | 0 overflow, 697,267 um at the first route; the incremental route after its repair stopped with GRT-0232 on one net, and the top now skips that repair | r10, commit ad2e0c5 |
-| top detailed route | clean | 0 violations after seven iterations (2 h 36 min at eight threads, peak 16.2 GB, 615,541 um), final report and GDS not yet written; r7 also clean | r10, commit de81b93's flow |
+| top detailed route | clean | 0 violations after seven iterations (2 h 36 min at eight threads, peak 16.2 GB, 615,541 um); the sign-off's routing check passes (613,999 um); r7 also clean | r10, commit de81b93's flow; `signoff run --only` (output `r10-top-layout`) |
+| top setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | func at SS setup -671.1 ps on 96 of 22,551 endpoints (`m_axi_rvalid` to the AXI port's clock gates), output setup -187.3 ps (`m_axi_wdata`), hold -273.1 ps at SS and -321.3 ps at FF (result slice 3's scan inputs); shift: setup -54.9 ps, removal -34.4 ps (missed) | r10, commit ad2e0c5, `signoff run --only` (output `r10-top-layout`) |
+| top slew, clocks | within Liberty and the SDC; port skew at most 58.8 ps, clock slew 60 ps at TT | slew on 535 pins at SS, worst 1.51 ns; port skew 255.3 ps (the AXI slices), clock slew 144.0 ps on 24 pins (missed) | same |
 | engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 387.8 to 472.1 ps at SS, 9 to 16 stages, clock slew 36.6 ps at TT (missed; split gates gave 490.4 ps in run c3, gates held at the pin 502.1 ps in run c1a) | r9, commit 6cd4010, placement parasitics; routed r9: the sign-off's clocks check passes, its latency figure 381.4 ps and skew 81.3 ps at SS |
 | clock insertion, top pin to any flop | at most 595 ps | 1,550.1 ps at the top's registers and 992.2 ps at the engines' flops, engine pins at 550.4 ps (missed); with the hub trunk 123.9 to 373.4 ps at the engine pins and up to 1,041.9 ps at the top's registers (placement estimate) | r7, commit e6ca0f5, `scripts/clock_insertion.tcl` on its final databases (record r7s-signoff); c2b, commit 86c543b, on r7's placed top |
 | engine cells (synthesized, size check's count) | 24,000 planned, 72,000 allowed | 60,068 (63,950 in all; met); r8: 60,506; r7: 72,223 | r9, commit 9f0a782's synthesis, `signoff run --only size` |
@@ -125,7 +135,7 @@ and GDS, and so its sign-off, are still to come.
 | SLVT instances | zero | zero in the final netlists of both levels (engine 80,170 cells, 2.66% LVT; top 46,821, 4.19% LVT) and in r8's netlists | r7 (commit e6ca0f5) and r8 (commit 865e627), `scripts/count_slvt` |
 | scan shift through every chain | every chain passes | engine 4 of 4 chains (16,606 flops), top 28 of 28 (107,980 flops with the engines) | final netlists of r7, commit e6ca0f5, `scripts/scan_shift_sim` (record r7s-signoff) |
 | idle standard-cell power | at most 15% of full load | 13.44% (estimate: RTL activity on 10.21% of the leaf pins, the timer's propagation on the rest) | `scripts/idle_power` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
-| static IR drop | 1.0% engine, 1.5% top | engine 0.632% on VDD and 0.577% on VSS (met); top 137.08% on VSS and 102.65% on VDD on the hub's first row, which stood inside the grid's halo around the lower engines (missed; the floorplan now keeps rows out of it, not yet routed) | r7, commit e6ca0f5, whole sign-off runs (record r7w-whole-signoff) |
+| static IR drop | 1.0% engine, 1.5% top | top 0.983% on VDD and 0.963% on VSS with the new grid (met; r7: 137.08% on the hub's first row); engine 0.632% on VDD and 0.577% on VSS (met, r7) | top: r10, `signoff run --only` (output `r10-top-layout`); engine: r7, commit e6ca0f5, whole run (record r7w-whole-signoff) |
 | clock-domain crossings | every crossing listed with its scheme | engine 4 of 4; top functional mode passes, 473 shift-mode crossings unlisted in the whole run; with the shift-mode entries of commit b955028 the check passes on the same database (15 of 16 items, the 16th the open item they removed) | r7, commit e6ca0f5: whole run r7w (configuration e2d21c3) and `signoff run --only crossings` with the entries of commit b955028 |
 | flat timing across the hierarchy | met | func at SS setup -954.5 ps, hold -253.7 ps; func at FF setup -317.9 ps, hold -291.7 ps (missed, at the top's port registers and the old result merge) | `scripts/flat_timing.tcl` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
 | engine setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | setup in func at SS -20.6 ps on 7 of 34,217 endpoints (missed); TT, FF, hold and shift met; r7 -6.1 ps | r9 (flow of 6cd4010), `signoff run --only` (output `r9-engine-layout`); r7 |
@@ -135,12 +145,12 @@ and GDS, and so its sign-off, are still to come.
 Met on the latest figures: throughput, the bench, coverage and mutants, placement setup at both
 levels, both size bars (r9's engine and r10's top), the top's aspect (from the outline), channels,
 flops behind gates, SLVT, scan shift, idle power, the engine's IR drop, DRC and LVS, the engine's
-detailed route (r9, no marker), the top's LVS, routing and gate-level runs (r7), and the first
-global route at both levels. Missed and open in `signoff/pending`: the engine's tree and the
+detailed route (r9, no marker), the top's IR drop, LVS and routing (r10), its gate-level runs (r7),
+and the first global route at both levels. Missed and open in `signoff/pending`: the engine's tree and the
 clock's insertion from the top pin, flat timing, the engine's routed slack and slew (r9, the ECO
 not yet judged), its gate-level runs (timed out), the top's setup and hold after its tree (r10),
-its routed slack, slew and clocks, DRC in its grid and IR drop (r7; the new grid not yet routed
-and judged), both levels' RTL comparison, and SIGNOFF PASS at either level.
+its routed slack, slew and clocks (r10), DRC in its grid (r7; the new grid's DRC not yet run),
+both levels' RTL comparison, and SIGNOFF PASS at either level.
 
 ## RTL freeze
 
