@@ -34,8 +34,12 @@ with DRT-1231 at the same pin. The router works out access points again only for
 that lose their wires, and this flop had not been beside an edited cell in its own row. The
 stage now takes the wires off the nets of cells within 1.0 um of an edited cell, in its own row
 and in the rows above and below. It also writes the edited database before the detailed route
-(``5_4_eco_edits.odb``), so that the route can be started again alone. The fourth try runs with
-that.
+(``5_4_eco_edits.odb``), so that the route can be started again alone.
+
+The fourth try (this record's commit 23c9f9b) made the same edits and took the wires off 6,328
+nets: those of the 303 edited cells and of 2,601 cells beside them. Its router's first pass took
+34 minutes and left 16,688 markers, with a peak of 27.9 GB. Its second pass was at 5,070
+markers at 90% when this commit was written.
 
 Run r10e: the top (build/r10, RTL of commit ad2e0c5, routed database of record r10-top-boundary)
 ----------------------------------------------------------------------------------------------------
@@ -56,8 +60,22 @@ The second try read the same figures as the sign-off before its edits::
    slew violations on global route parasitics: 444
 
 ``repair_design`` found 864 violations at the 35% margin, inserted 1,547 buffers in 813 nets and
-resized 174 cells, which took setup from -639.8 ps to -34.9 ps. Setup repair then took it to
--21.6 ps (read DMA endpoints, 3 buffers, 17 cells resized, 1 cloned). Hold repair found 578
-endpoints, the worst -321.3 ps at result slice 3's scan inputs. After about 620 rounds it stood
-at -112.1 ps (TNS -3,464 ps). This try runs with the halo in the cell's own row only (0.5 um),
+resized 174 cells, and left none of the 864 at that margin on those parasitics. That took setup
+from -639.8 ps to -34.9 ps, at the read DMA's endpoints. Setup repair then met it in its own view
+at +6.95 ps, with 3 buffers, 17 cells resized and 1 cloned. Hold repair found 578
+endpoints, the worst -321.3 ps at result slice 3's scan inputs. It ended at -39.2 ps
+(TNS -2,746 ps) at the AXI port's ``r_data`` after about 640 rounds (about 70 minutes).
+
+The delay-cell step then put 19 cells before endpoints in its first round. It left 223 endpoints
+that had less than 100 ps of setup slack: 173 of the AXI port's ``r_data`` flops, 38 of the result
+slices' and 12 more of the AXI port's. The step's setup bar is the full delay of the largest delay
+cell at SS; a smaller delay cell would fit in many of these and has not been tried. 2,907 cells
+were edited, with at most 16.6 um of displacement (HPWL +1%). With 3,723 cells beside them, 9,084
+nets went back to the router. This try ran with the halo in the cell's own row only (0.5 um),
 the script as it stood before the engine's third stop.
+
+The router's first pass over the top took 65 minutes at six threads and left 20,145 markers, at
+16.2 GB beside the engine's route (27.9 GB). With 1 GB of the machine's memory left, the top's run
+was stopped by its process id in its second pass, so that the engine's route could go on. The top's
+ECO is therefore not routed and not judged. Its edited database (``5_4_eco_edits.odb``) was not
+written, because that step came in after this try had started.

@@ -178,8 +178,11 @@ reference model).
   clean clone with an empty HOME passed in 100 minutes (throughput FIGURE 721.6).
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
   detailed route peaks near 28 GB and takes about three hours at eight threads, the top's about
-  two. `make engine-eco` runs the ECO stage on the routed engine; it is not yet on the default
-  path, since no run of it has been through its route (see Status).
+  two. `make engine-eco` and `make top-eco` run the ECO stage (`flow/eco.tcl`) on each level's
+  routed database as flow variant `eco`, and `make top-eco-final` writes the top's final report
+  and GDS from it. Neither is on the default path yet, since no run of the stage has been through
+  its route (see Status). The sign-off configurations judge the variant named in their [vars]
+  (`variant`, and `engine_variant` for the top's engine), `base` unless `-D` sets it.
 - `make handoff` writes the views for chip integration from the final databases (GDS, LEF,
   Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for both levels, the scan chain
   descriptions and the cell-list pair) into `build/handoff`, and `make handoff-check` reads them
