@@ -102,7 +102,7 @@ E_ECO_RESULTS = $(E)/results/asap7/sgm_engine/eco
 E_ECO_LOGS = $(E)/logs/asap7/sgm_engine/eco
 E_ECO_FLOW = $(E_BACK_FLOW) FLOW_VARIANT=eco
 E_ECO_MARGINS = SGM_ECO_SLEW_MARGIN=35 SGM_ECO_SETUP_MARGIN=5 SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_SIGNAL_LAYERS=M2-M6 \
-  SGM_ECO_NEIGHBOUR_HALO=1.0
+  SGM_ECO_NEIGHBOUR_HALO=1.0 SGM_ECO_ROUTE_RETRIES=3
 $(E)/eco.hash: $(E)/cts.hash FORCE
 	@$(STAMP) $@ $(E)/cts.hash flow/extract.tcl flow/eco.tcl $(E_ECO_MARGINS)
 $(E)/eco.done: $(E)/eco.hash | $(E)/route.done
@@ -110,7 +110,7 @@ $(E)/eco.done: $(E)/eco.hash | $(E)/route.done
 	env SGM_ODB=$(E_RESULTS)/5_route.odb SGM_SPEF_OUT=$(E_ECO_RESULTS)/5_route.spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl > $(E_ECO_LOGS)/5_4_extract.log 2>&1
 	env $(E_ECO_MARGINS) PLATFORM_DIR=$(PLATFORM_DIR) SGM_ROUTED_ODB=$(E_RESULTS)/5_route.odb \
-	  SGM_ECO_SPEF=$(E_ECO_RESULTS)/5_route.spef SGM_SDC_PATH=flow/sdc/sgm_engine.sdc \
+	  SGM_ECO_SPEF=$(E_ECO_RESULTS)/5_route.spef SGM_SDC_PATH=flow/sdc/sgm_engine.sdc SGM_ECO_LOG=$(E_ECO_LOGS)/5_4_eco.log \
 	  SGM_ECO_RESULTS=$(E_ECO_RESULTS) SGM_ECO_REPORTS=$(E)/reports/asap7/sgm_engine/eco \
 	  SGM_SLOW_LIBS="$(SGM_SLOW_LIBS) $(E_MACRO_LIBS)" SGM_FAST_LIBS="$(SGM_FAST_LIBS) $(E_MACRO_LIBS)" \
 	  SGM_DONT_USE="$(SGM_DONT_USE)" SGM_LVT_LOGIC="$(SGM_LVT_LOGIC)" \
@@ -245,7 +245,7 @@ T_ECO_RESULTS = $(T)/results/asap7/sgm_top/eco
 T_ECO_LOGS = $(T)/logs/asap7/sgm_top/eco
 T_ECO_MARGINS = SGM_ECO_SLEW_MARGIN=35 SGM_ECO_SETUP_MARGIN=5 SGM_ECO_HOLD_MARGIN=15 \
   SGM_ECO_HOLD_SETUP_KEEP=100 SGM_ECO_HOLD_CELLS_AN_ENDPOINT=10 SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_SIGNAL_LAYERS=M2-M7 \
-  SGM_ECO_NEIGHBOUR_HALO=1.0
+  SGM_ECO_NEIGHBOUR_HALO=1.0 SGM_ECO_ROUTE_RETRIES=3
 $(T)/eco.hash: $(T)/cts.hash FORCE
 	@$(STAMP) $@ $(T)/cts.hash $(E)/abstract.hash flow/extract.tcl flow/eco.tcl $(T_ECO_MARGINS)
 $(T)/eco.done: $(T)/eco.hash | $(T)/route.done $(E)/abstract.done
@@ -253,7 +253,7 @@ $(T)/eco.done: $(T)/eco.hash | $(T)/route.done $(E)/abstract.done
 	env SGM_ODB=$(T_RESULTS)/5_route.odb SGM_SPEF_OUT=$(T_ECO_RESULTS)/5_route.spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl > $(T_ECO_LOGS)/5_4_extract.log 2>&1
 	env $(T_ECO_MARGINS) PLATFORM_DIR=$(PLATFORM_DIR) SGM_ROUTED_ODB=$(T_RESULTS)/5_route.odb \
-	  SGM_ECO_SPEF=$(T_ECO_RESULTS)/5_route.spef SGM_SDC_PATH=flow/sdc/sgm_top.sdc \
+	  SGM_ECO_SPEF=$(T_ECO_RESULTS)/5_route.spef SGM_SDC_PATH=flow/sdc/sgm_top.sdc SGM_ECO_LOG=$(T_ECO_LOGS)/5_4_eco.log \
 	  SGM_ECO_RESULTS=$(T_ECO_RESULTS) SGM_ECO_REPORTS=$(T)/reports/asap7/sgm_top/eco \
 	  SGM_SLOW_LIBS="$(SGM_SLOW_LIBS) $(E_MACRO_LIBS) $(ENGINE_VIEWS)/sgm_engine_slow.lib" \
 	  SGM_FAST_LIBS="$(SGM_FAST_LIBS) $(E_MACRO_LIBS) $(ENGINE_VIEWS)/sgm_engine_fast.lib" \

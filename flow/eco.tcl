@@ -217,7 +217,61 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 write_db $results/5_4_eco_edits.odb
 
 # Detailed route
-detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(SGM_ECO_ROUTE_ITERATIONS) -verbose 1
+# r9e's route stopped three times with DRT-1231 at the same scan input,
+# u_aggregation/u_path_left/g_horizontal.history[0][111] in the engine, whose
+# cell and nets the edits had not touched and which had no edited cell
+# within 3 um. Each such stop names the pin in the session's log
+# (SGM_ECO_LOG). The stage then takes the wires off every net of that pin's
+# cell and starts the route again, up to SGM_ECO_ROUTE_RETRIES times. This
+# retry has not yet been through a route.
+proc sgm_eco_route {} {
+  detailed_route -output_drc $::env(SGM_ECO_REPORTS)/eco_route_drc.rpt \
+    -droute_end_iter $::env(SGM_ECO_ROUTE_ITERATIONS) -verbose 1
+}
+proc sgm_eco_pins_without_access {log} {
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  set pins {}
+  foreach {line pin} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
+    if {$pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set retried {}
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {sgm_eco_route} message]} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $attempt >= $::env(SGM_ECO_ROUTE_RETRIES)} {
+    error $message
+  }
+  set pins {}
+  foreach pin [sgm_eco_pins_without_access $::env(SGM_ECO_LOG)] {
+    if {$pin ni $retried} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    error "ECO: DRT-1231 without a new pin in $::env(SGM_ECO_LOG)"
+  }
+  foreach pin $pins {
+    lappend retried $pin
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO: no cell for the pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO: route try [expr {$attempt + 2}], the nets of [$inst getName] lose their wires (DRT-1231 at $pin)"
+  }
+}
 
 # Fill and supplies
 filler_placement $filler_masters

@@ -38,8 +38,21 @@ and in the rows above and below. It also writes the edited database before the d
 
 The fourth try (this record's commit 23c9f9b) made the same edits and took the wires off 6,328
 nets: those of the 303 edited cells and of 2,601 cells beside them. Its router's first pass took
-34 minutes and left 16,688 markers, with a peak of 27.9 GB. Its second pass was at 5,070
-markers at 90% when this commit was written.
+34 minutes and left 16,688 markers, with a peak of 27.9 GB, and its second pass about 2,170. In
+the third pass it stopped again with DRT-1231 at the same scan input.
+
+The edited database showed that flop's cell, ``SDFHx1`` at (116.262, 136.080) um, unmoved, with
+all of its nets still wired. No edited cell stood within 3 um of it: all 23 cells there are the
+routed database's own. So the cause is not a neighbouring edit. The stage now catches the stop,
+reads the pin from its own log, takes the wires off every net of that pin's cell and routes
+again, up to three times. A session on the edited database tried the parts that do not route:
+
+- the caught error reads ``DRT-1231``;
+- the log gives the one pin;
+- the cell is found by the name in the log, and its five signal nets are the ones that would
+  lose their wires.
+
+The retry itself has not yet been through a route.
 
 Run r10e: the top (build/r10, RTL of commit ad2e0c5, routed database of record r10-top-boundary)
 ----------------------------------------------------------------------------------------------------
