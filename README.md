@@ -139,7 +139,7 @@ top-eco`), takes these on; record `runs/r9e-r10e-eco.rst` gives its runs on both
 | clock-domain crossings | every crossing listed with its scheme | engine 4 of 4; top functional mode passes, 473 shift-mode crossings unlisted in the whole run; with the shift-mode entries of commit b955028 the check passes on the same database (15 of 16 items, the 16th the open item they removed) | r7, commit e6ca0f5: whole run r7w (configuration e2d21c3) and `signoff run --only crossings` with the entries of commit b955028 |
 | flat timing across the hierarchy | met | func at SS setup -954.5 ps, hold -253.7 ps; func at FF setup -317.9 ps, hold -291.7 ps (missed, at the top's port registers and the old result merge) | `scripts/flat_timing.tcl` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
 | engine setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | setup in func at SS -20.6 ps on 7 of 34,217 endpoints (missed); TT, FF, hold and shift met; r7 -6.1 ps | r9 (flow of 6cd4010), `signoff run --only` (output `r9-engine-layout`); r7 |
-| engine slew and capacitance | within Liberty and the SDC | 137 pins over 320 ps at SS, worst 352 ps (missed); the ECO stage (run r9e) left none on its own views before its route, not yet judged | same |
+| engine slew and capacitance | within Liberty and the SDC | 137 pins over 320 ps at SS, worst 352 ps (missed); the ECO stage (run r9e) left none on its own views before its route, whose tries stopped with DRT-1231 (record r9e-r10e-eco), so not yet judged | same |
 | DRC, LVS, antennas, full sign-off | SIGNOFF PASS | whole runs on r7: engine SIGNOFF FAIL, 21 checks pass (DRC on 69 of 345 windows, LVS, equivalence, bench, coverage, mutants, power, IR), gatesim timed out, size 72,223; top SIGNOFF FAIL, 20 pass (LVS, routing, gate-level runs, power), DRC 50,267 markers in three rules at the grid's via stacks, IR, levels, size 37,723; rtl, slack, electrical and clocks open at one or both | r7, commit e6ca0f5, configuration e2d21c3 (record r7w-whole-signoff) |
 
 Met on the latest figures: throughput, the bench, coverage and mutants, placement setup at both
