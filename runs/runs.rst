@@ -727,6 +727,39 @@ violations.
      - 0 (7 iterations)
      - 34,461 cells (size check), placement -7.35 ps
      - r10-top-boundary
+   * - r10s
+     - top, r10's routed database through the sign-off
+     - ad2e0c5
+     - ``signoff run --only`` of 22 checks (output ``r10-top-layout``)
+     - -671.1 ps (sign-off, func, SS)
+     - -9.08 ns
+     - -321.3 ps (FF)
+     - n/a
+     - 0 (routing check)
+     - IR 0.983% (met), slew on 535 pins
+     - r10s-top-layout-checks
+   * - r9e
+     - engine ECO on r9's routed database
+     - 23c9f9b (try 4)
+     - detailed route, stopped with DRT-1231 in its third pass (tries 2 to 4)
+     - +5.59 ps (own view, before the route)
+     - n/a
+     - +5.93 ps
+     - n/a
+     - about 2,170 after the second pass (try 4)
+     - 303 cells edited, 6,328 nets rerouted
+     - r9e-r10e-eco
+   * - r10e
+     - top ECO on r10's routed database
+     - 285ba15
+     - detailed route, stopped by its process id for memory in the second pass
+     - +6.95 ps (own view, before the route)
+     - n/a
+     - -39.2 ps (own view, 223 endpoints left)
+     - n/a
+     - 20,145 after the first pass
+     - 2,907 cells edited, 9,084 nets rerouted
+     - r9e-r10e-eco
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants. The burst run's fix and the function sign-off of both
