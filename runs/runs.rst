@@ -689,7 +689,7 @@ violations.
      - final, routed
      - -20.63 ps (sign-off, func SS)
      - -50.3 ps
-     - +5.93 ps
+     - +5.93 ps (own view, before the edits)
      - 0
      - 0 (8 iterations)
      - 200.826 x 153.900 um, 67,397 cells, 56.7%
@@ -744,7 +744,7 @@ violations.
      - detailed route, stopped with DRT-1231 in its third pass (tries 2 to 4)
      - +5.59 ps (own view, before the route)
      - n/a
-     - +5.93 ps
+     - +5.93 ps (own view, before the edits)
      - n/a
      - about 2,170 after the second pass (try 4)
      - 303 cells edited, 6,328 nets rerouted
