@@ -689,7 +689,7 @@ violations.
      - final, routed
      - -20.63 ps (sign-off, func SS)
      - -50.3 ps
-     - +5.93 ps (own view, before the edits)
+     - +5.93 ps
      - 0
      - 0 (8 iterations)
      - 200.826 x 153.900 um, 67,397 cells, 56.7%
