@@ -79,6 +79,20 @@ A session on the sign-off's own parasitics (scripts of the ECO's hold step, run 
 367 endpoints within 15 ps of a hold miss, none of them with less than 100 ps of setup slack.
 That session also showed that ``insert_buffer`` names its cell and net with a number appended.
 
+DRC and gate-level runs after the layout checks
+-----------------------------------------------
+
+Two more runs were started once the ECO runs had left the machine free:
+
+- ``signoff run --only drc`` on r10's top (output ``r10-top-drc``, six cores);
+- ``signoff run --only gatesim`` on r9's engine (output ``r9-engine-gatesim``, six cores,
+  patience 2).
+
+Neither had a verdict when they were stopped by their process ids to land this work. The drc run
+had been going for 77 minutes and had written reports for 340 of its 512 windows. The gatesim run
+had been going for 64 minutes. Neither is a result: the new grid's DRC and the engine's gate-level
+runs stay unjudged.
+
 What follows
 ------------
 

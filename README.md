@@ -149,7 +149,7 @@ detailed route (r9, no marker), the top's IR drop, LVS and routing (r10), its ga
 and the first global route at both levels. Missed and open in `signoff/pending`: the engine's tree and the
 clock's insertion from the top pin, flat timing, the engine's routed slack and slew (r9, the ECO
 not yet judged), its gate-level runs (timed out), the top's setup and hold after its tree (r10),
-its routed slack, slew and clocks (r10), DRC in its grid (r7; the new grid's DRC not yet run),
+its routed slack, slew and clocks (r10), DRC in its grid (r7; a drc run on the new grid was stopped without a verdict),
 both levels' RTL comparison, and SIGNOFF PASS at either level.
 
 ## RTL freeze
