@@ -101,8 +101,9 @@ $(E)/route.done: $(E)/cts.hash | $(E)/cts.done
 E_ECO_RESULTS = $(E)/results/asap7/sgm_engine/eco
 E_ECO_LOGS = $(E)/logs/asap7/sgm_engine/eco
 E_ECO_FLOW = $(E_BACK_FLOW) FLOW_VARIANT=eco
-E_ECO_MARGINS = SGM_ECO_SLEW_MARGIN=35 SGM_ECO_SETUP_MARGIN=5 SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_SIGNAL_LAYERS=M2-M6 \
-  SGM_ECO_NEIGHBOUR_HALO=1.0 SGM_ECO_ROUTE_RETRIES=3
+# Settings of the ECO stage (flow/eco.tcl) that both levels share
+ECO_SHARED = SGM_ECO_SLEW_MARGIN=35 SGM_ECO_SETUP_MARGIN=5 SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_ROUTE_RETRIES=3
+E_ECO_MARGINS = $(ECO_SHARED) SGM_ECO_SIGNAL_LAYERS=M2-M6
 $(E)/eco.hash: $(E)/cts.hash FORCE
 	@$(STAMP) $@ $(E)/cts.hash flow/extract.tcl flow/eco.tcl $(E_ECO_MARGINS)
 $(E)/eco.done: $(E)/eco.hash | $(E)/route.done
@@ -243,9 +244,8 @@ $(T)/final.done: $(T)/cts.hash | $(T)/route.done $(E)/final.done
 # are clocked about 600 ps apart. The stage is not yet on the default path.
 T_ECO_RESULTS = $(T)/results/asap7/sgm_top/eco
 T_ECO_LOGS = $(T)/logs/asap7/sgm_top/eco
-T_ECO_MARGINS = SGM_ECO_SLEW_MARGIN=35 SGM_ECO_SETUP_MARGIN=5 SGM_ECO_HOLD_MARGIN=15 \
-  SGM_ECO_HOLD_SETUP_KEEP=100 SGM_ECO_HOLD_CELLS_AN_ENDPOINT=10 SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_SIGNAL_LAYERS=M2-M7 \
-  SGM_ECO_NEIGHBOUR_HALO=1.0 SGM_ECO_ROUTE_RETRIES=3
+T_ECO_MARGINS = $(ECO_SHARED) SGM_ECO_SIGNAL_LAYERS=M2-M7 \
+  SGM_ECO_HOLD_MARGIN=15 SGM_ECO_HOLD_SETUP_KEEP=100 SGM_ECO_HOLD_CELLS_AN_ENDPOINT=10
 $(T)/eco.hash: $(T)/cts.hash FORCE
 	@$(STAMP) $@ $(T)/cts.hash $(E)/abstract.hash flow/extract.tcl flow/eco.tcl $(T_ECO_MARGINS)
 $(T)/eco.done: $(T)/eco.hash | $(T)/route.done $(E)/abstract.done

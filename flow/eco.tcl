@@ -142,13 +142,10 @@ puts "ECO: [llength $changed] cells added or resized"
 
 # Nets to route again
 # Every net on a new, resized or moved cell loses its wire, and so do the
-# nets of the cells beside it, within SGM_ECO_NEIGHBOUR_HALO um in its own
-# row and the rows above and below: r9e's route stopped with DRT-1231 at a
-# flop's scan input that had lost its access point, on a net that the edits
-# had not touched, and again with the halo in the cell's own row alone. The
-# router works out access points again only for cells on nets that lose
-# their wires. The nets of the router's markers, bit 0 of each memory's read
-# data, go too.
+# nets of the router's markers, bit 0 of each memory's read data. (A rule
+# that also took the nets of cells beside each edit, tried in r9e's fourth
+# run, did not reach the DRT-1231 stop below and tripled the nets to route;
+# it is gone.)
 proc sgm_eco_add_nets {nets_var inst} {
   upvar 1 $nets_var nets
   foreach iterm [$inst getITerms] {
@@ -158,42 +155,22 @@ proc sgm_eco_add_nets {nets_var inst} {
     }
   }
 }
-set halo [expr {round($::env(SGM_ECO_NEIGHBOUR_HALO) * [$block getDbUnitsPerMicron])}]
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
+proc sgm_eco_destroy_wires {nets} {
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-  dict lappend rows [[$inst getBBox] yMin] $inst
 }
 set nets {}
-set edited 0
-set neighbours {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
-  incr edited
   sgm_eco_add_nets nets $inst
-  set box [$inst getBBox]
-  set height [expr {[$box yMax] - [$box yMin]}]
-  foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
-    if {![dict exists $rows $y]} {
-      continue
-    }
-    foreach other [dict get $rows $y] {
-      set obox [$other getBBox]
-      if {[$obox xMax] >= [$box xMin] - $halo && [$obox xMin] <= [$box xMax] + $halo && $other ne $inst} {
-        dict set neighbours [$other getName] $other
-      }
-    }
-  }
 }
-foreach other [dict values $neighbours] {
-  sgm_eco_add_nets nets $other
-}
-puts "ECO: $edited cells edited or moved, [dict size $neighbours] beside them"
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set iterm [$inst findITerm {rd_out[0]}]
@@ -204,12 +181,7 @@ foreach inst [$block getInsts] {
     dict set nets [$net getName] $net
   }
 }
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+sgm_eco_destroy_wires $nets
 puts "ECO: [dict size $nets] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
@@ -263,12 +235,9 @@ for {set attempt 0} {1} {incr attempt} {
     if {$inst eq "NULL"} {
       error "ECO: no cell for the pin $pin"
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+    set cell_nets {}
+    sgm_eco_add_nets cell_nets $inst
+    sgm_eco_destroy_wires $cell_nets
     puts "ECO: route try [expr {$attempt + 2}], the nets of [$inst getName] lose their wires (DRT-1231 at $pin)"
   }
 }

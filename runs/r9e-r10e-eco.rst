@@ -54,6 +54,13 @@ again, up to three times. A session on the edited database tried the parts that 
 
 The retry itself has not yet been through a route.
 
+In the review that followed, the neighbour rule was removed again. It had not reached the stop, and
+it took the nets to route from 2,129 to 6,328 and the first pass's markers from 9,244 to 16,688.
+The stage now reroutes the nets of edited cells and of the memories' marker pins, plus, after a
+stop, those of the named cell. Both kinds share one procedure. The nets and retry parts were
+tried again on the edited database, without routing: 484 nets for a sample of edited cells, and
+the five nets of the named flop lost their wires.
+
 Run r10e: the top (build/r10, RTL of commit ad2e0c5, routed database of record r10-top-boundary)
 ----------------------------------------------------------------------------------------------------
 
