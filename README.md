@@ -16,8 +16,17 @@ The engine partition after its detailed route (run r9, flow of commit 6cd4010, d
 on the east edge with their pins facing the middle, and the luma and colour memories stand at the
 west edge's interface end, at the bottom. Blue is the landing buffers, green the line buffer,
 yellow the census, magenta the aggregation beside the path memories and red the fill; white cells
-are the port block, the clock tree and the repair and hold buffers. The top in
-`doc/images/top_final.png` is still that of run r7.
+are the port block, the clock tree and the repair and hold buffers.
+
+![Top after detailed routing](doc/images/top_final.png)
+
+The top after its detailed route (run r10, RTL of commit ad2e0c5, drawn by the same script from
+its final database, before any ECO). The six engines are grey, and the hub runs between their two
+rows. Blue is the read DMA, green the write merge, yellow the scheduler, magenta the AHB
+registers at the west end and red the AXI port. Of the AXI port's 1,672 cells, 707 stand in the
+thin south strip under the lower engines and 965 in the hub, by a count on the same database. The
+nets between those parts are
+the ones that cross the lower row through the channels (record `runs/r10s-top-layout-checks.rst`).
 
 ## Status
 
@@ -135,7 +144,7 @@ top-eco`), takes these on; record `runs/r9e-r10e-eco.rst` gives its runs on both
 | SLVT instances | zero | zero in the final netlists of both levels (engine 80,170 cells, 2.66% LVT; top 46,821, 4.19% LVT) and in r8's netlists | r7 (commit e6ca0f5) and r8 (commit 865e627), `scripts/count_slvt` |
 | scan shift through every chain | every chain passes | engine 4 of 4 chains (16,606 flops), top 28 of 28 (107,980 flops with the engines) | final netlists of r7, commit e6ca0f5, `scripts/scan_shift_sim` (record r7s-signoff) |
 | idle standard-cell power | at most 15% of full load | 13.44% (estimate: RTL activity on 10.21% of the leaf pins, the timer's propagation on the rest) | `scripts/idle_power` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
-| static IR drop | 1.0% engine, 1.5% top | top 0.983% on VDD and 0.963% on VSS with the new grid (met; r7: 137.08% on the hub's first row); engine 0.632% on VDD and 0.577% on VSS (met, r7) | top: r10, `signoff run --only` (output `r10-top-layout`); engine: r7, commit e6ca0f5, whole run (record r7w-whole-signoff) |
+| static IR drop | 1.0% engine, 1.5% top | top 0.983% on VDD and 0.963% on VSS with the new grid (met; r7: 137.08% on the hub's first row); engine 0.632% on VDD and 0.577% on VSS (met, r7) | top: r10, commit ad2e0c5, `signoff run --only` (output `r10-top-layout`); engine: r7, commit e6ca0f5, whole run (record r7w-whole-signoff) |
 | clock-domain crossings | every crossing listed with its scheme | engine 4 of 4; top functional mode passes, 473 shift-mode crossings unlisted in the whole run; with the shift-mode entries of commit b955028 the check passes on the same database (15 of 16 items, the 16th the open item they removed) | r7, commit e6ca0f5: whole run r7w (configuration e2d21c3) and `signoff run --only crossings` with the entries of commit b955028 |
 | flat timing across the hierarchy | met | func at SS setup -954.5 ps, hold -253.7 ps; func at FF setup -317.9 ps, hold -291.7 ps (missed, at the top's port registers and the old result merge) | `scripts/flat_timing.tcl` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
 | engine setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | setup in func at SS -20.6 ps on 7 of 34,217 endpoints (missed); TT, FF, hold and shift met; r7 -6.1 ps | r9 (flow of 6cd4010), `signoff run --only` (output `r9-engine-layout`); r7 |
