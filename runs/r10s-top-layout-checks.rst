@@ -18,6 +18,31 @@ exceptions, constrained, sdc, macros, power (10.77 mW, of it clock 5.73 mW) and 
 (613,999 um, 0 router violations). Not applicable: frozen, antenna. Not run: lock, the function
 checks, gatesim, drc, rebuilt, levels, goals, faults, record.
 
+The sign-off's own lines (report excerpt; the failing items' texts are cut after their first
+clause)::
+
+   PASS  grid         7 of 7 items passed, 553 s
+   OPEN  electrical   7 of 13 items passed, 674 s
+   OPEN  slack        24 of 39 items passed, 677 s
+   PASS  lvs          7 of 7 items passed, 968 s
+   OPEN  clocks       10 of 16 items passed, 984 s
+   PASS  power        4 of 4 items passed, 2236 s
+   PASS  routing      6 of 6 items passed, 2238 s
+   OPEN  rtl          3 of 6 items passed, 2436 s
+   FAIL  ir           2 of 3 items passed, 2567 s
+   drop/VSS pass 0.96286 % (at most 1.5), 6.07 mV at clkbuf_0_u_axi_port/u_w_slice/_0620__split1 (369.468, 173.07)
+   drop/VDD pass 0.98317 % (at most 1.5), 6.19 mV at clkbuf_2_0__f_u_axi_port/u_w_slice/_0620__split2 (379.944, 170.1)
+   pending/* fail nothing fails under the pending row sgm_top:ir: remove the row
+   fail setup/func/SS: -0.67114 ns (at least 0), m_axi_rvalid to u_axi_port/_312__split3/ENA; 96 of 22551 endpoints miss
+   fail hold/func/FF: -0.32134 ns (at least 0), g_boundary[3].u_result_slice/skid_data[88]$_DFFE_PP_/QN to g_boundary[3].u_result_slice/skid_data[14]$_DFFE_PP_/SI; 175 of 22167 endpoints miss
+   fail slew/func/SS: 535 pins over; worst u_read_dma/desc_beat_data[74]$_DFFE_PP_/D 1.51 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.25533 ns (at most 0.0588), u_axi_port/u_ar_slice/out_data[28]$_DFFE_PP_/CLK at 0.7675, mean 0.5122; 251 of 469 port registers over
+   SIGNOFF FAIL sgm_top (not signed off): 15 passed; failed: ir; open: rtl, slack, clocks, electrical; not applicable: frozen, antenna; not run: lock, design, bench, coverage, mutants, gatesim, drc, rebuilt, levels, goals, faults, record
+
+Before and after, against r7's routed top (record r7w-whole-signoff): IR drop 137.08% (VSS) to
+0.983% (VDD, the worse rail); setup -943.9 ps to -671.1 ps; hold -253.7 ps to -321.3 ps; slew
+876 pins to 535; port skew 259.7 ps to 255.3 ps.
+
 IR drop
 -------
 
