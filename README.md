@@ -115,7 +115,13 @@ equivalence pass. Setup misses by 671.1 ps, hold by 321.3 ps, and slew on 535 pi
 strip-to-hub nets ran through the channels on the lower layers (5,450 um of M7 in the whole top),
 with no repair on the global route's parasitics, and the AXI slices' port skew (255.3 ps) comes
 from the same crossing. The ECO stage, now shared by both levels (`flow/eco.tcl`, `make
-top-eco`), takes these on; record `runs/r9e-r10e-eco.rst` gives its runs on both levels.
+top-eco`), takes these on; record `runs/r9e-r10e-eco.rst` gives its runs on both levels. On its
+own view, the top's ECO (run r10e, commit 285ba15) met setup at +6.95 ps and took hold to
+-39.2 ps, with 223 hold endpoints left. It was stopped in its route for memory. The engine's ECO
+(run r9e) stopped three times in its route with DRT-1231 at one flop's scan input. Neither ECO
+route has ended, so neither is judged, and both levels' final databases are still the routed
+ones above. The top's floorplan cause, the grid's M7 straps over the engines where the strip's
+crossing was planned, is open for the next top floorplan.
 
 
 | target | limit | measured | run |
