@@ -190,7 +190,9 @@ reference model).
   HOME, `.ci/run` passed on commit 8d2456f in 106 minutes (throughput FIGURE 722.2), on e55e4a5 in 112 minutes (and on 04cb498 in 106, on a machine that was also running two
   sign-off runs); the bench build and the mutants take most of it, well over the 20 minutes aimed
   at. The commits after 8d2456f change the top's RTL and the flow. On commit 76715f0, `.ci/run` from a
-  clean clone with an empty HOME passed in 100 minutes (throughput FIGURE 721.6).
+  clean clone with an empty HOME passed in 100 minutes (throughput FIGURE 721.6), and on commit
+  4cfab2a (the shared ECO stage) `make ci` passed in 82 minutes with the same throughput; the
+  commits after 4cfab2a change only the README, a record and the top's picture.
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
   detailed route peaks near 28 GB and takes about three hours at eight threads, the top's about
   two. `make engine-eco` and `make top-eco` run the ECO stage (`flow/eco.tcl`) on each level's
