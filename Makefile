@@ -103,7 +103,7 @@ E_ECO_LOGS = $(E)/logs/asap7/sgm_engine/eco
 E_ECO_FLOW = $(E_BACK_FLOW) FLOW_VARIANT=eco
 # Settings of the ECO stage (flow/eco.tcl) that both levels share
 ECO_SHARED = SGM_ECO_SLEW_MARGIN=35 SGM_ECO_SETUP_MARGIN=5 SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_ROUTE_RETRIES=3
-E_ECO_MARGINS = $(ECO_SHARED) SGM_ECO_SIGNAL_LAYERS=M2-M6
+E_ECO_MARGINS = $(ECO_SHARED) SGM_ECO_SIGNAL_LAYERS=M2-M6 SGM_ECO_REROUTE_ALL=1
 $(E)/eco.hash: $(E)/cts.hash FORCE
 	@$(STAMP) $@ $(E)/cts.hash flow/extract.tcl flow/eco.tcl $(E_ECO_MARGINS)
 $(E)/eco.done: $(E)/eco.hash | $(E)/route.done
@@ -118,6 +118,7 @@ $(E)/eco.done: $(E)/eco.hash | $(E)/route.done
 	  openroad -no_splash -threads $(NUM_CORES) -exit flow/eco.tcl > $(E_ECO_LOGS)/5_4_eco.log 2>&1 \
 	  || { tail -20 $(E_ECO_LOGS)/5_4_eco.log; exit 1; }
 	cp $(E_RESULTS)/5_route.sdc $(E_ECO_RESULTS)/5_route.sdc
+	tclsh scripts/count_slvt $(E_ECO_RESULTS)/5_4_eco_edits.v
 	touch $@
 $(E)/final.done: $(E)/cts.hash | $(E)/route.done
 	$(E_BACK_FLOW) do-finish
@@ -261,6 +262,7 @@ $(T)/eco.done: $(T)/eco.hash | $(T)/route.done $(E)/abstract.done
 	  openroad -no_splash -threads $(NUM_CORES) -exit flow/eco.tcl > $(T_ECO_LOGS)/5_4_eco.log 2>&1 \
 	  || { tail -20 $(T_ECO_LOGS)/5_4_eco.log; exit 1; }
 	cp $(T_RESULTS)/5_route.sdc $(T_ECO_RESULTS)/5_route.sdc
+	tclsh scripts/count_slvt $(T_ECO_RESULTS)/5_4_eco_edits.v
 	touch $@
 $(T)/eco_final.done: $(T)/eco.hash | $(T)/eco.done $(E)/final.done
 	$(T_BACK_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report

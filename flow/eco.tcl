@@ -185,8 +185,28 @@ sgm_eco_destroy_wires $nets
 puts "ECO: [dict size $nets] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
-# The edited database before its detailed route, to start the route again
+# The edited database before its detailed route, to start the route again,
+# and its netlist, for the count of SLVT cells
 write_db $results/5_4_eco_edits.odb
+write_verilog $results/5_4_eco_edits.v
+
+# With SGM_ECO_REROUTE_ALL set to 1, every signal and clock net loses its
+# wire and keeps its global route's guide, so that the detailed route starts
+# as on a placed block. The router takes the guides of every net in either
+# case (696,790 guides and track assignment of the whole engine in r9e), so
+# this costs about a base route. In r9e the untouched wires stopped the
+# route three times with DRT-1231 in its second pass, at pins whose cells
+# the pin access had given access points.
+if {[info exists ::env(SGM_ECO_REROUTE_ALL)] && $::env(SGM_ECO_REROUTE_ALL)} {
+  set all_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set all_nets [$net getName] $net
+    }
+  }
+  sgm_eco_destroy_wires $all_nets
+  puts "ECO: every net loses its wire, [dict size $all_nets] nets"
+}
 
 # Detailed route
 # r9e's route stopped three times with DRT-1231 at the same scan input,
