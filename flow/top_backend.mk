@@ -22,10 +22,14 @@ export ADDITIONAL_GDS = $(SGM_ENGINE_GDS)
 export PRE_FINAL_REPORT_TCL = flow/top_layer_rc.tcl
 
 # Global route
-# The repair after the first global route buffered 217 nets, and the
-# incremental route after it stopped with GRT-0232 (run r10): one buffered
-# net ran over the lower west engine in a column of gcells that the grid's
-# M7 straps over the engines leave without vertical capacity, while the
-# first route had no overflow. The top therefore takes no repair at global
-# route; its last repair is the one after the tree, on placement parasitics.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The global router takes the engines as blocked on every layer, M7
+# included, so run r10's strip-to-hub nets ran round them through the
+# channels on the lower layers (flow/grt_open_blocks.tcl). There the repair
+# after the first global route buffered 217 nets, and the incremental route
+# stopped with GRT-0232 on one of them, in a column of gcells over the lower
+# west engine that had no vertical capacity, so r10 skipped that repair
+# (SKIP_INCREMENTAL_REPAIR). With the engines open on M7 while the router
+# runs, the repair on the global route's parasitics is back.
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_open_blocks.tcl
+export SGM_GRT_OPEN_MASTERS = sgm_engine
+export SKIP_INCREMENTAL_REPAIR = 0

@@ -1,0 +1,139 @@
+r11: the top's global route crosses the engines on M7
+====================================================
+
+Run r10's routed top missed setup by 671.1 ps, slew on 535 pins and the AXI slices' port skew by
+255.3 ps (record r10s-top-layout-checks), all on nets between the AXI strip and the hub that ran
+through the channels on the lower layers. Record r10s put this down to the grid's M7 straps over
+the engines. This record finds the real cause, which is in the global router, and restarts the top
+from r10's clock tree database with the fix.
+
+Where the crossing nets ran in r10
+----------------------------------
+
+The 394 nets of r10's routed top (``6_final.def``) that span more than 120 um north to south,
+counted by where each wire segment lies (inside an engine's obstruction, or elsewhere)::
+
+   layer   elsewhere (um)   over an engine (um)
+   M2          16,181              0
+   M3          35,348              0
+   M4          20,208              0
+   M5          27,119              0
+   M6          13,779              0
+   M7           4,502            166
+
+Their global route's guides (``route.guide``) are the same: the nets leave the strip westward, run
+north in the die's 4 um west margin or in the 10 um channels, and come back east in the hub. One
+example, ``net10539``, goes from x = 44 um in the strip to x = 1 um, up on M7 at x = 1.1 to 1.7 um,
+and back to x = 18 to 45 um in the hub.
+
+The grid leaves room on M7: over an engine it has a VDD and VSS pair of 0.544 um straps every
+21.6 um, about 94% of the M7 tracks free.
+
+Probes
+------
+
+Each probe read r10's clock tree database (``4_cts.odb``), set the flow's layer adjustment (0.25
+on M2 to M7) and ran ``global_route -allow_congestion`` alone, two threads a probe, then summed the
+same 394 nets' guides. A guide counts as over an engine when its centre lies inside the engine's
+outline less 1 um on each side; the few hundred um that count so in most probes are guide boxes of
+one gcell at the engines' edges, not traced further. Scripts and logs were kept outside the
+repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - M7 over engines (um)
+     - M2 to M6 over engines (um)
+     - M7 elsewhere (um)
+   * - as the flow has it
+     - 0
+     - 635
+     - 6,678
+   * - no layer adjustment on M7
+     - 160
+     - 631
+     - 10,129
+   * - the engine's M6 obstruction removed
+     - 0
+     - 635
+     - 6,678
+   * - every obstruction of the engine removed
+     - 0
+     - 635
+     - 6,678
+   * - the top's grid removed (every special wire)
+     - 0
+     - 661
+     - 6,819
+   * - the grid's M7 straps removed
+     - 0
+     - 646
+     - 7,828
+   * - ``-resistance_aware``
+     - 0
+     - 635
+     - 6,973
+   * - the engine's master taken as CORE, not BLOCK
+     - 62,489
+     - 0
+     - 0
+   * - the six engines removed
+     - 0
+     - 63,167 (62,816 on M3)
+     - 0
+
+Removing the engine's obstructions or the top's grid changed nothing, so neither blocks the
+crossing: the global router takes an instance of a BLOCK master as blocked on every routing layer,
+whatever its obstructions. Its own resource table shows it. With the engines as BLOCK,
+``GRT-0003`` counts 6 macros and M7 has 1,709,010 original resources; with them open, 0 macros
+and 6,438,100, while M2 to M6 stay as before, since there the engine's obstructions count layer by
+layer. It is the likely cause of r10's GRT-0232 as well, where a buffered net found no vertical
+capacity over the lower west engine.
+
+The fix
+-------
+
+``flow/grt_open_blocks.tcl``, sourced by the top's ``PRE_GLOBAL_ROUTE_TCL``, wraps
+``global_route``: while each call runs, the masters named in ``SGM_GRT_OPEN_MASTERS``
+(``sgm_engine``) are of class CORE, and they get BLOCK back after it, so pin access, the resizer,
+the detailed router and the written database see a block as before. The wrapper stops with an
+error when a named master is missing or is not a BLOCK. It was seen to fail once on a bad input:
+with ``SGM_GRT_OPEN_MASTERS="sgm_engine no_such_master"`` it stopped with ``grt_open_blocks: found
+1 of the masters sgm_engine no_such_master`` and left the engine a BLOCK. With the crossing open,
+the top takes its repair on the global route's parasitics again (``SKIP_INCREMENTAL_REPAIR = 0``).
+
+Run r11
+-------
+
+Build folder ``build/r11``: r10's top up to its clock tree database (same RTL, floorplan,
+placement and tree; commit ad2e0c5's RTL), the engine of run r9 (base variant), and the flow of
+this commit from the global route on. ``make top-back-flow-do-5_1_grt`` with six threads took
+16 min 23 s, with a peak of 2.6 GB.
+
+The first global route (the flow's own lines)::
+
+   [INFO GRT-0003] Macros: 0
+   M7         Vertical      6438100       4342235          32.55%
+   Total         13221953        978430            7.40%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 643545 um
+
+r10's first route had 697,267 um and needed 16 extra iterations against overflow; r11's needed
+one. The repair after it, on the global route's parasitics::
+
+   [INFO RSZ-0034] Found 55 slew violations.
+   [INFO RSZ-0038] Inserted 84 buffers in 53 nets.
+   [INFO RSZ-0094] Found 145 endpoints with setup violations.
+       0* | ... |  -64.520 |   -17101.6 |    -2826.6 |    145 | u_read_dma/g_receive\[1\].receive_order\[19\]$_SDFFE_PN0P_/D
+    final | ... |    5.802 |   -16507.3 |        0.0 |      0 | u_write_merge/row_index\[7\]$_DFFE_PP_/D
+   [INFO RSZ-0046] Found 650 endpoints with hold violations.
+           0 | ... | -44.999 | -4029.043 | u_read_dma/slots[193]$_DFFE_PP_/D
+       final | ... |   2.877 |   0.000 | g_boundary[0].u_result_slice/skid_data[59]$_DFFE_PP_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 56 hold buffers.
+
+So setup at SS came to +5.8 ps and hold to +2.9 ps in the flow's own view (its hold margin is
+15 ps, hence RSZ-0064), from -64.5 ps and -45.0 ps on the same parasitics before the repair. Both
+incremental routes after the repair ended without overflow and wrote no congestion report
+(r10's stopped with GRT-0232). The flow's figures are its own estimate on the global route; the
+sign-off's figures come after the detailed route.
