@@ -120,6 +120,32 @@ $(E)/eco.done: $(E)/eco.hash | $(E)/route.done
 	cp $(E_RESULTS)/5_route.sdc $(E_ECO_RESULTS)/5_route.sdc
 	tclsh scripts/count_slvt $(E_ECO_RESULTS)/5_4_eco_edits.v
 	touch $@
+# Second ECO round on the engine: hold alone, on the first round's routed
+# database, with the wires kept. The first round's route starts from its
+# guides with every wire removed, and in run r9e's fifth try that moved the
+# clock's arrival at one port register enough that in_valid_q missed hold
+# by 10.7 ps at FF (record r9e-r10e-eco). Written as 6_1_fill.odb of the
+# flow variant eco2.
+E_ECO2_RESULTS = $(E)/results/asap7/sgm_engine/eco2
+E_ECO2_LOGS = $(E)/logs/asap7/sgm_engine/eco2
+E_ECO2_MARGINS = SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_ROUTE_RETRIES=3 SGM_ECO_SIGNAL_LAYERS=M2-M6 \
+  SGM_ECO_HOLD_MARGIN=15 SGM_ECO_HOLD_SETUP_KEEP=100 SGM_ECO_HOLD_CELLS_AN_ENDPOINT=10
+$(E)/eco2.hash: $(E)/eco.hash FORCE
+	@$(STAMP) $@ $(E)/eco.hash flow/extract.tcl flow/eco.tcl $(E_ECO2_MARGINS)
+$(E)/eco2.done: $(E)/eco2.hash | $(E)/eco.done
+	mkdir -p $(E_ECO2_RESULTS) $(E_ECO2_LOGS) $(E)/reports/asap7/sgm_engine/eco2
+	env SGM_ODB=$(E_ECO_RESULTS)/6_1_fill.odb SGM_SPEF_OUT=$(E_ECO2_RESULTS)/eco_routed.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl > $(E_ECO2_LOGS)/5_5_extract.log 2>&1
+	env $(E_ECO2_MARGINS) PLATFORM_DIR=$(PLATFORM_DIR) SGM_ROUTED_ODB=$(E_ECO_RESULTS)/6_1_fill.odb \
+	  SGM_ECO_SPEF=$(E_ECO2_RESULTS)/eco_routed.spef SGM_SDC_PATH=flow/sdc/sgm_engine.sdc SGM_ECO_LOG=$(E_ECO2_LOGS)/5_5_eco.log \
+	  SGM_ECO_RESULTS=$(E_ECO2_RESULTS) SGM_ECO_REPORTS=$(E)/reports/asap7/sgm_engine/eco2 \
+	  SGM_SLOW_LIBS="$(SGM_SLOW_LIBS) $(E_MACRO_LIBS)" SGM_FAST_LIBS="$(SGM_FAST_LIBS) $(E_MACRO_LIBS)" \
+	  SGM_DONT_USE="$(SGM_DONT_USE)" SGM_LVT_LOGIC="$(SGM_LVT_LOGIC)" SGM_HOLD_CELLS="$(SGM_HOLD_CELLS)" \
+	  openroad -no_splash -threads $(NUM_CORES) -exit flow/eco.tcl > $(E_ECO2_LOGS)/5_5_eco.log 2>&1 \
+	  || { tail -20 $(E_ECO2_LOGS)/5_5_eco.log; exit 1; }
+	cp $(E_RESULTS)/5_route.sdc $(E_ECO2_RESULTS)/5_route.sdc
+	tclsh scripts/count_slvt $(E_ECO2_RESULTS)/5_4_eco_edits.v
+	touch $@
 $(E)/final.done: $(E)/cts.hash | $(E)/route.done
 	$(E_BACK_FLOW) do-finish
 	$(E_BACK_FLOW) do-gds
@@ -245,10 +271,10 @@ $(T)/final.done: $(T)/cts.hash | $(T)/route.done $(E)/final.done
 # are clocked about 600 ps apart. The stage is not yet on the default path.
 T_ECO_RESULTS = $(T)/results/asap7/sgm_top/eco
 T_ECO_LOGS = $(T)/logs/asap7/sgm_top/eco
-T_ECO_MARGINS = $(ECO_SHARED) SGM_ECO_SIGNAL_LAYERS=M2-M7 \
+T_ECO_MARGINS = $(ECO_SHARED) SGM_ECO_SIGNAL_LAYERS=M2-M7 SGM_GRT_OPEN_MASTERS=sgm_engine \
   SGM_ECO_HOLD_MARGIN=15 SGM_ECO_HOLD_SETUP_KEEP=100 SGM_ECO_HOLD_CELLS_AN_ENDPOINT=10
 $(T)/eco.hash: $(T)/cts.hash FORCE
-	@$(STAMP) $@ $(T)/cts.hash $(E)/abstract.hash flow/extract.tcl flow/eco.tcl $(T_ECO_MARGINS)
+	@$(STAMP) $@ $(T)/cts.hash $(E)/abstract.hash flow/extract.tcl flow/eco.tcl flow/grt_open_blocks.tcl $(T_ECO_MARGINS)
 $(T)/eco.done: $(T)/eco.hash | $(T)/route.done $(E)/abstract.done
 	mkdir -p $(T_ECO_RESULTS) $(T_ECO_LOGS) $(T)/reports/asap7/sgm_top/eco
 	env SGM_ODB=$(T_RESULTS)/5_route.odb SGM_SPEF_OUT=$(T_ECO_RESULTS)/5_route.spef PLATFORM_DIR=$(PLATFORM_DIR) \

@@ -1,5 +1,5 @@
-# ECO on a routed database of either level: slew, setup, hold (when
-# SGM_ECO_HOLD_MARGIN is given) and the router's markers
+# ECO on a routed database of either level: slew, setup and hold, each when
+# its margin is given, and the router's markers
 set platform $::env(PLATFORM_DIR)
 set results $::env(SGM_ECO_RESULTS)
 set reports $::env(SGM_ECO_REPORTS)
@@ -51,6 +51,11 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 set_routing_layers -signal $::env(SGM_ECO_SIGNAL_LAYERS)
+# At the top the global router must see the engines open on M7, as in the
+# flow's global route (flow/grt_open_blocks.tcl)
+if {[info exists ::env(SGM_GRT_OPEN_MASTERS)]} {
+  source [file join [file dirname [info script]] grt_open_blocks.tcl]
+}
 global_route -start_incremental -allow_congestion
 
 # Slew
@@ -59,19 +64,25 @@ global_route -start_incremental -allow_congestion
 # extraction puts over the Liberty limit of 320 ps at SS (run r9e), and on
 # the global route's parasitics the timer counts 51. So the repair runs on
 # those, with a margin that covers the rest: at 35% it buffered 119 nets
-# and left no pin over the limit on either view.
-estimate_parasitics -global_routing
-puts "slew violations on global route parasitics: [sta::max_slew_violation_count]"
-repair_design -slew_margin $::env(SGM_ECO_SLEW_MARGIN) -verbose
+# and left no pin over the limit on either view. The timer then goes back
+# to the extracted parasitics for the nets left as routed. Each of the
+# three repairs runs only when its margin is given, so that a second round
+# on a database that the stage has already repaired can take hold alone.
+if {[info exists ::env(SGM_ECO_SLEW_MARGIN)]} {
+  estimate_parasitics -global_routing
+  puts "slew violations on global route parasitics: [sta::max_slew_violation_count]"
+  repair_design -slew_margin $::env(SGM_ECO_SLEW_MARGIN) -verbose
+  read_spef -corner slow $::env(SGM_ECO_SPEF)
+  read_spef -corner fast $::env(SGM_ECO_SPEF)
+}
 
 # Setup
-# LVT logic is allowed on failing paths only, as after the clock tree. The
-# timer goes back to the extracted parasitics for the nets left as routed.
-read_spef -corner slow $::env(SGM_ECO_SPEF)
-read_spef -corner fast $::env(SGM_ECO_SPEF)
-unset_dont_use $::env(SGM_LVT_LOGIC)
-repair_timing -setup -setup_margin $::env(SGM_ECO_SETUP_MARGIN) -verbose
-set_dont_use $::env(SGM_LVT_LOGIC)
+# LVT logic is allowed on failing paths only, as after the clock tree.
+if {[info exists ::env(SGM_ECO_SETUP_MARGIN)]} {
+  unset_dont_use $::env(SGM_LVT_LOGIC)
+  repair_timing -setup -setup_margin $::env(SGM_ECO_SETUP_MARGIN) -verbose
+  set_dont_use $::env(SGM_LVT_LOGIC)
+}
 
 # Hold
 # Hold repair takes the delay cells alone, as after the tree. Where the
