@@ -94,10 +94,10 @@ $(E)/route.done: $(E)/cts.hash | $(E)/cts.done
 	$(E_BACK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# ECO on the routed engine: slew, setup and the router's markers. It writes
-# 6_1_fill.odb of the flow variant eco. Parasitics come from a session of
-# their own. The stage has not yet completed on a routed engine, so the
-# final report, the GDS and their readers still take the routed database.
+# ECO on the routed engine: slew, setup and the router's markers, in two
+# rounds. The second round's database (flow variant eco2) is the engine's
+# final stage: its final report, GDS, views and hand-off come from it.
+# Parasitics come from a session of their own.
 E_ECO_RESULTS = $(E)/results/asap7/sgm_engine/eco
 E_ECO_LOGS = $(E)/logs/asap7/sgm_engine/eco
 E_ECO_FLOW = $(E_BACK_FLOW) FLOW_VARIANT=eco
@@ -128,6 +128,8 @@ $(E)/eco.done: $(E)/eco.hash | $(E)/route.done
 # flow variant eco2.
 E_ECO2_RESULTS = $(E)/results/asap7/sgm_engine/eco2
 E_ECO2_LOGS = $(E)/logs/asap7/sgm_engine/eco2
+E_ECO2_FLOW = $(E_BACK_FLOW) FLOW_VARIANT=eco2
+E_FINAL_RESULTS = $(E_ECO2_RESULTS)
 E_ECO2_MARGINS = SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_ROUTE_RETRIES=3 SGM_ECO_SIGNAL_LAYERS=M2-M6 \
   SGM_ECO_HOLD_MARGIN=15 SGM_ECO_HOLD_SETUP_KEEP=100 SGM_ECO_HOLD_CELLS_AN_ENDPOINT=10
 $(E)/eco2.hash: $(E)/eco.hash FORCE
@@ -146,10 +148,10 @@ $(E)/eco2.done: $(E)/eco2.hash | $(E)/eco.done
 	cp $(E_RESULTS)/5_route.sdc $(E_ECO2_RESULTS)/5_route.sdc
 	tclsh scripts/count_slvt $(E_ECO2_RESULTS)/5_4_eco_edits.v
 	touch $@
-$(E)/final.done: $(E)/cts.hash | $(E)/route.done
-	$(E_BACK_FLOW) do-finish
-	$(E_BACK_FLOW) do-gds
-	tclsh scripts/count_slvt $(E_RESULTS)
+$(E)/final.done: $(E)/eco2.hash | $(E)/eco2.done
+	$(E_ECO2_FLOW) do-6_final.sdc do-6_report
+	$(E_ECO2_FLOW) do-gds
+	tclsh scripts/count_slvt $(E_FINAL_RESULTS)/6_final.v
 	touch $@
 
 # Abstract for the top, one session a corner, from the routed engine.
@@ -168,9 +170,9 @@ ABSTRACT_FROM = $(E)/cts.hash
 ABSTRACT_DONE = $(E)/cts.done
 ABSTRACT_FILES = SGM_ODB=$(E_RESULTS)/4_cts.odb SGM_TREE=1
 else
-ABSTRACT_FROM = $(E)/cts.hash
+ABSTRACT_FROM = $(E)/eco2.hash
 ABSTRACT_DONE = $(E)/final.done
-ABSTRACT_FILES = SGM_ODB=$(E_RESULTS)/6_final.odb SGM_SPEF=$(E_RESULTS)/6_final.spef
+ABSTRACT_FILES = SGM_ODB=$(E_FINAL_RESULTS)/6_final.odb SGM_SPEF=$(E_FINAL_RESULTS)/6_final.spef
 endif
 ENGINE_VIEWS = $(E)/views
 $(E)/abstract.hash: $(ABSTRACT_FROM) FORCE
@@ -192,10 +194,11 @@ $(E)/abstract.done: $(E)/abstract.hash | $(ABSTRACT_DONE)
 engine-flow-%: FORCE
 	$(E_FLOW) $*
 
-.PHONY: engine-synth engine-floorplan engine-global-place engine-place engine-cts engine-route engine-eco engine-final engine-abstract
+.PHONY: engine-synth engine-floorplan engine-global-place engine-place engine-cts engine-route engine-eco engine-eco2 engine-final engine-abstract
 engine-cts: $(E)/cts.done
 engine-route: $(E)/route.done
 engine-eco: $(E)/eco.done
+engine-eco2: $(E)/eco2.done
 engine-final: $(E)/final.done
 engine-back-flow-%: FORCE
 	$(E_BACK_FLOW) $*
@@ -245,7 +248,7 @@ $(T)/place.done: $(T)/place.hash | $(T)/floorplan.done
 	touch $@
 
 # Clock tree, routing and GDS
-T_BACK_FLOW = $(subst flow/sgm_top.mk,flow/top_backend.mk,$(T_FLOW)) SGM_ENGINE_GDS=$(abspath $(E_RESULTS))/6_final.gds
+T_BACK_FLOW = $(subst flow/sgm_top.mk,flow/top_backend.mk,$(T_FLOW)) SGM_ENGINE_GDS=$(abspath $(E_FINAL_RESULTS))/6_final.gds
 $(T)/cts.hash: $(T)/place.hash FORCE
 	@$(STAMP) $@ $(T)/place.hash $(BACKEND_SCRIPTS) flow/top_backend.mk flow/top_layer_rc.tcl flow/top_clock_trunk.tcl flow/grt_open_blocks.tcl
 $(T)/cts.done: $(T)/cts.hash | $(T)/place.done
@@ -318,9 +321,9 @@ top-place: $(T)/place.done
 # Flat timing, clock insertion, idle power and partition checks on the final
 # databases of both levels. Each script prints FIGURE lines and a PASS or
 # FAIL line, and exits 1 on a miss or on an input that it cannot read.
-E_FINAL_NETLIST ?= $(E_RESULTS)/6_final.v
+E_FINAL_NETLIST ?= $(E_FINAL_RESULTS)/6_final.v
 T_FINAL_NETLIST ?= $(T_RESULTS)/6_final.v
-E_FINAL_SPEF ?= $(E_RESULTS)/6_final.spef
+E_FINAL_SPEF ?= $(E_FINAL_RESULTS)/6_final.spef
 T_FINAL_SPEF ?= $(T_RESULTS)/6_final.spef
 OWN = $(BUILD)/own
 FLAT = SGM_TOP_NETLIST=$(T_FINAL_NETLIST) SGM_ENGINE_NETLIST=$(E_FINAL_NETLIST) \
@@ -363,7 +366,7 @@ idle-power: $(E)/final.done $(T)/final.done
 	grep -h "window\|^FIGURE\|^IDLE POWER" $(OWN)/idle_power.log; exit $${status:-0}
 
 partition-check: $(E)/final.done $(T)/final.done
-	SGM_ENGINE_FLOORPLAN_ODB=$(E_RESULTS)/2_floorplan.odb SGM_ENGINE_ODB=$(E_RESULTS)/6_final.odb \
+	SGM_ENGINE_FLOORPLAN_ODB=$(E_RESULTS)/2_floorplan.odb SGM_ENGINE_ODB=$(E_FINAL_RESULTS)/6_final.odb \
 	  SGM_TOP_ODB=$(T_RESULTS)/3_place.odb \
 	  openroad -no_splash -exit -threads 1 scripts/partition_check.tcl
 
@@ -374,19 +377,19 @@ partition-check: $(E)/final.done $(T)/final.done
 E_CHAINS = $(E)/sgm_engine_scan_chains.txt
 T_CHAINS = $(T)/sgm_top_scan_chains.txt
 $(E_CHAINS): $(E)/final.done scripts/scan_chains
-	SGM_ODB=$(E_RESULTS)/6_final.odb SGM_OUT=$@ openroad -no_splash -exit scripts/scan_chains
+	SGM_ODB=$(E_FINAL_RESULTS)/6_final.odb SGM_OUT=$@ openroad -no_splash -exit scripts/scan_chains
 $(T_CHAINS): $(T)/final.done $(E_CHAINS) scripts/scan_chains
 	SGM_ODB=$(T_RESULTS)/6_final.odb SGM_BLOCK_CHAINS=$(E_CHAINS) SGM_OUT=$@ \
 	  openroad -no_splash -exit scripts/scan_chains
 .PHONY: scan-chains scan-shift-sim four-state-sim
 scan-chains: $(E_CHAINS) $(T_CHAINS)
 scan-shift-sim: $(E_CHAINS) $(T_CHAINS)
-	SGM_LEVEL=sgm_engine SGM_NETLISTS=$(E_RESULTS)/6_final.v SGM_CHAINS=$(E_CHAINS) \
+	SGM_LEVEL=sgm_engine SGM_NETLISTS=$(E_FINAL_RESULTS)/6_final.v SGM_CHAINS=$(E_CHAINS) \
 	  SGM_LIBS="$(SGM_SLOW_LIBS)" SGM_WORK=$(E)/scan_shift SGM_JOBS=$(NUM_CORES) tclsh scripts/scan_shift_sim
-	SGM_LEVEL=sgm_top SGM_NETLISTS="$(T_RESULTS)/6_final.v $(E_RESULTS)/6_final.v" SGM_CHAINS=$(T_CHAINS) \
+	SGM_LEVEL=sgm_top SGM_NETLISTS="$(T_RESULTS)/6_final.v $(E_FINAL_RESULTS)/6_final.v" SGM_CHAINS=$(T_CHAINS) \
 	  SGM_LIBS="$(SGM_SLOW_LIBS)" SGM_WORK=$(T)/scan_shift SGM_JOBS=$(NUM_CORES) tclsh scripts/scan_shift_sim
 four-state-sim: $(E)/final.done $(T)/final.done
-	SGM_NETLISTS="$(T_RESULTS)/6_final.v $(E_RESULTS)/6_final.v" SGM_LIBS="$(SGM_SLOW_LIBS)" \
+	SGM_NETLISTS="$(T_RESULTS)/6_final.v $(E_FINAL_RESULTS)/6_final.v" SGM_LIBS="$(SGM_SLOW_LIBS)" \
 	  SGM_WORK=$(T)/four_state tclsh scripts/four_state_sim
 
 # ---------------------------------------------------------------- hand-off
@@ -398,7 +401,7 @@ HANDOFF = $(BUILD)/handoff
 HANDOFF_LOGS = $(BUILD)/handoff_logs
 H_E = $(HANDOFF)/sgm_engine
 H_T = $(HANDOFF)/sgm_top
-E_FINAL = $(E_RESULTS)/6_final
+E_FINAL = $(E_FINAL_RESULTS)/6_final
 T_FINAL = $(T_RESULTS)/6_final
 CORNERS = slow typical fast
 CORNER_LIBS = $(if $(filter slow,$(1)),$(SGM_SLOW_LIBS),$(if $(filter fast,$(1)),$(SGM_FAST_LIBS),$(SGM_TYPICAL_LIBS)))
@@ -520,7 +523,7 @@ check-flow: $(E)/global_place.done
 
 # Floorplan and scan targets on the final databases of both levels
 check-floorplan: $(E)/final.done $(T)/final.done
-	SGM_LEVEL=sgm_engine SGM_ODB=$(E_RESULTS)/6_final.odb \
+	SGM_LEVEL=sgm_engine SGM_ODB=$(E_FINAL_RESULTS)/6_final.odb \
 	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan
 	SGM_LEVEL=sgm_top SGM_ODB=$(T_RESULTS)/6_final.odb \
 	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan
@@ -563,11 +566,11 @@ top-tree-report: $(T)/cts.done
 
 # Flops behind clock gates over the whole block: the engine counts six times
 gated-flops: $(E)/final.done $(T)/final.done
-	SGM_PARTS="$(E_RESULTS)/6_final.odb 6 $(T_RESULTS)/6_final.odb 1" \
+	SGM_PARTS="$(E_FINAL_RESULTS)/6_final.odb 6 $(T_RESULTS)/6_final.odb 1" \
 	  openroad -no_splash -exit scripts/count_gated_flops.tcl
 
 count-slvt:
-	tclsh scripts/count_slvt $(E_RESULTS) $(T_RESULTS)
+	tclsh scripts/count_slvt $(E_RESULTS) $(E_ECO_RESULTS)/5_4_eco_edits.v $(E_FINAL_RESULTS) $(T_RESULTS)
 
 # Constraints and taps of both levels, on the placed engine and the
 # synthesized top

@@ -5,10 +5,11 @@ patience = 3
 
 [vars]
 build = "build"
-# The flow variants whose final databases and GDS are judged: base, or eco
-# once a level's ECO stage has run (make top-eco-final, engine-eco-final)
+# The flow variants whose final databases and GDS are judged: the top's
+# base, or eco once its ECO stage has run (make top-eco-final), and the
+# engine's final stage, eco2 (make engine-final)
 variant = "base"
-engine_variant = "base"
+engine_variant = "eco2"
 
 [files]
 synth = "$build/sgm_top/results/asap7/sgm_top/base/1_2_yosys.v"
