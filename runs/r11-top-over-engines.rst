@@ -137,3 +137,105 @@ So setup at SS came to +5.8 ps and hold to +2.9 ps in the flow's own view (its h
 incremental routes after the repair ended without overflow and wrote no congestion report
 (r10's stopped with GRT-0232). The flow's figures are its own estimate on the global route; the
 sign-off's figures come after the detailed route.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+The detailed route (seven threads, beside the engine's ECO route) ended with no violation after
+seven passes (18,520 markers after the first, then 2,294, 1,480, 26, 14, 14 and 0), in 2 h 19 min
+with a peak of 16.3 GB. Against r10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r10
+     - r11
+   * - wire (the router's total)
+     - 615,541 um
+     - 564,482 um
+   * - of it on M7
+     - 5,450 um (routed top)
+     - 62,647 um
+   * - of it on M2
+     - 177,736 um
+     - 163,521 um
+   * - vias
+     - 471,608
+     - 478,527
+
+Final stage and the sign-off
+----------------------------
+
+The final report and GDS followed (``make top-back-flow-do-finish top-back-flow-do-gds``, six
+threads), with the engine's GDS of the first ECO round (variant ``eco``, record r9e-r10e-eco)
+merged, since the second round had not ended. SLVT count: 0 SLVT, 1,947 LVT of 43,750 cells in
+the final netlist. The engine's views that the top's flow used are still those of r9's routed
+engine (base variant), as in r10.
+
+Command::
+
+   signoff run -j 4 signoff/sgm_top.toml -D build=build/r11 -D engine_variant=eco --out build/signoff/r11-top-layout \
+     --only slack,clocks,electrical,parasitics,corners,sdc,constrained,exceptions,grid,macros,routing,placement,antenna,lvs,equiv,structure,crossings,frozen,size
+
+It took 16 minutes. Verdict ``SIGNOFF PARTIAL`` with 14 checks passed: size, structure,
+placement, crossings, equiv, grid, parasitics, corners, macros, lvs, routing (564,482 um, 0
+router violations), constrained, exceptions and sdc. Open: slack, clocks and electrical. Not run
+here: rtl, power and ir (each took about 40 minutes on r10, and ir and power passed there; a run of
+ir and power on r11 was started and then stopped by its process id to give the engine's second
+ECO round the memory, so neither is judged on r11), drc, gatesim and the function checks.
+
+The sign-off's own lines for what fails (excerpt)::
+
+   fail removal/shift/SS: -0.03553 ns (at least 0), hresetn to u_ahb_reset_sync/stage1$_DFF_PN0_/RESETN; 2 of 4 endpoints miss
+   fail removal/shift/FF: -0.028867 ns (at least 0), hresetn to u_ahb_reset_sync/stage1$_DFF_PN0_/RESETN; 2 of 4 endpoints miss
+   fail port_skew/func/SS/clk: 0.11901 ns (at most 0.0588), u_axi_port/r_valid$_SDFF_PN0_/CLK at 0.39, mean 0.509; 224 of 469 port registers over
+   fail slew/func/TT: 134.9 ps (at most 60), credit_mask[4]$_SDFF_PN0_/CLK; 26 of 10762 pins over
+   fail slew/func/SS: 4 pins over; worst u_read_dma/beat_data[119]$_DFFE_PP_/D 0.3423 ns (at most 0.32), u_read_dma/desc_beat_data[0]$_DFFE_PP_/D 0.3405 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - r10 (r10s)
+     - r11
+   * - setup, func, SS
+     - -671.1 ps (96 endpoints)
+     - +20.4 ps
+   * - output setup, func, SS
+     - -187.3 ps (``m_axi_wdata``)
+     - +170.6 ps
+   * - hold, func, SS / FF
+     - -273.1 ps / -321.3 ps
+     - +34.0 ps / +2.3 ps
+   * - setup, shift, SS
+     - -54.9 ps (``scan_en`` to ``u_engine5``)
+     - +154.6 ps
+   * - removal, shift, SS / FF
+     - -34.4 ps (``hresetn``)
+     - -35.5 ps / -28.9 ps (``hresetn``, 2 of 4 endpoints)
+   * - slew over 320 ps, SS
+     - 535 pins, worst 1.51 ns
+     - 4 pins, worst 342.3 ps
+   * - port skew, clk, SS
+     - 255.3 ps (AXI slices late, 251 of 469)
+     - 119.0 ps (``u_axi_port/r_valid`` early, 224 of 469)
+   * - clock slew, TT
+     - 144.0 ps on 24 pins
+     - 134.9 ps on 26 pins (``credit_mask[4]``)
+
+Func mode now meets setup and hold at every corner, and shift meets setup. What is left:
+
+- Removal at the AHB reset synchronizer in shift mode: ``hresetn`` comes in with 0 ns of minimum
+  input delay against the clock's arrival at a register of the AHB block (139 ps at SS) and reaches
+  the synchronizer's reset pins through one input buffer at 171.6 ps, while the synchronizer's
+  own leaf clocks it at 161.2 ps and its removal time is 37.9 ps. The sign-off reports this miss in
+  shift mode only. The fix is delay on ``hresetn`` ahead of the two flops; the flow's repairs did
+  not reach it, and no ECO has run on r11.
+- The port skew has changed sides: r10's AXI slices were clocked 255 ps late behind the detour
+  through the channels, and r11's are up to 119 ps early. The tree is still r10's, built for the
+  placement's estimate of the clock wires (M5), while the routed clock to the strip now crosses the
+  engines on M7. The next top run builds its tree with this crossing in view.
+- The clock slew at TT is the same fault as in r10 on the port registers at the engines
+  (``credit_mask[4]``, 26 pins); not traced further in this run.
+- Four data pins in the read DMA have slew up to 342 ps against 320 ps at SS only.

@@ -99,3 +99,44 @@ The router's first pass over the top took 65 minutes at six threads and left 20,
 was stopped by its process id in its second pass, so that the engine's route could go on. The top's
 ECO is therefore not routed and not judged. Its edited database (``5_4_eco_edits.odb``) was not
 written, because that step came in after this try had started.
+
+Run r9e, fifth try: every wire removed, routed from the guides (commit 1fa4a3a)
+---------------------------------------------------------------------------------
+
+The stops came in the router's second pass, at pins whose cells pin access had served, on nets
+that still had their wires. The router of every try had read the guides of all 67,844 nets
+(696,790 guides) and assigned tracks for the whole engine, so the ECO's route cost about a base
+route anyway. ``SGM_ECO_REROUTE_ALL = 1`` (the engine's setting) now takes the wire off every
+signal and clock net after the edited database is written, and the detailed route starts from the
+guides as the base route did. The edits were the same as in the earlier tries (303 cells, setup
++5.59 ps in the stage's own view before the route).
+
+The route ended with no marker after eight passes (25,788, 3,305, 2,271, 72, 11, 10, 10 and 0
+markers), in 1 h 42 min at eight threads with a peak of 27.8 GB, 387,435 um of wire and 750,241
+vias; no DRT-1231. The stage's own figures after the route, on its extraction: setup +7.65 ps,
+hold -7.35 ps, TNS 0, no slew violation. The stage's last line then failed with ``Ambiguous command
+name "s"`` at line 287 of a 286-line script: ``flow/eco.tcl`` had been edited in the working tree
+while the run was going, and the session reads its script as it goes, so it read the end of the
+edited file from the old file's offset. Every line of the committed script had run and its
+results were written (``6_1_fill.odb``, ``6_1_fill.sdc``, the SPEF); the recipe's last two steps
+(copy of ``5_route.sdc``, SLVT count: 0 SLVT, 2,217 LVT of 70,353 cells) were then run by hand, and
+the final report and GDS of variant ``eco`` followed (``make engine-back-flow-do-6_final.sdc
+engine-back-flow-do-6_report engine-back-flow-do-gds`` with ``FLOW_VARIANT=eco``).
+
+``signoff run --only`` of the layout and timing checks on it (output ``r9e-engine-layout``, variant
+``eco``): size, placement, structure, crossings, equivalence, LVS, grid, parasitics, corners,
+macros, exceptions, constrained, clocks, sdc, routing, power (39.68 mW at SS on the workload, 100%
+of pins annotated) and ir (0.632% on VDD, 0.578% on VSS, against 1.0%) pass; the run took 94
+minutes, most of it the power check's gate-level workload. The electrical check passes every item
+and fails only on its pending row (slew on 137 pins in r9, none now; worst 299.2 ps at SS). Setup
+is met in both modes at every corner (+7.65 ps in func at SS; r9 -20.6 ps). Hold misses at one endpoint, the input port ``in_valid`` into the port
+register ``in_valid_q``, at every corner (the sign-off's own lines)::
+
+   fail hold/func/SS: -0.007357 ns (at least 0), in_valid to in_valid_q$_SDFF_PN0_/D; 1 of 34221 endpoints miss
+   fail hold/func/TT: -0.010691 ns (at least 0), in_valid to in_valid_q$_SDFF_PN0_/D; 1 of 34221 endpoints miss
+   fail hold/func/FF: -0.01068 ns (at least 0), in_valid to in_valid_q$_SDFF_PN0_/D; 1 of 34221 endpoints miss
+
+In the sign-off's worst path at FF, ``in_valid`` is launched at 220.7 ps, the clock's arrival at
+the register that its report names as the reference (``u_path_store``'s ``write_word[124]``), and
+the port register is clocked at 263.3 ps through its chain of 13 padding buffers; in r9's routed engine the least hold slack was +5.93 ps. The full reroute moved these
+arrivals against each other by about 13 ps, and the first round has no hold step at this level.

@@ -760,6 +760,39 @@ violations.
      - 20,145 after the first pass
      - 2,907 cells edited, 9,084 nets rerouted
      - r9e-r10e-eco
+   * - r11
+     - top, r10's tree database, global route with the engines open on M7, repair at global route
+     - c770c57 (flow; RTL of ad2e0c5)
+     - global route
+     - +5.8 ps (after its repair; -64.5 ps before)
+     - 0 (after its repair)
+     - +2.9 ps (-45.0 ps before)
+     - 0 (643,545 um)
+     - n/a
+     - 84 slew buffers, 27 setup buffers, 56 hold buffers
+     - r11-top-over-engines
+   * - r11
+     - top, detailed route and final, the engine's ECO (first round) merged
+     - c770c57 (flow)
+     - ``signoff run --only`` of 19 checks (output ``r11-top-layout``)
+     - +20.4 ps (sign-off, func, SS)
+     - 0 in func
+     - +2.3 ps (func, FF); removal in shift -35.5 ps
+     - 0
+     - 0 (7 iterations)
+     - 43,750 cells; slew on 4 pins, port skew 119.0 ps
+     - r11-top-over-engines
+   * - r9e
+     - engine ECO, fifth try: every wire removed, routed from the guides
+     - 1fa4a3a
+     - final (variant ``eco``), ``signoff run --only`` (output ``r9e-engine-layout``)
+     - +7.65 ps (sign-off, func, SS)
+     - 0
+     - -10.7 ps (FF, one port register)
+     - n/a
+     - 0 (8 iterations)
+     - 303 cells edited, 67,844 nets routed; no slew miss
+     - r9e-r10e-eco
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants. The burst run's fix and the function sign-off of both

@@ -1,6 +1,9 @@
 # Layout picture of a placed level: macros in grey, standard cells coloured
-# by the top-level instance they belong to. Run with openroad -python.
-# Environment: SGM_ODB, SGM_PPM (output, binary PPM), SGM_WIDTH (pixels)
+# by the top-level instance they belong to, and, on a routed database, the
+# signal wires of the layers in SGM_WIRE_LAYERS in cyan over them. Run with
+# openroad -python.
+# Environment: SGM_ODB, SGM_PPM (output, binary PPM), SGM_WIDTH (pixels),
+# SGM_WIRE_LAYERS (optional, e.g. "M7")
 import os
 import numpy
 import odb
@@ -46,6 +49,29 @@ for inst in block.getInsts():
         continue
     prefix = inst.getName().split("/")[0]
     paint(inst.getBBox(), colours.get(prefix, other))
+
+# Wires of the chosen layers, over everything else
+wire_layers = os.environ.get("SGM_WIRE_LAYERS", "").split()
+wire_colour = (0, 230, 230)
+wire_length = 0
+if wire_layers:
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        while paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                shape = path_shape.shape
+                if shape.isVia() or shape.getTechLayer().getName() not in wire_layers:
+                    continue
+                box = shape.getBox()
+                wire_length += max(box.dx(), box.dy())
+                paint(box, wire_colour)
+    print("layout picture: %.0f um of wire on %s" % (wire_length / block.getDbUnitsPerMicron(), " ".join(wire_layers)))
 
 with open(os.environ["SGM_PPM"], "wb") as stream:
     stream.write(b"P6 %d %d 255\n" % (width, height))

@@ -20,13 +20,14 @@ are the port block, the clock tree and the repair and hold buffers.
 
 ![Top after detailed routing](doc/images/top_final.png)
 
-The top after its detailed route (run r10, RTL of commit ad2e0c5, drawn by the same script from
-its final database, before any ECO). The six engines are grey, and the hub runs between their two
-rows. Blue is the read DMA, green the write merge, yellow the scheduler, magenta the AHB
-registers at the west end and red the AXI port. Of the AXI port's 1,672 cells, 707 stand in the
-thin south strip under the lower engines and 965 in the hub, by a count on the same database. The
-nets between those parts are
-the ones that cross the lower row through the channels (record `runs/r10s-top-layout-checks.rst`).
+The top after its detailed route (run r11, RTL of commit ad2e0c5, flow of commit c770c57, drawn by
+the same script from its final database with `SGM_WIRE_LAYERS=M7`). The six engines are grey, and
+the hub runs between their two rows. Blue is the read DMA, green the write merge, yellow the
+scheduler, magenta the AHB registers at the west end and red the AXI port, most of whose slices
+stand in the thin south strip under the lower engines. Cyan is the routed M7 (62,664 um by the
+script's count): the nets between the strip and the hub now cross the lower engines straight on
+M7, where r10's ran round them through the channels on the lower layers (record
+`runs/r11-top-over-engines.rst`).
 
 ## Status
 
@@ -119,9 +120,28 @@ top-eco`), takes these on; record `runs/r9e-r10e-eco.rst` gives its runs on both
 own view, the top's ECO (run r10e, commit 285ba15) met setup at +6.95 ps and took hold to
 -39.2 ps, with 223 hold endpoints left. It was stopped in its route for memory. The engine's ECO
 (run r9e) stopped three times in its route with DRT-1231 at one flop's scan input. Neither ECO
-route has ended, so neither is judged, and both levels' final databases are still the routed
-ones above. The top's floorplan cause, the grid's M7 straps over the engines where the strip's
-crossing was planned, is open for the next top floorplan.
+route had ended at that point, so neither was judged.
+
+Record `runs/r11-top-over-engines.rst` finds that cause in the global router, not in the grid: it
+takes an instance of a BLOCK master as blocked on every routing layer, so the 394 strip-to-hub nets
+had no M7 over the engines whatever the engine's obstructions or the grid (probes on r10's tree
+database). `flow/grt_open_blocks.tcl` now takes the engine as CORE while `global_route` runs, and
+the top takes its repair on the global route's parasitics again. Run r11 restarted r10's top at its
+global route: no overflow, setup +5.8 ps and hold +2.9 ps in the flow's own view, and a clean
+detailed route with 62,647 um on M7 (r10: 5,450 um). On the sign-off's checks it meets setup and
+hold in func at every corner (setup +20.4 ps at SS, r10 -671.1 ps) and setup in shift, and passes
+LVS, routing, equivalence, grid and the rest that were run. Left open: removal from `hresetn` in
+shift mode (-35.5 ps at SS), slew on 4 pins (342 ps against 320 ps), the AXI slices' port skew
+(119 ps early, where r10's were 255 ps late, since the tree is still r10's) and the clock slew at
+TT on 26 pins.
+
+The engine's ECO stage (record `runs/r9e-r10e-eco.rst`) now routes from the global route's guides
+with every wire removed, since its router had read every net's guide anyway. Its fifth try routed
+with no marker (1 h 42 min, peak 27.8 GB), and the sign-off passes its electrical check (no slew
+miss, 137 pins before), routing, clocks, LVS and the rest that were run, with setup met. It left
+one hold miss, the port register `in_valid_q` at 10.7 ps at FF, since the full reroute moved the
+clock's arrivals; a second round (`make engine-eco2`, hold alone, wires kept) takes it, and its
+database is now the engine's final stage.
 
 
 | target | limit | measured | run |
@@ -136,10 +156,10 @@ crossing was planned, is open for the next top floorplan.
 | top after the clock tree, flow's figures | setup and hold met | setup -28.52 ps, TNS -62.59 ps, hold -32.27 ps at one result slice's scan inputs (missed); h3 -237.76 ps, TNS -6,631 ps with the old RTL; h1 TNS -135,107 ps with power recovery | r10, commit ad2e0c5; h3 and h1 on r9's floorplan |
 | engine global route | no overflow | 0 overflow; after its repair setup -8.6 ps on one scan enable endpoint, hold +15.0 ps | r9, commit 6cd4010 |
 | engine detailed route | clean | 0 violations after 8 iterations, 2 h 22 min at eight threads, peak 27.0 GB, 387,214 um; the sign-off's routing check passes (r7 had 3 markers at memory pins) | r9, commit 6cd4010's flow, `signoff run --only` (output `r9-engine-layout`) |
-| top global route | no overflow | 0 overflow, 697,267 um at the first route; the incremental route after its repair stopped with GRT-0232 on one net, and the top now skips that repair | r10, commit ad2e0c5 |
-| top detailed route | clean | 0 violations after seven iterations (2 h 36 min at eight threads, peak 16.2 GB, 615,541 um); the sign-off's routing check passes (613,999 um); r7 also clean | r10, commit de81b93's flow; `signoff run --only` (output `r10-top-layout`) |
-| top setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | func at SS setup -671.1 ps on 96 of 22,551 endpoints (`m_axi_rvalid` to the AXI port's clock gates), output setup -187.3 ps (`m_axi_wdata`), hold -273.1 ps at SS and -321.3 ps at FF (result slice 3's scan inputs); shift: setup -54.9 ps, removal -34.4 ps (missed) | r10, commit ad2e0c5, `signoff run --only` (output `r10-top-layout`) |
-| top slew, clocks | within Liberty and the SDC; port skew at most 58.8 ps, clock slew 60 ps at TT | slew on 535 pins at SS, worst 1.51 ns; port skew 255.3 ps (the AXI slices), clock slew 144.0 ps on 24 pins (missed) | same |
+| top global route | no overflow | 0 overflow, 643,545 um at the first route (one extra iteration), with the engines open on M7 to the router; both incremental routes after the repair on its parasitics without overflow (setup +5.8 ps, hold +2.9 ps in the flow's view); r10: 697,267 um, and its incremental route stopped with GRT-0232 | r11, commit c770c57's flow on r10's tree (record r11-top-over-engines); r10 |
+| top detailed route | clean | 0 violations after seven iterations (2 h 19 min at seven threads, peak 16.3 GB, 564,482 um, 62,647 um of it on M7); the sign-off's routing check passes; r10 also clean (615,541 um, 5,450 um on M7) | r11, commit c770c57's flow, `signoff run --only` (output `r11-top-layout`); r10 |
+| top setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | func: setup +20.4 ps at SS, output setup +170.6 ps, hold +34.0 ps at SS and +2.3 ps at FF (met); shift: setup +154.6 ps (met), removal from `hresetn` into the AHB reset synchronizer -35.5 ps at SS, -28.9 ps at FF (missed); r10: setup -671.1 ps, hold -321.3 ps | r11 (engine of variant `eco` merged), `signoff run --only` (output `r11-top-layout`); r10 |
+| top slew, clocks | within Liberty and the SDC; port skew at most 58.8 ps, clock slew 60 ps at TT | slew on 4 pins at SS, worst 342.3 ps (r10: 535 pins, worst 1.51 ns); port skew 119.0 ps at SS with the AXI slices early (r10: 255.3 ps late); clock slew 134.9 ps at TT on 26 pins (missed) | same |
 | engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 387.8 to 472.1 ps at SS, 9 to 16 stages, clock slew 36.6 ps at TT (missed; split gates gave 490.4 ps in run c3, gates held at the pin 502.1 ps in run c1a) | r9, commit 6cd4010, placement parasitics; routed r9: the sign-off's clocks check passes, its latency figure 381.4 ps and skew 81.3 ps at SS |
 | clock insertion, top pin to any flop | at most 595 ps | 1,550.1 ps at the top's registers and 992.2 ps at the engines' flops, engine pins at 550.4 ps (missed); with the hub trunk 123.9 to 373.4 ps at the engine pins and up to 1,041.9 ps at the top's registers (placement estimate) | r7, commit e6ca0f5, `scripts/clock_insertion.tcl` on its final databases (record r7s-signoff); c2b, commit 86c543b, on r7's placed top |
 | engine cells (synthesized, size check's count) | 24,000 planned, 72,000 allowed | 60,068 (63,950 in all; met); r8: 60,506; r7: 72,223 | r9, commit 9f0a782's synthesis, `signoff run --only size` |
@@ -147,14 +167,14 @@ crossing was planned, is open for the next top floorplan.
 | partition utilization at start, top aspect | 53%; 1.44 to 1.76 | 53.0% (engine 201.204 x 154.170 um), top 631.746 x 395.550 um, 1.60:1 (from the flow's outline; `scripts/partition_check.tcl` not run on r8); r7: 1.92:1 (missed) | r8, commit 865e627; r7 |
 | plain channels | at most 12 um | 9.97 to 10.01 um between engines, none in the engine | r7, commit e6ca0f5, `scripts/partition_check.tcl` |
 | flops behind clock gates, whole block | at least 95% | 97.42% (engine 16,597 of 16,606, top 5,619 of 8,348) | `make gated-flops` on the final databases of r7, commit e6ca0f5 (record r7s-signoff) |
-| SLVT instances | zero | zero in the final netlists of both levels (engine 80,170 cells, 2.66% LVT; top 46,821, 4.19% LVT) and in r8's netlists | r7 (commit e6ca0f5) and r8 (commit 865e627), `scripts/count_slvt` |
+| SLVT instances | zero | zero in every netlist counted: r11's final top (43,750 cells, 4.45% LVT) and the engine's ECO netlist (70,353 cells, 3.15% LVT), r7's final netlists of both levels and r8's | r11 (flow of commit c770c57) and r9e (commit 1fa4a3a), r7 (commit e6ca0f5) and r8 (commit 865e627), `scripts/count_slvt` |
 | scan shift through every chain | every chain passes | engine 4 of 4 chains (16,606 flops), top 28 of 28 (107,980 flops with the engines) | final netlists of r7, commit e6ca0f5, `scripts/scan_shift_sim` (record r7s-signoff) |
 | idle standard-cell power | at most 15% of full load | 13.44% (estimate: RTL activity on 10.21% of the leaf pins, the timer's propagation on the rest) | `scripts/idle_power` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
-| static IR drop | 1.0% engine, 1.5% top | top 0.983% on VDD and 0.963% on VSS with the new grid (met; r7: 137.08% on the hub's first row); engine 0.632% on VDD and 0.577% on VSS (met, r7) | top: r10, commit ad2e0c5, `signoff run --only` (output `r10-top-layout`); engine: r7, commit e6ca0f5, whole run (record r7w-whole-signoff) |
+| static IR drop | 1.0% engine, 1.5% top | top 0.983% on VDD and 0.963% on VSS with the new grid (met; r7: 137.08% on the hub's first row; not run on r11); engine 0.632% on VDD and 0.578% on VSS (met, after the ECO's first round; r7 0.632% and 0.577%) | top: r10, commit ad2e0c5, `signoff run --only` (output `r10-top-layout`); engine: r9e fifth try (output `r9e-engine-layout`), r7 whole run (record r7w-whole-signoff) |
 | clock-domain crossings | every crossing listed with its scheme | engine 4 of 4; top functional mode passes, 473 shift-mode crossings unlisted in the whole run; with the shift-mode entries of commit b955028 the check passes on the same database (15 of 16 items, the 16th the open item they removed) | r7, commit e6ca0f5: whole run r7w (configuration e2d21c3) and `signoff run --only crossings` with the entries of commit b955028 |
 | flat timing across the hierarchy | met | func at SS setup -954.5 ps, hold -253.7 ps; func at FF setup -317.9 ps, hold -291.7 ps (missed, at the top's port registers and the old result merge) | `scripts/flat_timing.tcl` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
-| engine setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | setup in func at SS -20.6 ps on 7 of 34,217 endpoints (missed); TT, FF, hold and shift met; r7 -6.1 ps | r9 (flow of 6cd4010), `signoff run --only` (output `r9-engine-layout`); r7 |
-| engine slew and capacitance | within Liberty and the SDC | 137 pins over 320 ps at SS, worst 352 ps (missed); the ECO stage (run r9e) left none on its own views before its route, whose tries stopped with DRT-1231 (record r9e-r10e-eco), so not yet judged | same |
+| engine setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | after the ECO's first round: setup +7.65 ps in func at SS and met everywhere; hold -7.4 ps at SS and -10.7 ps at TT and FF at one port register, `in_valid_q` (missed); r9 before the ECO: setup -20.6 ps on 7 endpoints | r9e fifth try (commit 1fa4a3a), `signoff run --only` (output `r9e-engine-layout`); r9 |
+| engine slew and capacitance | within Liberty and the SDC | 0 pins over at every corner, worst 299.2 ps at SS (met); r9 before the ECO: 137 pins, worst 352 ps | same |
 | DRC, LVS, antennas, full sign-off | SIGNOFF PASS | whole runs on r7: engine SIGNOFF FAIL, 21 checks pass (DRC on 69 of 345 windows, LVS, equivalence, bench, coverage, mutants, power, IR), gatesim timed out, size 72,223; top SIGNOFF FAIL, 20 pass (LVS, routing, gate-level runs, power), DRC 50,267 markers in three rules at the grid's via stacks, IR, levels, size 37,723; rtl, slack, electrical and clocks open at one or both | r7, commit e6ca0f5, configuration e2d21c3 (record r7w-whole-signoff) |
 
 Met on the latest figures: throughput, the bench, coverage and mutants, placement setup at both
