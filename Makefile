@@ -94,10 +94,10 @@ $(E)/route.done: $(E)/cts.hash | $(E)/cts.done
 	$(E_BACK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# ECO on the routed engine: slew, setup and the router's markers, in two
-# rounds. The second round's database (flow variant eco2) is the engine's
-# final stage: its final report, GDS, views and hand-off come from it.
-# Parasitics come from a session of their own.
+# ECO on the routed engine: slew, setup and the router's markers. Its
+# database (flow variant eco) is the engine's final stage: its final
+# report, GDS, views and hand-off come from it. Parasitics come from a
+# session of their own.
 E_ECO_RESULTS = $(E)/results/asap7/sgm_engine/eco
 E_ECO_LOGS = $(E)/logs/asap7/sgm_engine/eco
 E_ECO_FLOW = $(E_BACK_FLOW) FLOW_VARIANT=eco
@@ -121,16 +121,19 @@ $(E)/eco.done: $(E)/eco.hash | $(E)/route.done
 	tclsh scripts/count_slvt $(E_ECO_RESULTS)/5_4_eco_edits.v
 	touch $@
 # Second ECO round on the engine: hold alone, on the first round's routed
-# database, with the wires kept. The first round's route starts from its
-# guides with every wire removed, and in run r9e's fifth try that moved the
-# clock's arrival at one port register enough that in_valid_q missed hold
-# by 10.7 ps at FF (record r9e-r10e-eco). Written as 6_1_fill.odb of the
-# flow variant eco2.
+# database. The first round's route starts from its guides with every wire
+# removed, and in run r9e's fifth try that moved the clock's arrival at one
+# port register enough that in_valid_q missed hold by 10.7 ps at FF (record
+# r9e-r10e-eco). With the wires kept, this round's route stopped with
+# DRT-1231 in its second pass at the same scan input as r9e's earlier tries,
+# so it now removes every wire as the first round does. Written as
+# 6_1_fill.odb of the flow variant eco2; not on the default path until a
+# run of it has been through its route.
 E_ECO2_RESULTS = $(E)/results/asap7/sgm_engine/eco2
 E_ECO2_LOGS = $(E)/logs/asap7/sgm_engine/eco2
 E_ECO2_FLOW = $(E_BACK_FLOW) FLOW_VARIANT=eco2
-E_FINAL_RESULTS = $(E_ECO2_RESULTS)
-E_ECO2_MARGINS = SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_ROUTE_RETRIES=3 SGM_ECO_SIGNAL_LAYERS=M2-M6 \
+E_FINAL_RESULTS = $(E_ECO_RESULTS)
+E_ECO2_MARGINS = SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_ROUTE_RETRIES=3 SGM_ECO_SIGNAL_LAYERS=M2-M6 SGM_ECO_REROUTE_ALL=1 \
   SGM_ECO_HOLD_MARGIN=15 SGM_ECO_HOLD_SETUP_KEEP=100 SGM_ECO_HOLD_CELLS_AN_ENDPOINT=10
 $(E)/eco2.hash: $(E)/eco.hash FORCE
 	@$(STAMP) $@ $(E)/eco.hash flow/extract.tcl flow/eco.tcl $(E_ECO2_MARGINS)
@@ -148,9 +151,9 @@ $(E)/eco2.done: $(E)/eco2.hash | $(E)/eco.done
 	cp $(E_RESULTS)/5_route.sdc $(E_ECO2_RESULTS)/5_route.sdc
 	tclsh scripts/count_slvt $(E_ECO2_RESULTS)/5_4_eco_edits.v
 	touch $@
-$(E)/final.done: $(E)/eco2.hash | $(E)/eco2.done
-	$(E_ECO2_FLOW) do-6_final.sdc do-6_report
-	$(E_ECO2_FLOW) do-gds
+$(E)/final.done: $(E)/eco.hash | $(E)/eco.done
+	$(E_ECO_FLOW) do-6_final.sdc do-6_report
+	$(E_ECO_FLOW) do-gds
 	tclsh scripts/count_slvt $(E_FINAL_RESULTS)/6_final.v
 	touch $@
 
@@ -170,7 +173,7 @@ ABSTRACT_FROM = $(E)/cts.hash
 ABSTRACT_DONE = $(E)/cts.done
 ABSTRACT_FILES = SGM_ODB=$(E_RESULTS)/4_cts.odb SGM_TREE=1
 else
-ABSTRACT_FROM = $(E)/eco2.hash
+ABSTRACT_FROM = $(E)/eco.hash
 ABSTRACT_DONE = $(E)/final.done
 ABSTRACT_FILES = SGM_ODB=$(E_FINAL_RESULTS)/6_final.odb SGM_SPEF=$(E_FINAL_RESULTS)/6_final.spef
 endif
@@ -570,7 +573,7 @@ gated-flops: $(E)/final.done $(T)/final.done
 	  openroad -no_splash -exit scripts/count_gated_flops.tcl
 
 count-slvt:
-	tclsh scripts/count_slvt $(E_RESULTS) $(E_ECO_RESULTS)/5_4_eco_edits.v $(E_FINAL_RESULTS) $(T_RESULTS)
+	tclsh scripts/count_slvt $(E_RESULTS) $(E_FINAL_RESULTS) $(T_RESULTS)
 
 # Constraints and taps of both levels, on the placed engine and the
 # synthesized top

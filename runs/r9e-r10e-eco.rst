@@ -140,3 +140,26 @@ In the sign-off's worst path at FF, ``in_valid`` is launched at 220.7 ps, the cl
 the register that its report names as the reference (``u_path_store``'s ``write_word[124]``), and
 the port register is clocked at 263.3 ps through its chain of 13 padding buffers; in r9's routed engine the least hold slack was +5.93 ps. The full reroute moved these
 arrivals against each other by about 13 ps, and the first round has no hold step at this level.
+
+Second round on the fifth try's database (commit 3f100dd)
+----------------------------------------------------------
+
+``make engine-eco2`` took the fifth try's routed database, extracted it again and repaired hold
+alone at a 15 ps margin: 158 endpoints under the margin in the stage's own view, 153 cells added
+or resized, no delay cell needed after the resizer, 311 nets sent back to the router with every
+other wire kept. Its first run was killed by the kernel's out-of-memory killer in the router's
+first pass, while the top's detailed route and two sign-off runs shared the machine; the second
+run was given the memory first.
+
+With the wires kept, the router's first two passes left 1,162 and 1,015 markers, and in the third
+it stopped at the same pin as the second to fourth tries::
+
+   [ERROR DRT-1231] Pin u_aggregation/u_path_left/g_horizontal.history\[0\]\[111\]$_DFFE_PP_/SI does not have access point
+   ECO: route try 2, the nets of u_aggregation/u_path_left/g_horizontal.history\[0\]\[111\]$_DFFE_PP_ lose their wires (DRT-1231 at ...)
+
+The stage's retry started the route again, and it was stopped by its process id for time, so the
+retry has still not been through a route and the round is not judged. Twice on r9's database and
+once on the fifth try's, the stop came only when wires were kept, and never in the route from the
+guides, so the round now removes every wire as the first round does (``SGM_ECO_REROUTE_ALL = 1``
+in its settings; not yet run). The first round's database (variant ``eco``) is the engine's final
+stage, with its hold miss at ``in_valid_q`` open.

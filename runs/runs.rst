@@ -793,6 +793,17 @@ violations.
      - 0 (8 iterations)
      - 303 cells edited, 67,844 nets routed; no slew miss
      - r9e-r10e-eco
+   * - r9e2
+     - engine ECO, second round: hold alone on the fifth try's database, wires kept
+     - 3f100dd
+     - detailed route, stopped with DRT-1231 in its third pass; retry stopped by its process id
+     - n/a
+     - n/a
+     - 158 endpoints under 15 ps (own view, before the edits)
+     - n/a
+     - 1,015 after the second pass
+     - 153 cells edited, 311 nets rerouted
+     - r9e-r10e-eco
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants. The burst run's fix and the function sign-off of both

@@ -8,9 +8,9 @@ patience = 2
 
 [vars]
 build = "build"
-# The flow variant whose final database and GDS are judged: eco2, the
-# second ECO round, is the engine's final stage (make engine-final)
-variant = "eco2"
+# The flow variant whose final database and GDS are judged: eco, the
+# ECO stage's database, is the engine's final stage (make engine-final)
+variant = "eco"
 
 [files]
 synth = "$build/sgm_engine/results/asap7/sgm_engine/base/1_2_yosys.v"

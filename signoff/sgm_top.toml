@@ -7,9 +7,9 @@ patience = 3
 build = "build"
 # The flow variants whose final databases and GDS are judged: the top's
 # base, or eco once its ECO stage has run (make top-eco-final), and the
-# engine's final stage, eco2 (make engine-final)
+# engine's final stage, eco (make engine-final)
 variant = "base"
-engine_variant = "eco2"
+engine_variant = "eco"
 
 [files]
 synth = "$build/sgm_top/results/asap7/sgm_top/base/1_2_yosys.v"

@@ -140,8 +140,9 @@ with every wire removed, since its router had read every net's guide anyway. Its
 with no marker (1 h 42 min, peak 27.8 GB), and the sign-off passes its electrical check (no slew
 miss, 137 pins before), routing, clocks, LVS and the rest that were run, with setup met. It left
 one hold miss, the port register `in_valid_q` at 10.7 ps at FF, since the full reroute moved the
-clock's arrivals; a second round (`make engine-eco2`, hold alone, wires kept) takes it, and its
-database is now the engine's final stage.
+clock's arrivals. Its database is now the engine's final stage (flow variant `eco`). A second
+round for hold alone (`make engine-eco2`), with the wires kept, stopped with DRT-1231 at the same
+flop as the earlier tries, so it now removes every wire too; it has not been run that way.
 
 
 | target | limit | measured | run |
@@ -179,13 +180,15 @@ database is now the engine's final stage.
 
 Met on the latest figures: throughput, the bench, coverage and mutants, placement setup at both
 levels, both size bars (r9's engine and r10's top), the top's aspect (from the outline), channels,
-flops behind gates, SLVT, scan shift, idle power, the engine's IR drop, DRC and LVS, the engine's
-detailed route (r9, no marker), the top's IR drop, LVS and routing (r10), its gate-level runs (r7),
-and the first global route at both levels. Missed and open in `signoff/pending`: the engine's tree and the
-clock's insertion from the top pin, flat timing, the engine's routed slack and slew (r9, the ECO
-not yet judged), its gate-level runs (timed out), the top's setup and hold after its tree (r10),
-its routed slack, slew and clocks (r10), DRC in its grid (r7; a drc run on the new grid was stopped without a verdict),
-both levels' RTL comparison, and SIGNOFF PASS at either level.
+flops behind gates, SLVT, scan shift, idle power, both levels' IR drop (the engine's after its ECO,
+the top's on r10), the engine's DRC (r7) and LVS, routing, slew, clocks and setup after its ECO
+(r9e), the top's global and detailed routes, LVS and routing (r11), its setup and hold in func
+and setup in shift (r11), its gate-level runs (r7), and the first global route at both levels.
+Missed and open in `signoff/pending`: the engine's tree and the clock's insertion from the top
+pin, flat timing, the engine's hold at one port register (r9e), its gate-level runs (timed out),
+the top's removal from `hresetn` in shift mode, its port skew, clock slew and 4 slew pins (r11),
+DRC in the top's grid (r7; a drc run on the new grid was stopped without a verdict), both levels'
+RTL comparison, and SIGNOFF PASS at either level.
 
 ## RTL freeze
 
@@ -215,11 +218,13 @@ reference model).
   commits after 4cfab2a change only the README, a record and the top's picture.
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
   detailed route peaks near 28 GB and takes about three hours at eight threads, the top's about
-  two. `make engine-eco` and `make top-eco` run the ECO stage (`flow/eco.tcl`) on each level's
-  routed database as flow variant `eco`, and `make top-eco-final` writes the top's final report
-  and GDS from it. Neither is on the default path yet, since no run of the stage has been through
-  its route (see Status). The sign-off configurations judge the variant named in their [vars]
-  (`variant`, and `engine_variant` for the top's engine), `base` unless `-D` sets it.
+  two. The engine's final stage is its ECO (`flow/eco.tcl`, flow variant `eco`), which routes the
+  whole engine again from its guides, about another two hours. `make top-eco` runs the same stage
+  on the top's routed database, and `make top-eco-final` writes its final report and GDS; it is
+  not on the default path, and neither is the engine's hold-only second round (`make
+  engine-eco2`), since neither has been through its route (see Status). The sign-off
+  configurations judge the variants named in their [vars] (`variant`, and `engine_variant` for the
+  top's engine): the top's `base` and the engine's `eco` unless `-D` sets them.
 - `make handoff` writes the views for chip integration from the final databases (GDS, LEF,
   Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for both levels, the scan chain
   descriptions and the cell-list pair) into `build/handoff`, and `make handoff-check` reads them
