@@ -214,8 +214,12 @@ reference model).
   sign-off runs); the bench build and the mutants take most of it, well over the 20 minutes aimed
   at. The commits after 8d2456f change the top's RTL and the flow. On commit 76715f0, `.ci/run` from a
   clean clone with an empty HOME passed in 100 minutes (throughput FIGURE 721.6), and on commit
-  4cfab2a (the shared ECO stage) `make ci` passed in 82 minutes with the same throughput; the
-  commits after 4cfab2a change only the README, a record and the top's picture.
+  4cfab2a (the shared ECO stage) `make ci` passed in 82 minutes with the same throughput. On
+  commit d505976 (the router wrapper and the ECO rounds) `.ci/run` from a clean clone beside the
+  checkout with an empty HOME passed, with `make ci` in 80 minutes, throughput FIGURE 721.6, and
+  mutants at 28 of 30 and 19 of 20 (engine) and 27 of 30 and 16 of 20 (top). The commits after
+  d505976 change the engine's final variant in the Makefile and the sign-off configurations, which
+  `make ci` does not build, and the README, records and pending rows.
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
   detailed route peaks near 28 GB and takes about three hours at eight threads, the top's about
   two. The engine's final stage is its ECO (`flow/eco.tcl`, flow variant `eco`), which routes the
