@@ -239,3 +239,23 @@ Func mode now meets setup and hold at every corner, and shift meets setup. What 
 - The clock slew at TT is the same fault as in r10 on the port registers at the engines
   (``credit_mask[4]``, 26 pins); not traced further in this run.
 - Four data pins in the read DMA have slew up to 342 ps against 320 ps at SS only.
+
+IR drop, power and the RTL comparison
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second run took ``ir``, ``power`` and ``rtl`` on the same databases (output
+``r11-top-ir-power-rtl``, 40 minutes, three jobs). Power passes at 248.4 mW on the workload at SS,
+and its note says why that is far above r10's 10.77 mW: each engine now counts with the 39.68 mW of
+its own sign-off run (variant ``eco``), where r10's engines counted only what their Liberty views
+state. With that current in the grid, IR drop fails::
+
+   fail drop/VSS: 3.554 % (at most 1.5), 22.4 mV at u_engine3 (104.493, 89.757)
+   fail drop/VDD: 3.6617 % (at most 1.5), 23.1 mV at u_engine3 (104.493, 92.073)
+
+So r10's pass at 0.983% did not load the top's grid over the engines at all, and the grid as it
+stands (M7 straps of 0.544 um every 21.6 um landing on the engines' M6 pins, M8 and M9 straps of
+1.6 um every 20 um) is not sized for six engines. The engine's own drop is 0.632% (record
+r9e-r10e-eco). A denser grid over the engines takes M7 tracks from the strip's crossing, so the
+next floorplan has to size both together. The RTL comparison gives r10's figures again (6 of 289
+outputs, 3,464 registers and 10 engine inputs differ), since r11 has r10's netlist apart from the
+repair's buffers.

@@ -780,7 +780,7 @@ violations.
      - +2.3 ps (func, FF); removal in shift -35.5 ps
      - 0
      - 0 (7 iterations)
-     - 43,750 cells; slew on 4 pins, port skew 119.0 ps
+     - 43,750 cells; slew on 4 pins, port skew 119.0 ps; IR 3.66% with the engines' power (output ``r11-top-ir-power-rtl``)
      - r11-top-over-engines
    * - r9e
      - engine ECO, fifth try: every wire removed, routed from the guides

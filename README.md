@@ -133,7 +133,9 @@ hold in func at every corner (setup +20.4 ps at SS, r10 -671.1 ps) and setup in 
 LVS, routing, equivalence, grid and the rest that were run. Left open: removal from `hresetn` in
 shift mode (-35.5 ps at SS), slew on 4 pins (342 ps against 320 ps), the AXI slices' port skew
 (119 ps early, where r10's were 255 ps late, since the tree is still r10's) and the clock slew at
-TT on 26 pins.
+TT on 26 pins. With each engine now counted at the power of its own run, the top's IR drop is
+3.66% against 1.5% inside the lower west engine: r10's pass had counted no engine power, and the
+grid over the engines is not sized for that current.
 
 The engine's ECO stage (record `runs/r9e-r10e-eco.rst`) now routes from the global route's guides
 with every wire removed, since its router had read every net's guide anyway. Its fifth try routed
@@ -171,7 +173,7 @@ flop as the earlier tries, so it now removes every wire too; it has not been run
 | SLVT instances | zero | zero in every netlist counted: r11's final top (43,750 cells, 4.45% LVT) and the engine's ECO netlist (70,353 cells, 3.15% LVT), r7's final netlists of both levels and r8's | r11 (flow of commit c770c57) and r9e (commit 1fa4a3a), r7 (commit e6ca0f5) and r8 (commit 865e627), `scripts/count_slvt` |
 | scan shift through every chain | every chain passes | engine 4 of 4 chains (16,606 flops), top 28 of 28 (107,980 flops with the engines) | final netlists of r7, commit e6ca0f5, `scripts/scan_shift_sim` (record r7s-signoff) |
 | idle standard-cell power | at most 15% of full load | 13.44% (estimate: RTL activity on 10.21% of the leaf pins, the timer's propagation on the rest) | `scripts/idle_power` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
-| static IR drop | 1.0% engine, 1.5% top | top 0.983% on VDD and 0.963% on VSS with the new grid (met; r7: 137.08% on the hub's first row; not run on r11); engine 0.632% on VDD and 0.578% on VSS (met, after the ECO's first round; r7 0.632% and 0.577%) | top: r10, commit ad2e0c5, `signoff run --only` (output `r10-top-layout`); engine: r9e fifth try (output `r9e-engine-layout`), r7 whole run (record r7w-whole-signoff) |
+| static IR drop | 1.0% engine, 1.5% top | top 3.66% on VDD and 3.55% on VSS inside the lower west engine, with each engine counted at the 39.68 mW of its own run (missed; r10's 0.983% counted no engine power); engine 0.632% on VDD and 0.578% on VSS (met, after the ECO's first round) | top: r11, `signoff run --only ir,power,rtl` (output `r11-top-ir-power-rtl`); engine: r9e fifth try (output `r9e-engine-layout`) |
 | clock-domain crossings | every crossing listed with its scheme | engine 4 of 4; top functional mode passes, 473 shift-mode crossings unlisted in the whole run; with the shift-mode entries of commit b955028 the check passes on the same database (15 of 16 items, the 16th the open item they removed) | r7, commit e6ca0f5: whole run r7w (configuration e2d21c3) and `signoff run --only crossings` with the entries of commit b955028 |
 | flat timing across the hierarchy | met | func at SS setup -954.5 ps, hold -253.7 ps; func at FF setup -317.9 ps, hold -291.7 ps (missed, at the top's port registers and the old result merge) | `scripts/flat_timing.tcl` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
 | engine setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | after the ECO's first round: setup +7.65 ps in func at SS and met everywhere; hold -7.4 ps at SS and -10.7 ps at TT and FF at one port register, `in_valid_q` (missed); r9 before the ECO: setup -20.6 ps on 7 endpoints | r9e fifth try (commit 1fa4a3a), `signoff run --only` (output `r9e-engine-layout`); r9 |
@@ -180,13 +182,14 @@ flop as the earlier tries, so it now removes every wire too; it has not been run
 
 Met on the latest figures: throughput, the bench, coverage and mutants, placement setup at both
 levels, both size bars (r9's engine and r10's top), the top's aspect (from the outline), channels,
-flops behind gates, SLVT, scan shift, idle power, both levels' IR drop (the engine's after its ECO,
-the top's on r10), the engine's DRC (r7) and LVS, routing, slew, clocks and setup after its ECO
+flops behind gates, SLVT, scan shift, idle power, the engine's IR drop (after its ECO), the
+engine's DRC (r7) and LVS, routing, slew, clocks and setup after its ECO
 (r9e), the top's global and detailed routes, LVS and routing (r11), its setup and hold in func
 and setup in shift (r11), its gate-level runs (r7), and the first global route at both levels.
 Missed and open in `signoff/pending`: the engine's tree and the clock's insertion from the top
 pin, flat timing, the engine's hold at one port register (r9e), its gate-level runs (timed out),
-the top's removal from `hresetn` in shift mode, its port skew, clock slew and 4 slew pins (r11),
+the top's removal from `hresetn` in shift mode, its port skew, clock slew and 4 slew pins, and
+its IR drop with the engines' power counted (3.66%, r11),
 DRC in the top's grid (r7; a drc run on the new grid was stopped without a verdict), both levels'
 RTL comparison, and SIGNOFF PASS at either level.
 
@@ -219,7 +222,8 @@ reference model).
   checkout with an empty HOME passed, with `make ci` in 80 minutes, throughput FIGURE 721.6, and
   mutants at 28 of 30 and 19 of 20 (engine) and 27 of 30 and 16 of 20 (top). The commits after
   d505976 change the engine's final variant in the Makefile and the sign-off configurations, which
-  `make ci` does not build, and the README, records and pending rows.
+  `make ci` does not build, and the README, records and pending rows; with the configurations of
+  commit bcb9a38, both `--early` checks pass again on that CI run's databases.
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
   detailed route peaks near 28 GB and takes about three hours at eight threads, the top's about
   two. The engine's final stage is its ECO (`flow/eco.tcl`, flow variant `eco`), which routes the
