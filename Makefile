@@ -125,8 +125,9 @@ $(E)/eco.done: $(E)/eco.hash | $(E)/route.done
 # removed, and in run r9e's fifth try that moved the clock's arrival at one
 # port register enough that in_valid_q missed hold by 10.7 ps at FF (record
 # r9e-r10e-eco). With the wires kept, this round's route stopped with
-# DRT-1231 in its second pass at the same scan input as r9e's earlier tries,
-# so it now removes every wire as the first round does. Written as
+# DRT-1231 in its third pass (the router's iteration 2) at the same scan
+# input as r9e's earlier tries, so it now removes every wire as the first
+# round does. Written as
 # 6_1_fill.odb of the flow variant eco2; not on the default path until a
 # run of it has been through its route.
 E_ECO2_RESULTS = $(E)/results/asap7/sgm_engine/eco2
