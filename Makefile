@@ -94,6 +94,28 @@ $(E)/route.done: $(E)/cts.hash | $(E)/cts.done
 	$(E_BACK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# One ECO session on a routed database: its extraction in a session of its
+# own, then flow/eco.tcl. Arguments: settings, routed database, results,
+# logs, reports, SDC, extra libraries (both corners' views), log prefix and
+# the routed SDC.
+define ECO_RUN
+	mkdir -p $(3) $(4) $(5)
+	env SGM_ODB=$(2) SGM_SPEF_OUT=$(3)/$(8)_routed.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl > $(4)/$(8)_extract.log 2>&1
+	env $(1) PLATFORM_DIR=$(PLATFORM_DIR) SGM_ROUTED_ODB=$(2) \
+	  SGM_ECO_SPEF=$(3)/$(8)_routed.spef SGM_SDC_PATH=$(6) SGM_ECO_LOG=$(4)/$(8)_eco.log \
+	  SGM_ECO_RESULTS=$(3) SGM_ECO_REPORTS=$(5) \
+	  SGM_SLOW_LIBS="$(SGM_SLOW_LIBS) $(E_MACRO_LIBS) $(call ECO_VIEWS,$(7),slow)" \
+	  SGM_FAST_LIBS="$(SGM_FAST_LIBS) $(E_MACRO_LIBS) $(call ECO_VIEWS,$(7),fast)" \
+	  SGM_DONT_USE="$(SGM_DONT_USE)" SGM_LVT_LOGIC="$(SGM_LVT_LOGIC)" SGM_HOLD_CELLS="$(SGM_HOLD_CELLS)" \
+	  openroad -no_splash -threads $(NUM_CORES) -exit flow/eco.tcl > $(4)/$(8)_eco.log 2>&1 \
+	  || { tail -20 $(4)/$(8)_eco.log; exit 1; }
+	cp $(9) $(3)/5_route.sdc
+	tclsh scripts/count_slvt $(3)/5_4_eco_edits.v
+	touch $@
+endef
+ECO_VIEWS = $(if $(1),$(1)/sgm_engine_$(2).lib)
+
 # ECO on the routed engine: slew, setup and the router's markers. Its
 # database (flow variant eco) is the engine's final stage: its final
 # report, GDS, views and hand-off come from it. Parasitics come from a
@@ -107,19 +129,7 @@ E_ECO_MARGINS = $(ECO_SHARED) SGM_ECO_SIGNAL_LAYERS=M2-M6 SGM_ECO_REROUTE_ALL=1
 $(E)/eco.hash: $(E)/cts.hash FORCE
 	@$(STAMP) $@ $(E)/cts.hash flow/extract.tcl flow/eco.tcl $(E_ECO_MARGINS)
 $(E)/eco.done: $(E)/eco.hash | $(E)/route.done
-	mkdir -p $(E_ECO_RESULTS) $(E_ECO_LOGS) $(E)/reports/asap7/sgm_engine/eco
-	env SGM_ODB=$(E_RESULTS)/5_route.odb SGM_SPEF_OUT=$(E_ECO_RESULTS)/5_route.spef PLATFORM_DIR=$(PLATFORM_DIR) \
-	  openroad -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl > $(E_ECO_LOGS)/5_4_extract.log 2>&1
-	env $(E_ECO_MARGINS) PLATFORM_DIR=$(PLATFORM_DIR) SGM_ROUTED_ODB=$(E_RESULTS)/5_route.odb \
-	  SGM_ECO_SPEF=$(E_ECO_RESULTS)/5_route.spef SGM_SDC_PATH=flow/sdc/sgm_engine.sdc SGM_ECO_LOG=$(E_ECO_LOGS)/5_4_eco.log \
-	  SGM_ECO_RESULTS=$(E_ECO_RESULTS) SGM_ECO_REPORTS=$(E)/reports/asap7/sgm_engine/eco \
-	  SGM_SLOW_LIBS="$(SGM_SLOW_LIBS) $(E_MACRO_LIBS)" SGM_FAST_LIBS="$(SGM_FAST_LIBS) $(E_MACRO_LIBS)" \
-	  SGM_DONT_USE="$(SGM_DONT_USE)" SGM_LVT_LOGIC="$(SGM_LVT_LOGIC)" \
-	  openroad -no_splash -threads $(NUM_CORES) -exit flow/eco.tcl > $(E_ECO_LOGS)/5_4_eco.log 2>&1 \
-	  || { tail -20 $(E_ECO_LOGS)/5_4_eco.log; exit 1; }
-	cp $(E_RESULTS)/5_route.sdc $(E_ECO_RESULTS)/5_route.sdc
-	tclsh scripts/count_slvt $(E_ECO_RESULTS)/5_4_eco_edits.v
-	touch $@
+	$(call ECO_RUN,$(E_ECO_MARGINS),$(E_RESULTS)/5_route.odb,$(E_ECO_RESULTS),$(E_ECO_LOGS),$(E)/reports/asap7/sgm_engine/eco,flow/sdc/sgm_engine.sdc,,5_4,$(E_RESULTS)/5_route.sdc)
 # Second ECO round on the engine: hold alone, on the first round's routed
 # database. The first round's route starts from its guides with every wire
 # removed, and in run r9e's fifth try that moved the clock's arrival at one
@@ -127,9 +137,8 @@ $(E)/eco.done: $(E)/eco.hash | $(E)/route.done
 # r9e-r10e-eco). With the wires kept, this round's route stopped with
 # DRT-1231 in its third pass (the router's iteration 2) at the same scan
 # input as r9e's earlier tries, so it now removes every wire as the first
-# round does. Written as
-# 6_1_fill.odb of the flow variant eco2; not on the default path until a
-# run of it has been through its route.
+# round does. Written as 6_1_fill.odb of the flow variant eco2; not on the
+# default path until a run of it has been through its route.
 E_ECO2_RESULTS = $(E)/results/asap7/sgm_engine/eco2
 E_ECO2_LOGS = $(E)/logs/asap7/sgm_engine/eco2
 E_ECO2_FLOW = $(E_BACK_FLOW) FLOW_VARIANT=eco2
@@ -139,19 +148,7 @@ E_ECO2_MARGINS = SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_ROUTE_RETRIES=3 SGM_ECO_SIG
 $(E)/eco2.hash: $(E)/eco.hash FORCE
 	@$(STAMP) $@ $(E)/eco.hash flow/extract.tcl flow/eco.tcl $(E_ECO2_MARGINS)
 $(E)/eco2.done: $(E)/eco2.hash | $(E)/eco.done
-	mkdir -p $(E_ECO2_RESULTS) $(E_ECO2_LOGS) $(E)/reports/asap7/sgm_engine/eco2
-	env SGM_ODB=$(E_ECO_RESULTS)/6_1_fill.odb SGM_SPEF_OUT=$(E_ECO2_RESULTS)/eco_routed.spef PLATFORM_DIR=$(PLATFORM_DIR) \
-	  openroad -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl > $(E_ECO2_LOGS)/5_5_extract.log 2>&1
-	env $(E_ECO2_MARGINS) PLATFORM_DIR=$(PLATFORM_DIR) SGM_ROUTED_ODB=$(E_ECO_RESULTS)/6_1_fill.odb \
-	  SGM_ECO_SPEF=$(E_ECO2_RESULTS)/eco_routed.spef SGM_SDC_PATH=flow/sdc/sgm_engine.sdc SGM_ECO_LOG=$(E_ECO2_LOGS)/5_5_eco.log \
-	  SGM_ECO_RESULTS=$(E_ECO2_RESULTS) SGM_ECO_REPORTS=$(E)/reports/asap7/sgm_engine/eco2 \
-	  SGM_SLOW_LIBS="$(SGM_SLOW_LIBS) $(E_MACRO_LIBS)" SGM_FAST_LIBS="$(SGM_FAST_LIBS) $(E_MACRO_LIBS)" \
-	  SGM_DONT_USE="$(SGM_DONT_USE)" SGM_LVT_LOGIC="$(SGM_LVT_LOGIC)" SGM_HOLD_CELLS="$(SGM_HOLD_CELLS)" \
-	  openroad -no_splash -threads $(NUM_CORES) -exit flow/eco.tcl > $(E_ECO2_LOGS)/5_5_eco.log 2>&1 \
-	  || { tail -20 $(E_ECO2_LOGS)/5_5_eco.log; exit 1; }
-	cp $(E_RESULTS)/5_route.sdc $(E_ECO2_RESULTS)/5_route.sdc
-	tclsh scripts/count_slvt $(E_ECO2_RESULTS)/5_4_eco_edits.v
-	touch $@
+	$(call ECO_RUN,$(E_ECO2_MARGINS),$(E_ECO_RESULTS)/6_1_fill.odb,$(E_ECO2_RESULTS),$(E_ECO2_LOGS),$(E)/reports/asap7/sgm_engine/eco2,flow/sdc/sgm_engine.sdc,,5_5,$(E_RESULTS)/5_route.sdc)
 $(E)/final.done: $(E)/eco.hash | $(E)/eco.done
 	$(E_ECO_FLOW) do-6_final.sdc do-6_report
 	$(E_ECO_FLOW) do-gds
@@ -283,20 +280,7 @@ T_ECO_MARGINS = $(ECO_SHARED) SGM_ECO_SIGNAL_LAYERS=M2-M7 SGM_GRT_OPEN_MASTERS=s
 $(T)/eco.hash: $(T)/cts.hash FORCE
 	@$(STAMP) $@ $(T)/cts.hash $(E)/abstract.hash flow/extract.tcl flow/eco.tcl flow/grt_open_blocks.tcl $(T_ECO_MARGINS)
 $(T)/eco.done: $(T)/eco.hash | $(T)/route.done $(E)/abstract.done
-	mkdir -p $(T_ECO_RESULTS) $(T_ECO_LOGS) $(T)/reports/asap7/sgm_top/eco
-	env SGM_ODB=$(T_RESULTS)/5_route.odb SGM_SPEF_OUT=$(T_ECO_RESULTS)/5_route.spef PLATFORM_DIR=$(PLATFORM_DIR) \
-	  openroad -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl > $(T_ECO_LOGS)/5_4_extract.log 2>&1
-	env $(T_ECO_MARGINS) PLATFORM_DIR=$(PLATFORM_DIR) SGM_ROUTED_ODB=$(T_RESULTS)/5_route.odb \
-	  SGM_ECO_SPEF=$(T_ECO_RESULTS)/5_route.spef SGM_SDC_PATH=flow/sdc/sgm_top.sdc SGM_ECO_LOG=$(T_ECO_LOGS)/5_4_eco.log \
-	  SGM_ECO_RESULTS=$(T_ECO_RESULTS) SGM_ECO_REPORTS=$(T)/reports/asap7/sgm_top/eco \
-	  SGM_SLOW_LIBS="$(SGM_SLOW_LIBS) $(E_MACRO_LIBS) $(ENGINE_VIEWS)/sgm_engine_slow.lib" \
-	  SGM_FAST_LIBS="$(SGM_FAST_LIBS) $(E_MACRO_LIBS) $(ENGINE_VIEWS)/sgm_engine_fast.lib" \
-	  SGM_DONT_USE="$(SGM_DONT_USE)" SGM_LVT_LOGIC="$(SGM_LVT_LOGIC)" SGM_HOLD_CELLS="$(SGM_HOLD_CELLS)" \
-	  openroad -no_splash -threads $(NUM_CORES) -exit flow/eco.tcl > $(T_ECO_LOGS)/5_4_eco.log 2>&1 \
-	  || { tail -20 $(T_ECO_LOGS)/5_4_eco.log; exit 1; }
-	cp $(T_RESULTS)/5_route.sdc $(T_ECO_RESULTS)/5_route.sdc
-	tclsh scripts/count_slvt $(T_ECO_RESULTS)/5_4_eco_edits.v
-	touch $@
+	$(call ECO_RUN,$(T_ECO_MARGINS),$(T_RESULTS)/5_route.odb,$(T_ECO_RESULTS),$(T_ECO_LOGS),$(T)/reports/asap7/sgm_top/eco,flow/sdc/sgm_top.sdc,$(ENGINE_VIEWS),5_4,$(T_RESULTS)/5_route.sdc)
 $(T)/eco_final.done: $(T)/eco.hash | $(T)/eco.done $(E)/final.done
 	$(T_BACK_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(T_BACK_FLOW) FLOW_VARIANT=eco do-gds
