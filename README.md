@@ -222,8 +222,10 @@ reference model).
   checkout with an empty HOME passed, with `make ci` in 80 minutes, throughput FIGURE 721.6, and
   mutants at 28 of 30 and 19 of 20 (engine) and 27 of 30 and 16 of 20 (top). The commits after
   d505976 change the engine's final variant in the Makefile and the sign-off configurations, which
-  `make ci` does not build, and the README, records and pending rows; with the configurations of
-  commit bcb9a38, both `--early` checks pass again on that CI run's databases.
+  `make ci` does not build, and the README, records and pending rows. On commit f41c8dd (the
+  ECO recipes shared), `.ci/run` from a clean clone beside the checkout with an empty HOME passed
+  again, with `make ci` in 87 minutes, the same throughput and the same mutant scores; the commits
+  after it change only the README.
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
   detailed route peaks near 28 GB and takes about three hours at eight threads, the top's about
   two. The engine's final stage is its ECO (`flow/eco.tcl`, flow variant `eco`), which routes the
