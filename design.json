@@ -78,6 +78,9 @@
       "+test=start_rules",
       "+test=burst",
       "+test=late",
+      "+test=tail",
+      "+test=reset_status +seed=5",
+      "+test=ahb_hready +verilator+rand+reset+2 +seed=4",
       "+test=stress +seed=3"
     ]
   },

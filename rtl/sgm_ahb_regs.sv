@@ -8,6 +8,7 @@
 module sgm_ahb_regs (
   // AHB-Lite side
   input  logic         hclk,
+  input  logic         hresetn_pin,
   input  logic         hreset_n,
   input  logic         ahb_hsel,
   input  logic [11:0]  ahb_haddr,
@@ -130,17 +131,25 @@ module sgm_ahb_regs (
   assign ready = warm[2];
 
   // address phase
-  // These flops have no reset. The manager drives IDLE with HREADY high while
-  // HRESETn is low, so they clear on their own, and a transfer in the first
-  // cycle after the pin rises is kept while the internal reset is still low.
+  // The valid flop is cleared straight from the hresetn pin, so ahb_hreadyout
+  // is high through every reset whatever HREADY does, and a data phase left
+  // pending by a reset never completes after it. A transfer at the first edge
+  // after the pin rises is still kept, while the internal reset is low.
   logic       phase_valid;
   logic       phase_write;
   logic       phase_word;
   logic [9:0] phase_address;
 
+  always_ff @(posedge hclk or negedge hresetn_pin) begin
+    if (!hresetn_pin) begin
+      phase_valid <= 1'b0;
+    end else if (ahb_hready) begin
+      phase_valid <= ahb_hsel & ahb_htrans[1];
+    end
+  end
+
   always_ff @(posedge hclk) begin
     if (ahb_hready) begin
-      phase_valid <= ahb_hsel & ahb_htrans[1];
       phase_write <= ahb_hwrite;
       phase_word <= ahb_hsize == 3'd2;
       phase_address <= ahb_haddr[11:2];
@@ -420,7 +429,7 @@ module sgm_ahb_regs (
   always_comb begin
     ahb_hrdata = '0;
     case (phase_address)
-      ADDR_STATUS: ahb_hrdata = {10'd0, sync_clock_on, 8'd0, status};
+      ADDR_STATUS: ahb_hrdata = {10'd0, sync_clock_on & {6{sync_running}}, 8'd0, status};
       ADDR_IRQ_ENABLE: ahb_hrdata[6:1] = irq_enable;
       ADDR_ERROR_LO: ahb_hrdata = visible_error_address[31:0];
       ADDR_ERROR_HI: ahb_hrdata[7:0] = visible_error_address[39:32];

@@ -248,6 +248,7 @@ module sgm_engine
   logic        column_window;
   logic [6:0]  column_k;
   logic [95:0] column_luma;
+  logic        luma_tile_done;
 
   sgm_line_buffer u_line_buffer (
     .clk                  (engine_clk),
@@ -281,6 +282,7 @@ module sgm_engine
     .column_window        (column_window),
     .column_k             (column_k),
     .column_luma          (column_luma),
+    .luma_tile_done       (luma_tile_done),
     .busy                 (line_busy)
   );
 
@@ -379,6 +381,7 @@ module sgm_engine
     .command       (command),
     .row_start     (row_start),
     .row_room      (row_room),
+    .luma_tile_done (luma_tile_done),
     .win_valid     (win_valid),
     .win_k         (win_k),
     .win_x         (win_x),

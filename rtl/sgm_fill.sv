@@ -16,6 +16,7 @@ module sgm_fill
 
   input  logic          row_start,
   output logic          row_room,
+  input  logic          luma_tile_done,
 
   input  logic          win_valid,
   input  logic [4:0]    win_k,
@@ -88,6 +89,9 @@ module sgm_fill
   logic              start_take;
   logic              start_allocate;
   logic [2:0]        rows_owed_next;
+
+  // luma stream: tiles whose every luma beat the line buffer has taken
+  logic [1:0]        luma_tile;
 
   // row slots
   logic [1:0]                  slot_allocate;
@@ -560,11 +564,21 @@ module sgm_fill
 
   // Sampler control
 
-  // The last row of a tile that is shown waits until every colour and mask beat of the
-  // tile is in and the front has started all its rows, because its last beat ends the tile.
+  // The last row of a tile that is shown waits until every colour and mask beat of the tile is
+  // in, the front has started all its rows and the line buffer has taken every luma beat of the
+  // tile, rows below the image included, because its last beat ends the tile: no read of the tile
+  // is then outstanding when the tile completes.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      luma_tile <= 2'd0;
+    else if (luma_tile_done)
+      luma_tile <= luma_tile + 2'd1;
+  end
+
   assign tile_consumed = (start_tile != slot_tile[sample_slot])
                       && (colour_tile != slot_tile[sample_slot])
-                      && (mask_tile != slot_tile[sample_slot]);
+                      && (mask_tile != slot_tile[sample_slot])
+                      && (luma_tile != slot_tile[sample_slot]);
   assign sample_go = slot_held[sample_slot] && slot_complete[sample_slot] && mask_full[sample_slot]
                   && colour_full[sample_colour] && (!slot_last[sample_slot] || tile_consumed);
 

@@ -50,6 +50,9 @@ module sgm_line_buffer
   output logic [6:0]            column_k,
   output logic [95:0]           column_luma,
 
+  // every luma beat of the handing tile has been taken: one pulse a tile, in tile order
+  output logic                  luma_tile_done,
+
   output logic                  busy
 );
 
@@ -609,6 +612,8 @@ module sgm_line_buffer
       end
     end
   end
+
+  assign luma_tile_done = tile_complete[hand_tag] && !(|candidate);
 
   // entry release, one a cycle: the old entry of a take, else a finished cursor's
   logic       finish_any;

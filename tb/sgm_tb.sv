@@ -38,7 +38,7 @@ module sgm_tb;
   localparam logic [31:0] CLOCK_ON = 32'h003F_0000;
 
   // Every CLOCK_ON bit must read 0 within this many clk cycles of DONE.
-  localparam int CLOCK_OFF_CYCLES = 40000;
+  localparam int CLOCK_OFF_CYCLES = 256;
 
   // Each tile row goes out as four 4-beat result bursts of 64 bytes.
   localparam int RESULT_BEATS = 4;
@@ -324,8 +324,14 @@ module sgm_tb;
   int other_waits;
   logic other_ready;
 
+  // With hready_own set, the block is the only subordinate of its layer and HREADY is its own
+  // HREADYOUT, in reset too.
+  bit hready_own;
+
   assign other_ready = (other_waits == 0);
-  assign ahb_hready = (data_owner == OWNER_DUT) ? ahb_hreadyout : (data_owner == OWNER_OTHER) ? other_ready : 1'b1;
+  assign ahb_hready = hready_own ? ahb_hreadyout
+                    : (data_owner == OWNER_DUT) ? ahb_hreadyout : (data_owner == OWNER_OTHER) ? other_ready : 1'b1;
+
 
   always @(posedge hclk) begin
     if (!hresetn) begin
@@ -445,6 +451,9 @@ module sgm_tb;
       if (ready) begin
         if (in_data >= 0 && !ahb_ops[in_data].other && !ahb_ops[in_data].write) begin
           ahb_read_data.push_back(read_data);
+          if (ahb_ops[in_data].address == STATUS && (read_data & CORE_RESET) != 0 && (read_data & CLOCK_ON) != 0) begin
+            error($sformatf("STATUS %h: CLOCK_ON bits set while CORE_RESET reads 1", read_data));
+          end
         end
         in_data = (presented >= 0 && !ahb_ops[presented].idle) ? presented : -1;
         if (in_data >= 0) ahb_hwdata = ahb_ops[in_data].data;
@@ -480,19 +489,22 @@ module sgm_tb;
   endtask
 
   // Polls until every engine's root gate reads closed.
+  longint unsigned clock_off_worst = 0;
+
   task automatic wait_clocks_off(string what);
     logic [31:0] status;
-    longint unsigned deadline;
-    deadline = u_memory.cycle + CLOCK_OFF_CYCLES;
+    longint unsigned start;
+    start = u_memory.cycle;
     reg_read(STATUS, status);
     while ((status_raw & CLOCK_ON) != 0) begin
-      if (u_memory.cycle > deadline) begin
+      if (u_memory.cycle > start + CLOCK_OFF_CYCLES) begin
         error($sformatf("%s: CLOCK_ON reads %h %0d cycles later", what, status_raw[21:16], CLOCK_OFF_CYCLES));
         return;
       end
       hclocks(8);
       reg_read(STATUS, status);
     end
+    if (u_memory.cycle - start > clock_off_worst) clock_off_worst = u_memory.cycle - start;
   endtask
 
   task automatic expect_register(logic [11:0] address, logic [31:0] value, string what);
@@ -743,6 +755,9 @@ module sgm_tb;
       poll_cycle.push_back(u_memory.cycle);
       poll_raw.push_back(status_raw);
       if ((status & (DONE | BUSY | START_PENDING)) == 0) error($sformatf("STATUS %h: the job shows neither BUSY, START_PENDING nor DONE", status));
+    end
+    if (u_memory.outstanding_reads != 0) begin
+      error($sformatf("job %s: DONE reads 1 with %0d read bursts outstanding", case_name, u_memory.outstanding_reads));
     end
     reg_read(IRQ_ENABLE, enabled);
     hclocks(2);
@@ -1850,6 +1865,87 @@ module sgm_tb;
     run_job(1);
   endtask
 
+  // A tile that reaches below the image, with every read answered 150 cycles late and every B one
+  // cycle after its last W beat, then the next job. No read may be outstanding at DONE.
+  task automatic test_tail();
+    power_on(1'b0);
+    load_case("tail");
+    memory_fast();
+    u_memory.read_latency_min = 150;
+    u_memory.read_latency_max = 150;
+    u_memory.write_latency_min = 1;
+    u_memory.write_latency_max = 1;
+    run_job(0);
+    run_job(1);
+  endtask
+
+  // STATUS read back to back while rst_n falls with every engine busy: no read that shows
+  // CORE_RESET may show a CLOCK_ON bit.
+  task automatic test_reset_status();
+    logic [31:0] status;
+    power_on(1'b0);
+    load_case("resets");
+    for (int trial = 0; trial < 4; trial++) begin
+      load_job(0);
+      program_job();
+      start_and_expect_accept();
+      wait_cycles_until_writes(u_memory.w_beats + 40);
+      fork
+        begin
+          for (int i = 0; i < 24; i++) ahb_add(1'b0, STATUS, '0);
+          ahb_execute();
+        end
+        begin
+          hclocks(3 + trial);
+          #(real'(random32() % 1000) / 1000.0 * hclk_period);
+          u_axi_check.quiet = 1'b1;
+          pulse_core_reset(core_reset_ns());
+        end
+      join
+      wait_settled(status);
+      if ((status & JOB_LOST) == 0) error($sformatf("STATUS %h: JOB_LOST not set by a reset in mid-job", status));
+      clear_events();
+    end
+  endtask
+
+  // The block alone on its AHB-Lite layer, HREADY being its own HREADYOUT: a power-up from a random
+  // state, then writes taken at the first edge after hresetn rises and cut by a second AHB reset
+  // one to three cycles into their held data phase. No such write may complete after the reset.
+  task automatic test_ahb_hready();
+    logic [31:0] value;
+    hready_own = 1'b1;
+    power_on(1'b1);
+    expect_register(IRQ_ENABLE, '0, "IRQ_ENABLE after power-up");
+    for (int gap = 1; gap <= 3; gap++) begin
+      ahb_in_reset = 1'b1;
+      clear_of_edges();
+      hresetn = 1'b0;
+      #(ahb_reset_ns());
+      release_after_edge(1'b0, 1'b1);
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = 1'b1;
+      ahb_haddr = IRQ_ENABLE;
+      ahb_hsize = 3'd2;
+      @(posedge hclk);
+      #(DRIVE_SKEW);
+      ahb_idle_bus();
+      ahb_hwdata = 32'h0000_005E;
+      if (ahb_hreadyout !== 1'b0) error("the first data phase after hresetn is not held");
+      repeat (gap - 1) @(posedge hclk);
+      #(DRIVE_SKEW);
+      ahb_in_reset = 1'b1;
+      clear_of_edges();
+      hresetn = 1'b0;
+      #(ahb_reset_ns());
+      release_after_edge(1'b0, 1'b1);
+      hclocks(8);
+      reg_read(IRQ_ENABLE, value);
+      if (value !== 32'h0) error($sformatf("IRQ_ENABLE reads %h after a write that an AHB reset cut", value));
+    end
+    hready_own = 1'b0;
+  endtask
+
   // heavy back-pressure, interleaved read data, mixed heights and penalties, then one tile an
   // engine with up-left levels from 128 up beside the path minimum
   task automatic test_stress();
@@ -1872,6 +1968,7 @@ module sgm_tb;
     bench_enable = 1'b0;
     job_start_cycle = 0;
     watchdog_cycles = 2000000;
+    hready_own = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
@@ -1899,11 +1996,15 @@ module sgm_tb;
       "start_rules": test_start_rules();
       "burst": test_burst();
       "late": test_late();
+      "tail": test_tail();
+      "reset_status": test_reset_status();
+      "ahb_hready": test_ahb_hready();
       "stress": test_stress();
       default: finish_fail($sformatf("unknown test %s", test_name));
     endcase
 
     clocks(20);
+    $display("FIGURE clock_off_cycles %0d", clock_off_worst);
     $display("FIGURE cycles %0d", u_memory.cycle);
     if (total_errors() != 0) begin
       finish_fail("checks failed");

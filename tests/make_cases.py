@@ -510,6 +510,19 @@ def case_late():
     return case
 
 
+def case_tail():
+    case = Case("tail", 11)
+    case.build_planes(Scene(case.rng, 128, 24))
+    # rows 24 to 35 of the first tile lie below the image
+    below = [tile(0, 20, 16, 0, 8, 4, 40, 2)]
+    after = [tile(64, 0, 8, 0, 8, 4, 40, 2)]
+    lists = [case.place_descriptors(below), case.place_descriptors(after)]
+    case.fill_memory(lists)
+    case.job(lists[0])
+    case.job(lists[1])
+    return case
+
+
 def case_stress():
     case = Case("stress", 10)
     case.build_planes(Scene(case.rng, 320, 80, disparity=30), luma_pad=3, colour_pad=1, mask_pad=1, eye_pad=2)
@@ -544,7 +557,7 @@ def case_stress():
 
 
 BUILDERS = [case_workload, case_thin, case_borders, case_errors, case_resets, case_sweep, case_config,
-            case_burst, case_late, case_stress]
+            case_burst, case_late, case_tail, case_stress]
 
 
 def main():
