@@ -77,6 +77,12 @@ set_output_delay {*}$outside -min 0 $ahb_outputs
 # Scan port of the hclk chain
 set_input_delay {*}$outside -max 750 [get_ports {scan_in[27]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[27]}]
+
+# scan_en also reaches the SE pins of the hclk chain. Its delay against clk
+# makes those clk to hclk paths, which carry no hold check, so it is timed
+# against hclk as well to get them checked and repaired.
+set_input_delay {*}$outside -max 750 -add_delay [get_ports scan_en]
+set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$outside -max 750 [get_ports {scan_out[27]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[27]}]
 
@@ -95,7 +101,14 @@ set_false_path -setup -to [get_ports scan_out*]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
+if {[info exists ::SIGNOFF_MODE]} {
+  set_false_path -hold -from [get_ports hresetn]
+} else {
+  # The shift mode times hresetn at the pins as data of hclk, and its
+  # removal at the AHB reset synchronizer missed there by 35.5 ps (run
+  # r11). The flow keeps that check, so that hold repair delays the pin.
+  set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports hresetn]
+}
 
 # Crossings between clk and hclk
 # Every crossing goes through a synchronizer or is held stable by a four-phase
@@ -108,3 +121,20 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 2500 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# The first stages of the status and CLOCK_ON synchronizers get one clk
+# period. The extra stage on done keeps a core reset from being read as a
+# completion only if the status bits resolve at most one hclk edge apart.
+# The pins are found by full name, which is hierarchical in the flow and flat
+# at sign-off.
+set first_stages {}
+foreach pin [all_registers -data_pins] {
+  set name [get_full_name $pin]
+  if {[string match {*u_status_sync*stage1*/D} $name] || [string match {*u_clock_on_sync*stage1*/D} $name]} {
+    lappend first_stages $pin
+  }
+}
+if {[llength $first_stages] != 11} {
+  error "sgm_top.sdc: [llength $first_stages] first synchronizer stages found, 11 expected"
+}
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to $first_stages

@@ -46,6 +46,11 @@ set_input_delay {*}$outside -min 0 $hclk_inputs
 set_output_delay {*}$outside -max 3000 $hclk_outputs
 set_output_delay {*}$outside -min 0 $hclk_outputs
 
+# scan_en reaches the hclk chain's SE pins too, so it is timed against hclk as
+# well, or those paths would be clk to hclk paths with no hold check
+set_input_delay {*}$outside -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
+
 # Crossings between clk and hclk
 # The tester runs both clocks, but the domains' chains stay apart and
 # functional crossings keep their synchronizers, so each direction is
