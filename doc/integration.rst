@@ -141,8 +141,8 @@ synchronizers has a synchronous reset.
    * - ``hresetn``
      - 16 ``hclk`` cycles and 16 ``clk`` cycles
 
-After ``hresetn`` rises, the first AHB data phase is held with ``ahb_hreadyout`` low for five
-``hclk`` cycles. In test mode the reset pins drive the block's resets directly.
+After ``hresetn`` rises, the first AHB data phase is held with ``ahb_hreadyout`` low until the
+fifth ``hclk`` edge after the rise. In test mode the reset pins drive the block's resets directly.
 
 Interfaces
 ----------
@@ -184,9 +184,10 @@ IDs 0 to 6 (6 for descriptors) and writes IDs 0 to 5, one for each engine.
 - Any number of bursts may be outstanding, and responses of different IDs may come in any order.
   Within an ID they must follow AXI ordering.
 - RREADY and BREADY are high except in reset, so R and B never see back-pressure from the block.
-- AR requests of the engines and the descriptor fetch are granted round robin, and the order
-  between IDs is free. Within one engine colour and mask reads go in row order, and luma one beat
-  a burst in the order of the specification, section Luma order.
+- AR requests of the engines and the descriptor fetch are granted round robin among the sources
+  that wait. Whether a source waits depends on credits and state inside the block, so the order
+  between IDs is free at the pins. Within one engine colour and mask reads go in row order, and
+  luma one beat a burst in the order of the specification, section Luma order.
 - The W beats of a burst are sent together, in AW order, and a burst's AW is never sent before
   its engine offers the first beat.
 - An RRESP other than OKAY does not stop a tile. Luma and colour of a failing beat are used as

@@ -247,7 +247,9 @@ The plane number n is 0 for the left camera's luma, 1 right luma, 2 left colour,
    * - 7
      - START_PENDING
      - R
-     - A START was accepted and the core has not yet taken it
+     - A START was accepted and its handshake with the core has not finished. It can still read 1
+       for up to four ``hclk`` and two ``clk`` cycles after DONE is set (for example with
+       DESC_COUNT = 0).
    * - 21 to 16
      - CLOCK_ON
      - R
@@ -257,12 +259,13 @@ The plane number n is 0 for the left camera's luma, 1 right luma, 2 left colour,
 stays high until software clears the bits or their enables.
 
 An engine's root clock gate is open while the engine holds a tile, so CLOCK_ON shows which engines
-draw clock power. The engine sees its gate pass edges through a flop on the gated clock, which is
-held in reset, so CLOCK_ON reads 0 while the core is in reset (CORE_RESET reads 1 then). Once DONE reads 1, every CLOCK_ON bit reads 0 within
-40,000 ``clk`` cycles and stays 0 until the next START is taken. The bound covers an engine whose
-last tile reaches below the image: its rows with Y >= Hi still run through the matching after the
-tile's last result, at most 32 row pairs of 1,024 cycles. Bits of engines that held no such rows
-fall a few cycles after the job's last result beat.
+draw clock power. The engine sees its gate pass edges through a flop on the gated clock, and the
+bits read 0 in every STATUS read that shows CORE_RESET = 1. Once DONE reads 1, every CLOCK_ON bit
+reads 0 within 256 ``clk`` cycles and stays 0 until the next START is taken. A tile's rows with
+Y >= Hi have taken all their luma before its last result leaves, so their matching ends shortly
+after it. A bit can fall while up to seven beats of the engine's last bursts still wait for W in
+the top's result slice, merge register and W slices, because the tile is released once its last
+beat has left the engine.
 
 Results
 -------
@@ -304,8 +307,10 @@ Starting a job
 
 A write of 1 to START is accepted when START_PENDING, BUSY and CORE_RESET all read 0. An accepted
 START copies every configuration register into a shadow copy in ``hclk`` and sets START_PENDING.
-The core samples the shadow copy, clears its results and ERROR_ADDR, begins the job and acknowledges.
-A START that is not accepted sets REFUSED and changes nothing else.
+It leaves DONE, AXI_ERROR and DESC_ERROR as they are, so software clears them before it starts a
+job, and the values in the Results table assume that. The core samples the shadow copy, clears its
+results and ERROR_ADDR, begins the job and acknowledges. A START that is not accepted sets REFUSED
+and changes nothing else.
 
 From an accepted START until DONE is set, at least one of START_PENDING and BUSY reads 1, so a
 polling loop never sees a job that has vanished. A job with DESC_COUNT = 0 completes at once and
@@ -333,28 +338,36 @@ Resets
    * - Event
      - Outcome
    * - ``rst_n`` low, ``hresetn`` high
-     - The core's job and results are lost. AXI valids, RREADY and BREADY are low from the first ``clk`` edge after ``rst_n`` falls. The SoC
-       resets its AXI bridge port with ``rst_n``, so no response arrives for a transfer issued
-       before the reset. CORE_RESET reads 1 within 4 ``hclk`` cycles of ``rst_n`` falling and a START
-       is refused while it does. If a START was pending or a job was running, JOB_LOST is set. The
-       registers, including the configuration, keep their values.
+     - The core's job is lost, and TILES_DONE, TILES_SKIPPED and ERROR_ADDR read 0 until the next
+       job completes. AXI valids, RREADY and BREADY are low from the first ``clk`` edge after
+       ``rst_n`` falls. The SoC resets its AXI bridge port with ``rst_n``, so no response arrives
+       for a transfer issued before the reset. CORE_RESET reads 1 within one ``clk`` cycle and three
+       ``hclk`` cycles of ``rst_n`` falling, and a START is refused while it does. If a START was
+       pending or a job was running, JOB_LOST is set. BUSY and START_PENDING read 0 from two
+       ``hclk`` cycles after CORE_RESET first reads 1. The registers, including the configuration,
+       keep their values.
    * - ``hresetn`` low, ``rst_n`` high
      - The registers return to their reset values and the core goes on. A START that the core has
        not yet taken is abandoned. When ``hresetn`` falls within a few cycles of a START, the core
        may or may not have taken it, so the job either runs to its end and is treated as below, or
        makes no transfer, sets no event and leaves memory unchanged. A job that ends while the hclk
        side is in reset or warming up is not reported, because the hclk side takes the core's done
-       level as its reference until it is ready. A job still running after that reads BUSY = 1 and,
-       when it ends, sets DONE, AXI_ERROR and DESC_ERROR like any job. Either way BUSY then reads 0
-       and TILES_DONE, TILES_SKIPPED and ERROR_ADDR read the job's results.
+       level as its reference until it is ready. A job still running after that reads BUSY = 1
+       and, when it ends, sets DONE, AXI_ERROR and DESC_ERROR like any job. At the pins, a job
+       whose last B response arrives more than 6 ``clk`` cycles before ``hresetn`` rises is not
+       reported, and one whose last B response arrives more than 3 ``hclk`` cycles after the rise
+       is. Either way BUSY then reads 0. TILES_DONE, TILES_SKIPPED and ERROR_ADDR are kept in the
+       core, so after the reset they read the results of the last job that the core completed,
+       also when the START was abandoned and no job ran.
    * - Both low
      - Everything returns to reset values.
    * - First access after ``hresetn`` rises
      - The address phase is taken, and its data phase is held with ``ahb_hreadyout`` low until the
        registers are out of reset and the synchronized core status is valid, five ``hclk`` cycles
        after ``hresetn`` rises (two to release the reset, three to fill the status synchronizer).
-       The transfer then completes normally. While no data phase
-       is pending, ``ahb_hreadyout`` is high, in reset too.
+       The transfer then completes normally. ``ahb_hreadyout`` is high while ``hresetn`` is low,
+       whatever HREADY does, and while no data phase is pending. A data phase that a reset cuts
+       never completes after it.
 
 ``rst_n`` must stay low for at least 32 ``clk`` cycles and at least 16 ``hclk`` cycles, and
 ``hresetn`` for at least 16 ``hclk`` cycles and at least 16 ``clk`` cycles. The specification,
@@ -382,9 +395,14 @@ Where requests meet
      - The bit stays set, so no event is lost.
    * - Two engines and the descriptor fetch requesting AR
      - The order between IDs is free. Requests are granted round-robin, so a waiting source is
-       granted before any other source gets a second grant. Within one engine the colour and mask
-       streams are each issued in row order, and luma one beat a burst in the order of the
-       specification, section Luma order.
+       granted before any other source gets a second grant. An engine waits from two cycles after
+       one of its streams holds the credits for its next burst and has no burst in the read DMA's
+       address pipeline. A stream's burst stays there from its grant until the cycle after it
+       enters the AR slice, so a stream has at most one. The descriptor fetch waits while the
+       scheduler asks for a descriptor, from the second cycle after its previous read entered the
+       AR slice. None of this is visible at the pins, so there the grants can look unfair whenever
+       a source does not ask. Within one engine the colour and mask streams are each issued in row
+       order, and luma one beat a burst in the order of the specification, section Luma order.
    * - Two engines with a result burst
      - The order between bursts is free. The W beats of a burst are sent together, in AW order.
    * - Read responses of different IDs
@@ -509,21 +527,21 @@ while ``out_ready`` is high it offers the next beat of the burst in the cycle af
 one, so W never waits on an engine. The tile's last beat is sent only after every read beat of the
 tile has arrived and been consumed.
 
-The top registers each engine's result port in a register of one beat, and drives ``out_ready``
-from a flop. ``out_ready`` is 1 in a cycle only if that register is empty or is emptied in the same
-cycle, so it is 1 while the register is empty, and within a burst it stays 1 while W takes a beat
-every cycle. The burst rule above holds at the register's output.
+At the top's boundary each engine's result port passes a register slice with one skid entry, and
+the merge then registers the slice's output in a register of one beat. ``out_ready`` comes from the
+slice's skid flop and is 1 while the skid entry is empty, so within a burst it stays 1 while W takes
+a beat every cycle. The burst rule above holds at the slice's output and at the merge's register.
 
 The merge writes burst j of row Y at EYE_BASE + Y * EYE_STRIDE + 4 x0 + 64 j with AWLEN 3. It takes
-the bursts of the engines in round-robin order, sends the four W beats of a burst together after
-its AW, and never sends a burst's AW before the engine offers its first beat. It keeps up to two
-bursts an engine waiting for B, counts one B response per burst, and reports a tile complete at the
-B response of the burst that carried ``out_last``.
+the bursts of the engines in round-robin order, sends the four W beats of a burst together, in AW
+order, without waiting for the burst's AW handshake, and never sends a burst's AW before the engine
+offers its first beat. It keeps up to two bursts an engine waiting for B, counts one B response per
+burst, and reports a tile complete at the B response of the burst that carried ``out_last``.
 
 Credits
 ~~~~~~~
 
-After reset the top holds ``sgm_pkg::LUMA_BEATS``, ``COLOUR_BEATS`` (8) and ``MASK_BEATS`` (4)
+After reset the top holds ``sgm_pkg::LUMA_BEATS`` (16), ``COLOUR_BEATS`` (8) and ``MASK_BEATS`` (4)
 credits, adds one for each pulse, and issues a burst of n beats of a stream only while it holds at
 least n. A colour burst is at most COLOUR_BEATS beats. The engine counts the colour beats
 outstanding, that is the credits the top holds plus beats on their way, starting at COLOUR_BEATS.

@@ -496,7 +496,9 @@ cycle while ``out_ready`` is high, and a pixel is not issued while its beat stil
 before. A row is four bursts, columns 0 to 15, 16 to 31, 32 to 47 and 48 to 63. Rows with
 Y >= Hi get no slot, and their winners, colour and mask beats are dropped. The last burst of the
 tile's last row inside the image carries ``out_last`` and waits until every row of the tile has
-started and every colour and mask beat of the tile has been taken.
+started, every colour and mask beat of the tile has been taken, and the line buffer has taken every
+luma beat of the tile, those of rows with Y >= Hi included. No read of the tile is then outstanding
+when its last result leaves.
 
 The slot counts follow from the pair timing. At 4 lanes a pixel slot is 8 cycles and a pair takes
 1,024 cycles. The first row of a pair starts at T, the second at T + 64, and the next pair at
@@ -991,7 +993,7 @@ Every crossing except the reset synchronizers sits in ``sgm_ahb_regs``.
    * - TILES_DONE, TILES_SKIPPED, ERROR_ADDR
      - clk to hclk
      - Change only between a start and its completion, read through a gate that is open only while
-       results are valid and no job is pending or running. Bounded to one ``clk`` period.
+       results are valid and no job is pending or running. Bounded to one ``hclk`` period.
    * - AXI_ERROR and DESC_ERROR of the job
      - clk to hclk
      - Sampled only at the done event, after the synchronized done level has changed
@@ -1007,8 +1009,10 @@ sees running low before done changes, so a core reset is reported as a reset and
 completion.
 
 Every crossing is constrained by ``set_max_delay -ignore_clock_latency`` with
-``set_false_path -hold``. The value is one ``clk`` period (1,176 ps) for the data buses and for the
-synchronizers' first stage.
+``set_false_path -hold``. The value is one ``clk`` period (1,176 ps) for the shadow configuration
+and for the first stage of every synchronizer in both directions, so that the bits of one
+synchronizer resolve at most one edge apart. The result words reach ``ahb_hrdata`` beside its
+1,250 ps output budget, so they are bounded by one ``hclk`` period (2,500 ps).
 
 Floorplan
 ---------
@@ -1063,7 +1067,9 @@ top's flow one cycle cannot close. The engine's timing model asks for ``scan_en`
 engine's clock edge, while the port's budget of 353 ps counts from the top's own registers, which the
 tree delays to match the engines' trees, and the signal crosses 700 um of hub. That missed by
 685 ps, so the top's flow cuts the setup of both ports and keeps their hold, and the shift mode
-times ``scan_en`` instead.
+times ``scan_en`` instead. Both the flow's SDC and the shift mode give ``scan_en`` an input delay
+against ``hclk`` as well as ``clk``, because it also reaches the SE pins of the ``hclk`` chain, and
+those paths would otherwise be ``clk`` to ``hclk`` paths with no hold check.
 
 Case analysis alone does not take the chains out of the functional mode. The scan flop's Liberty
 keeps a setup and hold check on SI with no condition on SE, and the engine's timing model carries
@@ -1187,7 +1193,8 @@ Throughput and bus load
 
 An engine takes 32/LANES = 8 cycles a pixel, so a 32-row tile takes 2,048 x 8 = 16,384 cycles. The
 sustained workload must reach 95% of six engines at LANES/32 pixels a cycle, that is 713 pixels a
-kcycle.
+kcycle, with the NoC answering reads within 100 cycles, the latency that the landing buffers are
+sized for.
 
 A reference luma row (68 bytes from x0-2, which is 14 mod 16) always takes 6 beats. An other-view
 luma row (99 bytes at any alignment) takes 7.125 beats on average, and a colour row (285 bytes)
