@@ -72,15 +72,12 @@
       "+test=borders",
       "+test=errors",
       "+test=core_reset",
-      "+test=ahb_reset",
+      "+test=ahb_reset +verilator+rand+reset+2 +seed=4",
       "+test=reset_sweep +verilator+rand+reset+2 +seed=1",
       "+test=reset_sweep +verilator+rand+reset+2 +seed=2 +hclk_phase_ns=1.07",
       "+test=start_rules",
       "+test=burst",
       "+test=late",
-      "+test=tail",
-      "+test=reset_status +seed=5",
-      "+test=ahb_hready +verilator+rand+reset+2 +seed=4",
       "+test=stress +seed=3"
     ]
   },

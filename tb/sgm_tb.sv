@@ -1307,6 +1307,85 @@ module sgm_tb;
   endtask
 
   // rst_n alone: in mid-traffic, at its minimum length, with a start around it
+  // STATUS read back to back while rst_n falls with every engine busy: no read that shows
+  // CORE_RESET may show a CLOCK_ON bit.
+  task automatic reset_status_trials();
+    logic [31:0] status;
+    load_case("resets");
+    for (int trial = 0; trial < 4; trial++) begin
+      load_job(0);
+      program_job();
+      start_and_expect_accept();
+      wait_cycles_until_writes(u_memory.w_beats + 40);
+      fork
+        begin
+          for (int i = 0; i < 24; i++) ahb_add(1'b0, STATUS, '0);
+          ahb_execute();
+        end
+        begin
+          hclocks(3 + trial);
+          #(real'(random32() % 1000) / 1000.0 * hclk_period);
+          u_axi_check.quiet = 1'b1;
+          pulse_core_reset(core_reset_ns());
+        end
+      join
+      wait_settled(status);
+      if ((status & JOB_LOST) == 0) error($sformatf("STATUS %h: JOB_LOST not set by a reset in mid-job", status));
+      clear_events();
+    end
+  endtask
+
+  // The block alone on its AHB-Lite layer, HREADY being its own HREADYOUT: a power-up from a random
+  // state, then writes taken at the first edge after hresetn rises and cut by a second AHB reset
+  // one to three cycles into their held data phase. No such write may complete after the reset.
+  task automatic ahb_hready_resets();
+    logic [31:0] value;
+    hready_own = 1'b1;
+    power_on(1'b1);
+    expect_register(IRQ_ENABLE, '0, "IRQ_ENABLE after power-up");
+    for (int gap = 1; gap <= 3; gap++) begin
+      ahb_in_reset = 1'b1;
+      clear_of_edges();
+      hresetn = 1'b0;
+      #(ahb_reset_ns());
+      release_after_edge(1'b0, 1'b1);
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = 1'b1;
+      ahb_haddr = IRQ_ENABLE;
+      ahb_hsize = 3'd2;
+      @(posedge hclk);
+      #(DRIVE_SKEW);
+      ahb_idle_bus();
+      ahb_hwdata = 32'h0000_005E;
+      if (ahb_hreadyout !== 1'b0) error("the first data phase after hresetn is not held");
+      repeat (gap - 1) @(posedge hclk);
+      #(DRIVE_SKEW);
+      ahb_in_reset = 1'b1;
+      clear_of_edges();
+      hresetn = 1'b0;
+      #(ahb_reset_ns());
+      release_after_edge(1'b0, 1'b1);
+      hclocks(8);
+      reg_read(IRQ_ENABLE, value);
+      if (value !== 32'h0) error($sformatf("IRQ_ENABLE reads %h after a write that an AHB reset cut", value));
+    end
+    hready_own = 1'b0;
+  endtask
+
+  // A tile that reaches below the image, with every read answered 150 cycles late and every B one
+  // cycle after its last W beat, then the next job. No read may be outstanding at DONE.
+  task automatic tail_jobs();
+    load_case("tail");
+    memory_fast();
+    u_memory.read_latency_min = 150;
+    u_memory.read_latency_max = 150;
+    u_memory.write_latency_min = 1;
+    u_memory.write_latency_max = 1;
+    run_job(0);
+    run_job(1);
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] status;
     logic [31:0] value;
@@ -1432,6 +1511,9 @@ module sgm_tb;
     start_and_expect_accept();
     wait_done(100000, status);
     check_job();
+
+    // STATUS read back to back through further core resets
+    reset_status_trials();
   endtask
 
   // hresetn alone: in mid-traffic with the register port busy, then accesses right after it
@@ -1439,6 +1521,7 @@ module sgm_tb;
     logic [31:0] status;
     logic [31:0] value;
     bit polling;
+    ahb_hready_resets();
     power_on(1'b0);
     load_case("resets");
 
@@ -1863,87 +1946,7 @@ module sgm_tb;
     load_case("late");
     run_job(0);
     run_job(1);
-  endtask
-
-  // A tile that reaches below the image, with every read answered 150 cycles late and every B one
-  // cycle after its last W beat, then the next job. No read may be outstanding at DONE.
-  task automatic test_tail();
-    power_on(1'b0);
-    load_case("tail");
-    memory_fast();
-    u_memory.read_latency_min = 150;
-    u_memory.read_latency_max = 150;
-    u_memory.write_latency_min = 1;
-    u_memory.write_latency_max = 1;
-    run_job(0);
-    run_job(1);
-  endtask
-
-  // STATUS read back to back while rst_n falls with every engine busy: no read that shows
-  // CORE_RESET may show a CLOCK_ON bit.
-  task automatic test_reset_status();
-    logic [31:0] status;
-    power_on(1'b0);
-    load_case("resets");
-    for (int trial = 0; trial < 4; trial++) begin
-      load_job(0);
-      program_job();
-      start_and_expect_accept();
-      wait_cycles_until_writes(u_memory.w_beats + 40);
-      fork
-        begin
-          for (int i = 0; i < 24; i++) ahb_add(1'b0, STATUS, '0);
-          ahb_execute();
-        end
-        begin
-          hclocks(3 + trial);
-          #(real'(random32() % 1000) / 1000.0 * hclk_period);
-          u_axi_check.quiet = 1'b1;
-          pulse_core_reset(core_reset_ns());
-        end
-      join
-      wait_settled(status);
-      if ((status & JOB_LOST) == 0) error($sformatf("STATUS %h: JOB_LOST not set by a reset in mid-job", status));
-      clear_events();
-    end
-  endtask
-
-  // The block alone on its AHB-Lite layer, HREADY being its own HREADYOUT: a power-up from a random
-  // state, then writes taken at the first edge after hresetn rises and cut by a second AHB reset
-  // one to three cycles into their held data phase. No such write may complete after the reset.
-  task automatic test_ahb_hready();
-    logic [31:0] value;
-    hready_own = 1'b1;
-    power_on(1'b1);
-    expect_register(IRQ_ENABLE, '0, "IRQ_ENABLE after power-up");
-    for (int gap = 1; gap <= 3; gap++) begin
-      ahb_in_reset = 1'b1;
-      clear_of_edges();
-      hresetn = 1'b0;
-      #(ahb_reset_ns());
-      release_after_edge(1'b0, 1'b1);
-      ahb_hsel = 1'b1;
-      ahb_htrans = 2'b10;
-      ahb_hwrite = 1'b1;
-      ahb_haddr = IRQ_ENABLE;
-      ahb_hsize = 3'd2;
-      @(posedge hclk);
-      #(DRIVE_SKEW);
-      ahb_idle_bus();
-      ahb_hwdata = 32'h0000_005E;
-      if (ahb_hreadyout !== 1'b0) error("the first data phase after hresetn is not held");
-      repeat (gap - 1) @(posedge hclk);
-      #(DRIVE_SKEW);
-      ahb_in_reset = 1'b1;
-      clear_of_edges();
-      hresetn = 1'b0;
-      #(ahb_reset_ns());
-      release_after_edge(1'b0, 1'b1);
-      hclocks(8);
-      reg_read(IRQ_ENABLE, value);
-      if (value !== 32'h0) error($sformatf("IRQ_ENABLE reads %h after a write that an AHB reset cut", value));
-    end
-    hready_own = 1'b0;
+    tail_jobs();
   endtask
 
   // heavy back-pressure, interleaved read data, mixed heights and penalties, then one tile an
@@ -1996,9 +1999,6 @@ module sgm_tb;
       "start_rules": test_start_rules();
       "burst": test_burst();
       "late": test_late();
-      "tail": test_tail();
-      "reset_status": test_reset_status();
-      "ahb_hready": test_ahb_hready();
       "stress": test_stress();
       default: finish_fail($sformatf("unknown test %s", test_name));
     endcase
