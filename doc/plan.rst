@@ -1009,10 +1009,12 @@ sees running low before done changes, so a core reset is reported as a reset and
 completion.
 
 Every crossing is constrained by ``set_max_delay -ignore_clock_latency`` with
-``set_false_path -hold``. The value is one ``clk`` period (1,176 ps) for the shadow configuration
-and for the first stage of every synchronizer in both directions, so that the bits of one
-synchronizer resolve at most one edge apart. The result words reach ``ahb_hrdata`` beside its
-1,250 ps output budget, so they are bounded by one ``hclk`` period (2,500 ps).
+``set_false_path -hold``. The value is one ``clk`` period (1,176 ps) for every crossing into a
+register: the shadow configuration, the first stage of every synchronizer in both directions and
+the error flags taken at the done event. The bits of one synchronizer then resolve at most one edge
+apart. The result words reach ``ahb_hrdata`` beside its 1,250 ps output budget, so they are bounded
+by one ``hclk`` period (2,500 ps). The bounds name clocks and ports rather than register pins,
+because the flow's scan insertion replaces the flops after the constraints are first read.
 
 Floorplan
 ---------

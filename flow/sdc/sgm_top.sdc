@@ -113,28 +113,17 @@ if {[info exists ::SIGNOFF_MODE]} {
 # Crossings between clk and hclk
 # Every crossing goes through a synchronizer or is held stable by a four-phase
 # handshake, and none has a hold check. The shadow configuration is sampled
-# one clk cycle after the synchronized start, so hclk to clk is bounded by
-# one clk period. Core status and job results are read in hclk once the done
-# level has been synchronized; their paths, the read data port's included,
-# are bounded by one hclk period.
+# one clk cycle after the synchronized request, so hclk to clk is bounded by
+# one clk period. From clk to hclk the registers are the synchronizers' first
+# stages and the error flags taken at the done event, also bounded by one clk
+# period, so that the bits of one synchronizer resolve at most one hclk edge
+# apart, which the extra stage on done needs to tell a core reset from a
+# completion. Only the result words run to the read data port, beside its
+# 1,250 ps output budget, and they get one hclk period. The bounds name
+# clocks and ports, not register pins, because the flow's scan insertion
+# swaps the flops after the SDC is first read and a pin list would be lost.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 2500 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 2500 -ignore_clock_latency -from [get_clocks clk] -to [get_ports ahb_hrdata*]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-
-# The first stages of the status and CLOCK_ON synchronizers get one clk
-# period. The extra stage on done keeps a core reset from being read as a
-# completion only if the status bits resolve at most one hclk edge apart.
-# The pins are found by full name, which is hierarchical in the flow and flat
-# at sign-off.
-set first_stages {}
-foreach pin [all_registers -data_pins] {
-  set name [get_full_name $pin]
-  if {[string match {*u_status_sync*stage1*/D} $name] || [string match {*u_clock_on_sync*stage1*/D} $name]} {
-    lappend first_stages $pin
-  }
-}
-if {[llength $first_stages] != 11} {
-  error "sgm_top.sdc: [llength $first_stages] first synchronizer stages found, 11 expected"
-}
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to $first_stages
