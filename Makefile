@@ -125,7 +125,14 @@ E_ECO_LOGS = $(E)/logs/asap7/sgm_engine/eco
 E_ECO_FLOW = $(E_BACK_FLOW) FLOW_VARIANT=eco
 # Settings of the ECO stage (flow/eco.tcl) that both levels share
 ECO_SHARED = SGM_ECO_SLEW_MARGIN=35 SGM_ECO_SETUP_MARGIN=5 SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_ROUTE_RETRIES=3
-E_ECO_MARGINS = $(ECO_SHARED) SGM_ECO_SIGNAL_LAYERS=M2-M6 SGM_ECO_REROUTE_ALL=1
+# The round keeps the routed wires of every net it does not touch, and
+# takes hold too at a 5 ps margin. With every wire removed (run r9e's fifth
+# try) the route took 1 h 42 min and moved the clock's arrivals, so the
+# port register in_valid_q missed hold by 10.7 ps; with the wires kept, the
+# route's DRT-1231 stop is met by the retry that removes the wires of that
+# pin's cell (flow/eco.tcl).
+E_ECO_MARGINS = $(ECO_SHARED) SGM_ECO_SIGNAL_LAYERS=M2-M6 \
+  SGM_ECO_HOLD_MARGIN=5 SGM_ECO_HOLD_SETUP_KEEP=100 SGM_ECO_HOLD_CELLS_AN_ENDPOINT=10
 $(E)/eco.hash: $(E)/cts.hash FORCE
 	@$(STAMP) $@ $(E)/cts.hash flow/extract.tcl flow/eco.tcl $(E_ECO_MARGINS)
 $(E)/eco.done: $(E)/eco.hash | $(E)/route.done
