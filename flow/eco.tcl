@@ -78,9 +78,12 @@ if {[info exists ::env(SGM_ECO_SLEW_MARGIN)]} {
 
 # Setup
 # LVT logic is allowed on failing paths only, as after the clock tree.
+# Buffer removal is left out: after the slew repair's buffers, its first
+# move in run r12's engine merged a net that the incremental global route
+# did not hold and stopped the session with GRT-0013.
 if {[info exists ::env(SGM_ECO_SETUP_MARGIN)]} {
   unset_dont_use $::env(SGM_LVT_LOGIC)
-  repair_timing -setup -setup_margin $::env(SGM_ECO_SETUP_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(SGM_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
   set_dont_use $::env(SGM_LVT_LOGIC)
 }
 
