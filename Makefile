@@ -125,13 +125,17 @@ E_ECO_LOGS = $(E)/logs/asap7/sgm_engine/eco
 E_ECO_FLOW = $(E_BACK_FLOW) FLOW_VARIANT=eco
 # Settings of the ECO stage (flow/eco.tcl) that both levels share
 ECO_SHARED = SGM_ECO_SLEW_MARGIN=35 SGM_ECO_SETUP_MARGIN=5 SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_ROUTE_RETRIES=3
-# The round keeps the routed wires of every net it does not touch, and
-# takes hold too at a 5 ps margin. With every wire removed (run r9e's fifth
-# try) the route took 1 h 42 min and moved the clock's arrivals, so the
-# port register in_valid_q missed hold by 10.7 ps; with the wires kept, the
-# route's DRT-1231 stop is met by the retry that removes the wires of that
-# pin's cell (flow/eco.tcl).
-E_ECO_MARGINS = $(ECO_SHARED) SGM_ECO_SIGNAL_LAYERS=M2-M6 \
+# The round removes every wire and routes from the guides, and takes hold
+# too at a 5 ps margin. With the wires kept (run r12), the route stopped
+# with DRT-1231 in each of its first two tries, the second at other pins
+# after the retry had removed the wires of the first stop's cells (u_census
+# first_bank and skid_beat, then u_fill result_colour and a path memory
+# level register), at about 25 minutes a try, and the third try was
+# stopped. With every wire removed
+# (run r9e's fifth try) the route took 1 h 42 min and moved the clock's
+# arrivals, so in_valid_q missed hold by 10.7 ps; this round's hold repair
+# runs before that route, and the pair has not been run together.
+E_ECO_MARGINS = $(ECO_SHARED) SGM_ECO_SIGNAL_LAYERS=M2-M6 SGM_ECO_REROUTE_ALL=1 \
   SGM_ECO_HOLD_MARGIN=5 SGM_ECO_HOLD_SETUP_KEEP=100 SGM_ECO_HOLD_CELLS_AN_ENDPOINT=10
 $(E)/eco.hash: $(E)/cts.hash FORCE
 	@$(STAMP) $@ $(E)/cts.hash flow/extract.tcl flow/eco.tcl $(E_ECO_MARGINS)
