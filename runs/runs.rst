@@ -804,6 +804,39 @@ violations.
      - 1,015 after the second pass
      - 153 cells edited, 311 nets rerouted
      - r9e-r10e-eco
+   * - r12
+     - engine
+     - a4bc064
+     - final of the base route, ``signoff run --only`` (default output)
+     - met (sign-off, both modes, every corner)
+     - 0
+     - -0.28 ps (FF, one scan step)
+     - 0
+     - 0 (1 h 08 min)
+     - 64,109 cells synthesized, 201.15 x 153.9 um, 384,731 um; IR 0.632%, 39.64 mW
+     - r12-fixes-both-levels
+   * - r12e
+     - engine ECO with the wires kept
+     - 6cad464
+     - detailed route, stopped with DRT-1231 twice; third try stopped by its process id
+     - -1.0 ps (own view, after its edits)
+     - n/a
+     - +5.75 ps (own view, after its edits)
+     - n/a
+     - 4,745 after the first iteration of the first try
+     - 454 cells edited, 719 nets rerouted
+     - r12-fixes-both-levels
+   * - r12
+     - top
+     - a4bc064 (SDC c6b5973)
+     - final, ``signoff run --only`` (output ``r12-top-layout``)
+     - -1.8 ps (sign-off, func, SS)
+     - n/a
+     - -4.6 ps (FF); removal from rst_n -22.7 ps (shift, FF)
+     - 0
+     - 0 (35 iterations, 2 h 55 min)
+     - 646,763 um at global route, 565,697 um routed, 58,378 um on M7
+     - r12-fixes-both-levels
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants. The burst run's fix and the function sign-off of both

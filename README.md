@@ -11,8 +11,8 @@ six times in a shared top (`sgm_top`).
 
 ![Engine partition after detailed routing](doc/images/engine_final.png)
 
-The engine partition after its detailed route (run r9, flow of commit 6cd4010, drawn by
-`scripts/layout_picture.py` from its final database). The path memories (grey, right) are stacked
+The engine partition after its detailed route (run r12, RTL of commit a4bc064, its base route's
+final database, drawn by `scripts/layout_picture.py`). The path memories (grey, right) are stacked
 on the east edge with their pins facing the middle, and the luma and colour memories stand at the
 west edge's interface end, at the bottom. Blue is the landing buffers, green the line buffer,
 yellow the census, magenta the aggregation beside the path memories and red the fill; white cells
@@ -20,14 +20,14 @@ are the port block, the clock tree and the repair and hold buffers.
 
 ![Top after detailed routing](doc/images/top_final.png)
 
-The top after its detailed route (run r11, RTL of commit ad2e0c5, flow of commit c770c57, drawn by
-the same script from its final database with `SGM_WIRE_LAYERS=M7`). The six engines are grey, and
-the hub runs between their two rows. Blue is the read DMA, green the write merge, yellow the
-scheduler, magenta the AHB registers at the west end and red the AXI port, most of whose slices
-stand in the thin south strip under the lower engines. Cyan is the routed M7 (62,664 um by the
-script's count): the nets between the strip and the hub now cross the lower engines straight on
-M7, where r10's ran round them through the channels on the lower layers (record
-`runs/r11-top-over-engines.rst`).
+The top after its detailed route (run r12, RTL of commit a4bc064, constraints of commit c6b5973
+and the denser grid of commit 0750d7f, drawn by the same script from its final database with
+`SGM_WIRE_LAYERS=M7`). The six engines are grey, and the hub runs between their two rows. Blue is
+the read DMA, green the write merge, yellow the scheduler, magenta the AHB registers at the west
+end and red the AXI port, most of whose slices stand in the thin south strip under the lower
+engines. Cyan is the routed M7 (58,378 um in the router's count): the nets between the strip and
+the hub cross the lower engines straight on M7 (record `runs/r11-top-over-engines.rst` gives why
+the global router needs the engines opened for that).
 
 ## Status
 
@@ -146,23 +146,51 @@ clock's arrivals. Its database is now the engine's final stage (flow variant `ec
 round for hold alone (`make engine-eco2`), with the wires kept, stopped with DRT-1231 at the same
 flop as the earlier tries, so it now removes every wire too; it has not been run that way.
 
+Run r12 (record `runs/r12-fixes-both-levels.rst`) takes both levels from synthesis with four
+fixes at the block's pins (commits a4bc064 to c6b5973). The fill's last row of a
+tile now waits until the line buffer has taken every luma beat of the tile, so no read of a job is
+outstanding when DONE is set; CLOCK_ON reads 0 in every STATUS read that shows CORE_RESET;
+`ahb_hreadyout` is high through every AHB reset, whatever HREADY does; `scan_en` is timed against
+`hclk` as well, and the crossings from `clk` into `hclk` registers are bounded by one `clk` period.
+The bench checks each of these in its existing runs (it fails all four ways on the RTL of 99d848f),
+and CLOCK_ON now falls within 13 cycles of DONE, against the 256 the bench allows. The top's M7
+straps stand every 10.8 um and its M8 and M9 straps every 10 um, for the engines' current.
+
+The engine routed with no marker in 1 h 08 min. Its ECO round, with the wires kept, stopped with
+DRT-1231 at new pins in each of two tries, so this run judges the engine's base route:
+`signoff run --only` of its logic, layout and timing checks passes LVS, equivalence, routing,
+electrical (no slew miss), clocks, grid and the rest that were run, and its only miss is hold at
+one scan step (`u_fill/setup_row[3]` to `skid_valid`/SI) by 0.28 ps at FF. The top's first try
+lost its constraints: the bound on the synchronizers' first stages named their D pins, the flow's
+scan insertion then swapped those flops, and the written SDC bounded every `clk` path by 1,176 ps
+(commit c6b5973 bounds clocks and ports instead). Started again, the top met setup after its tree
+(+2.98 ps) and after its global route's repair (+5.87 ps, hold +11.6 ps, no overflow), and routed
+with no marker after 35 iterations (2 h 55 min). On `signoff run --only` of 20 checks (output
+`r12-top-layout`, the engine's base route merged) 15 pass, LVS, routing, equivalence and grid
+among them. Setup misses by 1.8 ps at one AXI read data register and hold by 4.6 ps at two result
+slice registers; the removal from `hresetn` that r11 missed now passes, and the same check from
+`rst_n` misses by 22.7 ps at FF in shift mode. Slew is over on 58 pins, the AXI slices' port skew
+is 138.9 ps, and the clock slew at TT 105.6 ps on 15 pins. The crossings check fails on the new
+AHB valid flop, which the `hresetn` pin clears asynchronously: the check takes it as a reset
+synchronizer's first stage that feeds more than its second stage, and the mend of that fix is open.
+
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained throughput, six engines, 32-row tiles | at least 713 pixels a kcycle (four lanes) | 721.6 (FIGURE of the sign-off's bench on the boundary registers); 722.2 before them | `signoff run --only bench` of the top on commit ad2e0c5; `.ci/run` from a clean clone of commit 8d2456f |
 | throughput with 8-row tiles (reported) | none | 647.0 (648.8 before the boundary registers) | bench run `test=thin`, same |
-| testbench on the RTL, 12 runs | all pass | 12 pass at both levels (the top's 16 items on commit ad2e0c5) | same |
+| testbench on the RTL, 12 runs | all pass | 12 pass on the RTL of a4bc064 with the bench of 5060147 (scratch Verilator build, every run started by hand); with the RTL of 99d848f, late, core_reset, ahb_reset and borders fail; earlier 12 pass at both levels (the top's 16 items on commit ad2e0c5) | record r12-fixes-both-levels; `signoff run --only bench` of the top on ad2e0c5 |
 | coverage and mutants | 90% each; 26 of 30 and 14 of 20 | top lines 100%, branches 99.9%, 27 of 30 and 16 of 20 (commit ad2e0c5); engine lines 100%, branches 100%, 28 of 30 and 19 of 20 (commit 8d2456f); survivors listed in `signoff/pending` | `signoff run --only coverage,mutants` of the top on ad2e0c5; `.ci/run` of 8d2456f |
 | engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | +26.73 ps, TNS 0 (r7: +19.64 ps) | r8, commit 865e627 |
 | top setup at SS after placement, functional mode | WNS -59 ps or better | -7.35 ps, TNS -17.70 ps (met); h1 -67.45 ps before the boundary registers | r10, commit ad2e0c5, views of r9's engine after its tree; h1 |
-| engine after the clock tree, flow's figures | setup and hold met | setup +9.08 ps, hold +15.00 ps, TNS 0, 924 hold cells (r8: 2,751, most at the path memories' write data) | r9, commit 6cd4010 |
-| top after the clock tree, flow's figures | setup and hold met | setup -28.52 ps, TNS -62.59 ps, hold -32.27 ps at one result slice's scan inputs (missed); h3 -237.76 ps, TNS -6,631 ps with the old RTL; h1 TNS -135,107 ps with power recovery | r10, commit ad2e0c5; h3 and h1 on r9's floorplan |
-| engine global route | no overflow | 0 overflow; after its repair setup -8.6 ps on one scan enable endpoint, hold +15.0 ps | r9, commit 6cd4010 |
-| engine detailed route | clean | 0 violations after 8 iterations, 2 h 22 min at eight threads, peak 27.0 GB, 387,214 um; the sign-off's routing check passes (r7 had 3 markers at memory pins) | r9, commit 6cd4010's flow, `signoff run --only` (output `r9-engine-layout`) |
-| top global route | no overflow | 0 overflow, 643,545 um at the first route (one extra iteration), with the engines open on M7 to the router; both incremental routes after the repair on its parasitics without overflow (setup +5.8 ps, hold +2.9 ps in the flow's view); r10: 697,267 um, and its incremental route stopped with GRT-0232 | r11, commit c770c57's flow on r10's tree (record r11-top-over-engines); r10 |
-| top detailed route | clean | 0 violations after seven iterations (2 h 19 min at seven threads, peak 16.3 GB, 564,482 um, 62,647 um of it on M7); the sign-off's routing check passes; r10 also clean (615,541 um, 5,450 um on M7) | r11, commit c770c57's flow, `signoff run --only` (output `r11-top-layout`); r10 |
-| top setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | func: setup +20.4 ps at SS, output setup +170.6 ps, hold +34.0 ps at SS and +2.3 ps at FF (met); shift: setup +154.6 ps (met), removal from `hresetn` into the AHB reset synchronizer -35.5 ps at SS, -28.9 ps at FF (missed); r10: setup -671.1 ps, hold -321.3 ps | r11 (RTL of commit ad2e0c5, flow of commit c770c57, the engine's variant `eco` of commit 1fa4a3a merged), `signoff run --only` (output `r11-top-layout`); r10 |
-| top slew, clocks | within Liberty and the SDC; port skew at most 58.8 ps, clock slew 60 ps at TT | slew on 4 pins at SS, worst 342.3 ps (r10: 535 pins, worst 1.51 ns); port skew 119.0 ps at SS with the AXI slices early (r10: 255.3 ps late); clock slew 134.9 ps at TT on 26 pins (missed) | same |
+| engine after the clock tree, flow's figures | setup and hold met | setup +3.17 ps, hold +15.01 ps, TNS 0, 904 hold cells; r9: +9.08 ps, +15.00 ps, 924 (r8: 2,751) | r12 (commit a4bc064); r9, commit 6cd4010 |
+| top after the clock tree, flow's figures | setup and hold met | r12: setup +2.98 ps, hold -112.30 ps at the AXI W slice's scan inputs (RSZ-0064, 85 hold buffers); r10: setup -28.52 ps, TNS -62.59 ps, hold -32.27 ps at one result slice's scan inputs (missed); h3 -237.76 ps, TNS -6,631 ps with the old RTL; h1 TNS -135,107 ps with power recovery | r12 (commit c6b5973's SDC); r10, commit ad2e0c5; h3 and h1 on r9's floorplan |
+| engine global route | no overflow | 0 overflow; after its repair setup +6.80 ps (from -57.9 ps); r9: -8.6 ps on one scan enable endpoint, hold +15.0 ps | r12; r9, commit 6cd4010 |
+| engine detailed route | clean | 0 violations, 1 h 08 min at eight threads, peak 26.8 GB, 384,731 um; the sign-off's routing check passes; r9: 2 h 22 min, 387,214 um (r7 had 3 markers at memory pins) | r12 (base variant), `signoff run --only` (default output); r9 |
+| top global route | no overflow | r12: 0 overflow, 646,763 um, after its repair setup +5.87 ps and hold +11.61 ps; r11: 0 overflow, 643,545 um at the first route (one extra iteration), with the engines open on M7 to the router; both incremental routes after the repair on its parasitics without overflow (setup +5.8 ps, hold +2.9 ps in the flow's view); r10: 697,267 um, and its incremental route stopped with GRT-0232 | r12; r11, commit c770c57's flow on r10's tree (record r11-top-over-engines); r10 |
+| top detailed route | clean | r12: 0 violations after 35 iterations (2 h 55 min at six threads, peak 21.2 GB, 565,697 um, 58,378 um on M7), the last 5 markers at the lower engines' top edge on M3 from iteration 8; the sign-off's routing check passes; r11: 0 violations after seven iterations (2 h 19 min at seven threads, peak 16.3 GB, 564,482 um, 62,647 um of it on M7); the sign-off's routing check passes; r10 also clean (615,541 um, 5,450 um on M7) | r12, `signoff run --only` (output `r12-top-layout`); r11, commit c770c57's flow (output `r11-top-layout`); r10 |
+| top setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | r12: setup -1.8 ps at SS at one endpoint (`m_axi_rdata[71]` to `u_axi_port/r_data[71]`), hold -4.6 ps at FF at two result slice registers, removal in shift from `rst_n` -22.7 ps at FF, from `hresetn` met (missed); r11 func: setup +20.4 ps at SS, output setup +170.6 ps, hold +34.0 ps at SS and +2.3 ps at FF (met); shift: setup +154.6 ps (met), removal from `hresetn` into the AHB reset synchronizer -35.5 ps at SS, -28.9 ps at FF (missed); r10: setup -671.1 ps, hold -321.3 ps | r12 (RTL of a4bc064, SDC of c6b5973, the engine's base route merged), output `r12-top-layout`; r11 (RTL of commit ad2e0c5, flow of commit c770c57), output `r11-top-layout`; r10 |
+| top slew, clocks | within Liberty and the SDC; port skew at most 58.8 ps, clock slew 60 ps at TT | r12: slew on 58 pins at SS, worst 459.1 ps; port skew 138.9 ps at SS (AXI slices early); clock slew 105.6 ps at TT on 15 pins (missed); r11: slew on 4 pins at SS, worst 342.3 ps (r10: 535 pins, worst 1.51 ns); port skew 119.0 ps at SS with the AXI slices early (r10: 255.3 ps late); clock slew 134.9 ps at TT on 26 pins (missed) | same |
 | engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 387.8 to 472.1 ps at SS, 9 to 16 stages, clock slew 36.6 ps at TT (missed; split gates gave 490.4 ps in run c3, gates held at the pin 502.1 ps in run c1a) | r9, commit 6cd4010, placement parasitics; routed r9: the sign-off's clocks check passes, its latency figure 381.4 ps and skew 81.3 ps at SS |
 | clock insertion, top pin to any flop | at most 595 ps | 1,550.1 ps at the top's registers and 992.2 ps at the engines' flops, engine pins at 550.4 ps (missed); with the hub trunk 123.9 to 373.4 ps at the engine pins and up to 1,041.9 ps at the top's registers (placement estimate) | r7, commit e6ca0f5, `scripts/clock_insertion.tcl` on its final databases (record r7s-signoff); c2b, commit 86c543b, on r7's placed top |
 | engine cells (synthesized, size check's count) | 24,000 planned, 72,000 allowed | 60,068 (63,950 in all; met); r8: 60,506; r7: 72,223 | r9, commit 9f0a782's synthesis, `signoff run --only size` |
@@ -173,25 +201,24 @@ flop as the earlier tries, so it now removes every wire too; it has not been run
 | SLVT instances | zero | zero in every netlist counted: r11's final top (43,750 cells, 4.45% LVT) and the engine's ECO netlist (70,353 cells, 3.15% LVT), r7's final netlists of both levels and r8's | r11 (flow of commit c770c57) and r9e (commit 1fa4a3a), r7 (commit e6ca0f5) and r8 (commit 865e627), `scripts/count_slvt` |
 | scan shift through every chain | every chain passes | engine 4 of 4 chains (16,606 flops), top 28 of 28 (107,980 flops with the engines) | final netlists of r7, commit e6ca0f5, `scripts/scan_shift_sim` (record r7s-signoff) |
 | idle standard-cell power | at most 15% of full load | 13.44% (estimate: RTL activity on 10.21% of the leaf pins, the timer's propagation on the rest) | `scripts/idle_power` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
-| static IR drop | 1.0% engine, 1.5% top | top 3.66% on VDD and 3.55% on VSS inside the lower west engine, with each engine counted at the 39.68 mW of its own run (missed; r10's 0.983% counted no engine power); engine 0.632% on VDD and 0.578% on VSS (met, after the ECO's first round) | top: r11, `signoff run --only ir,power,rtl` (output `r11-top-ir-power-rtl`); engine: r9e fifth try (output `r9e-engine-layout`) |
+| static IR drop | 1.0% engine, 1.5% top | engine r12 (base route): 0.632% on VDD and 0.578% on VSS (met), power 39.64 mW; top r11 3.66% on VDD and 3.55% on VSS inside the lower west engine, with each engine counted at the 39.68 mW of its own run (missed; r10's 0.983% counted no engine power); engine 0.632% on VDD and 0.578% on VSS (met, after the ECO's first round) | engine: r12, `signoff run --only` (default output); top: r11, `signoff run --only ir,power,rtl` (output `r11-top-ir-power-rtl`); engine earlier: r9e fifth try |
 | clock-domain crossings | every crossing listed with its scheme | engine 4 of 4; top functional mode passes, 473 shift-mode crossings unlisted in the whole run; with the shift-mode entries of commit b955028 the check passes on the same database (15 of 16 items, the 16th the open item they removed) | r7, commit e6ca0f5: whole run r7w (configuration e2d21c3) and `signoff run --only crossings` with the entries of commit b955028 |
 | flat timing across the hierarchy | met | func at SS setup -954.5 ps, hold -253.7 ps; func at FF setup -317.9 ps, hold -291.7 ps (missed, at the top's port registers and the old result merge) | `scripts/flat_timing.tcl` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
-| engine setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | after the ECO's first round: setup +7.65 ps in func at SS and met everywhere; hold -7.4 ps at SS and -10.7 ps at TT and FF at one port register, `in_valid_q` (missed); r9 before the ECO: setup -20.6 ps on 7 endpoints | r9e fifth try (commit 1fa4a3a), `signoff run --only` (output `r9e-engine-layout`); r9 |
-| engine slew and capacitance | within Liberty and the SDC | 0 pins over at every corner, worst 299.2 ps at SS (met); r9 before the ECO: 137 pins, worst 352 ps | same |
+| engine setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | r12's base route: setup met in both modes at every corner, hold -0.28 ps at FF at one scan step, `u_fill/setup_row[3]` to `skid_valid`/SI, in both modes (missed by 0.283 ps); r9e after the ECO's first round: setup +7.65 ps in func at SS and met everywhere; hold -7.4 ps at SS and -10.7 ps at TT and FF at one port register, `in_valid_q` (missed); r9 before the ECO: setup -20.6 ps on 7 endpoints | r12 (base variant), `signoff run --only` (default output); r9e fifth try (commit 1fa4a3a, output `r9e-engine-layout`); r9 |
+| engine slew and capacitance | within Liberty and the SDC | r12's base route: the electrical check passes, 13 of 13 items (met); r9e after its ECO: 0 pins over, worst 299.2 ps at SS; r9 before the ECO: 137 pins, worst 352 ps | same |
 | DRC, LVS, antennas, full sign-off | SIGNOFF PASS | whole runs on r7: engine SIGNOFF FAIL, 21 checks pass (DRC on 69 of 345 windows, LVS, equivalence, bench, coverage, mutants, power, IR), gatesim timed out, size 72,223; top SIGNOFF FAIL, 20 pass (LVS, routing, gate-level runs, power), DRC 50,267 markers in three rules at the grid's via stacks, IR, levels, size 37,723; rtl, slack, electrical and clocks open at one or both | r7, commit e6ca0f5, configuration e2d21c3 (record r7w-whole-signoff) |
 
-Met on the latest figures: throughput, the bench, coverage and mutants, placement setup at both
-levels, both size bars (r9's engine and r10's top), the top's aspect (from the outline), channels,
-flops behind gates, SLVT, scan shift, idle power, the engine's IR drop (after its ECO), the
-engine's DRC (r7) and LVS, routing, slew, clocks and setup after its ECO
-(r9e), the top's global and detailed routes, LVS and routing (r11), its setup and hold in func
-and setup in shift (r11), its gate-level runs (r7), and the first global route at both levels.
-Missed and open in `signoff/pending`: the engine's tree and the clock's insertion from the top
-pin, flat timing, the engine's hold at one port register (r9e), its gate-level runs (timed out),
-the top's removal from `hresetn` in shift mode, its port skew, clock slew and 4 slew pins, and
-its IR drop with the engines' power counted (3.66%, r11),
-DRC in the top's grid (r7; a drc run on the new grid was stopped without a verdict), both levels'
-RTL comparison, and SIGNOFF PASS at either level.
+Met on the latest figures: throughput, the bench, coverage and mutants (CI), placement setup of
+the engine, both size bars, the top's aspect (from the outline), channels, flops behind gates,
+SLVT, scan shift, idle power (r7), the engine's routing, LVS, equivalence, electrical, clocks,
+grid, power and IR drop with setup met in both modes (r12's base route), the top's global and
+detailed routes, LVS, routing, equivalence and grid (r12). Missed and open in `signoff/pending`:
+the engine's hold at one scan step by 0.28 ps and its RTL comparison (116 registers), the top's
+setup (1.8 ps), hold (4.6 ps) and removal from `rst_n` in shift mode (r12), its slew, port skew
+and clock slew, the crossings check on the AHB valid flop that `hresetn` clears, the top's IR drop
+with the new grid (not yet judged; 3.66% on r11), the engine's tree against the specification's
+330 ps and the clock's insertion from the top pin, flat timing, the gate-level runs, DRC, and
+SIGNOFF PASS at either level.
 
 ## RTL freeze
 
