@@ -180,7 +180,7 @@ synchronizer's first stage that feeds more than its second stage, and the mend o
 | sustained throughput, six engines, 32-row tiles | at least 713 pixels a kcycle (four lanes) | 721.6 (FIGURE of the sign-off's bench on the boundary registers); 722.2 before them | `signoff run --only bench` of the top on commit ad2e0c5; `.ci/run` from a clean clone of commit 8d2456f |
 | throughput with 8-row tiles (reported) | none | 647.0 (648.8 before the boundary registers) | bench run `test=thin`, same |
 | testbench on the RTL, 12 runs | all pass | 12 pass on the RTL of a4bc064 with the bench of 5060147 (scratch Verilator build, every run started by hand); with the RTL of 99d848f, late, core_reset, ahb_reset and borders fail; earlier 12 pass at both levels (the top's 16 items on commit ad2e0c5) | record r12-fixes-both-levels; `signoff run --only bench` of the top on ad2e0c5 |
-| coverage and mutants | 90% each; 26 of 30 and 14 of 20 | top lines 100%, branches 99.9%, 27 of 30 and 16 of 20 (commit ad2e0c5); engine lines 100%, branches 100%, 28 of 30 and 19 of 20 (commit 8d2456f); survivors listed in `signoff/pending` | `signoff run --only coverage,mutants` of the top on ad2e0c5; `.ci/run` of 8d2456f |
+| coverage and mutants | 90% each; 26 of 30 and 14 of 20 | f09fe20: engine lines and branches 100%, 29 of 30 and 19 of 20; top lines 100%, branches 99.9%, 26 of 30 and 16 of 20; earlier top 27 of 30 and 16 of 20 (commit ad2e0c5); engine lines 100%, branches 100%, 28 of 30 and 19 of 20 (commit 8d2456f); survivors listed in `signoff/pending` | `.ci/run` of f09fe20; `signoff run --only coverage,mutants` of the top on ad2e0c5; `.ci/run` of 8d2456f |
 | engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | +26.73 ps, TNS 0 (r7: +19.64 ps) | r8, commit 865e627 |
 | top setup at SS after placement, functional mode | WNS -59 ps or better | -7.35 ps, TNS -17.70 ps (met); h1 -67.45 ps before the boundary registers | r10, commit ad2e0c5, views of r9's engine after its tree; h1 |
 | engine after the clock tree, flow's figures | setup and hold met | setup +3.17 ps, hold +15.01 ps, TNS 0, 904 hold cells; r9: +9.08 ps, +15.00 ps, 924 (r8: 2,751) | r12 (commit a4bc064); r9, commit 6cd4010 |
@@ -251,8 +251,12 @@ reference model).
   d505976 change the engine's final variant in the Makefile and the sign-off configurations, which
   `make ci` does not build, and the README, records and pending rows. On commit f41c8dd (the
   ECO recipes shared), `.ci/run` from a clean clone beside the checkout with an empty HOME passed
-  again, with `make ci` in 87 minutes, the same throughput and the same mutant scores; the commits
-  after it change only the README.
+  again, with `make ci` in 87 minutes, the same throughput and the same mutant scores. On commit
+  f09fe20 (run r12's RTL, bench and constraints), `.ci/run` from a clean clone beside the checkout
+  with an empty HOME passed, with `make ci` in 95 minutes beside the layout runs, throughput FIGURE
+  721.6, coverage of lines 100% at both levels, and mutants at 29 of 30 and 19 of 20 (engine) and
+  26 of 30 and 16 of 20 (top, one new survivor listed in `signoff/pending`); the commits after it
+  change only the records, the README, the pictures and `signoff/pending`.
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
   detailed route peaks near 28 GB and takes about three hours at eight threads, the top's about
   two. The engine's final stage is its ECO (`flow/eco.tcl`, flow variant `eco`), which routes the
