@@ -217,5 +217,12 @@ and the registers' gates. Its release is asynchronous to ``hclk`` unless the SoC
 The reset synchronizer's own output releases two edges after the pin, too late to hold the first
 access after the rise, which the specification keeps. This mend is open.
 
-The top's IR drop and power with the denser grid were started in a run of their own (output
-``r12-top-ir-power``) and had not ended when this record was written.
+The top's IR drop and power with the denser grid ran on their own (output ``r12-top-ir-power``,
+42 minutes). Power passes at 248.4 mW, each engine counted with the 39.64 mW of its own run. The
+drop halves from r11's 3.66% but misses on VDD by 0.024 points::
+
+   drop/VSS   1.4471 % (at most 1.5), 9.12 mV at u_engine1 (315.807, 313.803)
+   drop/VDD   1.5244 % (at most 1.5), 9.6 mV at u_engine4 (315.807, 92.073)
+
+Both worst points lie at x = 315.8 um, inside the middle engine of each row (u_engine1 and
+u_engine4); where in the grid the drop builds up was not traced.

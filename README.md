@@ -173,6 +173,8 @@ slice registers; the removal from `hresetn` that r11 missed now passes, and the 
 is 138.9 ps, and the clock slew at TT 105.6 ps on 15 pins. The crossings check fails on the new
 AHB valid flop, which the `hresetn` pin clears asynchronously: the check takes it as a reset
 synchronizer's first stage that feeds more than its second stage, and the mend of that fix is open.
+With the denser grid the top's IR drop is 1.524% on VDD (against 1.5%) and 1.447% on VSS, where r11
+read 3.66% (output `r12-top-ir-power`).
 
 
 | target | limit | measured | run |
@@ -201,7 +203,7 @@ synchronizer's first stage that feeds more than its second stage, and the mend o
 | SLVT instances | zero | zero in every netlist counted: r11's final top (43,750 cells, 4.45% LVT) and the engine's ECO netlist (70,353 cells, 3.15% LVT), r7's final netlists of both levels and r8's | r11 (flow of commit c770c57) and r9e (commit 1fa4a3a), r7 (commit e6ca0f5) and r8 (commit 865e627), `scripts/count_slvt` |
 | scan shift through every chain | every chain passes | engine 4 of 4 chains (16,606 flops), top 28 of 28 (107,980 flops with the engines) | final netlists of r7, commit e6ca0f5, `scripts/scan_shift_sim` (record r7s-signoff) |
 | idle standard-cell power | at most 15% of full load | 13.44% (estimate: RTL activity on 10.21% of the leaf pins, the timer's propagation on the rest) | `scripts/idle_power` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
-| static IR drop | 1.0% engine, 1.5% top | engine r12 (base route): 0.632% on VDD and 0.578% on VSS (met), power 39.64 mW; top r11 3.66% on VDD and 3.55% on VSS inside the lower west engine, with each engine counted at the 39.68 mW of its own run (missed; r10's 0.983% counted no engine power); engine 0.632% on VDD and 0.578% on VSS (met, after the ECO's first round) | engine: r12, `signoff run --only` (default output); top: r11, `signoff run --only ir,power,rtl` (output `r11-top-ir-power-rtl`); engine earlier: r9e fifth try |
+| static IR drop | 1.0% engine, 1.5% top | engine r12 (base route): 0.632% on VDD and 0.578% on VSS (met), power 39.64 mW; top r12 with the denser grid: 1.524% on VDD (missed by 0.024 points) and 1.447% on VSS, at 248.4 mW; top r11 3.66% on VDD and 3.55% on VSS inside the lower west engine, with each engine counted at the 39.68 mW of its own run (missed; r10's 0.983% counted no engine power); engine 0.632% on VDD and 0.578% on VSS (met, after the ECO's first round) | engine: r12, `signoff run --only` (default output); top: r12, `signoff run --only ir,power` (output `r12-top-ir-power`); r11, `signoff run --only ir,power,rtl` (output `r11-top-ir-power-rtl`); engine earlier: r9e fifth try |
 | clock-domain crossings | every crossing listed with its scheme | engine 4 of 4; top functional mode passes, 473 shift-mode crossings unlisted in the whole run; with the shift-mode entries of commit b955028 the check passes on the same database (15 of 16 items, the 16th the open item they removed) | r7, commit e6ca0f5: whole run r7w (configuration e2d21c3) and `signoff run --only crossings` with the entries of commit b955028 |
 | flat timing across the hierarchy | met | func at SS setup -954.5 ps, hold -253.7 ps; func at FF setup -317.9 ps, hold -291.7 ps (missed, at the top's port registers and the old result merge) | `scripts/flat_timing.tcl` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
 | engine setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | r12's base route: setup met in both modes at every corner, hold -0.28 ps at FF at one scan step, `u_fill/setup_row[3]` to `skid_valid`/SI, in both modes (missed by 0.283 ps); r9e after the ECO's first round: setup +7.65 ps in func at SS and met everywhere; hold -7.4 ps at SS and -10.7 ps at TT and FF at one port register, `in_valid_q` (missed); r9 before the ECO: setup -20.6 ps on 7 endpoints | r12 (base variant), `signoff run --only` (default output); r9e fifth try (commit 1fa4a3a, output `r9e-engine-layout`); r9 |
@@ -216,7 +218,7 @@ detailed routes, LVS, routing, equivalence and grid (r12). Missed and open in `s
 the engine's hold at one scan step by 0.28 ps and its RTL comparison (116 registers), the top's
 setup (1.8 ps), hold (4.6 ps) and removal from `rst_n` in shift mode (r12), its slew, port skew
 and clock slew, the crossings check on the AHB valid flop that `hresetn` clears, the top's IR drop
-with the new grid (not yet judged; 3.66% on r11), the engine's tree against the specification's
+on VDD (1.524% against 1.5% with the new grid; 3.66% on r11), the engine's tree against the specification's
 330 ps and the clock's insertion from the top pin, flat timing, the gate-level runs, DRC, and
 SIGNOFF PASS at either level.
 
