@@ -125,16 +125,10 @@ E_ECO_LOGS = $(E)/logs/asap7/sgm_engine/eco
 E_ECO_FLOW = $(E_BACK_FLOW) FLOW_VARIANT=eco
 # Settings of the ECO stage (flow/eco.tcl) that both levels share
 ECO_SHARED = SGM_ECO_SLEW_MARGIN=35 SGM_ECO_SETUP_MARGIN=5 SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_ROUTE_RETRIES=3
-# The round removes every wire and routes from the guides, and takes hold
-# too at a 5 ps margin. With the wires kept (run r12), the route stopped
-# with DRT-1231 in each of its first two tries, the second at other pins
-# after the retry had removed the wires of the first stop's cells (u_census
-# first_bank and skid_beat, then u_fill result_colour and a path memory
-# level register), at about 25 minutes a try, and the third try was
-# stopped. With every wire removed
-# (run r9e's fifth try) the route took 1 h 42 min and moved the clock's
-# arrivals, so in_valid_q missed hold by 10.7 ps; this round's hold repair
-# runs before that route, and the pair has not been run together.
+# The round removes every wire and routes from the guides, because with the
+# wires kept its route stopped with DRT-1231 at new pins in every try (run
+# r12). It repairs hold too, at 5 ps, which r9e's route-everything round
+# lacked (in_valid_q then missed by 10.7 ps). The pair has not yet run.
 E_ECO_MARGINS = $(ECO_SHARED) SGM_ECO_SIGNAL_LAYERS=M2-M6 SGM_ECO_REROUTE_ALL=1 \
   SGM_ECO_HOLD_MARGIN=5 SGM_ECO_HOLD_SETUP_KEEP=100 SGM_ECO_HOLD_CELLS_AN_ENDPOINT=10
 $(E)/eco.hash: $(E)/cts.hash FORCE
@@ -153,16 +147,35 @@ $(E)/eco.done: $(E)/eco.hash | $(E)/route.done
 E_ECO2_RESULTS = $(E)/results/asap7/sgm_engine/eco2
 E_ECO2_LOGS = $(E)/logs/asap7/sgm_engine/eco2
 E_ECO2_FLOW = $(E_BACK_FLOW) FLOW_VARIANT=eco2
-E_FINAL_RESULTS = $(E_ECO_RESULTS)
 E_ECO2_MARGINS = SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_ROUTE_RETRIES=3 SGM_ECO_SIGNAL_LAYERS=M2-M6 SGM_ECO_REROUTE_ALL=1 \
   SGM_ECO_HOLD_MARGIN=15 SGM_ECO_HOLD_SETUP_KEEP=100 SGM_ECO_HOLD_CELLS_AN_ENDPOINT=10
 $(E)/eco2.hash: $(E)/eco.hash FORCE
 	@$(STAMP) $@ $(E)/eco.hash flow/extract.tcl flow/eco.tcl $(E_ECO2_MARGINS)
 $(E)/eco2.done: $(E)/eco2.hash | $(E)/eco.done
 	$(call ECO_RUN,$(E_ECO2_MARGINS),$(E_ECO_RESULTS)/6_1_fill.odb,$(E_ECO2_RESULTS),$(E_ECO2_LOGS),$(E)/reports/asap7/sgm_engine/eco2,flow/sdc/sgm_engine.sdc,,5_5,$(E_RESULTS)/5_route.sdc)
-$(E)/final.done: $(E)/eco.hash | $(E)/eco.done
-	$(E_ECO_FLOW) do-6_final.sdc do-6_report
-	$(E_ECO_FLOW) do-gds
+
+# The engine's final stage: the ECO's database (E_FINAL_VARIANT=eco), or
+# the route's own (base), which is what run r12 judged after its ECO stopped.
+# The variant joins the stamp, so a change of variant redoes the final
+# stage, the views and the top's merge.
+E_FINAL_VARIANT ?= eco
+E_FINAL_RESULTS = $(E)/results/asap7/sgm_engine/$(E_FINAL_VARIANT)
+ifeq ($(E_FINAL_VARIANT),base)
+E_FINAL_FROM = $(E)/cts.hash
+E_FINAL_RUN = $(E)/route.done
+E_FINAL_STEPS = $(E_BACK_FLOW) do-finish
+E_FINAL_GDS = $(E_BACK_FLOW) do-gds
+else
+E_FINAL_FROM = $(E)/eco.hash
+E_FINAL_RUN = $(E)/eco.done
+E_FINAL_STEPS = $(E_ECO_FLOW) do-6_final.sdc do-6_report
+E_FINAL_GDS = $(E_ECO_FLOW) do-gds
+endif
+$(E)/final.hash: $(E_FINAL_FROM) FORCE
+	@$(STAMP) $@ $(E_FINAL_FROM) variant=$(E_FINAL_VARIANT)
+$(E)/final.done: $(E)/final.hash | $(E_FINAL_RUN)
+	$(E_FINAL_STEPS)
+	$(E_FINAL_GDS)
 	tclsh scripts/count_slvt $(E_FINAL_RESULTS)/6_final.v
 	touch $@
 
@@ -182,7 +195,7 @@ ABSTRACT_FROM = $(E)/cts.hash
 ABSTRACT_DONE = $(E)/cts.done
 ABSTRACT_FILES = SGM_ODB=$(E_RESULTS)/4_cts.odb SGM_TREE=1
 else
-ABSTRACT_FROM = $(E)/eco.hash
+ABSTRACT_FROM = $(E)/final.hash
 ABSTRACT_DONE = $(E)/final.done
 ABSTRACT_FILES = SGM_ODB=$(E_FINAL_RESULTS)/6_final.odb SGM_SPEF=$(E_FINAL_RESULTS)/6_final.spef
 endif
@@ -272,7 +285,7 @@ $(T)/route.done: $(T)/cts.hash | $(T)/cts.done
 	$(ROUTE_WATCH) $(call BARE,$(T_BACK_FLOW)) do-5_2_route
 	$(T_BACK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
-$(T)/final.done: $(T)/cts.hash | $(T)/route.done $(E)/final.done
+$(T)/final.done: $(T)/cts.hash $(E)/final.hash | $(T)/route.done $(E)/final.done
 	$(T_BACK_FLOW) do-finish
 	$(T_BACK_FLOW) do-gds
 	tclsh scripts/count_slvt $(T_RESULTS)
@@ -507,9 +520,9 @@ signoff: $(E)/final.done $(E)/abstract.done $(T)/final.done
 	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	exit $$status
 signoff-engine:
-	signoff run -j $(SIGNOFF_CORES) signoff/sgm_engine.toml -D build=$(BUILD)
+	signoff run -j $(SIGNOFF_CORES) signoff/sgm_engine.toml -D build=$(BUILD) -D variant=$(E_FINAL_VARIANT)
 signoff-top:
-	signoff run -j $(SIGNOFF_CORES) signoff/sgm_top.toml -D build=$(BUILD)
+	signoff run -j $(SIGNOFF_CORES) signoff/sgm_top.toml -D build=$(BUILD) -D engine_variant=$(E_FINAL_VARIANT)
 
 # ---------------------------------------------------------------- checks
 .PHONY: all check-flow check-floorplan engine-timing top-timing top-timing-classes engine-tree-report top-tree-report gated-flops count-slvt early signoff-function signoff-function-top signoff-function-engine ci ci-function ci-flow ci-placed clean

@@ -128,7 +128,8 @@ hold repair kept, a pair not yet run together.
 
 So the engine judged in this run is its base route, written to its final database by the flow's
 own ``do-finish`` and ``do-gds`` in the variant ``base``, and its views were written from it by the
-Makefile's abstract recipe, run by hand for that variant. Its timing before any ECO, on the
+Makefile's abstract recipe, both run by hand in this run. The Makefile now has that path as
+``make E_FINAL_VARIANT=base`` (final stage, views, the top's merge and ``make signoff``). Its timing before any ECO, on the
 extracted parasitics in the ECO session, was setup +9.15 ps and hold -0.28 ps.
 
 Top

@@ -183,8 +183,8 @@ read 3.66% (output `r12-top-ir-power`).
 | throughput with 8-row tiles (reported) | none | 647.0 (648.8 before the boundary registers) | bench run `test=thin`, same |
 | testbench on the RTL, 12 runs | all pass | 12 pass on the RTL of a4bc064 with the bench of 5060147 (scratch Verilator build, every run started by hand); with the RTL of 99d848f, late, core_reset, ahb_reset and borders fail; earlier 12 pass at both levels (the top's 16 items on commit ad2e0c5) | record r12-fixes-both-levels; `signoff run --only bench` of the top on ad2e0c5 |
 | coverage and mutants | 90% each; 26 of 30 and 14 of 20 | f09fe20: engine lines and branches 100%, 29 of 30 and 19 of 20; top lines 100%, branches 99.9%, 26 of 30 and 16 of 20; earlier top 27 of 30 and 16 of 20 (commit ad2e0c5); engine lines 100%, branches 100%, 28 of 30 and 19 of 20 (commit 8d2456f); survivors listed in `signoff/pending` | `.ci/run` of f09fe20; `signoff run --only coverage,mutants` of the top on ad2e0c5; `.ci/run` of 8d2456f |
-| engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | +26.73 ps, TNS 0 (r7: +19.64 ps) | r8, commit 865e627 |
-| top setup at SS after placement, functional mode | WNS -59 ps or better | -7.35 ps, TNS -17.70 ps (met); h1 -67.45 ps before the boundary registers | r10, commit ad2e0c5, views of r9's engine after its tree; h1 |
+| engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | r12: +44.30 ps (ORFS report, ideal clocks); r8: +26.73 ps, TNS 0 (r7: +19.64 ps) | r12, commit a4bc064; r8, commit 865e627 |
+| top setup at SS after placement, functional mode | WNS -59 ps or better | r12: -35.55 ps, TNS -1,553.62 ps (met; ORFS report, views of r12's placed engine); r10: -7.35 ps, TNS -17.70 ps; h1 -67.45 ps before the boundary registers | r12, commits a4bc064 and c6b5973; r10, commit ad2e0c5; h1 |
 | engine after the clock tree, flow's figures | setup and hold met | setup +3.17 ps, hold +15.01 ps, TNS 0, 904 hold cells; r9: +9.08 ps, +15.00 ps, 924 (r8: 2,751) | r12 (commit a4bc064); r9, commit 6cd4010 |
 | top after the clock tree, flow's figures | setup and hold met | r12: setup +2.98 ps, hold -112.30 ps at the AXI W slice's scan inputs (RSZ-0064, 85 hold buffers); r10: setup -28.52 ps, TNS -62.59 ps, hold -32.27 ps at one result slice's scan inputs (missed); h3 -237.76 ps, TNS -6,631 ps with the old RTL; h1 TNS -135,107 ps with power recovery | r12 (commit c6b5973's SDC); r10, commit ad2e0c5; h3 and h1 on r9's floorplan |
 | engine global route | no overflow | 0 overflow; after its repair setup +6.80 ps (from -57.9 ps); r9: -8.6 ps on one scan enable endpoint, hold +15.0 ps | r12; r9, commit 6cd4010 |
@@ -195,8 +195,8 @@ read 3.66% (output `r12-top-ir-power`).
 | top slew, clocks | within Liberty and the SDC; port skew at most 58.8 ps, clock slew 60 ps at TT | r12: slew on 58 pins at SS, worst 459.1 ps; port skew 138.9 ps at SS (AXI slices early); clock slew 105.6 ps at TT on 15 pins (missed); r11: slew on 4 pins at SS, worst 342.3 ps (r10: 535 pins, worst 1.51 ns); port skew 119.0 ps at SS with the AXI slices early (r10: 255.3 ps late); clock slew 134.9 ps at TT on 26 pins (missed) | same |
 | engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 387.8 to 472.1 ps at SS, 9 to 16 stages, clock slew 36.6 ps at TT (missed; split gates gave 490.4 ps in run c3, gates held at the pin 502.1 ps in run c1a) | r9, commit 6cd4010, placement parasitics; routed r9: the sign-off's clocks check passes, its latency figure 381.4 ps and skew 81.3 ps at SS |
 | clock insertion, top pin to any flop | at most 595 ps | 1,550.1 ps at the top's registers and 992.2 ps at the engines' flops, engine pins at 550.4 ps (missed); with the hub trunk 123.9 to 373.4 ps at the engine pins and up to 1,041.9 ps at the top's registers (placement estimate) | r7, commit e6ca0f5, `scripts/clock_insertion.tcl` on its final databases (record r7s-signoff); c2b, commit 86c543b, on r7's placed top |
-| engine cells (synthesized, size check's count) | 24,000 planned, 72,000 allowed | 60,068 (63,950 in all; met); r8: 60,506; r7: 72,223 | r9, commit 9f0a782's synthesis, `signoff run --only size` |
-| top's own cells (synthesized, size check's count) | 12,000 planned, 36,000 allowed (1.5 x the locked 24,000) | 34,461 (36,757 in all; met) with the boundary registers; r9: 29,311; r7: 37,723 | r10, commit ad2e0c5, `signoff run --only size`; r9 |
+| engine cells (synthesized, size check's count) | 24,000 planned, 72,000 allowed | r12: 60,216 (64,104 in all; met); r9: 60,068; r8: 60,506; r7: 72,223 | r12, commit a4bc064, `signoff run --only` (default output); r9 |
+| top's own cells (synthesized, size check's count) | 12,000 planned, 36,000 allowed (1.5 x the locked 24,000) | r12: 34,368 (36,749 in all; met); r10: 34,461; r9: 29,311; r7: 37,723 | r12, output `r12-top-layout`; r10, commit ad2e0c5; r9 |
 | partition utilization at start, top aspect | 53%; 1.44 to 1.76 | 53.0% (engine 201.204 x 154.170 um), top 631.746 x 395.550 um, 1.60:1 (from the flow's outline; `scripts/partition_check.tcl` not run on r8); r7: 1.92:1 (missed) | r8, commit 865e627; r7 |
 | plain channels | at most 12 um | 9.97 to 10.01 um between engines, none in the engine | r7, commit e6ca0f5, `scripts/partition_check.tcl` |
 | flops behind clock gates, whole block | at least 95% | 97.42% (engine 16,597 of 16,606, top 5,619 of 8,348) | `make gated-flops` on the final databases of r7, commit e6ca0f5 (record r7s-signoff) |
@@ -267,7 +267,10 @@ reference model).
   not on the default path, and neither is the engine's hold-only second round (`make
   engine-eco2`), since neither has been through its route (see Status). The sign-off
   configurations judge the variants named in their [vars] (`variant`, and `engine_variant` for the
-  top's engine): the top's `base` and the engine's `eco` unless `-D` sets them.
+  top's engine): the top's `base` and the engine's `eco` unless `-D` sets them. With
+  `E_FINAL_VARIANT=base`, the engine's final stage, its views, the top's merge and `make signoff`
+  take the engine's route as it stands, without the ECO, as run r12 was judged (the top of r12 was
+  also built with `ABSTRACT_STAGE=cts`, see its record).
 - `make handoff` writes the views for chip integration from the final databases (GDS, LEF,
   Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for both levels, the scan chain
   descriptions and the cell-list pair) into `build/handoff`, and `make handoff-check` reads them
