@@ -826,6 +826,17 @@ violations.
      - 4,745 after the first iteration of the first try
      - 454 cells edited, 719 nets rerouted
      - r12-fixes-both-levels
+   * - r12a
+     - top, first try
+     - 0750d7f
+     - global route's repair, stopped by its process id
+     - -265.8 ps after 1,500 moves (flow's view, from -305 ps)
+     - n/a
+     - -217.1 ps after the tree (2,292 hold buffers)
+     - 0
+     - n/a
+     - written SDC bounded every clk path by 1,176 ps (lost pin list); fixed in c6b5973
+     - r12-fixes-both-levels
    * - r12
      - top
      - a4bc064 (SDC c6b5973)
