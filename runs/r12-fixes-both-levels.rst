@@ -19,7 +19,7 @@ Bench
 -----
 
 The bench was built with Verilator in a scratch folder at ``-O0``, once with this RTL and once with
-the RTL of commit 99d848f, both with this commit's testbench, and every run of ``design.json`` was
+the RTL of commit 99d848f, both with the testbench of commit 5060147, and every run of ``design.json`` was
 started by hand (the sign-off's own bench is the CI's).
 
 .. list-table::
@@ -118,8 +118,8 @@ incremental global route did not hold. Commit 6cad464 runs that repair with
    hold repair      +5.754 ps, 1 buffer
    ECO: 454 cells added or resized, 719 nets to route again
 
-Its route stopped twice with DRT-1231 in the router's iteration 2, each time at pins that no edit
-had touched: ``u_census/first_bank[21][7]/D`` and ``skid_beat[17]/SI``, then, after the retry had
+Its route stopped twice with DRT-1231 in the router's iteration 2, at other pins each time (whether
+the edits had touched their cells was not checked): ``u_census/first_bank[21][7]/D`` and ``skid_beat[17]/SI``, then, after the retry had
 removed the wires of those two cells' nets, ``u_fill/result_colour[395]/SE`` and
 ``u_path_up_right/level[22]/D``. Each try took about 25 minutes (4,745 markers after the first
 iteration of the first try, 6,384 in the second). The third try was stopped by its process id,
@@ -129,8 +129,9 @@ hold repair kept, a pair not yet run together.
 So the engine judged in this run is its base route, written to its final database by the flow's
 own ``do-finish`` and ``do-gds`` in the variant ``base``, and its views were written from it by the
 Makefile's abstract recipe, both run by hand in this run. The Makefile now has that path as
-``make E_FINAL_VARIANT=base`` (final stage, views, the top's merge and ``make signoff``). Its timing before any ECO, on the
-extracted parasitics in the ECO session, was setup +9.15 ps and hold -0.28 ps.
+``make E_FINAL_VARIANT=base`` (final stage, views, the top's merge and ``make signoff``). Its
+timing before any ECO, on the extracted parasitics in the ECO session, was setup +9.15 ps and hold
+-0.28 ps.
 
 Top
 ---
