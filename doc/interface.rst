@@ -347,7 +347,8 @@ Resets
        ``hclk`` cycles after CORE_RESET first reads 1. The registers, including the configuration,
        keep their values.
    * - ``hresetn`` low, ``rst_n`` high
-     - The registers return to their reset values and the core goes on. A START that the core has
+     - The registers return to their reset values at the first ``hclk`` edge after ``hresetn``
+       falls, and ``irq`` falls with them. The core goes on. A START that the core has
        not yet taken is abandoned. When ``hresetn`` falls within a few cycles of a START, the core
        may or may not have taken it, so the job either runs to its end and is treated as below, or
        makes no transfer, sets no event and leaves memory unchanged. A job that ends while the hclk

@@ -1521,6 +1521,7 @@ module sgm_tb;
     logic [31:0] status;
     logic [31:0] value;
     bit polling;
+    realtime fell;
     ahb_hready_resets();
     power_on(1'b0);
     load_case("resets");
@@ -1600,6 +1601,26 @@ module sgm_tb;
     wait_done(2000, status);
     if (status !== DONE) error($sformatf("STATUS %h after an empty job", status));
     expect_results_cleared("after an empty job");
+
+    // irq and the registers take their reset values at the first hclk edge after hresetn falls
+    reg_write(IRQ_ENABLE, DONE);
+    hclocks(2);
+    if (irq !== 1'b1) error("irq is low with DONE set and enabled");
+    #(real'(random32() % 1000) / 1000.0 * hclk_period);
+    ahb_in_reset = 1'b1;
+    clear_of_edges();
+    hresetn = 1'b0;
+    fell = $realtime;
+    @(posedge hclk);
+    #(hclk_period / 4);
+    if (irq !== 1'b0) error("irq is still high after the first hclk edge of an AHB reset");
+    #(ahb_reset_ns() - ($realtime - fell));
+    release_after_edge(1'b0, 1'b1);
+    ahb_add(1'b0, IRQ_ENABLE, '0);
+    ahb_add(1'b0, STATUS, '0);
+    ahb_execute(1'b1);
+    if (ahb_read_data[0] !== 32'h0) error($sformatf("IRQ_ENABLE reads %h after hresetn", ahb_read_data[0]));
+    if (ahb_read_data[1] !== 32'h0) error($sformatf("STATUS reads %h after hresetn", ahb_read_data[1]));
     clear_events();
 
     // and a whole job after it
