@@ -99,14 +99,15 @@ set_false_path -setup -to [get_ports scan_out*]
 # of their own domain, so their paths are bounded by one period of that
 # domain and carry no hold check.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
 if {[info exists ::SIGNOFF_MODE]} {
-  set_false_path -hold -from [get_ports hresetn]
+  set_false_path -hold -from [get_ports {rst_n hresetn}]
 } else {
-  # The shift mode times hresetn at the pins as data of hclk, and its
-  # removal at the AHB reset synchronizer missed there by 35.5 ps (run
-  # r11). The flow keeps that check, so that hold repair delays the pin.
+  # The shift mode times both pins as data of their clocks, and the removal
+  # at their reset synchronizers missed there (hresetn by 35.5 ps in run
+  # r11, rst_n by 22.7 ps in r12). The flow keeps those checks, so that
+  # hold repair delays the pins.
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
   set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports hresetn]
 }
 
