@@ -123,13 +123,17 @@ ECO_VIEWS = $(if $(1),$(1)/sgm_engine_$(2).lib)
 E_ECO_RESULTS = $(E)/results/asap7/sgm_engine/eco
 E_ECO_LOGS = $(E)/logs/asap7/sgm_engine/eco
 E_ECO_FLOW = $(E_BACK_FLOW) FLOW_VARIANT=eco
-# Settings of the ECO stage (flow/eco.tcl) that both levels share
+# Settings of the top's ECO stage (flow/eco.tcl)
 ECO_SHARED = SGM_ECO_SLEW_MARGIN=35 SGM_ECO_SETUP_MARGIN=5 SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_ROUTE_RETRIES=3
 # The round removes every wire and routes from the guides, because with the
 # wires kept its route stopped with DRT-1231 at new pins in every try (run
-# r12). It repairs hold too, at 5 ps, which r9e's route-everything round
-# lacked (in_valid_q then missed by 10.7 ps). The pair has not yet run.
-E_ECO_MARGINS = $(ECO_SHARED) SGM_ECO_SIGNAL_LAYERS=M2-M6 SGM_ECO_REROUTE_ALL=1 \
+# r12). It repairs hold at 5 ps, which r9e's route-everything round lacked
+# (in_valid_q then missed by 10.7 ps). It leaves slew alone: the engine's
+# routed base passes the sign-off's slew and capacitance (run r12), and the
+# slew repair on the global route's parasitics at 35% added 343 buffers
+# that took setup from +9.15 to -11.5 ps before its repair (run r13e).
+E_ECO_MARGINS = SGM_ECO_SETUP_MARGIN=5 SGM_ECO_ROUTE_ITERATIONS=10 SGM_ECO_ROUTE_RETRIES=3 \
+  SGM_ECO_SIGNAL_LAYERS=M2-M6 SGM_ECO_REROUTE_ALL=1 \
   SGM_ECO_HOLD_MARGIN=5 SGM_ECO_HOLD_SETUP_KEEP=100 SGM_ECO_HOLD_CELLS_AN_ENDPOINT=10
 $(E)/eco.hash: $(E)/cts.hash FORCE
 	@$(STAMP) $@ $(E)/cts.hash flow/extract.tcl flow/eco.tcl $(E_ECO_MARGINS)
