@@ -366,9 +366,9 @@ Resets
      - The address phase is taken, and its data phase is held with ``ahb_hreadyout`` low until the
        registers are out of reset and the synchronized core status is valid, five ``hclk`` cycles
        after ``hresetn`` rises (two to release the reset, three to fill the status synchronizer).
-       The transfer then completes normally. ``ahb_hreadyout`` is high while ``hresetn`` is low,
-       whatever HREADY does, and while no data phase is pending. A data phase that a reset cuts
-       never completes after it.
+       The transfer then completes normally. ``ahb_hreadyout`` is high from the first ``hclk`` edge
+       after ``hresetn`` falls, whatever HREADY does, and while no data phase is pending. A data
+       phase that a reset cuts never completes after it.
 
 ``rst_n`` must stay low for at least 32 ``clk`` cycles and at least 16 ``hclk`` cycles, and
 ``hresetn`` for at least 16 ``hclk`` cycles and at least 16 ``clk`` cycles. The specification,

@@ -940,7 +940,11 @@ abandons a start handshake that it has not yet taken. The AHB address phase is c
 that the synchronized reset does not clear, and the data phase is held with HREADYOUT low until the
 registers are out of reset and the synchronized core status is valid, three cycles after the
 internal reset ends (two synchronizer stages and one to register the status). A transfer in the first cycle after ``hresetn`` rises is therefore neither lost
-nor answered from logic in reset.
+nor answered from logic in reset. A pending data phase that meets a reset is dropped, at once if
+its address phase was taken out of reset, and at the next edge if it was taken while the internal
+reset was low, which the internal reset then still is only if ``hresetn`` has fallen again. So
+HREADYOUT is high from the first ``hclk`` edge of every reset, and no flop but the synchronizer's
+samples the ``hresetn`` pin.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1

@@ -8,7 +8,6 @@
 module sgm_ahb_regs (
   // AHB-Lite side
   input  logic         hclk,
-  input  logic         hresetn_pin,
   input  logic         hreset_n,
   input  logic         ahb_hsel,
   input  logic [11:0]  ahb_haddr,
@@ -131,20 +130,35 @@ module sgm_ahb_regs (
   assign ready = warm[2];
 
   // address phase
-  // The valid flop is cleared straight from the hresetn pin, so ahb_hreadyout
-  // is high through every reset whatever HREADY does, and a data phase left
-  // pending by a reset never completes after it. A transfer at the first edge
-  // after the pin rises is still kept, while the internal reset is low.
+  // The phase flops have no reset: an address phase is taken whenever HREADY
+  // is high, so that a transfer at the first edge after hresetn rises is kept
+  // while the internal reset is still low. A pending phase is dropped once it
+  // meets a reset: at once if it was taken out of reset (the internal reset
+  // falls with the pin), and from the next edge if it was taken while the
+  // internal reset was low, which the internal reset then still is only if
+  // hresetn has fallen again. ahb_hreadyout is thus high from the first hclk
+  // edge of every reset whatever HREADY does, and a data phase that a reset
+  // cuts never completes after it. In reset the manager drives IDLE.
   logic       phase_valid;
+  logic       phase_early;
+  logic       phase_aged;
+  logic       phase_dropped;
   logic       phase_write;
   logic       phase_word;
   logic [9:0] phase_address;
 
-  always_ff @(posedge hclk or negedge hresetn_pin) begin
-    if (!hresetn_pin) begin
-      phase_valid <= 1'b0;
-    end else if (ahb_hready) begin
+  assign phase_dropped = phase_valid & ~hreset_n & (~phase_early | phase_aged);
+
+  always_ff @(posedge hclk) begin
+    if (ahb_hready) begin
       phase_valid <= ahb_hsel & ahb_htrans[1];
+      phase_early <= ~hreset_n;
+      phase_aged <= 1'b0;
+    end else begin
+      phase_aged <= 1'b1;
+      if (phase_dropped) begin
+        phase_valid <= 1'b0;
+      end
     end
   end
 
@@ -160,9 +174,9 @@ module sgm_ahb_regs (
   logic access;
   logic write_access;
 
-  assign ahb_hreadyout = ~phase_valid | ready;
+  assign ahb_hreadyout = ~phase_valid | ready | phase_dropped;
   assign ahb_hresp = 1'b0;
-  assign access = phase_valid & ready;
+  assign access = phase_valid & ready & ~phase_dropped;
   assign write_access = access & phase_write & phase_word;
 
   // configuration registers

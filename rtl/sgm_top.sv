@@ -117,7 +117,6 @@ module sgm_top
 
   sgm_ahb_regs u_ahb_regs (
     .hclk           (hclk),
-    .hresetn_pin    (hresetn),
     .hreset_n       (ahb_reset_n),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
