@@ -172,16 +172,25 @@ slice registers; the removal from `hresetn` that r11 missed now passes, and the 
 `rst_n` misses by 22.7 ps at FF in shift mode. Slew is over on 58 pins, the AXI slices' port skew
 is 138.9 ps, and the clock slew at TT 105.6 ps on 15 pins. The crossings check fails on the new
 AHB valid flop, which the `hresetn` pin clears asynchronously: the check takes it as a reset
-synchronizer's first stage that feeds more than its second stage, and the mend of that fix is open.
-With the denser grid the top's IR drop is 1.524% on VDD (against 1.5%) and 1.447% on VSS, where r11
-read 3.66% (output `r12-top-ir-power`).
+synchronizer's first stage that feeds more than its second stage. With the denser grid the top's
+IR drop is 1.524% on VDD (against 1.5%) and 1.447% on VSS, where r11 read 3.66% (output
+`r12-top-ir-power`).
+
+Commit 87e1f5f, after r12, mends the AHB valid flop: the address phase flops have no reset, and a
+pending data phase is dropped through the synchronized reset, at once if it was taken out of reset
+and from the next edge if it was taken while the internal reset was still low, so no flop but the
+reset synchronizer's samples the `hresetn` pin. The bench's 12 runs pass on it (scratch Verilator
+build, every run started by hand), test=ahb_reset on seeds 1 to 8 too, and the crossings check
+passes every item of the top's list on its synthesized top, made into a database without placement
+(output `wt-crossings` of a scratch checkout, the engine's views from its tree-built database).
+No layout of the top has been run with it: run r12's top is of commit a4bc064's RTL.
 
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained throughput, six engines, 32-row tiles | at least 713 pixels a kcycle (four lanes) | 721.6 (FIGURE of the sign-off's bench on the boundary registers); 722.2 before them | `signoff run --only bench` of the top on commit ad2e0c5; `.ci/run` from a clean clone of commit 8d2456f |
 | throughput with 8-row tiles (reported) | none | 647.0 (648.8 before the boundary registers) | bench run `test=thin`, same |
-| testbench on the RTL, 12 runs | all pass | 12 pass on the RTL of a4bc064 with the bench of 5060147 (scratch Verilator build, every run started by hand); with the RTL of 99d848f, late, core_reset, ahb_reset and borders fail; earlier 12 pass at both levels (the top's 16 items on commit ad2e0c5) | record r12-fixes-both-levels; `signoff run --only bench` of the top on ad2e0c5 |
+| testbench on the RTL, 12 runs | all pass | 12 pass on the RTL of 87e1f5f (scratch Verilator build, every run started by hand); 12 pass on the RTL of a4bc064 with the bench of 5060147 (scratch Verilator build, every run started by hand); with the RTL of 99d848f, late, core_reset, ahb_reset and borders fail; earlier 12 pass at both levels (the top's 16 items on commit ad2e0c5) | record r12-fixes-both-levels; `signoff run --only bench` of the top on ad2e0c5 |
 | coverage and mutants | 90% each; 26 of 30 and 14 of 20 | f09fe20: engine lines and branches 100%, 29 of 30 and 19 of 20; top lines 100%, branches 99.9%, 26 of 30 and 16 of 20; earlier top 27 of 30 and 16 of 20 (commit ad2e0c5); engine lines 100%, branches 100%, 28 of 30 and 19 of 20 (commit 8d2456f); survivors listed in `signoff/pending` | `.ci/run` of f09fe20; `signoff run --only coverage,mutants` of the top on ad2e0c5; `.ci/run` of 8d2456f |
 | engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | r12: +44.30 ps (ORFS report, ideal clocks); r8: +26.73 ps, TNS 0 (r7: +19.64 ps) | r12, commit a4bc064; r8, commit 865e627 |
 | top setup at SS after placement, functional mode | WNS -59 ps or better | r12: -35.55 ps, TNS -1,553.62 ps (met; ORFS report, views of r12's placed engine); r10: -7.35 ps, TNS -17.70 ps; h1 -67.45 ps before the boundary registers | r12, commits a4bc064 and c6b5973; r10, commit ad2e0c5; h1 |
@@ -204,7 +213,7 @@ read 3.66% (output `r12-top-ir-power`).
 | scan shift through every chain | every chain passes | engine 4 of 4 chains (16,606 flops), top 28 of 28 (107,980 flops with the engines) | final netlists of r7, commit e6ca0f5, `scripts/scan_shift_sim` (record r7s-signoff) |
 | idle standard-cell power | at most 15% of full load | 13.44% (estimate: RTL activity on 10.21% of the leaf pins, the timer's propagation on the rest) | `scripts/idle_power` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
 | static IR drop | 1.0% engine, 1.5% top | engine r12 (base route): 0.632% on VDD and 0.578% on VSS (met), power 39.64 mW; top r12 with the denser grid: 1.524% on VDD (missed by 0.024 points) and 1.447% on VSS, at 248.4 mW; top r11 3.66% on VDD and 3.55% on VSS inside the lower west engine, with each engine counted at the 39.68 mW of its own run (missed; r10's 0.983% counted no engine power); engine 0.632% on VDD and 0.578% on VSS (met, after the ECO's first round) | engine: r12, `signoff run --only` (default output); top: r12, `signoff run --only ir,power` (output `r12-top-ir-power`); r11, `signoff run --only ir,power,rtl` (output `r11-top-ir-power-rtl`); engine earlier: r9e fifth try |
-| clock-domain crossings | every crossing listed with its scheme | engine 4 of 4; top functional mode passes, 473 shift-mode crossings unlisted in the whole run; with the shift-mode entries of commit b955028 the check passes on the same database (15 of 16 items, the 16th the open item they removed) | r7, commit e6ca0f5: whole run r7w (configuration e2d21c3) and `signoff run --only crossings` with the entries of commit b955028 |
+| clock-domain crossings | every crossing listed with its scheme | top of commit 87e1f5f, synthesized and not placed: every item of the list passes, the 16th item being the pending row it makes void; routed top of r12 (commit a4bc064): fails on the AHB valid flop that `hresetn` clears; engine 4 of 4; top functional mode passes, 473 shift-mode crossings unlisted in the whole run; with the shift-mode entries of commit b955028 the check passes on the same database (15 of 16 items, the 16th the open item they removed) | 87e1f5f: `signoff run --only crossings -D variant=scratch` (output `wt-crossings`); r12, output `r12-top-layout`; r7, commit e6ca0f5: whole run r7w (configuration e2d21c3) and `signoff run --only crossings` with the entries of commit b955028 |
 | flat timing across the hierarchy | met | func at SS setup -954.5 ps, hold -253.7 ps; func at FF setup -317.9 ps, hold -291.7 ps (missed, at the top's port registers and the old result merge) | `scripts/flat_timing.tcl` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
 | engine setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | r12's base route: setup met in both modes at every corner, hold -0.28 ps at FF at one scan step, `u_fill/setup_row[3]` to `skid_valid`/SI, in both modes (missed by 0.283 ps); r9e after the ECO's first round: setup +7.65 ps in func at SS and met everywhere; hold -7.4 ps at SS and -10.7 ps at TT and FF at one port register, `in_valid_q` (missed); r9 before the ECO: setup -20.6 ps on 7 endpoints | r12 (base variant), `signoff run --only` (default output); r9e fifth try (commit 1fa4a3a, output `r9e-engine-layout`); r9 |
 | engine slew and capacitance | within Liberty and the SDC | r12's base route: the electrical check passes, 13 of 13 items (met); r9e after its ECO: 0 pins over, worst 299.2 ps at SS; r9 before the ECO: 137 pins, worst 352 ps | same |
@@ -217,7 +226,8 @@ grid, power and IR drop with setup met in both modes (r12's base route), the top
 detailed routes, LVS, routing, equivalence and grid (r12). Missed and open in `signoff/pending`:
 the engine's hold at one scan step by 0.28 ps and its RTL comparison (116 registers), the top's
 setup (1.8 ps), hold (4.6 ps) and removal from `rst_n` in shift mode (r12), its slew, port skew
-and clock slew, the crossings check on the AHB valid flop that `hresetn` clears, the top's IR drop
+and clock slew, the crossings check on r12's AHB valid flop (mended in the RTL of 87e1f5f, not yet
+laid out), the top's IR drop
 on VDD (1.524% against 1.5% with the new grid; 3.66% on r11), the engine's tree against the specification's
 330 ps and the clock's insertion from the top pin, flat timing, the gate-level runs, DRC, and
 SIGNOFF PASS at either level.
@@ -257,8 +267,11 @@ reference model).
   f09fe20 (run r12's RTL, bench and constraints), `.ci/run` from a clean clone beside the checkout
   with an empty HOME passed, with `make ci` in 95 minutes beside the layout runs, throughput FIGURE
   721.6, coverage of lines 100% at both levels, and mutants at 29 of 30 and 19 of 20 (engine) and
-  26 of 30 and 16 of 20 (top, one new survivor listed in `signoff/pending`); the commits after it
-  change only the records, the README, the pictures and `signoff/pending`.
+  26 of 30 and 16 of 20 (top, one new survivor listed in `signoff/pending`). On commit eda1bb5
+  (the bench's check that kills that survivor), `.ci/run` from a clean clone beside the checkout
+  with an empty HOME passed, with `make ci` in 106 minutes beside the engine's detailed route,
+  throughput FIGURE 721.6, coverage of lines 100% at both levels, and mutants at 29 of 30 and 19
+  of 20 (engine) and 27 of 30 and 16 of 20 (top).
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
   detailed route peaks near 28 GB and takes about three hours at eight threads, the top's about
   two. The engine's final stage is its ECO (`flow/eco.tcl`, flow variant `eco`), which routes the
