@@ -325,11 +325,14 @@ module sgm_tb;
   logic other_ready;
 
   // With hready_own set, the block is the only subordinate of its layer and HREADY is its own
-  // HREADYOUT, in reset too.
+  // HREADYOUT, in reset too. With hready_low set, the layer holds HREADY low whatever the block
+  // drives.
   bit hready_own;
+  bit hready_low;
 
   assign other_ready = (other_waits == 0);
-  assign ahb_hready = hready_own ? ahb_hreadyout
+  assign ahb_hready = hready_low ? 1'b0
+                    : hready_own ? ahb_hreadyout
                     : (data_owner == OWNER_DUT) ? ahb_hreadyout : (data_owner == OWNER_OTHER) ? other_ready : 1'b1;
 
 
@@ -1343,7 +1346,14 @@ module sgm_tb;
     hready_own = 1'b1;
     power_on(1'b1);
     expect_register(IRQ_ENABLE, '0, "IRQ_ENABLE after power-up");
-    for (int gap = 1; gap <= 3; gap++) begin
+    // The second reset cuts the first data phase after a rise, one to three cycles in. In the
+    // second round the layer holds HREADY low from that reset's fall to three edges after its
+    // rise, past the internal reset's release, so the block has to drop the cut phase itself.
+    for (int round = 0; round < 6; round++) begin
+      int gap;
+      bit held;
+      gap = round % 3 + 1;
+      held = round >= 3;
       ahb_in_reset = 1'b1;
       clear_of_edges();
       hresetn = 1'b0;
@@ -1364,11 +1374,18 @@ module sgm_tb;
       ahb_in_reset = 1'b1;
       clear_of_edges();
       hresetn = 1'b0;
+      hready_low = held;
       #(ahb_reset_ns());
       release_after_edge(1'b0, 1'b1);
-      hclocks(8);
+      hclocks(3);
+      #(DRIVE_SKEW);
+      hready_low = 1'b0;
+      hclocks(5);
       reg_read(IRQ_ENABLE, value);
-      if (value !== 32'h0) error($sformatf("IRQ_ENABLE reads %h after a write that an AHB reset cut", value));
+      if (value !== 32'h0) begin
+        error($sformatf("IRQ_ENABLE reads %h after a write that an AHB reset cut (HREADY %s)", value,
+                        held ? "held low" : "from the block"));
+      end
     end
     hready_own = 1'b0;
   endtask
