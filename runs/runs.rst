@@ -848,6 +848,50 @@ violations.
      - 0 (35 iterations, 2 h 55 min)
      - 646,763 um at global route, 565,697 um routed, 58,378 um on M7
      - r12-fixes-both-levels
+   * - r13e
+     - engine, rebuilt; ECO as in r12e, every wire removed
+     - 715ecfe
+     - ECO's detailed route, stopped by its process id in its first iteration (40%, 4,993 markers)
+     - -1.0 ps (own view, after its edits)
+     - n/a
+     - +5.75 ps (own view, after its edits)
+     - 0
+     - route 0 (17 iterations, 1 h 26 min); ECO 4,993 at 40% of its first iteration
+     - 384,731 um routed, as r12; ECO 454 cells edited, 719 nets rerouted
+     - r13e-engine-hold-eco
+   * - r13e2
+     - engine ECO for hold and setup alone, every wire removed
+     - 122f1e3
+     - ECO's detailed route, ended by the machine's shutdown (result unknown)
+     - no setup violation (own view, +9.15 ps before)
+     - n/a
+     - +5.75 ps (own view, one hold buffer)
+     - n/a
+     - unknown
+     - 1 cell added, 7 nets changed, all 67,489 nets rerouted
+     - r13e-engine-hold-eco
+   * - r13e3
+     - engine, rebuilt again
+     - 122f1e3
+     - detailed route, killed by the kernel for memory beside a CI rehearsal (90% of its first iteration)
+     - +3.17 ps after the tree (flow's view)
+     - 0
+     - +15.01 ps after the tree (flow's view)
+     - 0
+     - 12,972 at 90% of the first iteration
+     - as r12 up to global route
+     - r13e-engine-hold-eco
+   * - r13e4
+     - engine, the route again from r13e3's global route
+     - 122f1e3
+     - route, 0 violations after 17 iterations (1 h 50 min, peak 26.5 GB); the ECO after it stopped by its process group at its start
+     - +9.15 ps (ECO session's view of the route)
+     - n/a
+     - -0.28 ps (ECO session's view of the route)
+     - 0
+     - 0
+     - 384,731 um and 745,829 vias, as r12
+     - r13e-engine-hold-eco
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants. The burst run's fix and the function sign-off of both
