@@ -135,27 +135,26 @@ module sgm_ahb_regs (
   // while the internal reset is still low. A pending phase is dropped once it
   // meets a reset: at once if it was taken out of reset (the internal reset
   // falls with the pin), and from the next edge if it was taken while the
-  // internal reset was low, which the internal reset then still is only if
-  // hresetn has fallen again. ahb_hreadyout is thus high from the first hclk
-  // edge of every reset whatever HREADY does, and a data phase that a reset
-  // cuts never completes after it. In reset the manager drives IDLE.
+  // internal reset was low (phase_fresh until then), which the internal reset
+  // then still is only if hresetn has fallen again. ahb_hreadyout is thus high
+  // from the first hclk edge of every reset whatever HREADY does, and a data
+  // phase that a reset cuts never completes after it. In reset the manager
+  // drives IDLE.
   logic       phase_valid;
-  logic       phase_early;
-  logic       phase_aged;
+  logic       phase_fresh;
   logic       phase_dropped;
   logic       phase_write;
   logic       phase_word;
   logic [9:0] phase_address;
 
-  assign phase_dropped = phase_valid & ~hreset_n & (~phase_early | phase_aged);
+  assign phase_dropped = phase_valid & ~hreset_n & ~phase_fresh;
 
   always_ff @(posedge hclk) begin
     if (ahb_hready) begin
       phase_valid <= ahb_hsel & ahb_htrans[1];
-      phase_early <= ~hreset_n;
-      phase_aged <= 1'b0;
+      phase_fresh <= ~hreset_n;
     end else begin
-      phase_aged <= 1'b1;
+      phase_fresh <= 1'b0;
       if (phase_dropped) begin
         phase_valid <= 1'b0;
       end
