@@ -183,6 +183,8 @@ reset synchronizer's samples the `hresetn` pin. The bench's 12 runs pass on it (
 build, every run started by hand), test=ahb_reset on seeds 1 to 8 too, and the crossings check
 passes every item of the top's list on its synthesized top, made into a database without placement
 (output `wt-crossings` of a scratch checkout, the engine's views from its tree-built database).
+Commit 2de2372 keeps the same behaviour with one flop where 87e1f5f had two; the bench's 12 runs
+and the crossings check (output `rev-crossings`) were run on it again with the same results.
 No layout of the top has been run with it: run r12's top is of commit a4bc064's RTL.
 
 Run r13e (record `runs/r13e-engine-hold-eco.rst`) rebuilt the engine twice from synthesis, on
