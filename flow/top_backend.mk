@@ -33,3 +33,11 @@ export PRE_FINAL_REPORT_TCL = flow/top_layer_rc.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_open_blocks.tcl
 export SGM_GRT_OPEN_MASTERS = sgm_engine
 export SKIP_INCREMENTAL_REPAIR = 0
+
+# Slew margin of the top's repairs from the tree on
+# With the shared 20% margin, run r12's routed top still had 58 pins over
+# the 320 ps limit at SS (worst 459.1 ps, at a wire repeater between the
+# hub and the strip), so the global route's parasitics came out well under
+# the routed wires on those long nets. The top's repairs after the tree and
+# the global route take 35%, the margin of the ECO's slew repair.
+export SLEW_MARGIN = 35
