@@ -158,8 +158,37 @@ $(E)/eco2.hash: $(E)/eco.hash FORCE
 $(E)/eco2.done: $(E)/eco2.hash | $(E)/eco.done
 	$(call ECO_RUN,$(E_ECO2_MARGINS),$(E_ECO_RESULTS)/6_1_fill.odb,$(E_ECO2_RESULTS),$(E_ECO2_LOGS),$(E)/reports/asap7/sgm_engine/eco2,flow/sdc/sgm_engine.sdc,,5_5,$(E_RESULTS)/5_route.sdc)
 
-# The engine's final stage: the ECO's database (E_FINAL_VARIANT=eco), or
-# the route's own (base), which is what run r12 judged after its ECO stopped.
+# Router's markers left by the ECO's route. The ECO's detailed route ends
+# after SGM_ECO_ROUTE_ITERATIONS passes and writes its database whatever
+# markers are left: run r14e's ended with one Metal Spacing marker on M5
+# between clk and in_data[77] at the engine's south edge. This stage takes
+# the wires off the nets that the router's report names, routes them again
+# with every other wire kept, and fails unless no marker is left
+# (flow/route_markers.tcl). Written as 6_1_fill.odb of the flow variant
+# markers, which E_FINAL_VARIANT=markers takes as the engine's final
+# stage; not on the default path until a run of it has been through its
+# route and the sign-off.
+E_MARKERS_RESULTS = $(E)/results/asap7/sgm_engine/markers
+E_MARKERS_LOGS = $(E)/logs/asap7/sgm_engine/markers
+E_MARKERS_REPORTS = $(E)/reports/asap7/sgm_engine/markers
+E_MARKERS_SETTINGS = SGM_SIGNAL_LAYERS=M2-M6 SGM_ROUTE_ITERATIONS=64
+$(E)/markers.hash: $(E)/eco.hash FORCE
+	@$(STAMP) $@ $(E)/eco.hash flow/route_markers.tcl $(E_MARKERS_SETTINGS)
+$(E)/markers.done: $(E)/markers.hash | $(E)/eco.done
+	mkdir -p $(E_MARKERS_RESULTS) $(E_MARKERS_LOGS) $(E_MARKERS_REPORTS)
+	env $(E_MARKERS_SETTINGS) SGM_ODB=$(E_ECO_RESULTS)/6_1_fill.odb \
+	  SGM_DRC_REPORT=$(E)/reports/asap7/sgm_engine/eco/eco_route_drc.rpt \
+	  SGM_RESULTS=$(E_MARKERS_RESULTS) SGM_REPORTS=$(E_MARKERS_REPORTS) \
+	  openroad -no_splash -threads $(NUM_CORES) -exit flow/route_markers.tcl > $(E_MARKERS_LOGS)/5_6_markers.log 2>&1 \
+	  || { tail -20 $(E_MARKERS_LOGS)/5_6_markers.log; exit 1; }
+	cp $(E_ECO_RESULTS)/6_1_fill.sdc $(E_ECO_RESULTS)/5_route.sdc $(E_MARKERS_RESULTS)/
+	touch $@
+.PHONY: engine-markers
+engine-markers: $(E)/markers.done
+
+# The engine's final stage: the ECO's database (eco), the same after the
+# route of its markers' nets (markers), or the route's own (base), which is
+# what run r12 judged after its ECO stopped.
 # The variant joins the stamp, so a change of variant redoes the final
 # stage, the views and the top's merge.
 E_FINAL_VARIANT ?= eco
@@ -169,6 +198,11 @@ E_FINAL_FROM = $(E)/cts.hash
 E_FINAL_RUN = $(E)/route.done
 E_FINAL_STEPS = $(E_BACK_FLOW) do-finish
 E_FINAL_GDS = $(E_BACK_FLOW) do-gds
+else ifeq ($(E_FINAL_VARIANT),markers)
+E_FINAL_FROM = $(E)/markers.hash
+E_FINAL_RUN = $(E)/markers.done
+E_FINAL_STEPS = $(E_BACK_FLOW) FLOW_VARIANT=markers do-6_final.sdc do-6_report
+E_FINAL_GDS = $(E_BACK_FLOW) FLOW_VARIANT=markers do-gds
 else
 E_FINAL_FROM = $(E)/eco.hash
 E_FINAL_RUN = $(E)/eco.done
