@@ -892,6 +892,17 @@ violations.
      - 0
      - 384,731 um and 745,829 vias, as r12
      - r13e-engine-hold-eco
+   * - r14e
+     - engine ECO for hold, every wire removed, from r13e4's route
+     - 2de2372 (engine inputs as 122f1e3)
+     - final (variant eco), ``signoff run --only`` of 22 checks (default output)
+     - +7.13 ps (sign-off, func, SS)
+     - 0
+     - +5.91 ps (sign-off, FF)
+     - n/a
+     - 1 router marker after its ten passes (M5, clk and in_data[77]); the sign-off's routing check passes
+     - 384,705 um and 746,078 vias; 1 hold buffer
+     - r14-engine-eco-and-top
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants. The burst run's fix and the function sign-off of both

@@ -78,6 +78,19 @@ model = ["sim/fakeram7_64x256.sv"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
+# The launch loads 62 into the six low bits of each start_reference element
+# and nothing else, so synthesis ties bits 1 to 5 to 1 and drops their
+# flops. From a power-up state the RTL's bits hold any value until the first
+# launch writes them, a state that the comparison's matching start states
+# cannot pair; what they feed (the line buffer's view registers) rests on
+# the random runs.
+[[retimed]]
+registers = ["u_ctrl.start_reference[0][1]", "u_ctrl.start_reference[0][2]", "u_ctrl.start_reference[0][3]",
+  "u_ctrl.start_reference[0][4]", "u_ctrl.start_reference[0][5]", "u_ctrl.start_reference[1][1]",
+  "u_ctrl.start_reference[1][2]", "u_ctrl.start_reference[1][3]", "u_ctrl.start_reference[1][4]",
+  "u_ctrl.start_reference[1][5]"]
+reason = "synthesis ties the constant low bits of each start_reference element (always loaded with 62) to their value and drops their flops"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
