@@ -16,6 +16,19 @@
 # class after it, so that pin access, the resizer and the detailed router
 # see a block as before. Sourced by the stage's PRE_GLOBAL_ROUTE_TCL hook
 # and by the ECO stage.
+#
+# Taken as CORE, a block leaves the router the free part of each gcell that
+# its edge cuts. In run r14 the lower engines' pin edge cut a gcell row
+# 0.06 um below its top, and the router ran guides along that row: net8727
+# on M2 for 212 um from u_engine4 to u_engine5. The detailed route's last
+# markers (10 from its seventh pass on, as in r12) were all M3 line ends
+# 13 nm above that edge, on net8727 and two more nets there. With
+# SGM_GRT_BLOCK_LAYERS and SGM_GRT_BLOCK_MARGIN set, each call also holds
+# those layers blocked over the block and that margin around it while it
+# runs. The block's signal pins are on M5, which stays open. A probe on r14's
+# global route database (M2 to M4, 0.3 um) routed without overflow and took
+# the guides on M2 to M6 that touch an engine from 3,143 to 2,111; it has
+# not yet been through a detailed route.
 if {[info commands ::sgm_grt_global_route] eq ""} {
   rename ::global_route ::sgm_grt_global_route
   proc ::global_route {args} {
@@ -37,7 +50,32 @@ if {[info commands ::sgm_grt_global_route] eq ""} {
       }
       error "grt_open_blocks: found [llength $opened] of the masters $::env(SGM_GRT_OPEN_MASTERS)"
     }
-    set code [catch {uplevel 1 [list ::sgm_grt_global_route {*}$args]} result options]
+    set blocked {}
+    set code [catch {
+      if {[info exists ::env(SGM_GRT_BLOCK_LAYERS)] && $::env(SGM_GRT_BLOCK_LAYERS) ne ""} {
+        set block [ord::get_db_block]
+        set margin [expr {round($::env(SGM_GRT_BLOCK_MARGIN) * [$block getDbUnitsPerMicron])}]
+        foreach inst [$block getInsts] {
+          if {[lsearch -exact $opened [$inst getMaster]] < 0} {
+            continue
+          }
+          set box [$inst getBBox]
+          foreach name $::env(SGM_GRT_BLOCK_LAYERS) {
+            set layer [[ord::get_db_tech] findLayer $name]
+            if {$layer eq "NULL"} {
+              error "grt_open_blocks: no layer $name"
+            }
+            lappend blocked [odb::dbObstruction_create $block $layer \
+              [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+              [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+          }
+        }
+      }
+      uplevel 1 [list ::sgm_grt_global_route {*}$args]
+    } result options]
+    foreach obstruction $blocked {
+      odb::dbObstruction_destroy $obstruction
+    }
     foreach master $opened {
       $master setType BLOCK
     }

@@ -32,6 +32,11 @@ export PRE_FINAL_REPORT_TCL = flow/top_layer_rc.tcl
 # runs, the repair on the global route's parasitics is back.
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_open_blocks.tcl
 export SGM_GRT_OPEN_MASTERS = sgm_engine
+# The engines' area and 0.3 um around it stay blocked on M2 to M4 while the
+# global router runs, so that no guide runs along their edges in a gcell
+# that an edge cuts (flow/grt_open_blocks.tcl)
+export SGM_GRT_BLOCK_LAYERS = M2 M3 M4
+export SGM_GRT_BLOCK_MARGIN = 0.3
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # Slew margin of the top's repairs from the tree on
