@@ -21,7 +21,7 @@
 # its edge cuts. In run r14 the lower engines' pin edge cut a gcell row
 # 0.06 um below its top, and the router ran guides along that row: net8727
 # on M2 for 212 um from u_engine4 to u_engine5. The detailed route's last
-# markers (10 from its seventh pass on, as in r12) were all M3 line ends
+# markers (10 in the report after its eleventh pass, as in r12) were M3 line ends
 # 13 nm above that edge, on net8727 and two more nets there. With
 # SGM_GRT_BLOCK_LAYERS and SGM_GRT_BLOCK_MARGIN set, each call also holds
 # those layers blocked over the block and that margin around it while it

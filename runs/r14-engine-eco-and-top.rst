@@ -88,3 +88,120 @@ the ten bits with that reason. ``signoff run --only rtl`` with it (output folder
 outside the checkout, 14 minutes) passes every item of the check (7 of 8; the eighth is the pending row,
 which nothing fails under now): 147 of 51,054 compare points rest on 20,000 random cycles, the rest
 are proved. The pending rows ``sgm_engine:slack`` and ``sgm_engine:rtl`` are removed.
+
+r14: the top
+------------
+
+The top was synthesized at commit 2de2372 (``make top-netlist``) and taken through its floorplan,
+placement and tree against the engine's views after its tree (``ABSTRACT_STAGE=cts``, as in r12),
+at six threads; its global route was run by its flow target (``make top-back-flow-do-5_1_grt``)
+while the engine's ECO routed, and its detailed route, fill and route reports by the route
+recipe's own three commands once the engine's router had ended (the memory of both routers does
+not fit the machine), at ten threads. The engine's views of its final database replaced the
+tree-stage views before the top's route; their LEF is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r12 (RTL a4bc064)
+     - r14 (RTL 2de2372)
+   * - synthesized cells (count_slvt's count), LVT
+     - 36,749
+     - 36,753, 92 LVT, no SLVT
+   * - placement (ORFS report, ideal clocks)
+     - -35.55 ps, TNS -1,553.62 ps
+     - -59.74 ps, TNS -2,500.41 ps
+   * - after the tree and its repair (flow's own)
+     - +2.98 ps, -112.30 ps (85 hold buffers)
+     - +3.06 ps, -8.03 ps (RSZ-0064, 5 hold buffers); slew repair at 35%: 337 pins, 608
+       buffers in 316 nets
+   * - global route
+     - no overflow, 646,763 um
+     - no overflow, 644,997 um (M2 16.7%, M3 7.9%, M4 13.3%, M5 3.4%, M6 7.9%, M7 2.7%)
+   * - after the global route's repair
+     - setup +5.87 ps, hold +11.61 ps (35 hold buffers)
+     - slew at 35%: 754 pins, 847 buffers in 519 nets and 406 cells resized, which took setup to
+       -66.4 ps (164 endpoints); setup repair to +6.34 ps; hold +15.02 ps with 60 hold buffers;
+       21 min 27 s for the stage
+   * - detailed route, markers after each pass
+     - 10,467, 1,452, 956, 49, 12, 12, 6, 6, then 5 from pass 8, 2 from 21 and 0 at 35 (2 h 55 min
+       at six threads, peak 21.2 GB)
+     - passes 0 to 5: 17,261, 2,223, 1,455, 69, 21, 21; then 10 in passes 6 to 11 and 8 in
+       passes 12 to 14; stopped by its process ids in pass 15 (6 at 80%), after 3 h 22 min at ten
+       threads, peak 26.9 GB (pass 0 took 34 min, pass 1 38 min, pass 6 20 min, later passes 5
+       to 7 min each)
+
+In the router's report after pass 10, every one of the 10 markers left is a Metal Spacing on M3 at y = 166.95 um, the pin edge
+of the lower engines (the row in MX, whose obstruction on M1 to M6 reaches that edge and whose
+M5 pins end on it), between the obstruction and three nets: ``engine_out_data[423]`` and
+``engine_out_data[472]`` at ``u_engine3`` and ``net8727`` at ``u_engine4`` and ``u_engine5``::
+
+   violation type: Metal Spacing
+           srcs: inst:u_engine4 net:net8727
+           bbox = (309.2040, 166.9500) - (309.2220, 166.9630) on Layer M3
+
+Each is one M3 track wide and 13 nm high, the end of an M3 wire 13 nm above the obstruction. r12's
+route had its last markers at the same edge. Why the router keeps ending wires there was not
+traced in this run.
+
+Checks on the top's global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final database does not exist yet, so the crossings and structure checks were run on the
+global route's database (``-D variant=grt``, a folder whose ``6_final.odb`` is a link to
+``5_1_grt.odb``; output folder ``top-grt-crossings`` outside the checkout). The detailed route
+adds wires and fill, no cell or connection. Structure passes (7 of 7). Crossings passes 15 of its
+16 items; the sixteenth is the pending row ``sgm_top:crossings``, which nothing fails under on this
+netlist: the AHB phase flops, which r12's routed top failed on, are no longer a reset
+synchronizer's first stage. The row stays until a final database of the top is judged.
+
+The route stopped
+~~~~~~~~~~~~~~~~~
+
+At five to seven minutes a pass, with 8 markers left after the fifteenth pass (pass numbers from
+0), the route was not going to end within the session, and its database would have been redone
+anyway with the change below. The route recipe's chain and its memory watch were stopped by their
+process ids at 15:29; the flow kept the router's log as ``5_2_route.log``. r14's top has no
+detailed-routed database, so none of the sign-off's layout or timing checks ran on it, and r12's
+figures stay those of the top's final layout.
+
+Cause and change for the next run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A session on the global route's database read the guides of the three nets. ``net8727`` (an input
+of ``u_engine1``, ``u_engine2``, ``u_engine4`` and ``u_engine5``, driven by a buffer in the hub)
+had an M2 guide from x = 303.81 to 515.85 um in the gcell row from y = 166.44 to 167.01 um: the
+row that the lower engines' pin edge (y = 166.95 um) cuts 0.06 um below its top, along the whole
+width of two engines. The global route takes the engines as CORE so that it can cross them on M7
+(``flow/grt_open_blocks.tcl``), and then counts the free part of that row as capacity.
+
+Commit 07cec63 holds the engines' area and 0.3 um around it blocked on M2, M3 and M4 while each
+``global_route`` call runs, and removes the obstructions after it (the engines' signal pins are on
+M5, which stays open). Probes on the same database, at the flow's layer adjustment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - overflow
+     - wire length
+     - guides on M2 to M6 touching an engine (longer than 5 um)
+   * - as in the flow
+     - 0
+     - 648,975 um
+     - 3,143 (871)
+   * - M1 to M6 blocked, 0.3 um margin
+     - overflow through 26 extra iterations; stopped by its process id (the engines' M5 pins
+       were inside the blockage)
+     - n/a
+     - n/a
+   * - M2 to M4 blocked, 0.3 um margin (commit 07cec63)
+     - 0 (after extra iterations)
+     - 649,632 um
+     - 2,111 (769)
+
+With the change, ``net8727``'s long M2 guide runs from y = 168.15 to 168.72 um, a row above the
+edge. A call with a layer name that does not exist stops with the obstructions removed and the
+engines given back their class BLOCK. No detailed route has run with it.
+

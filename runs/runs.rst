@@ -903,6 +903,17 @@ violations.
      - 1 router marker after its ten passes (M5, clk and in_data[77]); the sign-off's routing check passes
      - 384,705 um and 746,078 vias; 1 hold buffer
      - r14-engine-eco-and-top
+   * - r14
+     - top, RTL of the one-flop AHB mend, M7 straps every 5.4 um, 35% slew margin
+     - 2de2372 (flow f266d02)
+     - detailed route, stopped by its process ids in pass 15 (not converging within the session)
+     - -59.74 ps at placement; +3.06 ps after the tree; +6.34 ps after the global route's repair (flow's view)
+     - -2,500.41 ps at placement
+     - -8.03 ps after the tree; +15.02 ps after the global route's repair (flow's view)
+     - 0
+     - 8 after pass 14 (17,261 after pass 0), all at the lower engines' pin edge on M3
+     - 644,997 um at global route
+     - r14-engine-eco-and-top
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants. The burst run's fix and the function sign-off of both
