@@ -89,6 +89,12 @@ outside the checkout, 14 minutes) passes every item of the check (7 of 8; the ei
 which nothing fails under now): 147 of 51,054 compare points rest on 20,000 random cycles, the rest
 are proved. The pending rows ``sgm_engine:slack`` and ``sgm_engine:rtl`` are removed.
 
+``signoff run --only gatesim`` on the same database (output folder ``eng-gatesim`` outside the
+checkout, three cores, 2 h 31 min beside the routes) ran the bench's runs on the synthesized and
+the final netlist, each from three random starts and from all ones: 96 runs, every one ending
+``BENCH PASS``, and the check passes 24 of its 25 items; the 25th is the pending row
+``sgm_engine:gatesim`` (r7's time-out), which nothing fails under now and which is removed.
+
 r14: the top
 ------------
 
@@ -203,5 +209,35 @@ M5, which stays open). Probes on the same database, at the flow's layer adjustme
 
 With the change, ``net8727``'s long M2 guide runs from y = 168.15 to 168.72 um, a row above the
 edge. A call with a layer name that does not exist stops with the obstructions removed and the
-engines given back their class BLOCK. No detailed route has run with it.
+engines given back their class BLOCK.
+
+r14b: the top's tree and global route again with the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With commit 07cec63 the top's stamp from its tree on changed, so ``make top-cts
+ABSTRACT_STAGE=cts NUM_CORES=8`` built the tree again (the engine's views were by then those of its
+final database; the LEF is the same), and ``make top-back-flow-do-5_1_grt`` followed at eight
+threads. The tree ended as before (setup +3.06 ps, hold -8.03 ps in the flow's view). The global
+route, 27 min 15 s for the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r14
+     - r14b (commit 07cec63)
+   * - global route
+     - no overflow, 644,997 um
+     - no overflow, 644,612 um (M2 to M7 capacity 12,070,558 against 12,499,872)
+   * - slew repair at 35%
+     - 754 pins, 847 buffers in 519 nets, 406 cells resized
+     - 739 pins, 814 buffers in 498 nets, 415 cells resized
+   * - after the repair
+     - setup +6.34 ps, hold +15.02 ps, 60 hold buffers
+     - setup +5.47 ps, hold +15.02 ps (567 endpoints at the start of the hold repair), 6 hold
+       buffers
+
+No detailed route has run on it; the session ended its work here. The next run of the top starts
+with the detailed route from this global route (``make top-route`` reruns the global route
+first).
 

@@ -914,6 +914,17 @@ violations.
      - 8 after pass 14 (17,261 after pass 0), all at the lower engines' pin edge on M3
      - 644,997 um at global route
      - r14-engine-eco-and-top
+   * - r14b
+     - top, r14 again from its tree with the engines blocked on M2 to M4 during the global route
+     - 07cec63
+     - global route and its repair
+     - +5.47 ps after the global route's repair (flow's view); +3.06 ps after the tree
+     - n/a
+     - +15.02 ps after the global route's repair (flow's view)
+     - 0
+     - n/a
+     - 644,612 um at global route
+     - r14-engine-eco-and-top
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants. The burst run's fix and the function sign-off of both

@@ -203,7 +203,9 @@ corner, routing, LVS, equivalence, electrical, clocks (port skew 51.7 ps), power
 drop (0.632%). The RTL comparison's open registers all came through ten flops that synthesis ties
 to constants (the low bits of `u_ctrl.start_reference`, always loaded with 62); with those listed
 under `[[retimed]]`, as the sign-off's help gives for registers that synthesis moved, the check
-passes every item, with 147 of 51,054 points on random cycles. The ECO's route stops after its ten
+passes every item, with 147 of 51,054 points on random cycles. The gate-level check (the bench on
+the synthesized and the final netlist, from three random starts and from all ones) passes every
+item too, in 2 h 31 min beside the routes. The ECO's route stops after its ten
 passes and writes whatever markers are left, so `flow/route_markers.tcl` (`make engine-markers`,
 not on the default path) routes the nets of leftover markers again; its one try here was stopped
 for memory beside the top's route.
@@ -225,8 +227,9 @@ fifteenth, 3 h 22 min, peak 26.9 GB), so r14's top has no final database and no 
 final layout. The global router had run guides along that edge, in the gcell row that it cuts
 (one net on M2 for 212 um from `u_engine4` to `u_engine5`); commit 07cec63 holds the engines'
 area and 0.3 um around it blocked on M2 to M4 while the global router runs, which a probe on r14's
-global route database routed without overflow and with its guides a row above the edge. The next
-top run starts from its tree with that change.
+global route database routed without overflow and with its guides a row above the edge. The top's
+tree and global route were run again with it (r14b): no overflow, 644,612 um, setup +5.47 ps and
+hold +15.02 ps after the repair; its detailed route has not run.
 
 
 | target | limit | measured | run |
@@ -241,7 +244,7 @@ top run starts from its tree with that change.
 | top after the clock tree, flow's figures | setup and hold met | r14: setup +3.06 ps, hold -8.03 ps (RSZ-0064, 5 hold buffers; met at the global route); r12: setup +2.98 ps, hold -112.30 ps at the AXI W slice's scan inputs (RSZ-0064, 85 hold buffers); r10: setup -28.52 ps, TNS -62.59 ps, hold -32.27 ps at one result slice's scan inputs (missed); h3 -237.76 ps, TNS -6,631 ps with the old RTL; h1 TNS -135,107 ps with power recovery | r14 (commit 2de2372, flow f266d02); r12 (commit c6b5973's SDC); r10, commit ad2e0c5; h3 and h1 on r9's floorplan |
 | engine global route | no overflow | 0 overflow; after its repair setup +6.80 ps (from -57.9 ps); r9: -8.6 ps on one scan enable endpoint, hold +15.0 ps | r12; r9, commit 6cd4010 |
 | engine detailed route | clean | 0 violations, 1 h 08 min at eight threads, peak 26.8 GB, 384,731 um; the sign-off's routing check passes; r9: 2 h 22 min, 387,214 um (r7 had 3 markers at memory pins) | r12 (base variant), `signoff run --only` (default output); r9 |
-| top global route | no overflow | r14: 0 overflow, 644,997 um, after its repair setup +6.34 ps and hold +15.02 ps (847 slew buffers at the 35% margin, 60 hold buffers); r12: 0 overflow, 646,763 um, after its repair setup +5.87 ps and hold +11.61 ps; r11: 0 overflow, 643,545 um at the first route (one extra iteration), with the engines open on M7 to the router; both incremental routes after the repair on its parasitics without overflow (setup +5.8 ps, hold +2.9 ps in the flow's view); r10: 697,267 um, and its incremental route stopped with GRT-0232 | r14; r12; r11, commit c770c57's flow on r10's tree (record r11-top-over-engines); r10 |
+| top global route | no overflow | r14b (engines blocked on M2 to M4 while it runs): 0 overflow, 644,612 um, after its repair setup +5.47 ps and hold +15.02 ps; r14: 0 overflow, 644,997 um, after its repair setup +6.34 ps and hold +15.02 ps (847 slew buffers at the 35% margin, 60 hold buffers); r12: 0 overflow, 646,763 um, after its repair setup +5.87 ps and hold +11.61 ps; r11: 0 overflow, 643,545 um at the first route (one extra iteration), with the engines open on M7 to the router; both incremental routes after the repair on its parasitics without overflow (setup +5.8 ps, hold +2.9 ps in the flow's view); r10: 697,267 um, and its incremental route stopped with GRT-0232 | r14b, commit 07cec63; r14; r12; r11, commit c770c57's flow on r10's tree (record r11-top-over-engines); r10 |
 | top detailed route | clean | r14: stopped in its sixteenth pass, 8 markers after the fifteenth (17,261, 2,223, 1,455, 69, 21, 21, then 10 and 8), all at the lower engines' pin edge on M3, 3 h 22 min at ten threads, peak 26.9 GB (not met); r12: 0 violations after 35 iterations (2 h 55 min at six threads, peak 21.2 GB, 565,697 um, 58,378 um on M7), the last 5 markers at the lower engines' top edge on M3 from iteration 8; the sign-off's routing check passes; r11: 0 violations after seven iterations (2 h 19 min at seven threads, peak 16.3 GB, 564,482 um, 62,647 um of it on M7); the sign-off's routing check passes; r10 also clean (615,541 um, 5,450 um on M7) | r14; r12, `signoff run --only` (output `r12-top-layout`); r11, commit c770c57's flow (output `r11-top-layout`); r10 |
 | top setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | r12: setup -1.8 ps at SS at one endpoint (`m_axi_rdata[71]` to `u_axi_port/r_data[71]`), hold -4.6 ps at FF at two result slice registers, removal in shift from `rst_n` -22.7 ps at FF, from `hresetn` met (missed); r11 func: setup +20.4 ps at SS, output setup +170.6 ps, hold +34.0 ps at SS and +2.3 ps at FF (met); shift: setup +154.6 ps (met), removal from `hresetn` into the AHB reset synchronizer -35.5 ps at SS, -28.9 ps at FF (missed); r10: setup -671.1 ps, hold -321.3 ps | r12 (RTL of a4bc064, SDC of c6b5973, the engine's base route merged), output `r12-top-layout`; r11 (RTL of commit ad2e0c5, flow of commit c770c57), output `r11-top-layout`; r10 |
 | top slew, clocks | within Liberty and the SDC; port skew at most 58.8 ps, clock slew 60 ps at TT | r12: slew on 58 pins at SS, worst 459.1 ps; port skew 138.9 ps at SS (AXI slices early); clock slew 105.6 ps at TT on 15 pins (missed); r11: slew on 4 pins at SS, worst 342.3 ps (r10: 535 pins, worst 1.51 ns); port skew 119.0 ps at SS with the AXI slices early (r10: 255.3 ps late); clock slew 134.9 ps at TT on 26 pins (missed) | same |
@@ -265,7 +268,8 @@ top run starts from its tree with that change.
 Met on the latest figures: throughput, the bench, coverage and mutants (CI), placement setup of
 the engine, both size bars, the top's aspect (from the outline), channels, flops behind gates,
 SLVT, scan shift, idle power (r7), the engine's setup and hold in both modes at every corner,
-routing, LVS, equivalence, RTL comparison, electrical, clocks, grid, power and IR drop (r14e),
+routing, LVS, equivalence, RTL comparison, gate-level runs, electrical, clocks, grid, power and
+IR drop (r14e),
 the top's global route and the crossings check on its database (r14), and the top's detailed
 route, LVS, routing, equivalence and grid (r12). Missed: the top's setup after placement (r14, by
 0.74 ps; the plan's placement target, not a sign-off check) and the end of r14's detailed route,
@@ -273,7 +277,7 @@ so no check of its final database has run. Missed and open in `signoff/pending`:
 (1.8 ps), hold (4.6 ps) and removal from `rst_n` in shift mode,
 its slew, port skew and clock slew (all r12), the top's IR drop on VDD (r12: 1.524% against 1.5%;
 r14's denser M7 not yet judged), the engine's tree against the specification's 330 ps and the
-clock's insertion from the top pin, flat timing, the gate-level runs, DRC, and SIGNOFF PASS at
+clock's insertion from the top pin, flat timing, the top's gate-level runs, DRC, and SIGNOFF PASS at
 either level.
 
 ## RTL freeze
