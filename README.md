@@ -185,7 +185,7 @@ passes every item of the top's list on its synthesized top, made into a database
 (output `wt-crossings` of a scratch checkout, the engine's views from its tree-built database).
 Commit 2de2372 keeps the same behaviour with one flop where 87e1f5f had two; the bench's 12 runs
 and the crossings check (output `rev-crossings`) were run on it again with the same results.
-No layout of the top has been run with it: run r12's top is of commit a4bc064's RTL.
+Run r14 (below) is the first layout of the top with it; run r12's top is of commit a4bc064's RTL.
 
 Run r13e (record `runs/r13e-engine-hold-eco.rst`) rebuilt the engine twice from synthesis, on
 empty build folders, and routed it again with r12's figures to the unit (0 violations, 384,731 um,
