@@ -50,15 +50,8 @@ puts "route markers: $before markers before, nets [join $names {, }]"
 read_db $::env(SGM_ODB)
 set block [ord::get_db_block]
 
+# No cell moves here, so the fill stays in place through the route.
 if {[llength $names]} {
-  set filler_masters {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $filler_masters} {
-      lappend filler_masters [$master getName]
-    }
-  }
-  remove_fillers
   set_routing_layers -signal $::env(SGM_SIGNAL_LAYERS)
   global_route -start_incremental -allow_congestion
   foreach name $names {
@@ -82,9 +75,6 @@ if {[llength $names]} {
   if {$after > 0} {
     error "route markers: $after markers left, nets [join $left {, }]"
   }
-  filler_placement $filler_masters
-  global_connect
-  check_placement -verbose
 } else {
   puts "route markers: none, the database is written unchanged"
 }
