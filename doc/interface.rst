@@ -261,9 +261,9 @@ stays high until software clears the bits or their enables.
 An engine's root clock gate is open while the engine holds a tile, so CLOCK_ON shows which engines
 draw clock power. The engine sees its gate pass edges through a flop on the gated clock, and the
 bits read 0 in every STATUS read that shows CORE_RESET = 1. Once DONE reads 1, every CLOCK_ON bit
-reads 0 within 256 ``clk`` cycles and stays 0 until the next START is taken. A tile's rows with
-Y >= Hi have taken all their luma before its last result leaves, so their matching ends shortly
-after it. A bit can fall while up to seven beats of the engine's last bursts still wait for W in
+reads 0 within 1,200 ``clk`` cycles and stays 0 until the next START is taken, because a tile that
+reaches below the image can still run its last row pair (1,024 cycles at four lanes) after its last
+result. A bit can fall while up to seven beats of the engine's last bursts still wait for W in
 the top's result slice, merge register and W slices, because the tile is released once its last
 beat has left the engine.
 

@@ -37,8 +37,9 @@ module sgm_tb;
   localparam logic [31:0] EVENTS = DONE | REFUSED | AXI_ERROR | DESC_ERROR | JOB_LOST;
   localparam logic [31:0] CLOCK_ON = 32'h003F_0000;
 
-  // Every CLOCK_ON bit must read 0 within this many clk cycles of DONE.
-  localparam int CLOCK_OFF_CYCLES = 256;
+  // Every CLOCK_ON bit must read 0 within this many clk cycles of DONE (Ports and registers, the
+  // CLOCK_ON paragraph after the STATUS table).
+  localparam int CLOCK_OFF_CYCLES = 1200;
 
   // Each tile row goes out as four 4-beat result bursts of 64 bytes.
   localparam int RESULT_BEATS = 4;
@@ -1280,7 +1281,9 @@ module sgm_tb;
   endtask
 
   // tiles at every border with d_bg 0 and 255, partly outside tiles and illegal descriptors,
-  // then tiles whose colour rows, cut by the right edge, fill the colour memory
+  // then tiles whose colour rows, cut by the right edge, fill the colour memory, and last a
+  // 32-row tile below a 13-column image with a quick memory, whose last row pair still runs after
+  // its last result: CLOCK_ON falls latest after DONE there
   task automatic test_borders();
     power_on(1'b0);
     load_case("borders");
@@ -1289,6 +1292,11 @@ module sgm_tb;
     run_job(0);
     run_job(1);
     run_job(2);
+    u_memory.read_latency_min = 1;
+    u_memory.read_latency_max = 20;
+    u_memory.write_latency_min = 1;
+    u_memory.write_latency_max = 4;
+    run_job(3);
   endtask
 
   // error responses on a descriptor, a mask beat, a luma beat, a colour beat and a write

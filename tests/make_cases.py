@@ -355,7 +355,12 @@ def case_borders():
     # four rows fill the colour memory and the next word to be written is the first word of row 0
     # while that row still waits for its winners. Row 0 has a hole pixel that samples that word.
     narrow = [tile(64, y0, 8, 1, 16) for y0 in (7, 62, 31, 43, 54)]
-    lists = [case.place_descriptors(first), case.place_descriptors(second), case.place_descriptors(narrow)]
+    # A 32-row tile that reaches below a 13-column, 26-row image: its luma beats are all used near
+    # the start of each pass, so its last row pair still runs after its last result and CLOCK_ON
+    # falls late after DONE.
+    tall = [tile(0, 20, 32, 1, 143, 4, 40, 2)]
+    lists = [case.place_descriptors(first), case.place_descriptors(second), case.place_descriptors(narrow),
+             case.place_descriptors(tall)]
     case.fill_memory(lists)
     case.job(lists[0])
     case.job(lists[1])
@@ -368,6 +373,7 @@ def case_borders():
         address = job.plane_base[m.COLOUR_LEFT] + descriptor.y0 * job.colour_stride + 3 * source
         first_word = detail["filled"][0] & (address < rows[0][0][0] + 8)
         assert first_word.any(), f"borders: row {descriptor.y0} has no hole that samples its first colour word"
+    case.job(lists[3], width=13, height=26)
     return case
 
 

@@ -152,8 +152,8 @@ tile now waits until the line buffer has taken every luma beat of the tile, so n
 outstanding when DONE is set; CLOCK_ON reads 0 in every STATUS read that shows CORE_RESET;
 `ahb_hreadyout` is high through every AHB reset, whatever HREADY does; `scan_en` is timed against
 `hclk` as well, and the crossings from `clk` into `hclk` registers are bounded by one `clk` period.
-The bench checks each of these in its existing runs (it fails all four ways on the RTL of 99d848f),
-and CLOCK_ON now falls within 13 cycles of DONE, against the 256 the bench allows. The top's M7
+The bench checks each of these in its existing runs (it fails all four ways on the RTL of 99d848f).
+The top's M7
 straps stand every 10.8 um and its M8 and M9 straps every 10 um, for the engines' current.
 
 The engine routed with no marker in 1 h 08 min. Its ECO round, with the wires kept, stopped with
