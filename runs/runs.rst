@@ -925,6 +925,17 @@ violations.
      - n/a
      - 644,612 um at global route
      - r14-engine-eco-and-top
+   * - r14c
+     - top, r14b's global route taken to its final database
+     - 71aa2d4 (layout of 07cec63)
+     - final database and 23 sign-off checks
+     - -1.6 ps (sign-off, func, SS; 4 endpoints)
+     - -0.004 ps (sign-off)
+     - -3.9 ps (sign-off, FF; 3 endpoints)
+     - 0
+     - 0 after pass 6 (16,921 after pass 0), 1 h 30 min at ten threads
+     - 563,604 um
+     - r14c-top-route-and-signoff
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants. The burst run's fix and the function sign-off of both

@@ -1,0 +1,107 @@
+r14c: the top of r14b routed and judged
+=======================================
+
+Run r14b had left the top (RTL of commit 2de2372) at its global route with the engines blocked on
+M2 to M4 while the global router runs (commit 07cec63). This run takes that database through the
+detailed route, fill and final stage, and the final database through 23 of the sign-off's checks.
+Every stamp of the chain read the same content as at r14b, so no earlier stage was redone: the
+route recipe's last three commands ran from ``5_1_grt.odb`` (detailed route under the memory
+watch, fill, route copies), then ``make top-final ABSTRACT_STAGE=cts``. Thread counts: route ten,
+final stage eight.
+
+Detailed route
+--------------
+
+The markers at the lower engines' pin edge, which kept r12's and r14's routes going for hours,
+did not come back. The route ended clean after seven passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r14 (guides across the engines' pin edge)
+     - r14c (engines blocked on M2 to M4 in the global route)
+   * - markers after each pass
+     - 17,261, 2,223, 1,455, 69, 21, 21, 10 (passes 6 to 11), 8 (12 to 14); stopped in pass 15
+     - 16,921, 2,008, 1,090, 22, 1, 1, 0
+   * - time, peak memory
+     - 3 h 22 min (stopped), 26.9 GB
+     - 1 h 30 min, 18.1 GB
+   * - wire, vias
+     - n/a
+     - 563,604 um (M7 55,887 um), 485,204 vias
+
+The final stage wrote its database and GDS in about six minutes: 45,425 cells, 2,046 of them LVT,
+no SLVT (``count_slvt``).
+
+Sign-off of the final database
+------------------------------
+
+``signoff run signoff/sgm_top.toml --only`` slack, clocks, electrical, parasitics, corners, sdc,
+constrained, exceptions, ir, power, grid, macros, routing, placement, antenna, lvs, equiv, rtl,
+structure, crossings, frozen, size and goals, at eight jobs (output ``top-final`` outside the
+checkout, 44 min):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - size, structure, placement, equiv, parasitics, corners, grid, macros, exceptions,
+       constrained, sdc, lvs, routing, power
+     - pass; frozen and antenna N/A
+   * - crossings
+     - every item passes, the AHB phase flops included; the check fails only on the pending row
+       ``sgm_top:crossings``, which nothing fails under any more, so the row is removed
+   * - ir
+     - pass: 0.900% (5.67 mV) against 1.5%, with the M7 straps every 5.4 um (r12: 1.524% with
+       10.8 um); the pending row ``sgm_top:ir`` is removed
+   * - slack
+     - open: setup -1.6 ps (func, SS, 4 endpoints), hold -3.9 ps (FF, both modes, 3 endpoints);
+       every recovery and removal item passes, rst_n's included
+   * - electrical
+     - open: slew over 320 ps on 12 pins at SS, 8 at TT and 6 at FF (r12: 58, 15 and 8)
+   * - clocks
+     - open: port skew 130.8 ps at SS, 103.5 ps at TT and 87.8 ps at FF against 58.8 ps; clock slew
+       189.5 ps at TT against 60 ps on 42 pins
+   * - rtl
+     - open, the same differences as r10's (below)
+   * - goals
+     - error: its one goal is the bench's throughput, and the bench was not in this run
+
+The worst paths::
+
+   setup/func/SS: -0.001615 ns, m_axi_rvalid to u_axi_port/_312__split3/ENA; 4 of 22567 endpoints miss
+   hold/func/FF:  -0.003879 ns, u_write_merge/out_data[301]$_DFFE_PP_/QN to
+                  u_axi_port/u_w_slice/out_data[34]$_DFFE_PP_/SI; 3 of 22183 endpoints miss
+   slew/func/SS:  12 pins over; worst wire11365/A 0.4609 ns, wire11339/A 0.4136 ns (at most 0.32)
+   port_skew/func/SS/clk: 0.13084 ns, u_scheduler/tiles_skipped[13]$_SDFFE_PP0P_/CLK at 0.4026,
+                  mean 0.5334; 138 of 469 port registers over
+   slew/func/TT (clocks): 189.47 ps, g_boundary[1].u_result_slice/skid_valid$_SDFFE_PP0P_/CLK;
+                  42 of 10763 pins over
+
+Figures: power 248.62 mW (each engine at the 39.64 mW of its own run), clock latency 533.4 ps at
+SS, clock skew 291.4 ps, 56,804 timed endpoints.
+
+The result slices' valid flops hang on long leaf nets of the register tree.
+``clknet_leaf_34_clock_register_root_net_regs`` (a BUFx24 with 30 sinks, among them
+``g_boundary[0].u_result_slice/out_valid``) has its pins spread over 130 um in x, and
+``clknet_leaf_37`` over about 150 um. Why the tree builder made those clusters was not traced in
+this run. The port skew is close to r12's (130.8 against 138.9 ps at SS) although the route
+changed, which points at the tree rather than the route; that too was not traced.
+
+The RTL comparison finds what r10's did: 6 of 289 outputs (``ahb_hreadyout`` and ``ahb_hrdata``
+bits), 3,464 of 10,796 registers and 10 engine inputs (``out_ready``, ``rst_n``) differ, with 86
+RTL registers (the result slices' ``out_valid`` and ``skid_valid`` among them) and 36 netlist
+registers (``credit_colour`` among them) without a partner.
+
+Not run here: drc, gatesim, levels, bench, coverage and mutants (the bench and coverage ran on
+commit 71aa2d4 in a run of their own, below), so no whole run of the top exists for this layout.
+
+The bench on commit 71aa2d4
+---------------------------
+
+``signoff run signoff/sgm_top.toml --only lock,design,bench,coverage`` on commit 71aa2d4 (the
+borders run's new job), at four jobs beside the route (output ``top-bench`` outside the checkout,
+71 min): 16 of 16 bench items pass, lines 100% (2,449 of 2,449), branches 99.907% (1,071 of
+1,072), throughput 721.6 pixels a kcycle.

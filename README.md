@@ -20,12 +20,11 @@ are the port block, the clock tree and the repair and hold buffers.
 
 ![Top after detailed routing](doc/images/top_final.png)
 
-The top after its detailed route (run r12, RTL of commit a4bc064, constraints of commit c6b5973
-and the denser grid of commit 0750d7f, drawn by the same script from its final database with
-`SGM_WIRE_LAYERS=M7`). The six engines are grey, and the hub runs between their two rows. Blue is
+The top after its detailed route (run r14c, RTL of commit 2de2372, the layout flow of commit
+07cec63, drawn by the same script from its final database with `SGM_WIRE_LAYERS=M7`). The six engines are grey, and the hub runs between their two rows. Blue is
 the read DMA, green the write merge, yellow the scheduler, magenta the AHB registers at the west
 end and red the AXI port, most of whose slices stand in the thin south strip under the lower
-engines. Cyan is the routed M7 (58,378 um in the router's count): the nets between the strip and
+engines. Cyan is the routed M7 (55,887 um in the router's count): the nets between the strip and
 the hub cross the lower engines straight on M7 (record `runs/r11-top-over-engines.rst` gives why
 the global router needs the engines opened for that).
 
@@ -153,8 +152,8 @@ outstanding when DONE is set; CLOCK_ON reads 0 in every STATUS read that shows C
 `ahb_hreadyout` is high through every AHB reset, whatever HREADY does; `scan_en` is timed against
 `hclk` as well, and the crossings from `clk` into `hclk` registers are bounded by one `clk` period.
 The bench checks each of these in its existing runs (it fails all four ways on the RTL of 99d848f).
-The top's M7
-straps stand every 10.8 um and its M8 and M9 straps every 10 um, for the engines' current.
+The top's M7 straps stand every 10.8 um and its M8 and M9 straps every 10 um, for the engines'
+current.
 
 The engine routed with no marker in 1 h 08 min. Its ECO round, with the wires kept, stopped with
 DRT-1231 at new pins in each of two tries, so this run judges the engine's base route:
@@ -229,25 +228,38 @@ final layout. The global router had run guides along that edge, in the gcell row
 area and 0.3 um around it blocked on M2 to M4 while the global router runs, which a probe on r14's
 global route database routed without overflow and with its guides a row above the edge. The top's
 tree and global route were run again with it (r14b): no overflow, 644,612 um, setup +5.47 ps and
-hold +15.02 ps after the repair; its detailed route has not run.
+hold +15.02 ps after the repair.
+
+Run r14c (record `runs/r14c-top-route-and-signoff.rst`) took r14b's global route to the top's
+final database. The detailed route ended clean after seven passes (1 h 30 min at ten threads, peak
+18.1 GB, 563,604 um), with no marker left at the engines' pin edge. `signoff run --only` of 23
+checks on it (output `top-final`, the engine's ECO database merged) passes 15 of them, among them
+LVS, routing, equivalence, power (248.62 mW) and IR drop (0.900% against 1.5%, with the denser M7).
+The crossings check passes every item of the list on the final database, the AHB phase flops
+included, so its pending row is removed, and so is the IR row. Setup misses by 1.6 ps at SS (4
+endpoints, `m_axi_rvalid` into an AXI clock gate's enable) and hold by 3.9 ps at FF (3 endpoints,
+a scan path into the AXI W slice); recovery and removal from both resets are met. Slew is over on
+12 pins at SS, the port skew is 130.8 ps at SS against 58.8 ps, and the clock slew at TT 189.5 ps
+on 42 pins, at result slice flops on leaf nets that span up to 150 um. The RTL comparison finds
+r10's differences again.
 
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained throughput, six engines, 32-row tiles | at least 713 pixels a kcycle (four lanes) | 721.6 (FIGURE of the sign-off's bench on the boundary registers); 722.2 before them | `signoff run --only bench` of the top on commit ad2e0c5; `.ci/run` from a clean clone of commit 8d2456f |
 | throughput with 8-row tiles (reported) | none | 647.0 (648.8 before the boundary registers) | bench run `test=thin`, same |
-| testbench on the RTL, 12 runs | all pass | 12 pass at commit d7ac963 (the top's `signoff run --only bench`, output `top-bench-cov`, 16 of 16 items); 12 pass on the RTL of 87e1f5f (scratch Verilator build, every run started by hand); 12 pass on the RTL of a4bc064 with the bench of 5060147 (scratch Verilator build, every run started by hand); with the RTL of 99d848f, late, core_reset, ahb_reset and borders fail; earlier 12 pass at both levels (the top's 16 items on commit ad2e0c5) | record r12-fixes-both-levels; `signoff run --only bench` of the top on ad2e0c5 |
-| coverage and mutants | 90% each; 26 of 30 and 14 of 20 | c459c5a: engine lines and branches 100%, 29 of 30 and 19 of 20; top lines 100%, branches 99.907%, 27 of 30 and 16 of 20; d7ac963: top lines 100%, branches 99.907% (mutants not run); e242a1d: engine lines and branches 100%, 29 of 30 and 19 of 20; top lines 99.918%, branches 99.813%, 27 of 30 and 16 of 20; f09fe20: engine lines and branches 100%, 29 of 30 and 19 of 20; top lines 100%, branches 99.9%, 26 of 30 and 16 of 20; earlier top 27 of 30 and 16 of 20 (commit ad2e0c5); engine lines 100%, branches 100%, 28 of 30 and 19 of 20 (commit 8d2456f); survivors listed in `signoff/pending` | `.ci/run` of c459c5a; top's `signoff run --only lock,design,bench,coverage` of d7ac963 (output `top-bench-cov`); `.ci/run` of e242a1d and of f09fe20; `signoff run --only coverage,mutants` of the top on ad2e0c5; `.ci/run` of 8d2456f |
+| testbench on the RTL, 12 runs | all pass | 12 pass at commit 71aa2d4 (the top's `signoff run --only lock,design,bench,coverage`, output `top-bench`, 16 of 16 items; borders' job below a 13-column image: CLOCK_ON falls 827 cycles after DONE, scratch Verilator build); 12 pass at commit d7ac963 (the top's `signoff run --only bench`, output `top-bench-cov`, 16 of 16 items); 12 pass on the RTL of 87e1f5f (scratch Verilator build, every run started by hand); 12 pass on the RTL of a4bc064 with the bench of 5060147 (scratch Verilator build, every run started by hand); with the RTL of 99d848f, late, core_reset, ahb_reset and borders fail; earlier 12 pass at both levels (the top's 16 items on commit ad2e0c5) | record r12-fixes-both-levels; `signoff run --only bench` of the top on ad2e0c5 |
+| coverage and mutants | 90% each; 26 of 30 and 14 of 20 | 71aa2d4: top lines 100%, branches 99.907% (mutants not run); c459c5a: engine lines and branches 100%, 29 of 30 and 19 of 20; top lines 100%, branches 99.907%, 27 of 30 and 16 of 20; d7ac963: top lines 100%, branches 99.907% (mutants not run); e242a1d: engine lines and branches 100%, 29 of 30 and 19 of 20; top lines 99.918%, branches 99.813%, 27 of 30 and 16 of 20; f09fe20: engine lines and branches 100%, 29 of 30 and 19 of 20; top lines 100%, branches 99.9%, 26 of 30 and 16 of 20; earlier top 27 of 30 and 16 of 20 (commit ad2e0c5); engine lines 100%, branches 100%, 28 of 30 and 19 of 20 (commit 8d2456f); survivors listed in `signoff/pending` | `.ci/run` of c459c5a; top's `signoff run --only lock,design,bench,coverage` of d7ac963 (output `top-bench-cov`); `.ci/run` of e242a1d and of f09fe20; `signoff run --only coverage,mutants` of the top on ad2e0c5; `.ci/run` of 8d2456f |
 | engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | r12: +44.30 ps (ORFS report, ideal clocks); r8: +26.73 ps, TNS 0 (r7: +19.64 ps) | r12, commit a4bc064; r8, commit 865e627 |
 | top setup at SS after placement, functional mode | WNS -59 ps or better | r14: -59.74 ps, TNS -2,500.41 ps (missed by 0.74 ps; ORFS report, the engine's tree-stage views); r12: -35.55 ps, TNS -1,553.62 ps (met; ORFS report, views of r12's placed engine); r10: -7.35 ps, TNS -17.70 ps; h1 -67.45 ps before the boundary registers | r14, commit 2de2372 (flow f266d02); r12, commits a4bc064 and c6b5973; r10, commit ad2e0c5; h1 |
 | engine after the clock tree, flow's figures | setup and hold met | setup +3.17 ps, hold +15.01 ps, TNS 0, 904 hold cells; r9: +9.08 ps, +15.00 ps, 924 (r8: 2,751) | r12 (commit a4bc064); r9, commit 6cd4010 |
 | top after the clock tree, flow's figures | setup and hold met | r14: setup +3.06 ps, hold -8.03 ps (RSZ-0064, 5 hold buffers; met at the global route); r12: setup +2.98 ps, hold -112.30 ps at the AXI W slice's scan inputs (RSZ-0064, 85 hold buffers); r10: setup -28.52 ps, TNS -62.59 ps, hold -32.27 ps at one result slice's scan inputs (missed); h3 -237.76 ps, TNS -6,631 ps with the old RTL; h1 TNS -135,107 ps with power recovery | r14 (commit 2de2372, flow f266d02); r12 (commit c6b5973's SDC); r10, commit ad2e0c5; h3 and h1 on r9's floorplan |
 | engine global route | no overflow | 0 overflow; after its repair setup +6.80 ps (from -57.9 ps); r9: -8.6 ps on one scan enable endpoint, hold +15.0 ps | r12; r9, commit 6cd4010 |
 | engine detailed route | clean | 0 violations, 1 h 08 min at eight threads, peak 26.8 GB, 384,731 um; the sign-off's routing check passes; r9: 2 h 22 min, 387,214 um (r7 had 3 markers at memory pins) | r12 (base variant), `signoff run --only` (default output); r9 |
-| top global route | no overflow | r14b (engines blocked on M2 to M4 while it runs): 0 overflow, 644,612 um, after its repair setup +5.47 ps and hold +15.02 ps; r14: 0 overflow, 644,997 um, after its repair setup +6.34 ps and hold +15.02 ps (847 slew buffers at the 35% margin, 60 hold buffers); r12: 0 overflow, 646,763 um, after its repair setup +5.87 ps and hold +11.61 ps; r11: 0 overflow, 643,545 um at the first route (one extra iteration), with the engines open on M7 to the router; both incremental routes after the repair on its parasitics without overflow (setup +5.8 ps, hold +2.9 ps in the flow's view); r10: 697,267 um, and its incremental route stopped with GRT-0232 | r14b, commit 07cec63; r14; r12; r11, commit c770c57's flow on r10's tree (record r11-top-over-engines); r10 |
-| top detailed route | clean | r14: stopped in its sixteenth pass, 8 markers after the fifteenth (17,261, 2,223, 1,455, 69, 21, 21, then 10 and 8), all at the lower engines' pin edge on M3, 3 h 22 min at ten threads, peak 26.9 GB (not met); r12: 0 violations after 35 iterations (2 h 55 min at six threads, peak 21.2 GB, 565,697 um, 58,378 um on M7), the last 5 markers at the lower engines' top edge on M3 from iteration 8; the sign-off's routing check passes; r11: 0 violations after seven iterations (2 h 19 min at seven threads, peak 16.3 GB, 564,482 um, 62,647 um of it on M7); the sign-off's routing check passes; r10 also clean (615,541 um, 5,450 um on M7) | r14; r12, `signoff run --only` (output `r12-top-layout`); r11, commit c770c57's flow (output `r11-top-layout`); r10 |
-| top setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | r12: setup -1.8 ps at SS at one endpoint (`m_axi_rdata[71]` to `u_axi_port/r_data[71]`), hold -4.6 ps at FF at two result slice registers, removal in shift from `rst_n` -22.7 ps at FF, from `hresetn` met (missed); r11 func: setup +20.4 ps at SS, output setup +170.6 ps, hold +34.0 ps at SS and +2.3 ps at FF (met); shift: setup +154.6 ps (met), removal from `hresetn` into the AHB reset synchronizer -35.5 ps at SS, -28.9 ps at FF (missed); r10: setup -671.1 ps, hold -321.3 ps | r12 (RTL of a4bc064, SDC of c6b5973, the engine's base route merged), output `r12-top-layout`; r11 (RTL of commit ad2e0c5, flow of commit c770c57), output `r11-top-layout`; r10 |
-| top slew, clocks | within Liberty and the SDC; port skew at most 58.8 ps, clock slew 60 ps at TT | r12: slew on 58 pins at SS, worst 459.1 ps; port skew 138.9 ps at SS (AXI slices early); clock slew 105.6 ps at TT on 15 pins (missed); r11: slew on 4 pins at SS, worst 342.3 ps (r10: 535 pins, worst 1.51 ns); port skew 119.0 ps at SS with the AXI slices early (r10: 255.3 ps late); clock slew 134.9 ps at TT on 26 pins (missed) | same |
+| top global route | no overflow | r14b (engines blocked on M2 to M4 while it runs, taken on by r14c): 0 overflow, 644,612 um, after its repair setup +5.47 ps and hold +15.02 ps; r14: 0 overflow, 644,997 um, after its repair setup +6.34 ps and hold +15.02 ps (847 slew buffers at the 35% margin, 60 hold buffers); r12: 0 overflow, 646,763 um, after its repair setup +5.87 ps and hold +11.61 ps; r11: 0 overflow, 643,545 um at the first route (one extra iteration), with the engines open on M7 to the router; both incremental routes after the repair on its parasitics without overflow (setup +5.8 ps, hold +2.9 ps in the flow's view); r10: 697,267 um, and its incremental route stopped with GRT-0232 | r14b, commit 07cec63; r14; r12; r11, commit c770c57's flow on r10's tree (record r11-top-over-engines); r10 |
+| top detailed route | clean | r14c: 0 violations after seven passes (16,921, 2,008, 1,090, 22, 1, 1, 0), 1 h 30 min at ten threads, peak 18.1 GB, 563,604 um (55,887 um on M7); the sign-off's routing check passes (met); r14: stopped in its sixteenth pass, 8 markers after the fifteenth (17,261, 2,223, 1,455, 69, 21, 21, then 10 and 8), all at the lower engines' pin edge on M3, 3 h 22 min at ten threads, peak 26.9 GB (not met); r12: 0 violations after 35 iterations (2 h 55 min at six threads, peak 21.2 GB, 565,697 um, 58,378 um on M7), the last 5 markers at the lower engines' top edge on M3 from iteration 8; the sign-off's routing check passes; r11: 0 violations after seven iterations (2 h 19 min at seven threads, peak 16.3 GB, 564,482 um, 62,647 um of it on M7); the sign-off's routing check passes; r10 also clean (615,541 um, 5,450 um on M7) | r14c (layout of commit 07cec63), output `top-final`; r14; r12, `signoff run --only` (output `r12-top-layout`); r11, commit c770c57's flow (output `r11-top-layout`); r10 |
+| top setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | r14c: setup -1.6 ps at SS at 4 endpoints (`m_axi_rvalid` to `u_axi_port/_312__split3/ENA`), hold -3.9 ps at FF at 3 endpoints in both modes (`u_write_merge/out_data[301]` to the SI pin of `u_axi_port/u_w_slice/out_data[34]`), recovery and removal met (missed); r12: setup -1.8 ps at SS at one endpoint (`m_axi_rdata[71]` to `u_axi_port/r_data[71]`), hold -4.6 ps at FF at two result slice registers, removal in shift from `rst_n` -22.7 ps at FF, from `hresetn` met (missed); r11 func: setup +20.4 ps at SS, output setup +170.6 ps, hold +34.0 ps at SS and +2.3 ps at FF (met); shift: setup +154.6 ps (met), removal from `hresetn` into the AHB reset synchronizer -35.5 ps at SS, -28.9 ps at FF (missed); r10: setup -671.1 ps, hold -321.3 ps | r14c (RTL of 2de2372, the engine's ECO database merged), output `top-final`; r12 (RTL of a4bc064, SDC of c6b5973, the engine's base route merged), output `r12-top-layout`; r11 (RTL of commit ad2e0c5, flow of commit c770c57), output `r11-top-layout`; r10 |
+| top slew, clocks | within Liberty and the SDC; port skew at most 58.8 ps, clock slew 60 ps at TT | r14c: slew on 12 pins at SS, worst 460.9 ps; port skew 130.8 ps at SS, 103.5 ps at TT, 87.8 ps at FF; clock slew 189.5 ps at TT on 42 pins (missed); r12: slew on 58 pins at SS, worst 459.1 ps; port skew 138.9 ps at SS (AXI slices early); clock slew 105.6 ps at TT on 15 pins (missed); r11: slew on 4 pins at SS, worst 342.3 ps (r10: 535 pins, worst 1.51 ns); port skew 119.0 ps at SS with the AXI slices early (r10: 255.3 ps late); clock slew 134.9 ps at TT on 26 pins (missed) | same |
 | engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 387.8 to 472.1 ps at SS, 9 to 16 stages, clock slew 36.6 ps at TT (missed; split gates gave 490.4 ps in run c3, gates held at the pin 502.1 ps in run c1a) | r9, commit 6cd4010, placement parasitics; routed r9: the sign-off's clocks check passes, its latency figure 381.4 ps and skew 81.3 ps at SS |
 | clock insertion, top pin to any flop | at most 595 ps | 1,550.1 ps at the top's registers and 992.2 ps at the engines' flops, engine pins at 550.4 ps (missed); with the hub trunk 123.9 to 373.4 ps at the engine pins and up to 1,041.9 ps at the top's registers (placement estimate) | r7, commit e6ca0f5, `scripts/clock_insertion.tcl` on its final databases (record r7s-signoff); c2b, commit 86c543b, on r7's placed top |
 | engine cells (synthesized, size check's count) | 24,000 planned, 72,000 allowed | r12: 60,216 (64,104 in all; met); r9: 60,068; r8: 60,506; r7: 72,223 | r12, commit a4bc064, `signoff run --only` (default output); r9 |
@@ -258,8 +270,8 @@ hold +15.02 ps after the repair; its detailed route has not run.
 | SLVT instances | zero | zero in every netlist counted: r11's final top (43,750 cells, 4.45% LVT) and the engine's ECO netlist (70,353 cells, 3.15% LVT), r7's final netlists of both levels and r8's | r11 (flow of commit c770c57) and r9e (commit 1fa4a3a), r7 (commit e6ca0f5) and r8 (commit 865e627), `scripts/count_slvt` |
 | scan shift through every chain | every chain passes | engine 4 of 4 chains (16,606 flops), top 28 of 28 (107,980 flops with the engines) | final netlists of r7, commit e6ca0f5, `scripts/scan_shift_sim` (record r7s-signoff) |
 | idle standard-cell power | at most 15% of full load | 13.44% (estimate: RTL activity on 10.21% of the leaf pins, the timer's propagation on the rest) | `scripts/idle_power` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
-| static IR drop | 1.0% engine, 1.5% top | engine r14e (after its ECO): 0.632% (3.98 mV), power 39.64 mW (met); engine r12 (base route): 0.632% on VDD and 0.578% on VSS (met), power 39.64 mW; top r12 with the denser grid: 1.524% on VDD (missed by 0.024 points) and 1.447% on VSS, at 248.4 mW; top r11 3.66% on VDD and 3.55% on VSS inside the lower west engine, with each engine counted at the 39.68 mW of its own run (missed; r10's 0.983% counted no engine power); engine 0.632% on VDD and 0.578% on VSS (met, after the ECO's first round) | engine: r14e and r12, `signoff run --only` (default output); top: r12, `signoff run --only ir,power` (output `r12-top-ir-power`); r11, `signoff run --only ir,power,rtl` (output `r11-top-ir-power-rtl`); engine earlier: r9e fifth try |
-| clock-domain crossings | every crossing listed with its scheme | r14's top (RTL of commit 2de2372) on its global route's database: every item of the list passes, the 16th being the pending row it makes void; top of commit 87e1f5f, synthesized and not placed: every item of the list passes, the 16th item being the pending row it makes void; routed top of r12 (commit a4bc064): fails on the AHB valid flop that `hresetn` clears; engine 4 of 4; top functional mode passes, 473 shift-mode crossings unlisted in the whole run; with the shift-mode entries of commit b955028 the check passes on the same database (15 of 16 items, the 16th the open item they removed) | r14: `signoff run --only crossings,structure -D variant=grt` (output `top-grt-crossings`); 87e1f5f: `signoff run --only crossings -D variant=scratch` (output `wt-crossings`); r12, output `r12-top-layout`; r7, commit e6ca0f5: whole run r7w (configuration e2d21c3) and `signoff run --only crossings` with the entries of commit b955028 |
+| static IR drop | 1.0% engine, 1.5% top | top r14c (M7 straps every 5.4 um): 0.900% (5.67 mV), at 248.62 mW (met); engine r14e (after its ECO): 0.632% (3.98 mV), power 39.64 mW (met); engine r12 (base route): 0.632% on VDD and 0.578% on VSS (met), power 39.64 mW; top r12 with the denser grid: 1.524% on VDD (missed by 0.024 points) and 1.447% on VSS, at 248.4 mW; top r11 3.66% on VDD and 3.55% on VSS inside the lower west engine, with each engine counted at the 39.68 mW of its own run (missed; r10's 0.983% counted no engine power); engine 0.632% on VDD and 0.578% on VSS (met, after the ECO's first round) | engine: r14e and r12, `signoff run --only` (default output); top: r14c, output `top-final`; r12, `signoff run --only ir,power` (output `r12-top-ir-power`); r11, `signoff run --only ir,power,rtl` (output `r11-top-ir-power-rtl`); engine earlier: r9e fifth try |
+| clock-domain crossings | every crossing listed with its scheme | r14c's final top (RTL of commit 2de2372): every item of the list passes (met); r14's top (RTL of commit 2de2372) on its global route's database: every item of the list passes, the 16th being the pending row it makes void; top of commit 87e1f5f, synthesized and not placed: every item of the list passes, the 16th item being the pending row it makes void; routed top of r12 (commit a4bc064): fails on the AHB valid flop that `hresetn` clears; engine 4 of 4; top functional mode passes, 473 shift-mode crossings unlisted in the whole run; with the shift-mode entries of commit b955028 the check passes on the same database (15 of 16 items, the 16th the open item they removed) | r14c, output `top-final`; r14: `signoff run --only crossings,structure -D variant=grt` (output `top-grt-crossings`); 87e1f5f: `signoff run --only crossings -D variant=scratch` (output `wt-crossings`); r12, output `r12-top-layout`; r7, commit e6ca0f5: whole run r7w (configuration e2d21c3) and `signoff run --only crossings` with the entries of commit b955028 |
 | flat timing across the hierarchy | met | func at SS setup -954.5 ps, hold -253.7 ps; func at FF setup -317.9 ps, hold -291.7 ps (missed, at the top's port registers and the old result merge) | `scripts/flat_timing.tcl` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
 | engine setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | r14e after its hold ECO: setup +7.13 ps at SS, hold +5.91 ps at FF, met in both modes at every corner; r12's base route: setup met in both modes at every corner, hold -0.28 ps at FF at one scan step, `u_fill/setup_row[3]` to `skid_valid`/SI, in both modes (missed by 0.283 ps); r9e after the ECO's first round: setup +7.65 ps in func at SS and met everywhere; hold -7.4 ps at SS and -10.7 ps at TT and FF at one port register, `in_valid_q` (missed); r9 before the ECO: setup -20.6 ps on 7 endpoints | r14e (variant eco), `signoff run --only` (default output); r12 (base variant), same; r9e fifth try (commit 1fa4a3a, output `r9e-engine-layout`); r9 |
 | engine slew and capacitance | within Liberty and the SDC | r14e after its ECO: the electrical check passes, 13 of 13 items (met); r12's base route: the same; r9e after its ECO: 0 pins over, worst 299.2 ps at SS; r9 before the ECO: 137 pins, worst 352 ps | same |
@@ -269,16 +281,12 @@ Met on the latest figures: throughput, the bench, coverage and mutants (CI), pla
 the engine, both size bars, the top's aspect (from the outline), channels, flops behind gates,
 SLVT, scan shift, idle power (r7), the engine's setup and hold in both modes at every corner,
 routing, LVS, equivalence, RTL comparison, gate-level runs, electrical, clocks, grid, power and
-IR drop (r14e),
-the top's global route and the crossings check on its database (r14), and the top's detailed
-route, LVS, routing, equivalence and grid (r12). Missed: the top's setup after placement (r14, by
-0.74 ps; the plan's placement target, not a sign-off check) and the end of r14's detailed route,
-so no check of its final database has run. Missed and open in `signoff/pending`: the top's setup
-(1.8 ps), hold (4.6 ps) and removal from `rst_n` in shift mode,
-its slew, port skew and clock slew (all r12), the top's IR drop on VDD (r12: 1.524% against 1.5%;
-r14's denser M7 not yet judged), the engine's tree against the specification's 330 ps and the
-clock's insertion from the top pin, flat timing, the top's gate-level runs, DRC, and SIGNOFF PASS at
-either level.
+IR drop (r14e), and the top's global and detailed routes, LVS, routing, equivalence, grid, power,
+IR drop and crossings (r14c). Missed: the top's setup after placement (r14, by 0.74 ps; the plan's
+placement target, not a sign-off check). Missed and open in `signoff/pending`: the top's setup
+(1.6 ps) and hold (3.9 ps), its slew, port skew and clock slew, and its RTL comparison (all
+r14c), the engine's tree against the specification's 330 ps and the clock's insertion from the
+top pin, flat timing, the top's gate-level runs, DRC, and SIGNOFF PASS at either level.
 
 ## RTL freeze
 
