@@ -90,6 +90,36 @@ The result slices' valid flops hang on long leaf nets of the register tree.
 this run. The port skew is close to r12's (130.8 against 138.9 ps at SS) although the route
 changed, which points at the tree rather than the route; that too was not traced.
 
+The tree behind the port skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+r14c's tree is r14b's, so its database after the tree (``4_cts.odb``) was read again, one corner a
+session, with placement parasitics and the clock wires on M5 as the flow estimates them, picking the
+port registers as the sign-off does (469 on clk, 436 on hclk). On clk at SS the registers' mean is
+581.5 ps and 294 port registers lie outside the window (46 early, 248 late); hclk has none outside.
+Three causes show in the tree:
+
+- The tree builder grew two trees from ``clock_register_root`` and did not balance them. The 1,444
+  registers without a clock gate sit four buffer levels down (mean 465.7 ps at SS), the 8,469 gated
+  ones six levels, a leaf, the gate and two more levels down (mean 601.2 ps), so every ungated port
+  register, in ``u_scheduler`` and the hub's part of ``u_axi_port``, is about 130 ps early.
+- The AXI strip's gates hang from the hub on long repeated wires, and the AR and AW slices' gates
+  came out on a diagonal branch about 90 ps behind the R channel's::
+
+     clkbuf_3_0_0 (100.5,179.6) 476.5 -> wire11498 (90.6,11.6) 583.4 -> leaf_59 617.7 -> _312_ 641.8
+     clkbuf_3_4_0 (200.8,168.5) 478.3 -> max_length11497 513.4 -> wire11496 (122.9,11.6) 656.6
+       -> leaf_61 715.2 -> u_ar_slice/_406_ 740.4
+
+- Each AXI gate clocks registers both in the hub and in the strip (``_312_``'s split gates 9 and 10
+  in the hub at 553 to 571 ps, splits 1 to 7 in the strip at 651 to 658 ps).
+
+The clock slew comes from leaf nets such as ``clkbuf_leaf_37``, whose 30 sinks spread over 155 um.
+A trial script on a copy of that database moved leaf nets and gates onto earlier tree nets after the
+tree (outside the checkout, not part of the flow): it brought the SS outliers from 294 to 78 and the
+clock slew at TT from 119.9 to 56.6 ps, but left 52 AR and AW slice registers 165 ps late, worsened
+hold in its own view from -55.7 to -138.3 ps, and took 24 minutes. The fix belongs in the tree's
+build: the gated and ungated trees balanced, and the strip's gates fed from one branch.
+
 The RTL comparison finds what r10's did: 6 of 289 outputs (``ahb_hreadyout`` and ``ahb_hrdata``
 bits), 3,464 of 10,796 registers and 10 engine inputs (``out_ready``, ``rst_n``) differ, with 86
 RTL registers (the result slices' ``out_valid`` and ``skid_valid`` among them) and 36 netlist
