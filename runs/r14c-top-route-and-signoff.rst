@@ -135,3 +135,26 @@ The bench on commit 71aa2d4
 borders run's new job), at four jobs beside the route (output ``top-bench`` outside the checkout,
 71 min): 16 of 16 bench items pass, lines 100% (2,449 of 2,449), branches 99.907% (1,071 of
 1,072), throughput 721.6 pixels a kcycle.
+
+r14d: the ECO stage on r14c, stopped
+------------------------------------
+
+``make top-eco ABSTRACT_STAGE=cts NUM_CORES=10`` ran the shared ECO stage (``flow/eco.tcl``, the
+top's margins: slew 35%, setup 5 ps, hold 15 ps, wires kept, ten route passes, three retries) on
+r14c's routed database. Its own session, with both corners loaded, read setup -50.24 ps at the
+same clock gate enable where the sign-off reads -1.6 ps, and 114 hold endpoints where the sign-off
+has 3; why the two views differ this much was not traced. The edits took setup to +8.57 ps in that
+view (5 cells resized), added 16 slew buffers on 75 nets and 59 hold buffers, and left 221 nets to
+route again::
+
+   try 1  pass 0: DRT-1231 at u_read_dma/slots[525]/SE, a pin whose cell the edits did not touch
+   try 2  the nets of that cell lose their wires; pass 0: 4,204 markers (31 min), pass 1: 3,612
+          (30 min), pass 2: DRT-1231 at u_axi_port/u_w_slice/out_data[46]/SE
+   try 3  started at 01:13 and stopped by its process group a minute later
+
+With 3,612 markers after two passes against the ten the stage allows, the route was not going to
+end clean within the session, so it was stopped. No database of the ECO exists beyond its edits
+(``5_4_eco_edits.odb``), and nothing of it was judged. The base route of the same database fell
+from 16,921 to 2,008 markers in its first two passes and routed clean in seven, which makes the
+stage's own mode of rerouting all wires from the guides (``SGM_ECO_REROUTE_ALL``, as on the engine)
+the next try; it has not run on the top.

@@ -936,6 +936,17 @@ violations.
      - 0 after pass 6 (16,921 after pass 0), 1 h 30 min at ten threads
      - 563,604 um
      - r14c-top-route-and-signoff
+   * - r14d
+     - top, the ECO stage on r14c's route (slew, setup, hold; wires kept)
+     - 87fb998
+     - ECO route, stopped by its process group in its third try
+     - +8.57 ps in the ECO's own view (-50.24 ps before)
+     - n/a
+     - 59 hold buffers (114 endpoints in the ECO's view)
+     - n/a
+     - 4,204 after pass 0 and 3,612 after pass 1 (try 2); DRT-1231 at scan enable pins in tries 1 and 2
+     - n/a
+     - r14c-top-route-and-signoff
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants. The burst run's fix and the function sign-off of both

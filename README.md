@@ -242,6 +242,11 @@ a scan path into the AXI W slice); recovery and removal from both resets are met
 12 pins at SS, the port skew is 130.8 ps at SS against 58.8 ps, and the clock slew at TT 189.5 ps
 on 42 pins, at result slice flops on leaf nets that span up to 150 um. The RTL comparison finds
 r10's differences again.
+The ECO stage on that route (r14d, wires kept) repaired setup and hold in its own view, but its
+route stopped twice with DRT-1231 at scan enable pins of untouched cells and stood at 3,612 markers
+after two passes of its second try, so it was stopped and nothing of it was judged. The port skew's
+cause, read from the tree's database, is in the same record: the tree builder's gated and ungated
+trees are about 130 ps apart, and the AXI strip's gates hang on long repeated wires.
 
 
 | target | limit | measured | run |
