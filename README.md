@@ -254,7 +254,7 @@ trees are about 130 ps apart, and the AXI strip's gates hang on long repeated wi
 | sustained throughput, six engines, 32-row tiles | at least 713 pixels a kcycle (four lanes) | 721.6 (FIGURE of the sign-off's bench on the boundary registers); 722.2 before them | `signoff run --only bench` of the top on commit ad2e0c5; `.ci/run` from a clean clone of commit 8d2456f |
 | throughput with 8-row tiles (reported) | none | 647.0 (648.8 before the boundary registers) | bench run `test=thin`, same |
 | testbench on the RTL, 12 runs | all pass | 12 pass at commit 71aa2d4 (the top's `signoff run --only lock,design,bench,coverage`, output `top-bench`, 16 of 16 items; borders' job below a 13-column image: CLOCK_ON falls 827 cycles after DONE, scratch Verilator build); 12 pass at commit d7ac963 (the top's `signoff run --only bench`, output `top-bench-cov`, 16 of 16 items); 12 pass on the RTL of 87e1f5f (scratch Verilator build, every run started by hand); 12 pass on the RTL of a4bc064 with the bench of 5060147 (scratch Verilator build, every run started by hand); with the RTL of 99d848f, late, core_reset, ahb_reset and borders fail; earlier 12 pass at both levels (the top's 16 items on commit ad2e0c5) | record r12-fixes-both-levels; `signoff run --only bench` of the top on ad2e0c5 |
-| coverage and mutants | 90% each; 26 of 30 and 14 of 20 | 71aa2d4: top lines 100%, branches 99.907% (mutants not run); c459c5a: engine lines and branches 100%, 29 of 30 and 19 of 20; top lines 100%, branches 99.907%, 27 of 30 and 16 of 20; d7ac963: top lines 100%, branches 99.907% (mutants not run); e242a1d: engine lines and branches 100%, 29 of 30 and 19 of 20; top lines 99.918%, branches 99.813%, 27 of 30 and 16 of 20; f09fe20: engine lines and branches 100%, 29 of 30 and 19 of 20; top lines 100%, branches 99.9%, 26 of 30 and 16 of 20; earlier top 27 of 30 and 16 of 20 (commit ad2e0c5); engine lines 100%, branches 100%, 28 of 30 and 19 of 20 (commit 8d2456f); survivors listed in `signoff/pending` | `.ci/run` of c459c5a; top's `signoff run --only lock,design,bench,coverage` of d7ac963 (output `top-bench-cov`); `.ci/run` of e242a1d and of f09fe20; `signoff run --only coverage,mutants` of the top on ad2e0c5; `.ci/run` of 8d2456f |
+| coverage and mutants | 90% each; 26 of 30 and 14 of 20 | 71aa2d4: top lines 100%, branches 99.907%, 27 of 30 and 16 of 20 (engine not run); c459c5a: engine lines and branches 100%, 29 of 30 and 19 of 20; top lines 100%, branches 99.907%, 27 of 30 and 16 of 20; d7ac963: top lines 100%, branches 99.907% (mutants not run); e242a1d: engine lines and branches 100%, 29 of 30 and 19 of 20; top lines 99.918%, branches 99.813%, 27 of 30 and 16 of 20; f09fe20: engine lines and branches 100%, 29 of 30 and 19 of 20; top lines 100%, branches 99.9%, 26 of 30 and 16 of 20; earlier top 27 of 30 and 16 of 20 (commit ad2e0c5); engine lines 100%, branches 100%, 28 of 30 and 19 of 20 (commit 8d2456f); survivors listed in `signoff/pending` | top's `signoff run --only lock,design,bench,coverage` and `--only mutants` of 71aa2d4 (outputs `top-bench`, `top-mutants`); `.ci/run` of c459c5a; top's `signoff run --only lock,design,bench,coverage` of d7ac963 (output `top-bench-cov`); `.ci/run` of e242a1d and of f09fe20; `signoff run --only coverage,mutants` of the top on ad2e0c5; `.ci/run` of 8d2456f |
 | engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | r12: +44.30 ps (ORFS report, ideal clocks); r8: +26.73 ps, TNS 0 (r7: +19.64 ps) | r12, commit a4bc064; r8, commit 865e627 |
 | top setup at SS after placement, functional mode | WNS -59 ps or better | r14: -59.74 ps, TNS -2,500.41 ps (missed by 0.74 ps; ORFS report, the engine's tree-stage views); r12: -35.55 ps, TNS -1,553.62 ps (met; ORFS report, views of r12's placed engine); r10: -7.35 ps, TNS -17.70 ps; h1 -67.45 ps before the boundary registers | r14, commit 2de2372 (flow f266d02); r12, commits a4bc064 and c6b5973; r10, commit ad2e0c5; h1 |
 | engine after the clock tree, flow's figures | setup and hold met | setup +3.17 ps, hold +15.01 ps, TNS 0, 904 hold cells; r9: +9.08 ps, +15.00 ps, 924 (r8: 2,751) | r12 (commit a4bc064); r9, commit 6cd4010 |
@@ -344,7 +344,11 @@ reference model).
   `.ci/run` from a clean clone with an empty HOME passed, with `make ci` in 109 minutes,
   throughput FIGURE 721.6, coverage at 100% of lines and branches (engine) and 100% of lines and
   99.907% of branches (top), and mutants at 29 of 30 and 19 of 20 (engine) and 27 of 30 and 16 of
-  20 (top), the same survivors as before.
+  20 (top), the same survivors as before. The CI run of the landed commit 1f2375e passed in 110
+  minutes. Commit 71aa2d4 adds a job to the bench's borders run. On it the top's `signoff run --only
+  lock,design,bench,coverage` passed (16 of 16 items, lines 100%, branches 99.907%), and so did the
+  top's `--only mutants` (27 of 30 and 16 of 20) and the engine's `--only lock,design,bench` (15 of
+  15 items); the engine's coverage and mutants were not run on it.
 - `make ci` and the engine's detailed route do not fit the machine's 47 GB side by side: the
   route holds about 25 GB, and the function sign-off can hold two Yosys processes of 9.5 GB each.
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
