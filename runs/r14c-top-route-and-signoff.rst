@@ -83,13 +83,6 @@ The worst paths::
 Figures: power 248.62 mW (each engine at the 39.64 mW of its own run), clock latency 533.4 ps at
 SS, clock skew 291.4 ps, 56,804 timed endpoints.
 
-The result slices' valid flops hang on long leaf nets of the register tree.
-``clknet_leaf_34_clock_register_root_net_regs`` (a BUFx24 with 30 sinks, among them
-``g_boundary[0].u_result_slice/out_valid``) has its pins spread over 130 um in x, and
-``clknet_leaf_37`` over about 150 um. Why the tree builder made those clusters was not traced in
-this run. The port skew is close to r12's (130.8 against 138.9 ps at SS) although the route
-changed, which points at the tree rather than the route; that too was not traced.
-
 The tree behind the port skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -113,7 +106,10 @@ Three causes show in the tree:
 - Each AXI gate clocks registers both in the hub and in the strip (``_312_``'s split gates 9 and 10
   in the hub at 553 to 571 ps, splits 1 to 7 in the strip at 651 to 658 ps).
 
-The clock slew comes from leaf nets such as ``clkbuf_leaf_37``, whose 30 sinks spread over 155 um.
+The clock slew comes from long leaf nets of the register tree. On the final database,
+``clknet_leaf_34_clock_register_root_net_regs`` (a BUFx24 with 30 sinks, among them
+``g_boundary[0].u_result_slice/out_valid``) spreads its pins over 130 um in x, and
+``clknet_leaf_37`` over about 150 um; why the tree builder made those clusters was not traced.
 A trial script on a copy of that database moved leaf nets and gates onto earlier tree nets after the
 tree (outside the checkout, not part of the flow): it brought the SS outliers from 294 to 78 and the
 clock slew at TT from 119.9 to 56.6 ps, but left 52 AR and AW slice registers 165 ps late, worsened
@@ -134,7 +130,10 @@ The bench on commit 71aa2d4
 ``signoff run signoff/sgm_top.toml --only lock,design,bench,coverage`` on commit 71aa2d4 (the
 borders run's new job), at four jobs beside the route (output ``top-bench`` outside the checkout,
 71 min): 16 of 16 bench items pass, lines 100% (2,449 of 2,449), branches 99.907% (1,071 of
-1,072), throughput 721.6 pixels a kcycle.
+1,072), throughput 721.6 pixels a kcycle. On the same commit the top's ``--only mutants`` passed
+(27 of 30 and 16 of 20, output ``top-mutants``, 39 min) and the engine's ``--only
+lock,design,bench`` passed (15 of 15 items, output ``eng-bench``). The engine's coverage and
+mutants were not run on it.
 
 r14d: the ECO stage on r14c, stopped
 ------------------------------------

@@ -930,7 +930,7 @@ violations.
      - 71aa2d4 (layout of 07cec63)
      - final database and 23 sign-off checks
      - -1.6 ps (sign-off, func, SS; 4 endpoints)
-     - -0.004 ps (sign-off)
+     - -3.98 ps (sign-off, func, SS)
      - -3.9 ps (sign-off, FF; 3 endpoints)
      - 0
      - 0 after pass 6 (16,921 after pass 0), 1 h 30 min at ten threads
@@ -938,7 +938,7 @@ violations.
      - r14c-top-route-and-signoff
    * - r14d
      - top, the ECO stage on r14c's route (slew, setup, hold; wires kept)
-     - 87fb998
+     - 71aa2d4
      - ECO route, stopped by its process group in its third try
      - +8.57 ps in the ECO's own view (-50.24 ps before)
      - n/a

@@ -21,12 +21,13 @@ are the port block, the clock tree and the repair and hold buffers.
 ![Top after detailed routing](doc/images/top_final.png)
 
 The top after its detailed route (run r14c, RTL of commit 2de2372, the layout flow of commit
-07cec63, drawn by the same script from its final database with `SGM_WIRE_LAYERS=M7`). The six engines are grey, and the hub runs between their two rows. Blue is
-the read DMA, green the write merge, yellow the scheduler, magenta the AHB registers at the west
-end and red the AXI port, most of whose slices stand in the thin south strip under the lower
-engines. Cyan is the routed M7 (55,887 um in the router's count): the nets between the strip and
-the hub cross the lower engines straight on M7 (record `runs/r11-top-over-engines.rst` gives why
-the global router needs the engines opened for that).
+07cec63, drawn by the same script from its final database with `SGM_WIRE_LAYERS=M7`). The six
+engines are grey, and the hub runs between their two rows. Blue is the read DMA, green the write
+merge, yellow the scheduler, magenta the AHB registers at the west end and red the AXI port, most of
+whose slices stand in the thin south strip under the lower engines. Cyan is the routed M7 (55,887 um
+in the router's count): the nets between the strip and the hub cross the lower engines straight on
+M7 (record `runs/r11-top-over-engines.rst` gives why the global router needs the engines opened for
+that).
 
 ## Status
 
@@ -230,23 +231,22 @@ global route database routed without overflow and with its guides a row above th
 tree and global route were run again with it (r14b): no overflow, 644,612 um, setup +5.47 ps and
 hold +15.02 ps after the repair.
 
-Run r14c (record `runs/r14c-top-route-and-signoff.rst`) took r14b's global route to the top's
-final database. The detailed route ended clean after seven passes (1 h 30 min at ten threads, peak
-18.1 GB, 563,604 um), with no marker left at the engines' pin edge. `signoff run --only` of 23
-checks on it (output `top-final`, the engine's ECO database merged) passes 15 of them, among them
-LVS, routing, equivalence, power (248.62 mW) and IR drop (0.900% against 1.5%, with the denser M7).
-The crossings check passes every item of the list on the final database, the AHB phase flops
-included, so its pending row is removed, and so is the IR row. Setup misses by 1.6 ps at SS (4
-endpoints, `m_axi_rvalid` into an AXI clock gate's enable) and hold by 3.9 ps at FF (3 endpoints,
-a scan path into the AXI W slice); recovery and removal from both resets are met. Slew is over on
-12 pins at SS, the port skew is 130.8 ps at SS against 58.8 ps, and the clock slew at TT 189.5 ps
-on 42 pins, at result slice flops on leaf nets that span up to 150 um. The RTL comparison finds
-r10's differences again.
-The ECO stage on that route (r14d, wires kept) repaired setup and hold in its own view, but its
-route stopped twice with DRT-1231 at scan enable pins of untouched cells and stood at 3,612 markers
-after two passes of its second try, so it was stopped and nothing of it was judged. The port skew's
-cause, read from the tree's database, is in the same record: the tree builder's gated and ungated
-trees are about 130 ps apart, and the AXI strip's gates hang on long repeated wires.
+Run r14c (record `runs/r14c-top-route-and-signoff.rst`) took r14b's global route to the top's final
+database. The detailed route ended clean after seven passes (1 h 30 min at ten threads, peak 18.1
+GB, 563,604 um), with no marker left at the engines' pin edge. `signoff run --only` of 23 checks on
+it (output `top-final`, the engine's ECO database merged) passes 15 of them, among them LVS,
+routing, equivalence, power (248.62 mW) and IR drop (0.900% against 1.5%, with the denser M7). The
+crossings check passes every item of the list on the final database, the AHB phase flops included,
+so its pending row is removed, and so is the IR row. Setup misses by 1.6 ps at SS (4 endpoints,
+`m_axi_rvalid` into an AXI clock gate's enable) and hold by 3.9 ps at FF (3 endpoints, a scan path
+into the AXI W slice); recovery and removal from both resets are met. Slew is over on 12 pins at SS,
+the port skew is 130.8 ps at SS against 58.8 ps, and the clock slew at TT 189.5 ps on 42 pins, at
+result slice flops on leaf nets that span up to 150 um. The RTL comparison finds r10's differences
+again. The ECO stage on that route (r14d, wires kept) repaired setup and hold in its own view, but
+its route stopped twice with DRT-1231 at scan enable pins of untouched cells and stood at 3,612
+markers after two passes of its second try, so it was stopped and nothing of it was judged. The port
+skew's cause, read from the tree's database, is in the same record: the tree builder's gated and
+ungated trees are about 130 ps apart, and the AXI strip's gates hang on long repeated wires.
 
 
 | target | limit | measured | run |
