@@ -348,7 +348,10 @@ reference model).
   minutes. Commit 71aa2d4 adds a job to the bench's borders run. On it the top's `signoff run --only
   lock,design,bench,coverage` passed (16 of 16 items, lines 100%, branches 99.907%), and so did the
   top's `--only mutants` (27 of 30 and 16 of 20) and the engine's `--only lock,design,bench` (15 of
-  15 items); the engine's coverage and mutants were not run on it.
+  15 items); the engine's coverage and mutants were not run on it. On commit bce37d0, `.ci/run`
+  from a clean clone beside the checkout with an empty HOME passed, with `make ci` in 90 minutes,
+  throughput FIGURE 721.6, and mutants at 29 of 30 and 19 of 20 (engine) and 27 of 30 and 16 of 20
+  (top).
 - `make ci` and the engine's detailed route do not fit the machine's 47 GB side by side: the
   route holds about 25 GB, and the function sign-off can hold two Yosys processes of 9.5 GB each.
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
