@@ -335,9 +335,12 @@ $(T)/final.done: $(T)/cts.hash $(E)/final.hash | $(T)/route.done $(E)/final.done
 # pins at SS (long hub-to-strip wires, with no repair after the global
 # route) and hold by 273 ps at one result slice, whose split clock gates
 # are clocked about 600 ps apart. The stage is not yet on the default path.
+# With r14c's wires kept, its route (run r14d) stopped twice with DRT-1231 at
+# scan enable pins of cells that the edits had not touched, so every wire is
+# routed again from the guides, as on the engine.
 T_ECO_RESULTS = $(T)/results/asap7/sgm_top/eco
 T_ECO_LOGS = $(T)/logs/asap7/sgm_top/eco
-T_ECO_MARGINS = $(ECO_SHARED) SGM_ECO_SIGNAL_LAYERS=M2-M7 SGM_GRT_OPEN_MASTERS=sgm_engine \
+T_ECO_MARGINS = $(ECO_SHARED) SGM_ECO_SIGNAL_LAYERS=M2-M7 SGM_GRT_OPEN_MASTERS=sgm_engine SGM_ECO_REROUTE_ALL=1 \
   SGM_ECO_HOLD_MARGIN=15 SGM_ECO_HOLD_SETUP_KEEP=100 SGM_ECO_HOLD_CELLS_AN_ENDPOINT=10
 $(T)/eco.hash: $(T)/cts.hash FORCE
 	@$(STAMP) $@ $(T)/cts.hash $(E)/abstract.hash flow/extract.tcl flow/eco.tcl flow/grt_open_blocks.tcl $(T_ECO_MARGINS)
