@@ -947,6 +947,17 @@ violations.
      - 4,204 after pass 0 and 3,612 after pass 1 (try 2); DRT-1231 at scan enable pins in tries 1 and 2
      - n/a
      - r14c-top-route-and-signoff
+   * - r14f
+     - top, the ECO stage on r14c's route, every wire routed again from the guides
+     - dbe0ead
+     - ECO database (variant eco) and 16 sign-off checks
+     - +25.4 ps (sign-off, func, SS)
+     - 0
+     - -1.7 ps (sign-off, FF; 2 endpoints)
+     - 0
+     - 0 after pass 6 (17,097 after pass 0), 55 min at ten threads
+     - 563,616 um
+     - r14f-top-eco
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants. The burst run's fix and the function sign-off of both
