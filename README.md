@@ -248,6 +248,15 @@ markers after two passes of its second try, so it was stopped and nothing of it 
 skew's cause, read from the tree's database, is in the same record: the tree builder's gated and
 ungated trees are about 130 ps apart, and the AXI strip's gates hang on long repeated wires.
 
+Run r14f (record `runs/r14f-top-eco.rst`, commit dbe0ead) ran the same ECO stage on r14c's route
+with every wire routed again from the guides, as on the engine. Its route ended clean after seven
+passes in 55 minutes at ten threads. `signoff run --only` of 16 checks on its database (output
+`top-eco`) passes 12, setup among them at every corner in both modes (+25.4 ps at SS). Hold misses
+by 1.7 ps at FF at 2 scan inputs, which the stage's own view did not show, and slew is over on 10
+pins at SS, at long nets from the hub to the strip down the channels between the lower engines,
+which the stage's slew repair, working on the global route's parasitics, found under the limit.
+Port skew (129.9 ps) and clock slew (189.4 ps) are r14c's tree's.
+
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -263,8 +272,8 @@ ungated trees are about 130 ps apart, and the AXI strip's gates hang on long rep
 | engine detailed route | clean | 0 violations, 1 h 08 min at eight threads, peak 26.8 GB, 384,731 um; the sign-off's routing check passes; r9: 2 h 22 min, 387,214 um (r7 had 3 markers at memory pins) | r12 (base variant), `signoff run --only` (default output); r9 |
 | top global route | no overflow | r14b (engines blocked on M2 to M4 while it runs, taken on by r14c): 0 overflow, 644,612 um, after its repair setup +5.47 ps and hold +15.02 ps; r14: 0 overflow, 644,997 um, after its repair setup +6.34 ps and hold +15.02 ps (847 slew buffers at the 35% margin, 60 hold buffers); r12: 0 overflow, 646,763 um, after its repair setup +5.87 ps and hold +11.61 ps; r11: 0 overflow, 643,545 um at the first route (one extra iteration), with the engines open on M7 to the router; both incremental routes after the repair on its parasitics without overflow (setup +5.8 ps, hold +2.9 ps in the flow's view); r10: 697,267 um, and its incremental route stopped with GRT-0232 | r14b, commit 07cec63; r14; r12; r11, commit c770c57's flow on r10's tree (record r11-top-over-engines); r10 |
 | top detailed route | clean | r14c: 0 violations after seven passes (16,921, 2,008, 1,090, 22, 1, 1, 0), 1 h 30 min at ten threads, peak 18.1 GB, 563,604 um (55,887 um on M7); the sign-off's routing check passes (met); r14: stopped in its sixteenth pass, 8 markers after the fifteenth (17,261, 2,223, 1,455, 69, 21, 21, then 10 and 8), all at the lower engines' pin edge on M3, 3 h 22 min at ten threads, peak 26.9 GB (not met); r12: 0 violations after 35 iterations (2 h 55 min at six threads, peak 21.2 GB, 565,697 um, 58,378 um on M7), the last 5 markers at the lower engines' top edge on M3 from iteration 8; the sign-off's routing check passes; r11: 0 violations after seven iterations (2 h 19 min at seven threads, peak 16.3 GB, 564,482 um, 62,647 um of it on M7); the sign-off's routing check passes; r10 also clean (615,541 um, 5,450 um on M7) | r14c (layout of commit 07cec63), output `top-final`; r14; r12, `signoff run --only` (output `r12-top-layout`); r11, commit c770c57's flow (output `r11-top-layout`); r10 |
-| top setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | r14c: setup -1.6 ps at SS at 4 endpoints (`m_axi_rvalid` to `u_axi_port/_312__split3/ENA`), hold -3.9 ps at FF at 3 endpoints in both modes (`u_write_merge/out_data[301]` to the SI pin of `u_axi_port/u_w_slice/out_data[34]`), recovery and removal met (missed); r12: setup -1.8 ps at SS at one endpoint (`m_axi_rdata[71]` to `u_axi_port/r_data[71]`), hold -4.6 ps at FF at two result slice registers, removal in shift from `rst_n` -22.7 ps at FF, from `hresetn` met (missed); r11 func: setup +20.4 ps at SS, output setup +170.6 ps, hold +34.0 ps at SS and +2.3 ps at FF (met); shift: setup +154.6 ps (met), removal from `hresetn` into the AHB reset synchronizer -35.5 ps at SS, -28.9 ps at FF (missed); r10: setup -671.1 ps, hold -321.3 ps | r14c (RTL of 2de2372, the engine's ECO database merged), output `top-final`; r12 (RTL of a4bc064, SDC of c6b5973, the engine's base route merged), output `r12-top-layout`; r11 (RTL of commit ad2e0c5, flow of commit c770c57), output `r11-top-layout`; r10 |
-| top slew, clocks | within Liberty and the SDC; port skew at most 58.8 ps, clock slew 60 ps at TT | r14c: slew on 12 pins at SS, worst 460.9 ps; port skew 130.8 ps at SS, 103.5 ps at TT, 87.8 ps at FF; clock slew 189.5 ps at TT on 42 pins (missed); r12: slew on 58 pins at SS, worst 459.1 ps; port skew 138.9 ps at SS (AXI slices early); clock slew 105.6 ps at TT on 15 pins (missed); r11: slew on 4 pins at SS, worst 342.3 ps (r10: 535 pins, worst 1.51 ns); port skew 119.0 ps at SS with the AXI slices early (r10: 255.3 ps late); clock slew 134.9 ps at TT on 26 pins (missed) | same |
+| top setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | r14f (ECO on r14c, every wire routed again): setup +25.4 ps at SS, met at every corner in both modes; hold -1.7 ps at FF at 2 endpoints in both modes (`scan_in[26]` to the SI pin of `u_read_dma/g_receive[3].luma_cursor[15]`) (missed); r14c: setup -1.6 ps at SS at 4 endpoints (`m_axi_rvalid` to `u_axi_port/_312__split3/ENA`), hold -3.9 ps at FF at 3 endpoints in both modes (`u_write_merge/out_data[301]` to the SI pin of `u_axi_port/u_w_slice/out_data[34]`), recovery and removal met (missed); r12: setup -1.8 ps at SS at one endpoint (`m_axi_rdata[71]` to `u_axi_port/r_data[71]`), hold -4.6 ps at FF at two result slice registers, removal in shift from `rst_n` -22.7 ps at FF, from `hresetn` met (missed); r11 func: setup +20.4 ps at SS, output setup +170.6 ps, hold +34.0 ps at SS and +2.3 ps at FF (met); shift: setup +154.6 ps (met), removal from `hresetn` into the AHB reset synchronizer -35.5 ps at SS, -28.9 ps at FF (missed); r10: setup -671.1 ps, hold -321.3 ps | r14f (commit dbe0ead), output `top-eco`; r14c (RTL of 2de2372, the engine's ECO database merged), output `top-final`; r12 (RTL of a4bc064, SDC of c6b5973, the engine's base route merged), output `r12-top-layout`; r11 (RTL of commit ad2e0c5, flow of commit c770c57), output `r11-top-layout`; r10 |
+| top slew, clocks | within Liberty and the SDC; port skew at most 58.8 ps, clock slew 60 ps at TT | r14f: slew on 10 pins at SS, worst 412.8 ps (`wire11339/A`); port skew 129.9 ps at SS; clock slew 189.4 ps at TT on 43 pins (missed); r14c: slew on 12 pins at SS, worst 460.9 ps; port skew 130.8 ps at SS, 103.5 ps at TT, 87.8 ps at FF; clock slew 189.5 ps at TT on 42 pins (missed); r12: slew on 58 pins at SS, worst 459.1 ps; port skew 138.9 ps at SS (AXI slices early); clock slew 105.6 ps at TT on 15 pins (missed); r11: slew on 4 pins at SS, worst 342.3 ps (r10: 535 pins, worst 1.51 ns); port skew 119.0 ps at SS with the AXI slices early (r10: 255.3 ps late); clock slew 134.9 ps at TT on 26 pins (missed) | same |
 | engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 387.8 to 472.1 ps at SS, 9 to 16 stages, clock slew 36.6 ps at TT (missed; split gates gave 490.4 ps in run c3, gates held at the pin 502.1 ps in run c1a) | r9, commit 6cd4010, placement parasitics; routed r9: the sign-off's clocks check passes, its latency figure 381.4 ps and skew 81.3 ps at SS |
 | clock insertion, top pin to any flop | at most 595 ps | 1,550.1 ps at the top's registers and 992.2 ps at the engines' flops, engine pins at 550.4 ps (missed); with the hub trunk 123.9 to 373.4 ps at the engine pins and up to 1,041.9 ps at the top's registers (placement estimate) | r7, commit e6ca0f5, `scripts/clock_insertion.tcl` on its final databases (record r7s-signoff); c2b, commit 86c543b, on r7's placed top |
 | engine cells (synthesized, size check's count) | 24,000 planned, 72,000 allowed | r12: 60,216 (64,104 in all; met); r9: 60,068; r8: 60,506; r7: 72,223 | r12, commit a4bc064, `signoff run --only` (default output); r9 |
@@ -287,10 +296,9 @@ the engine, both size bars, the top's aspect (from the outline), channels, flops
 SLVT, scan shift, idle power (r7), the engine's setup and hold in both modes at every corner,
 routing, LVS, equivalence, RTL comparison, gate-level runs, electrical, clocks, grid, power and
 IR drop (r14e), and the top's global and detailed routes, LVS, routing, equivalence, grid, power,
-IR drop and crossings (r14c). Missed: the top's setup after placement (r14, by 0.74 ps; the plan's
-placement target, not a sign-off check). Missed and open in `signoff/pending`: the top's setup
-(1.6 ps) and hold (3.9 ps), its slew, port skew and clock slew, and its RTL comparison (all
-r14c), the engine's tree against the specification's 330 ps and the clock's insertion from the
+IR drop and crossings (r14c), and the top's setup at every corner (r14f). Missed: the top's setup after placement (r14, by 0.74 ps; the plan's
+placement target, not a sign-off check). Missed and open in `signoff/pending`: the top's hold
+(1.7 ps), its slew, port skew and clock slew (r14f), its RTL comparison (r14c), the engine's tree against the specification's 330 ps and the clock's insertion from the
 top pin, flat timing, the top's gate-level runs, DRC, and SIGNOFF PASS at either level.
 
 ## RTL freeze
