@@ -68,3 +68,14 @@ between ``u_engine4`` and ``u_engine5`` (x 416.4 to 426.4 um), with no repeater 
 global route's parasitics the stage found no pin over the limit, so its slew repair, which works on
 those, buffered only the nets within its 35% margin and left these. The port skew and clock slew
 are the tree's, which the ECO does not touch; run r15 rebuilds the tree.
+
+DRC of the ECO database's GDS
+-----------------------------
+
+``signoff run signoff/sgm_top.toml -D variant=eco --only drc`` at three jobs beside r15's route
+and ECO (output ``top-eco-drc``, 1 h 58 min): the kit's deck ran on 512 of the die's 2,560
+windows, drawn by the check, and every judged rule passes; 490,894 markers lie in 21 rules that the
+check notes stock blocks break too and does not judge. The check failed only on the pending row
+``sgm_top:drc`` (the whole run r7w's 50,267 markers at the grid's via stacks), under which nothing
+fails any more, so the row is removed. This is the first routed top with the grid of
+flow/top_pdn.tcl through the deck; the other 2,048 windows were not run.
