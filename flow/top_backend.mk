@@ -10,10 +10,27 @@ export SGM_SDC_PATH = flow/sdc/sgm_top.sdc
 # grows only the top's own registers, their gated branches and hclk, from a
 # root on the trunk, so it no longer pads the registers with delay buffers
 # to match the engines' internal tree path.
+# The builder takes the clock gates on clock_register_root as a tree of
+# their own (its "macros"). With its own clustering it grouped them in fours
+# up to 402 um across, and the AXI strip's gates then hung on long repeated
+# wires and clocked their registers up to 165 ps (SS) after the mean of all
+# the clock's registers (run r14b). Groups of up to 10 gates within 80 um
+# bring them back to 73 ps at the tree (placement parasitics). The
+# registers' own leaf groups of 30 within 50 um had a BUFx24 drive 30
+# result slice flops across 150 um, at a clock slew of 120 ps (TT) against
+# 60 ps; groups of 20 within 30 um leave one pin over.
 export PRE_CTS_TCL = flow/top_clock_trunk.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list "$(SGM_CLOCK_BUFFERS)" \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 50
+  -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+  -macro_clustering_size 10 -macro_clustering_max_diameter 80
+# The builder leaves the ungated registers about 120 ps (SS) before the gated
+# ones, and some split gates' single far registers 55 ps before their
+# siblings; flow/top_tree_balance.tcl pads them after the tree
+export SGM_POST_TREE_TCL = flow/top_tree_balance.tcl
+export SGM_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export SGM_BALANCE_LEAF_UM = 40
+export SGM_BALANCE_GATE_PS = 40
 
 # The engines' layout joins the top's GDS
 export ADDITIONAL_GDS = $(SGM_ENGINE_GDS)
