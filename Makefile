@@ -313,7 +313,7 @@ $(T)/place.done: $(T)/place.hash | $(T)/floorplan.done
 # Clock tree, routing and GDS
 T_BACK_FLOW = $(subst flow/sgm_top.mk,flow/top_backend.mk,$(T_FLOW)) SGM_ENGINE_GDS=$(abspath $(E_FINAL_RESULTS))/6_final.gds
 $(T)/cts.hash: $(T)/place.hash FORCE
-	@$(STAMP) $@ $(T)/place.hash $(BACKEND_SCRIPTS) flow/top_backend.mk flow/top_layer_rc.tcl flow/top_clock_trunk.tcl flow/top_tree_balance.tcl flow/grt_open_blocks.tcl
+	@$(STAMP) $@ $(T)/place.hash $(BACKEND_SCRIPTS) flow/top_backend.mk flow/top_layer_rc.tcl flow/top_clock_trunk.tcl flow/top_post_cts.tcl flow/top_tree_balance.tcl flow/grt_open_blocks.tcl
 $(T)/cts.done: $(T)/cts.hash | $(T)/place.done
 	$(T_BACK_FLOW) do-cts
 	tclsh scripts/count_slvt $(T_RESULTS)

@@ -1,12 +1,6 @@
 # After the clock tree: the port budgets follow the built tree, so the
 # constraints are read again before setup and hold repair.
 sgm_attach_memory_clocks
-# A level's own balance of its tree (flow/top_tree_balance.tcl at the top),
-# ahead of the constraints, whose port budgets count from a register picked
-# by its arrival
-if {[info exists ::env(SGM_POST_TREE_TCL)] && $::env(SGM_POST_TREE_TCL) ne ""} {
-  source $::env(SGM_POST_TREE_TCL)
-}
 set ::clock_tree_built 1
 source $::env(SGM_SDC_PATH)
 estimate_parasitics -placement

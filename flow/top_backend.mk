@@ -27,7 +27,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # The builder leaves the ungated registers about 120 ps (SS) before the gated
 # ones, and some split gates' single far registers 55 ps before their
 # siblings; flow/top_tree_balance.tcl pads them after the tree
-export SGM_POST_TREE_TCL = flow/top_tree_balance.tcl
+export POST_CTS_TCL = flow/top_post_cts.tcl
 export SGM_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export SGM_BALANCE_LEAF_UM = 40
 export SGM_BALANCE_GATE_PS = 40

@@ -1,8 +1,8 @@
 # Ungated registers of the top behind its gated ones
 #
-# Sourced by flow/post_cts.tcl (SGM_POST_TREE_TCL) once the tree is built,
-# before the constraints are read again: the port budgets count from the
-# register nearest the mean arrival, which this step moves.
+# Sourced by flow/top_post_cts.tcl once the tree is built, before the
+# constraints are read again: the port budgets count from the register
+# nearest the mean arrival, which this step moves.
 #
 # The tree builder grows the top's clock gates and its ungated registers as
 # two trees from clock_register_root ("for macros" and "_regs" in its log)
