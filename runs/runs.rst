@@ -958,6 +958,28 @@ violations.
      - 0 after pass 6 (17,097 after pass 0), 55 min at ten threads
      - 563,616 um
      - r14f-top-eco
+   * - r15
+     - top, the tree rebuilt on r14b's placement with its balance, routed
+     - 68f3478
+     - final database and 5 sign-off checks
+     - -3.5 ps (sign-off, func, SS; 4 endpoints)
+     - n/a
+     - +5.9 ps (sign-off, FF)
+     - 0
+     - 0 after pass 6 (16,793 after pass 0), 1 h 20 min at ten threads
+     - 562,953 um
+     - r15-top-tree-balance
+   * - r15e
+     - top, the ECO stage on r15's route, every wire routed again
+     - 68f3478
+     - ECO database (variant eco) and 18 sign-off checks
+     - +7.6 ps (sign-off, func, SS)
+     - 0
+     - +14.3 ps (sign-off, FF)
+     - 0
+     - 0 after pass 4 (16,969 after pass 0), 1 h 03 min at ten threads
+     - 562,985 um
+     - r15-top-tree-balance
 
 The testbench and mutant figures of commit 1fd4792 are in the record bench-and-mutants, and those after the
 AXI path fixes in bench-coverage-mutants. The burst run's fix and the function sign-off of both

@@ -20,8 +20,8 @@ are the port block, the clock tree and the repair and hold buffers.
 
 ![Top after detailed routing](doc/images/top_final.png)
 
-The top after its detailed route (run r14c, RTL of commit 2de2372, the layout flow of commit
-07cec63, drawn by the same script from its final database with `SGM_WIRE_LAYERS=M7`). The six
+The top after its ECO (run r15e, RTL of commit 2de2372, the layout flow of commit 68f3478,
+drawn by the same script from its final database with `SGM_WIRE_LAYERS=M7`). The six
 engines are grey, and the hub runs between their two rows. Blue is the read DMA, green the write
 merge, yellow the scheduler, magenta the AHB registers at the west end and red the AXI port, most of
 whose slices stand in the thin south strip under the lower engines. Cyan is the routed M7 (55,887 um
@@ -257,6 +257,19 @@ pins at SS, at long nets from the hub to the strip down the channels between the
 which the stage's slew repair, working on the global route's parasitics, found under the limit.
 Port skew (129.9 ps) and clock slew (189.4 ps) are r14c's tree's.
 
+Run r15 (record `runs/r15-top-tree-balance.rst`, commits 9f83259 and 68f3478) rebuilt the top's
+tree on r14b's placement: the clock gates' tree in groups of ten within 80 um, the registers' leaves
+of 20 within 30 um, and a balance step after the tree (`flow/top_tree_balance.tcl`) that moves far
+ungated registers to the nearest leaf, buffers the ungated tree's root until it meets the gated
+registers' mean, and buffers below gates whose registers come over 40 ps early. It routed clean in
+seven passes, and the ECO stage on it (r15e) routed clean in five. `signoff run --only` of 18
+checks on r15e (output `r15e`) passes setup and hold in both modes at every corner (setup +7.6 ps
+at SS, hold +14.3 ps at FF), the clock slew (27.3 ps at TT), crossings, LVS, routing, equivalence
+and DRC on 512 of 2,560 windows. Port skew misses at one register (`u_axi_port/r_data[28]`, 88.2
+ps at SS, where r14c had 138 registers over at 130.8 ps), and slew is over on 8 pins at SS. Its
+power and IR figures left the engines out (no engine sign-off report in that checkout's build), so
+the IR figure with them is r14f's 0.900% on the same grid.
+
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -272,8 +285,8 @@ Port skew (129.9 ps) and clock slew (189.4 ps) are r14c's tree's.
 | engine detailed route | clean | 0 violations, 1 h 08 min at eight threads, peak 26.8 GB, 384,731 um; the sign-off's routing check passes; r9: 2 h 22 min, 387,214 um (r7 had 3 markers at memory pins) | r12 (base variant), `signoff run --only` (default output); r9 |
 | top global route | no overflow | r14b (engines blocked on M2 to M4 while it runs, taken on by r14c): 0 overflow, 644,612 um, after its repair setup +5.47 ps and hold +15.02 ps; r14: 0 overflow, 644,997 um, after its repair setup +6.34 ps and hold +15.02 ps (847 slew buffers at the 35% margin, 60 hold buffers); r12: 0 overflow, 646,763 um, after its repair setup +5.87 ps and hold +11.61 ps; r11: 0 overflow, 643,545 um at the first route (one extra iteration), with the engines open on M7 to the router; both incremental routes after the repair on its parasitics without overflow (setup +5.8 ps, hold +2.9 ps in the flow's view); r10: 697,267 um, and its incremental route stopped with GRT-0232 | r14b, commit 07cec63; r14; r12; r11, commit c770c57's flow on r10's tree (record r11-top-over-engines); r10 |
 | top detailed route | clean | r14c: 0 violations after seven passes (16,921, 2,008, 1,090, 22, 1, 1, 0), 1 h 30 min at ten threads, peak 18.1 GB, 563,604 um (55,887 um on M7); the sign-off's routing check passes (met); r14: stopped in its sixteenth pass, 8 markers after the fifteenth (17,261, 2,223, 1,455, 69, 21, 21, then 10 and 8), all at the lower engines' pin edge on M3, 3 h 22 min at ten threads, peak 26.9 GB (not met); r12: 0 violations after 35 iterations (2 h 55 min at six threads, peak 21.2 GB, 565,697 um, 58,378 um on M7), the last 5 markers at the lower engines' top edge on M3 from iteration 8; the sign-off's routing check passes; r11: 0 violations after seven iterations (2 h 19 min at seven threads, peak 16.3 GB, 564,482 um, 62,647 um of it on M7); the sign-off's routing check passes; r10 also clean (615,541 um, 5,450 um on M7) | r14c (layout of commit 07cec63), output `top-final`; r14; r12, `signoff run --only` (output `r12-top-layout`); r11, commit c770c57's flow (output `r11-top-layout`); r10 |
-| top setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | r14f (ECO on r14c, every wire routed again): setup +25.4 ps at SS, met at every corner in both modes; hold -1.7 ps at FF at 2 endpoints in both modes (`scan_in[26]` to the SI pin of `u_read_dma/g_receive[3].luma_cursor[15]`) (missed); r14c: setup -1.6 ps at SS at 4 endpoints (`m_axi_rvalid` to `u_axi_port/_312__split3/ENA`), hold -3.9 ps at FF at 3 endpoints in both modes (`u_write_merge/out_data[301]` to the SI pin of `u_axi_port/u_w_slice/out_data[34]`), recovery and removal met (missed); r12: setup -1.8 ps at SS at one endpoint (`m_axi_rdata[71]` to `u_axi_port/r_data[71]`), hold -4.6 ps at FF at two result slice registers, removal in shift from `rst_n` -22.7 ps at FF, from `hresetn` met (missed); r11 func: setup +20.4 ps at SS, output setup +170.6 ps, hold +34.0 ps at SS and +2.3 ps at FF (met); shift: setup +154.6 ps (met), removal from `hresetn` into the AHB reset synchronizer -35.5 ps at SS, -28.9 ps at FF (missed); r10: setup -671.1 ps, hold -321.3 ps | r14f (commit dbe0ead), output `top-eco`; r14c (RTL of 2de2372, the engine's ECO database merged), output `top-final`; r12 (RTL of a4bc064, SDC of c6b5973, the engine's base route merged), output `r12-top-layout`; r11 (RTL of commit ad2e0c5, flow of commit c770c57), output `r11-top-layout`; r10 |
-| top slew, clocks | within Liberty and the SDC; port skew at most 58.8 ps, clock slew 60 ps at TT | r14f: slew on 10 pins at SS, worst 412.8 ps (`wire11339/A`); port skew 129.9 ps at SS; clock slew 189.4 ps at TT on 43 pins (missed); r14c: slew on 12 pins at SS, worst 460.9 ps; port skew 130.8 ps at SS, 103.5 ps at TT, 87.8 ps at FF; clock slew 189.5 ps at TT on 42 pins (missed); r12: slew on 58 pins at SS, worst 459.1 ps; port skew 138.9 ps at SS (AXI slices early); clock slew 105.6 ps at TT on 15 pins (missed); r11: slew on 4 pins at SS, worst 342.3 ps (r10: 535 pins, worst 1.51 ns); port skew 119.0 ps at SS with the AXI slices early (r10: 255.3 ps late); clock slew 134.9 ps at TT on 26 pins (missed) | same |
+| top setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | r15e (ECO on r15's balanced tree): setup +7.6 ps at SS, hold +14.3 ps at FF, met at every corner in both modes (met); r15 before its ECO: setup -3.5 ps at SS, hold met; r14f (ECO on r14c, every wire routed again): setup +25.4 ps at SS, met at every corner in both modes; hold -1.7 ps at FF at 2 endpoints in both modes (`scan_in[26]` to the SI pin of `u_read_dma/g_receive[3].luma_cursor[15]`) (missed); r14c: setup -1.6 ps at SS at 4 endpoints (`m_axi_rvalid` to `u_axi_port/_312__split3/ENA`), hold -3.9 ps at FF at 3 endpoints in both modes (`u_write_merge/out_data[301]` to the SI pin of `u_axi_port/u_w_slice/out_data[34]`), recovery and removal met (missed); r12: setup -1.8 ps at SS at one endpoint (`m_axi_rdata[71]` to `u_axi_port/r_data[71]`), hold -4.6 ps at FF at two result slice registers, removal in shift from `rst_n` -22.7 ps at FF, from `hresetn` met (missed); r11 func: setup +20.4 ps at SS, output setup +170.6 ps, hold +34.0 ps at SS and +2.3 ps at FF (met); shift: setup +154.6 ps (met), removal from `hresetn` into the AHB reset synchronizer -35.5 ps at SS, -28.9 ps at FF (missed); r10: setup -671.1 ps, hold -321.3 ps | r15e and r15 (commit 68f3478), outputs `r15e`, `r15-base`; r14f (commit dbe0ead), output `top-eco`; r14c (RTL of 2de2372, the engine's ECO database merged), output `top-final`; r12 (RTL of a4bc064, SDC of c6b5973, the engine's base route merged), output `r12-top-layout`; r11 (RTL of commit ad2e0c5, flow of commit c770c57), output `r11-top-layout`; r10 |
+| top slew, clocks | within Liberty and the SDC; port skew at most 58.8 ps, clock slew 60 ps at TT | r15e: slew on 8 pins at SS, worst 423.3 ps; port skew 88.2 ps at SS at one register, `u_axi_port/r_data[28]` (68.7 ps at TT, met at FF); clock slew met, 27.3 ps at TT (port skew and slew missed); r15: port skew 89.6 ps at SS, 22 registers; r14f: slew on 10 pins at SS, worst 412.8 ps (`wire11339/A`); port skew 129.9 ps at SS; clock slew 189.4 ps at TT on 43 pins (missed); r14c: slew on 12 pins at SS, worst 460.9 ps; port skew 130.8 ps at SS, 103.5 ps at TT, 87.8 ps at FF; clock slew 189.5 ps at TT on 42 pins (missed); r12: slew on 58 pins at SS, worst 459.1 ps; port skew 138.9 ps at SS (AXI slices early); clock slew 105.6 ps at TT on 15 pins (missed); r11: slew on 4 pins at SS, worst 342.3 ps (r10: 535 pins, worst 1.51 ns); port skew 119.0 ps at SS with the AXI slices early (r10: 255.3 ps late); clock slew 134.9 ps at TT on 26 pins (missed) | same |
 | engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 387.8 to 472.1 ps at SS, 9 to 16 stages, clock slew 36.6 ps at TT (missed; split gates gave 490.4 ps in run c3, gates held at the pin 502.1 ps in run c1a) | r9, commit 6cd4010, placement parasitics; routed r9: the sign-off's clocks check passes, its latency figure 381.4 ps and skew 81.3 ps at SS |
 | clock insertion, top pin to any flop | at most 595 ps | 1,550.1 ps at the top's registers and 992.2 ps at the engines' flops, engine pins at 550.4 ps (missed); with the hub trunk 123.9 to 373.4 ps at the engine pins and up to 1,041.9 ps at the top's registers (placement estimate) | r7, commit e6ca0f5, `scripts/clock_insertion.tcl` on its final databases (record r7s-signoff); c2b, commit 86c543b, on r7's placed top |
 | engine cells (synthesized, size check's count) | 24,000 planned, 72,000 allowed | r12: 60,216 (64,104 in all; met); r9: 60,068; r8: 60,506; r7: 72,223 | r12, commit a4bc064, `signoff run --only` (default output); r9 |
@@ -289,17 +302,18 @@ Port skew (129.9 ps) and clock slew (189.4 ps) are r14c's tree's.
 | flat timing across the hierarchy | met | func at SS setup -954.5 ps, hold -253.7 ps; func at FF setup -317.9 ps, hold -291.7 ps (missed, at the top's port registers and the old result merge) | `scripts/flat_timing.tcl` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
 | engine setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | r14e after its hold ECO: setup +7.13 ps at SS, hold +5.91 ps at FF, met in both modes at every corner; r12's base route: setup met in both modes at every corner, hold -0.28 ps at FF at one scan step, `u_fill/setup_row[3]` to `skid_valid`/SI, in both modes (missed by 0.283 ps); r9e after the ECO's first round: setup +7.65 ps in func at SS and met everywhere; hold -7.4 ps at SS and -10.7 ps at TT and FF at one port register, `in_valid_q` (missed); r9 before the ECO: setup -20.6 ps on 7 endpoints | r14e (variant eco), `signoff run --only` (default output); r12 (base variant), same; r9e fifth try (commit 1fa4a3a, output `r9e-engine-layout`); r9 |
 | engine slew and capacitance | within Liberty and the SDC | r14e after its ECO: the electrical check passes, 13 of 13 items (met); r12's base route: the same; r9e after its ECO: 0 pins over, worst 299.2 ps at SS; r9 before the ECO: 137 pins, worst 352 ps | same |
-| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | whole runs on r7: engine SIGNOFF FAIL, 21 checks pass (DRC on 69 of 345 windows, LVS, equivalence, bench, coverage, mutants, power, IR), gatesim timed out, size 72,223; top SIGNOFF FAIL, 20 pass (LVS, routing, gate-level runs, power), DRC 50,267 markers in three rules at the grid's via stacks, IR, levels, size 37,723; rtl, slack, electrical and clocks open at one or both | r7, commit e6ca0f5, configuration e2d21c3 (record r7w-whole-signoff) |
+| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | top DRC on 512 of 2,560 windows of r14f's and of r15e's GDS: every judged rule passes (490,894 and 490,457 markers in the 21 rules that the check does not judge); LVS passes on both; whole runs on r7: engine SIGNOFF FAIL, 21 checks pass (DRC on 69 of 345 windows, LVS, equivalence, bench, coverage, mutants, power, IR), gatesim timed out, size 72,223; top SIGNOFF FAIL, 20 pass (LVS, routing, gate-level runs, power), DRC 50,267 markers in three rules at the grid's via stacks, IR, levels, size 37,723; rtl, slack, electrical and clocks open at one or both | r7, commit e6ca0f5, configuration e2d21c3 (record r7w-whole-signoff) |
 
 Met on the latest figures: throughput, the bench, coverage and mutants (CI), placement setup of
 the engine, both size bars, the top's aspect (from the outline), channels, flops behind gates,
 SLVT, scan shift, idle power (r7), the engine's setup and hold in both modes at every corner,
 routing, LVS, equivalence, RTL comparison, gate-level runs, electrical, clocks, grid, power and
 IR drop (r14e), and the top's global and detailed routes, LVS, routing, equivalence, grid, power,
-IR drop and crossings (r14c), and the top's setup at every corner (r14f). Missed: the top's setup after placement (r14, by 0.74 ps; the plan's
-placement target, not a sign-off check). Missed and open in `signoff/pending`: the top's hold
-(1.7 ps), its slew, port skew and clock slew (r14f), its RTL comparison (r14c), the engine's tree against the specification's 330 ps and the clock's insertion from the
-top pin, flat timing, the top's gate-level runs, DRC, and SIGNOFF PASS at either level.
+IR drop and crossings (r14c), and the top's setup and hold at every corner, clock slew, crossings
+and DRC on the sampled windows (r15e). Missed: the top's setup after placement (r14, by 0.74 ps; the plan's
+placement target, not a sign-off check). Missed and open in `signoff/pending`: the top's slew and
+port skew at one register (r15e), its RTL comparison (r14c), the engine's tree against the specification's 330 ps and the clock's insertion from the
+top pin, flat timing, the top's gate-level runs, DRC on the whole die, and SIGNOFF PASS at either level.
 
 ## RTL freeze
 
