@@ -164,6 +164,12 @@ balance had left within its 40 ps, came out just over. The balance's threshold c
 estimate; a pad of one buffer below the R channel's gates and two below ``_312__split8`` would
 bring them in, which the ECO stage does not do (it leaves the clock tree alone).
 
+The pads treat a symptom one level down from its cause: the gate split (flow/split_gates.tcl)
+halves a gate's registers by location until each group fits, and a far register then ends as a
+group of one whose gate drives it with no tree below. A split that joins such a register to its
+nearest group instead would leave no register that shallow; it changes the placement's gates, so it
+needs a new run from the tree and was not made here.
+
 r15e: the ECO stage on r15's route
 ----------------------------------
 
@@ -199,3 +205,26 @@ crossings and drc, at ten jobs (output ``r15e`` outside the checkout, 1 h 02 min
 
 Not run on r15e: rtl, gatesim, levels, the bench, coverage and mutants (the RTL is that of commit
 2de2372, unchanged), and DRC on the other 2,048 windows.
+
+The sign-off's own lines on r15e (cut at the pending row's text)::
+
+   PASS  size         2 of 2 items passed, 16 s
+   PASS  placement    4 of 4 items passed, 32 s
+   PASS  structure    7 of 7 items passed, 33 s
+   PASS  equiv        6 of 6 items passed, 43 s
+   PASS  crossings    15 of 15 items passed, 58 s
+   PASS  parasitics   3 of 3 items passed, 84 s
+   OPEN  electrical   7 of 13 items passed, 84 s
+           fail slew/func/SS: 8 pins over; worst u_axi_port/u_aw_slice/wire11990/A 0.4233 ns (at most 0.32), wire
+   FAIL  slack        39 of 40 items passed, 85 s
+   PASS  corners      11 of 11 items passed, 90 s
+   PASS  grid         7 of 7 items passed, 141 s
+   OPEN  clocks       14 of 16 items passed, 429 s
+           fail port_skew/func/SS/clk: 0.088228 ns (at most 0.0588), u_axi_port/r_data[28]$_DFFE_PP_/CLK at 0.459
+   PASS  macros       7 of 7 items passed, 431 s
+   PASS  routing      6 of 6 items passed, 730 s
+   PASS  lvs          7 of 7 items passed, 796 s
+   PASS  power        4 of 4 items passed, 2169 s
+   PASS  ir           2 of 2 items passed, 2435 s
+   FAIL  drc          3 of 4 items passed, 3743 s
+   SIGNOFF FAIL sgm_top (not signed off): 13 passed; failed: drc, slack; open: clocks, electrical; not applicable

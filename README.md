@@ -280,11 +280,11 @@ the IR figure with them is r14f's 0.900% on the same grid.
 | engine setup at SS after placement (5% OCV, 35 ps) | WNS -59 ps or better | r12: +44.30 ps (ORFS report, ideal clocks); r8: +26.73 ps, TNS 0 (r7: +19.64 ps) | r12, commit a4bc064; r8, commit 865e627 |
 | top setup at SS after placement, functional mode | WNS -59 ps or better | r14: -59.74 ps, TNS -2,500.41 ps (missed by 0.74 ps; ORFS report, the engine's tree-stage views); r12: -35.55 ps, TNS -1,553.62 ps (met; ORFS report, views of r12's placed engine); r10: -7.35 ps, TNS -17.70 ps; h1 -67.45 ps before the boundary registers | r14, commit 2de2372 (flow f266d02); r12, commits a4bc064 and c6b5973; r10, commit ad2e0c5; h1 |
 | engine after the clock tree, flow's figures | setup and hold met | setup +3.17 ps, hold +15.01 ps, TNS 0, 904 hold cells; r9: +9.08 ps, +15.00 ps, 924 (r8: 2,751) | r12 (commit a4bc064); r9, commit 6cd4010 |
-| top after the clock tree, flow's figures | setup and hold met | r14: setup +3.06 ps, hold -8.03 ps (RSZ-0064, 5 hold buffers; met at the global route); r12: setup +2.98 ps, hold -112.30 ps at the AXI W slice's scan inputs (RSZ-0064, 85 hold buffers); r10: setup -28.52 ps, TNS -62.59 ps, hold -32.27 ps at one result slice's scan inputs (missed); h3 -237.76 ps, TNS -6,631 ps with the old RTL; h1 TNS -135,107 ps with power recovery | r14 (commit 2de2372, flow f266d02); r12 (commit c6b5973's SDC); r10, commit ad2e0c5; h3 and h1 on r9's floorplan |
+| top after the clock tree, flow's figures | setup and hold met | r15 (the balanced tree): setup +3.02 ps, hold +15.00 ps, 559 hold buffers (met); r14: setup +3.06 ps, hold -8.03 ps (RSZ-0064, 5 hold buffers; met at the global route); r12: setup +2.98 ps, hold -112.30 ps at the AXI W slice's scan inputs (RSZ-0064, 85 hold buffers); r10: setup -28.52 ps, TNS -62.59 ps, hold -32.27 ps at one result slice's scan inputs (missed); h3 -237.76 ps, TNS -6,631 ps with the old RTL; h1 TNS -135,107 ps with power recovery | r15 (commit 68f3478); r14 (commit 2de2372, flow f266d02); r12 (commit c6b5973's SDC); r10, commit ad2e0c5; h3 and h1 on r9's floorplan |
 | engine global route | no overflow | 0 overflow; after its repair setup +6.80 ps (from -57.9 ps); r9: -8.6 ps on one scan enable endpoint, hold +15.0 ps | r12; r9, commit 6cd4010 |
 | engine detailed route | clean | 0 violations, 1 h 08 min at eight threads, peak 26.8 GB, 384,731 um; the sign-off's routing check passes; r9: 2 h 22 min, 387,214 um (r7 had 3 markers at memory pins) | r12 (base variant), `signoff run --only` (default output); r9 |
-| top global route | no overflow | r14b (engines blocked on M2 to M4 while it runs, taken on by r14c): 0 overflow, 644,612 um, after its repair setup +5.47 ps and hold +15.02 ps; r14: 0 overflow, 644,997 um, after its repair setup +6.34 ps and hold +15.02 ps (847 slew buffers at the 35% margin, 60 hold buffers); r12: 0 overflow, 646,763 um, after its repair setup +5.87 ps and hold +11.61 ps; r11: 0 overflow, 643,545 um at the first route (one extra iteration), with the engines open on M7 to the router; both incremental routes after the repair on its parasitics without overflow (setup +5.8 ps, hold +2.9 ps in the flow's view); r10: 697,267 um, and its incremental route stopped with GRT-0232 | r14b, commit 07cec63; r14; r12; r11, commit c770c57's flow on r10's tree (record r11-top-over-engines); r10 |
-| top detailed route | clean | r14c: 0 violations after seven passes (16,921, 2,008, 1,090, 22, 1, 1, 0), 1 h 30 min at ten threads, peak 18.1 GB, 563,604 um (55,887 um on M7); the sign-off's routing check passes (met); r14: stopped in its sixteenth pass, 8 markers after the fifteenth (17,261, 2,223, 1,455, 69, 21, 21, then 10 and 8), all at the lower engines' pin edge on M3, 3 h 22 min at ten threads, peak 26.9 GB (not met); r12: 0 violations after 35 iterations (2 h 55 min at six threads, peak 21.2 GB, 565,697 um, 58,378 um on M7), the last 5 markers at the lower engines' top edge on M3 from iteration 8; the sign-off's routing check passes; r11: 0 violations after seven iterations (2 h 19 min at seven threads, peak 16.3 GB, 564,482 um, 62,647 um of it on M7); the sign-off's routing check passes; r10 also clean (615,541 um, 5,450 um on M7) | r14c (layout of commit 07cec63), output `top-final`; r14; r12, `signoff run --only` (output `r12-top-layout`); r11, commit c770c57's flow (output `r11-top-layout`); r10 |
+| top global route | no overflow | r15 (the balanced tree): 0 overflow, 643,569 um, after its repair setup +6.43 ps and hold +15.00 ps (flow's view); r14b (engines blocked on M2 to M4 while it runs, taken on by r14c): 0 overflow, 644,612 um, after its repair setup +5.47 ps and hold +15.02 ps; r14: 0 overflow, 644,997 um, after its repair setup +6.34 ps and hold +15.02 ps (847 slew buffers at the 35% margin, 60 hold buffers); r12: 0 overflow, 646,763 um, after its repair setup +5.87 ps and hold +11.61 ps; r11: 0 overflow, 643,545 um at the first route (one extra iteration), with the engines open on M7 to the router; both incremental routes after the repair on its parasitics without overflow (setup +5.8 ps, hold +2.9 ps in the flow's view); r10: 697,267 um, and its incremental route stopped with GRT-0232 | r15, commit 68f3478; r14b, commit 07cec63; r14; r12; r11, commit c770c57's flow on r10's tree (record r11-top-over-engines); r10 |
+| top detailed route | clean | r15: 0 violations after seven passes (16,793, 2,119, 1,233, 42, 16, 16, 0), 1 h 20 min at ten threads, peak 28.3 GB, 562,953 um; r15e (its ECO, every wire again): 0 after five passes, 1 h 03 min, peak 20.4 GB; r14f (ECO on r14c): 0 after seven passes, 55 min; the sign-off's routing check passes on r14f and r15e (met); r14c: 0 violations after seven passes (16,921, 2,008, 1,090, 22, 1, 1, 0), 1 h 30 min at ten threads, peak 18.1 GB, 563,604 um (55,887 um on M7); the sign-off's routing check passes (met); r14: stopped in its sixteenth pass, 8 markers after the fifteenth (17,261, 2,223, 1,455, 69, 21, 21, then 10 and 8), all at the lower engines' pin edge on M3, 3 h 22 min at ten threads, peak 26.9 GB (not met); r12: 0 violations after 35 iterations (2 h 55 min at six threads, peak 21.2 GB, 565,697 um, 58,378 um on M7), the last 5 markers at the lower engines' top edge on M3 from iteration 8; the sign-off's routing check passes; r11: 0 violations after seven iterations (2 h 19 min at seven threads, peak 16.3 GB, 564,482 um, 62,647 um of it on M7); the sign-off's routing check passes; r10 also clean (615,541 um, 5,450 um on M7) | r15 and r15e (commit 68f3478), output `r15e`; r14f (commit dbe0ead), output `top-eco`; r14c (layout of commit 07cec63), output `top-final`; r14; r12, `signoff run --only` (output `r12-top-layout`); r11, commit c770c57's flow (output `r11-top-layout`); r10 |
 | top setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | r15e (ECO on r15's balanced tree): setup +7.6 ps at SS, hold +14.3 ps at FF, met at every corner in both modes (met); r15 before its ECO: setup -3.5 ps at SS, hold met; r14f (ECO on r14c, every wire routed again): setup +25.4 ps at SS, met at every corner in both modes; hold -1.7 ps at FF at 2 endpoints in both modes (`scan_in[26]` to the SI pin of `u_read_dma/g_receive[3].luma_cursor[15]`) (missed); r14c: setup -1.6 ps at SS at 4 endpoints (`m_axi_rvalid` to `u_axi_port/_312__split3/ENA`), hold -3.9 ps at FF at 3 endpoints in both modes (`u_write_merge/out_data[301]` to the SI pin of `u_axi_port/u_w_slice/out_data[34]`), recovery and removal met (missed); r12: setup -1.8 ps at SS at one endpoint (`m_axi_rdata[71]` to `u_axi_port/r_data[71]`), hold -4.6 ps at FF at two result slice registers, removal in shift from `rst_n` -22.7 ps at FF, from `hresetn` met (missed); r11 func: setup +20.4 ps at SS, output setup +170.6 ps, hold +34.0 ps at SS and +2.3 ps at FF (met); shift: setup +154.6 ps (met), removal from `hresetn` into the AHB reset synchronizer -35.5 ps at SS, -28.9 ps at FF (missed); r10: setup -671.1 ps, hold -321.3 ps | r15e and r15 (commit 68f3478), outputs `r15e`, `r15-base`; r14f (commit dbe0ead), output `top-eco`; r14c (RTL of 2de2372, the engine's ECO database merged), output `top-final`; r12 (RTL of a4bc064, SDC of c6b5973, the engine's base route merged), output `r12-top-layout`; r11 (RTL of commit ad2e0c5, flow of commit c770c57), output `r11-top-layout`; r10 |
 | top slew, clocks | within Liberty and the SDC; port skew at most 58.8 ps, clock slew 60 ps at TT | r15e: slew on 8 pins at SS, worst 423.3 ps; port skew 88.2 ps at SS at one register, `u_axi_port/r_data[28]` (68.7 ps at TT, met at FF); clock slew met, 27.3 ps at TT (port skew and slew missed); r15: port skew 89.6 ps at SS, 22 registers; r14f: slew on 10 pins at SS, worst 412.8 ps (`wire11339/A`); port skew 129.9 ps at SS; clock slew 189.4 ps at TT on 43 pins (missed); r14c: slew on 12 pins at SS, worst 460.9 ps; port skew 130.8 ps at SS, 103.5 ps at TT, 87.8 ps at FF; clock slew 189.5 ps at TT on 42 pins (missed); r12: slew on 58 pins at SS, worst 459.1 ps; port skew 138.9 ps at SS (AXI slices early); clock slew 105.6 ps at TT on 15 pins (missed); r11: slew on 4 pins at SS, worst 342.3 ps (r10: 535 pins, worst 1.51 ns); port skew 119.0 ps at SS with the AXI slices early (r10: 255.3 ps late); clock slew 134.9 ps at TT on 26 pins (missed) | same |
 | engine clock tree, clock pin to any flop | at most 330 ps derated at SS | 387.8 to 472.1 ps at SS, 9 to 16 stages, clock slew 36.6 ps at TT (missed; split gates gave 490.4 ps in run c3, gates held at the pin 502.1 ps in run c1a) | r9, commit 6cd4010, placement parasitics; routed r9: the sign-off's clocks check passes, its latency figure 381.4 ps and skew 81.3 ps at SS |
@@ -297,7 +297,7 @@ the IR figure with them is r14f's 0.900% on the same grid.
 | SLVT instances | zero | zero in every netlist counted: r11's final top (43,750 cells, 4.45% LVT) and the engine's ECO netlist (70,353 cells, 3.15% LVT), r7's final netlists of both levels and r8's | r11 (flow of commit c770c57) and r9e (commit 1fa4a3a), r7 (commit e6ca0f5) and r8 (commit 865e627), `scripts/count_slvt` |
 | scan shift through every chain | every chain passes | engine 4 of 4 chains (16,606 flops), top 28 of 28 (107,980 flops with the engines) | final netlists of r7, commit e6ca0f5, `scripts/scan_shift_sim` (record r7s-signoff) |
 | idle standard-cell power | at most 15% of full load | 13.44% (estimate: RTL activity on 10.21% of the leaf pins, the timer's propagation on the rest) | `scripts/idle_power` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
-| static IR drop | 1.0% engine, 1.5% top | top r14c (M7 straps every 5.4 um): 0.900% (5.67 mV), at 248.62 mW (met); engine r14e (after its ECO): 0.632% (3.98 mV), power 39.64 mW (met); engine r12 (base route): 0.632% on VDD and 0.578% on VSS (met), power 39.64 mW; top r12 with the denser grid: 1.524% on VDD (missed by 0.024 points) and 1.447% on VSS, at 248.4 mW; top r11 3.66% on VDD and 3.55% on VSS inside the lower west engine, with each engine counted at the 39.68 mW of its own run (missed; r10's 0.983% counted no engine power); engine 0.632% on VDD and 0.578% on VSS (met, after the ECO's first round) | engine: r14e and r12, `signoff run --only` (default output); top: r14c, output `top-final`; r12, `signoff run --only ir,power` (output `r12-top-ir-power`); r11, `signoff run --only ir,power,rtl` (output `r11-top-ir-power-rtl`); engine earlier: r9e fifth try |
+| static IR drop | 1.0% engine, 1.5% top | top r14f (after its ECO): 0.900% at 248.61 mW (met); top r15e: 0.744% at 10.64 mW with the engines' power left out (no engine report in that checkout's build; not the block's figure); top r14c (M7 straps every 5.4 um): 0.900% (5.67 mV), at 248.62 mW (met); engine r14e (after its ECO): 0.632% (3.98 mV), power 39.64 mW (met); engine r12 (base route): 0.632% on VDD and 0.578% on VSS (met), power 39.64 mW; top r12 with the denser grid: 1.524% on VDD (missed by 0.024 points) and 1.447% on VSS, at 248.4 mW; top r11 3.66% on VDD and 3.55% on VSS inside the lower west engine, with each engine counted at the 39.68 mW of its own run (missed; r10's 0.983% counted no engine power); engine 0.632% on VDD and 0.578% on VSS (met, after the ECO's first round) | engine: r14e and r12, `signoff run --only` (default output); top: r14f, output `top-eco`; r15e, output `r15e`; r14c, output `top-final`; r12, `signoff run --only ir,power` (output `r12-top-ir-power`); r11, `signoff run --only ir,power,rtl` (output `r11-top-ir-power-rtl`); engine earlier: r9e fifth try |
 | clock-domain crossings | every crossing listed with its scheme | r14c's final top (RTL of commit 2de2372): every item of the list passes (met); r14's top (RTL of commit 2de2372) on its global route's database: every item of the list passes, the 16th being the pending row it makes void; top of commit 87e1f5f, synthesized and not placed: every item of the list passes, the 16th item being the pending row it makes void; routed top of r12 (commit a4bc064): fails on the AHB valid flop that `hresetn` clears; engine 4 of 4; top functional mode passes, 473 shift-mode crossings unlisted in the whole run; with the shift-mode entries of commit b955028 the check passes on the same database (15 of 16 items, the 16th the open item they removed) | r14c, output `top-final`; r14: `signoff run --only crossings,structure -D variant=grt` (output `top-grt-crossings`); 87e1f5f: `signoff run --only crossings -D variant=scratch` (output `wt-crossings`); r12, output `r12-top-layout`; r7, commit e6ca0f5: whole run r7w (configuration e2d21c3) and `signoff run --only crossings` with the entries of commit b955028 |
 | flat timing across the hierarchy | met | func at SS setup -954.5 ps, hold -253.7 ps; func at FF setup -317.9 ps, hold -291.7 ps (missed, at the top's port registers and the old result merge) | `scripts/flat_timing.tcl` on the final netlists of r7, commit e6ca0f5 (record r7s-signoff) |
 | engine setup and hold, routed, sign-off's slack check | met at SS, TT and FF in both modes | r14e after its hold ECO: setup +7.13 ps at SS, hold +5.91 ps at FF, met in both modes at every corner; r12's base route: setup met in both modes at every corner, hold -0.28 ps at FF at one scan step, `u_fill/setup_row[3]` to `skid_valid`/SI, in both modes (missed by 0.283 ps); r9e after the ECO's first round: setup +7.65 ps in func at SS and met everywhere; hold -7.4 ps at SS and -10.7 ps at TT and FF at one port register, `in_valid_q` (missed); r9 before the ECO: setup -20.6 ps on 7 endpoints | r14e (variant eco), `signoff run --only` (default output); r12 (base variant), same; r9e fifth try (commit 1fa4a3a, output `r9e-engine-layout`); r9 |
@@ -313,7 +313,8 @@ IR drop and crossings (r14c), and the top's setup and hold at every corner, cloc
 and DRC on the sampled windows (r15e). Missed: the top's setup after placement (r14, by 0.74 ps; the plan's
 placement target, not a sign-off check). Missed and open in `signoff/pending`: the top's slew and
 port skew at one register (r15e), its RTL comparison (r14c), the engine's tree against the specification's 330 ps and the clock's insertion from the
-top pin, flat timing, the top's gate-level runs, DRC on the whole die, and SIGNOFF PASS at either level.
+top pin, flat timing, the top's gate-level runs, and SIGNOFF PASS at either level. The top's DRC
+ran on the 512 of 2,560 windows that the check draws (r14f, r15e); the other windows were not run.
 
 ## RTL freeze
 
