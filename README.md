@@ -374,7 +374,10 @@ reference model).
   15 items); the engine's coverage and mutants were not run on it. On commit bce37d0, `.ci/run`
   from a clean clone beside the checkout with an empty HOME passed, with `make ci` in 90 minutes,
   throughput FIGURE 721.6, and mutants at 29 of 30 and 19 of 20 (engine) and 27 of 30 and 16 of 20
-  (top).
+  (top). On commit 7f653c6 (the top's balanced tree and runs r14f to r15e), `.ci/run` from a clean
+  clone beside the checkout with an empty HOME passed, with `make ci` in 95 minutes, bench 15 of 15
+  and 16 of 16 items, coverage passed at both levels, throughput FIGURE 721.6, and the same mutant
+  survivors as listed in `signoff/pending`.
 - `make ci` and the engine's detailed route do not fit the machine's 47 GB side by side: the
   route holds about 25 GB, and the function sign-off can hold two Yosys processes of 9.5 GB each.
 - `make` builds both levels to GDS and the engine's views for the top, under `build/`. The engine's
